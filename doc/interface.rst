@@ -1,0 +1,528 @@
+DPD interface specification
+===========================
+
+The block ``dpd`` predistorts one transmit path. Samples from crest-factor
+reduction enter on ``tx_in_*``, and each output sample on ``tx_out_*`` is the
+sum of ``NUM_TERMS`` complex products of a delayed input sample and a gain read
+from a table indexed by a sample's magnitude. Firmware loads the tables, swaps
+them, captures output and feedback samples and reads status over a 32-bit
+packet interface. This document is the reference for verification: every
+number the testbench checks is given here, once.
+
+``NUM_TERMS`` is 4 in this release. Where a rule depends on it, it is written
+with the parameter.
+
+Ports
+-----
+
+All ports except the resets are sampled or driven on the rising edge of their
+clock. A transfer on a valid/ready pair happens on each rising edge at which
+both are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``fb_clk``
+     - in
+     - 1
+     -
+     - feedback clock, 115 MHz, asynchronous to ``clk``
+   * - ``fb_rst_n``
+     - in
+     - 1
+     - async
+     - feedback reset, active low
+   * - ``tx_in_i``, ``tx_in_q``
+     - in
+     - 16 each
+     - ``clk``
+     - input sample, two's complement
+   * - ``tx_in_valid``
+     - in
+     - 1
+     - ``clk``
+     - input sample is valid
+   * - ``tx_out_i``, ``tx_out_q``
+     - out
+     - 16 each
+     - ``clk``
+     - output sample, two's complement, zero while ``tx_out_valid`` is low
+   * - ``tx_out_valid``
+     - out
+     - 1
+     - ``clk``
+     - output sample is valid
+   * - ``fb_i``, ``fb_q``
+     - in
+     - 16 each
+     - ``fb_clk``
+     - feedback sample from the observation receiver
+   * - ``fb_valid``
+     - in
+     - 1
+     - ``fb_clk``
+     - feedback sample is valid
+   * - ``cfg_data``
+     - in
+     - 32
+     - ``clk``
+     - command word
+   * - ``cfg_valid``
+     - in
+     - 1
+     - ``clk``
+     - command word is valid
+   * - ``cfg_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes a command word
+   * - ``rsp_data``
+     - out
+     - 32
+     - ``clk``
+     - response word, zero while ``rsp_valid`` is low
+   * - ``rsp_valid``
+     - out
+     - 1
+     - ``clk``
+     - response word is valid
+   * - ``rsp_ready``
+     - in
+     - 1
+     - ``clk``
+     - the receiver takes a response word
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan test, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - scan chain inputs (chains 0 to 7 on ``clk``, chain 8 on ``fb_clk``)
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - scan chain outputs, driven low in the RTL until scan insertion
+
+Every input is registered before any logic, and every output comes from a
+register, with one exception: ``rsp_ready`` is the load enable of the
+``rsp_data`` and ``rsp_valid`` registers, so that a refused word is held and
+a new word can be sent in every cycle.
+
+Sample path
+-----------
+
+Input and latency
+~~~~~~~~~~~~~~~~~
+
+A sample is taken at every rising edge of ``clk``. A cycle with
+``tx_in_valid`` low enters the datapath as the sample 0 + 0j, so the memory
+taps look back in cycles, not in valid samples. A sample registered at edge
+``n`` leaves on ``tx_out_*`` after edge ``n + 16``. The latency, counted as
+register stages from pin to pin, is 17 cycles and does not change with any
+command, table content or mode. ``tx_out_valid`` after edge ``n + 16`` equals
+``tx_in_valid`` at edge ``n``.
+
+Below, ``x[n]`` is the input sample registered at edge ``n`` (zero when it
+was not valid), with ``x[n-k]`` the one registered ``k`` edges earlier. Before
+the first edge after reset, earlier samples are zero.
+
+Magnitude and index
+~~~~~~~~~~~~~~~~~~~
+
+For a sample with integer parts ``I`` and ``Q``::
+
+    mag[n]   = min(511, floor(sqrt(I*I + Q*Q) / 64))     (9 bits)
+    index[n] = mag[n] >> 1                                (8 bits, revision A0)
+
+Revision B replaces the index with ``min(255, (mag[n] >> 1) + (mag[n] & 1))``.
+
+Gains and terms
+~~~~~~~~~~~~~~~
+
+Each table ``k`` holds 256 entries in its active bank. An entry holds a gain
+``G = gi + j*gq``, with ``gi`` and ``gq`` signed 14-bit integers in units of
+1/4096 (4096 is unity). The terms are::
+
+    term k (k < NUM_TERMS-1):  x[n-k] * G_k(index[n-k])
+    last term (k = NUM_TERMS-1): x[n]   * G_k(index[n-1])
+
+At four terms that is::
+
+    y[n] = x[n] G0(i[n]) + x[n-1] G1(i[n-1]) + x[n-2] G2(i[n-2]) + x[n] G3(i[n-1])
+
+Each product is formed at full precision::
+
+    p_i = xi*gi - xq*gq
+    p_q = xi*gq + xq*gi
+
+The summer adds the ``NUM_TERMS`` products of I and of Q at full precision,
+adds 2048, shifts right by 12 with the sign kept (round half up), and clamps
+each part to the range -32768 to 32767.
+
+Bypass
+~~~~~~
+
+After ``rst_n`` the block is in bypass, and ``y[n] = x[n]`` at the same
+17-cycle latency. The first SWAP ends bypass. Bypass and the bank bit are
+sampled together for each sample, so the last bypassed sample is followed
+directly by the first sample computed with the new bank, and no output sample
+is computed from tables that were never swapped in.
+
+Table switch
+~~~~~~~~~~~~
+
+One bank bit selects the active bank of every table. All terms of one output
+sample ``y[n]`` read the same bank, including the gains of ``x[n-1]`` and
+``x[n-2]``. A SWAP therefore switches every table on the same output sample:
+there is one sample ``y[s]`` such that every ``y[n]`` with ``n < s`` uses the
+old bank (or bypass) and every ``y[n]`` with ``n >= s`` uses the new one. The
+first word of the switched output appears on ``tx_out_*`` after the SWAP
+header is transferred and before the SWAP response header is transferred.
+
+Table writes never stall the sample stream: ``tx_out_valid`` follows
+``tx_in_valid`` whatever the packet interface does.
+
+Packet interface
+----------------
+
+Commands are sequences of 32-bit words on ``cfg_data``. The first word of a
+command is its header, with the opcode in bits 31:28. Commands are executed
+in order, one at a time, and every command returns exactly one response
+header on ``rsp_data``, followed by data words for the reads. A command's
+response header is never sent before all words of the command have been
+transferred, and the words of one response are never interleaved with
+another's.
+
+``cfg_ready`` may fall in any cycle. While ``rst_n`` or its synchronized
+release holds the core in reset, ``cfg_ready`` and ``rsp_valid`` are low.
+``cfg_ready`` is high in the second cycle after the core leaves reset at the
+latest, and a word offered in the first cycle in which ``cfg_ready`` is high
+is taken. A response word stays on ``rsp_data`` until it is transferred; a
+full response path stalls only the packet interface, through ``cfg_ready``.
+
+Command headers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - command
+     - header fields
+     - words after the header
+   * - 0x1
+     - WRITE_TABLE
+     - 27:25 table, 23:16 start entry, 10:0 count
+     - count
+   * - 0x2
+     - SWAP
+     - none
+     - 0
+   * - 0x3
+     - ARM_CAPTURE
+     - none
+     - 0
+   * - 0x4
+     - READ_CAPTURE
+     - 27 buffer (0 output, 1 feedback), 26:16 start sample, 11:0 count
+     - 0
+   * - 0x5
+     - READ_STATUS
+     - none
+     - 0
+
+Bits not named are ignored. Any other opcode is answered with status 1 and
+takes only its header word.
+
+Response header
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - the command's opcode
+   * - 27:24
+     - status: 0 done, 1 unknown opcode, 2 out of range, 3 buffer not
+       ready, 4 feedback domain in reset
+   * - 23:12
+     - zero
+   * - 11:0
+     - number of data words that follow the header
+
+WRITE_TABLE
+~~~~~~~~~~~
+
+The data words that follow the header hold one entry each, gain I in bits
+13:0 and gain Q in bits 27:14. Bits 31:28 are written as zero. The first word
+goes to entry ``start`` of table ``table`` in the shadow bank, and each
+further word to the next entry. After entry 255 the entry returns to 0 and
+the table number steps on, so one header with count ``256*NUM_TERMS`` and
+start 0 in table 0 reloads every table.
+
+* A count of 0 is out of range: status 2, and no data words follow.
+* A command whose ``table*256 + start + count`` exceeds ``256*NUM_TERMS`` is
+  out of range: its ``count`` data words are still taken, none is written,
+  and the response has status 2.
+* Otherwise the response, status 0, is sent once the last entry is written.
+
+Writes go to the shadow bank only and never change the output stream. With
+``rsp_ready`` and ``cfg_valid`` held high, a full reload of
+``256*NUM_TERMS`` entries takes at most ``256*NUM_TERMS + 76`` cycles (1,100
+at four terms) from the edge that transfers the header to the edge that
+transfers the response header.
+
+SWAP
+~~~~
+
+SWAP waits until every entry of earlier WRITE_TABLE commands is in its table,
+then toggles the bank bit and ends bypass, and then sends its response
+(status 0). A SWAP in bypass makes the bank written before it active. A
+second SWAP returns to the other bank and does not re-enter bypass; only
+``rst_n`` does.
+
+ARM_CAPTURE
+~~~~~~~~~~~
+
+ARM_CAPTURE starts both captures at once and answers with status 0. A running
+capture is aborted and restarted. Its response is sent no earlier than 16
+cycles after the edge at which the captures start, so two ARM_CAPTURE
+commands always start captures at least 16 cycles apart.
+
+While the feedback domain is in reset (``fb_rst_n`` low, or its release not
+yet seen in the core domain), ARM_CAPTURE starts neither capture and answers
+with status 4.
+
+Captures
+~~~~~~~~
+
+The captures start at one ``clk`` edge ``S``, which lies after the edge that
+transfers the ARM_CAPTURE header and before the one that transfers its
+response header.
+
+* The output capture stores the value of ``tx_out_i`` and ``tx_out_q`` in
+  each of 2,048 consecutive cycles, valid or not, the first being the value
+  that ``tx_out_*`` shows from edge ``S`` to edge ``S + 1``.
+* The feedback capture stores the next 2,048 valid feedback samples, the
+  first being the first valid sample that the feedback input register takes
+  at the third or fourth rising edge of ``fb_clk`` after edge ``S``, or at a
+  later edge. Which of the two edges starts it depends on the synchronizer
+  and is not specified further, so the feedback capture's start is known to
+  within one sample.
+* The feedback samples cross into the core domain through an 8-entry FIFO.
+  Entries written for an earlier capture are discarded, so no sample from
+  before edge ``S`` enters a new capture.
+* If the FIFO is full when a valid feedback sample of the capture arrives,
+  the sample is dropped, it is not counted, and the capture's overflow flag
+  is set. The flag is cleared by the next ARM_CAPTURE, and a READ_STATUS
+  after that ARM_CAPTURE's response reads the new capture's flag.
+
+With ``fb_clk`` within 100 ppm of ``clk`` and ``fb_valid`` in any pattern,
+the FIFO never overflows.
+
+Each buffer has its own state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - state
+     - meaning
+   * - 0
+     - IDLE
+     - not armed since reset
+   * - 1
+     - FILLING
+     - armed, fewer than 2,048 samples stored
+   * - 2
+     - DONE
+     - 2,048 samples stored
+   * - 3
+     - ABORTED
+     - the feedback domain was reset while the buffer was filling
+
+A feedback buffer goes from FILLING to ABORTED when ``fb_rst_n`` is asserted
+and the core domain sees it. The output buffer is not affected by
+``fb_rst_n``. A buffer stays FILLING until it is full, armed again or reset,
+so a feedback capture whose clock has stopped stays FILLING while the output
+buffer becomes DONE and can be read.
+
+READ_CAPTURE
+~~~~~~~~~~~~
+
+READ_CAPTURE returns ``count`` samples of one buffer starting at sample
+``start`` (0 is the first stored), one data word a sample, I in bits 31:16 and
+Q in bits 15:0.
+
+* A count of 0, or ``start + count`` over 2,048, gives status 2 and no data.
+* A buffer that is not DONE gives status 3 and no data.
+* Otherwise the header (status 0, count in bits 11:0) is followed by the
+  samples in order.
+
+A DONE buffer can be read while the other buffer fills.
+
+READ_STATUS
+~~~~~~~~~~~
+
+The response header (status 0, 3 in bits 11:0) is followed by three words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 0
+     - bank bit
+   * - 0
+     - 1
+     - bypass
+   * - 0
+     - 3:2
+     - output buffer state
+   * - 0
+     - 5:4
+     - feedback buffer state
+   * - 0
+     - 6
+     - feedback overflow flag of the last capture
+   * - 0
+     - 7
+     - reserved, reads 0 in A0; saturation flag in B
+   * - 0
+     - 8
+     - feedback domain in reset, as seen in the core domain
+   * - 0
+     - 18:16
+     - ``NUM_TERMS``
+   * - 0
+     - other
+     - zero
+   * - 1
+     - 11:0
+     - output buffer sample count (0 to 2,048)
+   * - 1
+     - 27:16
+     - feedback buffer sample count (0 to 2,048)
+   * - 2
+     - 31:0
+     - sample count at the last capture start
+
+The sample count counts valid samples taken at ``tx_in_*`` since the core
+left reset, modulo 2^32. Word 2 holds its value at edge ``S`` of the last
+ARM_CAPTURE that started captures, the sample taken at ``S`` included, and 0
+before the first. The status words are taken in one cycle, after the header
+is transferred.
+
+Saturation flag (revision B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B, bit 7 of status word 0 is a sticky flag. It is set by an
+output sample that is valid, not bypassed, and whose I or Q part was clamped
+by the summer. It is cleared in the cycle in which READ_STATUS copies it into
+the response, and a saturation that arrives in that same cycle leaves it set,
+so no event is lost between two status reads.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - WRITE_TABLE and the sample stream
+     - writes go to the shadow bank and never reach an output sample before
+       a SWAP
+   * - WRITE_TABLE then SWAP
+     - SWAP waits for the last entry; every entry is in the new bank
+   * - READ_CAPTURE of a filling buffer
+     - status 3, no data
+   * - ARM_CAPTURE while either capture fills
+     - both restart at the new edge ``S``; the old samples are lost
+   * - READ_CAPTURE then ARM_CAPTURE
+     - executed in order: every sample of the read is taken before the
+       capture restarts
+   * - ARM_CAPTURE, feedback domain in reset
+     - status 4, no capture starts
+   * - ``fb_rst_n`` during a feedback capture
+     - feedback buffer ABORTED, output capture goes on
+   * - READ_STATUS and a saturation (B)
+     - see the saturation flag
+
+Resets
+------
+
+Both resets assert asynchronously and are released through a synchronizer
+in their own clock domain. Each domain also sees the other domain's reset
+through a plain two-flop synchronizer, for assertion and release, and uses it
+as a synchronous clear of its side of the feedback FIFO and of the capture
+handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``rst_n``
+     - Clears every core-domain register: bypass on, bank 0, both buffers
+       IDLE, counts and flags zero, packet unit idle with any command in
+       progress lost. ``tx_out_valid``, ``cfg_ready`` and ``rsp_valid`` are
+       low. The feedback domain clears its side of the FIFO and the capture
+       handshake. Table and capture memory contents are kept but not trusted.
+   * - ``fb_rst_n``
+     - Clears the feedback input register and the FIFO's write side. The
+       core domain clears the FIFO's read side and the capture handshake,
+       marks a filling feedback buffer ABORTED and answers ARM_CAPTURE with
+       status 4 until the release is seen. The sample path, the tables, the
+       packet interface and the output capture go on.
+
+While a domain is in reset its inputs are ignored: ``tx_in_*`` and
+``cfg_*`` while the core is in reset, ``fb_*`` while the feedback domain is.
+The first input sample after the core leaves reset is the one registered at
+the first ``clk`` edge after the synchronized release.
+
+Each reset must be held low for at least 8 cycles of the slower of ``clk``
+and ``fb_clk``, with both clocks running. That covers the three edges that
+the other domain needs to see the reset, so that both sides of the FIFO are
+clear at once, and every pipeline register is cleared asynchronously. A
+reset given while ``fb_clk`` is stopped clears the core domain, and the
+feedback side is cleared when ``fb_clk`` runs again with the reset still
+seen.
+
+Test mode
+---------
+
+With ``test_mode`` high the reset synchronizers pass the reset ports
+straight through and every clock gate is open. ``scan_en`` selects shift.
+Eight chains run on ``clk`` and one on ``fb_clk``. Scan is not a functional
+feature and is held off (``scan_en`` and ``test_mode`` low) in normal
+operation.
