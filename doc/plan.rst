@@ -1,0 +1,350 @@
+DPD block plan
+==============
+
+The block is the digital predistortion datapath of one transmit path of a
+multicarrier GSM base-station transmitter. It sits between crest-factor
+reduction and the DAC interface and runs at 115 MHz in IHP SG13G2. Each
+output sample is the sum of ``NUM_TERMS`` complex products of a delayed input
+sample and a gain read from a table that is indexed by a sample's magnitude.
+The chip has two transmit paths and one instance of this block in each.
+
+The block is implemented and signed off flat, as one level called ``dpd``.
+Revision A0 is the full implementation. Revision B is a metal-only stepping
+made by a script on A0's routed database, with its own sign-off
+configuration.
+
+What is seen at the ports, the packet commands, the status word and the reset
+behaviour are specified in *DPD interface specification*. This note covers
+the structure, the clocks, the floorplan and the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - envelope
+     - ``dpd_envelope``
+     - input register, I squared plus Q squared, square root, 9-bit
+       magnitude register, index delay line
+   * - sample delay
+     - ``dpd_delay``
+     - delay line that aligns each term's sample with its gain
+   * - gain tables
+     - ``dpd_table_ram`` x ``NUM_TERMS``
+     - one two-port 512x32 SRAM each, read on port A, written on port B
+   * - multipliers
+     - ``dpd_cmul`` x ``NUM_TERMS``
+     - pipelined complex multiply, 16-bit sample by 14-bit gain
+   * - summer
+     - ``dpd_summer``
+     - sum of the products, round, saturate, bypass mux, output register
+   * - capture
+     - ``dpd_capture``, ``dpd_capture_ram``, ``dpd_fb_fifo``
+     - four single-port 512x64 SRAMs, feedback clock-crossing FIFO
+   * - packet unit
+     - ``dpd_packet``
+     - command decode, table write pipeline, swap, capture arm and readback,
+       status, response register
+   * - wrappers
+     - ``dpd_clock_gate``, ``dpd_sync``, ``dpd_reset_sync``
+     - clock gates, synchronizers and reset synchronizers
+
+Pipeline
+--------
+
+Latency is the number of register stages from the ``tx_in_*`` pins to the
+``tx_out_*`` pins, the SRAM's internal address register included. It is 17
+in A0 and in B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - contents
+   * - 0
+     - input register
+   * - 1-2
+     - squares and their sum
+   * - 3-6
+     - square root
+   * - 7
+     - magnitude register, index to table 0 and the index delay line, bank
+       and bypass sampled
+   * - 8
+     - SRAM address registered in the macro, all tables read for one output
+       sample
+   * - 9
+     - SRAM read data register
+   * - 10-12
+     - complex multiply
+   * - 13-15
+     - sum, round, saturate
+   * - 16
+     - bypass mux and output register, drives ``tx_out_*``
+
+Two stages are fixed. The magnitude register drives the SRAM address pins
+with no stage between them, and SRAM read data is registered at once. Tables
+1 and 3 are read with the index delayed by one sample and table 2 with the
+index delayed by two, so every term of one output sample reads its table in
+the same cycle and one bank bit switches every table on the same sample.
+
+The square root only needs ``isqrt(S >> 12)`` of the 19-bit value
+``S >> 12`` (``S = I*I + Q*Q`` is at most 2^31), and values of 2^18 and
+above clamp to 511, so the root is 9 bits and fits four stages of one bit
+pair each with margin. A0 reads only ``mag[8:1]``. The ``mag[0]`` flop and the
+last root step carry a keep attribute, because B's rounding change needs them
+without new cells (design review R1), and a netlist check fails when they are
+missing.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_table[k]``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - bit 8 of the address selects the bank; port A reads the active
+       bank, port B writes the shadow bank
+   * - ``u_capture[k]``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - two hold 2,048 output samples, two hold 2,048 feedback samples, two
+       samples a word
+
+The wrappers tie the BIST pins inactive and ``A_DLY``/``B_DLY`` to 1 as the
+datasheet asks. The two-port macro has no collision logic, and port A and
+port B never address the same bank in one cycle, because SWAP waits for the
+table write pipeline to drain. SRAM contents are not reset, so the block
+starts in bypass.
+
+All SRAM pins lie on the bottom edge in Metal2 and the supply pins run
+upright on Metal4. The macros' clock-to-output time at the slow corner is
+6.56 ns (two-port) and 6.42 ns (single-port) in the kit's Liberty, which is
+what sets the read data register next to the pins.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - everything except the feedback input and the FIFO write side
+   * - ``fb_clk``
+     - 8.695 ns, asynchronous to ``clk``
+     - feedback input registers and FIFO write side
+
+The FIFO holds 8 entries of 32 data bits and a capture tag bit, with Gray
+pointers through two-flop synchronizers. It is written only during a
+feedback capture. ARM_CAPTURE crosses into the ``fb_clk`` domain as a
+toggle, and consecutive toggles are at least 16 core cycles apart, so the
+two-flop synchronizer always sees each one. Each entry carries the toggle
+value that the write side held when it wrote it, and the read side drops
+entries of an earlier capture. The pointer crossings are bounded by
+``set_max_delay`` of one period, and the data words are a qualified crossing.
+
+Both resets assert asynchronously and release through a reset synchronizer in
+their own domain. Each domain also receives the other domain's reset through
+a plain two-flop synchronizer and uses it as a synchronous clear of its side
+of the FIFO and of the capture handshake. The clear is synchronous because an
+asynchronous clear of the read pointer would change the FIFO's empty flag
+inside the setup window of running capture logic, which no timing check
+covers.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - clocks
+     - held
+   * - ``func``
+     - ``constraints/dpd_func.sdc``
+     - ``clk``, ``fb_clk`` at 8.695 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``constraints/dpd_shift.sdc``
+     - ``clk``, ``fb_clk`` at 40 ns
+     - ``test_mode`` = 1
+
+In ``shift`` the scan enable is not held. It has an input delay of 30% of the
+period, so its buffer tree is built and timed (design review R5). Every flop
+is a scan flop. Eight chains run on ``clk`` and one on ``fb_clk``, so no chain
+mixes clocks, and no chain ends on a synchronizer's first stage.
+``test_mode`` makes the reset synchronizers transparent and forces the clock
+gates on. Clock gates (``sg13g2_slgcp_1`` behind ``dpd_clock_gate``) sit on
+the capture unit, the table write pipeline, the packet unit's readback path
+and the FIFO storage.
+
+Budgets
+-------
+
+Setup uncertainty is 0.26 ns and hold uncertainty 50 ps in both modes, with
+5% OCV on cells and nets. Port budgets count from the mean clock arrival at
+the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget outside
+     - left inside
+   * - ``tx_in_*`` to input register
+     - 4.3 ns
+     - 4.4 ns, less 0.26 ns uncertainty; the input register sits at the
+       west edge
+   * - ``fb_*`` to feedback register
+     - 3.5 ns
+     - 5.2 ns
+   * - ``cfg_*`` in, ``cfg_ready`` out
+     - 3.9 ns
+     - 4.8 ns
+   * - ``rsp_ready`` to response register enable
+     - 3.9 ns
+     - about 4.5 ns for a 33-flop enable tree from the south edge
+   * - output register to ``tx_out_*``
+     - 3.1 ns
+     - 5.6 ns; the output registers sit on the notch's inner edges
+   * - SRAM clock to read data register
+     - one period
+     - 8.695 - 6.56 x 1.05 - 0.26 = 1.55 ns for setup, skew and wire, so
+       the read registers sit within 100 um of the DOUT pins
+   * - magnitude register to SRAM address
+     - one period
+     - about 7 ns of logic-free wire; the SRAM's address hold of about
+       0.85 ns at the slow corner is met by hold buffers on the SRAM inputs
+
+Floorplan
+---------
+
+The outline is an L with a notch at the north-east corner, where the DAC
+interface block sits beside its pads. The notch is one third of the bounding
+box's width and two fifths of its height.
+
+* Macro area is 4 x 150,650 + 4 x 150,102 = 1,203,008 um2.
+* Utilization is standard-cell plus macro area over the L-shaped core area,
+  with the synthesized netlist including scan flops, and starts at 52%. With
+  about 0.47 mm2 of cells the core is 3.22 mm2. The L is 13/15 of its
+  bounding box, so the box is about 3.71 mm2.
+* The capture arm must hold two 784.48 um macros side by side with a
+  channel, 1,609 um, in two thirds of the width, so the box is at least
+  2,414 um wide. We take about 2,450 x 1,515 um and recompute it from the
+  synthesized area.
+
+Placement follows the data flow:
+
+* Gain tables form a 2x2 block in the south-west corner. Each row's pin edge
+  faces a shared horizontal channel of about 200 um (lower row MX, upper row
+  R0), which opens east into the leg below the notch.
+* Capture SRAMs form a 2x2 block in the north-west arm with their pin edges
+  facing a shared channel. The output capture pair sits nearest the notch.
+* The leg below the notch holds the multipliers, the summer and the output
+  registers. The summer lies at the top of the leg, so the output registers
+  sit on the notch's inner edges.
+* The envelope unit sits at the west end of the table channel. Its
+  magnitude and index registers sit at the centre of the table block, within
+  about 400 um of all four address pin groups.
+
+Pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west, at the table channel
+     - ``tx_in_*``
+   * - notch, south edge
+     - ``tx_out_i``
+   * - notch, west edge
+     - ``tx_out_q``, ``tx_out_valid``
+   * - south, below the leg
+     - ``cfg_*``, ``rsp_*``, ``fb_*``, clocks, resets, ``scan_*``,
+       ``test_mode``
+
+The SRAMs block Metal1 to Metal4, so signals cross them only on Metal5.
+Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
+straps and TopMetal1 straps, and the block's power pins are TopMetal1 straps.
+TopMetal2 belongs to the chip. For IR drop we assume that the chip's
+TopMetal2 straps cross the block every 200 um, and the feed points are those
+crossings. The SRAM supply pins are joined by Metal5 straps across each
+macro.
+
+Spare cells
+-----------
+
+Spare cells total about 2% of the cell area, and every standard cell lies
+within 100 um of a group (design review R8).
+
+* A small standard group (one scan flop, NAND2, NOR2 and INV, about 85 um2)
+  sits on a grid of at most 140 um over the standard-cell regions. The group
+  count follows from the placed standard-cell area.
+* A group within 50 um of the magnitude register holds at least 10 XOR2, 10
+  AND2 or NAND2, 10 OR2 or NOR2 and two delay cells, for the rounding
+  change.
+* A group beside the summer's saturation logic and the status register holds
+  two scan flops, MUX2, AND2 and OR2 cells, for the saturation flag.
+
+Spare flops are on the clock tree and on the scan chains, with their reset
+pins on the core reset.
+
+Revision B
+----------
+
+B changes only metal and vias at Metal1 and above, uses only spare cells,
+and keeps the 17-cycle latency. An XOR of B against A0 on every layer below
+Metal1 must be empty.
+
+* Index rounding: ``index = min(255, mag[8:1] + mag[0])``, a saturating
+  increment of about 24 gates on the index net, which feeds table 0's
+  address and the index delay line.
+* Saturation flag: a sticky flag, set when the summer clamps I or Q on a
+  valid sample outside bypass, returned in status bit 7 and cleared by the
+  READ_STATUS that copies it. One spare flop and a few gates on the pipelined
+  valid and bypass bits that A0 already carries.
+
+Size
+----
+
+``NUM_TERMS`` is the sizing parameter, accepted from 3 to 5. Each term adds
+one table SRAM and one complex multiplier. The last term is always the
+lagging cross term.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate)
+   * - envelope and index
+     - 3,000
+   * - sample delay
+     - 800
+   * - multipliers (4)
+     - 16,800
+   * - summer
+     - 1,500
+   * - capture and FIFO
+     - 2,500
+   * - packet unit
+     - 2,500
+   * - hold buffers on SRAM inputs, clock gates, spares
+     - 3,000
+   * - total
+     - about 30,000
