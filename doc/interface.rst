@@ -502,8 +502,9 @@ handshake.
      - Clears the feedback input register and the FIFO's write side. The
        core domain clears the FIFO's read side and the capture handshake,
        marks a filling feedback buffer ABORTED and answers ARM_CAPTURE with
-       status 4 until the release is seen. The sample path, the tables, the
-       packet interface and the output capture go on.
+       status 4 until the release is seen. The overflow flag is cleared. The
+       sample path, the tables, the packet interface and the output capture
+       go on.
 
 While a domain is in reset its inputs are ignored: ``tx_in_*`` and
 ``cfg_*`` while the core is in reset, ``fb_*`` while the feedback domain is.

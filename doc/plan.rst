@@ -163,7 +163,10 @@ a plain two-flop synchronizer and uses it as a synchronous clear of its side
 of the FIFO and of the capture handshake. The clear is synchronous because an
 asynchronous clear of the read pointer would change the FIFO's empty flag
 inside the setup window of running capture logic, which no timing check
-covers.
+covers. The pointer synchronizers have three stages, one more than the
+synchronizer of the other domain's reset. A reset clears its own side's
+pointer at once, and the other side must stop reading or writing before the
+cleared pointer reaches it, or it would take stale entries as new ones.
 
 Modes
 -----
