@@ -1,0 +1,117 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+.PHONY: all synth eqcheck eqcheck-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
+
+NUM_TERMS ?= 4
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/dpd_func.sdc
+
+all: synth
+
+include $(sort $(wildcard tools/*.mk))
+
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+place:
+	@echo "flow/flow.mk is missing, so there is no placement flow"; exit 1
+endif
+
+PLACED_DEF ?= build/pnr/place.def
+PLACED_NETLIST ?= build/pnr/place.v
+
+# CONTENT STAMPS
+# A stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so a stage reruns on new content and not on a newer date.
+# $(1) files, $(2) settings
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(2)'; sha256sum $(sort $(1)); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+RTL_FILES = $(sort $(wildcard rtl/*.sv rtl/*.svh rtl/*.v rtl/*.f))
+SYNTH_INPUTS = $(sort rtl/dpd.f $(RTL_FILES)) $(sort $(wildcard constraints/*.sdc) $(SYNTH_SDC)) tools/synth.tcl tools/tools.mk
+
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),NUM_TERMS=$(NUM_TERMS))
+
+$(SYNTH_DIR)/dpd.v: $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR),$(NUM_TERMS))
+
+synth: $(SYNTH_DIR)/dpd.v
+
+# EQUIVALENCE
+REFERENCE_INPUTS = $(sort rtl/dpd.f $(RTL_FILES)) tools/tools.mk
+
+$(EQUIV_DIR)/ref/inputs.sha256: $(REFERENCE_INPUTS) FORCE
+	$(call stamp,$(REFERENCE_INPUTS),NUM_TERMS=$(NUM_TERMS))
+
+$(EQUIV_DIR)/ref/ref.v: $(EQUIV_DIR)/ref/inputs.sha256
+	$(call write_reference,$(EQUIV_DIR)/ref)
+
+$(EQUIV_DIR)/synth/inputs.sha256: $(EQUIV_DIR)/ref/ref.v $(SYNTH_DIR)/dpd.v $(EQUIV_JOB) FORCE
+	$(call stamp,$(EQUIV_DIR)/ref/ref.v $(SYNTH_DIR)/dpd.v $(EQUIV_JOB))
+
+$(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sha256
+	rm -f $@
+	$(call prove_equal,$(EQUIV_DIR)/synth/job,$(EQUIV_DIR)/ref,$(SYNTH_DIR)/dpd.v,$(SYNTH_DIR)/stages)
+	touch $@
+
+$(EQUIV_DIR)/placed/inputs.sha256: $(EQUIV_DIR)/ref/ref.v $(PLACED_NETLIST) $(EQUIV_JOB) FORCE
+	$(call stamp,$(EQUIV_DIR)/ref/ref.v $(PLACED_NETLIST) $(EQUIV_JOB))
+
+$(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed/inputs.sha256 $(SYNTH_DIR)/dpd.v
+	rm -f $@
+	$(call prove_equal,$(EQUIV_DIR)/placed/job,$(EQUIV_DIR)/ref,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+	touch $@
+
+eqcheck: $(EQUIV_DIR)/synth/pass
+
+eqcheck-placed: $(EQUIV_DIR)/placed/pass
+
+# NETLIST CHECKS
+check-mag0: $(SYNTH_DIR)/dpd.v
+	tclsh scripts/check_mag0.tcl $<
+
+check-mag0-placed: $(PLACED_NETLIST)
+	tclsh scripts/check_mag0.tcl $<
+
+# SIGN-OFF
+# The early run holds the constraints to the specification's limits before
+# routing. The whole run needs the routed layout that the flow builds.
+early-synth: $(SYNTH_DIR)/dpd.v
+	signoff run signoff/dpd.toml --early $< --out $(SYNTH_DIR)/early
+
+early: $(PLACED_DEF)
+	signoff run signoff/dpd.toml --early $<
+
+CI_CHECKS ?= lock,design,bench
+
+signoff-ci:
+	signoff run signoff/dpd.toml --only $(CI_CHECKS)
+
+SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
+
+signoff: $(SIGNOFF_FILES)
+	signoff run signoff/dpd.toml
+
+# CONTINUOUS INTEGRATION
+# Every step runs, also after a failure, and the last line counts them.
+CI_STEPS ?= signoff-ci synth check-mag0 place eqcheck-placed early check-mag0-placed check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step 2>&1 | sed -u 's/^/    /'; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "== $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
