@@ -1,0 +1,252 @@
+proc um {value} {
+    expr {$value / double([[ord::get_db_block] getDefUnits])}
+}
+
+proc dbu {value} {
+    expr {round($value * [[ord::get_db_block] getDefUnits])}
+}
+
+# Settings name instances without the escapes of bus brackets.
+proc matches {patterns name} {
+    set name [string map {\\ ""} $name]
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+proc plain_flop {master} {
+    expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"
+        && [$master findMTerm SCD] eq "NULL"}
+}
+
+# The cell or port that drives a net, seen through buffers and inverters.
+proc source_of {net} {
+    for {set depth 0} {$depth < 400 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set bterms [$net getBTerms]
+            return [expr {[llength $bterms] ? [lindex $bterms 0] : ""}]
+        }
+        set inst [$driver getInst]
+        set inputs [lmap term [$inst getITerms] {
+            if {![$term isInputSignal]} continue
+            set term
+        }]
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL" || [llength $inputs] != 1} { return $inst }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# The net behind a port's own buffer, where the logic of the block starts.
+proc inner_net {bterm} {
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { return $net }
+    set inst [[lindex $iterms 0] getInst]
+    set others [lmap term [$inst getITerms] {
+        if {$term eq [lindex $iterms 0] || [$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} continue
+        set term
+    }]
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL" || [llength $others] != 1} { return $net }
+    [lindex $others 0] getNet
+}
+
+# The nets at the roots of the reset and scan enable trees that reach more than
+# the given number of flops, behind any port buffer.
+proc control_nets {least} {
+    set loads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pin {RESET_B SCE} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+            set root [source_of [$iterm getNet]]
+            if {$root ne ""} { dict incr loads $root }
+        }
+    }
+    set nets {}
+    set block [ord::get_db_block]
+    dict for {root count} $loads {
+        if {$count <= $least} continue
+        if {[$block findBTerm [$root getName]] eq $root} {
+            lappend nets [inner_net $root]
+        } else {
+            foreach iterm [$root getITerms] { if {[$iterm isOutputSignal]} { lappend nets [$iterm getNet] } }
+        }
+    }
+    return $nets
+}
+
+proc fail {message} {
+    puts "FLOW ERROR: $message"
+    exit 1
+}
+
+# LIBERTY AT THE SLOW CORNER
+proc read_views {} {
+    global platform sram_views table_master capture_master corner
+    read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+    read_liberty $sram_views/lib/${table_master}_$corner.lib
+    read_liberty $sram_views/lib/${capture_master}_$corner.lib
+}
+
+# CONSTRAINTS
+# The scan enable is left free in the flow so that its buffer tree is built and
+# the shift paths are timed; sign-off holds it in its own modes.
+proc read_constraints {sdc} {
+    global platform derate dont_use scan_enable_port
+    tee -variable ::sdc_messages [list read_sdc $sdc]
+    set unmatched {}
+    foreach line [split $::sdc_messages \n] {
+        if {[regexp {WARNING STA-\d+.*(not found|does nothing)} $line]} { lappend unmatched $line }
+    }
+    if {[llength $unmatched]} {
+        fail "constraints that match nothing in $sdc:\n[join $unmatched \n]"
+    }
+    unset_case_analysis [get_ports $scan_enable_port]
+    set_timing_derate -early [expr {1.0 - $derate}]
+    set_timing_derate -late [expr {1.0 + $derate}]
+    source $platform/setRC.tcl
+    set_dont_use $dont_use
+}
+
+# Scan data pins count as unconstrained until the chains are stitched, so the
+# stages before placement pass over the open ones.
+proc check_endpoints {{unstitched 0}} {
+    tee -variable ::setup_report { check_setup -verbose -unconstrained_endpoints }
+    set open {}
+    foreach line [split $::setup_report \n] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match Warning:* $pin]} continue
+        if {$unstitched && [string match */SCD $pin] && [[get_pins $pin] net] eq "NULL"} continue
+        lappend open $pin
+    }
+    if {[llength $open]} {
+        fail "[llength $open] unconstrained endpoints, first [lrange $open 0 9]"
+    }
+    puts "endpoints: every endpoint constrained"
+}
+
+# MACROS
+# The floorplan keeps the notch, in database units, as a property of the block.
+proc notch_box {} {
+    [odb::dbStringProperty_find [ord::get_db_block] notch] getValue
+}
+
+proc boxes_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    set notch [notch_box]
+    set boxes {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        set bbox [$inst getBBox]
+        set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        lassign $box x0 y0 x1 y1
+        lassign $core_box cx0 cy0 cx1 cy1
+        if {$x0 < $cx0 || $y0 < $cy0 || $x1 > $cx1 || $y1 > $cy1} {
+            lappend faults "$name leaves the core"
+        }
+        if {[boxes_overlap $box $notch]} {
+            lappend faults "$name reaches into the notch"
+        }
+        if {$x0 % 5 || $y0 % 5} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        foreach {other other_box} $boxes {
+            if {[boxes_overlap $box $other_box]} { lappend faults "$name overlaps $other" }
+        }
+        lappend boxes $name $box
+    }
+    if {![llength $boxes]} { lappend faults "no macro found" }
+    if {[llength $faults]} { fail "illegal macros:\n[join $faults \n]" }
+    puts "macros: [expr {[llength $boxes] / 2}] legal"
+}
+
+# SUPPLIES
+# Before placement the grid is checked as drawn; after it, every cell must reach it.
+proc check_supplies {{grid none}} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        fail "[llength $open] unconnected supply pins, first [lrange $open 0 9]"
+    }
+    foreach net {VDD VSS} {
+        set report $::env(PNR_DIR)/$net.grid.rpt
+        switch $grid {
+            none { continue }
+            floorplan { set status [catch { check_power_grid -net $net -floorplanning -error_file $report } result] }
+            placed { set status [catch { check_power_grid -net $net -error_file $report } result] }
+        }
+        if {$status} { fail "supply $net is not joined: $result" }
+    }
+    if {$grid ne "none"} { check_macro_supplies }
+    puts "supplies: every supply pin connected"
+}
+
+# The grid check sees wires only, so each Metal4 supply port of an SRAM must
+# also hold a via up to the Metal5 straps of its net.
+proc check_macro_supplies {} {
+    set block [ord::get_db_block]
+    set landings {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+                if {[[[$box getBlockVia] getBottomLayer] getName] ne "Metal4"} continue
+                dict lappend landings $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set dry {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [[$iterm getNet] getName]
+            set vias [expr {[dict exists $landings $net] ? [dict get $landings $net] : {}}]
+            foreach shape [$iterm getGeometries] {
+                lassign $shape layer rect
+                if {[$layer getName] ne "Metal4"} continue
+                set port [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                set landed 0
+                foreach via $vias {
+                    if {[boxes_overlap $port $via]} { set landed 1; break }
+                }
+                if {!$landed} { lappend dry "[$inst getName]/[[$iterm getMTerm] getName] at [lmap v $port {um $v}]" }
+            }
+        }
+    }
+    if {[llength $dry]} {
+        fail "[llength $dry] SRAM supply ports without a via, first [lrange $dry 0 4]"
+    }
+}
+
+proc save_stage {stage} {
+    set dir $::env(PNR_DIR)
+    write_db $dir/$stage.odb
+    write_verilog $dir/$stage.v
+    write_def $dir/$stage.def
+}

@@ -1,0 +1,352 @@
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $threads
+
+# LIBRARIES AND NETLIST
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_views/lef/$table_master.lef
+read_lef $sram_views/lef/$capture_master.lef
+read_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design dpd
+read_constraints $::env(FUNC_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# AREA
+# Flops are counted at the size of their scan twins, which replace them below.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [$db findMaster [regsub {^sg13g2_d} [$master getName] sg13g2_sd]]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    } elseif {[plain_flop $master] && $twin ne "NULL"} {
+        set cell_area [expr {$cell_area + [um [$twin getWidth]] * [um [$twin getHeight]]}]
+    } else {
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+set core_goal [expr {($cell_area + $macro_area) / $utilization}]
+puts [format "cells %.0f um2, macros %.0f um2, core goal %.0f um2" $cell_area $macro_area $core_goal]
+
+# OUTLINE
+# The L-shaped core is the die less its margin, so its area is
+# (W - 2mx)(aW - 2my) - nw*nh*a*W^2, solved here for the width W.
+lassign $core_margin margin_x margin_y
+set notch_share [expr {$notch_width_share * $notch_height_share}]
+set quadratic [expr {$aspect_ratio * (1.0 - $notch_share)}]
+set linear [expr {2.0 * $margin_y + 2.0 * $aspect_ratio * $margin_x}]
+set constant [expr {4.0 * $margin_x * $margin_y - $core_goal}]
+set width [expr {($linear + sqrt($linear ** 2 - 4.0 * $quadratic * $constant)) / (2.0 * $quadratic)}]
+set height [expr {$aspect_ratio * $width}]
+
+set table [$db findMaster $table_master]
+set capture [$db findMaster $capture_master]
+set table_width [um [$table getWidth]]
+set table_height [um [$table getHeight]]
+set capture_width [um [$capture getWidth]]
+set capture_height [um [$capture getHeight]]
+
+# The capture block needs the whole arm beside the notch: widen and flatten if short.
+set arm_width [expr {2.0 * $capture_width + $capture_gap + $east_strip + 2.0 * $margin_x}]
+set least_width [expr {$arm_width / (1.0 - $notch_width_share)}]
+if {$width < $least_width} {
+    set width $least_width
+    set height [expr {($core_goal + 2.0 * $margin_y * ($width - 2.0 * $margin_x))
+        / ($width - 2.0 * $margin_x - $notch_share * $width)}]
+}
+set width [expr {2 * $margin_x + ceil(($width - 2 * $margin_x) / $site_width) * $site_width}]
+set height [expr {2 * $margin_y + ceil(($height - 2 * $margin_y) / $row_height) * $row_height}]
+set notch_x [expr {$width - round($notch_width_share * $width / $site_width) * $site_width}]
+set notch_y [expr {$height - round($notch_height_share * $height / $row_height) * $row_height}]
+
+set stack [expr {2.0 * $table_height + $table_channel + 2.0 * $capture_height + $capture_channel}]
+if {$stack + 2 * $margin_y + 2 * $pin_edge_halo > $height} {
+    fail "the table and capture blocks need [format %.0f $stack] um of height"
+}
+
+set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
+set core [list $margin_x $margin_y [expr {$width - $margin_x}] $margin_y \
+    [expr {$width - $margin_x}] [expr {$notch_y - $margin_y}] \
+    [expr {$notch_x - $margin_x}] [expr {$notch_y - $margin_y}] \
+    [expr {$notch_x - $margin_x}] [expr {$height - $margin_y}] $margin_x [expr {$height - $margin_y}]]
+initialize_floorplan -site CoreSite -die_area $die -core_area $core
+odb::dbStringProperty_create $block notch [lmap value [list $notch_x $notch_y $width $height] {dbu $value}]
+set core_area [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y)
+    - ($width - $notch_x) * ($height - $notch_y)}]
+set start [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "die %.2f x %.2f um, notch from (%.2f, %.2f), core %.0f um2, utilization %.1f%%" \
+    $width $height $notch_x $notch_y $core_area [expr {100.0 * $start}]]
+set record [open $::env(PNR_DIR)/floorplan.txt w]
+puts $record [format "cell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nutilization %.4f" \
+    $cell_area $macro_area $core_area $start]
+close $record
+
+# TRACKS
+lassign $track_pitch pitch_x pitch_y
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $pitch_x -y_offset 0 -y_pitch $pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# GAIN TABLES
+# Lower row mirrored (MX) and upper row upright, so that both pin edges face the channel.
+proc snap {value pitch} {
+    expr {ceil($value / $pitch - 1e-9) * $pitch}
+}
+set tables [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $table_master} continue
+    $inst getName
+}]]
+if {[llength $tables] != 4} { fail "[llength $tables] gain table SRAMs, the floorplan holds 4" }
+set west_x $margin_x
+set east_x [snap [expr {$margin_x + $table_width + $table_gap}] $site_width]
+set lower_y $margin_y
+set upper_y [snap [expr {$margin_y + $table_height + $table_channel}] $pitch_y]
+foreach name $tables x [list $west_x $east_x $west_x $east_x] y [list $lower_y $lower_y $upper_y $upper_y] \
+    orient {MX MX R0 R0} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+}
+
+# CAPTURE MEMORIES
+# The output pair takes the east column, nearest the output registers at the
+# notch. Both columns keep the same orientation: a read selects bit b or b+32
+# of one of the four words, and these eight pins then lie 1,230 um apart for
+# every b, where mirroring one column would spread some of them over 1,560 um.
+set captures [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $capture_master} continue
+    $inst getName
+}]]
+set output_pair {}
+set feedback_pair {}
+foreach name $captures {
+    if {[matches $output_capture_instances $name]} {
+        lappend output_pair $name
+    } else {
+        lappend feedback_pair $name
+    }
+}
+if {[llength $output_pair] != 2 || [llength $feedback_pair] != 2} {
+    fail "capture SRAMs: output pair {$output_pair}, feedback pair {$feedback_pair}"
+}
+set top_y [expr {floor(($height - $margin_y - $capture_height) / $pitch_y) * $pitch_y}]
+set bottom_y [expr {floor(($top_y - $capture_channel - $capture_height) / $pitch_y) * $pitch_y}]
+set capture_east_x [snap [expr {$margin_x + $capture_width + $capture_gap}] $site_width]
+foreach name [concat $feedback_pair $output_pair] \
+    x [list $margin_x $margin_x $capture_east_x $capture_east_x] \
+    y [list $bottom_y $top_y $bottom_y $top_y] orient {MX R0 MX R0} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+}
+
+# KEEP-OUTS
+# Rows stop at the side halo. The pin edges get a deeper strip for pin access
+# and hold buffers, and the column gaps stay free of cells as routing channels.
+# The global placer spreads cells over the bounding box of the core, so the
+# notch, which has no rows, is blocked too.
+cut_rows -halo_width_x $side_halo -halo_width_y $side_halo \
+    -row_min_width [expr {max($table_gap, $capture_gap, $east_strip)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[um [$box xMin]] - $side_halo}]
+    set x1 [expr {[um [$box xMax]] + $side_halo}]
+    if {[$inst getOrient] in {MX R180}} {
+        create_blockage -region [list $x0 [um [$box yMax]] $x1 [expr {[um [$box yMax]] + $pin_edge_halo}]]
+    } else {
+        create_blockage -region [list $x0 [expr {[um [$box yMin]] - $pin_edge_halo}] $x1 [um [$box yMin]]]
+    }
+}
+create_blockage -region [list $notch_x $notch_y $width $height]
+foreach y [list $lower_y $upper_y] {
+    create_blockage -region [list [expr {$margin_x + $table_width}] [expr {$y - $side_halo}] $east_x \
+        [expr {$y + $table_height + $side_halo}]]
+}
+foreach y [list $bottom_y $top_y] {
+    create_blockage -region [list [expr {$margin_x + $capture_width}] [expr {$y - $side_halo}] $capture_east_x \
+        [expr {min($y + $capture_height + $side_halo, $height - $margin_y)}]]
+}
+
+# PINS
+# Ports are found by pattern and spread in groups along their edges, on the
+# tracks of Metal2 (horizontal edges) and Metal3 (vertical edges).
+lassign $pin_layers across_layer along_layer
+proc ports_of {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        foreach bterm [lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {
+            if {![string match $pattern [$bterm getName]]} continue
+            $bterm getName
+        }]] { if {$bterm ni $found} { lappend found $bterm } }
+    }
+    if {![llength $found]} { fail "no port matches $patterns" }
+    return $found
+}
+
+proc spread {names from to pitch} {
+    set count [llength $names]
+    set step [expr {min($pitch, ($to - $from) / double($count))}]
+    set start [expr {($from + $to - $step * ($count - 1)) / 2.0}]
+    set places {}
+    for {set i 0} {$i < $count} {incr i} { lappend places [expr {$start + $i * $step}] }
+    return $places
+}
+
+proc place_row {names layer edge from to pitch grid} {
+    foreach name $names at [spread $names $from $to $pitch] {
+        set at [expr {round($at / $grid) * $grid}]
+        switch $edge {
+            south { set location [list $at 0.5] }
+            notch_south { set location [list $at [expr {$::notch_y - 0.5}]] }
+            west { set location [list 0.5 $at] }
+            notch_west { set location [list [expr {$::notch_x - 0.5}] $at] }
+        }
+        set size [expr {$edge in {south notch_south} ? {0.3 1.0} : {1.0 0.3}}]
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    }
+}
+
+place_row [ports_of {tx_in_i* tx_in_q* tx_in_valid}] $along_layer west \
+    [expr {$lower_y + $table_height + $pin_edge_halo}] [expr {$upper_y - $pin_edge_halo}] $pin_pitch $pitch_y
+place_row [ports_of {tx_out_i*}] $across_layer notch_south \
+    [expr {$notch_x + $margin_x}] [expr {$notch_x + 200.0}] $pin_pitch $pitch_x
+place_row [ports_of {tx_out_q* tx_out_valid}] $along_layer notch_west \
+    [expr {$notch_y + $margin_y}] [expr {min($notch_y + 200.0, $bottom_y - $side_halo)}] $pin_pitch $pitch_y
+
+# The packet unit lies north-west of the south edge, so its ports take the west
+# end. rsp_ready comes first: it enables the response registers and the queue
+# without a register between, the one port path that holds logic.
+set south [ports_of {rsp_ready cfg_valid cfg_data* cfg_ready rsp_valid rsp_data* fb_i* fb_q* fb_valid
+    fb_clk fb_rst_n clk rst_n test_mode scan_en scan_in* scan_out*}]
+place_row $south $across_layer south [expr {$notch_x + $margin_x}] [expr {$width - $margin_x}] $pin_pitch $pitch_x
+
+set loose [lmap bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue
+    $bterm getName
+}]
+if {[llength $loose]} { fail "ports without a place: $loose" }
+
+# TIE CELLS
+foreach tie $tie_cells {
+    lassign [split $tie /] cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 2 $library/$cell/$port
+}
+
+# SCAN FLOPS
+# Each flop is rebuilt under its own name as its scan twin now, before the grid
+# exists; the twin has two more pins, so the master cannot simply be swapped.
+# The scan data pins are stitched by location after placement.
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![plain_flop $master]} continue
+    set twin [$db findMaster [regsub {^sg13g2_d} [$master getName] sg13g2_sd]]
+    if {$twin eq "NULL"} { fail "[$inst getName]: [$master getName] has no scan twin" }
+    set name [$inst getName]
+    set links {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { lappend links [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $links { [$inst findITerm $pin] connect $net }
+    [$inst findITerm SCE] connect $scan_enable
+    incr swapped
+}
+puts "scan: $swapped flops swapped"
+
+# INDEX REGISTERS
+# Placement alone pulls the magnitude register to table 0, the one SRAM that it
+# addresses directly. The region holds it and the index delay line in the
+# channel, midway between the four address pin groups. It is filled after the
+# scan swap, which makes the flops anew.
+lassign $index_region region_width region_height
+set address_xs {}
+foreach name $tables {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {![string match {A_ADDR*} [[$iterm getMTerm] getName]]} continue
+        lassign [lindex [$iterm getGeometries] 0] layer pin
+        lappend address_xs [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    }
+}
+set centre_x [expr {[tcl::mathop::+ {*}$address_xs] / [llength $address_xs]}]
+set centre_y [expr {($lower_y + $table_height + $upper_y) / 2.0}]
+set region [odb::dbRegion_create $block index_registers]
+odb::dbBox_create $region [dbu [expr {$centre_x - $region_width / 2}]] [dbu [expr {$centre_y - $region_height / 2}]] \
+    [dbu [expr {$centre_x + $region_width / 2}]] [dbu [expr {$centre_y + $region_height / 2}]]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region index_registers]
+foreach inst [$block getInsts] {
+    if {[matches $index_registers [$inst getName]]} { $group addInst $inst }
+}
+if {[llength [$group getInsts]] < 9} { fail "index registers: [llength [$group getInsts]] match $index_registers" }
+puts "regions: index_registers holds [llength [$group getInsts]] registers"
+
+# READ REGISTERS
+# A flop that an SRAM output drives directly is set in the first free row in
+# front of that pin, outside the pin-edge halo, and held there through
+# placement. Timing-driven placement would otherwise pull some of them hundreds
+# of microns towards the multipliers.
+set rows_by_y {}
+foreach row [$block getRows] {
+    dict lappend rows_by_y [[$row getBBox] yMin] $row
+}
+set taken {}
+set held 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    set macro [$driver getInst]
+    if {![[$macro getMaster] isBlock]} continue
+    lassign [lindex [$driver getGeometries] 0] layer pin
+    set box [$macro getBBox]
+    set cell_width [[$inst getMaster] getWidth]
+    set x [expr {([$pin xMin] + [$pin xMax] - $cell_width) / 2}]
+    set x [expr {[dbu $margin_x] + (($x - [dbu $margin_x]) / [dbu $site_width]) * [dbu $site_width]}]
+    set step [dbu $row_height]
+    if {[$macro getOrient] in {MX R180}} {
+        set y [expr {[$box yMax] + [dbu $pin_edge_halo]}]
+        set y [expr {[dbu $margin_y] + (($y - [dbu $margin_y] + $step - 1) / $step) * $step}]
+    } else {
+        set y [expr {[$box yMin] - [dbu $pin_edge_halo] - $step}]
+        set y [expr {[dbu $margin_y] + (($y - [dbu $margin_y]) / $step) * $step}]
+        set step [expr {-$step}]
+    }
+    while {1} {
+        set free 1
+        if {[dict exists $taken $y]} {
+            foreach span [dict get $taken $y] {
+                lassign $span x0 x1
+                if {$x < $x1 && $x0 < $x + $cell_width} { set free 0; break }
+            }
+        }
+        if {$free} break
+        incr y $step
+    }
+    dict lappend taken $y [list $x [expr {$x + $cell_width}]]
+    $inst setOrient [[lindex [dict get $rows_by_y $y] 0] getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr held
+}
+puts "read registers: $held held in front of their SRAM pins"
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+check_macros
+check_supplies
+check_endpoints 1
+save_stage floorplan

@@ -1,0 +1,79 @@
+# ALL STAGES
+set threads 8                               ;# pinned by the make include
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set table_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set capture_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set corner slow_1p08V_125C
+set derate 0.05
+set min_signal_layer Metal2                 ;# Metal1 holds rails and cell pins
+set max_signal_layer Metal5
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set buffer_cells sg13g2_buf_*
+
+# FLOORPLAN
+set utilization 0.52                        ;# cells with scan flops plus macros, over the L-shaped core
+set aspect_ratio 0.6184                     ;# bounding box height over width
+set notch_width_share [expr {1.0 / 3}]
+set notch_height_share 0.4
+set site_width 0.48
+set row_height 3.78
+set core_margin {10.08 11.34}               ;# x and y, whole sites and rows
+set table_channel 200.0
+set capture_channel 100.0
+set table_gap 60.0                          ;# between the columns of each block, a routing channel
+set capture_gap 40.0
+set east_strip 20.0                         ;# least room between the capture block and the notch
+set pin_edge_halo 10.0
+set side_halo 5.0
+set output_capture_instances {*u_capture.g_ram?0?.* *u_capture.g_ram?1?.*}
+set index_registers {*u_envelope.magnitude?*_DFF* *u_envelope.delayed_index?*_DFF*}
+set index_region {40.0 60.0}                ;# width and height, midway between the address pin groups
+set index_reach 420.0                       ;# from each magnitude flop to each address pin group
+set read_reach 100.0                        ;# from each read register to its DOUT pin
+set track_pitch {0.48 0.42}                 ;# the cells' grid, Metal1 to Metal5
+set pin_layers {Metal2 Metal3}              ;# on horizontal and on vertical edges
+set pin_pitch 6.0
+set tie_cells {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+
+# POWER GRID
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 40.0
+set macro_strap_offset 10.0                 ;# lands one VDD strap on each macro's VDD! stubs
+set macro_strap_spacing 2.0
+set chip_strap_pitch 200.0                  ;# TopMetal2 of the chip, one VDD and one VSS strap a pitch
+set chip_strap_offset 100.0
+set chip_strap_spacing 10.0
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 2                            ;# settles the packet queue beside the capture block
+set port_buffer sg13g2_buf_4                ;# port nets run up to a millimetre
+set scan_chains {clk 8 fb_clk 1}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_band 40.0                          ;# height of the bands that the chains walk
+set spare_pitch 140.0                       ;# 100 um times the square root of two
+set spare_reach 100.0
+set spare_slack 5.0                         ;# legalization moves a group by up to this much
+set spare_small {sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_1 1}
+set spare_rounding {sg13g2_xor2_1 10 sg13g2_and2_1 10 sg13g2_nand2_1 6 sg13g2_or2_1 10 sg13g2_nor2_1 6
+    sg13g2_inv_1 2 sg13g2_dlygate4sd1_1 2}
+set spare_saturation {sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 2 sg13g2_and2_1 3 sg13g2_or2_1 3 sg13g2_nand2_1 2
+    sg13g2_nor2_1 2 sg13g2_inv_1 2}
+set spare_tie sg13g2_tielo/L_LO
+set spare_tie_fanout 8
+set magnitude_register {*u_envelope.magnitude?*_DFF*}
+set saturation_logic {*u_summer.result_*_DFF*}
+set status_register {*u_packet.queue?*_DFF*}   ;# the response queue that takes the status words
+set rounding_reach 50.0                     ;# from the magnitude register
+set saturation_reach 100.0                  ;# from the saturation registers of the summer
+set spare_share {0.015 0.025}               ;# of the cell area
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set setup_goal -0.43                        ;# 5% of the period, at the slow corner before the tree
+set placed_utilization_limit 0.60

@@ -1,0 +1,282 @@
+Runs
+====
+
+Placement runs at the slow corner (1.08 V, 125 C) with the 5% derates and the
+uncertainty of the functional constraints, before any clock tree. Overflow
+counts the tracks over the adjusted capacity of global routing. The records
+"First placement of the synthesized netlist", "Placement regions" and
+"Placement order and the packet queue" give the causes and the paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - netlist cells
+     - stage reached
+     - worst setup (ns)
+     - total setup (ns)
+     - worst hold, ideal clocks (ns)
+     - overflow (tracks)
+     - DRC
+     - standard-cell area (mm2)
+   * - place-01
+     - first placement, plan as drawn
+     - 29,240
+     - placement
+     - -0.457
+     - -1.44
+     - not recorded
+     - 320
+     - not run
+     - not recorded
+   * - place-02
+     - registers of multipliers and summer held in the leg
+     - 29,240
+     - placement
+     - -0.919
+     - -38.35
+     - not recorded
+     - 19,655
+     - not run
+     - not recorded
+   * - place-03
+     - the same with the gates in front of them
+     - 29,240
+     - placement
+     - -2.368
+     - -106.09
+     - not recorded
+     - 1,383
+     - not run
+     - not recorded
+   * - place-04
+     - table gap 60 um, capture gap 40 um
+     - 29,240
+     - placement
+     - -0.432
+     - -4.00
+     - not recorded
+     - 1,989
+     - not run
+     - not recorded
+   * - place-05
+     - capture unit held in the capture channel
+     - 29,240
+     - placement
+     - -1.979
+     - -147.24
+     - not recorded
+     - 28,184
+     - not run
+     - not recorded
+   * - place-06
+     - whole sample path held in channel and leg
+     - 29,194
+     - placement
+     - -1.023
+     - -31.45
+     - not recorded
+     - 33,903
+     - not run
+     - not recorded
+   * - place-07
+     - final flow, seed 1
+     - 29,194
+     - placement
+     - -1.170
+     - -19.10
+     - -0.127
+     - 953
+     - not run
+     - 0.522
+   * - place-08
+     - final flow, seed 2 (used)
+     - 29,194
+     - placement
+     - -0.146
+     - -1.21
+     - -0.035
+     - 15
+     - not run
+     - 0.522
+   * - place-09
+     - final flow, seed 3
+     - 29,194
+     - placement
+     - -0.085
+     - -0.22
+     - +0.023
+     - 7
+     - not run
+     - 0.522
+   * - place-10
+     - final flow, seed 4
+     - 29,194
+     - placement
+     - +0.015
+     - 0.00
+     - -0.189
+     - 3
+     - not run
+     - 0.523
+   * - place-11
+     - no second placement, seed 1
+     - 29,194
+     - placement
+     - -0.461
+     - -22.86
+     - -0.282
+     - 297
+     - not run
+     - 0.523
+   * - place-12
+     - no second placement, seed 2
+     - 29,194
+     - placement
+     - -0.161
+     - -0.45
+     - -0.092
+     - 3
+     - not run
+     - 0.522
+   * - place-13
+     - no second placement, seed 3
+     - 29,194
+     - placement
+     - -0.538
+     - -3.99
+     - -0.069
+     - 2
+     - not run
+     - 0.523
+   * - place-14
+     - no second placement, seed 4
+     - 29,194
+     - placement
+     - -0.246
+     - -0.58
+     - -0.147
+     - 0
+     - not run
+     - 0.522
+   * - place-15
+     - no index register region, seed 1
+     - 29,194
+     - placement
+     - -0.324
+     - -3.16
+     - -0.629
+     - 2,323
+     - not run
+     - 0.523
+   * - place-16
+     - no index register region, seed 2
+     - 29,194
+     - placement
+     - -1.248
+     - -17.77
+     - -0.448
+     - 2,296
+     - not run
+     - 0.524
+   * - place-17
+     - no index register region, seed 3
+     - 29,194
+     - placement
+     - -0.195
+     - -1.89
+     - -0.350
+     - 6
+     - not run
+     - 0.522
+   * - place-18
+     - no index register region, seed 4
+     - 29,194
+     - placement
+     - -0.911
+     - -9.10
+     - -0.510
+     - 1,424
+     - not run
+     - 0.524
+   * - place-19
+     - read registers not held, seed 1
+     - 29,194
+     - placement
+     - -0.347
+     - -2.52
+     - -0.560
+     - 1,897
+     - not run
+     - 0.524
+   * - place-20
+     - read registers not held, seed 2
+     - 29,194
+     - placement
+     - -2.177
+     - -3.22
+     - -0.369
+     - 1,911
+     - not run
+     - 0.524
+   * - place-21
+     - read registers not held, seed 3
+     - 29,194
+     - placement
+     - -0.282
+     - -0.38
+     - -0.436
+     - 1,141
+     - not run
+     - 0.523
+   * - place-22
+     - read registers not held, seed 4
+     - 29,194
+     - placement
+     - -1.590
+     - -9.90
+     - -0.189
+     - 1,722
+     - not run
+     - 0.524
+   * - place-23
+     - table and capture gaps 20 um, seed 1
+     - 29,194
+     - placement
+     - -1.842
+     - -191.31
+     - -0.266
+     - 667
+     - not run
+     - 0.522
+   * - place-24
+     - table and capture gaps 20 um, seed 2
+     - 29,194
+     - placement
+     - -0.582
+     - -3.69
+     - -0.024
+     - 347
+     - not run
+     - 0.521
+   * - place-25
+     - table and capture gaps 20 um, seed 3
+     - 29,194
+     - placement
+     - -0.588
+     - -1.96
+     - -0.232
+     - 11
+     - not run
+     - 0.522
+   * - place-26
+     - table and capture gaps 20 um, seed 4
+     - 29,194
+     - placement
+     - -0.515
+     - -3.00
+     - -0.115
+     - 836
+     - not run
+     - 0.521

@@ -1,0 +1,216 @@
+source flow/settings.tcl
+set def $::env(DEF)
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_views/lef/$table_master.lef
+read_lef $sram_views/lef/$capture_master.lef
+read_def $def
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+
+set faults {}
+set passed 0
+proc judge {name ok detail} {
+    global faults passed
+    if {$ok} {
+        incr passed
+        puts "pass  $name: $detail"
+    } else {
+        lappend faults $name
+        puts "FAIL  $name: $detail"
+    }
+}
+
+proc um {value} { expr {$value / double($::units)} }
+proc plain {name} { string map {\\ ""} $name }
+proc area {inst} { expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]} }
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc centroid {insts} {
+    set xs 0.0
+    set ys 0.0
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set count [expr {max(1, [llength $insts])}]
+    list [expr {$xs / $count}] [expr {$ys / $count}]
+}
+proc through_buffers {net} {
+    for {set depth 0} {$depth < 400} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set bterms [$net getBTerms]
+            return [expr {[llength $bterms] ? "port:[[lindex $bterms 0] getName]" : ""}]
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        set inputs [lmap term [$source getITerms] { if {![$term isInputSignal]} continue; set term }]
+        if {[$master findMTerm GCLK] ne "NULL"} {
+            set net [[$source findITerm CLK] getNet]
+        } elseif {[llength $inputs] == 1 && [$master findMTerm CLK] eq "NULL"} {
+            set net [[lindex $inputs 0] getNet]
+        } else {
+            return $source
+        }
+    }
+    return ""
+}
+
+# GROUPS
+# The flow names each spare cell after its group: spare_<n>_<cell>_<i> for the
+# small groups, spare_rounding_* and spare_saturation_* for the large ones.
+set groups {}
+set cell_area 0.0
+set spare_area 0.0
+set logic {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[regexp {^spare_([a-z]+|\d+)_} [$inst getName] -> group]} {
+        dict lappend groups $group $inst
+        set spare_area [expr {$spare_area + [area $inst]}]
+    } else {
+        lappend logic $inst
+        set cell_area [expr {$cell_area + [area $inst]}]
+    }
+}
+lassign $spare_share least most
+set share [expr {$spare_area / max($cell_area, 1.0)}]
+judge area_share [expr {$share >= $least && $share <= $most}] \
+    [format "%.0f um2 of spares, %.2f%% of %.0f um2 of cells, planned %.1f%% to %.1f%%" $spare_area [expr {100.0 * $share}] \
+        $cell_area [expr {100.0 * $least}] [expr {100.0 * $most}]]
+
+proc mix_of {insts} {
+    set mix {}
+    foreach inst $insts { dict incr mix [[$inst getMaster] getName] }
+    return $mix
+}
+proc count_of {mix cells} {
+    set total 0
+    foreach cell $cells { if {[dict exists $mix $cell]} { incr total [dict get $mix $cell] } }
+    return $total
+}
+
+# SMALL GROUPS
+set small [dict filter $groups key {[0-9]*}]
+set wrong {}
+dict for {group insts} $small {
+    set mix [mix_of $insts]
+    foreach {cell count} $spare_small {
+        if {[count_of $mix $cell] != $count} { lappend wrong "group $group has [count_of $mix $cell] $cell" }
+    }
+}
+set planned [join [lmap {cell count} $spare_small {string cat "$count " [regsub {^sg13g2_} $cell ""]}] {, }]
+judge small_groups [expr {[dict size $small] > 0 && ![llength $wrong]}] \
+    "[dict size $small] groups of $planned, [llength $wrong] faults [lrange $wrong 0 4]"
+
+# REACH
+# Every cell lies within the reach of a small group, measured from the middle
+# of the group.
+set centres [lmap {group insts} $small { centroid $insts }]
+set worst 0.0
+set worst_cell ""
+foreach inst $logic {
+    lassign [centre $inst] x y
+    set gap inf
+    foreach point $centres {
+        lassign $point gx gy
+        if {abs($gx - $x) > $gap || abs($gy - $y) > $gap} continue
+        set gap [expr {min($gap, hypot($gx - $x, $gy - $y))}]
+    }
+    if {$gap > $worst} {
+        set worst $gap
+        set worst_cell [plain [$inst getName]]
+    }
+}
+judge reach [expr {[llength $centres] && $worst <= $spare_reach}] \
+    [format "farthest cell %.1f um from a group (%s), limit %.0f um" $worst $worst_cell $spare_reach]
+
+# ROUNDING AND SATURATION GROUPS
+proc registers_of {patterns} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        set name [plain [$inst getName]]
+        set hit 0
+        foreach pattern $patterns { if {[string match $pattern $name]} { set hit 1 } }
+        if {!$hit} continue
+        set inst
+    }
+}
+set rounding [expr {[dict exists $groups rounding] ? [dict get $groups rounding] : {}}]
+set mix [mix_of $rounding]
+set magnitude [registers_of $magnitude_register]
+lassign [centroid $rounding] rx ry
+lassign [centroid $magnitude] mx my
+set gap [expr {hypot($rx - $mx, $ry - $my)}]
+set counts [list [count_of $mix sg13g2_xor2_1] [count_of $mix {sg13g2_and2_1 sg13g2_nand2_1}] \
+    [count_of $mix {sg13g2_or2_1 sg13g2_nor2_1}] [count_of $mix {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]]
+lassign $counts xor and or delay
+judge rounding_group [expr {[llength $magnitude] && $xor >= 10 && $and >= 10 && $or >= 10 && $delay >= 2
+    && $gap <= $rounding_reach}] \
+    [format "%d XOR2, %d AND2 or NAND2, %d OR2 or NOR2, %d delay cells, %.0f um from the magnitude register, limit %.0f um" \
+        $xor $and $or $delay $gap $rounding_reach]
+
+set saturation [expr {[dict exists $groups saturation] ? [dict get $groups saturation] : {}}]
+set mix [mix_of $saturation]
+set summer [registers_of $saturation_logic]
+set status [registers_of $status_register]
+lassign [centroid $saturation] sx sy
+lassign [centroid $summer] ux uy
+lassign [centroid $status] qx qy
+set gap [expr {hypot($sx - $ux, $sy - $uy)}]
+set flops [count_of $mix {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}]
+set muxes [count_of $mix {sg13g2_mux2_1 sg13g2_mux2_2}]
+set ands [count_of $mix {sg13g2_and2_1 sg13g2_and2_2}]
+set ors [count_of $mix {sg13g2_or2_1 sg13g2_or2_2}]
+judge saturation_group [expr {[llength $summer] && $flops >= 2 && $muxes >= 1 && $ands >= 1 && $ors >= 1
+    && $gap <= $saturation_reach}] \
+    [format "%d scan flops, %d MUX2, %d AND2, %d OR2, %.0f um from the saturation registers (limit %.0f um)" \
+        $flops $muxes $ands $ors $gap $saturation_reach]
+puts [format "note  the saturation group lies %.0f um from the status register" [expr {hypot($sx - $qx, $sy - $qy)}]]
+
+# CONNECTIONS
+# Spare flops clock on clk, reset with the core and sit on a chain; the inputs
+# of spare gates are tied.
+set resets {}
+foreach inst $logic {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[through_buffers [[$inst findITerm CLK] getNet]] ne "port:clk"} continue
+    set source [through_buffers [[$inst findITerm RESET_B] getNet]]
+    if {$source ne "" && ![string match port:* $source]} { dict incr resets [$source getName] }
+}
+set core_reset [lindex [lsort -integer -decreasing -stride 2 -index 1 $resets] 0]
+set loose {}
+set spare_flops 0
+dict for {group insts} $groups {
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set name [plain [$inst getName]]
+        if {[$master findMTerm SCD] ne "NULL"} {
+            incr spare_flops
+            set reset [through_buffers [[$inst findITerm RESET_B] getNet]]
+            if {[through_buffers [[$inst findITerm CLK] getNet]] ne "port:clk"} { lappend loose "$name clock" }
+            if {$reset eq "" || [string match port:* $reset] || [$reset getName] ne $core_reset} { lappend loose "$name reset" }
+            if {[through_buffers [[$inst findITerm SCE] getNet]] ne "port:$scan_enable_port"} { lappend loose "$name enable" }
+            if {[through_buffers [[$inst findITerm SCD] getNet]] eq ""} { lappend loose "$name off the chains" }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set source [through_buffers [$iterm getNet]]
+            if {$source eq "" || [string match port:* $source] || [[$source getMaster] findMTerm L_LO] eq "NULL"
+                && [[$source getMaster] findMTerm L_HI] eq "NULL"} {
+                lappend loose "$name/[[$iterm getMTerm] getName] not tied"
+            }
+        }
+    }
+}
+judge connections [expr {$spare_flops > 0 && ![llength $loose]}] \
+    "$spare_flops spare flops on clk and [plain $core_reset], [llength $loose] faults [lrange $loose 0 4]"
+
+puts "$passed passed, [llength $faults] failed"
+exit [expr {[llength $faults] ? 1 : 0}]
