@@ -318,7 +318,9 @@ commands always start captures at least 16 cycles apart.
 
 While the feedback domain is in reset (``fb_rst_n`` low, or its release not
 yet seen in the core domain), ARM_CAPTURE starts neither capture and answers
-with status 4.
+with status 4. The release is seen within 8 ``clk`` cycles after ``fb_rst_n``
+rises, so an ARM_CAPTURE whose header is transferred later than that starts
+its captures.
 
 Captures
 ~~~~~~~~
@@ -333,7 +335,7 @@ response header.
 * The feedback capture stores the next 2,048 valid feedback samples, the
   first being the first valid sample that the feedback input register takes
   at the third or fourth rising edge of ``fb_clk`` after edge ``S``, or at a
-  later edge. Which of the two edges starts it depends on the synchronizer
+  later edge. Edges are counted strictly after ``S``. Which of the two edges starts it depends on the synchronizer
   and is not specified further, so the feedback capture's start is known to
   within one sample.
 * The feedback samples cross into the core domain through an 8-entry FIFO.
@@ -369,7 +371,8 @@ Each buffer has its own state:
      - the feedback domain was reset while the buffer was filling
 
 A feedback buffer goes from FILLING to ABORTED when ``fb_rst_n`` is asserted
-and the core domain sees it. The output buffer is not affected by
+and the core domain sees it. Its count then holds the samples stored before
+the abort, and its contents can't be read. The output buffer is not affected by
 ``fb_rst_n``. A buffer stays FILLING until it is full, armed again or reset,
 so a feedback capture whose clock has stopped stays FILLING while the output
 buffer becomes DONE and can be read.
@@ -382,6 +385,8 @@ READ_CAPTURE returns ``count`` samples of one buffer starting at sample
 Q in bits 15:0.
 
 * A count of 0, or ``start + count`` over 2,048, gives status 2 and no data.
+  The range is checked first, so a bad range gives status 2 whatever the
+  buffer's state.
 * A buffer that is not DONE gives status 3 and no data.
 * Otherwise the header (status 0, count in bits 11:0) is followed by the
   samples in order.
