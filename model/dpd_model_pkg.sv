@@ -1,0 +1,277 @@
+// Bit-exact reference model of the DPD sample path and packet unit.
+package dpd_model_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // SIZES
+  localparam int NUM_TERMS = 4;
+  localparam int TABLE_ENTRIES = 256;
+  localparam int CAPTURE_SAMPLES = 2048;
+  localparam int LATENCY_CYCLES = 17;
+  localparam int RELOAD_MARGIN_CYCLES = 76;
+
+  // OPCODES
+  localparam bit [3:0] OP_WRITE_TABLE = 4'h1;
+  localparam bit [3:0] OP_SWAP = 4'h2;
+  localparam bit [3:0] OP_ARM_CAPTURE = 4'h3;
+  localparam bit [3:0] OP_READ_CAPTURE = 4'h4;
+  localparam bit [3:0] OP_READ_STATUS = 4'h5;
+
+  // RESPONSE STATUS
+  localparam int STATUS_DONE = 0;
+  localparam int STATUS_UNKNOWN_OPCODE = 1;
+  localparam int STATUS_OUT_OF_RANGE = 2;
+  localparam int STATUS_NOT_READY = 3;
+  localparam int STATUS_FB_IN_RESET = 4;
+
+  // BUFFER STATES
+  localparam int BUFFER_IDLE = 0;
+  localparam int BUFFER_FILLING = 1;
+  localparam int BUFFER_DONE = 2;
+  localparam int BUFFER_ABORTED = 3;
+
+  localparam int BUFFER_OUTPUT = 0;
+  localparam int BUFFER_FEEDBACK = 1;
+
+  // ARITHMETIC
+  function automatic longint unsigned isqrt(longint unsigned value);
+    longint unsigned root = 0;
+    longint unsigned bit_value = 64'd1 << 62;
+    while (bit_value > value)
+      bit_value = bit_value >> 2;
+    while (bit_value != 0) begin
+      if (value >= root + bit_value) begin
+        value = value - (root + bit_value);
+        root = (root >> 1) + bit_value;
+      end else begin
+        root = root >> 1;
+      end
+      bit_value = bit_value >> 2;
+    end
+    return root;
+  endfunction
+
+  function automatic int magnitude(int sample_i, int sample_q);
+    longint unsigned power;
+    longint unsigned scaled;
+    power = longint'(sample_i) * longint'(sample_i) + longint'(sample_q) * longint'(sample_q);
+    scaled = isqrt(power) / 64;
+    return (scaled > 511) ? 511 : int'(scaled);
+  endfunction
+
+  function automatic int table_index(int mag, bit revision_b);
+    int index;
+    index = mag >> 1;
+    if (revision_b)
+      index = index + (mag & 1);
+    return (index > 255) ? 255 : index;
+  endfunction
+
+  function automatic int clamp16(longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return int'(value);
+  endfunction
+
+  function automatic int sign14(int value);
+    return (value & 14'h2000) ? (value & 14'h3fff) - 16384 : (value & 14'h3fff);
+  endfunction
+
+  function automatic int sign16(int value);
+    return (value & 16'h8000) ? (value & 16'hffff) - 65536 : (value & 16'hffff);
+  endfunction
+
+  // PACKET WORDS
+  function automatic bit [31:0] write_table_header(int table_number, int start, int count);
+    bit [31:0] word;
+    word = {OP_WRITE_TABLE, 28'd0};
+    word[27:25] = 3'(table_number);
+    word[23:16] = 8'(start);
+    word[10:0] = 11'(count);
+    return word;
+  endfunction
+
+  function automatic bit [31:0] read_capture_header(int buffer, int start, int count);
+    bit [31:0] word;
+    word = {OP_READ_CAPTURE, 28'd0};
+    word[27] = 1'(buffer);
+    word[26:16] = 11'(start);
+    word[11:0] = 12'(count);
+    return word;
+  endfunction
+
+  function automatic bit [31:0] plain_header(bit [3:0] opcode);
+    return {opcode, 28'd0};
+  endfunction
+
+  function automatic bit [31:0] gain_word(int gain_i, int gain_q);
+    return {4'd0, 14'(gain_q), 14'(gain_i)};
+  endfunction
+
+  function automatic bit [31:0] sample_word(int sample_i, int sample_q);
+    return {16'(sample_i), 16'(sample_q)};
+  endfunction
+
+  function automatic int write_table_status(bit [31:0] header);
+    int table_number;
+    int start;
+    int count;
+    table_number = int'(header[27:25]);
+    start = int'(header[23:16]);
+    count = int'(header[10:0]);
+    if (count == 0)
+      return STATUS_OUT_OF_RANGE;
+    if (table_number * TABLE_ENTRIES + start + count > TABLE_ENTRIES * NUM_TERMS)
+      return STATUS_OUT_OF_RANGE;
+    return STATUS_DONE;
+  endfunction
+
+  // Status and data-word count of a READ_CAPTURE for a given buffer state.
+  function automatic int read_capture_status(bit [31:0] header, int buffer_state);
+    int start;
+    int count;
+    start = int'(header[26:16]);
+    count = int'(header[11:0]);
+    if (count == 0 || start + count > CAPTURE_SAMPLES)
+      return STATUS_OUT_OF_RANGE;
+    if (buffer_state != BUFFER_DONE)
+      return STATUS_NOT_READY;
+    return STATUS_DONE;
+  endfunction
+
+  function automatic bit known_opcode(bit [3:0] opcode);
+    return opcode >= OP_WRITE_TABLE && opcode <= OP_READ_STATUS;
+  endfunction
+
+  // STATUS WORDS
+  typedef struct {
+    int bank;
+    int bypass;
+    int output_state;
+    int feedback_state;
+    int overflow;
+    int saturation;
+    int feedback_in_reset;
+    int num_terms;
+    int output_count;
+    int feedback_count;
+    int unused_bits;
+    bit [31:0] start_count;
+  } status_t;
+
+  function automatic status_t decode_status(bit [31:0] word0, bit [31:0] word1, bit [31:0] word2);
+    status_t status;
+    status.bank = int'(word0[0]);
+    status.bypass = int'(word0[1]);
+    status.output_state = int'(word0[3:2]);
+    status.feedback_state = int'(word0[5:4]);
+    status.overflow = int'(word0[6]);
+    status.saturation = int'(word0[7]);
+    status.feedback_in_reset = int'(word0[8]);
+    status.num_terms = int'(word0[18:16]);
+    status.output_count = int'(word1[11:0]);
+    status.feedback_count = int'(word1[27:16]);
+    status.unused_bits = int'(word0[31:19]) | int'(word0[15:9]) | int'(word1[31:28]) | int'(word1[15:12]);
+    status.start_count = word2;
+    return status;
+  endfunction
+
+  // SAMPLE PATH
+  typedef struct {
+    int sample_i;
+    int sample_q;
+    bit saturated;
+  } result_t;
+
+  class dpd_model;
+    bit revision_b;
+    int gain_i[2][NUM_TERMS][TABLE_ENTRIES];
+    int gain_q[2][NUM_TERMS][TABLE_ENTRIES];
+    bit trusted[2][NUM_TERMS][TABLE_ENTRIES];
+    bit bank;
+    bit bypass;
+
+    function new(bit revision_b = 0);
+      this.revision_b = revision_b;
+      for (int b = 0; b < 2; b++)
+        for (int k = 0; k < NUM_TERMS; k++)
+          for (int e = 0; e < TABLE_ENTRIES; e++)
+            trusted[b][k][e] = 0;
+      reset();
+    endfunction
+
+    // Table contents survive rst_n but are not trusted afterwards.
+    function void reset();
+      bank = 0;
+      bypass = 1;
+      for (int b = 0; b < 2; b++)
+        for (int k = 0; k < NUM_TERMS; k++)
+          for (int e = 0; e < TABLE_ENTRIES; e++)
+            trusted[b][k][e] = 0;
+    endfunction
+
+    function int index_of(int sample_i, int sample_q);
+      return table_index(magnitude(sample_i, sample_q), revision_b);
+    endfunction
+
+    // Entry number counts across tables, table * 256 + entry.
+    function void write_entry(bit to_bank, int flat_entry, bit [31:0] word);
+      int table_number;
+      int entry;
+      table_number = flat_entry / TABLE_ENTRIES;
+      entry = flat_entry % TABLE_ENTRIES;
+      gain_i[to_bank][table_number][entry] = sign14(int'(word[13:0]));
+      gain_q[to_bank][table_number][entry] = sign14(int'(word[27:14]));
+      trusted[to_bank][table_number][entry] = 1;
+    endfunction
+
+    function void swap();
+      bank = !bank;
+      bypass = 0;
+    endfunction
+
+    // y[n] from x[n], x[n-1], x[n-2], with the bank and bypass given.
+    function result_t compute(int xi[3], int xq[3], bit use_bypass, bit use_bank, output bit is_trusted);
+      result_t result;
+      longint sum_i;
+      longint sum_q;
+      int sample_k;
+      int index_k;
+      int gi;
+      int gq;
+      is_trusted = 1;
+      result.saturated = 0;
+      if (use_bypass) begin
+        result.sample_i = xi[0];
+        result.sample_q = xq[0];
+        return result;
+      end
+      sum_i = 0;
+      sum_q = 0;
+      for (int k = 0; k < NUM_TERMS; k++) begin
+        if (k == NUM_TERMS - 1) begin
+          sample_k = 0;
+          index_k = index_of(xi[1], xq[1]);
+        end else begin
+          sample_k = k;
+          index_k = index_of(xi[k], xq[k]);
+        end
+        gi = gain_i[use_bank][k][index_k];
+        gq = gain_q[use_bank][k][index_k];
+        if (!trusted[use_bank][k][index_k])
+          is_trusted = 0;
+        sum_i += longint'(xi[sample_k]) * gi - longint'(xq[sample_k]) * gq;
+        sum_q += longint'(xi[sample_k]) * gq + longint'(xq[sample_k]) * gi;
+      end
+      sum_i = (sum_i + 2048) >>> 12;
+      sum_q = (sum_q + 2048) >>> 12;
+      result.sample_i = clamp16(sum_i);
+      result.sample_q = clamp16(sum_q);
+      result.saturated = (result.sample_i != sum_i) || (result.sample_q != sum_q);
+      return result;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,2017 @@
+// Self-checking top-level testbench of the DPD block.
+`timescale 1ns/1ps
+
+import dpd_model_pkg::*;
+
+// Pin values sampled at the last edge, and the values to drive next.
+class dpd_pins;
+  logic rst_n;
+  logic fb_rst_n;
+  logic [15:0] tx_in_i;
+  logic [15:0] tx_in_q;
+  logic tx_in_valid;
+  logic [15:0] tx_out_i;
+  logic [15:0] tx_out_q;
+  logic tx_out_valid;
+  logic [15:0] fb_i;
+  logic [15:0] fb_q;
+  logic fb_valid;
+  logic [31:0] cfg_data;
+  logic cfg_valid;
+  logic cfg_ready;
+  logic [31:0] rsp_data;
+  logic rsp_valid;
+  logic rsp_ready;
+endclass
+
+// COMMAND RECORDS
+class command_record;
+  int seq;
+  bit [31:0] header;
+  bit [3:0] opcode;
+  int header_edge = -1;
+  int last_edge = -1;
+  int response_edge = -1;
+  int status = -1;
+  int count = -1;
+  bit [31:0] data[$];
+  bit done;
+  bit lost;
+  bit committed;
+  int flat_start;
+  int tag;                             // the test's own use
+  bit [31:0] gains[$];
+endclass
+
+class cfg_word;
+  bit [31:0] word;
+  int index;
+  int last_index;
+  command_record record;
+endclass
+
+// The bench lives in a class so that Verilator keeps each procedure as one
+// function instead of inlining it at every call.
+class dpd_bench;
+  localparam int LOG_SIZE = 1 << 17;
+  localparam int LOG_MASK = LOG_SIZE - 1;
+  localparam int ERROR_PRINT_LIMIT = 25;
+  localparam int RESPONSE_LIMIT_CYCLES = 20000;
+  localparam int RELOAD_LIMIT_CYCLES = 256 * NUM_TERMS + RELOAD_MARGIN_CYCLES;
+  localparam int MIN_RESET_CYCLES = 8;
+
+  dpd_pins pins;
+  event reset_event;
+  event fb_edge_done;
+
+  // PLUSARGS
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real clk_period_ns = 8.695;
+  real fb_ppm = 0.0;
+  real fb_speed = 1.0;                 // feedback clock rate over nominal
+  real fb_phase_ns = 0.0;
+  bit fb_stopped = 0;
+
+  function new();
+    pins = new();
+    pins.rst_n = 1;
+    pins.fb_rst_n = 1;
+  endfunction
+
+  // RESULTS
+  int errors = 0;
+  bit finished = 0;
+  int checked_samples = 0;
+  int untrusted_samples = 0;
+  int saturated_high = 0;
+  int saturated_low = 0;
+  int swaps_seen = 0;
+
+  function void fail(string message);
+    if (finished)
+      return;
+    errors++;
+    if (errors <= ERROR_PRINT_LIMIT)
+      $display("ERROR %0.1f ns cycle %0d [%s]: %s", $realtime, cycle, test_name, message);
+  endfunction
+
+  task finish_run();
+    if (finished)
+      return;
+    $display("SUMMARY test=%s seed=%0d cycles=%0d samples_checked=%0d untrusted=%0d errors=%0d",
+             test_name, seed, cycle, checked_samples, untrusted_samples, errors);
+    finished = 1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task fatal(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // RANDOM STREAMS
+  bit [31:0] random_sample;
+  bit [31:0] random_cfg;
+  bit [31:0] random_rsp;
+  bit [31:0] random_fb;
+  bit [31:0] random_test;
+
+  function bit [31:0] xorshift(inout bit [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function int pick(inout bit [31:0] state, input int low, input int high);
+    bit [31:0] value;
+    value = xorshift(state);
+    return low + int'(value % 32'(high - low + 1));
+  endfunction
+
+  function bit chance(inout bit [31:0] state, input int percent);
+    return pick(state, 0, 99) < percent;
+  endfunction
+
+  function real fb_period_ns();
+    return clk_period_ns * (1.0 - fb_ppm * 1.0e-6) / fb_speed;
+  endfunction
+
+  function real min_reset_ns();
+    real slower;
+    slower = (fb_period_ns() > clk_period_ns) ? fb_period_ns() : clk_period_ns;
+    return MIN_RESET_CYCLES * slower + 0.002;
+  endfunction
+
+  // CORE DOMAIN LOGS
+  int cycle = 0;
+  int core_epoch = 0;
+  bit reset_acted = 0;
+  bit startup_pending = 0;
+  bit first_access_check = 0;
+  int first_taken_edge = -1;
+  int ready_seen_edge = -1;
+  int release_edge = -1;
+
+  int in_i_log[LOG_SIZE];
+  int in_q_log[LOG_SIZE];
+  bit in_taken_log[LOG_SIZE];
+  int in_epoch_log[LOG_SIZE];
+  int out_i_log[LOG_SIZE];
+  int out_q_log[LOG_SIZE];
+  bit out_valid_log[LOG_SIZE];
+  bit [31:0] taken_count_log[LOG_SIZE];
+  real clk_time_log[LOG_SIZE];
+  bit [31:0] running_count = 0;
+  int count_epoch = -1;
+  int finalized_edge = -1;
+
+  // FEEDBACK DOMAIN LOGS
+  int fb_edge = 0;
+  int fb_epoch = 0;
+  real fb_time_log[LOG_SIZE];
+  bit fb_taken_log[LOG_SIZE];
+  bit [31:0] fb_word_log[LOG_SIZE];
+  bit [31:0] fb_counter = 0;
+  int fb_valid_percent = 100;
+  int fb_burst_on = 0;                 // nonzero: fb_valid in bursts of this length
+  bit fb_driving = 1;
+
+  // I carries the low half of a sample counter, and Q its high half mixed
+  // with the low half, so every word of a run is distinct.
+  function bit [31:0] fb_sample_word(bit [31:0] counter);
+    bit [15:0] low;
+    bit [15:0] high;
+    low = counter[15:0];
+    high = counter[31:16] ^ 16'(low * 16'h9e37);
+    return {low, high};
+  endfunction
+
+  function bit [31:0] fb_word_counter(bit [31:0] word);
+    bit [15:0] low;
+    bit [15:0] high;
+    low = word[31:16];
+    high = word[15:0] ^ 16'(low * 16'h9e37);
+    return {high, low};
+  endfunction
+
+  // STIMULUS SETTINGS
+  localparam int STREAM_OFF = 0;
+  localparam int STREAM_CARRIERS = 1;
+  localparam int STREAM_RANDOM = 2;
+  localparam int STREAM_EXTREMES = 3;
+  localparam int STREAM_ZERO = 4;
+  localparam int STREAM_SINGLE = 5;
+  localparam int STREAM_SWEEP = 6;
+
+  int stream_mode = STREAM_OFF;
+  int stream_valid_percent = 100;
+  bit stream_in_reset = 0;
+  int single_edge = -1;
+  int cfg_gap_percent = 0;
+  int rsp_ready_percent = 100;
+  real carrier_frequency[4];
+  real carrier_phase[4];
+  real carrier_amplitude[4];
+  longint stream_count = 0;
+
+  dpd_model model;
+
+  // PACKET BOOKKEEPING
+  cfg_word cfg_queue[$];
+  bit cfg_presenting = 0;
+  command_record expect_queue[$];
+  command_record pending_writes[$];
+  command_record current_response;
+  int response_remaining = 0;
+  int next_seq = 0;
+  bit prev_rsp_valid = 0;
+  bit prev_rsp_ready = 0;
+  bit [31:0] prev_rsp_data = 0;
+  int prev_rsp_epoch = 0;
+  int cfg_stall_cycles = 0;
+
+  // SWAP WINDOW
+  bit swap_open = 0;
+  bit swap_switched = 0;
+  int swap_seq = -1;
+  int swap_ambiguous = 0;
+  int swap_switch_edge = -1;
+
+  event monitor_done;
+
+  task cycles(int count);
+    repeat (count) @(monitor_done);
+  endtask
+
+  // SAMPLE GENERATION
+  function void next_sample(output bit valid, output int sample_i, output int sample_q);
+    real value_i;
+    real value_q;
+    real angle;
+    real radius;
+    int choice;
+    valid = chance(random_sample, stream_valid_percent);
+    sample_i = 0;
+    sample_q = 0;
+    case (stream_mode)
+      STREAM_OFF: valid = 0;
+      STREAM_CARRIERS: begin
+        value_i = 0.0;
+        value_q = 0.0;
+        for (int k = 0; k < 4; k++) begin
+          angle = carrier_phase[k] + 6.283185307179586 * carrier_frequency[k] * real'(stream_count);
+          value_i = value_i + carrier_amplitude[k] * $cos(angle);
+          value_q = value_q + carrier_amplitude[k] * $sin(angle);
+        end
+        sample_i = clamp16(longint'(value_i) + pick(random_sample, -64, 64));
+        sample_q = clamp16(longint'(value_q) + pick(random_sample, -64, 64));
+      end
+      STREAM_RANDOM: begin
+        radius = real'(pick(random_sample, 0, 40000));
+        angle = real'(pick(random_sample, 0, 65535)) * 6.283185307179586 / 65536.0;
+        sample_i = clamp16(longint'(radius * $cos(angle)));
+        sample_q = clamp16(longint'(radius * $sin(angle)));
+      end
+      STREAM_EXTREMES: begin
+        choice = pick(random_sample, 0, 9);
+        case (choice)
+          0: begin sample_i = -32768; sample_q = -32768; end
+          1: begin sample_i = 32767; sample_q = 32767; end
+          2: begin sample_i = -32768; sample_q = 32767; end
+          3: begin sample_i = 32767; sample_q = -32768; end
+          4: begin sample_i = 0; sample_q = 0; end
+          5: begin sample_i = pick(random_sample, -32768, 32767); sample_q = -32768; end
+          6: begin sample_i = 32767; sample_q = pick(random_sample, -32768, 32767); end
+          7: begin sample_i = pick(random_sample, -2, 2); sample_q = pick(random_sample, -2, 2); end
+          default: begin
+            sample_i = pick(random_sample, -32768, 32767);
+            sample_q = pick(random_sample, -32768, 32767);
+          end
+        endcase
+      end
+      STREAM_ZERO: begin
+        sample_i = 0;
+        sample_q = 0;
+      end
+      // Radius 128 * k + 64 gives index k, so 256 valid samples in a row
+      // read every entry of every table.
+      STREAM_SWEEP: begin
+        radius = real'((stream_count % TABLE_ENTRIES) * 128 + 64);
+        angle = real'(pick(random_sample, 0, 65535)) * 6.283185307179586 / 65536.0;
+        sample_i = clamp16(longint'(radius * $cos(angle)));
+        sample_q = clamp16(longint'(radius * $sin(angle)));
+      end
+      STREAM_SINGLE: begin
+        valid = (cycle + 1 == single_edge);
+        sample_i = 12345;
+        sample_q = -23456;
+      end
+      default: valid = 0;
+    endcase
+    stream_count++;
+  endfunction
+
+  function void set_carriers();
+    for (int k = 0; k < 4; k++) begin
+      carrier_frequency[k] = real'(pick(random_test, -3000, 3000)) / 10000.0;
+      carrier_phase[k] = real'(pick(random_test, 0, 6283)) / 1000.0;
+      carrier_amplitude[k] = real'(pick(random_test, 4000, 9500));
+    end
+  endfunction
+
+  // EXPECTED OUTPUT
+  function void tap_samples(int n, output int xi[3], output int xq[3]);
+    int m;
+    for (int k = 0; k < 3; k++) begin
+      m = n - k;
+      xi[k] = 0;
+      xq[k] = 0;
+      if (m >= 0 && in_epoch_log[m & LOG_MASK] == in_epoch_log[n & LOG_MASK] && in_taken_log[m & LOG_MASK]) begin
+        xi[k] = in_i_log[m & LOG_MASK];
+        xq[k] = in_q_log[m & LOG_MASK];
+      end
+    end
+  endfunction
+
+  function void note_saturation(result_t result);
+    if (!result.saturated)
+      return;
+    if (result.sample_i == 32767 || result.sample_q == 32767)
+      saturated_high++;
+    if (result.sample_i == -32768 || result.sample_q == -32768)
+      saturated_low++;
+  endfunction
+
+  function void check_output(int c);
+    int n;
+    bit expect_valid;
+    int xi[3];
+    int xq[3];
+    result_t old_result;
+    result_t new_result;
+    bit old_trusted;
+    bit new_trusted;
+    bit match_old;
+    bit match_new;
+    int got_i;
+    int got_q;
+    n = c - LATENCY_CYCLES;
+    got_i = sign16(int'(pins.tx_out_i));
+    got_q = sign16(int'(pins.tx_out_q));
+    if (pins.tx_out_valid !== 1'b1 && (pins.tx_out_i !== 0 || pins.tx_out_q !== 0))
+      fail($sformatf("tx_out_* not zero while tx_out_valid is low (%h, %h)", pins.tx_out_i, pins.tx_out_q));
+    if (pins.tx_out_valid === 1'b1 && $isunknown({pins.tx_out_i, pins.tx_out_q}))
+      fail($sformatf("tx_out_* unknown while valid (%h, %h)", pins.tx_out_i, pins.tx_out_q));
+    if (n < 0)
+      return;
+    if (!pins.rst_n) begin
+      if (pins.tx_out_valid)
+        fail("tx_out_valid high while rst_n is low");
+      return;
+    end
+
+    // Startup after a reset: the first valid output fixes the first input taken.
+    if (startup_pending && in_epoch_log[n & LOG_MASK] == core_epoch) begin
+      if (pins.tx_out_valid) begin
+        startup_pending = 0;
+        first_taken_edge = n;
+        if (first_access_check && (ready_seen_edge < n || ready_seen_edge > n + 1))
+          fail($sformatf("first input taken at edge %0d, cfg_ready first high at edge %0d (rst_n released before edge %0d)",
+                         n, ready_seen_edge, release_edge + 1));
+      end else begin
+        in_taken_log[n & LOG_MASK] = 0;
+      end
+    end
+
+    expect_valid = in_taken_log[n & LOG_MASK] && in_epoch_log[n & LOG_MASK] == core_epoch;
+    if (in_epoch_log[n & LOG_MASK] != count_epoch) begin
+      count_epoch = in_epoch_log[n & LOG_MASK];
+      running_count = 0;
+    end
+    if (expect_valid)
+      running_count = running_count + 1;
+    taken_count_log[n & LOG_MASK] = running_count;
+    finalized_edge = n;
+
+    if (pins.tx_out_valid !== expect_valid) begin
+      fail($sformatf("tx_out_valid %b for input edge %0d, expected %b", pins.tx_out_valid, n, expect_valid));
+      return;
+    end
+    if (!expect_valid)
+      return;
+
+    tap_samples(n, xi, xq);
+    old_result = model.compute(xi, xq, model.bypass, model.bank, old_trusted);
+    if (!swap_open) begin
+      if (!old_trusted) begin
+        untrusted_samples++;
+        return;
+      end
+      checked_samples++;
+      note_saturation(old_result);
+      if (got_i != old_result.sample_i || got_q != old_result.sample_q)
+        fail($sformatf("output of input edge %0d is (%0d, %0d), model (%0d, %0d), bypass %0d bank %0d, x (%0d, %0d)",
+                       n, got_i, got_q, old_result.sample_i, old_result.sample_q, model.bypass, model.bank,
+                       xi[0], xq[0]));
+      return;
+    end
+
+    // Inside the window of a SWAP, every sample must match the old setting
+    // until the first one that matches only the new, and the new after it.
+    new_result = model.compute(xi, xq, 1'b0, !model.bank, new_trusted);
+    match_old = old_trusted && got_i == old_result.sample_i && got_q == old_result.sample_q;
+    match_new = new_trusted && got_i == new_result.sample_i && got_q == new_result.sample_q;
+    if (!old_trusted || !new_trusted)
+      untrusted_samples++;
+    else
+      checked_samples++;
+    if (!swap_switched) begin
+      if (match_new && !match_old) begin
+        swap_switched = 1;
+        swap_switch_edge = n;
+        note_saturation(new_result);
+      end else if (match_old && match_new) begin
+        swap_ambiguous++;
+      end else if (!match_old && old_trusted && new_trusted) begin
+        fail($sformatf("output of input edge %0d in SWAP window is (%0d, %0d), old (%0d, %0d), new (%0d, %0d)",
+                       n, got_i, got_q, old_result.sample_i, old_result.sample_q,
+                       new_result.sample_i, new_result.sample_q));
+      end
+    end else if (!match_new && new_trusted) begin
+      fail($sformatf("output of input edge %0d after the switch is (%0d, %0d), new (%0d, %0d), old (%0d, %0d)",
+                     n, got_i, got_q, new_result.sample_i, new_result.sample_q,
+                     old_result.sample_i, old_result.sample_q));
+    end
+  endfunction
+
+  // TABLE WRITES
+  function void commit_writes(int before_seq);
+    command_record record;
+    for (int k = 0; k < pending_writes.size(); k++) begin
+      record = pending_writes[k];
+      if (record.committed || record.seq >= before_seq)
+        continue;
+      foreach (record.gains[i])
+        model.write_entry(!model.bank, record.flat_start + i, record.gains[i]);
+      record.committed = 1;
+    end
+    for (int k = pending_writes.size() - 1; k >= 0; k--)
+      if (pending_writes[k].committed)
+        pending_writes.delete(k);
+  endfunction
+
+  // CONFIGURATION AND RESPONSE PORTS
+  function void cfg_transfer(int c);
+    cfg_word item;
+    item = cfg_queue.pop_front();
+    cfg_presenting = 0;
+    if (item.index == 0)
+      item.record.header_edge = c;
+    if (item.index == item.last_index)
+      item.record.last_edge = c;
+    if (item.index == 0 && item.record.opcode == OP_SWAP) begin
+      if (swap_open)
+        fail("two SWAP commands outstanding; the bench does not model that");
+      swap_open = 1;
+      swap_switched = 0;
+      swap_ambiguous = 0;
+      swap_switch_edge = -1;
+      swap_seq = item.record.seq;
+      commit_writes(item.record.seq);
+    end
+  endfunction
+
+  function void close_swap(command_record record);
+    if (!swap_open || swap_seq != record.seq)
+      return;
+    if (!swap_switched && swap_ambiguous == 0)
+      fail($sformatf("SWAP at edge %0d answered at edge %0d with no switched output sample in between",
+                     record.header_edge, record.response_edge));
+    if (swap_switched)
+      swaps_seen++;
+    model.swap();
+    swap_open = 0;
+  endfunction
+
+  function void rsp_transfer(int c, bit [31:0] word);
+    command_record record;
+    if (response_remaining > 0) begin
+      current_response.data.push_back(word);
+      response_remaining--;
+      if (response_remaining == 0)
+        current_response.done = 1;
+      return;
+    end
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("response word %h with no command outstanding", word));
+      return;
+    end
+    record = expect_queue.pop_front();
+    if (record.last_edge < 0 || record.last_edge >= c)
+      fail($sformatf("response header %h before the last word of its command was transferred", word));
+    if (word[31:28] != record.opcode)
+      fail($sformatf("response header %h for command %h: wrong opcode", word, record.header));
+    if (word[23:12] != 0)
+      fail($sformatf("response header %h: bits 23:12 not zero", word));
+    record.status = int'(word[27:24]);
+    record.count = int'(word[11:0]);
+    record.response_edge = c;
+    current_response = record;
+    response_remaining = record.count;
+    if (record.opcode == OP_WRITE_TABLE && record.status == STATUS_DONE)
+      commit_writes(record.seq + 1);
+    if (record.opcode == OP_SWAP)
+      close_swap(record);
+    if (response_remaining == 0)
+      record.done = 1;
+  endfunction
+
+  // CORE-DOMAIN MONITOR AND DRIVERS
+  function void core_edge();
+    bit valid;
+    int sample_i;
+    int sample_q;
+    int c;
+    cycle = cycle + 1;
+    c = cycle;
+    clk_time_log[c & LOG_MASK] = $realtime;
+
+    // input taken at this edge
+    in_taken_log[c & LOG_MASK] = pins.rst_n && pins.tx_in_valid;
+    in_i_log[c & LOG_MASK] = (pins.rst_n && pins.tx_in_valid) ? sign16(int'(pins.tx_in_i)) : 0;
+    in_q_log[c & LOG_MASK] = (pins.rst_n && pins.tx_in_valid) ? sign16(int'(pins.tx_in_q)) : 0;
+    in_epoch_log[c & LOG_MASK] = core_epoch;
+
+    if (reset_acted) begin
+      if ($isunknown({pins.tx_out_valid, pins.cfg_ready, pins.rsp_valid}))
+        fail($sformatf("control output unknown: tx_out_valid %b cfg_ready %b rsp_valid %b",
+                       pins.tx_out_valid, pins.cfg_ready, pins.rsp_valid));
+      check_output(c);
+      out_i_log[c & LOG_MASK] = sign16(int'(pins.tx_out_i));
+      out_q_log[c & LOG_MASK] = sign16(int'(pins.tx_out_q));
+      out_valid_log[c & LOG_MASK] = pins.tx_out_valid;
+      if (!pins.rst_n && (pins.cfg_ready || pins.rsp_valid))
+        fail($sformatf("cfg_ready %b rsp_valid %b while rst_n is low", pins.cfg_ready, pins.rsp_valid));
+      if (pins.rst_n && pins.cfg_ready === 1'b1 && ready_seen_edge < 0)
+        ready_seen_edge = c;
+
+      // responses
+      if (pins.rsp_valid !== 1'b1 && pins.rsp_data !== 0)
+        fail($sformatf("rsp_data %h while rsp_valid is low", pins.rsp_data));
+      if (pins.rsp_valid === 1'b1 && $isunknown(pins.rsp_data))
+        fail($sformatf("rsp_data %h unknown while valid", pins.rsp_data));
+      if (pins.rst_n && prev_rsp_valid && !prev_rsp_ready && prev_rsp_epoch == core_epoch
+          && (pins.rsp_valid !== 1'b1 || pins.rsp_data !== prev_rsp_data))
+        fail($sformatf("refused response word %h changed to %h (valid %b)", prev_rsp_data, pins.rsp_data, pins.rsp_valid));
+      if (pins.rst_n && pins.rsp_valid && pins.rsp_ready)
+        rsp_transfer(c, pins.rsp_data);
+      prev_rsp_valid = pins.rsp_valid;
+      prev_rsp_ready = pins.rsp_ready;
+      prev_rsp_data = pins.rsp_data;
+      prev_rsp_epoch = core_epoch;
+
+      // commands
+      if (pins.cfg_valid && !pins.cfg_ready)
+        cfg_stall_cycles++;
+      if (pins.rst_n && pins.cfg_valid && pins.cfg_ready)
+        cfg_transfer(c);
+    end
+
+    // next command word
+    if (!cfg_presenting && cfg_queue.size() > 0 && !chance(random_cfg, cfg_gap_percent)) begin
+      pins.cfg_valid = 1'b1;
+      pins.cfg_data = cfg_queue[0].word;
+      cfg_presenting = 1;
+    end else if (!cfg_presenting) begin
+      pins.cfg_valid = 1'b0;
+      pins.cfg_data = xorshift(random_cfg);
+    end
+    pins.rsp_ready = chance(random_rsp, rsp_ready_percent);
+
+    // next input sample
+    next_sample(valid, sample_i, sample_q);
+    if (!pins.rst_n && !stream_in_reset)
+      valid = 0;
+    pins.tx_in_valid = valid;
+    pins.tx_in_i = valid ? 16'(sample_i) : 16'(xorshift(random_sample));
+    pins.tx_in_q = valid ? 16'(sample_q) : 16'(xorshift(random_sample));
+    -> monitor_done;
+  endfunction
+
+  // FEEDBACK MONITOR AND DRIVER
+  function void feedback_edge();
+    bit valid;
+    fb_edge = fb_edge + 1;
+    fb_time_log[fb_edge & LOG_MASK] = $realtime;
+    fb_taken_log[fb_edge & LOG_MASK] = pins.fb_rst_n && pins.fb_valid;
+    fb_word_log[fb_edge & LOG_MASK] = {pins.fb_i, pins.fb_q};
+
+    if (fb_burst_on > 0)
+      valid = fb_driving && ((fb_edge / fb_burst_on) % 2 == 0);
+    else
+      valid = fb_driving && chance(random_fb, fb_valid_percent);
+    pins.fb_valid = valid;
+    if (valid) begin
+      {pins.fb_i, pins.fb_q} = fb_sample_word(fb_counter);
+      fb_counter = fb_counter + 1;
+    end else begin
+      {pins.fb_i, pins.fb_q} = xorshift(random_fb);
+    end
+    -> fb_edge_done;
+  endfunction
+
+  // RESET EVENTS
+  function void core_reset_asserted();
+    core_epoch = core_epoch + 1;
+    reset_acted = 1;
+    startup_pending = 0;
+    first_taken_edge = -1;
+    foreach (expect_queue[k])
+      expect_queue[k].lost = 1;
+    if (response_remaining > 0)
+      current_response.lost = 1;
+    foreach (cfg_queue[k])
+      cfg_queue[k].record.lost = 1;
+    expect_queue.delete();
+    cfg_queue.delete();
+    pending_writes.delete();
+    response_remaining = 0;
+    cfg_presenting = 0;
+    swap_open = 0;
+    model.reset();
+  endfunction
+
+  // Outputs are sampled shortly after rst_n falls.
+  function void check_reset_clear();
+    if (!pins.rst_n && (pins.tx_out_valid !== 1'b0 || pins.cfg_ready !== 1'b0 || pins.rsp_valid !== 1'b0))
+      fail($sformatf("rst_n did not clear at once: tx_out_valid %b cfg_ready %b rsp_valid %b",
+                     pins.tx_out_valid, pins.cfg_ready, pins.rsp_valid));
+  endfunction
+
+  function void core_reset_released();
+    startup_pending = 1;
+    ready_seen_edge = -1;
+    release_edge = cycle;
+  endfunction
+
+  function void set_resets(logic core, logic feedback);
+    pins.rst_n = core;
+    pins.fb_rst_n = feedback;
+    -> reset_event;
+  endfunction
+
+  // PACKET TASKS
+  task issue(bit [31:0] words[$], output command_record record);
+    cfg_word item;
+    record = new();
+    record.seq = next_seq;
+    next_seq++;
+    record.header = words[0];
+    record.opcode = words[0][31:28];
+    expect_queue.push_back(record);
+    if (record.opcode == OP_WRITE_TABLE && write_table_status(words[0]) == STATUS_DONE) begin
+      record.flat_start = int'(words[0][27:25]) * TABLE_ENTRIES + int'(words[0][23:16]);
+      for (int k = 1; k < words.size(); k++)
+        record.gains.push_back(words[k]);
+      pending_writes.push_back(record);
+    end
+    foreach (words[k]) begin
+      item = new();
+      item.word = words[k];
+      item.index = k;
+      item.last_index = words.size() - 1;
+      item.record = record;
+      cfg_queue.push_back(item);
+    end
+  endtask
+
+  task wait_done(command_record record, int limit = RESPONSE_LIMIT_CYCLES);
+    int waited;
+    waited = 0;
+    while (!record.done && !record.lost && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (!record.done && !record.lost)
+      fatal($sformatf("no complete response to command %h within %0d cycles", record.header, limit));
+  endtask
+
+  task expect_status(command_record record, int status, string what);
+    wait_done(record);
+    if (record.lost) begin
+      fail($sformatf("%s: response lost", what));
+      return;
+    end
+    if (record.status != status)
+      fail($sformatf("%s: status %0d, expected %0d", what, record.status, status));
+  endtask
+
+  task command(bit [31:0] words[$], int status, string what, output command_record record);
+    issue(words, record);
+    expect_status(record, status, what);
+    if (record.status != STATUS_DONE && record.count != 0)
+      fail($sformatf("%s: %0d data words after status %0d", what, record.count, record.status));
+  endtask
+
+  task issue_swap(output command_record record);
+    bit [31:0] words[$];
+    words.push_back(plain_header(OP_SWAP) | (xorshift(random_test) & 32'h0fff_ffff));
+    issue(words, record);
+  endtask
+
+  task swap(string what);
+    command_record record;
+    issue_swap(record);
+    expect_status(record, STATUS_DONE, what);
+    if (record.count != 0)
+      fail($sformatf("%s: SWAP answered with %0d data words", what, record.count));
+  endtask
+
+  task issue_arm(output command_record record);
+    bit [31:0] words[$];
+    words.push_back(plain_header(OP_ARM_CAPTURE) | (xorshift(random_test) & 32'h0fff_ffff));
+    issue(words, record);
+  endtask
+
+  task arm(output command_record record);
+    issue_arm(record);
+    expect_status(record, STATUS_DONE, "ARM_CAPTURE");
+  endtask
+
+  task read_status(output status_t status);
+    command_record record;
+    bit [31:0] words[$];
+    words.push_back(plain_header(OP_READ_STATUS) | (xorshift(random_test) & 32'h0fff_ffff));
+    issue(words, record);
+    expect_status(record, STATUS_DONE, "READ_STATUS");
+    if (record.count != 3 || record.data.size() != 3) begin
+      fail($sformatf("READ_STATUS returned %0d words", record.count));
+      status = decode_status(0, 0, 0);
+      return;
+    end
+    status = decode_status(record.data[0], record.data[1], record.data[2]);
+    if (status.unused_bits != 0)
+      fail($sformatf("READ_STATUS unused bits set: %h %h", record.data[0], record.data[1]));
+    if (status.num_terms != NUM_TERMS)
+      fail($sformatf("READ_STATUS reports %0d terms", status.num_terms));
+    if (!model.revision_b && status.saturation != 0)
+      fail("status bit 7 is set in revision A0");
+    if (status.feedback_in_reset != 0 && status.feedback_in_reset != 1)
+      fail("status bit 8 unknown");
+  endtask
+
+  task read_capture(int buffer, int start, int count, int status, output command_record record);
+    bit [31:0] words[$];
+    bit [31:0] header;
+    header = read_capture_header(buffer, start, count) | (xorshift(random_test) & 32'h0000_f000);
+    words.push_back(header);
+    command(words, status, $sformatf("READ_CAPTURE buffer %0d start %0d count %0d", buffer, start, count), record);
+    if (status == STATUS_DONE && (record.count != count || record.data.size() != count))
+      fail($sformatf("READ_CAPTURE returned %0d words, expected %0d", record.data.size(), count));
+  endtask
+
+  task write_table(int table_number, int start, bit [31:0] gains[$], output command_record record);
+    bit [31:0] words[$];
+    words.push_back(write_table_header(table_number, start, gains.size())
+                    | (xorshift(random_test) & 32'h0100_f800));
+    foreach (gains[k])
+      words.push_back(gains[k] | (xorshift(random_test) & 32'hf000_0000));
+    issue(words, record);
+  endtask
+
+  // GAIN TABLES
+  function bit [31:0] realistic_gain(int table_number, int entry, int variant);
+    int gain_i;
+    int gain_q;
+    case (table_number)
+      0: begin
+        gain_i = 4096 + (entry * entry) / 24 + pick(random_test, -40, 40) + variant * 64;
+        gain_q = (entry * 3) - 300 + pick(random_test, -40, 40);
+      end
+      NUM_TERMS - 1: begin
+        gain_i = pick(random_test, -400, 400);
+        gain_q = pick(random_test, -400, 400);
+      end
+      default: begin
+        gain_i = pick(random_test, -900, 900) - entry;
+        gain_q = pick(random_test, -900, 900) + entry;
+      end
+    endcase
+    return gain_word(gain_i, gain_q);
+  endfunction
+
+  function void realistic_tables(int variant, output bit [31:0] gains[$]);
+    gains.delete();
+    for (int k = 0; k < NUM_TERMS; k++)
+      for (int e = 0; e < TABLE_ENTRIES; e++)
+        gains.push_back(realistic_gain(k, e, variant));
+  endfunction
+
+  function void extreme_tables(output bit [31:0] gains[$]);
+    int choice;
+    gains.delete();
+    for (int k = 0; k < NUM_TERMS * TABLE_ENTRIES; k++) begin
+      choice = pick(random_test, 0, 5);
+      case (choice)
+        0: gains.push_back(gain_word(8191, 8191));
+        1: gains.push_back(gain_word(-8192, -8192));
+        2: gains.push_back(gain_word(-8192, 8191));
+        3: gains.push_back(gain_word(8191, -8192));
+        default: gains.push_back(gain_word(pick(random_test, -8192, 8191), pick(random_test, -8192, 8191)));
+      endcase
+    end
+  endfunction
+
+  task full_reload(bit [31:0] gains[$], string what, output int reload_cycles);
+    command_record record;
+    write_table(0, 0, gains, record);
+    expect_status(record, STATUS_DONE, what);
+    reload_cycles = record.response_edge - record.header_edge;
+  endtask
+
+  task sweep_tables();
+    int mode;
+    int valid_percent;
+    mode = stream_mode;
+    valid_percent = stream_valid_percent;
+    stream_mode = STREAM_SWEEP;
+    stream_valid_percent = 100;
+    cycles(TABLE_ENTRIES + 4);
+    stream_mode = mode;
+    stream_valid_percent = valid_percent;
+  endtask
+
+  // CAPTURE CHECKS
+  function int first_fb_edge_after(real when);
+    int k;
+    k = fb_edge;
+    while (k > 0 && fb_edge - k < LOG_SIZE - 1 && fb_time_log[(k - 1) & LOG_MASK] > when)
+      k--;
+    if (fb_time_log[k & LOG_MASK] <= when)
+      k++;
+    return k;
+  endfunction
+
+  // Capture start edges S inside the ARM_CAPTURE window that agree with the
+  // stored output samples and, when given, with status word 2.
+  function void output_start_candidates(command_record arm_record, int start, bit [31:0] data[$],
+                                                  bit check_count, bit [31:0] start_count,
+                                                  output int starts[$]);
+    bit agree;
+    int index;
+    starts.delete();
+    for (int s = arm_record.header_edge + 1; s < arm_record.response_edge; s++) begin
+      agree = 1;
+      for (int k = 0; k < data.size() && agree; k++) begin
+        index = (s + 1 + start + k) & LOG_MASK;
+        if (data[k] != sample_word(out_i_log[index], out_q_log[index]))
+          agree = 0;
+      end
+      if (check_count && (s > finalized_edge || taken_count_log[s & LOG_MASK] != start_count))
+        agree = 0;
+      if (agree)
+        starts.push_back(s);
+    end
+  endfunction
+
+  task verify_output_capture(command_record arm_record, int start, bit [31:0] data[$],
+                                       bit check_count, bit [31:0] start_count, output int starts[$]);
+    int index;
+    int first_bad;
+    output_start_candidates(arm_record, start, data, check_count, start_count, starts);
+    if (starts.size() == 0) begin
+      first_bad = -1;
+      for (int k = 0; k < data.size() && first_bad < 0; k++) begin
+        index = (arm_record.header_edge + 2 + start + k) & LOG_MASK;
+        if (data[k] != sample_word(out_i_log[index], out_q_log[index]))
+          first_bad = k;
+      end
+      fail($sformatf("output capture (start %0d, %0d words) matches no start edge in %0d..%0d; word2 %0d; first difference for S=%0d at %0d",
+                     start, data.size(), arm_record.header_edge + 1, arm_record.response_edge - 1,
+                     start_count, arm_record.header_edge + 1, first_bad));
+      return;
+    end
+    foreach (starts[k])
+      if (arm_record.response_edge - starts[k] < 16)
+        fail($sformatf("ARM_CAPTURE answered %0d cycles after the capture start", arm_record.response_edge - starts[k]));
+  endtask
+
+  // Feedback words expected from a first taken edge on, skipping `start` samples.
+  function bit feedback_matches(int first_edge, int start, bit [31:0] data[$]);
+    int k;
+    int skipped;
+    int matched;
+    k = first_edge;
+    skipped = 0;
+    matched = 0;
+    while (matched < data.size() && k <= fb_edge) begin
+      if (fb_taken_log[k & LOG_MASK]) begin
+        if (skipped < start) begin
+          skipped++;
+        end else begin
+          if (fb_word_log[k & LOG_MASK] != data[matched])
+            return 0;
+          matched++;
+        end
+      end
+      k++;
+    end
+    return matched == data.size();
+  endfunction
+
+  task verify_feedback_capture(int starts[$], int start, bit [31:0] data[$]);
+    int third;
+    bit found;
+    found = 0;
+    foreach (starts[s]) begin
+      third = first_fb_edge_after(clk_time_log[starts[s] & LOG_MASK]) + 2;
+      if (feedback_matches(third, start, data) || feedback_matches(third + 1, start, data))
+        found = 1;
+    end
+    if (!found) begin
+      if (starts.size() > 0) begin
+        third = first_fb_edge_after(clk_time_log[starts[0] & LOG_MASK]) + 2;
+        fail($sformatf("feedback capture (start %0d, %0d words) is not the samples from the 3rd or 4th fb_clk edge after S=%0d: first word %h counter %0d, expected counter near %0d",
+                       start, data.size(), starts[0], data.size() > 0 ? data[0] : 0,
+                       data.size() > 0 ? fb_word_counter(data[0]) : 0,
+                       fb_word_counter(fb_word_log[third & LOG_MASK])));
+      end else begin
+        fail("feedback capture not checked: no capture start known");
+      end
+    end
+  endtask
+
+  task wait_captures(int limit, bit want_feedback, output status_t status);
+    int waited;
+    waited = 0;
+    forever begin
+      read_status(status);
+      if (status.output_state == BUFFER_DONE && (!want_feedback || status.feedback_state == BUFFER_DONE))
+        return;
+      if (waited >= limit) begin
+        fail($sformatf("captures not done after %0d cycles: output %0d count %0d, feedback %0d count %0d",
+                       waited, status.output_state, status.output_count, status.feedback_state,
+                       status.feedback_count));
+        return;
+      end
+      cycles(200);
+      waited += 200;
+    end
+  endtask
+
+  // Arms, waits and checks both buffers; reads the given number of words from
+  // the start and from the end of each.
+  task capture_and_check(int words, bit expect_overflow, string what);
+    command_record arm_record;
+    command_record read_record;
+    status_t status;
+    int starts[$];
+    int tail;
+    arm(arm_record);
+    if (arm_record.status != STATUS_DONE)
+      return;
+    wait_captures(2048 * 3, 1, status);
+    if (status.output_count != CAPTURE_SAMPLES || status.feedback_count != CAPTURE_SAMPLES)
+      fail($sformatf("%s: DONE with counts %0d and %0d", what, status.output_count, status.feedback_count));
+    if (status.overflow != int'(expect_overflow))
+      fail($sformatf("%s: overflow flag %0d", what, status.overflow));
+    cycles(LATENCY_CYCLES + 2);
+    read_capture(BUFFER_OUTPUT, 0, words, STATUS_DONE, read_record);
+    verify_output_capture(arm_record, 0, read_record.data, 1, status.start_count, starts);
+    tail = CAPTURE_SAMPLES - words;
+    if (tail > 0) begin
+      read_capture(BUFFER_OUTPUT, tail, words, STATUS_DONE, read_record);
+      verify_output_capture(arm_record, tail, read_record.data, 1, status.start_count, starts);
+    end
+    read_capture(BUFFER_FEEDBACK, 0, words, STATUS_DONE, read_record);
+    if (!expect_overflow)
+      verify_feedback_capture(starts, 0, read_record.data);
+    if (tail > 0) begin
+      read_capture(BUFFER_FEEDBACK, tail, words, STATUS_DONE, read_record);
+      if (!expect_overflow)
+        verify_feedback_capture(starts, tail, read_record.data);
+    end
+    read_status(status);
+    if (status.output_state != BUFFER_DONE || status.feedback_state != BUFFER_DONE
+        || status.output_count != CAPTURE_SAMPLES || status.feedback_count != CAPTURE_SAMPLES
+        || status.overflow != int'(expect_overflow))
+      fail($sformatf("%s: status changed after the capture finished: states %0d %0d counts %0d %0d overflow %0d",
+                     what, status.output_state, status.feedback_state, status.output_count,
+                     status.feedback_count, status.overflow));
+    $display("INFO %s: capture checked, S=%0d, arm window %0d..%0d", what,
+             starts.size() > 0 ? starts[0] : -1, arm_record.header_edge, arm_record.response_edge);
+  endtask
+
+  task check_idle_status(string what, int bank, int bypass);
+    status_t status;
+    read_status(status);
+    if (status.bank != bank || status.bypass != bypass)
+      fail($sformatf("%s: bank %0d bypass %0d, expected %0d %0d", what, status.bank, status.bypass, bank, bypass));
+    if (status.output_state != BUFFER_IDLE || status.feedback_state != BUFFER_IDLE)
+      fail($sformatf("%s: buffer states %0d %0d, expected IDLE", what, status.output_state, status.feedback_state));
+    if (status.output_count != 0 || status.feedback_count != 0 || status.start_count != 0 || status.overflow != 0)
+      fail($sformatf("%s: counts %0d %0d start count %0d overflow %0d after reset", what,
+                     status.output_count, status.feedback_count, status.start_count, status.overflow));
+  endtask
+
+  // RESETS
+  task wait_core_ready(int limit = 64);
+    int waited;
+    waited = 0;
+    while (ready_seen_edge < 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (ready_seen_edge < 0)
+      fatal("cfg_ready not high after reset");
+  endtask
+
+  task initial_reset();
+    #1.0;
+    set_resets(0, 0);
+    #(min_reset_ns() + 10.0);
+    set_resets(1, 1);
+    wait_core_ready();
+    cycles(4);
+  endtask
+
+  task pulse_reset(bit core, bit feedback, real length_ns);
+    set_resets(!core, !feedback);
+    #(length_ns);
+    set_resets(1, 1);
+  endtask
+
+  task arm_after_fb_reset(output command_record record);
+    int tries;
+    tries = 0;
+    do begin
+      issue_arm(record);
+      wait_done(record);
+      tries++;
+    end while (record.status == STATUS_FB_IN_RESET && tries < 16);
+    if (record.status != STATUS_DONE)
+      fail($sformatf("ARM_CAPTURE after fb_rst_n release still answers %0d after %0d tries", record.status, tries));
+  endtask
+
+  // TESTS
+  task test_workload();
+    bit [31:0] gains[$];
+    int reload_cycles;
+    int reload_worst;
+    int latency;
+    int window_start;
+    int valid_outputs;
+    int out_edge;
+    real msps;
+
+    initial_reset();
+
+    // latency from one marked sample
+    stream_mode = STREAM_SINGLE;
+    single_edge = cycle + 3;
+    cycles(LATENCY_CYCLES + 12);
+    out_edge = -1;
+    for (int c = single_edge; c < cycle && out_edge < 0; c++)
+      if (out_valid_log[c & LOG_MASK])
+        out_edge = c;
+    latency = out_edge - single_edge;
+    if (out_edge < 0 || out_i_log[out_edge & LOG_MASK] != 12345 || out_q_log[out_edge & LOG_MASK] != -23456)
+      fail("marked sample not seen at the output");
+    $display("FIGURE latency_cycles %0d", latency);
+    if (latency != LATENCY_CYCLES)
+      fail($sformatf("latency %0d cycles, expected %0d", latency, LATENCY_CYCLES));
+
+    // sustained stream
+    set_carriers();
+    stream_mode = STREAM_CARRIERS;
+    stream_valid_percent = 100;
+    cycles(LATENCY_CYCLES + 1);
+    window_start = cycle;
+
+    realistic_tables(0, gains);
+    full_reload(gains, "full reload", reload_cycles);
+    reload_worst = reload_cycles;
+    swap("SWAP while streaming");
+    capture_and_check(CAPTURE_SAMPLES, 0, "workload capture");
+
+    realistic_tables(1, gains);
+    full_reload(gains, "second reload", reload_cycles);
+    if (reload_cycles > reload_worst)
+      reload_worst = reload_cycles;
+    swap("second SWAP while streaming");
+    capture_and_check(256, 0, "second capture");
+
+    valid_outputs = 0;
+    for (int c = window_start + 1; c <= cycle; c++)
+      if (out_valid_log[c & LOG_MASK])
+        valid_outputs++;
+    msps = real'(valid_outputs) / (real'(cycle - window_start) * clk_period_ns / 1000.0);
+    $display("FIGURE msps %0.3f", msps);
+    $display("FIGURE reload_cycles %0d", reload_worst);
+    if (reload_worst > RELOAD_LIMIT_CYCLES)
+      fail($sformatf("reload took %0d cycles, limit %0d", reload_worst, RELOAD_LIMIT_CYCLES));
+    if (swaps_seen != 2)
+      fail($sformatf("%0d switches seen, expected 2", swaps_seen));
+  endtask
+
+  task test_handshake();
+    bit [31:0] gains[$];
+    command_record records[$];
+    command_record record;
+    command_record arm_record;
+    status_t status;
+    int starts[$];
+    int reload_cycles;
+    int start;
+    int count;
+    int stalls_before;
+
+    initial_reset();
+    set_carriers();
+    stream_mode = STREAM_CARRIERS;
+    stream_valid_percent = 90;
+    rsp_ready_percent = 45;
+    cfg_gap_percent = 30;
+
+    realistic_tables(0, gains);
+    full_reload(gains, "reload with gaps", reload_cycles);
+    swap("SWAP with gaps");
+    sweep_tables();
+    arm(arm_record);
+    wait_captures(2048 * 3, 1, status);
+    cycles(LATENCY_CYCLES + 2);
+
+    // whole buffers, random rsp_ready
+    read_capture(BUFFER_OUTPUT, 0, CAPTURE_SAMPLES, STATUS_DONE, record);
+    verify_output_capture(arm_record, 0, record.data, 1, status.start_count, starts);
+    read_capture(BUFFER_FEEDBACK, 0, CAPTURE_SAMPLES, STATUS_DONE, record);
+    verify_feedback_capture(starts, 0, record.data);
+
+    // many commands in flight, rsp_ready held low for a while
+    rsp_ready_percent = 0;
+    stalls_before = cfg_stall_cycles;
+    for (int k = 0; k < 12; k++) begin
+      bit [31:0] words[$];
+      start = pick(random_test, 0, 2000);
+      count = pick(random_test, 1, 48);
+      words.push_back(read_capture_header(k % 2, start, count));
+      issue(words, record);
+      record.tag = start;
+      records.push_back(record);
+      words.delete();
+      words.push_back(plain_header(OP_READ_STATUS));
+      issue(words, record);
+      records.push_back(record);
+    end
+    cycles(300);
+    if (cfg_stall_cycles == stalls_before)
+      fail("cfg_ready never fell while responses were refused");
+    rsp_ready_percent = 35;
+    foreach (records[k]) begin
+      wait_done(records[k]);
+      if (records[k].status != STATUS_DONE)
+        fail($sformatf("queued command %h: status %0d", records[k].header, records[k].status));
+      if (records[k].opcode == OP_READ_CAPTURE) begin
+        if (records[k].header[27] == BUFFER_OUTPUT)
+          verify_output_capture(arm_record, records[k].tag, records[k].data, 0, 0, starts);
+        else
+          verify_feedback_capture(starts, records[k].tag, records[k].data);
+      end else if (records[k].data.size() != 3) begin
+        fail("queued READ_STATUS returned wrong word count");
+      end
+    end
+
+    // back-to-back single-word commands against a slow receiver
+    cfg_gap_percent = 0;
+    rsp_ready_percent = 20;
+    records.delete();
+    for (int k = 0; k < 60; k++) begin
+      bit [31:0] words[$];
+      case (k % 4)
+        0: words.push_back(plain_header(OP_READ_STATUS));
+        1: words.push_back(read_capture_header(BUFFER_FEEDBACK, k * 7, 3));
+        2: words.push_back({4'(6 + k % 10), 28'(k)});
+        default: words.push_back(read_capture_header(BUFFER_OUTPUT, k * 11, 2));
+      endcase
+      issue(words, record);
+      record.tag = k;
+      records.push_back(record);
+    end
+    foreach (records[k]) begin
+      wait_done(records[k]);
+      case (records[k].tag % 4)
+        0: if (records[k].status != STATUS_DONE || records[k].data.size() != 3)
+             fail("READ_STATUS in a burst answered wrongly");
+        1: begin
+          if (records[k].status != STATUS_DONE)
+            fail("READ_CAPTURE in a burst refused");
+          verify_feedback_capture(starts, records[k].tag * 7, records[k].data);
+        end
+        2: if (records[k].status != STATUS_UNKNOWN_OPCODE)
+             fail("unknown opcode in a burst not answered with status 1");
+        default: begin
+          if (records[k].status != STATUS_DONE)
+            fail("READ_CAPTURE in a burst refused");
+          verify_output_capture(arm_record, records[k].tag * 11, records[k].data, 0, 0, starts);
+        end
+      endcase
+    end
+
+    // READ_CAPTURE then ARM_CAPTURE in the next word: the read sees the old capture
+    rsp_ready_percent = 30;
+    begin
+      bit [31:0] words[$];
+      command_record read_record;
+      command_record next_arm;
+      words.push_back(read_capture_header(BUFFER_OUTPUT, 0, CAPTURE_SAMPLES));
+      issue(words, read_record);
+      issue_arm(next_arm);
+      expect_status(read_record, STATUS_DONE, "READ_CAPTURE before ARM_CAPTURE");
+      expect_status(next_arm, STATUS_DONE, "ARM_CAPTURE after READ_CAPTURE");
+      verify_output_capture(arm_record, 0, read_record.data, 0, 0, starts);
+      wait_captures(2048 * 3, 1, status);
+      cycles(LATENCY_CYCLES + 2);
+      read_capture(BUFFER_OUTPUT, 1024, 64, STATUS_DONE, record);
+      verify_output_capture(next_arm, 1024, record.data, 1, status.start_count, starts);
+    end
+    rsp_ready_percent = 45;
+    cfg_gap_percent = 30;
+
+    // second reload and swap with gaps, then a check capture
+    realistic_tables(2, gains);
+    full_reload(gains, "second reload with gaps", reload_cycles);
+    swap("second SWAP with gaps");
+    sweep_tables();
+    capture_and_check(128, 0, "capture with gaps");
+  endtask
+
+  task test_feedback();
+    command_record first;
+    command_record second;
+    command_record record;
+    status_t status;
+    int starts[$];
+
+    fb_ppm = 100.0;
+    initial_reset();
+    set_carriers();
+    stream_mode = STREAM_CARRIERS;
+
+    // 100 ppm fast, random gaps
+    fb_valid_percent = 70;
+    capture_and_check(CAPTURE_SAMPLES, 0, "fb_clk +100 ppm, gaps");
+
+    // 100 ppm slow, no gaps
+    fb_ppm = -100.0;
+    fb_valid_percent = 100;
+    capture_and_check(CAPTURE_SAMPLES, 0, "fb_clk -100 ppm, continuous");
+
+    // bursts
+    fb_burst_on = 37;
+    capture_and_check(512, 0, "fb_valid bursts");
+    fb_burst_on = 0;
+
+    // re-arm a running capture
+    fb_ppm = 60.0;
+    arm(first);
+    cycles(400);
+    capture_and_check(512, 0, "re-armed capture");
+
+    // two ARM_CAPTURE words back to back
+    cfg_gap_percent = 0;
+    issue_arm(first);
+    issue_arm(second);
+    expect_status(first, STATUS_DONE, "first of two ARM_CAPTURE");
+    expect_status(second, STATUS_DONE, "second of two ARM_CAPTURE");
+    wait_captures(2048 * 3, 1, status);
+    cycles(LATENCY_CYCLES + 2);
+    read_capture(BUFFER_OUTPUT, 0, 256, STATUS_DONE, record);
+    verify_output_capture(second, 0, record.data, 1, status.start_count, starts);
+    read_capture(BUFFER_FEEDBACK, 0, 256, STATUS_DONE, record);
+    verify_feedback_capture(starts, 0, record.data);
+    read_capture(BUFFER_FEEDBACK, 1792, 256, STATUS_DONE, record);
+    verify_feedback_capture(starts, 1792, record.data);
+
+    // overfull FIFO: fb_clk far above the allowed offset
+    fb_ppm = 0.0;
+    fb_speed = 1.3;
+    fb_valid_percent = 100;
+    arm(first);
+    wait_captures(2048 * 3, 1, status);
+    if (status.overflow != 1)
+      fail("overflow flag clear after a capture with fb_clk 30% fast");
+    read_capture(BUFFER_FEEDBACK, 0, CAPTURE_SAMPLES, STATUS_DONE, record);
+    for (int k = 1; k < record.data.size(); k++)
+      if (fb_word_counter(record.data[k]) <= fb_word_counter(record.data[k - 1])) begin
+        fail($sformatf("overfull capture word %0d is out of order", k));
+        break;
+      end
+    if (fb_word_counter(record.data[CAPTURE_SAMPLES - 1]) - fb_word_counter(record.data[0]) < CAPTURE_SAMPLES)
+      fail("overfull capture lost no sample, yet the flag is set");
+
+    // the next capture clears the flag
+    fb_speed = 1.0;
+    fb_ppm = -40.0;
+    cycles(20);
+    arm(first);
+    read_status(status);
+    if (status.overflow != 0)
+      fail("overflow flag still set after the next ARM_CAPTURE");
+    capture_and_check(256, 0, "capture after overflow");
+  endtask
+
+  task test_datapath();
+    bit [31:0] gains[$];
+    bit [31:0] other[$];
+    bit [31:0] words[$];
+    command_record record;
+    command_record swap_record;
+    status_t status;
+    int reload_cycles;
+
+    initial_reset();
+
+    // bypass with unwritten tables
+    check_idle_status("after reset", 0, 1);
+    stream_mode = STREAM_EXTREMES;
+    cycles(300);
+    read_status(status);
+
+    // saturating tables, swap out of bypass
+    extreme_tables(gains);
+    full_reload(gains, "saturating tables", reload_cycles);
+    stream_mode = STREAM_RANDOM;
+    swap("SWAP out of bypass");
+    sweep_tables();
+    read_status(status);
+    if (status.bank != 1 || status.bypass != 0)
+      fail($sformatf("after first SWAP: bank %0d bypass %0d", status.bank, status.bypass));
+    stream_mode = STREAM_EXTREMES;
+    cycles(600);
+    stream_mode = STREAM_RANDOM;
+    cycles(600);
+    read_status(status);
+    if (saturated_high == 0 || saturated_low == 0)
+      fail($sformatf("summer clamped %0d times high and %0d low; both are needed", saturated_high, saturated_low));
+
+    // WRITE_TABLE with SWAP in the next word
+    realistic_tables(3, other);
+    cfg_gap_percent = 0;
+    write_table(0, 0, other, record);
+    issue_swap(swap_record);
+    expect_status(record, STATUS_DONE, "reload before SWAP");
+    expect_status(swap_record, STATUS_DONE, "SWAP right after reload");
+    sweep_tables();
+    read_status(status);
+    if (status.bank != 0 || status.bypass != 0)
+      fail($sformatf("after second SWAP: bank %0d bypass %0d", status.bank, status.bypass));
+    stream_mode = STREAM_EXTREMES;
+    cycles(300);
+
+    // back to the kept bank, no writes in between
+    stream_mode = STREAM_RANDOM;
+    swap("SWAP to the kept bank");
+    sweep_tables();
+    cycles(300);
+
+    // writes that step across a table boundary
+    words.delete();
+    for (int k = 0; k < 12; k++)
+      words.push_back(gain_word(pick(random_test, -8192, 8191), pick(random_test, -8192, 8191)));
+    write_table(0, 250, words, record);
+    expect_status(record, STATUS_DONE, "write across tables 0 and 1");
+    words.delete();
+    words.push_back(gain_word(-8192, 8191));
+    write_table(NUM_TERMS - 1, 255, words, record);
+    expect_status(record, STATUS_DONE, "write of the last entry");
+
+    // out-of-range write: its words are taken and none is written
+    words.delete();
+    for (int k = 0; k < 257; k++)
+      words.push_back(gain_word(8191, 8191));
+    write_table(NUM_TERMS - 1, 1, words, record);
+    expect_status(record, STATUS_OUT_OF_RANGE, "write past the last table");
+    stream_mode = STREAM_EXTREMES;
+    swap("SWAP after partial writes");
+    sweep_tables();
+    cycles(400);
+    stream_mode = STREAM_ZERO;
+    cycles(60);
+    stream_mode = STREAM_RANDOM;
+    stream_valid_percent = 60;
+    cycles(400);
+    read_status(status);
+    if (status.bypass != 0)
+      fail("bypass set again after the third SWAP");
+  endtask
+
+  task test_fb_loss();
+    command_record arm_record;
+    command_record record;
+    status_t status;
+    int starts[$];
+
+    initial_reset();
+    set_carriers();
+    stream_mode = STREAM_CARRIERS;
+
+    // fb_clk stops during a capture
+    arm(arm_record);
+    cycles(500);
+    fb_stopped = 1;
+    wait_captures(2048 * 2, 0, status);
+    if (status.feedback_state != BUFFER_FILLING)
+      fail($sformatf("feedback state %0d with fb_clk stopped, expected FILLING", status.feedback_state));
+    cycles(LATENCY_CYCLES + 2);
+    read_capture(BUFFER_FEEDBACK, 0, 16, STATUS_NOT_READY, record);
+    read_capture(BUFFER_OUTPUT, 0, CAPTURE_SAMPLES, STATUS_DONE, record);
+    verify_output_capture(arm_record, 0, record.data, 1, status.start_count, starts);
+
+    // re-arm while stopped; old FIFO entries must not enter the new capture
+    arm(arm_record);
+    cycles(300);
+    fb_stopped = 0;
+    wait_captures(2048 * 3, 1, status);
+    cycles(LATENCY_CYCLES + 2);
+    read_capture(BUFFER_OUTPUT, 0, 64, STATUS_DONE, record);
+    verify_output_capture(arm_record, 0, record.data, 1, status.start_count, starts);
+    read_capture(BUFFER_FEEDBACK, 0, CAPTURE_SAMPLES, STATUS_DONE, record);
+    verify_feedback_capture(starts, 0, record.data);
+
+    // fb_rst_n held during a capture, after an odd number of arms
+    feedback_reset_during_capture("first arm parity", 1);
+
+    // and after an even number
+    feedback_reset_during_capture("second arm parity", 2);
+
+    // rst_n while fb_clk is stopped, the clock returning before release
+    fb_stopped = 1;
+    cycles(20);
+    set_resets(0, pins.fb_rst_n);
+    #(min_reset_ns());
+    fb_stopped = 0;
+    #(min_reset_ns());
+    set_resets(1, pins.fb_rst_n);
+    wait_core_ready();
+    cycles(4);
+    check_idle_status("rst_n with fb_clk stopped", 0, 1);
+    capture_and_check(256, 0, "after rst_n with fb_clk stopped");
+  endtask
+
+  // Arms `arms` times (the last starts the capture), resets the feedback
+  // domain during the capture and checks ABORTED, status 4 and recovery.
+  task feedback_reset_during_capture(string what, int arms);
+    command_record arm_record;
+    command_record record;
+    status_t status;
+    status_t held;
+    int starts[$];
+
+    set_resets(0, pins.fb_rst_n);
+    #(min_reset_ns());
+    set_resets(1, pins.fb_rst_n);
+    wait_core_ready();
+    cycles(4);
+    for (int k = 0; k < arms; k++) begin
+      arm(arm_record);
+      cycles(30);
+    end
+    cycles(300);
+    set_resets(pins.rst_n, 0);
+    cycles(12);
+    read_status(status);
+    if (status.feedback_state != BUFFER_ABORTED)
+      fail($sformatf("%s: feedback state %0d during fb_rst_n, expected ABORTED", what, status.feedback_state));
+    if (status.feedback_in_reset != 1)
+      fail($sformatf("%s: status bit 8 is 0 during fb_rst_n", what));
+    issue_arm(record);
+    expect_status(record, STATUS_FB_IN_RESET, $sformatf("%s: ARM_CAPTURE in fb reset", what));
+    wait_captures(2048 * 2, 0, held);
+    cycles(LATENCY_CYCLES + 2);
+    read_capture(BUFFER_FEEDBACK, 0, 8, STATUS_NOT_READY, record);
+    read_capture(BUFFER_OUTPUT, 0, 512, STATUS_DONE, record);
+    verify_output_capture(arm_record, 0, record.data, 1, held.start_count, starts);
+    set_resets(pins.rst_n, 1);
+    cycles(400);
+    read_status(status);
+    if (status.feedback_state != BUFFER_ABORTED || status.feedback_in_reset != 0)
+      fail($sformatf("%s: after release feedback state %0d in reset %0d, expected ABORTED and 0",
+                     what, status.feedback_state, status.feedback_in_reset));
+    if (status.output_state != BUFFER_DONE || status.start_count != held.start_count)
+      fail($sformatf("%s: output buffer changed by a refused ARM_CAPTURE", what));
+    capture_and_check(256, 0, $sformatf("%s: capture after fb_rst_n", what));
+  endtask
+
+  task test_errors();
+    command_record record;
+    command_record arm_record;
+    bit [31:0] words[$];
+    bit [31:0] header;
+    bit [31:0] gains[$];
+    int reload_cycles;
+    int range_starts[8] = '{0, 2000, 2047, 1, 0, 2047, 2047, 0};
+    int range_counts[8] = '{0, 49, 2, CAPTURE_SAMPLES, 4095, 1, 1, CAPTURE_SAMPLES};
+    status_t status;
+
+    initial_reset();
+    set_carriers();
+    stream_mode = STREAM_CARRIERS;
+    rsp_ready_percent = 60;
+
+    // a trusted shadow bank, so that the refused writes can be seen not to land
+    realistic_tables(0, gains);
+    full_reload(gains, "reload before the error commands", reload_cycles);
+
+    // unknown opcodes take their header only
+    for (int op = 0; op < 16; op++) begin
+      if (known_opcode(4'(op)))
+        continue;
+      words.delete();
+      words.push_back({4'(op), 28'(xorshift(random_test))});
+      command(words, STATUS_UNKNOWN_OPCODE, $sformatf("opcode %0d", op), record);
+    end
+
+    // WRITE_TABLE ranges
+    words.delete();
+    words.push_back(write_table_header(0, 0, 0));
+    command(words, STATUS_OUT_OF_RANGE, "WRITE_TABLE count 0", record);
+    for (int t = NUM_TERMS; t < 8; t++) begin
+      words.delete();
+      words.push_back(write_table_header(t, 0, 1));
+      words.push_back(gain_word(100, 100));
+      command(words, STATUS_OUT_OF_RANGE, $sformatf("WRITE_TABLE table %0d", t), record);
+    end
+    words.delete();
+    words.push_back(write_table_header(NUM_TERMS - 1, 200, 57));
+    for (int k = 0; k < 57; k++)
+      words.push_back(gain_word(k, -k));
+    command(words, STATUS_OUT_OF_RANGE, "WRITE_TABLE one entry past the end", record);
+    words.delete();
+    words.push_back(write_table_header(0, 0, 256 * NUM_TERMS + 1));
+    for (int k = 0; k < 256 * NUM_TERMS + 1; k++)
+      words.push_back(gain_word(k, k));
+    command(words, STATUS_OUT_OF_RANGE, "WRITE_TABLE count over a full reload", record);
+    words.delete();
+    words.push_back(write_table_header(NUM_TERMS - 1, 200, 56));
+    for (int k = 0; k < 56; k++)
+      words.push_back(gain_word(k, -k));
+    command(words, STATUS_DONE, "WRITE_TABLE up to the last entry", record);
+
+    // buffers never armed
+    read_capture(BUFFER_OUTPUT, 0, 16, STATUS_NOT_READY, record);
+    read_capture(BUFFER_FEEDBACK, 100, 16, STATUS_NOT_READY, record);
+
+    // filling buffers
+    arm(arm_record);
+    read_capture(BUFFER_OUTPUT, 0, 16, STATUS_NOT_READY, record);
+    read_capture(BUFFER_FEEDBACK, 0, 16, STATUS_NOT_READY, record);
+    read_status(status);
+    if (status.output_state != BUFFER_FILLING || status.feedback_state != BUFFER_FILLING)
+      fail($sformatf("states %0d %0d right after ARM_CAPTURE, expected FILLING", status.output_state,
+                     status.feedback_state));
+    if (status.output_count >= CAPTURE_SAMPLES || status.feedback_count >= CAPTURE_SAMPLES)
+      fail("counts full right after ARM_CAPTURE");
+    wait_captures(2048 * 3, 1, status);
+
+    // READ_CAPTURE ranges on a finished buffer
+    foreach (range_starts[k]) begin
+      header = read_capture_header(k % 2, range_starts[k], range_counts[k]);
+      read_capture(k % 2, range_starts[k], range_counts[k], read_capture_status(header, BUFFER_DONE), record);
+    end
+
+    // header bits that are not named are ignored
+    header = read_capture_header(BUFFER_OUTPUT, 5, 3) | 32'h0000_f000;
+    words.delete();
+    words.push_back(header);
+    command(words, STATUS_DONE, "READ_CAPTURE with spare bits", record);
+    words.delete();
+    words.push_back(write_table_header(1, 3, 2) | 32'h0100_f800);
+    words.push_back(gain_word(5, 6) | 32'hf000_0000);
+    words.push_back(gain_word(-5, -6) | 32'ha000_0000);
+    command(words, STATUS_DONE, "WRITE_TABLE with spare bits", record);
+
+    // feedback domain in reset
+    set_resets(pins.rst_n, 0);
+    cycles(12);
+    issue_arm(record);
+    expect_status(record, STATUS_FB_IN_RESET, "ARM_CAPTURE with fb_rst_n low");
+    read_status(status);
+    if (status.feedback_in_reset != 1)
+      fail("status bit 8 is 0 with fb_rst_n low");
+    if (status.output_state != BUFFER_DONE)
+      fail("a refused ARM_CAPTURE restarted the output capture");
+    set_resets(pins.rst_n, 1);
+    cycles(40);
+    read_status(status);
+    if (status.feedback_in_reset != 0)
+      fail("status bit 8 still set after fb_rst_n release");
+    capture_and_check(64, 0, "capture after the error commands");
+    swap("SWAP after the error commands");
+    sweep_tables();
+  endtask
+
+  task test_resets();
+    command_record record;
+    command_record arm_record;
+    bit [31:0] gains[$];
+    bit [31:0] words[$];
+    status_t status;
+    int starts[$];
+    int reload_cycles;
+
+    initial_reset();
+    set_carriers();
+    stream_mode = STREAM_CARRIERS;
+    realistic_tables(0, gains);
+    full_reload(gains, "reload", reload_cycles);
+    swap("SWAP");
+
+    // rst_n alone in mid-traffic, with access from the first cycle after it
+    arm(arm_record);
+    write_table(0, 0, gains, record);
+    cycles(200);
+    #(pick(random_test, 0, 8000) / 1000.0);
+    stream_in_reset = 1;
+    set_resets(0, pins.fb_rst_n);
+    #(min_reset_ns());
+    words.delete();
+    words.push_back(plain_header(OP_READ_STATUS));
+    issue(words, record);
+    first_access_check = 1;
+    set_resets(1, pins.fb_rst_n);
+    wait_done(record);
+    first_access_check = 0;
+    if (record.data.size() == 3) begin
+      status = decode_status(record.data[0], record.data[1], record.data[2]);
+      if (status.bank != 0 || status.bypass != 1 || status.output_state != BUFFER_IDLE
+          || status.feedback_state != BUFFER_IDLE || status.start_count != 0)
+        fail($sformatf("status in the first cycle after rst_n: %h %h %h", record.data[0], record.data[1],
+                       record.data[2]));
+    end else begin
+      fail("READ_STATUS offered through rst_n was not answered with three words");
+    end
+    cycles(LATENCY_CYCLES + 4);
+    if (startup_pending)
+      fail("no output after rst_n release");
+    stream_in_reset = 0;
+    capture_and_check(128, 0, "after rst_n in mid-traffic");
+
+    // fb_rst_n alone in mid-traffic, a reload running and the output capture going on
+    arm(arm_record);
+    realistic_tables(1, gains);
+    write_table(0, 0, gains, record);
+    cycles(100);
+    #(pick(random_test, 0, 8000) / 1000.0);
+    pulse_reset(0, 1, min_reset_ns());
+    expect_status(record, STATUS_DONE, "reload across fb_rst_n");
+    read_status(status);
+    if (status.feedback_state != BUFFER_ABORTED)
+      fail($sformatf("feedback state %0d after fb_rst_n during a capture", status.feedback_state));
+    wait_captures(2048 * 3, 0, status);
+    cycles(LATENCY_CYCLES + 2);
+    read_capture(BUFFER_OUTPUT, 0, 512, STATUS_DONE, record);
+    verify_output_capture(arm_record, 0, record.data, 1, status.start_count, starts);
+    swap("SWAP after fb_rst_n");
+
+    // the first ARM_CAPTURE after fb_rst_n release
+    set_resets(pins.rst_n, 0);
+    #(min_reset_ns());
+    set_resets(pins.rst_n, 1);
+    arm_after_fb_reset(arm_record);
+    wait_captures(2048 * 3, 1, status);
+    cycles(LATENCY_CYCLES + 2);
+    read_capture(BUFFER_OUTPUT, 0, 64, STATUS_DONE, record);
+    verify_output_capture(arm_record, 0, record.data, 1, status.start_count, starts);
+    read_capture(BUFFER_FEEDBACK, 0, 64, STATUS_DONE, record);
+    verify_feedback_capture(starts, 0, record.data);
+
+    // minimum length, both together, fb_clk the slower clock
+    fb_ppm = -100.0;
+    cycles(3);
+    #(pick(random_test, 0, 8000) / 1000.0);
+    pulse_reset(1, 1, min_reset_ns());
+    wait_core_ready();
+    cycles(4);
+    check_idle_status("both resets at minimum length", 0, 1);
+    capture_and_check(64, 0, "after both resets");
+
+    // minimum length, rst_n alone
+    fb_ppm = 100.0;
+    arm(arm_record);
+    cycles(150);
+    pulse_reset(1, 0, min_reset_ns());
+    wait_core_ready();
+    cycles(4);
+    check_idle_status("rst_n at minimum length", 0, 1);
+    capture_and_check(64, 0, "after rst_n alone");
+
+    // minimum length, fb_rst_n alone
+    arm(arm_record);
+    cycles(150);
+    pulse_reset(0, 1, min_reset_ns());
+    cycles(40);
+    read_status(status);
+    if (status.feedback_state != BUFFER_ABORTED)
+      fail($sformatf("feedback state %0d after a minimum fb_rst_n during a capture", status.feedback_state));
+    capture_and_check(64, 0, "after fb_rst_n alone");
+  endtask
+
+  // fb_rst_n and rst_n asserted at stepped phases over the FIFO crossing.
+  task test_reset_sweep();
+    command_record arm_record;
+    status_t status;
+    real fb_edge_time;
+    real offset;
+    int steps;
+    int valid_before;
+    int start_edge;
+
+    initial_reset();
+    set_carriers();
+    stream_mode = STREAM_CARRIERS;
+    steps = 10;
+    void'($value$plusargs("steps=%d", steps));
+
+    // fb_rst_n just before clk edges, stepping across a transfer
+    for (int step = 0; step < steps; step++) begin
+      fb_ppm = (step % 2 == 0) ? 80.0 : -80.0;
+      arm(arm_record);
+      cycles(120 + pick(random_test, 0, 200));
+      @(fb_edge_done);
+      fb_edge_time = $realtime;
+      offset = real'(step) * (4.0 * clk_period_ns) / real'(steps);
+      #(offset);
+      @(monitor_done);
+      #(clk_period_ns - 0.010 - real'(step % 5) * 0.060);
+      valid_before = 0;
+      start_edge = first_fb_edge_after(clk_time_log[arm_record.header_edge & LOG_MASK]);
+      for (int k = start_edge; k <= fb_edge; k++)
+        if (fb_taken_log[k & LOG_MASK])
+          valid_before++;
+      set_resets(pins.rst_n, 0);
+      #(min_reset_ns());
+      set_resets(pins.rst_n, 1);
+      cycles(30);
+      read_status(status);
+      if (status.feedback_state == BUFFER_DONE || status.feedback_count >= CAPTURE_SAMPLES)
+        fail($sformatf("step %0d: feedback DONE or full after fb_rst_n %0d cycles into the capture", step,
+                       cycle - arm_record.header_edge));
+      if (status.feedback_state != BUFFER_ABORTED)
+        fail($sformatf("step %0d: feedback state %0d after fb_rst_n, expected ABORTED", step, status.feedback_state));
+      if (status.feedback_count > valid_before)
+        fail($sformatf("step %0d: feedback count %0d above the %0d samples received", step,
+                       status.feedback_count, valid_before));
+      capture_and_check(32, 0, $sformatf("fb_rst_n step %0d", step));
+    end
+
+    // rst_n across the same crossing
+    for (int step = 0; step < steps / 2; step++) begin
+      arm(arm_record);
+      cycles(150);
+      @(fb_edge_done);
+      #(real'(step) * (4.0 * clk_period_ns) / real'(steps / 2) + 0.013);
+      pulse_reset(1, 0, min_reset_ns());
+      wait_core_ready();
+      cycles(4);
+      check_idle_status($sformatf("rst_n step %0d", step), 0, 1);
+      capture_and_check(32, 0, $sformatf("rst_n step %0d", step));
+    end
+  endtask
+
+  // The DUT starts from whatever state the simulator gives it; both resets at
+  // their minimum length must bring it to the reset state.
+  task test_reset_start();
+    bit [31:0] gains[$];
+    int reload_cycles;
+    fb_ppm = -100.0;
+    set_carriers();
+    stream_mode = STREAM_CARRIERS;
+    cfg_gap_percent = 20;
+    rsp_ready_percent = 70;
+    cycles(6);
+    #(1.7);
+    pulse_reset(1, 1, min_reset_ns());
+    wait_core_ready();
+    cycles(4);
+    check_idle_status("from a random start", 0, 1);
+    realistic_tables(0, gains);
+    full_reload(gains, "reload from a random start", reload_cycles);
+    swap("SWAP from a random start");
+    capture_and_check(128, 0, "capture from a random start");
+  endtask
+
+  // MAIN
+  // Called before the clocks start, because they read its settings.
+  function void configure();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("fb_ppm=%f", fb_ppm));
+    random_sample = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
+    random_cfg = 32'h7f4a7c15 ^ (seed * 32'hc2b2ae35);
+    random_rsp = 32'h165667b1 ^ (seed * 32'h27d4eb2f);
+    random_fb = 32'hd3a2646c ^ (seed * 32'h61c88647);
+    random_test = 32'hfd7046c5 ^ (seed * 32'h9e3779b1);
+    for (int k = 0; k < 8; k++)
+      void'(xorshift(random_test));
+    fb_phase_ns = real'(pick(random_test, 0, 8000)) / 1000.0;
+    if (fb_ppm == 0.0)
+      fb_ppm = real'(pick(random_test, -50, 50));
+    model = new(1'b0);
+`ifdef DPD_REVISION_B
+    model.revision_b = 1;
+`endif
+  endfunction
+
+  task run();
+    real watchdog_us;
+    watchdog_us = 1500.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fatal("watchdog expired");
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "handshake": test_handshake();
+      "feedback": test_feedback();
+      "datapath": test_datapath();
+      "fb_loss": test_fb_loss();
+      "errors": test_errors();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "reset_start": test_reset_start();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(LATENCY_CYCLES + 4);
+    if (swap_open)
+      fail("a SWAP was still open at the end");
+    if (expect_queue.size() != 0 || response_remaining != 0)
+      fail($sformatf("%0d responses missing at the end", expect_queue.size()));
+    finish_run();
+  endtask
+
+endclass
+
+module dpd_tb;
+  logic clk = 0;
+  logic fb_clk = 0;
+  logic rst_n = 1;
+  logic fb_rst_n = 1;
+  logic [15:0] tx_in_i = 0;
+  logic [15:0] tx_in_q = 0;
+  logic tx_in_valid = 0;
+  wire [15:0] tx_out_i;
+  wire [15:0] tx_out_q;
+  wire tx_out_valid;
+  logic [15:0] fb_i = 0;
+  logic [15:0] fb_q = 0;
+  logic fb_valid = 0;
+  logic [31:0] cfg_data = 0;
+  logic cfg_valid = 0;
+  wire cfg_ready;
+  wire [31:0] rsp_data;
+  wire rsp_valid;
+  logic rsp_ready = 1;
+  wire [8:0] scan_out;
+
+  dpd_bench bench;
+
+  dpd dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fb_clk(fb_clk),
+    .fb_rst_n(fb_rst_n),
+    .tx_in_i(tx_in_i),
+    .tx_in_q(tx_in_q),
+    .tx_in_valid(tx_in_valid),
+    .tx_out_i(tx_out_i),
+    .tx_out_q(tx_out_q),
+    .tx_out_valid(tx_out_valid),
+    .fb_i(fb_i),
+    .fb_q(fb_q),
+    .fb_valid(fb_valid),
+    .cfg_data(cfg_data),
+    .cfg_valid(cfg_valid),
+    .cfg_ready(cfg_ready),
+    .rsp_data(rsp_data),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(9'd0),
+    .scan_out(scan_out)
+  );
+
+  // Pins are driven here and not from the class, because Verilator does not
+  // re-evaluate combinational logic (a gated clock, say) on a value written
+  // through a class or virtual interface.
+  function automatic void sample_pins();
+    bench.pins.rst_n = rst_n;
+    bench.pins.fb_rst_n = fb_rst_n;
+    bench.pins.tx_in_i = tx_in_i;
+    bench.pins.tx_in_q = tx_in_q;
+    bench.pins.tx_in_valid = tx_in_valid;
+    bench.pins.tx_out_i = tx_out_i;
+    bench.pins.tx_out_q = tx_out_q;
+    bench.pins.tx_out_valid = tx_out_valid;
+    bench.pins.fb_i = fb_i;
+    bench.pins.fb_q = fb_q;
+    bench.pins.fb_valid = fb_valid;
+    bench.pins.cfg_data = cfg_data;
+    bench.pins.cfg_valid = cfg_valid;
+    bench.pins.cfg_ready = cfg_ready;
+    bench.pins.rsp_data = rsp_data;
+    bench.pins.rsp_valid = rsp_valid;
+    bench.pins.rsp_ready = rsp_ready;
+  endfunction
+
+  // CLOCKS
+  initial begin : core_clock
+    real next_edge;
+    wait (bench != null);
+    next_edge = 0.0;
+    forever begin
+      next_edge = next_edge + bench.clk_period_ns / 2.0;
+      #(next_edge - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  // The edges are placed on absolute times so that a ppm offset below the
+  // time precision still accumulates.
+  initial begin : feedback_clock
+    real next_edge;
+    wait (bench != null);
+    #(bench.fb_phase_ns);
+    next_edge = $realtime;
+    forever begin
+      if (bench.fb_stopped && !fb_clk) begin
+        while (bench.fb_stopped)
+          #1.0;
+        next_edge = $realtime;
+      end
+      next_edge = next_edge + bench.fb_period_ns() / 2.0;
+      #(next_edge - $realtime);
+      fb_clk = ~fb_clk;
+    end
+  end
+
+  // EDGES AND RESETS
+  always @(posedge clk) begin
+    sample_pins();
+    bench.core_edge();
+    tx_in_i <= bench.pins.tx_in_i;
+    tx_in_q <= bench.pins.tx_in_q;
+    tx_in_valid <= bench.pins.tx_in_valid;
+    cfg_data <= bench.pins.cfg_data;
+    cfg_valid <= bench.pins.cfg_valid;
+    rsp_ready <= bench.pins.rsp_ready;
+  end
+
+  always @(posedge fb_clk) begin
+    sample_pins();
+    bench.feedback_edge();
+    fb_i <= bench.pins.fb_i;
+    fb_q <= bench.pins.fb_q;
+    fb_valid <= bench.pins.fb_valid;
+  end
+
+  initial begin : reset_driver
+    wait (bench != null);
+    forever begin
+      @(bench.reset_event);
+      rst_n = bench.pins.rst_n;
+      fb_rst_n = bench.pins.fb_rst_n;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    sample_pins();
+    bench.core_reset_asserted();
+    #0.1;
+    sample_pins();
+    bench.check_reset_clear();
+  end
+
+  always @(posedge rst_n)
+    bench.core_reset_released();
+
+  always @(negedge fb_rst_n)
+    bench.fb_epoch = bench.fb_epoch + 1;
+
+  initial begin : main
+    bench = new();
+    bench.configure();
+    bench.run();
+  end
+endmodule
