@@ -29,15 +29,15 @@ the plan and the specification, and the test or run that covers it.
      - high
      - ``rsp_ready`` is the response register's load enable; ``cfg_ready``
        is registered with a two-entry skid buffer
-     - bench run ``test=backpressure``
+     - bench run ``test=handshake``
    * - R3
      - A FIFO written all the time fills after about 1 ms with ``fb_clk``
        20 ppm fast and then drops samples, so captures hold gaps.
      - high
      - FIFO written only during a capture; overflow flag per capture;
        capture offset of one sample specified
-     - bench runs ``test=ppm_fast``, ``test=ppm_slow`` and
-       ``test=overflow``
+     - bench run ``test=feedback`` (100 ppm fast and slow, an
+       overfull FIFO)
    * - R4
      - The first stage list held 18 registers, not 17.
      - high
@@ -55,14 +55,14 @@ the plan and the specification, and the test or run that covers it.
        summer, so about seven samples with power-up gains reached the DAC.
      - medium
      - bypass sampled with the bank bit and carried with each sample
-     - bench run ``test=swap``
+     - bench run ``test=datapath``
    * - R7
      - A feedback capture that never completes blocked every READ_CAPTURE
        until ``rst_n``.
      - medium
      - a state for each buffer; ARM_CAPTURE aborts a running capture;
        counts in status
-     - bench run ``test=fb_stall``
+     - bench run ``test=fb_loss``
    * - R8
      - A 200 um2 spare group on a 100 um grid needs 3 to 6% of the cell
        area.
@@ -81,7 +81,7 @@ the plan and the specification, and the test or run that covers it.
        be unknown in four-state simulation with unwritten tables.
      - low
      - flag set only by valid samples outside bypass
-     - bench run ``test=saturation`` (A0: bit 7 reads 0); B's bench
+     - bench run ``test=datapath`` (A0: bit 7 reads 0); B's bench
    * - C1
      - Re-arming a running feedback capture let about five old FIFO samples
        open the new buffer, so the feedback offset differed from a first
@@ -89,7 +89,7 @@ the plan and the specification, and the test or run that covers it.
      - high
      - each FIFO entry carries its capture's toggle value and the read side
        drops entries of an earlier capture; no pointer is cleared alone
-     - bench run ``test=rearm``
+     - bench run ``test=feedback``
    * - C2
      - ``fb_rst_n`` alone during a capture either spliced two captures or
        left the buffer filling for ever, depending on the toggle's parity.
@@ -97,21 +97,21 @@ the plan and the specification, and the test or run that covers it.
      - either reset clears both ends of the toggle; the feedback buffer
        becomes ABORTED; ARM_CAPTURE answers status 4 while the feedback
        domain is in reset
-     - bench run ``test=rearm`` (both parities)
+     - bench run ``test=fb_loss`` (both parities)
    * - C3
      - The asynchronous clear of the FIFO read side by the feedback reset
        changed running core-domain logic inside its setup window.
      - high
      - the other domain's reset passes through a plain two-flop synchronizer
        and clears synchronously; its delay is in the minimum reset length
-     - bench run ``test=resets`` (reset phase swept over the crossing)
+     - bench run ``test=reset_sweep`` (reset phase swept over the crossing)
    * - C4
      - Two ARM_CAPTURE commands in consecutive words moved the toggle for
        one period only, which the ``fb_clk`` synchronizer could miss.
      - medium
      - ARM_CAPTURE's response comes at least 16 cycles after its captures
        start, so toggles are always at least 16 cycles apart
-     - bench run ``test=rearm``
+     - bench run ``test=feedback``
    * - C5
      - The B saturation flag could lose an event that meets its clear.
      - medium
