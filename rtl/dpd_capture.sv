@@ -183,24 +183,67 @@ module dpd_capture (
     );
   end
 
-  // READ RETURN
-  logic [1:0] read_ram;
-  logic       read_half;
-  logic [63:0] read_word;
+  // READ DATA REGISTERS
+  // Each memory's whole word is registered in front of its pins, with no
+  // gate between, because the access time leaves too little of the cycle for
+  // a selection. A register loads only in the cycle after its memory is read.
+  logic        read_pending;
+  logic [1:0]  read_ram;
+  logic        read_half;
+  logic [63:0] read_word [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data_valid <= 1'b0;
+      read_pending <= 1'b0;
       read_ram <= '0;
       read_half <= 1'b0;
     end else begin
-      read_data_valid <= read_request;
+      read_pending <= read_request;
       read_ram <= {read_buffer, read_sample[10]};
       read_half <= read_sample[0];
     end
   end
 
-  assign read_word = ram_read[read_ram];
-  assign read_data = read_half ? read_word[63:32] : read_word[31:0];
+  for (genvar r = 0; r < 4; r++) begin : g_read
+    logic        word_clk;
+    logic [63:0] data;
+
+    dpd_clock_gate u_word_gate (
+      .clk      (clk),
+      .enable   (read_pending && read_ram == 2'(r)),
+      .test_mode(test_mode),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= ram_read[r];
+      end
+    end
+
+    assign read_word[r] = data;
+  end
+
+  // READ RETURN
+  logic [1:0]  word_ram;
+  logic        word_half;
+  logic [63:0] word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data_valid <= 1'b0;
+      word_ram <= '0;
+      word_half <= 1'b0;
+    end else begin
+      read_data_valid <= read_pending;
+      word_ram <= read_ram;
+      word_half <= read_half;
+    end
+  end
+
+  assign word = read_word[word_ram];
+  assign read_data = word_half ? word[63:32] : word[31:0];
 
 endmodule

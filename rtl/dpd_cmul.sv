@@ -9,6 +9,10 @@ module dpd_cmul (
   output logic [30:0] product_q
 );
 
+  localparam int WIDTH = 31;
+  localparam int LOW = 15;
+  localparam int HIGH = WIDTH - LOW;
+
   // Each 14-bit gain splits into a signed upper half and an unsigned lower
   // half of 7 bits, so stage 10 holds narrow products only.
   logic signed [15:0] x_i;
@@ -57,34 +61,98 @@ module dpd_cmul (
     end
   end
 
-  // STAGE 11: REAL PRODUCTS
-  logic signed [29:0] ii;
-  logic signed [29:0] qq;
-  logic signed [29:0] iq;
-  logic signed [29:0] qi;
+  // STAGE 11: CARRY-SAVE ROWS AND LOW HALF
+  // The four half products of each part pass two rows of 3:2 compressors,
+  // written as gates so that synthesis keeps them, and only the low half is
+  // added here. The high half goes on as sum and carry words with the carry
+  // out of the low half, so no stage carries across the whole word. The real
+  // part subtracts its q terms as inverted rows, and the two ones that this
+  // leaves out enter at the free bit 0 of each carry row.
+  function automatic logic [WIDTH-1:0] carry_row(
+    input logic [WIDTH-1:0] a,
+    input logic [WIDTH-1:0] b,
+    input logic [WIDTH-1:0] c,
+    input logic             fill
+  );
+    logic [WIDTH-1:0] major;
+    major = (a & b) | (a & c) | (b & c);
+    carry_row = {major[WIDTH-2:0], fill};
+  endfunction
+
+  logic [WIDTH-1:0] row_i [4];
+  logic [WIDTH-1:0] row_q [4];
+  logic [WIDTH-1:0] first_sum_i;
+  logic [WIDTH-1:0] first_carry_i;
+  logic [WIDTH-1:0] first_sum_q;
+  logic [WIDTH-1:0] first_carry_q;
+  logic [WIDTH-1:0] sum_i;
+  logic [WIDTH-1:0] carry_i;
+  logic [WIDTH-1:0] sum_q;
+  logic [WIDTH-1:0] carry_q;
+  logic [LOW:0]     low_i_next;
+  logic [LOW:0]     low_q_next;
+
+  assign row_i[0] = {ii_high[22], ii_high, 7'd0};
+  assign row_i[1] = {{8{ii_low[22]}}, ii_low};
+  assign row_i[2] = ~{qq_high[22], qq_high, 7'd0};
+  assign row_i[3] = ~{{8{qq_low[22]}}, qq_low};
+  assign row_q[0] = {iq_high[22], iq_high, 7'd0};
+  assign row_q[1] = {{8{iq_low[22]}}, iq_low};
+  assign row_q[2] = {qi_high[22], qi_high, 7'd0};
+  assign row_q[3] = {{8{qi_low[22]}}, qi_low};
+
+  assign first_sum_i = row_i[0] ^ row_i[1] ^ row_i[2];
+  assign first_carry_i = carry_row(row_i[0], row_i[1], row_i[2], 1'b1);
+  assign sum_i = first_sum_i ^ first_carry_i ^ row_i[3];
+  assign carry_i = carry_row(first_sum_i, first_carry_i, row_i[3], 1'b1);
+
+  assign first_sum_q = row_q[0] ^ row_q[1] ^ row_q[2];
+  assign first_carry_q = carry_row(row_q[0], row_q[1], row_q[2], 1'b0);
+  assign sum_q = first_sum_q ^ first_carry_q ^ row_q[3];
+  assign carry_q = carry_row(first_sum_q, first_carry_q, row_q[3], 1'b0);
+
+  assign low_i_next = {1'b0, sum_i[LOW-1:0]} + {1'b0, carry_i[LOW-1:0]};
+  assign low_q_next = {1'b0, sum_q[LOW-1:0]} + {1'b0, carry_q[LOW-1:0]};
+
+  logic [LOW-1:0]  low_i;
+  logic [LOW-1:0]  low_q;
+  logic            low_carry_i;
+  logic            low_carry_q;
+  logic [HIGH-1:0] high_sum_i;
+  logic [HIGH-1:0] high_carry_i;
+  logic [HIGH-1:0] high_sum_q;
+  logic [HIGH-1:0] high_carry_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ii <= '0;
-      qq <= '0;
-      iq <= '0;
-      qi <= '0;
+      low_i <= '0;
+      low_q <= '0;
+      low_carry_i <= 1'b0;
+      low_carry_q <= 1'b0;
+      high_sum_i <= '0;
+      high_carry_i <= '0;
+      high_sum_q <= '0;
+      high_carry_q <= '0;
     end else begin
-      ii <= {ii_high, 7'd0} + 30'(ii_low);
-      qq <= {qq_high, 7'd0} + 30'(qq_low);
-      iq <= {iq_high, 7'd0} + 30'(iq_low);
-      qi <= {qi_high, 7'd0} + 30'(qi_low);
+      low_i <= low_i_next[LOW-1:0];
+      low_q <= low_q_next[LOW-1:0];
+      low_carry_i <= low_i_next[LOW];
+      low_carry_q <= low_q_next[LOW];
+      high_sum_i <= sum_i[WIDTH-1:LOW];
+      high_carry_i <= carry_i[WIDTH-1:LOW];
+      high_sum_q <= sum_q[WIDTH-1:LOW];
+      high_carry_q <= carry_q[WIDTH-1:LOW];
     end
   end
 
-  // STAGE 12: COMPLEX PRODUCT
+  // STAGE 12: HIGH HALF
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_i <= '0;
       product_q <= '0;
     end else begin
-      product_i <= 31'(ii) - 31'(qq);
-      product_q <= 31'(iq) + 31'(qi);
+      product_i <= {high_sum_i + high_carry_i + HIGH'(low_carry_i), low_i};
+      product_q <= {high_sum_q + high_carry_q + HIGH'(low_carry_q), low_q};
     end
   end
 

@@ -28,6 +28,8 @@ module dpd_delay #(
   logic [15:0] chain_q [1:LAST];
   logic        valid_chain [1:VALID_LAST];
   logic        bypass_chain [BYPASS_FIRST:VALID_LAST];
+  logic [15:0] cross_i;
+  logic [15:0] cross_q;
 
   // SAMPLE CHAIN
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,6 +45,19 @@ module dpd_delay #(
         chain_i[s] <= chain_i[s-1];
         chain_q[s] <= chain_q[s-1];
       end
+    end
+  end
+
+  // CROSS TERM TAP
+  // The cross term gets its own copy of the stage 9 sample, so that one
+  // register does not drive the first stage of two multipliers that lie apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_i <= '0;
+      cross_q <= '0;
+    end else begin
+      cross_i <= chain_i[TAP-1];
+      cross_q <= chain_q[TAP-1];
     end
   end
 
@@ -74,8 +89,8 @@ module dpd_delay #(
       tap_q[k] = chain_q[TAP+k];
     end
     // the cross term multiplies the current sample
-    tap_i[NUM_TERMS-1] = chain_i[TAP];
-    tap_q[NUM_TERMS-1] = chain_q[TAP];
+    tap_i[NUM_TERMS-1] = cross_i;
+    tap_q[NUM_TERMS-1] = cross_q;
   end
 
   assign late_i = chain_i[LAST];

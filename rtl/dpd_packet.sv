@@ -152,9 +152,17 @@ module dpd_packet #(
   logic [3:0]  wait_count;
 
   // RESPONSE QUEUE SIGNALS
+  // The queue is a ring of four words. Its count and the reads in flight are
+  // taken as they stood at the last edge, so rsp_ready reaches only the read
+  // pointer and the response register. A word that leaves frees its place
+  // for the command state one cycle later.
   logic [31:0] queue [4];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
   logic [2:0]  queue_count;
+  logic        read_sent;
   logic        queue_room;
+  logic        queue_idle;
   logic        can_respond;
   logic        push;
   logic [31:0] push_word;
@@ -163,8 +171,10 @@ module dpd_packet #(
   logic        pop;
   logic [31:0] status_words [4];
 
-  assign queue_room = 3'(queue_count) + {2'd0, read_data_valid} < 3'd4;
-  assign can_respond = queue_count != 3'd4 && !read_data_valid;
+  assign queue_count = write_pointer - read_pointer;
+  assign queue_room = queue_count + {2'd0, read_sent} + {2'd0, read_data_valid} < 3'd4;
+  assign queue_idle = !read_sent && !read_data_valid;
+  assign can_respond = queue_count != 3'd4 && queue_idle;
   assign rsp_load = rsp_ready || !rsp_valid;
   assign pop = rsp_load && queue_count != 3'd0;
 
@@ -226,7 +236,7 @@ module dpd_packet #(
               end
             end
             READ_STATUS: begin
-              if (queue_count == 3'd0 && !read_data_valid) begin
+              if (queue_count == 3'd0 && queue_idle) begin
                 take = 1'b1;
                 push_status = 1'b1;
               end
@@ -378,11 +388,20 @@ module dpd_packet #(
   end
 
   // RESPONSE QUEUE AND REGISTER
+  // A read of a capture memory returns its word two edges after the request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_sent <= 1'b0;
+    end else begin
+      read_sent <= read_request;
+    end
+  end
+
   logic queue_clk;
 
   dpd_clock_gate u_queue_gate (
     .clk      (clk),
-    .enable   (push || push_status || queue_count != 3'd0),
+    .enable   (push || push_status),
     .test_mode(test_mode),
     .gated_clk(queue_clk)
   );
@@ -396,26 +415,32 @@ module dpd_packet #(
       for (int e = 0; e < 4; e++) begin
         if (push_status) begin
           queue[e] <= status_words[e];
-        end else if (pop) begin
-          if (push && 3'(e + 1) == queue_count) begin
-            queue[e] <= push_word;
-          end else if (e < 3) begin
-            queue[e] <= queue[e+1];
-          end
-        end else if (push && 3'(e) == queue_count) begin
+        end else if (write_pointer[1:0] == 2'(e)) begin
           queue[e] <= push_word;
         end
       end
     end
   end
 
+  // READ_STATUS waits for an empty queue and fills all four places, so it
+  // starts both pointers again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
+      write_pointer <= '0;
     end else if (push_status) begin
-      queue_count <= 3'd4;
-    end else begin
-      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+      write_pointer <= 3'd4;
+    end else if (push) begin
+      write_pointer <= write_pointer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else if (push_status) begin
+      read_pointer <= '0;
+    end else if (pop) begin
+      read_pointer <= read_pointer + 3'd1;
     end
   end
 
@@ -425,7 +450,7 @@ module dpd_packet #(
       rsp_data <= '0;
       rsp_valid <= 1'b0;
     end else if (rsp_load) begin
-      rsp_data <= (queue_count != 3'd0) ? queue[0] : 32'd0;
+      rsp_data <= (queue_count != 3'd0) ? queue[read_pointer[1:0]] : 32'd0;
       rsp_valid <= queue_count != 3'd0;
     end
   end
