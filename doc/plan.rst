@@ -79,12 +79,20 @@ in A0 and in B.
        sample
    * - 9
      - SRAM read data register
-   * - 10-12
-     - complex multiply
-   * - 13-15
-     - sum, round, saturate
+   * - 10
+     - half products of each real multiply
+   * - 11
+     - carry-save reduction, low half of the final add, carry registered
+   * - 12
+     - high half of the final add
+   * - 13
+     - carry-save sum of the products and the rounding carry
+   * - 14
+     - add of bits 27:12, carry registered
+   * - 15
+     - add of the top bits, clamp flags
    * - 16
-     - bypass mux and output register, drives ``tx_out_*``
+     - clamp, bypass mux and output register, drives ``tx_out_*``
 
 Two stages are fixed. The magnitude register drives the SRAM address pins
 with no stage between them, and SRAM read data is registered at once. Tables
@@ -129,8 +137,11 @@ starts in bypass.
 
 All SRAM pins lie on the bottom edge in Metal2 and the supply pins run
 upright on Metal4. The macros' clock-to-output time at the slow corner is
-6.56 ns (two-port) and 6.42 ns (single-port) in the kit's Liberty, which is
-what sets the read data register next to the pins.
+6.56 ns (two-port) and 6.42 ns (single-port) in the kit's Liberty, so both
+the table and the capture SRAMs have their read data registered at the pins.
+No stage holds a long carry chain: the multiplier and the summer keep their
+sums in carry-save form across stage boundaries and split each final add
+over two stages with the carry registered.
 
 Clocks and resets
 -----------------
@@ -221,7 +232,8 @@ the registers.
      - 4.8 ns
    * - ``rsp_ready`` to response register enable
      - 3.9 ns
-     - about 4.5 ns for a 33-flop enable tree from the south edge
+     - about 4.5 ns for the 33 response flops and the 3-bit read pointer of
+       the response queue, which sit at the south edge
    * - output register to ``tx_out_*``
      - 3.1 ns
      - 5.6 ns; the output registers sit on the notch's inner edges
@@ -289,6 +301,72 @@ TopMetal2 belongs to the chip. For IR drop we assume that the chip's
 TopMetal2 straps cross the block every 200 um, and the feed points are those
 crossings. The SRAM supply pins are joined by Metal5 straps across each
 macro.
+
+Clock tree
+----------
+
+Both clocks enter on the south edge and get a buffer tree each, built after
+placement from ``sg13g2_buf_2`` to ``sg13g2_buf_16``. The clock gates sit in
+the tree like any sink, and the registers behind each gate get a subtree of
+their own that is balanced against the rest.
+
+* Fanout. The library limits every pin to a fanout of 8, clock nets too, so a
+  leaf buffer drives at most 8 sinks. ``clk`` has about 3,400 sinks (flops,
+  spare flops, clock gates and the 12 SRAM clock pins), which needs at least
+  425 leaves and four levels of eight above them. The die is 2.5 mm wide, so
+  the trunk needs repeaters as well, and the tree is 10 to 11 buffers deep.
+  ``fb_clk`` has 338 sinks and a tree 6 buffers deep.
+* Slew. The leaves aim at about 85 ps at the register pins at the slow
+  corner. This leaves room below the 150 ps that sign-off allows at the
+  typical corner.
+* Skew. The tree builder is bounded to 0.15 ns, so that it spends no skew on
+  setup paths. The port budgets count from the mean arrival, so a bounded
+  spread also keeps every port register near that mean. Routing adds up to
+  about 0.05 ns, and the routed layout is held to a spread of 0.20 ns
+  between the earliest and the latest register, without derates, at every
+  corner.
+* Insertion delay. The 5% derates act on the part of two clock paths that
+  they do not share, so two registers that part near the root see up to 10%
+  of the insertion delay as extra skew. A limit of 1.8 ns at the slow corner
+  keeps that within 0.18 ns, 2% of the period.
+* SRAMs. The SRAM clock pins are sinks of the ``clk`` tree and arrive within
+  the spread of the flops. The SRAM inputs ask up to 1.0 ns of hold at the
+  slow corner, so timing repair after the tree works with a hold margin of
+  0.1 ns and puts hold buffers on the SRAM address and data inputs.
+* Scan enable. ``scan_en`` is no clock. Its buffer tree is built at placement
+  and is timed in both modes.
+
+Results on the routed layout, from the extracted wires with nominal RC and no
+derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - arrival (ns)
+     - skew (ns)
+   * - ``clk``
+     - slow
+     - 3,378
+     - 1.492 to 1.640
+     - 0.149
+   * - ``clk``
+     - fast
+     - 3,378
+     - 0.713 to 0.781
+     - 0.067
+   * - ``fb_clk``
+     - slow
+     - 338
+     - 0.881 to 0.944
+     - 0.063
+   * - ``fb_clk``
+     - fast
+     - 338
+     - 0.395 to 0.430
+     - 0.036
 
 Spare cells
 -----------
