@@ -18,6 +18,8 @@ place:
 	@echo "flow/flow.mk is missing, so there is no placement flow"; exit 1
 endif
 
+include flow/scan_sim.mk
+
 PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v
 
@@ -88,7 +90,7 @@ early-synth: $(SYNTH_DIR)/dpd.v
 early: $(PLACED_DEF)
 	signoff run signoff/dpd.toml --early $<
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-ci:
 	signoff run signoff/dpd.toml --only $(CI_CHECKS)
