@@ -102,7 +102,7 @@ signoff: $(SIGNOFF_FILES)
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= signoff-ci synth check-mag0 place eqcheck-placed early check-mag0-placed check-floorplan
+CI_STEPS ?= signoff-ci sim synth check-mag0 place eqcheck-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed
 
 ci:
 	@passed=0; failed=0; \
