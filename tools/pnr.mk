@@ -4,3 +4,6 @@
 PNR ?= laypnr
 PNR_CPUS ?= 0-7
 PNR_RUN = taskset -c $(PNR_CPUS) $(PNR) -no_init -no_splash -exit
+
+# Options of laypnr's own that the flow's OpenROAD commands take on top.
+PNR_HOOKS ?= tools/pnr_hooks.tcl
