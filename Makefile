@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck eqcheck-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
+.PHONY: all synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
 
 NUM_TERMS ?= 4
 SYNTH_DIR ?= build/synth
@@ -70,9 +70,9 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed/inputs.sha256 $(SYNTH_DIR)/dpd.v
 	$(call prove_equal,$(EQUIV_DIR)/placed/job,$(EQUIV_DIR)/ref,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
 	touch $@
 
-eqcheck: $(EQUIV_DIR)/synth/pass
+equiv: $(EQUIV_DIR)/synth/pass
 
-eqcheck-placed: $(EQUIV_DIR)/placed/pass
+equiv-placed: $(EQUIV_DIR)/placed/pass
 
 # NETLIST CHECKS
 check-mag0: $(SYNTH_DIR)/dpd.v
@@ -97,12 +97,15 @@ signoff-ci:
 
 SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 
+# The whole run is followed by the project's own checks of what the command
+# does not measure: floorplan, spares, clock tree, feed points and scan shift.
 signoff: $(SIGNOFF_FILES)
-	signoff run signoff/dpd.toml
+	signoff run signoff/dpd.toml -j 8
+	$(MAKE) --no-print-directory layout-checks scan-sim sim
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= signoff-ci sim synth check-mag0 place eqcheck-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed
+CI_STEPS ?= signoff-ci sim synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed
 
 ci:
 	@passed=0; failed=0; \

@@ -350,23 +350,23 @@ derates:
    * - ``clk``
      - slow
      - 3,378
-     - 1.492 to 1.640
-     - 0.149
+     - 1.496 to 1.640
+     - 0.143
    * - ``clk``
      - fast
      - 3,378
-     - 0.713 to 0.781
-     - 0.067
+     - 0.715 to 0.786
+     - 0.071
    * - ``fb_clk``
      - slow
      - 338
-     - 0.881 to 0.944
-     - 0.063
+     - 0.883 to 0.944
+     - 0.062
    * - ``fb_clk``
      - fast
      - 338
-     - 0.395 to 0.430
-     - 0.036
+     - 0.395 to 0.431
+     - 0.035
 
 Spare cells
 -----------

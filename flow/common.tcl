@@ -78,6 +78,15 @@ proc control_nets {least} {
     return $nets
 }
 
+# TOOL OPTIONS
+# Options that only the place-and-route tool in use knows come from its hook
+# file in tools/, as a dict of command and options.
+proc tool_options {command} {
+    if {![info exists ::tool_options] || ![dict exists $::tool_options $command]} { return {} }
+    uplevel #0 [list subst [dict get $::tool_options $command]]
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} { source $::env(PNR_HOOKS) }
+
 proc fail {message} {
     puts "FLOW ERROR: $message"
     exit 1
@@ -89,6 +98,19 @@ proc read_views {} {
     read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
     read_liberty $sram_views/lib/${table_master}_$corner.lib
     read_liberty $sram_views/lib/${capture_master}_$corner.lib
+}
+
+# LIBERTY AT BOTH CORNERS
+# From the clock tree on, setup and hold are repaired at the slow and the fast
+# corner in one session.
+proc read_corner_views {} {
+    global platform sram_views table_master capture_master corner fast_corner sram_fast_corner
+    define_corners slow fast
+    foreach scene {slow fast} cells [list $corner $fast_corner] srams [list $corner $sram_fast_corner] {
+        read_liberty -corner $scene $platform/lib/sg13g2_stdcell_$cells.lib
+        read_liberty -corner $scene $sram_views/lib/${table_master}_$srams.lib
+        read_liberty -corner $scene $sram_views/lib/${capture_master}_$srams.lib
+    }
 }
 
 # CONSTRAINTS
@@ -118,7 +140,7 @@ proc check_endpoints {{unstitched 0}} {
     set open {}
     foreach line [split $::setup_report \n] {
         set pin [string trim $line]
-        if {$pin eq "" || [string match Warning:* $pin]} continue
+        if {$pin eq "" || [string match Warning:* $pin] || [regexp {^\[(INFO|WARNING) } $pin]} continue
         if {$unstitched && [string match */SCD $pin] && [[get_pins $pin] net] eq "NULL"} continue
         lappend open $pin
     }
@@ -242,6 +264,50 @@ proc check_macro_supplies {} {
     if {[llength $dry]} {
         fail "[llength $dry] SRAM supply ports without a via, first [lrange $dry 0 4]"
     }
+}
+
+# STAGES AFTER THE CLOCK TREE
+# The port budgets count from the mean arrival of the built tree, so the
+# constraints are read with clock_tree_built set.
+proc open_stage {stage} {
+    global min_signal_layer max_signal_layer
+    read_db $::env(PNR_DIR)/$stage.odb
+    read_corner_views
+    set ::clock_tree_built 1
+    read_constraints $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer
+}
+
+proc report_stage {stage} {
+    set reports $::env(PNR_DIR)/reports
+    file mkdir $reports
+    foreach scene {slow fast} {
+        report_checks -path_delay max -corner $scene -group_path_count 20 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 3 > $reports/${stage}_setup_$scene.rpt
+        report_checks -path_delay min -corner $scene -group_path_count 20 -format full_clock_expanded \
+            -digits 3 > $reports/${stage}_hold_$scene.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
+    set channel [open $reports/${stage}_limits.rpt]
+    set violators [regexp -all {\(VIOLATED\)} [read $channel]]
+    close $channel
+    puts "limits: $violators pins over the slew, capacitance or fanout limits"
+    report_clock_latency -digits 3 > $reports/${stage}_latency.rpt
+    puts [format "setup: worst %.3f ns at slow, %.3f ns at fast, total %.3f ns" [worst_slack -max -corner slow] \
+        [worst_slack -max -corner fast] [total_negative_slack -max]]
+    puts [format "hold: worst %.3f ns at slow, %.3f ns at fast, total %.3f ns" [worst_slack -min -corner slow] \
+        [worst_slack -min -corner fast] [total_negative_slack -min]]
+    set cell_area 0.0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr cells
+    }
+    puts [format "area: %d cells, %.0f um2 of standard cells" $cells $cell_area]
+    return $violators
 }
 
 proc save_stage {stage} {

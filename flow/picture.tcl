@@ -13,10 +13,20 @@ read_def $::env(PNR_DIR)/$stage.def
 set block [ord::get_db_block]
 $block setCoreArea [$block getDieAreaPolygon]
 
-# The view needs the window's display controls, so it is drawn inside a hidden window.
+# The view needs the window's display controls, so it is drawn inside a hidden
+# window. A routed stage shows its signal wires, without the grid and the fill.
+set routed [expr {[lsearch -exact {cts grt place floorplan pdn} $stage] < 0}]
 gui::show {
-    gui::set_display_controls "Nets/*" visible false
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    if {$::routed} {
+        gui::set_display_controls "Nets/Power" visible false
+        gui::set_display_controls "Nets/Ground" visible false
+        gui::set_display_controls "Instances/Physical/*" visible false
+        gui::set_display_controls "Layers/TopMetal1" visible false
+        gui::set_display_controls "Layers/TopVia1" visible false
+    } else {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+    }
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Blockages/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true

@@ -91,6 +91,27 @@ foreach flop [dict get $domains $small_clock] {
     }
 }
 
+# PORT BUFFERS
+# A scan input that the netlist left unread got no port buffer at placement,
+# so it gets one here, at its pin, before the chain is tied to it.
+proc buffered_input {bterm name} {
+    global port_buffer
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    set inner [inner_net $bterm]
+    if {$inner ne $net} { return $inner }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${name}_buffer]
+    set inner [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm [$net getITerms] { $iterm connect $inner }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$pin xMin], [$core xMin])}] [expr {max([$pin yMin], [$core yMin])}]
+    $buffer setPlacementStatus PLACED
+    return $inner
+}
+
 # STITCHING
 set chains {}
 set chain 0
@@ -110,7 +131,7 @@ foreach {clock count} $scan_chains {
         set scan_in [$block findBTerm $scan_in_port\[$chain\]]
         set scan_out [$block findBTerm $scan_out_port\[$chain\]]
         if {$scan_in eq "NULL" || $scan_out eq "NULL"} { fail "chain $chain has no scan port" }
-        set previous [inner_net $scan_in]
+        set previous [buffered_input $scan_in ${scan_in_port}_$chain]
         foreach flop $flops {
             [$flop findITerm SCD] connect $previous
             set previous [scan_output $flop]

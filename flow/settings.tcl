@@ -10,6 +10,14 @@ set min_signal_layer Metal2                 ;# Metal1 holds rails and cell pins
 set max_signal_layer Metal5
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set buffer_cells sg13g2_buf_*
+set fanout_limit 8                          ;# the library's, on clock nets too
+
+# CORNERS
+# The SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner.
+set typical_corner typ_1p20V_25C
+set fast_corner fast_1p32V_m40C
+set sram_fast_corner fast_1p32V_m55C
+set extraction_rules $platform/rcx_patterns.rules
 
 # FLOORPLAN
 set utilization 0.52                        ;# cells with scan flops plus macros, over the L-shaped core
@@ -74,6 +82,26 @@ set status_register {*u_packet.queue?*_DFF*}   ;# the response queue that takes 
 set rounding_reach 50.0                     ;# from the magnitude register
 set saturation_reach 100.0                  ;# from the saturation registers of the summer
 set spare_share {0.015 0.025}               ;# of the cell area
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_goal -0.43                        ;# 5% of the period, at the slow corner before the tree
 set placed_utilization_limit 0.60
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size $fanout_limit
+set clock_max_skew 0.15
+set clock_skew_limit 0.20                   ;# the tree's bound and what routing may add
+set clock_insertion_limit 1.80
+set setup_margin 0.05
+set hold_margin 0.10                        ;# the SRAM inputs ask up to 1.0 ns of hold at the slow corner
+
+# GLOBAL ROUTE
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                       ;# percent below the allowed ratios
+
+# DETAILED ROUTE
+set route_end_iteration 64
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b

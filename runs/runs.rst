@@ -1,11 +1,15 @@
 Runs
 ====
 
-Placement runs at the slow corner (1.08 V, 125 C) with the 5% derates and the
-uncertainty of the functional constraints, before any clock tree. Overflow
-counts the tracks over the adjusted capacity of global routing. The records
-"First placement of the synthesized netlist", "Placement regions" and
-"Placement order and the packet queue" give the causes and the paths.
+Placement runs are timed at the slow corner (1.08 V, 125 C) with the 5%
+derates and the uncertainty of the functional constraints, before any clock
+tree, so their hold is with ideal clocks. Routed runs give the sign-off
+command's figures, the worst over both modes and all corners. Overflow counts
+the tracks over the adjusted capacity of global routing, and DRC the markers
+of the sign-off router check and decks. The records "First placement of the
+synthesized netlist", "Placement regions", "Placement order and the packet
+queue" and "Clock trees, routing and the first sign-off" give the causes and
+the paths.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +20,7 @@ counts the tracks over the adjusted capacity of global routing. The records
      - stage reached
      - worst setup (ns)
      - total setup (ns)
-     - worst hold, ideal clocks (ns)
+     - worst hold (ns)
      - overflow (tracks)
      - DRC
      - standard-cell area (mm2)
@@ -280,3 +284,33 @@ counts the tracks over the adjusted capacity of global routing. The records
      - 836
      - not run
      - 0.521
+   * - route-01
+     - clock trees, routing, fill, GDS
+     - 29,194
+     - sign-off of layout, timing and decks
+     - +0.388
+     - 0.00
+     - +0.034
+     - 34
+     - 0
+     - 0.534
+   * - route-02
+     - registered capture read data, scan input buffers, spares after the tree
+     - 29,991
+     - whole sign-off, failed crossings, electrical
+     - +1.021
+     - 0.00
+     - +0.057
+     - 1
+     - 0
+     - 0.545
+   * - route-03
+     - reset entry for shift, spare flops on nets with room
+     - 29,991
+     - whole sign-off, passed
+     - +1.028
+     - 0.00
+     - +0.058
+     - 1
+     - 0
+     - 0.545

@@ -82,6 +82,7 @@ if {[dict exists $record utilization] && [dict exists $record core_area_um2]} {
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 judge placed_utilization [expr {$used / $core_area <= $placed_utilization_limit}] \

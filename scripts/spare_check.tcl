@@ -69,8 +69,9 @@ set groups {}
 set cell_area 0.0
 set spare_area 0.0
 set logic {}
+# Filler cells hold no logic and are passed over.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
     if {[regexp {^spare_([a-z]+|\d+)_} [$inst getName] -> group]} {
         dict lappend groups $group $inst
         set spare_area [expr {$spare_area + [area $inst]}]

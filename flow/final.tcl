@@ -1,0 +1,24 @@
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $threads
+open_stage route
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set fillers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fillers }
+}
+puts "fill: $fillers filler cells"
+
+# CHECKS
+# Fill adds no wire, so the parasitics of the routed stage still hold.
+read_spef $::env(PNR_DIR)/route.spef
+check_macros
+check_supplies placed
+check_endpoints
+set violators [report_stage final]
+save_stage final
+if {$violators} { fail "$violators pins over the slew, capacitance or fanout limits" }
