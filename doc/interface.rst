@@ -529,6 +529,7 @@ Test mode
 
 With ``test_mode`` high the reset synchronizers pass the reset ports
 straight through and every clock gate is open. ``scan_en`` selects shift.
+The tester holds ``rst_n`` and ``fb_rst_n`` high while it shifts.
 Eight chains run on ``clk`` and one on ``fb_clk``. Scan is not a functional
 feature and is held off (``scan_en`` and ``test_mode`` low) in normal
 operation.

@@ -17,6 +17,10 @@ What is seen at the ports, the packet commands, the status word and the reset
 behaviour are specified in *DPD interface specification*. This note covers
 the structure, the clocks, the floorplan and the budgets behind them.
 
+The RTL is frozen at commit 49bc1b9, after the first full pass to GDS and
+sign-off. A later RTL change needs a reason from a report, a review or a
+failing test.
+
 Units
 -----
 

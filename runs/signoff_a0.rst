@@ -1,0 +1,71 @@
+Sign-off of revision A0
+=======================
+
+The second whole run of the sign-off command on the routed A0 layout, built
+from the RTL of commit 49bc1b9 with the flow of commit 5166cdd
+(``signoff run signoff/dpd.toml -j 8 --record``), gave SIGNOFF PASS. It took
+25 minutes on eight cores, 23 of them in DRC. The first whole run on the same
+netlist failed on crossings in shift mode and on two buffers that drove nine
+pins, and ``runs/route_first.rst`` gives those causes and fixes.
+
+Excerpt of the report, one item of each check:
+
+.. code-block:: text
+
+   pass  lock         files: 0 of 1 locked files are missing or changed
+   pass  bench        run/test=workload,seed=1: BENCH PASS
+   pass  mutants      all: 96.667 % (at least 85), 29 of 30 caught
+   pass  gatesim      synth/test=workload,seed=1: passes from seed1, seed2, seed3, ones
+   pass  crossings    clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+   pass  antenna      nets: 0 nets break an antenna rule
+   pass  power        annotated: 100 % (at least 95), of 121602 pins
+   pass  ir           drop/VSS: 0.075 % (at most 3), 0.9 mV at clkbuf_8_26_0_clk (1406.64, 412.409)
+   pass  drc          deck: ran 862 KLayout rules
+   pass  slack        setup/func/slow_1p08V_125C: 1.0279 ns, g_term[3].u_table.u_macro/A_DOUT[3] to g_term[3].u_table.gain[3]
+   pass  slack        hold/func/fast_1p32V_m40C: 0.058065 ns, u_packet.table_data[20] to g_term[1].u_table.u_macro/B_DIN[20]
+   pass  electrical   slew/func/slow_1p08V_125C: 0 pins over; worst u_capture.g_ram[1].u_ram.u_macro/A_DIN[4] 0.3255 ns
+   pass  goals        bench_msps: 115.01 (at least 115)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst setup, func, slow corner
+     - +1.028 ns
+   * - worst hold, func, fast corner
+     - +0.058 ns
+   * - worst setup, shift, slow corner
+     - +6.880 ns
+   * - clock skew, port skew, clock slew
+     - 0.136 ns, 0.079 ns, 59 ps
+   * - static IR drop
+     - 0.075% (0.9 mV)
+   * - power, workload run
+     - 73.0 mW, of which 33.3 mW in the SRAMs
+   * - router markers, DRC markers, LVS
+     - 0, 0, clean
+   * - die, core, utilization
+     - 3.84 mm2 bounding box, 3.27 mm2 core, 53.5%
+   * - cells synthesized, placed
+     - 29,983, 36,386
+
+What the run left out or estimated, from its notes:
+
+* The SRAMs are the kit's black boxes in DRC and LVS. Density rules were not
+  run and no metal fill is drawn.
+* The RTL check rests on 20,000 random cycles for 533 of its 13,152 compare
+  points in the multipliers. The equivalence check with the synthesized
+  netlist is a full proof.
+* Equivalence and the RTL check compare functional mode only. Shift is
+  covered by the scan shift simulation (``runs/scan_shift.rst``).
+* The resets' crossing in shift mode is accepted on its reason (the tester
+  holds both resets inactive while shifting), not verified.
+* Power comes from a zero-delay run, so glitch power is left out. IR drop is
+  static.
+* One mutant survives: the clock of one FIFO entry's gate inverted. The
+  entry then takes its data on the falling edge of ``fb_clk``, when the
+  feedback input register holds the same sample, so no port shows it in a
+  zero-delay simulation. It stays listed here as a weakness of the bench.
+* Hold at the fast corner keeps only 58 ps. The flow repairs to a margin of
+  0.1 ns and about 40 ps of it is lost to extraction.

@@ -1,0 +1,89 @@
+# DPD datapath block
+
+`dpd` is the digital predistortion datapath of one transmit path of a
+multicarrier GSM base-station chip, in IHP SG13G2 at 115 MHz. It takes one
+complex sample per cycle from crest-factor reduction, multiplies it and its
+two predecessors by gains read from four two-port SRAM tables indexed by the
+sample's magnitude, and sends the rounded and saturated sum to the DAC
+interface 17 cycles later. Firmware reloads and swaps the tables and captures
+2,048 output and 2,048 feedback samples over a 32-bit packet interface. The
+block holds about 30,000 standard cells and eight SRAMs on an L-shaped
+outline, with the DAC interface in the notch.
+
+![Routed layout of revision A0](doc/images/dpd_a0_layout.png)
+
+Routed A0 layout (2,491 x 1,542 um bounding box, notch at the north-east),
+drawn by `make picture` (flow/picture.tcl) from the routed DEF.
+
+## Status
+
+Revision A0 is signed off: one whole run of `signoff run signoff/dpd.toml`
+on commit 5166cdd gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt,
+levels, faults and record had nothing to judge), and the project's own
+checks pass on the same layout. Revision B, the metal-only stepping, is not
+built yet.
+
+RTL freeze: the RTL is frozen at commit 49bc1b9. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+## Targets
+
+Figures from the sign-off run on commit 5166cdd (report excerpt in
+`runs/signoff_a0.rst`) unless the row names another check.
+
+| target | specification | measured | checked by |
+|---|---|---|---|
+| setup, slow corner with OCV | clean | +1.028 ns (func), +6.880 ns (shift) | signoff slack |
+| hold, slow and fast corners | clean | +0.267 ns slow, +0.058 ns fast | signoff slack |
+| setup / hold uncertainty | 0.26 ns / 50 ps | as specified in both modes | signoff sdc |
+| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | signoff sdc |
+| output delays | samples 3.1, responses 3.9 ns | as specified | signoff sdc |
+| throughput | 115 MS/s | 115.009 MS/s | bench workload run |
+| latency | at most 17 cycles, fixed | 17 cycles | bench workload run |
+| table reload | at most 1,100 cycles | 1,028 cycles | bench workload run |
+| starting utilization | 52% | 51.9% of the L-shaped core | `make check-floorplan-final` |
+| static IR drop per rail | 3% | 0.075% (0.9 mV), fed at 200 um TopMetal2 crossings | signoff ir |
+| spare cells | about 2% of cell area, within 100 um | 2.32%, farthest cell 94.5 um | `make check-spares-final` |
+| cells | about 31,000 (62,000 ceiling) | 29,983 synthesized, 36,386 placed (tree, repairs, port buffers and spares) | signoff size, placement |
+| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | signoff routing |
+| DRC, LVS | clean | 0 markers, clean | signoff drc, lvs |
+| clock skew | | clk 0.143 ns, fb_clk 0.062 ns (slow) | `make check-clocks` |
+| coverage | 90% lines and branches | 100% lines, 98.2% branches | signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | signoff mutants |
+
+## Test command
+
+    make ci
+
+runs what CI runs (`.ci/run` calls it): the sign-off command's lock, design,
+bench, mutants and coverage checks, the simulator suite, synthesis and the
+`mag[0]` netlist check, the flow through placement, equivalence of the placed
+netlist with the RTL, the early sign-off run on the placed DEF, and the
+floorplan, spare-cell and scan-shift checks. It ends with a line
+`N passed, N failed`.
+
+`make signoff` rebuilds every stage from a clean checkout to GDS, runs the
+whole sign-off, and then the project's own layout checks, scan shift and
+simulator suite.
+
+## What the project needs
+
+* The machine's `signoff` command, the only sign-off.
+* The team's synthesis, place-and-route, simulation and equivalence tools,
+  and the open tools listed in `tools/README.rst`, which also says which tool
+  runs each step.
+* The IHP SG13G2 PDK in `$PDK_ROOT`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, `rtl/dpd.f` in compile order |
+| `model/`, `tb/` | reference model and self-checking testbench, scan-shift bench |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | layout flow by stage, settings, make rules |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | plan, interface specification, integration notes, design review |
+| `runs/` | table of runs and run records |
+| `tools/` | everything that names the team's tools |
