@@ -81,7 +81,7 @@ sim:
 	@rm -f $(SIM_BUILD)/results.txt
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim-verilator sim-four-state sim-random sim-unknown || true
 	@touch $(SIM_BUILD)/results.txt
-	@passed=$$(grep -c '^PASS' $(SIM_BUILD)/results.txt); failed=$$(grep -c '^FAIL' $(SIM_BUILD)/results.txt); \
+	@passed=$$(grep -c '^PASS' $(SIM_BUILD)/results.txt || true); failed=$$(grep -c '^FAIL' $(SIM_BUILD)/results.txt || true); \
 	[ -f $(SIM_BUILD)/verilator/Vdpd_tb ] || failed=$$((failed + 1)); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
