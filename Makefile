@@ -19,6 +19,7 @@ place:
 endif
 
 include flow/scan_sim.mk
+include flow/views.mk
 
 PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v

@@ -54,6 +54,20 @@ are nine chains: ``scan_in[7:0]``/``scan_out[7:0]`` on ``clk`` and
 Views
 -----
 
-Each revision is handed over with its GDS, LEF, Liberty at the slow,
-typical and fast corners, the netlist, SPEF and the SDC of each mode. The
-timing views are written one corner per session.
+``make views`` builds the hand-off views of A0 in ``build/views``: the GDS,
+the routed netlist, the LEF abstract, Liberty timing models at the slow,
+typical and fast corners, the SPEF and the SDC of each mode. Each timing
+model is written in a session of its own with only its corner loaded, from a
+copy of the functional SDC without ``set_driving_cell``.
+
+* The LEF's size is the bounding box, because LEF has no L-shaped size. The
+  notch is free of obstructions on every layer and is also marked on the
+  OVERLAP layer.
+* Only a typical SPEF is written. The extraction rules that the flow uses
+  hold one model, so the slow and fast models are timed with typical
+  parasitics, and their port arcs are estimates.
+* The models leave out the clock-crossing exceptions, which the model writer
+  cannot carry, and have no arcs for ``scan_en`` and ``test_mode``.
+* The mode SDCs take the port budgets from the mean clock arrival through
+  the sign-off command's SDC helper, so chip integration must either have
+  that helper or replace those lines with the measured arrivals.

@@ -63,6 +63,9 @@ $(PNR_DIR)/place.v: $(PNR_DIR)/place.def
 $(PNR_DIR)/final.v: $(PNR_DIR)/final.def
 	@test -f $@
 
+$(PNR_DIR)/route.spef: $(PNR_DIR)/route.def
+	@test -f $@
+
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/place.def
 	@test -f $@
 

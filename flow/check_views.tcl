@@ -1,0 +1,159 @@
+source flow/settings.tcl
+set check $::env(VIEW_CHECK)
+if {$check ni {liberty lef}} { error "VIEW_CHECK is liberty or lef, not $check" }
+
+set faults {}
+set passed 0
+proc judge {name ok detail} {
+    global faults passed
+    if {$ok} {
+        incr passed
+        puts "pass  $name: $detail"
+    } else {
+        lappend faults $name
+        puts "FAIL  $name: $detail"
+    }
+}
+
+# PORTS OF THE NETLIST
+set channel [open $::env(NETLIST)]
+set declarations {}
+set expected {}
+set buses {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*endmodule} $line]} break
+    if {![regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;} $line -> direction msb lsb name]} continue
+    lappend declarations [list $direction $msb $lsb $name]
+    if {$msb eq ""} {
+        dict set expected $name $direction
+        continue
+    }
+    dict set buses $name 1
+    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+        dict set expected "$name\[$bit\]" $direction
+    }
+}
+close $channel
+judge netlist [expr {[dict size $expected] > 0}] "[dict size $expected] port bits in $::env(NETLIST)"
+
+proc compare_ports {view found} {
+    global expected buses
+    set missing {}
+    set turned {}
+    dict for {name direction} $expected {
+        if {![dict exists $found $name]} {
+            lappend missing $name
+        } elseif {[dict get $found $name] ne $direction} {
+            lappend turned "$name [dict get $found $name]"
+        }
+    }
+    set extra {}
+    dict for {name direction} $found {
+        if {![dict exists $expected $name] && ![dict exists $buses $name]} { lappend extra $name }
+    }
+    set detail "[dict size $found] pins"
+    foreach {label names} [list missing $missing "wrong direction" $turned extra $extra] {
+        if {[llength $names]} { append detail ", $label [llength $names] ([lrange $names 0 4])" }
+    }
+    judge "$view ports" [expr {![llength $missing] && ![llength $turned] && ![llength $extra]}] $detail
+}
+
+# LIBERTY
+# Every model is read in its own corner, and the block is timed as a cell of a
+# wrapper, with the clock propagated through the model's own tree.
+if {$check eq "liberty"} {
+    set corners {}
+    foreach file $::env(LIBERTY) {
+        if {![regexp {dpd_(\w+)\.lib$} $file -> corner]} { error "$file is not named dpd_CORNER.lib" }
+        lappend corners $corner
+    }
+    define_corners {*}$corners
+    foreach corner $corners file $::env(LIBERTY) {
+        read_liberty -corner $corner $file
+        set found {}
+        foreach pin [get_lib_pins dpd_$corner/dpd/*] {
+            dict set found [get_name $pin] [get_property $pin direction]
+        }
+        compare_ports $corner $found
+    }
+
+    set wrapper [file join [file dirname [lindex $::env(LIBERTY) 0]] check/views_top.v]
+    file mkdir [file dirname $wrapper]
+    set channel [open $wrapper w]
+    puts $channel "module views_top ([join [lmap declaration $declarations {lindex $declaration 3}] {, }]);"
+    foreach declaration $declarations {
+        lassign $declaration direction msb lsb name
+        puts $channel [expr {$msb eq "" ? " $direction $name;" : " $direction \[$msb:$lsb\] $name;"}]
+    }
+    set connections [lmap declaration $declarations {
+        set name [lindex $declaration 3]
+        format ".%s(%s)" $name $name
+    }]
+    puts $channel " dpd u_dpd ([join $connections {, }]);"
+    puts $channel "endmodule"
+    close $channel
+    read_verilog $wrapper
+    link_design views_top
+
+    create_clock -name clk -period 8.695 [get_ports clk]
+    set_propagated_clock [all_clocks]
+    set_load 0.010 [get_ports tx_out_valid]
+    set_output_delay 0.0 -clock clk [get_ports tx_out_valid]
+    set delays {}
+    foreach corner $corners {
+        set ends [find_timing_paths -to [get_ports tx_out_valid] -corner $corner -path_delay max]
+        if {[llength $ends]} { dict set delays $corner [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]] }
+    }
+    set slow [lsearch -inline $corners slow*]
+    set fast [lsearch -inline $corners fast*]
+    set text [join [lmap {corner delay} $delays {format "%s %.3f ns" $corner $delay}] ", "]
+    judge "clock to tx_out_valid" [expr {[dict exists $delays $slow] && [dict exists $delays $fast]
+        && [dict get $delays $fast] < [dict get $delays $slow]}] "fast below slow: $text"
+}
+
+# LEF
+if {$check eq "lef"} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $::env(LEF)
+    set master [[ord::get_db] findMaster dpd]
+    judge "lef macro" [expr {$master ne "NULL"}] "dpd in $::env(LEF)"
+    if {$master eq "NULL"} {
+        puts "$passed passed, [llength $faults] failed"
+        exit 1
+    }
+
+    set found {}
+    set off_layer {}
+    set supplies {}
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        set layers {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] { dict set layers [[$box getTechLayer] getName] 1 }
+        }
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            dict set supplies $name "[$mterm getSigType] [dict keys $layers]"
+            continue
+        }
+        dict set found $name [string tolower [$mterm getIoType]]
+        foreach layer [dict keys $layers] {
+            if {$layer ni $pin_layers} { lappend off_layer "$name $layer" }
+        }
+    }
+    compare_ports lef $found
+    set detail "signal pins on $pin_layers"
+    if {[llength $off_layer]} { append detail ", [llength $off_layer] elsewhere ([lrange $off_layer 0 4])" }
+    judge "lef pin layers" [expr {![llength $off_layer]}] $detail
+    judge "lef supplies" [expr {[dict exists $supplies VDD] && [dict get $supplies VDD] eq "POWER TopMetal1"
+        && [dict exists $supplies VSS] && [dict get $supplies VSS] eq "GROUND TopMetal1"}] "$supplies"
+
+    set blocked {}
+    foreach box [$master getObstructions] { dict incr blocked [[$box getTechLayer] getName] }
+    set above [lmap layer [dict keys $blocked] { if {$layer in {OVERLAP TopMetal1} || [string match Metal* $layer] || [string match Via* $layer]} continue; set layer }]
+    set detail "on [dict keys $blocked]"
+    if {[llength $above]} { append detail ", above TopMetal1 on $above" }
+    judge "lef obstructions" [expr {[dict exists $blocked OVERLAP] && [dict exists $blocked $max_signal_layer] && ![llength $above]}] $detail
+}
+
+puts "$passed passed, [llength $faults] failed"
+exit [expr {[llength $faults] ? 1 : 0}]

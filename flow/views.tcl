@@ -1,0 +1,107 @@
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $::env(VIEW_THREADS)
+set views $::env(VIEWS_DIR)
+set view $::env(VIEW)
+read_db $::env(PNR_DIR)/final.odb
+
+# TIMING MODEL
+# One corner a session, because with several loaded the fast model takes the
+# slow clock-to-output. The constraints are the functional ones without their
+# driving cell, which the model would otherwise count into every arc.
+if {$view ne "lef"} {
+    set srams [expr {$view eq $fast_corner ? $sram_fast_corner : $view}]
+    read_liberty $platform/lib/sg13g2_stdcell_$view.lib
+    read_liberty $sram_views/lib/${table_master}_$srams.lib
+    read_liberty $sram_views/lib/${capture_master}_$srams.lib
+    set ::clock_tree_built 1
+    read_sdc $views/model/dpd_func.sdc
+    set_propagated_clock [all_clocks]
+
+    # The extraction rules hold a single model, so the typical parasitics
+    # stand in at every corner.
+    read_spef $::env(SPEF)
+    puts [format "model %s: setup %.3f ns, hold %.3f ns inside the block" $view [worst_slack -max] [worst_slack -min]]
+    write_timing_model -library_name dpd_$view $views/dpd_$view.lib
+    exit
+}
+
+# ABSTRACT
+# The writer's own obstructions close the notch on every layer and cover
+# TopMetal2, which belongs to the chip. They are replaced by the L itself on
+# every layer up to the top signal layer, and on the overlap layer, so that
+# the notch stays free for the neighbour.
+write_abstract_lef $views/dpd.raw.lef
+set channel [open $views/dpd.raw.lef]
+set text [read $channel]
+close $channel
+set obs_start [string first "\n  OBS\n" $text]
+set obs_end [string first "\n  END\n" $text $obs_start]
+if {$obs_start < 0 || $obs_end < 0} { fail "no obstruction section in the written abstract" }
+
+# L OUTLINE
+set block [ord::get_db_block]
+set die [$block getDieArea]
+lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {um $value}] x0 y0 x1 y1
+lassign [lmap value [notch_box] {um $value}] notch_x0 notch_y0 notch_x1 notch_y1
+if {$notch_x1 != $x1 || $notch_y1 != $y1} { fail "the notch is not at the north-east corner" }
+set outline [list [list $x0 $y0 $x1 $notch_y0] [list $x0 $notch_y0 $notch_x0 $y1]]
+
+# OBSTRUCTIONS
+set tech [ord::get_db_tech]
+set names [lmap layer [$tech getLayers] {$layer getName}]
+set layers {}
+foreach name [lrange $names [lsearch $names Metal1] [lsearch $names $max_signal_layer]] {
+    if {[[$tech findLayer $name] getType] in {ROUTING CUT}} { lappend layers $name }
+}
+set obstructions "\n  OBS\n"
+foreach name [list OVERLAP {*}$layers] {
+    append obstructions "    LAYER $name ;\n"
+    foreach box $outline { append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}$box] }
+}
+
+# TOPMETAL1
+# The supply straps are the block's power pins. Any TopMetal1 shape that no pin
+# of its own net covers is kept as an obstruction.
+set top [$tech findLayer TopMetal1]
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $top} { dict lappend pin_boxes [$bterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+    }
+}
+set uncovered {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    set own [expr {[dict exists $pin_boxes [$net getName]] ? [dict get $pin_boxes [$net getName]] : {}}]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                if {$top ni [list [$via getTopLayer] [$via getBottomLayer]]} continue
+            } elseif {[$box getTechLayer] ne $top} continue
+            set covered 0
+            foreach pin $own {
+                lassign $pin px0 py0 px1 py1
+                if {[$box xMin] >= $px0 && [$box yMin] >= $py0 && [$box xMax] <= $px1 && [$box yMax] <= $py1} { set covered 1; break }
+            }
+            if {!$covered} { lappend uncovered [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}] }
+        }
+    }
+}
+if {[llength $uncovered]} {
+    append obstructions "    LAYER TopMetal1 ;\n"
+    foreach box $uncovered { append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}$box] }
+}
+
+# WRITE
+set channel [open $views/dpd.lef w]
+puts -nonewline $channel "[string range $text 0 $obs_start-1]$obstructions[string range $text $obs_end+1 end]"
+close $channel
+file delete $views/dpd.raw.lef
+puts [format "abstract: %.2f x %.2f um, notch %.2f x %.2f um, %d pins, obstructions on OVERLAP %s, %d TopMetal1 shapes outside the pins" \
+    [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {$notch_x1 - $notch_x0}] [expr {$notch_y1 - $notch_y0}] \
+    [llength [$block getBTerms]] [join $layers " "] [llength $uncovered]]
