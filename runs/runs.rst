@@ -314,3 +314,13 @@ the paths.
      - 1
      - 0
      - 0.545
+   * - release-a0
+     - ``make signoff`` on a clean checkout of commit 5c7045b
+     - 29,991
+     - whole sign-off and own checks, passed
+     - +1.028
+     - 0.00
+     - +0.058
+     - 1
+     - 0
+     - 0.545

@@ -4,7 +4,20 @@ Sign-off of revision A0
 The second whole run of the sign-off command on the routed A0 layout, built
 from the RTL of commit 49bc1b9 with the flow of commit 5166cdd
 (``signoff run signoff/dpd.toml -j 8 --record``), gave SIGNOFF PASS. It took
-25 minutes on eight cores, 23 of them in DRC. The first whole run on the same
+25 minutes on eight cores, 23 of them in DRC. ``make signoff`` on a clean
+checkout of commit 5c7045b then rebuilt the same layout from the RTL and gave
+SIGNOFF PASS again with the same figures (``record`` within 2% of the
+recorded ones), followed by the project's own checks, all passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   11 passed, 0 failed                       (floorplan)
+   6 passed, 0 failed                        (spares)
+   6 passed, 0 failed at the slow corner     (clock trees)
+   CHECK_FEEDS PASS: VDD has the 231 feed points of the grid
+   SCAN PASS
+   22 passed, 0 failed                       (simulator suite) The first whole run on the same
 netlist failed on crossings in shift mode and on two buffers that drove nine
 pins, and ``runs/route_first.rst`` gives those causes and fixes.
 

@@ -17,18 +17,20 @@ drawn by `make picture` (flow/picture.tcl) from the routed DEF.
 
 ## Status
 
-Revision A0 is signed off: one whole run of `signoff run signoff/dpd.toml`
-on commit 5166cdd gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt,
-levels, faults and record had nothing to judge), and the project's own
-checks pass on the same layout. Revision B, the metal-only stepping, is not
-built yet.
+Revision A0 is signed off: `make signoff` on a clean checkout of commit
+5c7045b rebuilt the block from the RTL to GDS in 25 minutes, and the sign-off
+command gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and
+faults had nothing to judge). The project's own checks that followed in the
+same run (floorplan, spares, clock trees, feed points, scan shift of every
+chain, simulator suite) passed. Revision B, the metal-only stepping, is not
+signed off.
 
 RTL freeze: the RTL is frozen at commit 49bc1b9. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures from the sign-off run on commit 5166cdd (report excerpt in
+Figures from the sign-off run of commit 5c7045b (report excerpt in
 `runs/signoff_a0.rst`) unless the row names another check.
 
 | target | specification | measured | checked by |
