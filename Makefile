@@ -20,6 +20,7 @@ endif
 
 include flow/scan_sim.mk
 include flow/views.mk
+include flow/eco_b.mk
 
 PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v

@@ -450,9 +450,10 @@ is transferred.
 Saturation flag (revision B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In revision B, bit 7 of status word 0 is a sticky flag. It is set by an
-output sample that is valid, not bypassed, and whose I or Q part was clamped
-by the summer. It is cleared in the cycle in which READ_STATUS copies it into
+In revision B, bit 7 of status word 0 is a sticky flag, cleared by
+``rst_n``. It is set by an output sample that is valid, not bypassed, and
+whose I or Q part was clamped by the summer, at the clock edge on which that
+sample appears on ``tx_out_*``. It is cleared in the cycle in which READ_STATUS copies it into
 the response, and a saturation that arrives in that same cycle leaves it set,
 so no event is lost between two status reads.
 

@@ -2,7 +2,7 @@ Revision B on A0's routed layout
 ================================
 
 The stepping script ``flow/eco_b.tcl`` ran on A0's final database of 36,386
-cells, built from the flow of commit 5166cdd. It connected 33 spare cells
+cells, the one that A0's sign-off passed on. It connected 33 spare cells
 (23 for the index rounding, 10 for the saturation flag), added no cell, moved
 none, and routed the 62 nets whose pins changed with the incremental global
 router and the detailed router. The edit and the routing took under a
@@ -46,6 +46,12 @@ Results
    * - worst setup and hold through the changed nets (flow, slow and fast)
      - 
      - +1.155 ns, +0.261 ns
+   * - clock skew at the slow corner (project's check)
+     - 0.143 ns
+     - 0.143 ns
+   * - power, workload run
+     - 73.0 mW
+     - 73.0 mW
    * - router markers (apart from the notch ports)
      - 0
      - 0
@@ -82,3 +88,43 @@ Checks
      - fails, 79 shapes on Activ, GatPoly, Cont and pSD
    * - sign-off, logic, timing and layout groups
      - 21 checks pass
+   * - scan shift simulation of B's netlist, all nine chains
+     - pass
+   * - bench with ``DPD_REVISION_B`` on A0's RTL
+     - fails (datapath and workload runs), as it must
+
+Sign-off
+--------
+
+``signoff run signoff/dpd_b.toml -j 4`` ran once on three cores and took 36
+minutes. Every check passed except ``record``, which failed because
+``runs/signoff.csv`` has no row for ``dpd_b`` yet:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 401 s
+           note: logic: frozen.except allows 11 changes
+   PASS  equiv        6 of 6 items passed, 576 s
+   PASS  lvs          11 of 11 items passed, 645 s
+   PASS  drc          3 of 3 items passed, 2145 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for dpd_b: run once with --record, and commit it
+   SIGNOFF FAIL dpd_b (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The 11 changes that ``[frozen]`` allows are the loads of the rounded index
+(table 0's SRAM and the eight flops of the first index delay register), the
+flag's spare flop and ``queue[1][7]``. Without the ``except`` list the logic
+item names exactly these and nothing else.
+
+Not done or not checked
+-----------------------
+
+* The run with ``--record`` has not been made, so B is not signed off.
+* The bench does not check the saturation flag in revision B, so only the
+  equivalence proof covers it. The bench only requires bit 7 to be clear in
+  A0.
+* The project's spare check fails on B's layout, as it must, because it
+  requires every spare input to be tied. Its other five items pass, and the
+  floorplan and clock tree checks pass unchanged.
+* The RTL check rests on random cycles for 649 of 13,215 compare points in
+  the multipliers, as in A0. The equivalence proof is full.

@@ -1,0 +1,85 @@
+Revision B
+==========
+
+Revision B is a metal-only stepping of A0. It adds two functional changes,
+each built from spare cells that A0 already holds, and keeps the 17-cycle
+latency. The RTL change is ``dpd_b.patch``, which make applies to a copy of
+``rtl/`` in ``build/eco_b/tree``. The frozen RTL and the A0 flow stay as they
+are, so ``make final`` still rebuilds A0's database, and ``flow/eco_b.tcl``
+then edits that database.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - RTL
+     - gates
+   * - index rounding
+     - ``index = min(255, magnitude[8:1] + magnitude[0])`` in
+       ``dpd_envelope``, ahead of table 0's address and the index delay line
+     - 8 AND2, 7 XOR2, 8 OR2 of the rounding group
+   * - saturation flag
+     - ``saturation`` from ``dpd_summer``, the sticky ``saturation_flag`` in
+       ``dpd_packet``, returned in bit 7 of status word 0
+     - 1 scan flop, 3 OR2, 3 AND2, 1 INV, 2 MUX2 of the saturation group
+
+Index rounding
+--------------
+
+The increment is a ripple of AND gates from ``magnitude[0]``. We write
+``a = magnitude[8:1]`` and ``c0 = magnitude[0]``::
+
+    c[k+1]   = a[k] & c[k]              k = 0 .. 7
+    index[k] = (a[k] ^ c[k]) | c[8]     k = 0 .. 6
+    index[7] = a[7] | c[7]
+
+The carry out ``c[8]`` is high only for ``a = 255`` with ``magnitude[0] = 1``,
+the one case that must hold at 255, so it forces every bit high. Bit 7 needs
+no XOR, because ``a[7] & c[7]`` is that same case.
+
+Every load of ``magnitude[8:1]`` moves to the rounded net except the scan
+data inputs, so the chains still shift the register itself. On A0's layout
+these loads are the first index delay register and the buffers in front of
+table 0's address pins.
+
+Saturation flag
+---------------
+
+::
+
+    saturation = valid_15 & !bypass_15 & (clamp_high_i | clamp_low_i | clamp_high_q | clamp_low_q)
+    flag      <= saturation ? 1 : flag & !push_status
+    queue[1][7] D = push_status ? flag : (A0's input)
+
+A0's queue input for that bit is 0 whenever ``push_status`` is high, because
+the status word had a constant 0 there, so the mux only replaces that
+constant. The flag uses one of the two spare flops of the saturation group,
+which is on ``clk``, on the core reset and on a scan chain already.
+
+Two nets of A0's netlist are taken with care:
+
+* ``bypass_15`` resets to 1 and the scan flop resets to 0, so synthesis keeps
+  its complement in the flop. Its output is used as "not bypassed", and the
+  script stops if the register's name no longer marks it so.
+* ``push_status`` has no name of its own in the netlist. It is the net
+  ``_00880_`` at the output of an AND gate, found by tracing the inputs of
+  the write and read pointers and of the status bits back to it, and the
+  equivalence proof confirms it.
+
+Verification
+------------
+
+* The team testbench runs on the patched RTL with ``DPD_REVISION_B``, which
+  switches the reference model to the rounded index (``make eco-b-sim``).
+  The bench does not check the saturation flag in revision B. It only
+  requires bit 7 to be clear in A0.
+* Equivalence proves the routed netlist of B against the patched RTL
+  (``make eco-b-equiv``).
+* An XOR of B against A0 covers every layer below Metal1
+  (``make eco-b-xor``).
+* The sign-off configuration ``signoff/dpd_b.toml`` holds B to the
+  specification's limits, and its ``[frozen]`` table to A0's placement,
+  cells, pins and clock tree.
