@@ -444,8 +444,9 @@ The response header (status 0, 3 in bits 11:0) is followed by three words.
 The sample count counts valid samples taken at ``tx_in_*`` since the core
 left reset, modulo 2^32. Word 2 holds its value at edge ``S`` of the last
 ARM_CAPTURE that started captures, the sample taken at ``S`` included, and 0
-before the first. The status words are taken in one cycle, after the header
-is transferred.
+before the first. The status words are taken at one edge, after the edge
+that transfers the command's header and before the edge that transfers the
+response's word 0.
 
 Saturation flag (revision B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,7 +456,9 @@ In revision B, bit 7 of status word 0 is a sticky flag, cleared by
 whose I or Q part was clamped by the summer, at the clock edge on which that
 sample appears on ``tx_out_*``. It is cleared in the cycle in which READ_STATUS copies it into
 the response, and a saturation that arrives in that same cycle leaves it set,
-so no event is lost between two status reads.
+so no event is lost between two status reads. The response carries the flag
+as it stood before the copy edge, so a saturation at that edge is reported by
+the next READ_STATUS, and every saturation is reported exactly once.
 
 Requests that meet
 ------------------

@@ -101,6 +101,9 @@ class dpd_bench;
       return;
     $display("SUMMARY test=%s seed=%0d cycles=%0d samples_checked=%0d untrusted=%0d errors=%0d",
              test_name, seed, cycle, checked_samples, untrusted_samples, errors);
+    if (model.revision_b)
+      $display("INFO saturation flag judged in %0d READ_STATUS: %0d set, %0d clear, the rest open",
+               flag_reads, flag_must_set, flag_must_clear);
     finished = 1;
     if (errors == 0)
       $display("BENCH PASS");
@@ -208,6 +211,7 @@ class dpd_bench;
   localparam int STREAM_ZERO = 4;
   localparam int STREAM_SINGLE = 5;
   localparam int STREAM_SWEEP = 6;
+  localparam int STREAM_CONSTANT = 7;
 
   int stream_mode = STREAM_OFF;
   int stream_valid_percent = 100;
@@ -219,6 +223,9 @@ class dpd_bench;
   real carrier_phase[4];
   real carrier_amplitude[4];
   longint stream_count = 0;
+  int constant_i = 0;
+  int constant_q = 0;
+  int constant_samples = -1;           // valid samples left, negative for no limit
 
   dpd_model model;
 
@@ -242,6 +249,18 @@ class dpd_bench;
   int swap_seq = -1;
   int swap_ambiguous = 0;
   int swap_switch_edge = -1;
+
+  // SATURATION FLAG
+  localparam byte FLAG_NONE = 0;
+  localparam byte FLAG_CLAMPED = 1;
+  localparam byte FLAG_UNKNOWN = 2;
+
+  byte flag_event_log[LOG_SIZE];       // by the edge that put the sample on tx_out_*
+  int copy_first = 0;                  // edges between which the last READ_STATUS copied the flag
+  int copy_last = 0;
+  int flag_reads = 0;
+  int flag_must_set = 0;
+  int flag_must_clear = 0;
 
   event monitor_done;
 
@@ -306,6 +325,14 @@ class dpd_bench;
         angle = real'(pick(random_sample, 0, 65535)) * 6.283185307179586 / 65536.0;
         sample_i = clamp16(longint'(radius * $cos(angle)));
         sample_q = clamp16(longint'(radius * $sin(angle)));
+      end
+      STREAM_CONSTANT: begin
+        if (constant_samples == 0)
+          valid = 0;
+        else if (valid && constant_samples > 0)
+          constant_samples--;
+        sample_i = constant_i;
+        sample_q = constant_q;
       end
       STREAM_SINGLE: begin
         valid = (cycle + 1 == single_edge);
@@ -401,6 +428,8 @@ class dpd_bench;
 
     if (pins.tx_out_valid !== expect_valid) begin
       fail($sformatf("tx_out_valid %b for input edge %0d, expected %b", pins.tx_out_valid, n, expect_valid));
+      if (pins.tx_out_valid !== 1'b0)
+        flag_event_log[(c - 1) & LOG_MASK] = FLAG_UNKNOWN;
       return;
     end
     if (!expect_valid)
@@ -411,10 +440,12 @@ class dpd_bench;
     if (!swap_open) begin
       if (!old_trusted) begin
         untrusted_samples++;
+        flag_event_log[(c - 1) & LOG_MASK] = FLAG_UNKNOWN;
         return;
       end
       checked_samples++;
       note_saturation(old_result);
+      flag_event_log[(c - 1) & LOG_MASK] = old_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
       if (got_i != old_result.sample_i || got_q != old_result.sample_q)
         fail($sformatf("output of input edge %0d is (%0d, %0d), model (%0d, %0d), bypass %0d bank %0d, x (%0d, %0d)",
                        n, got_i, got_q, old_result.sample_i, old_result.sample_q, model.bypass, model.bank,
@@ -431,23 +462,71 @@ class dpd_bench;
       untrusted_samples++;
     else
       checked_samples++;
+    flag_event_log[(c - 1) & LOG_MASK] = FLAG_UNKNOWN;
     if (!swap_switched) begin
       if (match_new && !match_old) begin
         swap_switched = 1;
         swap_switch_edge = n;
         note_saturation(new_result);
+        flag_event_log[(c - 1) & LOG_MASK] = new_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
       end else if (match_old && match_new) begin
         swap_ambiguous++;
+        if (old_result.saturated == new_result.saturated)
+          flag_event_log[(c - 1) & LOG_MASK] = old_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
+      end else if (match_old) begin
+        flag_event_log[(c - 1) & LOG_MASK] = old_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
       end else if (!match_old && old_trusted && new_trusted) begin
         fail($sformatf("output of input edge %0d in SWAP window is (%0d, %0d), old (%0d, %0d), new (%0d, %0d)",
                        n, got_i, got_q, old_result.sample_i, old_result.sample_q,
                        new_result.sample_i, new_result.sample_q));
       end
-    end else if (!match_new && new_trusted) begin
+    end else if (match_new) begin
+      flag_event_log[(c - 1) & LOG_MASK] = new_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
+    end else if (new_trusted) begin
       fail($sformatf("output of input edge %0d after the switch is (%0d, %0d), new (%0d, %0d), old (%0d, %0d)",
                      n, got_i, got_q, new_result.sample_i, new_result.sample_q,
                      old_result.sample_i, old_result.sample_q));
     end
+  endfunction
+
+  // The copy of a READ_STATUS falls on an edge after its header and before
+  // its first data word. Where that edge is not known exactly, an event near
+  // it may go to either read, so only the events that every possible pair of
+  // copy edges agrees on are judged.
+  function void check_flag_copy(command_record record, int c, bit [31:0] word);
+    int first;
+    int last;
+    int oldest;
+    bit must_set;
+    bit may_set;
+    int set_edge;
+    first = record.header_edge + 1;
+    last = c - 1;
+    oldest = last - LOG_SIZE + 2;
+    must_set = 0;
+    may_set = (copy_first < oldest);
+    set_edge = -1;
+    for (int e = (copy_first > oldest) ? copy_first : oldest; e <= last; e++) begin
+      if (flag_event_log[e & LOG_MASK] != FLAG_NONE)
+        may_set = 1;
+      if (flag_event_log[e & LOG_MASK] == FLAG_CLAMPED && e >= copy_last && e < first && set_edge < 0) begin
+        must_set = 1;
+        set_edge = e;
+      end
+    end
+    flag_reads++;
+    if (must_set)
+      flag_must_set++;
+    if (!may_set)
+      flag_must_clear++;
+    if (model.revision_b && must_set && word[7] !== 1'b1)
+      fail($sformatf("saturation flag %b in the READ_STATUS of edge %0d, clamped output at edge %0d since the copy at %0d..%0d",
+                     word[7], record.header_edge, set_edge, copy_first, copy_last));
+    if (model.revision_b && !may_set && word[7] !== 1'b0)
+      fail($sformatf("saturation flag %b in the READ_STATUS of edge %0d, no clamped output since the copy at %0d..%0d",
+                     word[7], record.header_edge, copy_first, copy_last));
+    copy_first = first;
+    copy_last = last;
   endfunction
 
   // TABLE WRITES
@@ -503,6 +582,8 @@ class dpd_bench;
     command_record record;
     if (response_remaining > 0) begin
       current_response.data.push_back(word);
+      if (current_response.opcode == OP_READ_STATUS && current_response.data.size() == 1)
+        check_flag_copy(current_response, c, word);
       response_remaining--;
       if (response_remaining == 0)
         current_response.done = 1;
@@ -547,6 +628,7 @@ class dpd_bench;
     in_i_log[c & LOG_MASK] = (pins.rst_n && pins.tx_in_valid) ? sign16(int'(pins.tx_in_i)) : 0;
     in_q_log[c & LOG_MASK] = (pins.rst_n && pins.tx_in_valid) ? sign16(int'(pins.tx_in_q)) : 0;
     in_epoch_log[c & LOG_MASK] = core_epoch;
+    flag_event_log[(c - 1) & LOG_MASK] = FLAG_NONE;
 
     if (reset_acted) begin
       if ($isunknown({pins.tx_out_valid, pins.cfg_ready, pins.rsp_valid}))
@@ -644,6 +726,8 @@ class dpd_bench;
     response_remaining = 0;
     cfg_presenting = 0;
     swap_open = 0;
+    copy_first = cycle + 1;
+    copy_last = cycle + 1;
     model.reset();
   endfunction
 
@@ -744,11 +828,15 @@ class dpd_bench;
     expect_status(record, STATUS_DONE, "ARM_CAPTURE");
   endtask
 
-  task read_status(output status_t status);
-    command_record record;
+  task issue_read_status(output command_record record);
     bit [31:0] words[$];
     words.push_back(plain_header(OP_READ_STATUS) | (xorshift(random_test) & 32'h0fff_ffff));
     issue(words, record);
+  endtask
+
+  task read_status(output status_t status);
+    command_record record;
+    issue_read_status(record);
     expect_status(record, STATUS_DONE, "READ_STATUS");
     if (record.count != 3 || record.data.size() != 3) begin
       fail($sformatf("READ_STATUS returned %0d words", record.count));
@@ -786,21 +874,29 @@ class dpd_bench;
   endtask
 
   // GAIN TABLES
+  // The random parts are drawn before the case. With pick() inside its
+  // arms, Verilator 5.046 passed gain I to gain_word() as a constant 0.
   function bit [31:0] realistic_gain(int table_number, int entry, int variant);
+    int spread;
+    int draw_i;
+    int draw_q;
     int gain_i;
     int gain_q;
+    spread = (table_number == 0) ? 40 : (table_number == NUM_TERMS - 1) ? 400 : 900;
+    draw_i = pick(random_test, -spread, spread);
+    draw_q = pick(random_test, -spread, spread);
     case (table_number)
       0: begin
-        gain_i = 4096 + (entry * entry) / 24 + pick(random_test, -40, 40) + variant * 64;
-        gain_q = (entry * 3) - 300 + pick(random_test, -40, 40);
+        gain_i = 4096 + (entry * entry) / 24 + draw_i + variant * 64;
+        gain_q = (entry * 3) - 300 + draw_q;
       end
       NUM_TERMS - 1: begin
-        gain_i = pick(random_test, -400, 400);
-        gain_q = pick(random_test, -400, 400);
+        gain_i = draw_i;
+        gain_q = draw_q;
       end
       default: begin
-        gain_i = pick(random_test, -900, 900) - entry;
-        gain_q = pick(random_test, -900, 900) + entry;
+        gain_i = draw_i - entry;
+        gain_q = draw_q + entry;
       end
     endcase
     return gain_word(gain_i, gain_q);
@@ -1018,6 +1114,8 @@ class dpd_bench;
     if (status.output_count != 0 || status.feedback_count != 0 || status.start_count != 0 || status.overflow != 0)
       fail($sformatf("%s: counts %0d %0d start count %0d overflow %0d after reset", what,
                      status.output_count, status.feedback_count, status.start_count, status.overflow));
+    if (model.revision_b && status.saturation != 0)
+      fail($sformatf("%s: saturation flag set after reset", what));
   endtask
 
   // RESETS
@@ -1342,6 +1440,8 @@ class dpd_bench;
     stream_mode = STREAM_EXTREMES;
     cycles(300);
     read_status(status);
+    if (model.revision_b && status.saturation != 0)
+      fail("saturation flag set in bypass with unwritten tables");
 
     // saturating tables, swap out of bypass
     extreme_tables(gains);
@@ -1409,6 +1509,124 @@ class dpd_bench;
     read_status(status);
     if (status.bypass != 0)
       fail("bypass set again after the third SWAP");
+
+    check_saturation_flag();
+  endtask
+
+  task expect_flag(int want, string what);
+    status_t status;
+    read_status(status);
+    if (model.revision_b && status.saturation != want)
+      fail($sformatf("%s: saturation flag %0d, expected %0d", what, status.saturation, want));
+  endtask
+
+  // A single valid sample of amplitude 12000 against gains of 8191 clamps
+  // its own output (about 48000 from terms 0 and 3) and no later one, since
+  // the delayed terms alone give about 24000.
+  function void clamp_once(int kind);
+    case (kind % 4)
+      0: begin constant_i = 12000; constant_q = 0; end
+      1: begin constant_i = -12000; constant_q = 0; end
+      2: begin constant_i = 0; constant_q = 12000; end
+      default: begin constant_i = 0; constant_q = -12000; end
+    endcase
+    constant_samples = 1;
+    stream_valid_percent = 100;
+    stream_mode = STREAM_CONSTANT;
+  endfunction
+
+  task check_saturation_flag();
+    bit [31:0] gains[$];
+    command_record first_read;
+    command_record second_read;
+    status_t status;
+    int reload_cycles;
+    int clamped_before;
+    int first_flag;
+    int first_reads = 0;
+
+    // gain 8191 + 0j in every entry of both banks
+    stream_mode = STREAM_ZERO;
+    stream_valid_percent = 100;
+    gains.delete();
+    for (int k = 0; k < NUM_TERMS * TABLE_ENTRIES; k++)
+      gains.push_back(gain_word(8191, 0));
+    full_reload(gains, "clamping tables", reload_cycles);
+    swap("SWAP to the clamping tables");
+    full_reload(gains, "clamping tables in the other bank", reload_cycles);
+    cycles(LATENCY_CYCLES + 4);
+
+    // cleared by a read
+    read_status(status);
+    expect_flag(0, "zero samples since the last READ_STATUS");
+
+    // invalid cycles carry random words on tx_in_*
+    stream_mode = STREAM_OFF;
+    cycles(300);
+    expect_flag(0, "300 cycles of tx_in_valid low");
+    constant_i = 1000;
+    constant_q = -1000;
+    constant_samples = -1;
+    stream_valid_percent = 50;
+    stream_mode = STREAM_CONSTANT;
+    cycles(300);
+    stream_mode = STREAM_OFF;
+    cycles(LATENCY_CYCLES + 4);
+    expect_flag(0, "unclamped valid samples between invalid ones");
+
+    // one clamped output each, I and Q, high and low
+    for (int kind = 0; kind < 4; kind++) begin
+      clamped_before = saturated_high + saturated_low;
+      clamp_once(kind);
+      cycles(LATENCY_CYCLES + 6);
+      if (saturated_high + saturated_low != clamped_before + 1)
+        fail($sformatf("sample (%0d, %0d) clamped %0d outputs in the model, expected 1",
+                       constant_i, constant_q, saturated_high + saturated_low - clamped_before));
+      expect_flag(1, $sformatf("one clamped output from (%0d, %0d)", constant_i, constant_q));
+      expect_flag(0, "second READ_STATUS after one clamped output");
+    end
+
+    // The clamped output lands at random around the copy of the first read,
+    // and exactly one of the two reads must report it.
+    for (int round = 0; round < 24; round++) begin
+      clamp_once(round);
+      cycles(pick(random_test, 6, 24));
+      read_status(status);
+      first_flag = status.saturation;
+      first_reads += first_flag;
+      cycles(LATENCY_CYCLES + 4);
+      read_status(status);
+      if (model.revision_b && first_flag + status.saturation != 1)
+        fail($sformatf("one clamped output read as %0d and %0d by two READ_STATUS", first_flag, status.saturation));
+    end
+    if (model.revision_b)
+      $display("INFO %0d of 24 clamped outputs went to the first READ_STATUS", first_reads);
+
+    // continuous clamping, two READ_STATUS back to back
+    constant_i = 20000;
+    constant_q = 20000;
+    constant_samples = -1;
+    stream_mode = STREAM_CONSTANT;
+    cycles(LATENCY_CYCLES + 4);
+    issue_read_status(first_read);
+    issue_read_status(second_read);
+    expect_status(first_read, STATUS_DONE, "first of two READ_STATUS");
+    expect_status(second_read, STATUS_DONE, "second of two READ_STATUS");
+    if (first_read.data.size() != 3 || second_read.data.size() != 3)
+      fail($sformatf("two READ_STATUS returned %0d and %0d words", first_read.data.size(), second_read.data.size()));
+    else if (model.revision_b && (first_read.data[0][7] !== 1'b1 || second_read.data[0][7] !== 1'b1))
+      fail($sformatf("saturation flag %b then %b while every output clamps",
+                     first_read.data[0][7], second_read.data[0][7]));
+
+    // rst_n clears the flag, and bypass with clamping tables never sets it
+    pulse_reset(1, 0, min_reset_ns());
+    wait_core_ready();
+    cycles(4);
+    check_idle_status("rst_n after clamped outputs", 0, 1);
+    cycles(200);
+    stream_mode = STREAM_OFF;
+    cycles(LATENCY_CYCLES + 4);
+    expect_flag(0, "bypass with clamping tables in the active bank");
   endtask
 
   task test_fb_loss();
