@@ -49,9 +49,9 @@ Results
    * - clock skew at the slow corner (project's check)
      - 0.143 ns
      - 0.143 ns
-   * - power, workload run
-     - 73.0 mW
-     - 73.0 mW
+   * - power, workload run (bench of commit 85391b7)
+     - 79.2 mW
+     - 79.2 mW
    * - router markers (apart from the notch ports)
      - 0
      - 0
@@ -116,13 +116,25 @@ The 11 changes that ``[frozen]`` allows are the loads of the rounded index
 flag's spare flop and ``queue[1][7]``. Without the ``except`` list the logic
 item names exactly these and nothing else.
 
+A clean checkout of commit 85391b7, whose bench checks B's saturation flag,
+rebuilt A0, ran the stepping and then ``signoff run signoff/dpd_b.toml -j 6
+--record`` (24 minutes), followed by B's equivalence, XOR and scan-shift
+targets:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+   SIGNOFF PASS dpd_b: 30 passed; not applicable: rebuilt, levels, faults, record
+   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   xor: 9 layers below Metal1 compared, 0 shapes differ
+   SCAN PASS
+
 Not done or not checked
 -----------------------
 
-* The run with ``--record`` has not been made, so B is not signed off.
-* The bench does not check the saturation flag in revision B, so only the
-  equivalence proof covers it. The bench only requires bit 7 to be clear in
-  A0.
+* The bench checks the saturation flag from the specification under the
+  B define, on the patched RTL. It does not run on B's routed netlist apart
+  from the sign-off command's gate simulation of B.
 * The project's spare check fails on B's layout, as it must, because it
   requires every spare input to be tied. Its other five items pass, and the
   floorplan and clock tree checks pass unchanged.

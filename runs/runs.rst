@@ -324,3 +324,23 @@ the paths.
      - 1
      - 0
      - 0.545
+   * - release-a0-2
+     - clean checkout of commit 85391b7, sign-off with ``--record``
+     - 29,991
+     - whole sign-off and own checks, passed
+     - +1.028
+     - 0.00
+     - +0.058
+     - 1
+     - 0
+     - 0.545
+   * - release-b
+     - stepping on release-a0-2, ``signoff/dpd_b.toml`` with ``--record``
+     - 29,991
+     - whole sign-off of B, passed
+     - +0.740
+     - 0.00
+     - +0.058
+     - 1
+     - 0
+     - 0.545

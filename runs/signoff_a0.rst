@@ -1,25 +1,30 @@
 Sign-off of revision A0
 =======================
 
-The second whole run of the sign-off command on the routed A0 layout, built
-from the RTL of commit 49bc1b9 with the flow of commit 5166cdd
-(``signoff run signoff/dpd.toml -j 8 --record``), gave SIGNOFF PASS. It took
-25 minutes on eight cores, 23 of them in DRC. ``make signoff`` on a clean
-checkout of commit 5c7045b then rebuilt the same layout from the RTL and gave
-SIGNOFF PASS again with the same figures (``record`` within 2% of the
-recorded ones), followed by the project's own checks, all passing:
+The first whole run of the sign-off command on the routed A0 layout failed
+on crossings in shift mode and on two buffers that drove nine pins, and
+``runs/route_first.rst`` gives those causes and fixes. The second run, on the
+layout of commit 5166cdd with the RTL of commit 49bc1b9
+(``signoff run signoff/dpd.toml -j 8 --record``), gave SIGNOFF PASS in 25
+minutes on eight cores, 23 of them in DRC.
+
+``make signoff`` on a clean checkout of commit 5c7045b rebuilt the same
+layout from the RTL and passed again, with every figure within 2% of the
+recorded ones. The testbench then changed (commit 85391b7: checks of B's
+flag, and realistic gains that had lost their real part under Verilator), so
+the workload's power moved from 73.0 to 79.2 mW. A clean checkout of 85391b7
+was therefore rebuilt and signed off once more with ``--record``, followed by
+the project's own checks, and those are the figures below:
 
 .. code-block:: text
 
-   SIGNOFF PASS dpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dpd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    11 passed, 0 failed                       (floorplan)
    6 passed, 0 failed                        (spares)
    6 passed, 0 failed at the slow corner     (clock trees)
    CHECK_FEEDS PASS: VDD has the 231 feed points of the grid
    SCAN PASS
-   22 passed, 0 failed                       (simulator suite) The first whole run on the same
-netlist failed on crossings in shift mode and on two buffers that drove nine
-pins, and ``runs/route_first.rst`` gives those causes and fixes.
+   22 passed, 0 failed                       (simulator suite)
 
 Excerpt of the report, one item of each check:
 
@@ -32,7 +37,6 @@ Excerpt of the report, one item of each check:
    pass  crossings    clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
    pass  antenna      nets: 0 nets break an antenna rule
    pass  power        annotated: 100 % (at least 95), of 121602 pins
-   pass  ir           drop/VSS: 0.075 % (at most 3), 0.9 mV at clkbuf_8_26_0_clk (1406.64, 412.409)
    pass  drc          deck: ran 862 KLayout rules
    pass  slack        setup/func/slow_1p08V_125C: 1.0279 ns, g_term[3].u_table.u_macro/A_DOUT[3] to g_term[3].u_table.gain[3]
    pass  slack        hold/func/fast_1p32V_m40C: 0.058065 ns, u_packet.table_data[20] to g_term[1].u_table.u_macro/B_DIN[20]
@@ -53,9 +57,9 @@ Excerpt of the report, one item of each check:
    * - clock skew, port skew, clock slew
      - 0.136 ns, 0.079 ns, 59 ps
    * - static IR drop
-     - 0.075% (0.9 mV)
+     - 0.083%
    * - power, workload run
-     - 73.0 mW, of which 33.3 mW in the SRAMs
+     - 79.2 mW
    * - router markers, DRC markers, LVS
      - 0, 0, clean
    * - die, core, utilization

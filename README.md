@@ -17,21 +17,30 @@ drawn by `make picture` (flow/picture.tcl) from the routed DEF.
 
 ## Status
 
-Revision A0 is signed off: `make signoff` on a clean checkout of commit
-5c7045b rebuilt the block from the RTL to GDS in 25 minutes, and the sign-off
-command gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and
-faults had nothing to judge). The project's own checks that followed in the
-same run (floorplan, spares, clock trees, feed points, scan shift of every
-chain, simulator suite) passed. Revision B, the metal-only stepping, is not
-signed off.
+Both revisions are signed off at the same limits, on clean checkouts of
+commit 85391b7:
+
+* A0: the layout was rebuilt from the RTL to GDS and `signoff run
+  signoff/dpd.toml` gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt,
+  levels, faults and record had nothing to judge, the run recording its
+  figures). The project's own checks that followed (floorplan, spares, clock
+  trees, feed points, scan shift of every chain, simulator suite) passed.
+* B, the metal-only stepping: the stepping script ran on A0's routed
+  database and `signoff run signoff/dpd_b.toml` gave **SIGNOFF PASS** (30
+  checks passed, `frozen` included: no cell added, removed, moved or
+  resized, 63 nets rerouted). The routed B netlist is proved equal to the
+  patched RTL, the XOR of B against A0 on every layer below Metal1 is empty,
+  and all nine chains shift. `eco/README.rst` describes the change.
 
 RTL freeze: the RTL is frozen at commit 49bc1b9. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. B's RTL change is the
+patch in `eco/`.
 
 ## Targets
 
-Figures from the sign-off run of commit 5c7045b (report excerpt in
-`runs/signoff_a0.rst`) unless the row names another check.
+Figures of A0 from its sign-off run on commit 85391b7 (report excerpt in
+`runs/signoff_a0.rst`) unless the row names another check. B's figures are
+in `runs/eco_b.rst`; they differ only in setup (+0.740 ns) and power.
 
 | target | specification | measured | checked by |
 |---|---|---|---|
@@ -44,7 +53,7 @@ Figures from the sign-off run of commit 5c7045b (report excerpt in
 | latency | at most 17 cycles, fixed | 17 cycles | bench workload run |
 | table reload | at most 1,100 cycles | 1,028 cycles | bench workload run |
 | starting utilization | 52% | 51.9% of the L-shaped core | `make check-floorplan-final` |
-| static IR drop per rail | 3% | 0.075% (0.9 mV), fed at 200 um TopMetal2 crossings | signoff ir |
+| static IR drop per rail | 3% | 0.083%, fed at 200 um TopMetal2 crossings | signoff ir |
 | spare cells | about 2% of cell area, within 100 um | 2.32%, farthest cell 94.5 um | `make check-spares-final` |
 | cells | about 31,000 (62,000 ceiling) | 29,983 synthesized, 36,386 placed (tree, repairs, port buffers and spares) | signoff size, placement |
 | routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | signoff routing |
