@@ -104,10 +104,15 @@ SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 signoff: $(SIGNOFF_FILES)
 	signoff run signoff/dpd.toml -j 8
 	$(MAKE) --no-print-directory layout-checks scan-sim sim
+	$(MAKE) --no-print-directory eco-b-signoff eco-b-equiv eco-b-xor eco-b-scan
+
+# B is held to the limits before routing as A0 is, on the stepped database.
+early-b: build/eco_b/final.def build/eco_b/design.json
+	signoff run signoff/dpd_b.toml --early $< --out build/eco_b/early
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= signoff-ci sim synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed
+CI_STEPS ?= signoff-ci sim synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b
 
 ci:
 	@passed=0; failed=0; \

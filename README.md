@@ -69,13 +69,15 @@ in `runs/eco_b.rst`; they differ only in setup (+0.740 ns) and power.
 runs what CI runs (`.ci/run` calls it): the sign-off command's lock, design,
 bench, mutants and coverage checks, the simulator suite, synthesis and the
 `mag[0]` netlist check, the flow through placement, equivalence of the placed
-netlist with the RTL, the early sign-off run on the placed DEF, and the
-floorplan, spare-cell and scan-shift checks. It ends with a line
-`N passed, N failed`.
+netlist with the RTL, the early sign-off run on the placed DEF, the
+floorplan, spare-cell and scan-shift checks, and B's early sign-off run on
+its stepped database. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, runs the
-whole sign-off, and then the project's own layout checks, scan shift and
-simulator suite.
+`make signoff` rebuilds every stage from a clean checkout to GDS, runs A0's
+whole sign-off and the project's own layout checks, scan shift and simulator
+suite, then steps A0's routed database to B and runs B's whole sign-off,
+equivalence with the patched RTL, the XOR below Metal1 and B's scan shift.
+`make views` builds the hand-off views.
 
 ## What the project needs
 
