@@ -81,7 +81,8 @@ the plan and the specification, and the test or run that covers it.
        be unknown in four-state simulation with unwritten tables.
      - low
      - flag set only by valid samples outside bypass
-     - bench run ``test=datapath`` (A0: bit 7 reads 0); B's bench
+     - bench run ``test=datapath`` (A0: bit 7 reads 0; B: the flag's
+       cases under the B define)
    * - C1
      - Re-arming a running feedback capture let about five old FIFO samples
        open the new buffer, so the feedback offset differed from a first
@@ -117,4 +118,5 @@ the plan and the specification, and the test or run that covers it.
      - medium
      - cleared in the cycle that READ_STATUS copies it; a saturation in
        that cycle leaves it set
-     - specification; B's bench
+     - specification; bench run ``test=datapath`` under the B define, with
+       single clamps swept around the copy edge
