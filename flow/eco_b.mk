@@ -33,7 +33,7 @@ eco-b-rtl: $(ECO_B_TREE)/rtl/dpd.f $(ECO_B_DIR)/design.json
 # Synthesis of the patched RTL gives the netlist that the sign-off
 # configuration compares with, and the hints of the equivalence proof.
 ECO_B_SUBMAKE = $(MAKE) --no-print-directory -C $(ECO_B_TREE) TOOL_CPUS=$(ECO_B_CPUS) \
-	SYNTH_DIR=$(CURDIR)/$(ECO_B_DIR)/synth EQUIV_DIR=$(CURDIR)/$(ECO_B_DIR)/eqcheck
+	SYNTH_DIR=$(CURDIR)/$(ECO_B_DIR)/synth EQUIV_DIR=$(CURDIR)/$(ECO_B_DIR)/equiv
 
 eco-b-synth: $(ECO_B_TREE)/rtl/dpd.f
 	$(ECO_B_SUBMAKE) synth

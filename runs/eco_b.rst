@@ -125,7 +125,7 @@ targets:
 
    PASS  frozen       9 of 9 items passed
    SIGNOFF PASS dpd_b: 30 passed; not applicable: rebuilt, levels, faults, record
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equivalence of the routed B netlist with the patched RTL: equivalent
    xor: 9 layers below Metal1 compared, 0 shapes differ
    SCAN PASS
 
