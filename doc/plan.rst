@@ -274,12 +274,16 @@ Placement follows the data flow:
   R0), which opens east into the leg below the notch.
 * Capture SRAMs form a 2x2 block in the north-west arm with their pin edges
   facing a shared channel. The output capture pair sits nearest the notch.
-* The leg below the notch holds the multipliers, the summer and the output
-  registers. The summer lies at the top of the leg, so the output registers
+* The leg below the notch holds the summer and the output registers. The
+  summer lies at the top of the leg, so the output registers
   sit on the notch's inner edges.
 * The envelope unit sits at the west end of the table channel. Its
   magnitude and index registers sit at the centre of the table block, within
   about 400 um of all four address pin groups.
+* The multipliers stay beside the table block, where the placer puts them,
+  and not in the leg. Their first stage starts right behind the read
+  registers at the table pins, and holding them in the leg cost 1.9 ns of
+  setup at placement (runs place-02 and place-03).
 
 Pins:
 
