@@ -84,3 +84,12 @@ min = 115.0
 [[goal]]
 figure = "bench_latency_cycles"     # FIGURE latency_cycles from the workload run
 max = 17
+
+[[goal]]
+figure = "bench_reload_cycles"      # FIGURE reload_cycles: all 1,024 table entries
+max = 1100
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # bounding box of the L at 52% starting utilization
+max = 3850000
