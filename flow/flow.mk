@@ -96,9 +96,12 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/place.def flow/picture.tcl
 	    > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 placed-picture: $(PNR_DIR)/placed.png
 
-$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
-	PNR_DIR=$(PNR_DIR) STAGE=final IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
-	    > $(PNR_DIR)/final_picture.log 2>&1 || { tail -20 $(PNR_DIR)/final_picture.log; exit 1; }
+# The routed picture shows the cells coloured by unit, without the wires. The
+# palette is cut to 128 colours to keep the image small.
+MAGICK ?= magick
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.py
+	python3 flow/picture.py $< $(PNR_DIR)/final.svg $(GDS_LEFS)
+	$(MAGICK) $(PNR_DIR)/final.svg +dither -colors 128 PNG8:$@
 picture: $(PNR_DIR)/final.png
 
 check-floorplan: $(PNR_DIR)/place.def

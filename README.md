@@ -13,7 +13,10 @@ outline, with the DAC interface in the notch.
 ![Routed layout of revision A0](doc/images/dpd_a0_layout.png)
 
 Routed A0 layout (2,491 x 1,542 um bounding box, notch at the north-east),
-drawn by `make picture` (flow/picture.tcl) from the routed DEF.
+drawn by `make picture` (flow/picture.py) from the routed DEF. Standard cells
+are coloured by unit and the wires are left out, so the samples can be
+followed from `tx_in` on the west edge through the envelope between the gain
+tables and the multipliers to `tx_out` at the notch.
 
 ## Status
 
