@@ -279,6 +279,66 @@ proc open_stage {stage} {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer
 }
 
+# ROUTER MARKERS
+# A port on the notch's edges touches the notch, which the router takes for an
+# obstruction. Those markers are counted apart, and any other one fails the
+# stage.
+proc check_markers {report} {
+    set notch [notch_box]
+    set markers 0
+    set at_notch 0
+    set others {}
+    if {[file exists $report]} {
+        set channel [open $report]
+        set sources ""
+        foreach line [split [read $channel] \n] {
+            regexp {srcs:(.*)} $line -> sources
+            if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} continue
+            incr markers
+            lassign [lmap value $notch {um $value}] notch_x notch_y
+            set port [regexp {net:(tx_out_\S+) obstruction:\s*$} $sources]
+            set on_edge [expr {(abs($x0 - $notch_x) < 0.01 && abs($x1 - $notch_x) < 0.01 && $y0 >= $notch_y)
+                || (abs($y0 - $notch_y) < 0.01 && abs($y1 - $notch_y) < 0.01 && $x0 >= $notch_x)}]
+            if {$port && $on_edge} {
+                incr at_notch
+            } else {
+                lappend others [string trim $sources]
+            }
+        }
+        close $channel
+    }
+    puts "drc: $markers router markers, $at_notch of them where a port meets the notch"
+    if {[llength $others]} { fail "[llength $others] router markers, first [lrange $others 0 4]" }
+}
+
+# PARASITICS OF THE SIGN-OFF CORNERS
+# The routed wires are extracted once at nominal RC. The slow and fast corners
+# take that extraction with its capacitance scaled to maximum and minimum RC,
+# as sign-off derives them, so that repair and reports see the delays that
+# sign-off times.
+proc extract_corners {base} {
+    global extraction_rules corner_capacitance
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $base.spef
+    set channel [open $base.spef]
+    set text [read $channel]
+    close $channel
+    foreach scene {slow fast} {
+        set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $corner_capacitance $scene] PF"]
+        if {$scaled eq $text} { fail "no capacitance unit line in $base.spef" }
+        set channel [open ${base}_$scene.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+    }
+    read_corner_parasitics $base
+}
+
+proc read_corner_parasitics {base} {
+    foreach scene {slow fast} {
+        read_spef -corner $scene ${base}_$scene.spef
+    }
+}
+
 proc report_stage {stage} {
     set reports $::env(PNR_DIR)/reports
     file mkdir $reports

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $threads
-open_stage route
+open_stage hold
 
 # FILL
 filler_placement $fill_cells
@@ -14,8 +14,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "fill: $fillers filler cells"
 
 # CHECKS
-# Fill adds no wire, so the parasitics of the routed stage still hold.
-read_spef $::env(PNR_DIR)/route.spef
+# Fill adds no wire, so the parasitics of the hold repair still hold.
+read_corner_parasitics $::env(PNR_DIR)/hold
+foreach suffix {"" _slow _fast} {
+    file copy -force $::env(PNR_DIR)/hold$suffix.spef $::env(PNR_DIR)/final$suffix.spef
+}
 check_macros
 check_supplies placed
 check_endpoints

@@ -288,6 +288,26 @@ foreach inst [$block getInsts] {
 if {[llength [$group getInsts]] < 9} { fail "index registers: [llength [$group getInsts]] match $index_registers" }
 puts "regions: index_registers holds [llength [$group getInsts]] registers"
 
+# TAP REGISTERS
+# The sample chain runs from the west input to the bypass output at the
+# notch, and the placer strings each bit evenly along that way, so a tap
+# stage can land a millimetre from its multiplier. The region holds the taps
+# at the east mouth of the table channel, where the multipliers take their
+# gains.
+lassign $tap_region region_width region_height
+set mouth_x [expr {$east_x + $table_width + $region_width / 2}]
+set region [odb::dbRegion_create $block tap_registers]
+odb::dbBox_create $region [dbu [expr {$mouth_x - $region_width / 2}]] [dbu [expr {$centre_y - $region_height / 2}]] \
+    [dbu [expr {$mouth_x + $region_width / 2}]] [dbu [expr {$centre_y + $region_height / 2}]]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region tap_registers]
+foreach inst [$block getInsts] {
+    if {[matches $tap_registers [$inst getName]]} { $group addInst $inst }
+}
+# Four tap stages of I and Q, 16 bits each.
+if {[llength [$group getInsts]] != 128} { fail "tap registers: [llength [$group getInsts]] match $tap_registers" }
+puts "regions: tap_registers holds [llength [$group getInsts]] registers"
+
 # READ REGISTERS
 # A flop that an SRAM output drives directly is set in the first free row in
 # front of that pin, outside the pin-edge halo, and held there through

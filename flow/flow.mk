@@ -6,7 +6,7 @@ SYNTH_NETLIST ?= build/synth/dpd.v
 FUNC_SDC ?= constraints/dpd_func.sdc
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
-PNR_SUMMARY = die|regions|read registers|macros|supplies|endpoints|feeds|trees|scan|spares|setup|hold|area|congestion|antennas|drc|fill|limits
+PNR_SUMMARY = die|changed|regions|read registers|macros|supplies|endpoints|feeds|trees|scan|spares|setup|hold|area|congestion|antennas|drc|fill|limits
 PNR_ENV = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_HOOKS=$(PNR_HOOKS)
 
 SDC_FILES = $(sort $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
@@ -22,11 +22,13 @@ grt_inputs = flow/grt.tcl flow/common.tcl $(PNR_HOOKS) flow/spare_cover.tcl $(SD
 grt_settings = ALL STAGES|CORNERS|CLOCK TREE|GLOBAL ROUTE
 route_inputs = flow/route.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILES) $(PNR_DIR)/grt.def
 route_settings = ALL STAGES|CORNERS|DETAILED ROUTE
-final_inputs = flow/final.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILES) $(PNR_DIR)/route.def
+hold_inputs = flow/hold.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILES) $(PNR_DIR)/route.def
+hold_settings = ALL STAGES|CORNERS|CLOCK TREE|DETAILED ROUTE
+final_inputs = flow/final.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILES) $(PNR_DIR)/hold.def
 final_settings = ALL STAGES|CORNERS|FINISH
 
 .PRECIOUS: $(PNR_DIR)/%.hash
-.PHONY: floorplan pdn place cts grt route final gds placed-picture picture check-floorplan check-spares \
+.PHONY: floorplan pdn place cts grt route hold final gds placed-picture picture check-floorplan check-spares \
 	check-floorplan-final check-spares-final check-clocks check-feeds layout-checks FORCE
 floorplan: $(PNR_DIR)/floorplan.def
 pdn: $(PNR_DIR)/pdn.def
@@ -34,6 +36,7 @@ place: $(PNR_DIR)/place.def
 cts: $(PNR_DIR)/cts.def
 grt: $(PNR_DIR)/grt.def
 route: $(PNR_DIR)/route.def
+hold: $(PNR_DIR)/hold.def
 final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 
@@ -51,7 +54,8 @@ $(PNR_DIR)/place.hash: $(PNR_DIR)/pdn.def
 $(PNR_DIR)/cts.hash: $(PNR_DIR)/place.def
 $(PNR_DIR)/grt.hash: $(PNR_DIR)/cts.def
 $(PNR_DIR)/route.hash: $(PNR_DIR)/grt.def
-$(PNR_DIR)/final.hash: $(PNR_DIR)/route.def
+$(PNR_DIR)/hold.hash: $(PNR_DIR)/route.def
+$(PNR_DIR)/final.hash: $(PNR_DIR)/hold.def
 
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.hash
 	$(PNR_ENV) $(PNR_RUN) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1 || { tail -30 $(PNR_DIR)/$*.log; exit 1; }
@@ -63,7 +67,7 @@ $(PNR_DIR)/place.v: $(PNR_DIR)/place.def
 $(PNR_DIR)/final.v: $(PNR_DIR)/final.def
 	@test -f $@
 
-$(PNR_DIR)/route.spef: $(PNR_DIR)/route.def
+$(PNR_DIR)/final.spef: $(PNR_DIR)/final.def
 	@test -f $@
 
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/place.def

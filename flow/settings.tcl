@@ -18,6 +18,7 @@ set typical_corner typ_1p20V_25C
 set fast_corner fast_1p32V_m40C
 set sram_fast_corner fast_1p32V_m55C
 set extraction_rules $platform/rcx_patterns.rules
+set corner_capacitance {slow 1.12 fast 0.88}   ;# sign-off's maximum and minimum RC against the nominal extraction
 
 # FLOORPLAN
 set utilization 0.52                        ;# cells with scan flops plus macros, over the L-shaped core
@@ -37,6 +38,8 @@ set side_halo 5.0
 set output_capture_instances {*u_capture.g_ram?0?.* *u_capture.g_ram?1?.*}
 set index_registers {*u_envelope.magnitude?*_DFF* *u_envelope.delayed_index?*_DFF*}
 set index_region {40.0 60.0}                ;# width and height, midway between the address pin groups
+set tap_registers {*u_delay.chain_??9?*_DFF* *u_delay.chain_??10?*_DFF* *u_delay.chain_??11?*_DFF* *u_delay.cross_?*_DFF*}
+set tap_region {120.0 120.0}                ;# width and height, at the east mouth of the table channel
 set index_reach 420.0                       ;# from each magnitude flop to each address pin group
 set read_reach 100.0                        ;# from each read register to its DOUT pin
 set track_pitch {0.48 0.42}                 ;# the cells' grid, Metal1 to Metal5
@@ -59,7 +62,8 @@ set chip_strap_spacing 10.0
 
 # PLACEMENT
 set place_density 0.60
-set place_seed 2                            ;# settles the packet queue beside the capture block
+set place_seed 1                            ;# seeds 1 to 4 close within 0.1 ns, and a fixed one makes runs repeat
+if {[info exists ::env(PLACE_SEED)]} { set place_seed $::env(PLACE_SEED) }   ;# seed runs, each in a folder of its own
 set port_buffer sg13g2_buf_4                ;# port nets run up to a millimetre
 set scan_chains {clk 8 fb_clk 1}
 set scan_in_port scan_in
