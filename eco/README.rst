@@ -64,22 +64,56 @@ Two nets of A0's netlist are taken with care:
 * ``bypass_15`` resets to 1 and the scan flop resets to 0, so synthesis keeps
   its complement in the flop. Its output is used as "not bypassed", and the
   script stops if the register's name no longer marks it so.
-* ``push_status`` has no name of its own in the netlist. It is the net
-  ``_00880_`` at the output of an AND gate, found by tracing the inputs of
-  the write and read pointers and of the status bits back to it, and the
-  equivalence proof confirms it.
+* ``push_status`` has no name of its own in the netlist. The script finds
+  it by a query on register names, and the equivalence proof confirms it.
+
+In the RTL, ``push_status`` is high for a READ_STATUS at the head of the skid
+buffer in the idle state while the queue is empty and no read is in flight.
+Both queue pointers load on it, so it lies in the fan-in cone of every bit
+of ``write_pointer`` and ``read_pointer``. The script takes the nets that the
+six cones share and keeps the gate outputs that are computed from the
+registers below and from no others. Buffers and delay cells only repeat a
+net and are passed over. One net must remain, and the script stops if none
+or more than one does. On A0's layout the query gives ``_00880_``, the output
+of an AND2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the condition
+     - registers (``u_packet`` unless named)
+   * - idle state
+     - ``state[2:0]``
+   * - command at the head
+     - ``skid_count[1:0]``, ``cfg_offered``, ``cfg_ready_seen``,
+       ``skid[0][31:28]``, ``cfg_word[31:28]``
+   * - empty, idle queue
+     - ``write_pointer[2:0]``, ``read_pointer[2:0]``, ``read_sent``,
+       ``u_capture.read_data_valid``
 
 Verification
 ------------
 
 * The team testbench runs on the patched RTL with ``DPD_REVISION_B``, which
   switches the reference model to the rounded index (``make eco-b-sim``).
-  The bench does not check the saturation flag in revision B. It only
-  requires bit 7 to be clear in A0.
+  With the define the bench also checks the saturation flag. Test
+  ``datapath`` clears it by a read, clamps one output at a time on I and Q
+  at both limits, moves the clamped output around the copy of a
+  READ_STATUS, clamps without a break, and checks that reset clears the
+  flag and bypass never sets it. Every READ_STATUS response of a run is
+  also held to the clamped outputs since the previous copy. In A0 the bench
+  requires bit 7 to be clear.
 * Equivalence proves the routed netlist of B against the patched RTL
   (``make eco-b-equiv``).
 * An XOR of B against A0 covers every layer below Metal1
   (``make eco-b-xor``).
+* The spare check runs on B with the list of spares that the stepping
+  took, which the script writes to ``consumed_spares.txt`` beside B's
+  database (``make eco-b-spares``). Those spares are left out of the small
+  groups, the reach and the connection rules, and every other spare is held to
+  A0's rules. The rounding and saturation groups are counted as placed. A
+  listed name that is no spare, is still tied or is listed twice fails the
+  check.
 * The sign-off configuration ``signoff/dpd_b.toml`` holds B to the
   specification's limits, and its ``[frozen]`` table to A0's placement,
   cells, pins and clock tree.

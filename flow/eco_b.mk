@@ -87,3 +87,9 @@ eco-b-scan: $(ECO_B_DIR)/final.def
 	$(MAKE) --no-print-directory -o $(ECO_B_BASE)/spare_chains.txt SCAN_NETLIST=$(ECO_B_DIR)/final.v \
 	    SCAN_CHAINS=$(ECO_B_BASE)/spare_chains.txt SCAN_DIR=$(ECO_B_DIR)/scan SCAN_CPUS=$(ECO_B_CPUS) \
 	    SCAN_THREADS=$(ECO_B_THREADS) scan-sim
+
+# The spares that the stepping took are read from its own list, and every
+# other spare is held to A0's rules.
+eco-b-spares: $(ECO_B_DIR)/final.def
+	PNR_DIR=$(ECO_B_DIR) DEF=$(ECO_B_DIR)/final.def CONSUMED=$(ECO_B_DIR)/consumed_spares.txt \
+	    taskset -c $(ECO_B_CPUS) $(OPENROAD) -no_init -exit scripts/spare_check.tcl

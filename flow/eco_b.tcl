@@ -29,6 +29,45 @@ proc output_net {inst} {
     fail "[$inst getName] has no output net"
 }
 
+proc combinational {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$master findMTerm CLK] eq "NULL"}
+}
+
+proc fanin_cone {net} {
+    set cone [dict create]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $cone $net]} continue
+        dict set cone $net 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![combinational [$driver getInst]]} continue
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} { lappend pending [$iterm getNet] }
+        }
+    }
+    dict keys $cone
+}
+
+# Registers and ports that a net is computed from, as sorted names.
+proc sources {net} {
+    global source_memo
+    if {[info exists source_memo($net)]} { return $source_memo($net) }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set found [lmap bterm [$net getBTerms] { string cat port: [$bterm getName] }]
+    } elseif {![combinational [$driver getInst]]} {
+        set found [list [string map {\\ ""} [[$driver getInst] getName]]]
+    } else {
+        set found {}
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend found {*}[sources [$iterm getNet]] }
+        }
+    }
+    set source_memo($net) [lsort -unique $found]
+}
+
 # Unused spares of one master, nearest first to a point.
 proc free_spares {group master x y} {
     set found {}
@@ -192,14 +231,58 @@ attach $gate X [lindex $index 7]
 
 # SATURATION FLAG
 # flag <= saturation | (flag & !push_status), and queue[1][7] takes the flag
-# where it took the constant 0 of status word 0 bit 7. Synthesis left
-# push_status as the output of one AND gate, whose generated name is fixed in
-# the frozen netlist. Equivalence with the patched RTL confirms the choice.
-set push_status [$block findNet _00880_]
-if {$push_status eq "NULL" || [$push_status getFirstOutput] eq "NULL"
-    || ![string match sg13g2_and2_* [[[[$push_status getFirstOutput] getInst] getMaster] getName]]} {
-    fail "the push_status net is missing"
+# where it took the constant 0 of status word 0 bit 7.
+
+# push_status has no name in the netlist. Both queue pointers load on it, so
+# it lies in the cone of every pointer bit, and it is the one gate output
+# there that is computed from exactly the registers of its RTL cone: the
+# command state, the head of the skid buffer and the idle queue. Buffered
+# copies are the same net and are passed over. Equivalence with the patched
+# RTL confirms the choice.
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {![combinational $inst]} { dict set registers [regsub {\$.*} [string map {\\ ""} [$inst getName]] ""] $inst }
 }
+proc register_named {name} {
+    if {![dict exists $::registers $name]} { fail "no register $name" }
+    dict get $::registers $name
+}
+
+set status_cone {u_packet.cfg_offered u_packet.cfg_ready_seen u_packet.read_sent u_capture.read_data_valid}
+foreach bit {0 1} { lappend status_cone "u_packet.skid_count\[$bit\]" }
+foreach bit {0 1 2} {
+    lappend status_cone "u_packet.state\[$bit\]" "u_packet.write_pointer\[$bit\]" "u_packet.read_pointer\[$bit\]"
+}
+foreach bit {28 29 30 31} { lappend status_cone "u_packet.skid\[0\]\[$bit\]" "u_packet.cfg_word\[$bit\]" }
+set status_cone [lsort [lmap name $status_cone { string map {\\ ""} [[register_named $name] getName] }]]
+
+set candidates {}
+foreach pointer {write_pointer read_pointer} {
+    foreach bit {0 1 2} {
+        set cone [fanin_cone [[[register_named "u_packet.$pointer\[$bit\]"] findITerm D] getNet]]
+        if {![llength $candidates]} {
+            set candidates $cone
+        } else {
+            set candidates [lmap net $candidates { if {$net ni $cone} continue; set net }]
+        }
+    }
+}
+set matches {}
+foreach net $candidates {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![combinational [$driver getInst]]} continue
+    if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        || [string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} continue
+    if {[sources $net] eq $status_cone} { lappend matches $net }
+}
+if {[llength $matches] != 1} {
+    fail [string trim "[llength $matches] of [llength $candidates] nets in the queue pointers' cone match\
+        push_status [lmap net $matches { $net getName }]"]
+}
+set push_status [lindex $matches 0]
+set driver [[$push_status getFirstOutput] getInst]
+puts "eco: push_status is [$push_status getName] at [$driver getName] ([[$driver getMaster] getName]),\
+    one of [llength $candidates] nets in the queue pointers' cone"
 
 lassign [centroid $saturation_logic] x y
 set flops [free_spares spare_saturation sg13g2_sdfrbpq_1 $x $y]
@@ -286,8 +369,10 @@ attach $status_register D $status_bit
 
 # Spares were placed untouchable, and stay so once connected.
 foreach name $used { [$block findInst $name] setDoNotTouch 1 }
-puts "eco: [llength $used] spare cells connected, [llength $touched] nets touched"
-puts "eco: [join [lsort -dictionary $used] { }]"
+set channel [open $::env(ECO_DIR)/consumed_spares.txt w]
+puts $channel [join [lsort -dictionary $used] \n]
+close $channel
+puts "eco: [llength $used] spare cells connected and listed in consumed_spares.txt, [llength $touched] nets touched"
 
 # ROUTING
 # The old wires of the touched nets are destroyed, and only those nets are
@@ -318,9 +403,7 @@ puts "drc: $markers router markers, $at_notch of them where a port meets the not
 tee -variable antenna_report { check_antennas }
 regexp {Found (\d+) net violations} $antenna_report -> antenna_nets
 puts "antennas: $antenna_nets nets over the ratio on the routed wires"
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $::env(ECO_DIR)/final.spef
-read_spef $::env(ECO_DIR)/final.spef
+extract_corners $::env(ECO_DIR)/final
 check_endpoints
 set violators [report_stage final]
 

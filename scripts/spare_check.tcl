@@ -62,6 +62,18 @@ proc through_buffers {net} {
     return ""
 }
 
+# Signal inputs of a spare that no tie cell holds, by pin. A flop keeps its
+# clock, reset and scan pins.
+proc loose_inputs {inst} {
+    lmap iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+        set source [through_buffers [$iterm getNet]]
+        if {$source ne "" && ![string match port:* $source] && ([[$source getMaster] findMTerm L_LO] ne "NULL"
+            || [[$source getMaster] findMTerm L_HI] ne "NULL")} continue
+        [$iterm getMTerm] getName
+    }
+}
+
 # GROUPS
 # The flow names each spare cell after its group: spare_<n>_<cell>_<i> for the
 # small groups, spare_rounding_* and spare_saturation_* for the large ones.
@@ -86,6 +98,26 @@ judge area_share [expr {$share >= $least && $share <= $most}] \
     [format "%.0f um2 of spares, %.2f%% of %.0f um2 of cells, planned %.1f%% to %.1f%%" $spare_area [expr {100.0 * $share}] \
         $cell_area [expr {100.0 * $least}] [expr {100.0 * $most}]]
 
+# SPARES TAKEN BY A STEPPING
+# A stepping lists the spares that it connected, one name a line. Those are
+# left out of the small groups, the reach and the connections, and every
+# other spare is held to the rules of A0. Without a list every spare is free.
+set taken [dict create]
+if {[info exists ::env(CONSUMED)] && $::env(CONSUMED) ne ""} {
+    if {![file readable $::env(CONSUMED)]} {
+        puts "FAIL  taken: no list of taken spares at $::env(CONSUMED)"
+        exit 1
+    }
+    set channel [open $::env(CONSUMED)]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] ne ""} { dict incr taken [string trim $line] }
+    }
+    close $channel
+}
+set free [dict map {group insts} $groups {
+    lmap inst $insts { if {[dict exists $taken [plain [$inst getName]]]} continue; set inst }
+}]
+
 proc mix_of {insts} {
     set mix {}
     foreach inst $insts { dict incr mix [[$inst getMaster] getName] }
@@ -98,7 +130,7 @@ proc count_of {mix cells} {
 }
 
 # SMALL GROUPS
-set small [dict filter $groups key {[0-9]*}]
+set small [dict filter $free key {[0-9]*}]
 set wrong {}
 dict for {group insts} $small {
     set mix [mix_of $insts]
@@ -113,7 +145,7 @@ judge small_groups [expr {[dict size $small] > 0 && ![llength $wrong]}] \
 # REACH
 # Every cell lies within the reach of a small group, measured from the middle
 # of the group.
-set centres [lmap {group insts} $small { centroid $insts }]
+set centres [lmap {group insts} $small { if {![llength $insts]} continue; centroid $insts }]
 set worst 0.0
 set worst_cell ""
 foreach inst $logic {
@@ -173,6 +205,11 @@ judge saturation_group [expr {[llength $summer] && $flops >= 2 && $muxes >= 1 &&
     [format "%d scan flops, %d MUX2, %d AND2, %d OR2, %.0f um from the saturation registers (limit %.0f um)" \
         $flops $muxes $ands $ors $gap $saturation_reach]
 puts [format "note  the saturation group lies %.0f um from the status register" [expr {hypot($sx - $qx, $sy - $qy)}]]
+if {[dict size $taken]} {
+    set placed [concat $rounding $saturation]
+    set used [lmap inst $placed { if {![dict exists $taken [plain [$inst getName]]]} continue; set inst }]
+    puts "note  both groups are counted as placed, and [llength $used] of their [llength $placed] cells are taken"
+}
 
 # CONNECTIONS
 # Spare flops clock on clk, reset with the core and sit on a chain; the inputs
@@ -187,7 +224,7 @@ foreach inst $logic {
 set core_reset [lindex [lsort -integer -decreasing -stride 2 -index 1 $resets] 0]
 set loose {}
 set spare_flops 0
-dict for {group insts} $groups {
+dict for {group insts} $free {
     foreach inst $insts {
         set master [$inst getMaster]
         set name [plain [$inst getName]]
@@ -200,18 +237,28 @@ dict for {group insts} $groups {
             if {[through_buffers [[$inst findITerm SCD] getNet]] eq ""} { lappend loose "$name off the chains" }
             continue
         }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set source [through_buffers [$iterm getNet]]
-            if {$source eq "" || [string match port:* $source] || [[$source getMaster] findMTerm L_LO] eq "NULL"
-                && [[$source getMaster] findMTerm L_HI] eq "NULL"} {
-                lappend loose "$name/[[$iterm getMTerm] getName] not tied"
-            }
-        }
+        foreach pin [loose_inputs $inst] { lappend loose "$name/$pin not tied" }
     }
 }
 judge connections [expr {$spare_flops > 0 && ![llength $loose]}] \
     "$spare_flops spare flops on clk and [plain $core_reset], [llength $loose] faults [lrange $loose 0 4]"
+
+# A listed spare must exist and must be connected, so that the list and the
+# layout agree both ways.
+if {[dict size $taken]} {
+    set wrong {}
+    dict for {name count} $taken {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^spare_([a-z]+|\d+)_} $name]} {
+            lappend wrong "$name is no spare"
+        } elseif {![llength [loose_inputs $inst]]} {
+            lappend wrong "$name still tied"
+        }
+        if {$count > 1} { lappend wrong "$name listed $count times" }
+    }
+    judge taken [expr {![llength $wrong]}] \
+        "[dict size $taken] spares taken by the stepping, [llength $wrong] faults [lrange $wrong 0 4]"
+}
 
 puts "$passed passed, [llength $faults] failed"
 exit [expr {[llength $faults] ? 1 : 0}]
