@@ -4,6 +4,16 @@ SHELL = /bin/bash
 .PHONY: all synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
 
 NUM_TERMS ?= 4
+
+# CORES
+# Each group of runs is pinned to its own cores, counted from the first one
+# given here, and moves to the last cores of a machine that has too few.
+# Thread counts stay as set, so the results do not depend on the machine.
+CORES := $(shell nproc)
+cpu_range = $(shell first=$(1); count=$(2); cores=$(CORES); \
+	if [ $$count -gt $$cores ]; then count=$$cores; fi; \
+	if [ $$((first + count)) -gt $$cores ]; then first=$$((cores - count)); fi; \
+	echo $$first-$$((first + count - 1)))
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/dpd_func.sdc
 

@@ -5,7 +5,7 @@
 ECO_B_DIR ?= build/eco_b
 ECO_B_BASE ?= build/pnr
 ECO_B_TREE = $(ECO_B_DIR)/tree
-ECO_B_CPUS ?= 12-14
+ECO_B_CPUS ?= $(call cpu_range,12,3)
 ECO_B_THREADS ?= 3
 ECO_B_PATCH = eco/dpd_b.patch
 
