@@ -1,6 +1,6 @@
 SIM_BUILD ?= build/sim
 SIM_PERIOD_NS ?= 8.695
-SIM_CPUS ?= 0-3
+SIM_CPUS ?= $(call cpu_range,0,4)
 SIM_THREADS ?= 4
 SIM_RANDOM_SEEDS ?= 1 2 3
 PDK_ROOT ?= /opt/pdk
@@ -32,7 +32,7 @@ $(SIM_RUNS_FILE): design.json
 # VERILATOR
 $(SIM_BUILD)/verilator/Vdpd_tb: $(SIM_MODEL) $(SIM_RTL) $(SIM_TB) rtl/dpd.f
 	@mkdir -p $(SIM_BUILD)/verilator
-	$(PIN) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
+	$(PIN) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL -DBENCH_INTERNAL_CHECKS \
 		--top-module dpd_tb -Mdir $(SIM_BUILD)/verilator -j $(SIM_THREADS) \
 		$(SIM_SOURCES) > $(SIM_BUILD)/verilator/build.log 2>&1 \
 		|| (tail -20 $(SIM_BUILD)/verilator/build.log; exit 1)
@@ -58,7 +58,7 @@ sim-verilator: $(SIM_BUILD)/verilator/Vdpd_tb $(SIM_RUNS_FILE)
 		$(call run_and_record,verilator,$$args,$(PIN) $(SIM_BUILD)/verilator/Vdpd_tb +verilator+quiet $$args +period_ns=$(SIM_PERIOD_NS)); \
 	done < $(SIM_RUNS_FILE)
 
-POPPY := $(PIN) poppy sim -DFUNCTIONAL --threads 1 --top dpd_tb $(SIM_SOURCES)
+POPPY := $(PIN) poppy sim -DFUNCTIONAL -DBENCH_INTERNAL_CHECKS --threads 1 --top dpd_tb $(SIM_SOURCES)
 
 sim-four-state: $(SIM_RUNS_FILE)
 	@while read -r args; do \

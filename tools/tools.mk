@@ -1,7 +1,7 @@
 # PINNED CORES
 # Synthesis and equivalence run four threads on fixed cores, so that runs
 # repeat and leave the other cores to the layout.
-TOOL_CPUS ?= 0-3
+TOOL_CPUS ?= $(call cpu_range,0,4)
 pinned = taskset -c $(TOOL_CPUS)
 
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
