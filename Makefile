@@ -114,7 +114,7 @@ SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 signoff: $(SIGNOFF_FILES)
 	signoff run signoff/dpd.toml -j 8
 	$(MAKE) --no-print-directory layout-checks scan-sim sim
-	$(MAKE) --no-print-directory eco-b-signoff eco-b-equiv eco-b-xor eco-b-scan
+	$(MAKE) --no-print-directory eco-b-signoff eco-b-equiv eco-b-xor eco-b-scan eco-b-spares
 
 # B is held to the limits before routing as A0 is, on the stepped database.
 early-b: build/eco_b/final.def build/eco_b/design.json

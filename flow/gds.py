@@ -85,5 +85,8 @@ unlabelled = sorted(ports - labels)
 if not ports or unlabelled:
     fail(f"{len(unlabelled)} of {len(ports)} signal ports without a label: {unlabelled[:10]}")
 
-layout.write(out_file)
+# The header dates are left out, so that the same layout gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"gds: {top.name}, {len(top.called_cells())} cells, {len(ports)} signal ports labelled, written to {out_file}")
