@@ -96,7 +96,8 @@ away, each in one cycle with gates in between. It can sit near one of them
 only, and the placer settles it by chance. A register on the capture read
 data at the SRAMs would free the queue to sit by the response port. Until the
 RTL has one, the seed stays at 2, and each new netlist needs the four draws
-again.
+again. The register was added before the RTL freeze, and the four draws on
+the frozen netlist are in *Placer seeds on the frozen netlist*.
 
 Not checked
 -----------

@@ -3,13 +3,15 @@ Runs
 
 Placement runs are timed at the slow corner (1.08 V, 125 C) with the 5%
 derates and the uncertainty of the functional constraints, before any clock
-tree, so their hold is with ideal clocks. Routed runs give the sign-off
-command's figures, the worst over both modes and all corners. Overflow counts
-the tracks over the adjusted capacity of global routing, and DRC the markers
-of the sign-off router check and decks. The records "First placement of the
-synthesized netlist", "Placement regions", "Placement order and the packet
-queue" and "Clock trees, routing and the first sign-off" give the causes and
-the paths.
+tree, so their hold is with ideal clocks. Global-route runs give the flow's
+figures after the tree and its repair, with hold at the fast corner. Routed
+runs give the sign-off command's figures, the worst over both modes and all
+corners. Overflow counts the tracks over the adjusted capacity of global
+routing, and DRC the markers of the sign-off router check and decks. The
+records "First placement of the synthesized netlist", "Placement regions",
+"Placement order and the packet queue", "Clock trees, routing and the first
+sign-off", "Placer seeds on the frozen netlist" and "Hold repair on the
+extracted corners" give the causes and the paths.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +346,93 @@ the paths.
      - 1
      - 0
      - 0.545
+   * - seed-1
+     - flow of 1447c7e, placer seed 1
+     - 29,991
+     - global route
+     - +1.145
+     - 0.00
+     - +0.103
+     - 5
+     - not run
+     - 0.546
+   * - seed-2
+     - flow of 1447c7e, placer seed 2
+     - 29,991
+     - global route
+     - +1.065
+     - 0.00
+     - +0.102
+     - 1
+     - not run
+     - 0.545
+   * - seed-3
+     - flow of 1447c7e, placer seed 3
+     - 29,991
+     - global route
+     - +1.094
+     - 0.00
+     - +0.100
+     - 1
+     - not run
+     - 0.548
+   * - seed-4
+     - flow of 1447c7e, placer seed 4
+     - 29,991
+     - global route
+     - +1.095
+     - 0.00
+     - +0.101
+     - 5
+     - not run
+     - 0.554
+   * - tap-1
+     - tap registers held at the table channel, seed 1
+     - 29,991
+     - global route
+     - +1.151
+     - 0.00
+     - +0.103
+     - 5
+     - not run
+     - 0.546
+   * - tap-2
+     - the same, seed 2
+     - 29,991
+     - global route
+     - +1.074
+     - 0.00
+     - +0.101
+     - 2
+     - not run
+     - 0.546
+   * - tap-3
+     - the same, seed 3
+     - 29,991
+     - global route
+     - +1.149
+     - 0.00
+     - +0.102
+     - 0
+     - not run
+     - 0.548
+   * - tap-4
+     - the same, seed 4
+     - 29,991
+     - global route
+     - +1.055
+     - 0.00
+     - +0.100
+     - 2
+     - not run
+     - 0.547
+   * - hold-1
+     - hold repaired on the extracted corners, seed 1 (31cebb1)
+     - 29,991
+     - sign-off timing and clocks, passed
+     - +1.151
+     - 0.00
+     - +0.122
+     - 5
+     - not run
+     - 0.547
