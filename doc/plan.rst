@@ -280,6 +280,11 @@ Placement follows the data flow:
 * The envelope unit sits at the west end of the table channel. Its
   magnitude and index registers sit at the centre of the table block, within
   about 400 um of all four address pin groups.
+* The tap registers of the sample chain (stages 9 to 11 and the cross-term
+  copy) sit in a 120 x 120 um region at the east mouth of the table channel.
+  Left free, the placer strings each chain bit evenly from the input to the
+  bypass output, and a tap could land a millimetre from its multiplier
+  (*Placer seeds on the frozen netlist*).
 * The multipliers stay beside the table block, where the placer puts them,
   and not in the leg. Their first stage starts right behind the read
   registers at the table pins, and holding them in the leg cost 1.9 ns of
@@ -341,6 +346,11 @@ their own that is balanced against the rest.
   the spread of the flops. The SRAM inputs ask up to 1.0 ns of hold at the
   slow corner, so timing repair after the tree works with a hold margin of
   0.1 ns and puts hold buffers on the SRAM address and data inputs.
+* Hold after routing. The same 0.1 ns margin is repaired once more on the
+  routed database, against the extracted wires at sign-off's corners (the
+  capacitance times 1.12 at slow and 0.88 at fast), because the estimated
+  wires of global routing left up to 70 ps of it unseen at the fast corner
+  (*Hold repair on the extracted corners*).
 * Scan enable. ``scan_en`` is no clock. Its buffer tree is built at placement
   and is timed in both modes.
 
