@@ -79,7 +79,7 @@ sim-unknown:
 sim:
 	@mkdir -p $(SIM_BUILD)
 	@rm -f $(SIM_BUILD)/results.txt
-	@$(MAKE) --no-print-directory -f tools/sim.mk sim-verilator sim-four-state sim-random sim-unknown || true
+	@$(MAKE) --no-print-directory -f tools/sim.mk SIM_CPUS=$(SIM_CPUS) sim-verilator sim-four-state sim-random sim-unknown || true
 	@touch $(SIM_BUILD)/results.txt
 	@passed=$$(grep -c '^PASS' $(SIM_BUILD)/results.txt || true); failed=$$(grep -c '^FAIL' $(SIM_BUILD)/results.txt || true); \
 	[ -f $(SIM_BUILD)/verilator/Vdpd_tb ] || failed=$$((failed + 1)); \
