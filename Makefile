@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
+.PHONY: all sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
 
 NUM_TERMS ?= 4
 
@@ -93,6 +93,31 @@ check-mag0: $(SYNTH_DIR)/dpd.v
 check-mag0-placed: $(PLACED_NETLIST)
 	tclsh scripts/check_mag0.tcl $<
 
+# BENCH AGAINST A KNOWN MUTANT
+# With the clock of one feedback FIFO entry's gate inverted, the entry loads
+# the same word half a cycle early and no port shows it in zero-delay
+# simulation. The bench's own entry check must fail on it in both simulators.
+MUTANT_DIR ?= build/mutant
+MUTANT_PATCH = tests/mutants/fifo_entry_clock.patch
+
+$(MUTANT_DIR)/rtl/dpd.f: $(MUTANT_PATCH) $(RTL_FILES)
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)
+	cp -r rtl $(MUTANT_DIR)/rtl
+	patch -s -d $(MUTANT_DIR) -p1 < $(MUTANT_PATCH)
+
+sim-mutant: $(MUTANT_DIR)/rtl/dpd.f
+	rm -rf $(MUTANT_DIR)/sim
+	$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(MUTANT_DIR)/sim SIM_CPUS=$(SIM_CPUS) \
+	    SIM_RTL="$(addprefix $(MUTANT_DIR)/,$(shell cat rtl/dpd.f))" sim-verilator sim-four-state
+	@for simulator in verilator four-state; do \
+	  caught=$$(grep -c "^FAIL $$simulator " $(MUTANT_DIR)/sim/results.txt || true); \
+	  runs=$$(grep -c "^[A-Z]* $$simulator " $(MUTANT_DIR)/sim/results.txt || true); \
+	  echo "$$simulator: $$caught of $$runs runs fail on the mutant"; \
+	  test "$$runs" -gt 0 && test "$$caught" -gt 0 || { echo "MUTANT SURVIVED in $$simulator"; exit 1; }; \
+	done
+	@grep -h "away from a rising edge of fb_clk" $(MUTANT_DIR)/sim/logs/*.log | sed -n 1,2p
+
 # SIGN-OFF
 # The early run holds the constraints to the specification's limits before
 # routing. The whole run needs the routed layout that the flow builds.
@@ -113,7 +138,7 @@ SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 # does not measure: floorplan, spares, clock tree, feed points and scan shift.
 signoff: $(SIGNOFF_FILES)
 	signoff run signoff/dpd.toml -j 8
-	$(MAKE) --no-print-directory layout-checks scan-sim sim
+	$(MAKE) --no-print-directory layout-checks scan-sim sim sim-mutant
 	$(MAKE) --no-print-directory eco-b-signoff eco-b-equiv eco-b-xor eco-b-scan eco-b-spares
 
 # B is held to the limits before routing as A0 is, on the stepped database.
@@ -122,7 +147,7 @@ early-b: build/eco_b/final.def build/eco_b/design.json
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= signoff-ci sim synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b
+CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b
 
 ci:
 	@passed=0; failed=0; \

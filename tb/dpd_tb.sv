@@ -2233,3 +2233,38 @@ module dpd_tb;
     bench.run();
   end
 endmodule
+
+// FEEDBACK FIFO ENTRY TIMING
+// An entry whose gated clock opens on the falling edge of fb_clk loads the
+// same word half a cycle early, which no port shows. This check looks inside
+// the FIFO, so only the team's own simulations compile it: the bench of the
+// sign-off must stay at the ports.
+`ifdef BENCH_INTERNAL_CHECKS
+module fb_entry_check (
+  input logic            fb_clk,
+  input logic            fb_rst_n,
+  input logic [8*33-1:0] entries
+);
+  realtime rise_time = -1.0;
+  logic [8*33-1:0] last_entries;
+
+  always @(posedge fb_clk)
+    rise_time = $realtime;
+
+  // Start values settle at time zero, which is no change of an entry.
+  always @(entries) begin
+    if (fb_rst_n !== 1'b0 && $realtime > 0.0 && $realtime != rise_time)
+      for (int e = 0; e < 8; e++)
+        if (entries[e*33 +: 33] !== last_entries[e*33 +: 33])
+          dpd_tb.bench.fail($sformatf("feedback FIFO entry %0d changed to %h away from a rising edge of fb_clk",
+                                      e, entries[e*33 +: 33]));
+    last_entries = entries;
+  end
+endmodule
+
+bind dpd_fb_fifo fb_entry_check u_entry_check (
+  .fb_clk  (fb_clk),
+  .fb_rst_n(fb_rst_n),
+  .entries ({storage[7], storage[6], storage[5], storage[4], storage[3], storage[2], storage[1], storage[0]})
+);
+`endif
