@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
+.PHONY: all signoff-a0 signoff-b sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
 
 NUM_TERMS ?= 4
 
@@ -41,8 +41,8 @@ PLACED_NETLIST ?= build/pnr/place.v
 # $(1) files, $(2) settings
 define stamp
 @mkdir -p $(@D)
-@{ echo '$(2)'; sha256sum $(sort $(1)); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ echo '$(2)'; sha256sum $(sort $(1)); } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # SYNTHESIS
@@ -136,9 +136,17 @@ SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 
 # The whole run is followed by the project's own checks of what the command
 # does not measure: floorplan, spares, clock tree, feed points and scan shift.
-signoff: $(SIGNOFF_FILES)
-	signoff run signoff/dpd.toml -j 8
+# A release run adds SIGNOFF_ARGS="--release --record".
+SIGNOFF_ARGS ?=
+
+# The two revisions run side by side with make -j2.
+signoff: signoff-a0 signoff-b
+
+signoff-a0: $(SIGNOFF_FILES)
+	taskset -c $(PNR_CPUS) signoff run signoff/dpd.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory layout-checks scan-sim sim sim-mutant
+
+signoff-b: $(SIGNOFF_FILES)
 	$(MAKE) --no-print-directory eco-b-signoff eco-b-equiv eco-b-xor eco-b-scan eco-b-spares
 
 # B is held to the limits before routing as A0 is, on the stepped database.

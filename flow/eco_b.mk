@@ -103,7 +103,7 @@ eco-b-xor: $(ECO_B_DIR)/final.gds $(ECO_B_BASE)/final.gds a0-check
 	    -rd threads=$(ECO_B_THREADS) -rd report=$(ECO_B_DIR)/xor.txt
 
 eco-b-signoff: $(ECO_B_DIR)/final.gds $(ECO_B_DIR)/design.json eco-b-synth
-	taskset -c $(ECO_B_CPUS) signoff run signoff/dpd_b.toml -j 4 --out $(ECO_B_DIR)/signoff
+	taskset -c $(ECO_B_CPUS) signoff run signoff/dpd_b.toml -j 4 --out $(ECO_B_DIR)/signoff $(SIGNOFF_ARGS)
 
 # The stepping leaves the chains as A0 stitched them, so B's netlist shifts
 # with A0's chain list.

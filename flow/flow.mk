@@ -42,11 +42,9 @@ gds: $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@cat $($*_inputs) > $@.text
-	@awk '/^# [A-Z ]+$$/ { keep = ($$0 ~ /^# ($($*_settings))$$/) } keep' flow/settings.tcl >> $@.text
-	@md5sum < $@.text > $@.new
-	@rm $@.text
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cat $($*_inputs); awk '/^# [A-Z ]+$$/ { keep = ($$0 ~ /^# ($($*_settings))$$/) } keep' flow/settings.tcl; } \
+	    | md5sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(PNR_DIR)/floorplan.hash: $(SYNTH_NETLIST)
 $(PNR_DIR)/pdn.hash: $(PNR_DIR)/floorplan.def
