@@ -311,6 +311,30 @@ proc check_markers {report} {
     if {[llength $others]} { fail "[llength $others] router markers, first [lrange $others 0 4]" }
 }
 
+# VIA RESISTANCE
+# The platform's wire estimates set the vias to a few milliohms in the
+# database, and extraction reads them from there. Sign-off takes the kit's
+# values from the technology LEF (20 ohm a cut up to Via4), so they are put
+# back before each extraction.
+proc set_kit_via_resistance {} {
+    global platform
+    set tech [ord::get_db_tech]
+    set channel [open $platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set count 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\S} $line]} { set layer "" }
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} { set layer [$tech findLayer $name] }
+        if {$layer eq "" || $layer eq "NULL" || [$layer getType] ne "CUT"} continue
+        if {[regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            $layer setResistance $ohms
+            incr count
+        }
+    }
+    close $channel
+    if {$count < 5} { fail "only $count cut layers with a resistance in the technology LEF" }
+}
+
 # PARASITICS OF THE SIGN-OFF CORNERS
 # The routed wires are extracted once at nominal RC. The slow and fast corners
 # take that extraction with its capacitance scaled to maximum and minimum RC,
@@ -318,6 +342,7 @@ proc check_markers {report} {
 # sign-off times.
 proc extract_corners {base} {
     global extraction_rules corner_capacitance
+    set_kit_via_resistance
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $base.spef
     set channel [open $base.spef]

@@ -79,8 +79,41 @@ Sign-off's timing checks on that layout (``signoff run signoff/dpd.toml
      - +0.122
      - +1.151
 
-Sign-off's hold is now 11 ps under the flow's, where it was 17 ps under the
-flow's routed figure and 42 ps under the repair's target before.
+Sign-off's hold was then 11 ps under the flow's, where it had been 17 ps
+under the flow's routed figure and 42 ps under the repair's target.
+
+Via resistance
+--------------
+
+The remaining gap came from the vias. The platform's wire settings, read
+with the constraints at every stage, write their via values into the
+database (a few milliohms a cut), and the flow's extraction read them from
+there, while sign-off extracts with the kit's values from the technology LEF
+(22 ohm a contact, 20 ohm a cut from Via1 to Via4, 4 and 2.2 ohm on the top
+vias). The clock arrivals of the views were 51 to 55 ps earlier on ``clk``
+than sign-off's for the same reason. The flow now sets the kit's values
+before each extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - hold at detailed route, fast (ns)
+     - delay cells of the hold stage
+     - hold after the hold stage, fast, flow (ns)
+     - sign-off timing and clocks, hold fast / setup slow (ns)
+   * - 31cebb1
+     - +0.037
+     - 197
+     - +0.133
+     - +0.122 / +1.151
+   * - kit via resistance
+     - +0.023
+     - 281
+     - +0.135
+     - +0.135 / +1.145
+
+The flow's fast hold and sign-off's now agree to the picosecond.
 
 Not checked
 -----------
