@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set check $::env(VIEW_CHECK)
-if {$check ni {liberty lef}} { error "VIEW_CHECK is liberty or lef, not $check" }
+if {$check ni {liberty lef sdc}} { error "VIEW_CHECK is liberty, lef or sdc, not $check" }
 
 set faults {}
 set passed 0
@@ -59,25 +59,69 @@ proc compare_ports {view found} {
 }
 
 # LIBERTY
-# Every model is read in its own corner, and the block is timed as a cell of a
-# wrapper, with the clock propagated through the model's own tree.
+# Every model of a mode is read in its own corner, and the block is timed as a
+# cell of a wrapper, with the clock propagated through the model's own tree.
 if {$check eq "liberty"} {
+    set mode $::env(MODE)
     set corners {}
     foreach file $::env(LIBERTY) {
-        if {![regexp {dpd_(\w+)\.lib$} $file -> corner]} { error "$file is not named dpd_CORNER.lib" }
+        if {![regexp "dpd_${mode}_(\\w+)\\.lib\$" $file -> corner]} { error "$file is not named dpd_${mode}_CORNER.lib" }
         lappend corners $corner
     }
     define_corners {*}$corners
     foreach corner $corners file $::env(LIBERTY) {
         read_liberty -corner $corner $file
         set found {}
-        foreach pin [get_lib_pins dpd_$corner/dpd/*] {
+        foreach pin [get_lib_pins dpd_${mode}_$corner/dpd/*] {
             dict set found [get_name $pin] [get_property $pin direction]
         }
-        compare_ports $corner $found
+        compare_ports "$mode $corner" $found
     }
 
-    set wrapper [file join [file dirname [lindex $::env(LIBERTY) 0]] check/views_top.v]
+    # ARCS
+    # Every input must have a setup arc, or a tree if it is a clock, and every
+    # output an arc from its clock. A port that the mode holds by case
+    # analysis must have none.
+    set held {}
+    set channel [open $::env(SDC)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> value names]} {
+            foreach name $names { dict set held $name $value }
+        }
+    }
+    close $channel
+    foreach corner $corners file $::env(LIBERTY) {
+        set arcs {}
+        set pin ""
+        set channel [open $file]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+                dict set arcs $pin {}
+            } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+                dict lappend arcs $pin $type
+            }
+        }
+        close $channel
+        set missing {}
+        set unexpected {}
+        dict for {name direction} $expected {
+            set types [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+            if {[dict exists $held $name]} {
+                if {[llength $types]} { lappend unexpected $name }
+            } elseif {$direction eq "output"} {
+                if {"rising_edge" ni $types && "falling_edge" ni $types} { lappend missing $name }
+            } elseif {"min_clock_tree_path" ni $types && "setup_rising" ni $types && "setup_falling" ni $types} {
+                lappend missing $name
+            }
+        }
+        set detail "[expr {[dict size $expected] - [dict size $held]}] port bits need an arc"
+        if {[llength $missing]} { append detail ", [llength $missing] without ([lrange $missing 0 4])" }
+        if {[llength $unexpected]} { append detail ", held but with arcs ([lrange $unexpected 0 4])" }
+        judge "$mode $corner arcs" [expr {![llength $missing] && ![llength $unexpected]}] $detail
+    }
+    dict for {name value} $held { puts "note  $name: no arc, held at $value by case analysis in $mode" }
+
+    set wrapper $::env(WORK)/views_top.v
     file mkdir [file dirname $wrapper]
     set channel [open $wrapper w]
     puts $channel "module views_top ([join [lmap declaration $declarations {lindex $declaration 3}] {, }]);"
@@ -107,8 +151,71 @@ if {$check eq "liberty"} {
     set slow [lsearch -inline $corners slow*]
     set fast [lsearch -inline $corners fast*]
     set text [join [lmap {corner delay} $delays {format "%s %.3f ns" $corner $delay}] ", "]
-    judge "clock to tx_out_valid" [expr {[dict exists $delays $slow] && [dict exists $delays $fast]
+    judge "$mode clock to tx_out_valid" [expr {[dict exists $delays $slow] && [dict exists $delays $fast]
         && [dict get $delays $fast] < [dict get $delays $slow]}] "fast below slow: $text"
+}
+
+# STAND-ALONE CONSTRAINTS
+# The hand-off SDC is read with nothing but the hand-off netlist and SPEF, and
+# every port must keep the slack that the project's constraints gave it.
+if {$check eq "sdc"} {
+    set sdc $::env(SDC)
+    set channel [open $sdc]
+    set lines [split [read $channel] \n]
+    close $channel
+    set outside [lmap line $lines {
+        if {![regexp {^\s*source\b|at_mean_arrival|mean_clock_arrival|info script|/opt/} $line]} continue
+        string trim $line
+    }]
+    set detail "nothing from outside the hand-off"
+    if {[llength $outside]} { set detail "[llength $outside] lines reach outside ([lrange $outside 0 2])" }
+    judge "sdc stand-alone" [expr {![llength $outside]}] $detail
+    judge "sdc header" [regexp {^# Generated by make views from .*, do not edit$} [lindex $lines 0]] [lindex $lines 0]
+
+    set view_corner $::env(CORNER)
+    set srams [expr {$view_corner eq $fast_corner ? $sram_fast_corner : $view_corner}]
+    read_liberty $platform/lib/sg13g2_stdcell_$view_corner.lib
+    read_liberty $sram_views/lib/${table_master}_$srams.lib
+    read_liberty $sram_views/lib/${capture_master}_$srams.lib
+    read_verilog $::env(NETLIST)
+    link_design dpd
+    with_output_to_variable messages [list read_sdc $sdc]
+    set warnings [lmap line [split $messages \n] { if {![regexp -nocase {warning|error} $line]} continue; set line }]
+    judge "sdc read" [expr {![llength $warnings]}] "[llength $warnings] warnings [lrange $warnings 0 2]"
+    with_output_to_variable messages [list read_spef $::env(SPEF)]
+    set warnings [lmap line [split $messages \n] { if {![regexp -nocase {warning|error} $line]} continue; set line }]
+    judge "spef read" [expr {![llength $warnings]}] "[llength $warnings] warnings [lrange $warnings 0 2]"
+
+    set reference {}
+    set channel [open $::env(PORTS)]
+    while {[gets $channel line] >= 0} { dict set reference [lindex $line 0] [lrange $line 1 2] }
+    close $channel
+    set worst 0.0
+    set worst_port ""
+    set unmatched {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {![dict exists $reference $name]} {
+            lappend unmatched $name
+            continue
+        }
+        foreach side {slack_max slack_min} was [dict get $reference $name] {
+            set now [get_property $port $side]
+            if {$now eq $was} continue
+            if {![string is double -strict $now] || ![string is double -strict $was]} {
+                lappend unmatched "$name $side"
+                continue
+            }
+            if {abs($now - $was) > $worst} {
+                set worst [expr {abs($now - $was)}]
+                set worst_port "$name $side $was to $now"
+            }
+        }
+    }
+    set tolerance $::env(TOLERANCE)
+    set detail [format "largest change %.4f ns (%s), allowed %s" $worst $worst_port $tolerance]
+    if {[llength $unmatched]} { append detail ", [llength $unmatched] unmatched ([lrange $unmatched 0 4])" }
+    judge "sdc port slacks" [expr {$worst <= $tolerance && ![llength $unmatched]}] $detail
 }
 
 # LEF

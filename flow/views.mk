@@ -1,78 +1,185 @@
 # HAND-OFF VIEWS
-# The views are taken from the final layout. Copies are rewritten only when
-# their content differs, and the abstract and the timing models rerun only
-# when the hash of their inputs moves.
-PNR_DIR ?= build/pnr
+# Each revision's views come from its own routed database. Only the target
+# views brings the layouts up to date; the rules below read them as they
+# stand. Copies are rewritten only when their
+# content differs, and every session reruns only when the hash of its inputs
+# moves.
 VIEWS_DIR ?= build/views
-VIEW_CPUS ?= 8-11
+VIEWS_A0 ?= $(PNR_DIR)
+VIEWS_A0_SPEF ?= $(VIEWS_A0)/final.spef
+VIEWS_B ?= $(ECO_B_DIR)
+VIEWS_B_SPEF ?= $(VIEWS_B)/final.spef
+VIEW_CPUS ?= $(call cpu_range,8,4)
 VIEW_THREADS ?= 4
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-SPEF_CORNER = typ_1p20V_25C
+VIEW_MODES = func shift
+VIEW_REVISIONS = a0 b
 STA ?= sta
 OPENROAD ?= openroad
 
-VIEW_SDC = $(patsubst constraints/%,$(VIEWS_DIR)/%,$(wildcard constraints/*.sdc))
-MODEL_SDC = $(VIEWS_DIR)/model/dpd_func.sdc $(VIEWS_DIR)/model/dpd_common.sdc
-VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dpd_$(corner).lib)
-VIEW_FILES = $(VIEWS_DIR)/dpd.gds $(VIEWS_DIR)/dpd.v $(VIEWS_DIR)/dpd_$(SPEF_CORNER).spef \
-	$(VIEWS_DIR)/dpd.lef $(VIEW_LIBERTY) $(VIEW_SDC)
-VIEW_ENV = PNR_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEW_THREADS) SPEF=$(PNR_DIR)/route.spef
-VIEW_INPUTS = flow/views.tcl flow/settings.tcl flow/common.tcl $(PNR_DIR)/final.odb
-MODEL_INPUTS = $(VIEW_INPUTS) $(PNR_DIR)/route.spef $(MODEL_SDC)
+views_layout_a0 = $(VIEWS_A0)
+views_spef_a0 = $(VIEWS_A0_SPEF)
+views_layout_b = $(VIEWS_B)
+views_spef_b = $(VIEWS_B_SPEF)
 
-.PHONY: views
-.PRECIOUS: $(VIEWS_DIR)/model_%.sha256
+# The slow and fast corners take the nominal extraction with its capacitance
+# scaled, by the factors that the flow's settings give for sign-off.
+capacitance = $(shell echo 'source flow/settings.tcl; puts [dict get $$corner_capacitance $(1)]' | tclsh)
+capacitance_slow_1p08V_125C = $(call capacitance,slow)
+capacitance_typ_1p20V_25C = 1
+capacitance_fast_1p32V_m40C = $(call capacitance,fast)
 
+# The hand-off SDC must give every port the slack that the project's
+# constraints give it, within the rounding of its clock figures to 1 ps.
+SDC_TOLERANCE = 0.001
+
+VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl flow/common.tcl
+SDC_SCRIPTS = flow/views_sdc.tcl flow/settings.tcl $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+
+.PHONY: views $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
+
+# $(1) source
 define copy_view
 @mkdir -p $(@D)
-@cmp -s $< $@ || { cp $< $@; echo "views: $@ from $<"; }
+@test -f $(1) || { echo "views: $(1) is missing"; exit 1; }
+@cmp -s $(1) $@ || { cp $(1) $@; echo "views: $@ from $(1)"; }
 endef
 
-# COPIES
-$(VIEWS_DIR)/dpd.gds: $(PNR_DIR)/final.gds FORCE
-	$(copy_view)
+# $(1) log, then the session's command line
+define view_session
+@mkdir -p $(dir $(1))
+$(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
 
-$(VIEWS_DIR)/dpd.v: $(PNR_DIR)/final.v FORCE
-	$(copy_view)
+# LAYOUT AND PARASITICS
+# $(1) revision
+define revision_copies
+$(VIEWS_DIR)/$(1)/dpd.gds: FORCE
+	$$(call copy_view,$$(views_layout_$(1))/final.gds)
 
-$(VIEWS_DIR)/dpd_$(SPEF_CORNER).spef: $(PNR_DIR)/route.spef FORCE
-	$(copy_view)
+$(VIEWS_DIR)/$(1)/dpd.v: FORCE
+	$$(call copy_view,$$(views_layout_$(1))/final.v)
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc FORCE
-	$(copy_view)
+# Only the unit line of the routed SPEF changes, and the copy must differ from
+# it in that line alone.
+$(VIEWS_DIR)/$(1)/dpd_%.spef: FORCE
+	@mkdir -p $$(@D)
+	@test -f $$(views_spef_$(1)) || { echo "views: $$(views_spef_$(1)) is missing"; exit 1; }
+	@test -n "$$(capacitance_$$*)" || { echo "views: no capacitance factor for $$*"; exit 1; }
+	@grep -q '^\*C_UNIT 1 PF$$$$' $$(views_spef_$(1)) || { echo "views: $$(views_spef_$(1)) is not in 1 PF"; exit 1; }
+	@sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(capacitance_$$*) PF/' $$(views_spef_$(1)) > $$@.new
+	@test $$$$(diff $$(views_spef_$(1)) $$@.new | grep -c '^[<>]') -eq $$(if $$(filter 1,$$(capacitance_$$*)),0,2) \
+	    || { rm $$@.new; echo "views: $$@ differs from $$(views_spef_$(1)) in more than its unit line"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views: $$@ with C_UNIT $$(capacitance_$$*) PF"; fi
+endef
 
-# CONSTRAINTS OF THE TIMING MODELS
-$(VIEWS_DIR)/model/%.sdc: constraints/%.sdc FORCE
-	@mkdir -p $(@D)
-	@sed '/^[[:space:]]*set_driving_cell\b/d' $< > $@.new
-	@! grep -n 'set_driving_cell' $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# ABSTRACT
+# $(1) revision
+define revision_abstract
+$(VIEWS_DIR)/work/$(1)/lef.sha256: FORCE
+	$$(call stamp,$(VIEW_SCRIPTS) $$(views_layout_$(1))/final.odb)
 
-# ABSTRACT AND TIMING MODELS
-# Each runs in a session of its own on the cores set aside for the views.
-$(VIEWS_DIR)/lef.sha256: $(PNR_DIR)/final.def $(VIEW_INPUTS) FORCE
-	$(call stamp,$(VIEW_INPUTS))
+$(VIEWS_DIR)/$(1)/dpd.lef: private PNR_CPUS = $$(VIEW_CPUS)
+$(VIEWS_DIR)/$(1)/dpd.lef: $(VIEWS_DIR)/work/$(1)/lef.sha256
+	$$(call view_session,$(VIEWS_DIR)/work/$(1)/lef.log,VIEW=lef VIEW_THREADS=$$(VIEW_THREADS) \
+	    DATABASE=$$(views_layout_$(1))/final.odb LEF=$$@ $$(PNR_RUN) flow/views.tcl)
+	@test -s $$@
+	@grep -h '^abstract:' $(VIEWS_DIR)/work/$(1)/lef.log
+endef
 
-$(VIEWS_DIR)/model_%.sha256: $(PNR_DIR)/final.def $(MODEL_INPUTS) FORCE
-	$(call stamp,$(MODEL_INPUTS),$*)
+# CONSTRAINTS AND TIMING MODELS
+# The hand-off SDC of a mode and corner carries the clock arrival of that
+# corner. The model is written from it without the driving cell, which the
+# model would otherwise count into every arc. Each runs in a session of its
+# own on the cores set aside for the views.
+# $(1) revision, $(2) mode, $(3) corner
+define revision_corner
+$(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256: $(VIEWS_DIR)/$(1)/dpd.v $(VIEWS_DIR)/$(1)/dpd_$(3).spef FORCE
+	$$(call stamp,$(SDC_SCRIPTS) $(VIEWS_DIR)/$(1)/dpd.v $(VIEWS_DIR)/$(1)/dpd_$(3).spef,$$(views_layout_$(1)))
 
-$(VIEWS_DIR)/dpd.lef $(VIEW_LIBERTY): private PNR_CPUS = $(VIEW_CPUS)
+$(VIEWS_DIR)/$(1)/dpd_$(2)_$(3).sdc: $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256
+	$$(call view_session,$(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).log,MODE=$(2) CORNER=$(3) \
+	    CONSTRAINTS=constraints/dpd_$(2).sdc LAYOUT=$$(views_layout_$(1)) NETLIST=$(VIEWS_DIR)/$(1)/dpd.v \
+	    SPEF=$(VIEWS_DIR)/$(1)/dpd_$(3).spef SDC=$$@ PORTS=$(VIEWS_DIR)/work/$(1)/ports_$(2)_$(3).txt \
+	    taskset -c $$(VIEW_CPUS) $$(STA) -no_init -no_splash -threads $$(VIEW_THREADS) -exit flow/views_sdc.tcl)
+	@grep -h '^arrival' $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).log
 
-$(VIEWS_DIR)/dpd.lef: $(VIEWS_DIR)/lef.sha256
-	$(VIEW_ENV) VIEW=lef $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/lef.log; exit 1; }
-	@test -s $@
-	@grep -h '^abstract:' $(VIEWS_DIR)/lef.log
+$(VIEWS_DIR)/work/$(1)/model/dpd_$(2)_$(3).sdc: $(VIEWS_DIR)/$(1)/dpd_$(2)_$(3).sdc FORCE
+	@mkdir -p $$(@D)
+	@sed '/^[[:space:]]*set_driving_cell\b/d' $$< > $$@.new
+	@! grep -n 'set_driving_cell' $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(VIEWS_DIR)/dpd_%.lib: $(VIEWS_DIR)/model_%.sha256
-	$(VIEW_ENV) VIEW=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/model_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
-	@test -s $@
-	@grep -h '^model' $(VIEWS_DIR)/model_$*.log
+$(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).sha256: $(VIEWS_DIR)/work/$(1)/model/dpd_$(2)_$(3).sdc $(VIEWS_DIR)/$(1)/dpd_$(3).spef FORCE
+	$$(call stamp,$(VIEW_SCRIPTS) $$(views_layout_$(1))/final.odb $(VIEWS_DIR)/work/$(1)/model/dpd_$(2)_$(3).sdc $(VIEWS_DIR)/$(1)/dpd_$(3).spef)
 
-# CHECKS
+$(VIEWS_DIR)/$(1)/dpd_$(2)_$(3).lib: private PNR_CPUS = $$(VIEW_CPUS)
+$(VIEWS_DIR)/$(1)/dpd_$(2)_$(3).lib: $(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).sha256
+	$$(call view_session,$(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).log,VIEW=model MODE=$(2) CORNER=$(3) \
+	    VIEW_THREADS=$$(VIEW_THREADS) DATABASE=$$(views_layout_$(1))/final.odb \
+	    MODEL_SDC=$(VIEWS_DIR)/work/$(1)/model/dpd_$(2)_$(3).sdc SPEF=$(VIEWS_DIR)/$(1)/dpd_$(3).spef LIBERTY=$$@ \
+	    $$(PNR_RUN) flow/views.tcl)
+	@test -s $$@
+	@grep -h '^model' $(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).log
+
+# Each stand-alone SDC is timed with the hand-off netlist and SPEF alone.
+.PHONY: views-check-$(1)-$(2)-$(3)
+views-check-$(1)-$(2)-$(3): $(VIEWS_DIR)/$(1)/dpd_$(2)_$(3).sdc
+	@status=0; VIEW_CHECK=sdc NETLIST=$(VIEWS_DIR)/$(1)/dpd.v SDC=$$< CORNER=$(3) SPEF=$(VIEWS_DIR)/$(1)/dpd_$(3).spef \
+	    PORTS=$(VIEWS_DIR)/work/$(1)/ports_$(2)_$(3).txt TOLERANCE=$$(SDC_TOLERANCE) \
+	    taskset -c $$(VIEW_CPUS) $$(STA) -no_init -no_splash -threads $$(VIEW_THREADS) -exit flow/check_views.tcl \
+	    > $(VIEWS_DIR)/work/$(1)/check_sdc_$(2)_$(3).log 2>&1 || status=1; \
+	    sed -n 's/^\(pass\|FAIL\|note\) /$(1) $(2) $(3): &/p' $(VIEWS_DIR)/work/$(1)/check_sdc_$(2)_$(3).log; \
+	    grep -q '^[0-9]* passed, ' $(VIEWS_DIR)/work/$(1)/check_sdc_$(2)_$(3).log || { tail -5 $(VIEWS_DIR)/work/$(1)/check_sdc_$(2)_$(3).log; status=1; }; \
+	    exit $$$$status
+endef
+
+# DIGEST AND CHECKS
 # The models are read in the static timer and the abstract in OpenROAD, and
-# each is held to the ports of the routed netlist.
-views: $(VIEW_FILES)
-	NETLIST=$(VIEWS_DIR)/dpd.v VIEW_CHECK=liberty LIBERTY="$(VIEW_LIBERTY)" \
-	    taskset -c $(VIEW_CPUS) $(STA) -no_init -no_splash -exit flow/check_views.tcl
-	NETLIST=$(VIEWS_DIR)/dpd.v VIEW_CHECK=lef LEF=$(VIEWS_DIR)/dpd.lef \
-	    taskset -c $(VIEW_CPUS) $(OPENROAD) -no_init -exit flow/check_views.tcl
+# each is held to the ports of the revision's own routed netlist.
+# $(1) revision
+define revision_checks
+views_files_$(1) = $(VIEWS_DIR)/$(1)/dpd.gds $(VIEWS_DIR)/$(1)/dpd.v $(VIEWS_DIR)/$(1)/dpd.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/dpd_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/dpd_$(mode)_$(corner).sdc \
+	    $(VIEWS_DIR)/$(1)/dpd_$(mode)_$(corner).lib))
+
+$(VIEWS_DIR)/$(1)/SHA256SUMS: $$(views_files_$(1)) FORCE
+	@cd $$(@D) && sha256sum $$(notdir $$(views_files_$(1))) > SHA256SUMS.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views: $$@"; fi
+
+.PHONY: views-check-$(1)-models
+views-check-$(1)-models: $$(views_files_$(1))
+	@failed=0; for mode in $(VIEW_MODES); do \
+	  VIEW_CHECK=liberty MODE=$$$$mode NETLIST=$(VIEWS_DIR)/$(1)/dpd.v WORK=$(VIEWS_DIR)/work/$(1)/check_$$$$mode \
+	    LIBERTY="$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/dpd_$$$${mode}_$(corner).lib)" \
+	    SDC=$(VIEWS_DIR)/$(1)/dpd_$$$${mode}_$(firstword $(VIEW_CORNERS)).sdc \
+	    taskset -c $$(VIEW_CPUS) $$(STA) -no_init -no_splash -exit flow/check_views.tcl \
+	    > $(VIEWS_DIR)/work/$(1)/check_$$$$mode.log 2>&1 || failed=1; \
+	  sed -n 's/^\(pass\|FAIL\|note\) /$(1) &/p' $(VIEWS_DIR)/work/$(1)/check_$$$$mode.log; \
+	  grep -q '^[0-9]* passed, ' $(VIEWS_DIR)/work/$(1)/check_$$$$mode.log || { tail -5 $(VIEWS_DIR)/work/$(1)/check_$$$$mode.log; failed=1; }; \
+	done; \
+	VIEW_CHECK=lef NETLIST=$(VIEWS_DIR)/$(1)/dpd.v LEF=$(VIEWS_DIR)/$(1)/dpd.lef \
+	    taskset -c $$(VIEW_CPUS) $$(OPENROAD) -no_init -exit flow/check_views.tcl \
+	    > $(VIEWS_DIR)/work/$(1)/check_lef.log 2>&1 || failed=1; \
+	sed -n 's/^\(pass\|FAIL\) /$(1) &/p' $(VIEWS_DIR)/work/$(1)/check_lef.log; \
+	grep -q '^[0-9]* passed, ' $(VIEWS_DIR)/work/$(1)/check_lef.log || { tail -5 $(VIEWS_DIR)/work/$(1)/check_lef.log; failed=1; }; \
+	exit $$$$failed
+
+views-$(1): views-check-$(1)-models $(VIEWS_DIR)/$(1)/SHA256SUMS \
+	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),views-check-$(1)-$(mode)-$(corner)))
+	@cd $(VIEWS_DIR)/$(1) && sha256sum --quiet --strict -c SHA256SUMS
+	@echo "$(1) views: $$(words $$(views_files_$(1))) files and SHA256SUMS in $(VIEWS_DIR)/$(1)"
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_copies,$(revision))))
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_abstract,$(revision))))
+$(foreach revision,$(VIEW_REVISIONS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call revision_corner,$(revision),$(mode),$(corner))))))
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_checks,$(revision))))
+
+# The layouts are brought up to date first, which reruns no stage whose
+# inputs are unchanged, and B's stepping checks A0 against its release.
+views:
+	$(MAKE) --no-print-directory $(PNR_DIR)/final.gds $(ECO_B_DIR)/final.gds
+	$(MAKE) --no-print-directory $(foreach revision,$(VIEW_REVISIONS),views-$(revision))

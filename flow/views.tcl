@@ -1,38 +1,38 @@
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $::env(VIEW_THREADS)
-set views $::env(VIEWS_DIR)
 set view $::env(VIEW)
-read_db $::env(PNR_DIR)/final.odb
+read_db $::env(DATABASE)
 
 # TIMING MODEL
 # One corner a session, because with several loaded the fast model takes the
-# slow clock-to-output. The constraints are the functional ones without their
-# driving cell, which the model would otherwise count into every arc.
-if {$view ne "lef"} {
-    set srams [expr {$view eq $fast_corner ? $sram_fast_corner : $view}]
-    read_liberty $platform/lib/sg13g2_stdcell_$view.lib
+# slow clock-to-output. The constraints are the mode's hand-off ones without
+# their driving cell, which the model would otherwise count into every arc.
+if {$view eq "model"} {
+    set view_corner $::env(CORNER)
+    set srams [expr {$view_corner eq $fast_corner ? $sram_fast_corner : $view_corner}]
+    read_liberty $platform/lib/sg13g2_stdcell_$view_corner.lib
     read_liberty $sram_views/lib/${table_master}_$srams.lib
     read_liberty $sram_views/lib/${capture_master}_$srams.lib
-    set ::clock_tree_built 1
-    read_sdc $views/model/dpd_func.sdc
+    read_sdc $::env(MODEL_SDC)
     set_propagated_clock [all_clocks]
-
-    # The extraction rules hold a single model, so the typical parasitics
-    # stand in at every corner.
     read_spef $::env(SPEF)
-    puts [format "model %s: setup %.3f ns, hold %.3f ns inside the block" $view [worst_slack -max] [worst_slack -min]]
-    write_timing_model -library_name dpd_$view $views/dpd_$view.lib
+    set name [file rootname [file tail $::env(LIBERTY)]]
+    puts [format "model %s %s: setup %.3f ns, hold %.3f ns inside the block" $::env(MODE) $view_corner \
+        [worst_slack -max] [worst_slack -min]]
+    write_timing_model -library_name $name $::env(LIBERTY)
     exit
 }
+if {$view ne "lef"} { fail "VIEW is model or lef, not $view" }
 
 # ABSTRACT
 # The writer's own obstructions close the notch on every layer and cover
 # TopMetal2, which belongs to the chip. They are replaced by the L itself on
 # every layer up to the top signal layer, and on the overlap layer, so that
 # the notch stays free for the neighbour.
-write_abstract_lef $views/dpd.raw.lef
-set channel [open $views/dpd.raw.lef]
+set lef $::env(LEF)
+write_abstract_lef $lef.raw
+set channel [open $lef.raw]
 set text [read $channel]
 close $channel
 set obs_start [string first "\n  OBS\n" $text]
@@ -98,10 +98,10 @@ if {[llength $uncovered]} {
 }
 
 # WRITE
-set channel [open $views/dpd.lef w]
+set channel [open $lef w]
 puts -nonewline $channel "[string range $text 0 $obs_start-1]$obstructions[string range $text $obs_end+1 end]"
 close $channel
-file delete $views/dpd.raw.lef
+file delete $lef.raw
 puts [format "abstract: %.2f x %.2f um, notch %.2f x %.2f um, %d pins, obstructions on OVERLAP %s, %d TopMetal1 shapes outside the pins" \
     [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {$notch_x1 - $notch_x0}] [expr {$notch_y1 - $notch_y0}] \
     [llength [$block getBTerms]] [join $layers " "] [llength $uncovered]]
