@@ -23,8 +23,9 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The wires are extracted from the DEF with the nominal rules, once for all
-# corners, and again whenever the DEF is newer.
-set spef [file rootname $def].spef
+# corners, and again whenever the DEF is newer. The file has a name of its
+# own, so that the layout's own extraction beside the DEF stays as written.
+set spef [file rootname $def]_clocks.spef
 if {![file exists $spef] || [file mtime $spef] < [file mtime $def]} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $extraction_rules
