@@ -28,6 +28,29 @@ First runs
   flop's output as "not bypassed", and the script stops if the register is
   no longer the inverted kind. The next proof passed.
 
+Later changes
+-------------
+
+* ``push_status`` was taken by its generated net name. The script now finds
+  it by a query on the registers of its condition (*Revision B*) and stops on none or more than one match. On a copy of A0 with
+  the AND gate's input moved, and on one with a second gate in series:
+
+  .. code-block:: text
+
+     FLOW ERROR: 0 of 57 nets in the queue pointers' cone match push_status
+     FLOW ERROR: 2 of 61 nets in the queue pointers' cone match push_status probe_twin_net _00880_
+
+* B steps the A0 that is handed over. ``make a0-identity`` records the
+  digests of A0's routed DEF, netlist and GDS in ``runs/a0_identity.sha256``,
+  and the stepping and the XOR first check the rebuilt A0 against them. The
+  GDS is written without header dates, and the flow gives the same files on
+  8 and on 2 cores at its pinned thread count, so a rebuild matches. On a
+  copy of A0 with one cell moved:
+
+  .. code-block:: text
+
+     A0 CHECK FAIL: build/a0_bad differs from the released A0 in runs/a0_identity.sha256
+
 Results
 -------
 
@@ -135,8 +158,15 @@ Not done or not checked
 * The bench checks the saturation flag from the specification under the
   B define, on the patched RTL. It does not run on B's routed netlist apart
   from the sign-off command's gate simulation of B.
-* The project's spare check fails on B's layout, as it must, because it
-  requires every spare input to be tied. Its other five items pass, and the
-  floorplan and clock tree checks pass unchanged.
+* Until commit 6432be6 the project's spare check failed its connections
+  item on B's layout, as it had to, because it required every spare input
+  to be tied. The stepping now lists the spares it takes in
+  ``consumed_spares.txt``, and ``make eco-b-spares`` holds every other spare
+  to A0's rules and passes (7 items). With one taken spare left off the list
+  it fails:
+
+  .. code-block:: text
+
+     FAIL  connections: 128 spare flops on clk and _27600_, 2 faults {spare_rounding_xor2_1_5/B not tied} {spare_rounding_xor2_1_5/A not tied}
 * The RTL check rests on random cycles for 649 of 13,215 compare points in
   the multipliers, as in A0. The equivalence proof is full.

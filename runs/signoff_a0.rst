@@ -3,7 +3,7 @@ Sign-off of revision A0
 
 The first whole run of the sign-off command on the routed A0 layout failed
 on crossings in shift mode and on two buffers that drove nine pins, and
-``runs/route_first.rst`` gives those causes and fixes. The second run, on the
+*Clock trees, routing and the first sign-off* gives those causes and fixes. The second run, on the
 layout of commit 5166cdd with the RTL of commit 49bc1b9
 (``signoff run signoff/dpd.toml -j 8 --record``), gave SIGNOFF PASS in 25
 minutes on eight cores, 23 of them in DRC.
@@ -75,7 +75,8 @@ What the run left out or estimated, from its notes:
   points in the multipliers. The equivalence check with the synthesized
   netlist is a full proof.
 * Equivalence and the RTL check compare functional mode only. Shift is
-  covered by the scan shift simulation (``runs/scan_shift.rst``).
+  covered by the scan shift simulation (*Scan shift through the routed
+  netlist*).
 * The resets' crossing in shift mode is accepted on its reason (the tester
   holds both resets inactive while shifting), not verified.
 * Power comes from a zero-delay run, so glitch power is left out. IR drop is
