@@ -136,7 +136,8 @@ SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 
 # The whole run is followed by the project's own checks of what the command
 # does not measure: floorplan, spares, clock tree, feed points and scan shift.
-# A release run adds SIGNOFF_ARGS="--release --record".
+# SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv, and a later
+# run with SIGNOFF_ARGS=--release compares a clean checkout with them.
 SIGNOFF_ARGS ?=
 
 # The two revisions run side by side with make -j2.
