@@ -436,3 +436,13 @@ extracted corners" give the causes and the paths.
      - 5
      - not run
      - 0.547
+   * - hold-2
+     - extraction with the kit's via resistance (4b285ac)
+     - 29,991
+     - sign-off timing and clocks, passed
+     - +1.145
+     - 0.00
+     - +0.135
+     - 5
+     - not run
+     - 0.548

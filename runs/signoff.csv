@@ -2,32 +2,32 @@ name,figure,value
 dpd,bench_latency_cycles,17
 dpd,bench_msps,115.009
 dpd,bench_reload_cycles,1028
-dpd,cell_area_um2,544667
+dpd,cell_area_um2,548020
 dpd,core_area_um2,3.26855e+06
 dpd,die_area_um2,3.84129e+06
 dpd,excepted_endpoints,188
 dpd,exceptions,9
-dpd,hold_slack_ns,0.058065
+dpd,hold_slack_ns,0.135143
 dpd,max_delays_ns,8.695
 dpd,period_ns,8.695
-dpd,power_mw,79.2053
-dpd,setup_slack_ns,1.02787
+dpd,power_mw,78.6098
+dpd,setup_slack_ns,1.14522
 dpd,synth_cells,29983
-dpd,timed_endpoints,27424
-dpd,wire_length_um,2.06382e+06
+dpd,timed_endpoints,27409
+dpd,wire_length_um,1.95962e+06
 dpd_b,bench_latency_cycles,17
 dpd_b,bench_msps,115.009
 dpd_b,bench_reload_cycles,1028
-dpd_b,cell_area_um2,544667
+dpd_b,cell_area_um2,548020
 dpd_b,core_area_um2,3.26855e+06
 dpd_b,die_area_um2,3.84129e+06
 dpd_b,excepted_endpoints,188
 dpd_b,exceptions,9
-dpd_b,hold_slack_ns,0.058164
+dpd_b,hold_slack_ns,0.135192
 dpd_b,max_delays_ns,8.695
 dpd_b,period_ns,8.695
-dpd_b,power_mw,79.2354
-dpd_b,setup_slack_ns,0.740038
+dpd_b,power_mw,78.6448
+dpd_b,setup_slack_ns,0.692751
 dpd_b,synth_cells,29946
-dpd_b,timed_endpoints,27426
-dpd_b,wire_length_um,2.06625e+06
+dpd_b,timed_endpoints,27411
+dpd_b,wire_length_um,1.96448e+06

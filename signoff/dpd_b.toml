@@ -12,11 +12,12 @@ gds = "build/eco_b/final.gds"
 # Every cell stays where A0 placed it, so everything below Metal1 is A0's.
 # The logic may change only at the loads of the rounded index (table 0's
 # address and the first index delay register), at the saturation flag's spare
-# flop and at the response queue bit that returns the flag.
+# flop, whichever of the group the stepping takes, and at the response queue
+# bit that returns the flag.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
-except = ["g_term[0].u_table.u_macro", "u_envelope.delayed_index[1][*]", "spare_saturation_sdfrbpq_1_1", "u_packet.queue[1][7]"]
+except = ["g_term[0].u_table.u_macro", "u_envelope.delayed_index[1][*]", "spare_saturation_sdfrbpq_1_*", "u_packet.queue[1][7]"]
 reason = "revision B is a metal-only stepping of A0 with two functional changes, index rounding and the saturation flag"
 
 # MODES
