@@ -354,8 +354,8 @@ their own that is balanced against the rest.
 * Scan enable. ``scan_en`` is no clock. Its buffer tree is built at placement
   and is timed in both modes.
 
-Results on the routed layout, from the extracted wires with nominal RC and no
-derates:
+Results on the routed layout of commit 484fe58 (``make check-clocks``), from
+the extracted wires with nominal RC and no derates:
 
 .. list-table::
    :header-rows: 1
@@ -367,24 +367,30 @@ derates:
      - skew (ns)
    * - ``clk``
      - slow
-     - 3,378
-     - 1.496 to 1.640
-     - 0.143
+     - 3,375
+     - 1.567 to 1.735
+     - 0.167
    * - ``clk``
      - fast
-     - 3,378
-     - 0.715 to 0.786
-     - 0.071
+     - 3,375
+     - 0.755 to 0.843
+     - 0.089
    * - ``fb_clk``
      - slow
      - 338
-     - 0.883 to 0.944
-     - 0.062
+     - 1.162 to 1.237
+     - 0.075
    * - ``fb_clk``
      - fast
      - 338
-     - 0.395 to 0.431
-     - 0.035
+     - 0.564 to 0.590
+     - 0.026
+
+Since the tap registers were held at the table channel, the feedback FIFO
+and the packet unit settle in the north-west arm, about a millimetre from
+the ``fb_*`` pins on the south edge. The ``fb_clk`` trunk runs that far, and
+its insertion at the slow corner rose from about 0.9 to 1.2 ns. The latest
+``clk`` register arrives at 1.735 ns, 65 ps inside the insertion limit.
 
 Spare cells
 -----------

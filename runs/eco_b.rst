@@ -170,3 +170,25 @@ Not done or not checked
      FAIL  connections: 128 spare flops on clk and _27600_, 2 faults {spare_rounding_xor2_1_5/B not tied} {spare_rounding_xor2_1_5/A not tied}
 * The RTL check rests on random cycles for 649 of 13,215 compare points in
   the multipliers, as in A0. The equivalence proof is full.
+
+Release 1.0
+-----------
+
+The layout of A0 changed before the release (*Sign-off of revision A0*), and
+B was stepped again from it. The stepping took the same 33 spares except
+the saturation group's flop, where it took the other one of the pair, so
+``[frozen]`` now lists the group's flops by pattern. The clean checkout of
+commit 484fe58 then gave, at the release bars:
+
+.. code-block:: text
+
+   A0 CHECK PASS: build/pnr is the released A0
+   eco: 33 spare cells connected and listed in consumed_spares.txt, 62 nets touched
+   PASS  frozen       9 of 9 items passed
+   SIGNOFF PASS dpd_b: 31 passed; not applicable: rebuilt, levels, faults
+   xor: 9 layers below Metal1 compared, 0 shapes differ
+   7 passed, 0 failed                        (spare check with the taken list)
+
+B's setup is +0.693 ns at the slow corner and its hold +0.135 ns at the fast
+corner. The worst path is still the response queue bit that returns the
+flag.

@@ -87,3 +87,46 @@ What the run left out or estimated, from its notes:
   zero-delay simulation. It stays listed here as a weakness of the bench.
 * Hold at the fast corner keeps only 58 ps. The flow repairs to a margin of
   0.1 ns and about 40 ps of it is lost to extraction.
+
+Layout of Release 1.0
+---------------------
+
+The tap register region, the hold stage on the extracted corners and the
+kit's via resistance in extraction changed A0's layout after the runs above
+(*Placer seeds on the frozen netlist*, *Hold repair on the extracted
+corners*). ``signoff run signoff/dpd.toml --record`` on that layout wrote
+the figures of ``runs/signoff.csv``, and a clean checkout of commit 484fe58
+then passed at the release bars (*Release 1.0*):
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 85391b7
+     - 484fe58
+   * - worst setup, slow corner
+     - +1.028 ns
+     - +1.145 ns
+   * - worst hold, fast corner
+     - +0.058 ns
+     - +0.135 ns
+   * - placed cells
+     - 36,386
+     - 36,705
+   * - static IR drop
+     - 0.083%
+     - 0.111%
+   * - power, workload run
+     - 79.2 mW
+     - 78.6 mW
+   * - clock skew, slow corner (sign-off)
+     - 
+     - 0.166 ns
+   * - wire length
+     - 2.064 m
+     - 1.960 m

@@ -18,75 +18,131 @@ are coloured by unit and the wires are left out, so the samples can be
 followed from `tx_in` on the west edge through the envelope between the gain
 tables and the multipliers to `tx_out` at the notch.
 
-## Status
+## Release 1.0
 
-Both revisions are signed off at the same limits, on clean checkouts of
-commit 85391b7:
+Release 1.0 is commit 484fe58. A clean checkout of it with an empty build
+folder ran `make -j2 signoff SIGNOFF_ARGS=--release` and `make views`, and
+every figure below comes from that run (record *Release 1.0* in `runs/`).
 
-* A0: the layout was rebuilt from the RTL to GDS and `signoff run
-  signoff/dpd.toml` gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt,
-  levels, faults and record had nothing to judge, the run recording its
-  figures). The project's own checks that followed (floorplan, spares, clock
-  trees, feed points, scan shift of every chain, simulator suite) passed.
-* B, the metal-only stepping: the stepping script ran on A0's routed
-  database and `signoff run signoff/dpd_b.toml` gave **SIGNOFF PASS** (30
-  checks passed, `frozen` included: no cell added, removed, moved or
-  resized, 63 nets rerouted). The routed B netlist is proved equal to the
-  patched RTL, the XOR of B against A0 on every layer below Metal1 is empty,
-  and all nine chains shift. `eco/README.rst` describes the change.
+* A0: the layout was rebuilt from the RTL to GDS, and `signoff run
+  signoff/dpd.toml --release` gave **SIGNOFF PASS** (30 checks, the record
+  comparison included). The project's own checks that followed passed:
+  floorplan, spares, clock trees, feed points, scan shift of every chain,
+  the simulator suite and the known-mutant check.
+* B, the metal-only stepping: the stepping first checked that the rebuilt A0
+  is the released one (`runs/a0_identity.sha256`), then ran on A0's routed
+  database, and `signoff run signoff/dpd_b.toml --release` gave **SIGNOFF
+  PASS** (31 checks, `frozen` included: no cell added, removed, moved or
+  resized). B's routed netlist is proved equal to the patched RTL, the XOR
+  of B against A0 on every layer below Metal1 is empty, all nine chains
+  shift, and the spare check holds every spare the stepping did not take.
 
-RTL freeze: the RTL is frozen at commit 49bc1b9. Later RTL changes need a
-reason from a report, a review or a failing test. B's RTL change is the
-patch in `eco/`.
+RTL freeze: the RTL is frozen at commit 49bc1b9. B's RTL change is the
+patch in `eco/`, described in *Revision B*.
 
 ## Targets
 
-Figures of A0 from its sign-off run on commit 85391b7 (report excerpt in
-`runs/signoff_a0.rst`) unless the row names another check. B's figures are
-in `runs/eco_b.rst`; they differ only in setup (+0.740 ns) and power.
+| target | specification | A0 | B | checked by |
+|---|---|---|---|---|
+| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | signoff slack |
+| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | signoff slack |
+| hold, slow / fast corner | clean | +0.388 / +0.135 ns | +0.388 / +0.135 ns | signoff slack |
+| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | signoff sdc |
+| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | signoff sdc |
+| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | signoff sdc |
+| throughput | 115 MS/s | 115.009 MS/s | 115.009 MS/s | bench workload run |
+| latency | at most 17 cycles, fixed | 17 | 17 | bench workload run |
+| table reload | at most 1,100 cycles | 1,028 | 1,028 | bench workload run |
+| die bounding box | at most 3,850,000 um2 | 3,841,288 um2 | 3,841,288 um2 | signoff goals |
+| starting utilization | 52% | 51.9% of the L-shaped core | A0's layout | `make check-floorplan-final` |
+| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | signoff ir |
+| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | `make check-spares-final`, `make eco-b-spares` |
+| cells | about 31,000 (62,000 ceiling) | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | signoff size, placement |
+| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | signoff routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
+| clock skew, slow corner | | 0.166 ns | 0.166 ns | signoff clocks |
+| power, workload run | | 78.6 mW | 78.6 mW | signoff power |
+| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | signoff mutants |
+| metal-only stepping | no change below Metal1 | | 0 cells changed, 62 nets rerouted, XOR empty | signoff frozen, `make eco-b-xor` |
 
-| target | specification | measured | checked by |
-|---|---|---|---|
-| setup, slow corner with OCV | clean | +1.028 ns (func), +6.880 ns (shift) | signoff slack |
-| hold, slow and fast corners | clean | +0.267 ns slow, +0.058 ns fast | signoff slack |
-| setup / hold uncertainty | 0.26 ns / 50 ps | as specified in both modes | signoff sdc |
-| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | signoff sdc |
-| output delays | samples 3.1, responses 3.9 ns | as specified | signoff sdc |
-| throughput | 115 MS/s | 115.009 MS/s | bench workload run |
-| latency | at most 17 cycles, fixed | 17 cycles | bench workload run |
-| table reload | at most 1,100 cycles | 1,028 cycles | bench workload run |
-| starting utilization | 52% | 51.9% of the L-shaped core | `make check-floorplan-final` |
-| static IR drop per rail | 3% | 0.083%, fed at 200 um TopMetal2 crossings | signoff ir |
-| spare cells | about 2% of cell area, within 100 um | 2.32%, farthest cell 94.5 um | `make check-spares-final` |
-| cells | about 31,000 (62,000 ceiling) | 29,983 synthesized, 36,386 placed (tree, repairs, port buffers and spares) | signoff size, placement |
-| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | signoff routing |
-| DRC, LVS | clean | 0 markers, clean | signoff drc, lvs |
-| clock skew | | clk 0.143 ns, fb_clk 0.062 ns (slow) | `make check-clocks` |
-| coverage | 90% lines and branches | 100% lines, 98.2% branches | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | signoff mutants |
+## Hand-off views
+
+`make views` builds each revision's views from its own routed database in
+`build/views/a0` and `build/views/b`, with a `SHA256SUMS` file in each.
+*DPD integration notes* say how to use them. First 16 hex digits of each
+file's SHA-256 in Release 1.0 (the full digests are in the release record):
+
+| file | A0 | B |
+|---|---|---|
+| `dpd.gds` | `25829787d3af8073` | `a37338d99527d9b3` |
+| `dpd.v` | `678f23eea1191d27` | `2fcd506b7bb240ca` |
+| `dpd.lef` | `0e778ff373ea6830` | `0e778ff373ea6830` |
+| `dpd_slow_1p08V_125C.spef` | `46066642ebb81ebd` | `6996eb177d1b4e1d` |
+| `dpd_typ_1p20V_25C.spef` | `3ca4147b674e4e6c` | `2df970e4631716b9` |
+| `dpd_fast_1p32V_m40C.spef` | `a623d2e71a38c326` | `0993e548bbe70d52` |
+| `dpd_func_slow_1p08V_125C.sdc` | `4f7c408295d6522d` | `65d085611120fec4` |
+| `dpd_func_slow_1p08V_125C.lib` | `91e0df7d68b4f68d` | `26d0beb3fd1a515e` |
+| `dpd_func_typ_1p20V_25C.sdc` | `a4f141902890d3e2` | `00f13c481e41ef78` |
+| `dpd_func_typ_1p20V_25C.lib` | `f43b933fb5fcbe2b` | `e3dd15c085dc03e8` |
+| `dpd_func_fast_1p32V_m40C.sdc` | `2159e37c8f95f8a1` | `d57992b0016f50b7` |
+| `dpd_func_fast_1p32V_m40C.lib` | `78301ff36214c6d2` | `d82f931f03152c52` |
+| `dpd_shift_slow_1p08V_125C.sdc` | `8e2f77643b3f066c` | `06eb92cd304281b4` |
+| `dpd_shift_slow_1p08V_125C.lib` | `c05aebb7498e8e4a` | `0f6a5757a2c65abc` |
+| `dpd_shift_typ_1p20V_25C.sdc` | `b641a4e76d05370f` | `0267dee59cf43b74` |
+| `dpd_shift_typ_1p20V_25C.lib` | `d8e99da40a494923` | `b1b2aea0bcf5833e` |
+| `dpd_shift_fast_1p32V_m40C.sdc` | `efaa4543386b71d3` | `0b59cb016c652539` |
+| `dpd_shift_fast_1p32V_m40C.lib` | `9256bd4facfc7d05` | `84b125838fe5201b` |
+
+## Open items
+
+Nothing is open at the sign-off command's bars. These weaknesses stand,
+each with its reason in the release record:
+
+* One mutant survives the sign-off's draw (29 of 30): the clock of one
+  feedback FIFO entry's gate inverted, which no port shows in zero-delay
+  simulation. The sign-off's bench may not look inside the design, so only
+  the project's own simulators kill it (`make sim-mutant`).
+* Density rules were not run and the block carries no fill; density is
+  checked at the chip after fill.
+* The RTL check rests on random cycles for 535 multiplier compare points.
+  The netlist equivalence proofs are full.
+* The slow and fast parasitics scale capacitance only, as sign-off does,
+  and the SRAMs' -55 C view stands in at the fast corner.
+* The timing models carry no crossing exceptions, and their reset arcs are
+  optimistic if the chip bounds the resets without clock latency.
+* The latest `clk` register arrives 65 ps inside the plan's 1.8 ns
+  insertion limit at the slow corner.
 
 ## Test command
 
     make ci
 
 runs what CI runs (`.ci/run` calls it): the sign-off command's lock, design,
-bench, mutants and coverage checks, the simulator suite, synthesis and the
-`mag[0]` netlist check, the flow through placement, equivalence of the placed
-netlist with the RTL, the early sign-off run on the placed DEF, the
-floorplan, spare-cell and scan-shift checks, and B's early sign-off run on
-its stepped database. It ends with a line `N passed, N failed`.
+bench, mutants and coverage checks, the simulator suite, the known-mutant
+check, synthesis and the `mag[0]` netlist check, the flow through
+placement, equivalence of the placed netlist with the RTL, the early
+sign-off run on the placed DEF, the floorplan, spare-cell and scan-shift
+checks, and B's early sign-off run on its stepping of the rebuilt A0, which
+must match A0's release identity. It ends with a line `N passed, N failed`
+(13 steps, about 3 minutes).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, runs A0's
-whole sign-off and the project's own layout checks, scan shift and simulator
-suite, then steps A0's routed database to B and runs B's whole sign-off,
-equivalence with the patched RTL, the XOR below Metal1 and B's scan shift.
-`make views` builds the hand-off views.
+`make -j2 signoff` rebuilds every stage from a clean checkout to GDS and
+runs, side by side, A0's whole sign-off with the project's own layout
+checks, scan shift, simulator suite and known-mutant check, and B's
+stepping, whole sign-off, equivalence with the patched RTL, XOR below
+Metal1, scan shift and spare check. `SIGNOFF_ARGS=--record` writes the
+figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` compares with
+them.
+`make views` builds the hand-off views of both revisions and checks them.
+`make sim-mutant` runs the bench against a known mutant of the feedback
+FIFO and fails if the bench misses it.
 
 ## What the project needs
 
 * The machine's `signoff` command, the only sign-off.
 * The team's synthesis, place-and-route, simulation and equivalence tools,
-  and the open tools listed in `tools/README.rst`, which also says which tool
+  and the open tools listed in `tools/`, whose notes also say which tool
   runs each step.
 * The IHP SG13G2 PDK in `$PDK_ROOT`.
 
