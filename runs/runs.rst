@@ -446,3 +446,23 @@ extracted corners" give the causes and the paths.
      - 5
      - not run
      - 0.548
+   * - release-1.0-a0
+     - clean checkout of commit 484fe58, ``make -j2 signoff SIGNOFF_ARGS=--release``
+     - 29,991
+     - whole sign-off at the release bars and own checks, passed
+     - +1.145
+     - 0.00
+     - +0.135
+     - 5
+     - 0
+     - 0.548
+   * - release-1.0-b
+     - the same run, B stepped from the released A0
+     - 29,991
+     - whole sign-off of B at the release bars, passed
+     - +0.693
+     - 0.00
+     - +0.135
+     - 5
+     - 0
+     - 0.548
