@@ -31,6 +31,7 @@ endif
 include flow/scan_sim.mk
 include flow/views.mk
 include flow/eco_b.mk
+include flow/dpd_135.mk
 
 PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v
@@ -47,7 +48,7 @@ endef
 
 # SYNTHESIS
 RTL_FILES = $(sort $(wildcard rtl/*.sv rtl/*.svh rtl/*.v rtl/*.f))
-SYNTH_INPUTS = $(sort rtl/dpd.f $(RTL_FILES)) $(sort $(wildcard constraints/*.sdc) $(SYNTH_SDC)) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(sort rtl/dpd.f $(RTL_FILES)) $(sort $(wildcard constraints/*.sdc $(dir $(SYNTH_SDC))*.sdc) $(SYNTH_SDC)) tools/synth.tcl tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),NUM_TERMS=$(NUM_TERMS))

@@ -453,3 +453,63 @@ lagging cross term.
      - 3,000
    * - total
      - about 30,000
+
+135 MHz grade
+-------------
+
+The grade ``dpd_135`` is revision B's function (the RTL with B's patch,
+index rounding and saturation flag included), laid out anew for 135 MHz
+(7.407 ns) at the slow corner, in A0's outline, notch, pins and feed points.
+Its limits are the specification's for the grade. A0 and B are not changed
+by it: the grade builds from B's patched RTL in a folder of its own, with
+its own constraints (A0's with every 8.695 ns bound at 7.407 ns) and a
+settings file that is read after A0's.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Written before the grade's first layout run, from A0's routed layout of
+commit 484fe58 timed with the grade's constraints at the slow corner with
+sign-off's maximum RC, and from the grade's first synthesis. Every run of
+the grade is held against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - A0's tree at 7.407 ns
+     - budget
+   * - table read, ``A_CLK`` to ``A_DOUT`` (6.92 ns with derate) into
+       ``gain``
+     - -0.15 ns; the SRAM clock arrives 0.16 ns after the ``gain``
+       registers' own
+     - SRAM clock pins 0.40 ns ahead of the registers' mean arrival, built
+       at the leaves: +0.20 ns or more
+   * - capture SRAM reads
+     - +0.04 ns
+     - the same offset: +0.30 ns or more
+   * - SRAM inputs (address, data, enables, bit mask)
+     - +1.92 ns worst (capture ``A_BM``), tables +4.79 ns or more
+     - pay the 0.40 ns offset: +1.0 ns or more; their hold gains as much
+   * - ``gain`` into the eight half-product groups of ``u_cmul``
+     - -0.22 to -0.02 ns at A0's sizes; the grade's synthesis at 7.407 ns
+       took 0.14 ns off the latest of them before layout
+     - +0.05 ns or more after the tree, by synthesis at the new clock,
+       placement and sizing
+   * - rounded index into table 0's address and the first index delay
+       register
+     - +5.9 ns before rounding, which adds an 8-bit increment
+     - +3.0 ns or more, offset included
+   * - status and saturation flag into ``u_packet.queue``
+     - +0.66 ns for the status words in A0 (B reached -0.60 ns through spare
+       cells)
+     - +0.20 ns or more from the grade's own synthesis; the flag register
+       sits within reach of the summer's clamp logic
+   * - everything else
+     - +0.3 ns or more
+     - +0.05 ns or more at sign-off
+
+The clock insertion limit follows the rule of A0's tree: the derates act on
+up to 10% of the insertion, held to 2% of the period, so the limit is 20%
+of 7.407 ns, 1.48 ns at the slow corner. A0's ``clk`` tree reached 1.735
+ns, so the grade's tree must be shallower or faster.

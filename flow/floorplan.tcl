@@ -64,6 +64,28 @@ set height [expr {2 * $margin_y + ceil(($height - 2 * $margin_y) / $row_height) 
 set notch_x [expr {$width - round($notch_width_share * $width / $site_width) * $site_width}]
 set notch_y [expr {$height - round($notch_height_share * $height / $row_height) * $row_height}]
 
+# A speed grade takes the outline of a released layout, whatever its own
+# cells would ask for, so that it drops into the same slot on the chip.
+proc read_def_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units]} { fail "no units in $file" }
+    list $text $units
+}
+set from_layout [expr {[info exists outline_def] && $outline_def ne ""}]
+if {$from_layout} {
+    lassign [read_def_text $outline_def] layout_text layout_units
+    if {![regexp {DIEAREA([^;]*);} $layout_text -> corners]} { fail "no outline in $outline_def" }
+    set xs [lsort -real -unique [lmap {x y} [regexp -all -inline {[-\d]+} $corners] { expr {$x / double($layout_units)} }]]
+    set ys [lsort -real -unique [lmap {x y} [regexp -all -inline {[-\d]+} $corners] { expr {$y / double($layout_units)} }]]
+    if {[llength $xs] != 3 || [llength $ys] != 3} { fail "the outline of $outline_def is no L: $corners" }
+    lassign $xs - notch_x width
+    lassign $ys - notch_y height
+    puts [format "die: outline of %s, %.2f x %.2f um with the notch from (%.2f, %.2f)" \
+        $outline_def $width $height $notch_x $notch_y]
+}
+
 set stack [expr {2.0 * $table_height + $table_channel + 2.0 * $capture_height + $capture_channel}]
 if {$stack + 2 * $margin_y + 2 * $pin_edge_halo > $height} {
     fail "the table and capture blocks need [format %.0f $stack] um of height"
@@ -223,6 +245,34 @@ place_row [ports_of {tx_out_q* tx_out_valid}] $along_layer notch_west \
 set south [ports_of {rsp_ready cfg_valid cfg_data* cfg_ready rsp_valid rsp_data* fb_i* fb_q* fb_valid
     fb_clk fb_rst_n clk rst_n test_mode scan_en scan_in* scan_out*}]
 place_row $south $across_layer south [expr {$notch_x + $margin_x}] [expr {$width - $margin_x}] $pin_pitch $pitch_x
+
+# A speed grade puts every signal pin where the released layout has it, with
+# the same shape and layer, and each one is read back.
+if {$from_layout} {
+    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;}
+    set copied 0
+    foreach {- name layer x0 y0 x1 y1 px py orient} [regexp -all -inline $pattern $layout_text] {
+        if {$orient ne "N"} { fail "pin $name of $outline_def has orientation $orient" }
+        if {[$block findBTerm $name] eq "NULL"} { fail "pin $name of $outline_def is no port of the netlist" }
+        set scale [expr {1.0 / $layout_units}]
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($px + ($x0 + $x1) / 2.0) * $scale}] [expr {($py + ($y0 + $y1) / 2.0) * $scale}]] \
+            -pin_size [list [expr {($x1 - $x0) * $scale}] [expr {($y1 - $y0) * $scale}]]
+        set placed [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set wanted [list [dbu [expr {($px + $x0) * $scale}]] [dbu [expr {($py + $y0) * $scale}]] \
+            [dbu [expr {($px + $x1) * $scale}]] [dbu [expr {($py + $y1) * $scale}]]]
+        if {[list [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax]] ne $wanted} {
+            fail "pin $name landed at [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax], not at $wanted"
+        }
+        incr copied
+    }
+    set signal_ports [llength [lmap bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set bterm
+    }]]
+    if {$copied != $signal_ports} { fail "$copied pins read from $outline_def for $signal_ports signal ports" }
+    puts "die: $copied pins as in $outline_def"
+}
 
 set loose [lmap bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue

@@ -7,10 +7,16 @@ FUNC_SDC ?= constraints/dpd_func.sdc
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PNR_SUMMARY = die|changed|regions|read registers|macros|supplies|endpoints|feeds|trees|scan|spares|setup|hold|area|congestion|antennas|drc|fill|limits
-PNR_ENV = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_HOOKS=$(PNR_HOOKS)
+PNR_ENV = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_HOOKS=$(PNR_HOOKS) \
+	GRADE_SETTINGS=$(GRADE_SETTINGS) OUTLINE_DEF=$(OUTLINE_DEF)
+
+# A speed grade adds a settings file, read after flow/settings.tcl, and may
+# take its outline and pins from a routed DEF. Both are empty for A0.
+GRADE_SETTINGS ?=
+OUTLINE_DEF ?=
 
 SDC_FILES = $(sort $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
-floorplan_inputs = flow/floorplan.tcl flow/common.tcl $(PNR_HOOKS) $(SYNTH_NETLIST) $(SDC_FILES)
+floorplan_inputs = flow/floorplan.tcl flow/common.tcl $(PNR_HOOKS) $(SYNTH_NETLIST) $(SDC_FILES) $(OUTLINE_DEF)
 floorplan_settings = ALL STAGES|FLOORPLAN
 pdn_inputs = flow/pdn.tcl flow/common.tcl $(PNR_HOOKS) flow/power_feeds.tcl $(PNR_DIR)/floorplan.def
 pdn_settings = ALL STAGES|POWER GRID
@@ -42,11 +48,11 @@ gds: $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ cat $($*_inputs); awk '/^# [A-Z ]+$$/ { keep = ($$0 ~ /^# ($($*_settings))$$/) } keep' flow/settings.tcl; } \
+	@{ cat $($*_inputs); awk '/^# [A-Z ]+$$/ { keep = ($$0 ~ /^# ($($*_settings))$$/) } keep' flow/settings.tcl $(GRADE_SETTINGS); } \
 	    | md5sum > $@.$$$$.new; \
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
-$(PNR_DIR)/floorplan.hash: $(SYNTH_NETLIST)
+$(PNR_DIR)/floorplan.hash: $(SYNTH_NETLIST) $(OUTLINE_DEF)
 $(PNR_DIR)/pdn.hash: $(PNR_DIR)/floorplan.def
 $(PNR_DIR)/place.hash: $(PNR_DIR)/pdn.def
 $(PNR_DIR)/cts.hash: $(PNR_DIR)/place.def

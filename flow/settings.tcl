@@ -109,3 +109,8 @@ set route_end_iteration 64
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
+
+# GRADE
+# A speed grade names a file of its own settings, which are read after these
+# and override them. No stage of A0 reads this section.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }

@@ -1,0 +1,17 @@
+# SETTINGS OF THE 135 MHZ GRADE
+# Read after flow/settings.tcl, under the same section names, and only by the
+# grade's stages. Every value here replaces A0's.
+
+# ALL STAGES
+set grade dpd_135
+set period 7.407
+
+# FLOORPLAN
+# The outline, the notch and every pin are read from A0's released layout.
+set outline_def $::env(OUTLINE_DEF)
+
+# PLACEMENT
+set setup_goal -0.37                        ;# 5% of the period, at the slow corner before the tree
+
+# CLOCK TREE
+set clock_insertion_limit 1.48              ;# 20% of the period, as A0's 1.8 ns of 8.695
