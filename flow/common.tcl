@@ -364,6 +364,35 @@ proc read_corner_parasitics {base} {
     }
 }
 
+# PLANNED CLOCK OFFSET
+# Each SRAM clock pin is held within 0.1 ns of its planned offset ahead of
+# the mean arrival of the registers of its clock.
+proc check_macro_clock_offset {scene} {
+    global macro_clock_offset
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match *slgcp* $master] || [string match RM_* $master]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival < 1e9} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} { fail "no register arrival of clk" }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set offsets {}
+    set off_plan {}
+    foreach inst [get_cells -hierarchical * -filter "ref_name=~RM_*"] {
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            if {[get_property $pin lib_pin_name] ni {A_CLK B_CLK}} continue
+            set offset [expr {$mean - [get_property $pin arrival_max_rise]}]
+            lappend offsets $offset
+            if {abs($offset - $macro_clock_offset) > 0.1} { lappend off_plan "[get_full_name $pin] [format %.3f $offset]" }
+        }
+    }
+    puts [format "trees: %d SRAM clock pins %.3f to %.3f ns ahead of the mean register arrival %.3f ns at %s, planned %.2f" \
+        [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $scene $macro_clock_offset]
+    if {[llength $off_plan]} { fail "SRAM clock pins more than 0.1 ns off the planned offset: $off_plan" }
+}
+
 proc report_stage {stage} {
     set reports $::env(PNR_DIR)/reports
     file mkdir $reports

@@ -7,13 +7,35 @@ read_constraints $::env(FUNC_SDC)
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 
+set block [ord::get_db_block]
+
 # CLOCK TREES
 # Spare flops stay free while the trees are built, since the tree builder
 # stops on a flop that it may not touch. They are held afterwards, so that
 # repair keeps the size that the spare groups were planned with.
+# A grade may plan the SRAM clock pins ahead of the registers, to give the
+# table and capture reads more of the period. The offset is set as each
+# pin's latency, which the tree builder builds as skew at the leaves and
+# then removes.
+set offset_options {}
+if {[info exists macro_clock_offset]} {
+    set sram_clock_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+                lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    if {![llength $sram_clock_pins]} { fail "no SRAM clock pin to set the offset on" }
+    set_clock_latency [expr {-$macro_clock_offset}] $sram_clock_pins
+    set offset_options [tool_options clock_tree_offsets]
+    puts [format "trees: %d SRAM clock pins planned %.2f ns ahead of the registers" \
+        [llength $sram_clock_pins] $macro_clock_offset]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size {*}[tool_options clock_tree_synthesis]
-set block [ord::get_db_block]
+    -sink_clustering_size $clock_cluster_size {*}[tool_options clock_tree_synthesis] {*}$offset_options
 set spare_flops [lmap inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
     $inst getName
@@ -52,5 +74,6 @@ check_macros
 check_supplies placed
 check_endpoints
 report_clock_skew -digits 3 > $::env(PNR_DIR)/reports/cts_skew.rpt
+if {[info exists macro_clock_offset]} { check_macro_clock_offset slow }
 report_stage cts
 save_stage cts

@@ -251,7 +251,7 @@ place_row $south $across_layer south [expr {$notch_x + $margin_x}] [expr {$width
 if {$from_layout} {
     set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;}
     set copied 0
-    foreach {- name layer x0 y0 x1 y1 px py orient} [regexp -all -inline $pattern $layout_text] {
+    foreach {- name layer x0 y0 x1 y1 px py orient} [regexp -all -inline -- $pattern $layout_text] {
         if {$orient ne "N"} { fail "pin $name of $outline_def has orientation $orient" }
         if {[$block findBTerm $name] eq "NULL"} { fail "pin $name of $outline_def is no port of the netlist" }
         set scale [expr {1.0 / $layout_units}]

@@ -15,3 +15,4 @@ set setup_goal -0.37                        ;# 5% of the period, at the slow cor
 
 # CLOCK TREE
 set clock_insertion_limit 1.48              ;# 20% of the period, as A0's 1.8 ns of 8.695
+set macro_clock_offset 0.40                 ;# SRAM clock pins ahead of the registers' mean arrival, slow corner
