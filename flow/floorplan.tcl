@@ -287,6 +287,15 @@ foreach tie $tie_cells {
     repair_tie_fanout -separation 2 $library/$cell/$port
 }
 
+# FEEDBACK REGISTERS
+# Where a grade plans it, every register of fb_clk is held in a region at the
+# fb_* pins, so that the FIFO's write side, its sample registers and the
+# fb_clk tree stay at the port. The names are taken now, before the scan swap
+# makes the flops anew.
+if {[info exists feedback_region]} {
+    set feedback_names [lmap cell [all_registers -clock [get_clocks fb_clk]] { [sta::sta_to_db_inst $cell] getName }]
+}
+
 # SCAN FLOPS
 # Each flop is rebuilt under its own name as its scan twin now, before the grid
 # exists; the twin has two more pins, so the master cannot simply be swapped.
@@ -357,6 +366,31 @@ foreach inst [$block getInsts] {
 # Four tap stages of I and Q, 16 bits each.
 if {[llength [$group getInsts]] != 128} { fail "tap registers: [llength [$group getInsts]] match $tap_registers" }
 puts "regions: tap_registers holds [llength [$group getInsts]] registers"
+
+if {[info exists feedback_region]} {
+    lassign $feedback_region region_width region_height
+    set pin_xs [lmap bterm [$block getBTerms] {
+        if {![string match fb_* [$bterm getName]]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        um [expr {([$box xMin] + [$box xMax]) / 2}]
+    }]
+    set pin_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+    set x0 [expr {max($margin_x, $pin_x - $region_width / 2)}]
+    set x1 [expr {min($width - $margin_x, $x0 + $region_width)}]
+    set y0 [expr {$margin_y + $pin_edge_halo}]
+    set region [odb::dbRegion_create $block feedback_registers]
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu [expr {$y0 + $region_height}]]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region feedback_registers]
+    foreach name $feedback_names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { fail "feedback register $name is gone after the scan swap" }
+        $group addInst $inst
+    }
+    if {[llength [$group getInsts]] < 300} { fail "feedback registers: only [llength [$group getInsts]] on fb_clk" }
+    puts [format "regions: feedback_registers holds %d registers, %.0f to %.0f um along the south edge" \
+        [llength [$group getInsts]] $x0 $x1]
+}
 
 # READ REGISTERS
 # A flop that an SRAM output drives directly is set in the first free row in

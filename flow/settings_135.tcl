@@ -9,6 +9,7 @@ set period 7.407
 # FLOORPLAN
 # The outline, the notch and every pin are read from A0's released layout.
 set outline_def $::env(OUTLINE_DEF)
+set feedback_region {240.0 200.0}           ;# width and height, at the fb_* pins on the south edge
 
 # PLACEMENT
 set setup_goal -0.37                        ;# 5% of the period, at the slow corner before the tree

@@ -58,6 +58,34 @@ judge outline [expr {$corners == 6 && [lsort -real -unique $xs] eq [list 0.0 $no
     [format "%d corners, %.1f x %.1f um, notch %.3f of the width and %.3f of the height" $corners $width $height \
         [expr {($width - $notch_x) / $width}] [expr {($height - $notch_y) / $height}]]
 
+# A speed grade must keep the outline of the layout it replaces, corner for
+# corner, and the span of its rows.
+proc def_geometry {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units] || ![regexp {DIEAREA([^;]*);} $text -> corners]} {
+        return {}
+    }
+    set points [lsort -unique [lmap {x y} [regexp -all -inline {[-\d]+} $corners] {
+        format "%.3f,%.3f" [expr {$x / double($units)}] [expr {$y / double($units)}]
+    }]]
+    set rows {}
+    foreach {- x y} [regexp -all -inline -line {^ROW \S+ \S+ (-?\d+) (-?\d+) } $text] {
+        lappend rows [expr {$x / double($units)}] [expr {$y / double($units)}]
+    }
+    if {![llength $rows]} { return [list $points {}] }
+    set xs [lmap {x y} $rows {set x}]
+    set ys [lmap {x y} $rows {set y}]
+    list $points [format "%.3f %.3f %.3f" [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+if {[info exists outline_def] && $outline_def ne ""} {
+    lassign [def_geometry $outline_def] wanted_points wanted_rows
+    lassign [def_geometry $def] found_points found_rows
+    judge same_outline [expr {[llength $wanted_points] == 6 && $found_points eq $wanted_points && $found_rows eq $wanted_rows}] \
+        "die corners {$found_points}, rows from x, y to y {$found_rows}; in [file tail $outline_def] {$wanted_points}, {$wanted_rows}"
+}
+
 proc in_notch {x y} { expr {$x > $::notch_x && $y > $::notch_y} }
 
 # UTILIZATION
@@ -71,7 +99,18 @@ if {[file readable $record_file]} {
     foreach {key value} [read $channel] { dict set record $key $value }
     close $channel
 }
-if {[dict exists $record utilization] && [dict exists $record core_area_um2]} {
+if {[info exists outline_def] && $outline_def ne ""} {
+    # The grade's core is A0's, so its start follows from its own cells and is
+    # held only below the placed limit.
+    if {[dict exists $record utilization] && [dict exists $record core_area_um2]} {
+        judge start_utilization [expr {[dict get $record utilization] <= $placed_utilization_limit
+            && abs([dict get $record core_area_um2] - $core_area) < 1.0}] \
+            [format "%.1f%% of A0's L-shaped core of %.0f um2 at the start, limit %.0f%% placed" \
+                [expr {100.0 * [dict get $record utilization]}] $core_area [expr {100.0 * $placed_utilization_limit}]]
+    } else {
+        judge start_utilization 0 "no floorplan record in $record_file"
+    }
+} elseif {[dict exists $record utilization] && [dict exists $record core_area_um2]} {
     judge start_utilization [expr {abs([dict get $record utilization] - $utilization) < 0.005
         && abs([dict get $record core_area_um2] - $core_area) < 1.0}] \
         [format "%.1f%% of an L-shaped core of %.0f um2 (record %.0f um2)" [expr {100.0 * [dict get $record utilization]}] \
