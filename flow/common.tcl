@@ -364,6 +364,27 @@ proc read_corner_parasitics {base} {
     }
 }
 
+# SPARES IN REGIONS
+# The legalizer keeps cells of no group out of a region. Where a grade lists
+# regions in spare_regions, a spare cell set down inside one joins its group,
+# so that the region's own cells keep a spare group in reach.
+proc join_spare_region {inst} {
+    if {![info exists ::spare_regions]} return
+    set block [ord::get_db_block]
+    lassign [$inst getLocation] x y
+    foreach name $::spare_regions {
+        set region [$block findRegion $name]
+        set group [$block findGroup $name]
+        if {$region eq "NULL" || $group eq "NULL"} { fail "no region $name for the spare cells" }
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+                return
+            }
+        }
+    }
+}
+
 # PLANNED CLOCK OFFSET
 # Each SRAM clock pin is held within 0.1 ns of its planned offset ahead of
 # the mean arrival of the registers of its clock.

@@ -13,6 +13,7 @@ set feedback_region {240.0 200.0}           ;# width and height, at the fb_* pin
 
 # PLACEMENT
 set setup_goal -0.37                        ;# 5% of the period, at the slow corner before the tree
+set spare_regions {feedback_registers}      ;# spare cells set down in it join its group
 
 # CLOCK TREE
 set clock_insertion_limit 1.48              ;# 20% of the period, as A0's 1.8 ns of 8.695

@@ -120,6 +120,7 @@ while {[llength $open]} {
             set inst [odb::dbInst_create $block $type ${name}_[regsub {^sg13g2_} $master ""]_$i]
             $inst setLocation [expr {$x + ($slot % 8) * [dbu 4.0]}] [expr {$y + ($slot / 8) * [dbu 3.78]}]
             $inst setPlacementStatus PLACED
+            join_spare_region $inst
             lappend added [$inst getName]
             incr slot
             if {[$type findMTerm SCD] eq "NULL"} {
@@ -160,6 +161,7 @@ while {[llength $open]} {
     set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${name}_tie_0]
     $tie setLocation $x [expr {$y - [dbu 3.78]}]
     $tie setPlacementStatus PLACED
+    join_spare_region $tie
     lappend added [$tie getName]
     set low [odb::dbNet_create $block ${name}_low_0]
     [$tie findITerm $tie_pin] connect $low

@@ -186,6 +186,7 @@ proc build_group {name mix location} {
             set spare_area [expr {$spare_area + [um [$type getWidth]] * [um [$type getHeight]]}]
             $inst setLocation [expr {$x + ($slot % 8) * [dbu 4.0]}] [expr {$y + ($slot / 8) * [dbu 3.78]}]
             $inst setPlacementStatus PLACED
+            join_spare_region $inst
             incr slot
             if {[$type findMTerm SCD] ne "NULL"} {
                 lassign [nearest_leaf $x $y] enable reset
@@ -209,6 +210,7 @@ proc build_group {name mix location} {
         set spare_area [expr {$spare_area + [um [$tie_type getWidth]] * [um [$tie_type getHeight]]}]
         $tie setLocation $x [expr {$y - [dbu 3.78]}]
         $tie setPlacementStatus PLACED
+        join_spare_region $tie
         set net [odb::dbNet_create $block ${name}_low_$i]
         [$tie findITerm $tie_pin] connect $net
         foreach iterm [lrange $inputs [expr {$i * $spare_tie_fanout}] [expr {($i + 1) * $spare_tie_fanout - 1}]] {
