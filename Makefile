@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all signoff-a0 signoff-b sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
+.PHONY: all signoff-a0 signoff-b signoff-135 sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
 
 NUM_TERMS ?= 4
 
@@ -141,8 +141,16 @@ SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 # run with SIGNOFF_ARGS=--release compares a clean checkout with them.
 SIGNOFF_ARGS ?=
 
-# The two revisions run side by side with make -j2.
-signoff: signoff-a0 signoff-b
+# The two revisions run side by side, and the 135 MHz grade runs after them
+# on A0's cores, so that no run shares its cores with another.
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-a0 signoff-b
+	$(MAKE) --no-print-directory signoff-135
+
+# The grade's whole run, then the project's own checks as on A0.
+signoff-135:
+	$(MAKE) --no-print-directory g135-signoff
+	$(MAKE) --no-print-directory g135-checks
 
 signoff-a0: $(SIGNOFF_FILES)
 	taskset -c $(PNR_CPUS) signoff run signoff/dpd.toml -j 8 $(SIGNOFF_ARGS)
@@ -157,7 +165,7 @@ early-b: build/eco_b/final.def build/eco_b/design.json
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b
+CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b g135-early
 
 ci:
 	@passed=0; failed=0; \

@@ -13,7 +13,7 @@ VIEW_CPUS ?= $(call cpu_range,8,4)
 VIEW_THREADS ?= 4
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-VIEW_REVISIONS = a0 b
+VIEW_REVISIONS = a0 b dpd_135
 STA ?= sta
 OPENROAD ?= openroad
 
@@ -21,6 +21,15 @@ views_layout_a0 = $(VIEWS_A0)
 views_spef_a0 = $(VIEWS_A0_SPEF)
 views_layout_b = $(VIEWS_B)
 views_spef_b = $(VIEWS_B_SPEF)
+views_layout_dpd_135 = $(G135_PNR)
+views_spef_dpd_135 = $(G135_PNR)/final.spef
+
+# A0 and B share the project's constraints; the 135 MHz grade has its own,
+# which only its own stamps read.
+views_constraints_a0 = constraints
+views_constraints_b = constraints
+views_constraints_dpd_135 = constraints/dpd_135
+views_constraint_files_dpd_135 = $(sort $(wildcard constraints/dpd_135/*.sdc))
 
 # The slow and fast corners take the nominal extraction with its capacitance
 # scaled, by the factors that the flow's settings give for sign-off.
@@ -95,11 +104,11 @@ endef
 # $(1) revision, $(2) mode, $(3) corner
 define revision_corner
 $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256: $(VIEWS_DIR)/$(1)/dpd.v $(VIEWS_DIR)/$(1)/dpd_$(3).spef FORCE
-	$$(call stamp,$(SDC_SCRIPTS) $(VIEWS_DIR)/$(1)/dpd.v $(VIEWS_DIR)/$(1)/dpd_$(3).spef,$$(views_layout_$(1)))
+	$$(call stamp,$(SDC_SCRIPTS) $$(views_constraint_files_$(1)) $(VIEWS_DIR)/$(1)/dpd.v $(VIEWS_DIR)/$(1)/dpd_$(3).spef,$$(views_layout_$(1)))
 
 $(VIEWS_DIR)/$(1)/dpd_$(2)_$(3).sdc: $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256
 	$$(call view_session,$(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).log,MODE=$(2) CORNER=$(3) \
-	    CONSTRAINTS=constraints/dpd_$(2).sdc LAYOUT=$$(views_layout_$(1)) NETLIST=$(VIEWS_DIR)/$(1)/dpd.v \
+	    CONSTRAINTS=$$(views_constraints_$(1))/dpd_$(2).sdc LAYOUT=$$(views_layout_$(1)) NETLIST=$(VIEWS_DIR)/$(1)/dpd.v \
 	    SPEF=$(VIEWS_DIR)/$(1)/dpd_$(3).spef SDC=$$@ PORTS=$(VIEWS_DIR)/work/$(1)/ports_$(2)_$(3).txt \
 	    taskset -c $$(VIEW_CPUS) $$(STA) -no_init -no_splash -threads $$(VIEW_THREADS) -exit flow/views_sdc.tcl)
 	@grep -h '^arrival' $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).log
@@ -179,7 +188,9 @@ $(foreach revision,$(VIEW_REVISIONS),$(foreach mode,$(VIEW_MODES),$(foreach corn
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_checks,$(revision))))
 
 # The layouts are brought up to date first, which reruns no stage whose
-# inputs are unchanged, and B's stepping checks A0 against its release.
+# inputs are unchanged, and B's stepping and the grade's floorplan check A0
+# against its release.
 views:
 	$(MAKE) --no-print-directory $(PNR_DIR)/final.gds $(ECO_B_DIR)/final.gds
+	$(MAKE) --no-print-directory g135-gds
 	$(MAKE) --no-print-directory $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
