@@ -120,3 +120,122 @@ the plan and the specification, and the test or run that covers it.
        that cycle leaves it set
      - specification; bench run ``test=datapath`` under the B define, with
        single clamps swept around the copy edge
+
+135 MHz grade
+-------------
+
+The grade ``dpd_135`` changes the clock structure and keeps A0's slot, so
+its plan (*DPD block plan*, section 135 MHz grade) was reviewed before its
+first layout run. G1 to G7 were found in that review; G8 to G11 were found
+in the grade's own runs. Run names are those of the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The read registers feed the half products directly, so skew that
+       clocks ``gain`` later to save the table read takes the same amount
+       from the half products, which had no more to give.
+     - high
+     - the SRAM clock pins are planned 0.40 ns ahead of the registers'
+       mean arrival at the slow corner, paid by the SRAM input side, and the
+       ``gain`` registers stay on the registers' tree
+     - the clock tree stage fails beyond 0.1 ns of the plan;
+       ``make g135-clocks`` (``clk_sram_offset`` at the slow corner); the
+       table read at sign-off (run g135-4)
+   * - G2
+     - B's status word and saturation flag path into ``u_packet.queue``
+       were missing from the budget, and reached -0.60 ns in B through
+       spare cells.
+     - medium
+     - budget row for the status and flag path, from the grade's own
+       synthesis
+     - analysis of the routed layout against the budget (plan, as built)
+   * - G3
+     - The crossing and reset bounds are 8.695 ns in the shared constraint
+       files, and the locked 7.407 ns binds in ``shift`` as well; editing
+       those files reruns A0 and B.
+     - high
+     - the grade has constraints of its own, A0's with every bound at
+       7.407 ns, in both modes; A0's files are unchanged
+     - sign-off ``sdc`` and ``exceptions`` on the grade; the early run's
+       ``max_delays_ns=7.407``; ``a0-check`` after every flow change
+   * - G4
+     - A0's own checks fail on the grade by construction: the floorplan
+       check's 52% start window, and the clock check's spread and 1.8 ns
+       insertion limit, which the plan derives as 20% of the period.
+     - medium
+     - the floorplan check holds the grade to A0's outline and bounds its
+       start by the placed limit; the clock check takes its insertion limit
+       from the grade's settings (1.48 ns) and judges the SRAM offset apart
+       from the registers' spread
+     - ``make g135-floorplan-check`` and ``make g135-clocks``; the
+       insertion limit is not met (G10)
+   * - G5
+     - The die-area goal alone does not pin the outline, the pins or the
+       feed points to A0's slot.
+     - high
+     - the floorplan reads the outline and every pin from A0's released
+       layout; sign-off's ``frozen`` keeps ports, pins, pin order and
+       outline against A0's routed DEF; the grid's feed points are compared
+       with A0's list
+     - sign-off ``frozen``; ``same_outline`` in the floorplan check, seen to
+       fail on an outline moved by one site; ``make g135-feeds``
+   * - G6
+     - The bench at 7.407 ns had been run without B's define, and the
+       simulator suite defaults to 8.695 ns.
+     - medium
+     - the grade's design data sets both clocks to 7.407 ns and the define;
+       ``make g135-sim`` runs the whole suite so
+     - ``make g135-sim`` before the first layout (22 of 22 runs); sign-off
+       ``bench``
+   * - G7
+     - A0, B, the views and scan take all 15 cores during ``make
+       signoff``.
+     - medium
+     - the grade runs after A0 and B on A0's eight cores, thread counts
+       pinned
+     - the Release 1.1 run
+   * - G8
+     - The feedback register region fenced the spare groups out: a FIFO
+       flop lay 108.5 um from the nearest group.
+     - medium
+     - spare cells set down inside the region join its group
+     - ``make g135-spares``: farthest cell 94.0 um (run g135-3)
+   * - G9
+     - With the FIFO a millimetre from the ``fb_*`` pins, repair after the
+       tree took the port buffers off ``fb_i[1]``, ``fb_i[4]`` and
+       ``fb_q[0]``.
+     - medium
+     - the ``fb_clk`` registers are held in a region at the pins; the
+       flow does not protect port buffers as such, so sign-off's electrical
+       check remains the guard
+     - sign-off ``electrical`` (run g135-4)
+   * - G10
+     - The clock tree cannot meet the 1.48 ns insertion limit: the root is
+       A0's ``clk`` pin at the south-east, 3.6 mm by the rows from the
+       capture read registers in the north-west, and the planned offset is
+       built by delaying the registers' branches.
+     - medium
+     - none: the miss is listed; the derates' share of it is inside every
+       sign-off slack
+     - ``make g135-clocks`` fails ``clk_insertion``; tree runs cts-e1 to
+       cts-e6 and cts-b1
+   * - G11
+     - The tree builder builds a planned offset by delaying the registers'
+       side: on the grade's placement their latest arrival at the slow
+       corner is 2.096 ns.
+     - low
+     - accepted. The other method, a branch of its own for each SRAM from
+       an earlier net of its subtree with up to two delay cells, brought the
+       latest register to 1.791 ns, but left the registers' spread at
+       0.299 ns (limit 0.20 ns), one SRAM 0.27 ns ahead against the planned
+       0.40 ns, and setup at +0.043 ns against +0.142 ns
+     - runs g135-4 and g135-b; ``macro_clock_method`` in the grade's
+       settings selects either

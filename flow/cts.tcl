@@ -10,15 +10,15 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # CLOCK TREES
-# Spare flops stay free while the trees are built, since the tree builder
-# stops on a flop that it may not touch. They are held afterwards, so that
-# repair keeps the size that the spare groups were planned with.
 # A grade may plan the SRAM clock pins ahead of the registers, to give the
-# table and capture reads more of the period. The offset is set as each
-# pin's latency, which the tree builder builds as skew at the leaves and
-# then removes.
+# table and capture reads more of the period. By the method "skew" the offset
+# is set as each pin's latency, which the tree builder builds as skew and
+# then removes. It delays the registers' branches below their split from the
+# SRAMs' rather than hurry the SRAMs, so the registers arrive later than
+# without the offset. By the method "branch" the tree is built plain and
+# each SRAM gets a branch of its own from an earlier net.
 set offset_options {}
-if {[info exists macro_clock_offset]} {
+if {[info exists macro_clock_offset] && $macro_clock_method eq "skew"} {
     set sram_clock_pins {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -36,6 +36,11 @@ if {[info exists macro_clock_offset]} {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size {*}[tool_options clock_tree_synthesis] {*}$offset_options
+if {[info exists macro_clock_offset] && $macro_clock_method eq "branch"} { source flow/clock_branches.tcl }
+
+# Spare flops stay free while the trees are built, since the tree builder
+# stops on a flop that it may not touch. They are held afterwards, so that
+# repair keeps the size that the spare groups were planned with.
 set spare_flops [lmap inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
     $inst getName

@@ -18,3 +18,7 @@ set spare_regions {feedback_registers}      ;# spare cells set down in it join i
 # CLOCK TREE
 set clock_insertion_limit 1.48              ;# 20% of the period, as A0's 1.8 ns of 8.695
 set macro_clock_offset 0.40                 ;# SRAM clock pins ahead of the registers' mean arrival, slow corner
+set macro_clock_method skew                 ;# built by the tree builder; "branch" was tried in run g135-b
+set macro_branch_reach 800.0                ;# method branch: from an SRAM's clock pin to the driver that feeds its branch
+set macro_branch_buffer sg13g2_buf_8        ;# method branch: drives the SRAM's clock pins
+set macro_branch_delay sg13g2_buf_4         ;# method branch: up to two ahead of it, to fill the steps between levels
