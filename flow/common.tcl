@@ -130,6 +130,11 @@ proc read_constraints {sdc} {
     set_timing_derate -early [expr {1.0 - $derate}]
     set_timing_derate -late [expr {1.0 + $derate}]
     source $platform/setRC.tcl
+    # A grade may have its wire estimates follow the extraction rules that
+    # the routed stages extract with, where the tool in use can do so.
+    if {[info exists ::estimate_from_extraction] && [llength [info procs estimates_from_rules]]} {
+        estimates_from_rules $::extraction_rules
+    }
     set_dont_use $dont_use
 }
 
@@ -386,8 +391,14 @@ proc join_spare_region {inst} {
 }
 
 # PLANNED CLOCK OFFSET
-# Each SRAM clock pin is held within 0.1 ns of its planned offset ahead of
-# the mean arrival of the registers of its clock.
+# Each SRAM clock pin is held within the accepted window of its planned
+# offset ahead of the mean arrival of the registers of its clock, or within
+# 0.1 ns of the plan where the settings give no window.
+proc offset_window {} {
+    global macro_clock_offset
+    if {[info exists ::macro_clock_window]} { return $::macro_clock_window }
+    list [expr {$macro_clock_offset - 0.1}] [expr {$macro_clock_offset + 0.1}]
+}
 proc check_macro_clock_offset {scene} {
     global macro_clock_offset
     set arrivals {}
@@ -406,12 +417,13 @@ proc check_macro_clock_offset {scene} {
             if {[get_property $pin lib_pin_name] ni {A_CLK B_CLK}} continue
             set offset [expr {$mean - [get_property $pin arrival_max_rise]}]
             lappend offsets $offset
-            if {abs($offset - $macro_clock_offset) > 0.1} { lappend off_plan "[get_full_name $pin] [format %.3f $offset]" }
+            lassign [offset_window] low high
+            if {$offset < $low || $offset > $high} { lappend off_plan "[get_full_name $pin] [format %.3f $offset]" }
         }
     }
     puts [format "trees: %d SRAM clock pins %.3f to %.3f ns ahead of the mean register arrival %.3f ns at %s, planned %.2f" \
         [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $scene $macro_clock_offset]
-    if {[llength $off_plan]} { fail "SRAM clock pins more than 0.1 ns off the planned offset: $off_plan" }
+    if {[llength $off_plan]} { fail "SRAM clock pins outside the window [offset_window] of the planned offset: $off_plan" }
 }
 
 proc report_stage {stage} {

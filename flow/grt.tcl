@@ -42,6 +42,37 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 # A new spare flop sits on a chain right ahead of a register, so its own scan
 # link gets hold repair too.
 source flow/spare_cover.tcl
+
+# A grade may upsize the leaf buffers of the clock trees whose output slew at
+# the slow corner lies over a limit, such as leaves that reach scattered
+# spare flops. Buffers that drive buffers stay, so the balance of the
+# branches holds.
+if {[info exists clock_slew_limit]} {
+    estimate_parasitics -global_routing
+    set resized 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+        set inst [$driver getInst]
+        set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+        if {$size < 0} continue
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] findITerm X] ne "NULL"} { set leaf 0 }
+        }
+        if {!$leaf} continue
+        set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+        if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+        foreach master [lrange $clock_buffers [expr {$size + 1}] end] {
+            replace_cell [$inst getName] $master
+            estimate_parasitics -global_routing
+            if {[get_property $pin slew_max] <= $clock_slew_limit} break
+        }
+        incr resized
+        puts [format "trees: %s upsized to %s, slew %.3f ns" [$inst getName] [[$inst getMaster] getName] \
+            [get_property $pin slew_max]]
+    }
+    puts "trees: $resized clock leaf buffers upsized for a slew of $clock_slew_limit ns"
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -30,6 +30,29 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend held [[lindex [$net getITerms] 0] getInst]
 }
 foreach inst $held { $inst setPlacementStatus FIRM }
+
+# A grade may hold a register in a small region at the centre of the
+# registers whose logic feeds it, as placed by the first pass.
+if {[info exists flag_region]} {
+    lassign $flag_region region_width region_height
+    set block [ord::get_db_block]
+    set anchors [lmap inst [$block getInsts] { if {![matches $flag_anchors [$inst getName]]} continue; set inst }]
+    set flags [lmap inst [$block getInsts] { if {![matches $flag_registers [$inst getName]]} continue; set inst }]
+    if {![llength $anchors] || ![llength $flags]} { fail "flag region: [llength $anchors] anchors, [llength $flags] registers" }
+    set xs [lmap inst $anchors { lindex [$inst getLocation] 0 }]
+    set ys [lmap inst $anchors { lindex [$inst getLocation] 1 }]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set region [odb::dbRegion_create $block flag_registers]
+    odb::dbBox_create $region [expr {$centre_x - [dbu [expr {$region_width / 2}]]}] \
+        [expr {$centre_y - [dbu [expr {$region_height / 2}]]}] [expr {$centre_x + [dbu [expr {$region_width / 2}]]}] \
+        [expr {$centre_y + [dbu [expr {$region_height / 2}]]}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region flag_registers]
+    foreach inst $flags { $group addInst $inst }
+    puts [format "regions: flag_registers holds %d registers at (%.0f, %.0f), the centre of %d anchors" \
+        [llength $flags] [um $centre_x] [um $centre_y] [llength $anchors]]
+}
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design

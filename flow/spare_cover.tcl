@@ -103,6 +103,34 @@ proc nearest {items x y} {
     return $best
 }
 
+# A grade may pick, among the leaves within reach of a new group, the one
+# whose arrival lies nearest the mean of all leaves, so that a flop added
+# after the tree stays inside the registers' spread. Otherwise, and where no
+# leaf is in reach, the nearest leaf takes the flop.
+if {[info exists spare_leaf_by_arrival]} {
+    set leaf_arrivals {}
+    foreach leaf $leaves {
+        set driver [[lindex $leaf 2] getFirstOutput]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        if {$arrival ne "" && $arrival < 1e9} { dict set leaf_arrivals [lindex $leaf 2] $arrival }
+    }
+    set leaf_mean [expr {[tcl::mathop::+ {*}[dict values $leaf_arrivals]] / [dict size $leaf_arrivals]}]
+}
+proc spare_leaf {leaves x y} {
+    global spare_leaf_by_arrival leaf_arrivals leaf_mean spare_reach
+    if {![info exists spare_leaf_by_arrival]} { return [nearest $leaves $x $y] }
+    set best {}
+    set best_gap inf
+    foreach leaf $leaves {
+        if {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y) > [dbu $spare_reach]} continue
+        if {![dict exists $leaf_arrivals [lindex $leaf 2]]} continue
+        set gap [expr {abs([dict get $leaf_arrivals [lindex $leaf 2]] - $leaf_mean)}]
+        if {$gap < $best_gap} { set best_gap $gap; set best $leaf }
+    }
+    if {$best eq ""} { return [nearest $leaves $x $y] }
+    return $best
+}
+
 # NEW GROUPS
 lassign [split $spare_tie /] tie_master tie_pin
 set added {}
@@ -129,7 +157,7 @@ while {[llength $open]} {
                 }
                 continue
             }
-            set leaf [nearest $leaves $x $y]
+            set leaf [spare_leaf $leaves $x $y]
             if {$leaf eq ""} { fail "no clock leaf of clk has room for $name" }
             set leaves [lsearch -all -inline -not -exact $leaves $leaf]
             [$inst findITerm CLK] connect [lindex $leaf 2]

@@ -102,17 +102,24 @@ foreach clock {clk fb_clk} {
             [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies]]
     }
     # A planned offset ahead of the registers' mean arrival is planned at the
-    # slow corner and judged there pin by pin, within 0.1 ns, on the nominal
-    # delays that this check reads. The other corners scale it with the
-    # buffers' delay, and report it.
+    # slow corner and judged there pin by pin, on the nominal delays that
+    # this check reads, within the window that the settings accept, or within
+    # 0.1 ns of the plan. The other corners scale it with the buffers' delay,
+    # and report it.
     if {[info exists macro_clock_offset] && [llength $macro_latencies]} {
         set offsets [lmap arrival $macro_latencies { expr {$mean - $arrival} }]
         set detail [format "%d SRAM clock pins %.3f to %.3f ns ahead of the registers' mean" \
             [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
         if {$scene eq "slow"} {
-            set off_plan [llength [lmap offset $offsets { if {abs($offset - $macro_clock_offset) <= 0.1} continue; set offset }]]
+            if {[info exists macro_clock_window]} {
+                lassign $macro_clock_window low high
+            } else {
+                set low [expr {$macro_clock_offset - 0.1}]
+                set high [expr {$macro_clock_offset + 0.1}]
+            }
+            set off_plan [llength [lmap offset $offsets { if {$offset >= $low && $offset <= $high} continue; set offset }]]
             judge ${clock}_sram_offset [expr {$off_plan == 0}] \
-                [format "%s, planned %.2f ns, %d more than 0.1 ns off" $detail $macro_clock_offset $off_plan]
+                [format "%s, planned %.2f ns, accepted %.2f to %.2f ns, %d outside" $detail $macro_clock_offset $low $high $off_plan]
         } else {
             puts "note  ${clock}_sram_offset: $detail, planned [format %.2f $macro_clock_offset] ns at the slow corner"
         }
