@@ -6,3 +6,10 @@
 set tool_options [dict create \
     clock_tree_synthesis {-max_skew $::clock_max_skew} \
     clock_tree_offsets {-latency_as_skew}]
+
+# laypnr can make its wire estimates foretell extraction from the rules that
+# the routed stages extract with; -flow keeps them when the platform's own
+# script sets wire RC again.
+proc estimates_from_rules {rules} {
+    set_extraction_rules_file -flow $rules
+}
