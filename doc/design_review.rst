@@ -146,9 +146,9 @@ in the grade's own runs. Run names are those of the runs table.
      - the SRAM clock pins are planned 0.40 ns ahead of the registers'
        mean arrival at the slow corner, paid by the SRAM input side, and the
        ``gain`` registers stay on the registers' tree
-     - the clock tree stage fails beyond 0.1 ns of the plan;
+     - the clock tree stage fails outside 0.30 to 0.55 ns;
        ``make g135-clocks`` (``clk_sram_offset`` at the slow corner); the
-       table read at sign-off (run g135-4)
+       table read at sign-off (run g135-record)
    * - G2
      - B's status word and saturation flag path into ``u_packet.queue``
        were missing from the budget, and reached -0.60 ns in B through
@@ -156,7 +156,8 @@ in the grade's own runs. Run names are those of the runs table.
      - medium
      - budget row for the status and flag path, from the grade's own
        synthesis
-     - analysis of the routed layout against the budget (plan, as built)
+     - ``scripts/grade_paths.tcl`` on the routed layout against the budget
+       (*135 MHz grade* run record, Budget as built)
    * - G3
      - The crossing and reset bounds are 8.695 ns in the shared constraint
        files, and the locked 7.407 ns binds in ``shift`` as well; editing
@@ -207,7 +208,8 @@ in the grade's own runs. Run names are those of the runs table.
        flop lay 108.5 um from the nearest group.
      - medium
      - spare cells set down inside the region join its group
-     - ``make g135-spares``: farthest cell 94.0 um (run g135-3)
+     - ``make g135-spares``: farthest cell 94.0 um (run g135-4), 94.5 um
+       (run g135-8)
    * - G9
      - With the FIFO a millimetre from the ``fb_*`` pins, repair after the
        tree took the port buffers off ``fb_i[1]``, ``fb_i[4]`` and
@@ -216,26 +218,31 @@ in the grade's own runs. Run names are those of the runs table.
      - the ``fb_clk`` registers are held in a region at the pins; the
        flow does not protect port buffers as such, so sign-off's electrical
        check remains the guard
-     - sign-off ``electrical`` (run g135-4)
+     - sign-off ``electrical`` (runs g135-4 and g135-record)
    * - G10
-     - The clock tree cannot meet the 1.48 ns insertion limit: the root is
+     - The ``clk`` tree misses the 1.48 ns insertion limit: the root is
        A0's ``clk`` pin at the south-east, 3.6 mm by the rows from the
        capture read registers in the north-west, and the planned offset is
-       built by delaying the registers' branches.
+       built by delaying the registers' branches. The first trees reached
+       1.84 to 2.10 ns.
      - medium
-     - none: the miss is listed; the derates' share of it is inside every
+     - wire estimates that follow the extraction rules, spare flops added
+       after the tree on the leaf nearest the mean arrival, and leaf
+       buffers upsized to a 0.15 ns slew brought the latest register to
+       1.529 ns and the spread to 0.105 ns; the remaining 49 ps miss is
+       listed, and the derates' share of the insertion is inside every
        sign-off slack
-     - ``make g135-clocks`` fails ``clk_insertion``; tree runs cts-e1 to
-       cts-e6 and cts-b1
+     - ``make g135-clocks`` fails ``clk_insertion`` at the slow corner
+       only; runs cts-e1 to cts-e6 and g135-4 to g135-8
    * - G11
      - The tree builder builds a planned offset by delaying the registers'
-       side: on the grade's placement their latest arrival at the slow
-       corner is 2.096 ns.
+       side below their split from the SRAMs'.
      - low
      - accepted. The other method, a branch of its own for each SRAM from
-       an earlier net of its subtree with up to two delay cells, brought the
-       latest register to 1.791 ns, but left the registers' spread at
-       0.299 ns (limit 0.20 ns), one SRAM 0.27 ns ahead against the planned
-       0.40 ns, and setup at +0.043 ns against +0.142 ns
-     - runs g135-4 and g135-b; ``macro_clock_method`` in the grade's
+       an earlier net of its subtree with up to two delay cells, gave a
+       later register tree once the estimates followed extraction (1.752
+       against 1.529 ns) and a ``fb_clk`` spread over the limit; before
+       that it gave 1.791 ns against 2.096 ns but a ``clk`` spread of
+       0.299 ns
+     - runs g135-b and g135-b2; ``macro_clock_method`` in the grade's
        settings selects either

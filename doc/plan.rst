@@ -513,3 +513,54 @@ The clock insertion limit follows the rule of A0's tree: the derates act on
 up to 10% of the insertion, held to 2% of the period, so the limit is 20%
 of 7.407 ns, 1.48 ns at the slow corner. A0's ``clk`` tree reached 1.735
 ns, so the grade's tree must be shallower or faster.
+
+The figures as built are in the *135 MHz grade* run record, section
+Budget as built. Every row met its budget at run g135-8.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Outline, notch and pins are read from A0's released routed DEF: the die
+  corners, and each signal pin's layer, shape and place, read back after
+  placing. The macros keep A0's places, so the table and capture blocks,
+  the index and tap regions and the read registers are A0's as well. The
+  start utilization follows from the grade's own cells: 52.0% of A0's
+  core, held below the placed limit of 60%.
+* The feedback FIFO's write side, with every other ``fb_clk`` register
+  (338), is held in a region 240 um wide and 200 um high at the ``fb_*``
+  pins on the south edge. The ``fb_clk`` tree's insertion fell from about
+  1.2 ns in A0 to 0.92 to 1.14 ns, and the port buffers of the feedback
+  inputs stay (design review G9). Spare cells set down inside the region
+  join its group, since the legalizer keeps other cells out (G8).
+* B's saturation flag register is held in a 40 um region at the centre of
+  the summer's clamp registers and ``valid_15``, as placed by the first
+  pass, so its set term is short and it reaches the response queue as a
+  registered signal.
+* The grid and its feed points are A0's; ``make g135-feeds`` compares
+  them with the list in A0's sign-off configuration.
+
+Clock trees of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Offset. The SRAM clock pins are planned 0.40 ns ahead of the registers'
+  mean arrival at the slow corner. The tree builder builds the offset from
+  latencies set on the SRAM clock pins, by delaying the registers' side
+  below their split from the SRAMs'. The offset is accepted as built from
+  0.30 ns, where the table read would lose 0.10 ns of its budgeted +0.20
+  ns, to 0.55 ns, where the SRAM input side keeps +0.8 ns; the builder
+  spread the SRAMs over up to 0.14 ns, so a window of 0.1 ns either side
+  of the plan failed on trees that met both bounds (run g135-5).
+* Estimates. The wire estimates of placement and of the tree builder
+  follow the extraction rules that the routed stages extract with. With
+  the platform's own wire values the tree was balanced on a spread of
+  124 ps that came out at 212 ps after routing.
+* Leaves. Spare flops that global routing adds take the leaf within reach
+  whose arrival lies nearest the mean, and leaf buffers whose output slew
+  lies over 0.15 ns at the slow corner are upsized. Buffers that drive
+  buffers are left, since upsizing one of them unbalanced ``fb_clk``.
+* Insertion limit. 20% of 7.407 ns is 1.48 ns at the slow corner. The
+  ``clk`` tree reaches 1.529 ns (run g135-8), 49 ps over, and the limit is
+  listed as missed (design review G10). The root is A0's ``clk`` pin at
+  the south-east; the farthest registers lie 3.6 mm away by the rows.
+* Spread. 0.105 ns on ``clk`` and 0.183 ns on ``fb_clk`` at the slow
+  corner, against the limit of 0.20 ns.

@@ -15,6 +15,22 @@ dpd,setup_slack_ns,1.14522
 dpd,synth_cells,29983
 dpd,timed_endpoints,27409
 dpd,wire_length_um,1.95962e+06
+dpd_135,bench_latency_cycles,17
+dpd_135,bench_msps,135.007
+dpd_135,bench_reload_cycles,1028
+dpd_135,cell_area_um2,545068
+dpd_135,core_area_um2,3.26855e+06
+dpd_135,die_area_um2,3.84129e+06
+dpd_135,excepted_endpoints,188
+dpd_135,exceptions,9
+dpd_135,hold_slack_ns,0.073543
+dpd_135,max_delays_ns,7.407
+dpd_135,period_ns,7.407
+dpd_135,power_mw,91.4127
+dpd_135,setup_slack_ns,0.222738
+dpd_135,synth_cells,30122
+dpd_135,timed_endpoints,27431
+dpd_135,wire_length_um,2.00022e+06
 dpd_b,bench_latency_cycles,17
 dpd_b,bench_msps,115.009
 dpd_b,bench_reload_cycles,1028
