@@ -53,6 +53,68 @@ flag):
 Everything else, the latency of 17 cycles included, is the same. Firmware
 that reads bit 7 must know which revision it runs on.
 
+The 135 MHz grade
+-----------------
+
+The grade ``dpd_135`` runs both clocks at 7.407 ns (135 MHz) and drops into
+A0's place: its outline, notch, pin shapes, pin order and feed points are
+A0's, and sign-off's ``frozen`` check keeps them against A0's routed DEF.
+Its function is B's, status bit 7 included. Everything inside the outline
+is its own layout, so its database, netlist and test patterns are its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B
+     - ``dpd_135``
+   * - period of ``clk`` and ``fb_clk``
+     - 8.695 ns
+     - 8.695 ns
+     - 7.407 ns
+   * - port budgets
+     - as specified
+     - A0's
+     - A0's, in ns
+   * - crossing and reset bounds
+     - 8.695 ns
+     - 8.695 ns
+     - 7.407 ns, in both modes
+   * - function
+     - A0
+     - B
+     - B
+   * - ``clk`` arrival at the slow corner, sign-off's mean
+     - 1.706 ns
+     - 1.706 ns
+     - 1.524 ns
+   * - ``fb_clk`` arrival at the slow corner, sign-off's mean
+     - 1.242 ns
+     - 1.242 ns
+     - 1.039 ns
+   * - SRAM clock pins
+     - within the registers' spread
+     - as A0
+     - about 0.37 ns ahead of the registers
+   * - power of the workload run
+     - 78.6 mW at 115 MHz
+     - 78.6 mW at 115 MHz
+     - 91.4 mW at 135 MHz
+   * - static IR drop
+     - 0.111%
+     - 0.111%
+     - 0.137%
+   * - abstract
+     - 
+     - A0's
+     - same size and the same 193 pin shapes as A0's; obstructions and
+       antenna figures differ
+
+The chip's tree must be balanced for the grade separately, since its
+insertion differs from A0's. The grade's views are in
+``build/views/dpd_135``.
+
 Power
 -----
 
