@@ -11,7 +11,9 @@ routing, and DRC the markers of the sign-off router check and decks. The
 records "First placement of the synthesized netlist", "Placement regions",
 "Placement order and the packet queue", "Clock trees, routing and the first
 sign-off", "Placer seeds on the frozen netlist" and "Hold repair on the
-extracted corners" give the causes and the paths.
+extracted corners" give the causes and the paths; "135 MHz grade" gives
+those of the ``g135-*`` runs, whose routed figures are the flow's own until
+sign-off ran (g135-4, g135-record).
 
 .. list-table::
    :header-rows: 1
@@ -466,3 +468,113 @@ extracted corners" give the causes and the paths.
      - 5
      - 0
      - 0.548
+   * - g135-1
+     - 135 MHz grade, first placement and tree (4ef42c3)
+     - 30,122
+     - clock tree
+     - -0.207
+     - -8.52
+     - +0.100
+     - not recorded
+     - not run
+     - 0.544
+   * - g135-2
+     - SRAM clock pins 0.40 ns ahead (5514618)
+     - 30,122
+     - whole sign-off, stopped; electrical failed
+     - +0.083
+     - 0.00
+     - +0.139
+     - 2
+     - not run
+     - 0.548
+   * - g135-3
+     - ``fb_clk`` registers at the ``fb_*`` pins (d06c364)
+     - 30,122
+     - routed, spare check failed
+     - +0.116
+     - 0.00
+     - +0.109
+     - 14
+     - not run
+     - not recorded
+   * - g135-4
+     - spares join the feedback region (b547cb3)
+     - 30,122
+     - sign-off slack and electrical, passed
+     - +0.141
+     - 0.00
+     - +0.072
+     - 9
+     - not run
+     - not recorded
+   * - g135-b
+     - g135-4 with own SRAM clock branches (7715309)
+     - 30,122
+     - routed, clock spread failed
+     - +0.043
+     - 0.00
+     - +0.100
+     - not recorded
+     - not run
+     - not recorded
+   * - g135-5
+     - flag register at the summer (af7c388, part)
+     - 30,122
+     - routed, clock spread failed
+     - +0.180
+     - 0.00
+     - +0.107
+     - not recorded
+     - not run
+     - not recorded
+   * - g135-6
+     - estimates follow extraction (af7c388, part)
+     - 30,122
+     - routed, clock spread failed
+     - +0.110
+     - 0.00
+     - +0.110
+     - 34
+     - not run
+     - not recorded
+   * - g135-7
+     - late spare flops on mean leaves (af7c388, part)
+     - 30,122
+     - routed, clock spread failed
+     - +0.221
+     - 0.00
+     - +0.109
+     - not recorded
+     - not run
+     - not recorded
+   * - g135-8
+     - clock leaves to a 0.15 ns slew (af7c388)
+     - 30,122
+     - routed, own checks passed but the insertion limit
+     - +0.206
+     - 0.00
+     - +0.107
+     - 7
+     - not run
+     - 0.545
+   * - g135-b2
+     - g135-8 with own SRAM clock branches
+     - 30,122
+     - routed, ``fb_clk`` spread failed
+     - +0.119
+     - 0.00
+     - +0.111
+     - not recorded
+     - not run
+     - not recorded
+   * - g135-record
+     - whole sign-off of g135-8 with ``--record``
+     - 30,122
+     - whole sign-off, passed
+     - +0.223
+     - 0.00
+     - +0.074
+     - 7
+     - 0
+     - 0.545
