@@ -219,8 +219,9 @@ netlist.
 Views
 -----
 
-``make views`` builds the hand-off views of both revisions, each from its
-own routed database, in ``build/views/a0`` and ``build/views/b``:
+``make views`` builds the hand-off views of both revisions and of the
+grade, each from its own routed database, in ``build/views/a0``,
+``build/views/b`` and ``build/views/dpd_135``:
 
 .. list-table::
    :header-rows: 1
@@ -291,30 +292,37 @@ inside the block in each model's session, in ns:
      - corner
      - A0 setup / hold
      - B setup / hold
+     - ``dpd_135`` setup / hold
    * - ``func``
      - slow
      - 1.065 / 0.377
      - 0.648 / 0.375
+     - 0.206 / 0.315
    * - ``func``
      - typical
      - 2.922 / 0.234
      - 2.922 / 0.234
+     - 1.899 / 0.190
    * - ``func``
      - fast
      - 3.494 / 0.136
      - 3.494 / 0.136
+     - 2.314 / 0.107
    * - ``shift``
      - slow
      - 6.616 / 0.377
      - 6.616 / 0.375
+     - 5.125 / 0.315
    * - ``shift``
      - typical
      - 7.481 / 0.234
      - 7.481 / 0.234
+     - 6.083 / 0.170
    * - ``shift``
      - fast
      - 7.951 / 0.136
      - 7.951 / 0.136
+     - 6.605 / 0.093
 
 In the shift models ``scan_en`` and ``scan_in[7:0]`` have setup and hold
 arcs to ``clk``, ``scan_in[8]`` to ``fb_clk``, and ``scan_en`` also to
@@ -337,5 +345,8 @@ What is still estimated
   clock latency, and the same bound put on the model is optimistic by about
   the insertion, so the chip must time the resets against the clock.
 
-The figures above come from ``make views`` on the layout of commit 536f95d,
-whose A0 identity is in ``runs/a0_identity.sha256``.
+A0's and B's figures above come from ``make views`` on the layout of commit
+536f95d, whose A0 identity is in ``runs/a0_identity.sha256``; Release 1.1
+rebuilt both with the same digests. The grade's come from ``make views`` in
+the Release 1.1 run (commit 72a8475). Its SDCs carry a mean ``clk`` arrival
+of 1.531 ns and a ``fb_clk`` arrival of 1.041 ns at the slow corner.

@@ -578,3 +578,13 @@ sign-off ran (g135-4, g135-record).
      - 7
      - 0
      - 0.545
+   * - release-1.1
+     - clean checkout of commit 72a8475, ``make signoff SIGNOFF_ARGS=--release``: A0 and B unchanged from Release 1.0, then the grade
+     - 30,122 (grade)
+     - whole sign-off of A0, B and the grade at the release bars, passed; the grade's clock check failed the insertion limit
+     - +0.223 (grade)
+     - 0.00
+     - +0.074 (grade)
+     - 7
+     - 0
+     - 0.545

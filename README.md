@@ -8,7 +8,9 @@ sample's magnitude, and sends the rounded and saturated sum to the DAC
 interface 17 cycles later. Firmware reloads and swaps the tables and captures
 2,048 output and 2,048 feedback samples over a 32-bit packet interface. The
 block holds about 30,000 standard cells and eight SRAMs on an L-shaped
-outline, with the DAC interface in the notch.
+outline, with the DAC interface in the notch. Two revisions are handed
+over, A0 and its metal-only stepping B, and a speed grade `dpd_135`: B's
+function laid out anew for 135 MHz in A0's slot.
 
 ![Routed layout of revision A0](doc/images/dpd_a0_layout.png)
 
@@ -18,81 +20,95 @@ are coloured by unit and the wires are left out, so the samples can be
 followed from `tx_in` on the west edge through the envelope between the gain
 tables and the multipliers to `tx_out` at the notch.
 
-## Release 1.0
+![Routed layout of the 135 MHz grade](doc/images/dpd_135_layout.png)
 
-Release 1.0 is commit 484fe58. A clean checkout of it with an empty build
-folder ran `make -j2 signoff SIGNOFF_ARGS=--release` and `make views`, and
-every figure below comes from that run (record *Release 1.0* in `runs/`).
+Routed layout of the 135 MHz grade `dpd_135`, drawn the same way (`make
+g135-picture`): A0's outline, pins and SRAM places, with the feedback FIFO
+moved to the `fb_*` pins on the south edge.
 
-* A0: the layout was rebuilt from the RTL to GDS, and `signoff run
-  signoff/dpd.toml --release` gave **SIGNOFF PASS** (30 checks, the record
-  comparison included). The project's own checks that followed passed:
-  floorplan, spares, clock trees, feed points, scan shift of every chain,
-  the simulator suite and the known-mutant check.
-* B, the metal-only stepping: the stepping first checked that the rebuilt A0
-  is the released one (`runs/a0_identity.sha256`), then ran on A0's routed
-  database, and `signoff run signoff/dpd_b.toml --release` gave **SIGNOFF
-  PASS** (31 checks, `frozen` included: no cell added, removed, moved or
-  resized). B's routed netlist is proved equal to the patched RTL, the XOR
-  of B against A0 on every layer below Metal1 is empty, all nine chains
-  shift, and the spare check holds every spare the stepping did not take.
+## Release 1.1
+
+Release 1.1 is commit 72a8475. A clean checkout of it with an empty build
+folder ran `make signoff SIGNOFF_ARGS=--release` and `make views` (33
+minutes on 15 cores), and every figure below comes from that run (record
+*Release 1.1* in `runs/`). Release 1.0 (commit 484fe58) handed over A0 and
+B; Release 1.1 hands over the same A0 and B, unchanged, and adds the grade.
+
+* A0: rebuilt from the RTL to GDS and equal to the released A0 (A0 identity
+  check); `signoff run signoff/dpd.toml --release` gave **SIGNOFF PASS**
+  (30 checks). Floorplan, spares, clock trees, feed points, scan shift, the
+  simulator suite and the known-mutant check passed.
+* B: stepped from the released A0; `signoff run signoff/dpd_b.toml
+  --release` gave **SIGNOFF PASS** (31 checks, `frozen` included), with
+  equivalence to the patched RTL, an empty XOR below Metal1, scan shift and
+  the spare check.
+* `dpd_135`, the 135 MHz grade: B's RTL synthesized at 7.407 ns and laid
+  out in A0's outline with A0's pins and feed points; `signoff run
+  signoff/dpd_135.toml --release` gave **SIGNOFF PASS** (31 checks, the
+  record and `frozen` against A0's routed DEF included). Its routed netlist
+  is proved equal to B's patched RTL; floorplan, spares, feed points, scan shift and
+  the simulator suite at 7.407 ns passed. The clock check fails one item,
+  the insertion limit (see Open items).
 
 RTL freeze: the RTL is frozen at commit 49bc1b9. B's RTL change is the
 patch in `eco/`, described in *Revision B*.
 
 ## Targets
 
-| target | specification | A0 | B | checked by |
-|---|---|---|---|---|
-| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | signoff slack |
-| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | signoff slack |
-| hold, slow / fast corner | clean | +0.388 / +0.135 ns | +0.388 / +0.135 ns | signoff slack |
-| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | signoff sdc |
-| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | signoff sdc |
-| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | signoff sdc |
-| throughput | 115 MS/s | 115.009 MS/s | 115.009 MS/s | bench workload run |
-| latency | at most 17 cycles, fixed | 17 | 17 | bench workload run |
-| table reload | at most 1,100 cycles | 1,028 | 1,028 | bench workload run |
-| die bounding box | at most 3,850,000 um2 | 3,841,288 um2 | 3,841,288 um2 | signoff goals |
-| starting utilization | 52% | 51.9% of the L-shaped core | A0's layout | `make check-floorplan-final` |
-| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | signoff ir |
-| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | `make check-spares-final`, `make eco-b-spares` |
-| cells | about 31,000 (62,000 ceiling) | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | signoff size, placement |
-| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | signoff routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
-| clock skew, slow corner | | 0.166 ns | 0.166 ns | signoff clocks |
-| power, workload run | | 78.6 mW | 78.6 mW | signoff power |
-| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | signoff mutants |
-| metal-only stepping | no change below Metal1 | | 0 cells changed, 62 nets rerouted, XOR empty | signoff frozen, `make eco-b-xor` |
+| target | specification | A0 | B | dpd_135 | checked by |
+|---|---|---|---|---|---|
+| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | +0.223 ns at 7.407 ns | signoff slack |
+| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | +5.128 ns | signoff slack |
+| hold, worst | clean | +0.135 ns | +0.135 ns | +0.074 ns | signoff slack |
+| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | as specified | signoff sdc |
+| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | as specified (ns as A0's) | signoff sdc |
+| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | as specified | signoff sdc |
+| throughput | 115 MS/s; grade 135 MS/s | 115.009 MS/s | 115.009 MS/s | 135.007 MS/s | bench workload run |
+| latency | at most 17 cycles, fixed | 17 | 17 | 17 | bench workload run |
+| table reload | at most 1,100 cycles | 1,028 | 1,028 | 1,028 | bench workload run |
+| die bounding box | at most 3,850,000 um2, A0's slot | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2, A0's outline and pins | signoff goals, frozen |
+| starting utilization | 52%; grade below the placed limit | 51.9% of the L-shaped core | A0's layout | 52.0% of A0's core | `make check-floorplan-final`, `make g135-floorplan-check` |
+| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | 0.137%, at A0's feed points | signoff ir |
+| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | 2.32%, farthest cell 94.5 um | spare checks |
+| cells | about 31,000 (62,000 ceiling) | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | 30,122 synthesized, 36,572 placed | signoff size, placement |
+| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | as specified | signoff routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
+| clock insertion, slow corner | 20% of the period (plan) | 1.735 ns, limit 1.8 | as A0 | 1.529 ns, limit 1.48: missed | `make check-clocks`, `make g135-clocks` |
+| clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | clock checks |
+| SRAM clock offset | grade: 0.40 ns planned |  |  | 0.358 to 0.388 ns ahead | `make g135-clocks` |
+| power, workload run |  | 78.6 mW | 78.6 mW | 91.4 mW | signoff power |
+| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | signoff mutants |
+| metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty |  | signoff frozen, `make eco-b-xor` |
 
 ## Hand-off views
 
 `make views` builds each revision's views from its own routed database in
-`build/views/a0` and `build/views/b`, with a `SHA256SUMS` file in each.
-*DPD integration notes* say how to use them. First 16 hex digits of each
-file's SHA-256 in Release 1.0 (the full digests are in the release record):
+`build/views/a0`, `build/views/b` and `build/views/dpd_135`, with a
+`SHA256SUMS` file in each. *DPD integration notes* say how to use them.
+First 16 hex digits of each file's SHA-256 in Release 1.1 (the full
+digests are in the release record); A0's and B's equal Release 1.0's.
 
-| file | A0 | B |
-|---|---|---|
-| `dpd.gds` | `25829787d3af8073` | `a37338d99527d9b3` |
-| `dpd.v` | `678f23eea1191d27` | `2fcd506b7bb240ca` |
-| `dpd.lef` | `0e778ff373ea6830` | `0e778ff373ea6830` |
-| `dpd_slow_1p08V_125C.spef` | `46066642ebb81ebd` | `6996eb177d1b4e1d` |
-| `dpd_typ_1p20V_25C.spef` | `3ca4147b674e4e6c` | `2df970e4631716b9` |
-| `dpd_fast_1p32V_m40C.spef` | `a623d2e71a38c326` | `0993e548bbe70d52` |
-| `dpd_func_slow_1p08V_125C.sdc` | `4f7c408295d6522d` | `65d085611120fec4` |
-| `dpd_func_slow_1p08V_125C.lib` | `91e0df7d68b4f68d` | `26d0beb3fd1a515e` |
-| `dpd_func_typ_1p20V_25C.sdc` | `a4f141902890d3e2` | `00f13c481e41ef78` |
-| `dpd_func_typ_1p20V_25C.lib` | `f43b933fb5fcbe2b` | `e3dd15c085dc03e8` |
-| `dpd_func_fast_1p32V_m40C.sdc` | `2159e37c8f95f8a1` | `d57992b0016f50b7` |
-| `dpd_func_fast_1p32V_m40C.lib` | `78301ff36214c6d2` | `d82f931f03152c52` |
-| `dpd_shift_slow_1p08V_125C.sdc` | `8e2f77643b3f066c` | `06eb92cd304281b4` |
-| `dpd_shift_slow_1p08V_125C.lib` | `c05aebb7498e8e4a` | `0f6a5757a2c65abc` |
-| `dpd_shift_typ_1p20V_25C.sdc` | `b641a4e76d05370f` | `0267dee59cf43b74` |
-| `dpd_shift_typ_1p20V_25C.lib` | `d8e99da40a494923` | `b1b2aea0bcf5833e` |
-| `dpd_shift_fast_1p32V_m40C.sdc` | `efaa4543386b71d3` | `0b59cb016c652539` |
-| `dpd_shift_fast_1p32V_m40C.lib` | `9256bd4facfc7d05` | `84b125838fe5201b` |
+| file | A0 | B | dpd_135 |
+|---|---|---|---|
+| `dpd.gds` | `25829787d3af8073` | `a37338d99527d9b3` | `1b1ddd9a1e5d2de9` |
+| `dpd.v` | `678f23eea1191d27` | `2fcd506b7bb240ca` | `ee5932d1119b5efe` |
+| `dpd.lef` | `0e778ff373ea6830` | `0e778ff373ea6830` | `8a954bf786459a0b` |
+| `dpd_slow_1p08V_125C.spef` | `46066642ebb81ebd` | `6996eb177d1b4e1d` | `ab9c8c809465e5ea` |
+| `dpd_typ_1p20V_25C.spef` | `3ca4147b674e4e6c` | `2df970e4631716b9` | `7a0cf66f44d22e18` |
+| `dpd_fast_1p32V_m40C.spef` | `a623d2e71a38c326` | `0993e548bbe70d52` | `e40f6eca9ab4d582` |
+| `dpd_func_slow_1p08V_125C.sdc` | `4f7c408295d6522d` | `65d085611120fec4` | `30d12a842114524b` |
+| `dpd_func_slow_1p08V_125C.lib` | `91e0df7d68b4f68d` | `26d0beb3fd1a515e` | `a56934ff5c721c90` |
+| `dpd_func_typ_1p20V_25C.sdc` | `a4f141902890d3e2` | `00f13c481e41ef78` | `a3b69299933fc962` |
+| `dpd_func_typ_1p20V_25C.lib` | `f43b933fb5fcbe2b` | `e3dd15c085dc03e8` | `7ad614b01e957e51` |
+| `dpd_func_fast_1p32V_m40C.sdc` | `2159e37c8f95f8a1` | `d57992b0016f50b7` | `618f645cac27d31c` |
+| `dpd_func_fast_1p32V_m40C.lib` | `78301ff36214c6d2` | `d82f931f03152c52` | `95b87582a7b82d33` |
+| `dpd_shift_slow_1p08V_125C.sdc` | `8e2f77643b3f066c` | `06eb92cd304281b4` | `f68a4d2beba1946b` |
+| `dpd_shift_slow_1p08V_125C.lib` | `c05aebb7498e8e4a` | `0f6a5757a2c65abc` | `61e55665d3af258e` |
+| `dpd_shift_typ_1p20V_25C.sdc` | `b641a4e76d05370f` | `0267dee59cf43b74` | `3846b1cc4b5f58c6` |
+| `dpd_shift_typ_1p20V_25C.lib` | `d8e99da40a494923` | `b1b2aea0bcf5833e` | `5ad5bea850489a1a` |
+| `dpd_shift_fast_1p32V_m40C.sdc` | `efaa4543386b71d3` | `0b59cb016c652539` | `bb4104e7c61c7d35` |
+| `dpd_shift_fast_1p32V_m40C.lib` | `9256bd4facfc7d05` | `84b125838fe5201b` | `66c3ee3e53057a78` |
 
 ## Open items
 
@@ -111,8 +127,16 @@ each with its reason in the release record:
   and the SRAMs' -55 C view stands in at the fast corner.
 * The timing models carry no crossing exceptions, and their reset arcs are
   optimistic if the chip bounds the resets without clock latency.
-* The latest `clk` register arrives 65 ps inside the plan's 1.8 ns
+* The latest `clk` register of A0 arrives 65 ps inside the plan's 1.8 ns
   insertion limit at the slow corner.
+* The 135 MHz grade misses its insertion limit of 1.48 ns (20% of 7.407
+  ns) by 49 ps: its latest `clk` register arrives at 1.529 ns at the slow
+  corner (`make g135-clocks` fails `clk_insertion`). The root is A0's `clk`
+  pin at the south-east, 3.6 mm by the rows from the farthest registers,
+  and the planned SRAM offset is built by delaying the registers' side.
+  The derates' share of the insertion is inside every sign-off slack
+  (design review G10).
+* The grade's sign-off draw shows the same surviving mutant as A0's.
 
 ## Test command
 
@@ -123,18 +147,22 @@ bench, mutants and coverage checks, the simulator suite, the known-mutant
 check, synthesis and the `mag[0]` netlist check, the flow through
 placement, equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF, the floorplan, spare-cell and scan-shift
-checks, and B's early sign-off run on its stepping of the rebuilt A0, which
-must match A0's release identity. It ends with a line `N passed, N failed`
-(13 steps, about 3 minutes).
+checks, B's early sign-off run on its stepping of the rebuilt A0, which must match
+A0's release identity, and the 135 MHz grade's synthesis, placement and
+early sign-off run. It ends with a line `N passed, N failed` (14 steps,
+3 minutes 46 seconds on a clean clone at commit 72a8475).
 
-`make -j2 signoff` rebuilds every stage from a clean checkout to GDS and
+`make signoff` rebuilds every stage from a clean checkout to GDS and
 runs, side by side, A0's whole sign-off with the project's own layout
 checks, scan shift, simulator suite and known-mutant check, and B's
 stepping, whole sign-off, equivalence with the patched RTL, XOR below
-Metal1, scan shift and spare check. `SIGNOFF_ARGS=--record` writes the
+Metal1, scan shift and spare check; then, on A0's cores, the 135 MHz
+grade's whole sign-off and its own checks (`make signoff-135`).
+`SIGNOFF_ARGS=--record` writes the
 figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` compares with
 them.
-`make views` builds the hand-off views of both revisions and checks them.
+`make views` builds the hand-off views of A0, B and the grade and checks
+them.
 `make sim-mutant` runs the bench against a known mutant of the feedback
 FIFO and fails if the bench misses it.
 
@@ -152,10 +180,10 @@ FIFO and fails if the bench misses it.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, `rtl/dpd.f` in compile order |
 | `model/`, `tb/` | reference model and self-checking testbench, scan-shift bench |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `constraints/` | SDC for the modes `func` and `shift`; `constraints/dpd_135/` those of the grade |
 | `flow/` | layout flow by stage, settings, make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of A0, B and the grade, and the locked limits |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
 | `tools/` | everything that names the team's tools |
