@@ -529,7 +529,7 @@ Floorplan of the grade
 * The feedback FIFO's write side, with every other ``fb_clk`` register
   (338), is held in a region 240 um wide and 200 um high at the ``fb_*``
   pins on the south edge. The ``fb_clk`` tree's insertion fell from about
-  1.2 ns in A0 to 0.92 to 1.14 ns, and the port buffers of the feedback
+  1.2 ns in A0 to 0.96 to 1.14 ns (run g135-8), and the port buffers of the feedback
   inputs stay (design review G9). Spare cells set down inside the region
   join its group, since the legalizer keeps other cells out (G8).
 * B's saturation flag register is held in a 40 um region at the centre of

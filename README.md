@@ -157,7 +157,9 @@ runs, side by side, A0's whole sign-off with the project's own layout
 checks, scan shift, simulator suite and known-mutant check, and B's
 stepping, whole sign-off, equivalence with the patched RTL, XOR below
 Metal1, scan shift and spare check; then, on A0's cores, the 135 MHz
-grade's whole sign-off and its own checks (`make signoff-135`).
+grade's whole sign-off and its own checks (`make signoff-135`). It ends
+with an error while the grade's clock check fails its insertion limit, the
+listed miss under Open items; every other step passes.
 `SIGNOFF_ARGS=--record` writes the
 figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` compares with
 them.
