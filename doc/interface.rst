@@ -160,6 +160,9 @@ For a sample with integer parts ``I`` and ``Q``::
     index[n] = mag[n] >> 1                                (8 bits, revision A0)
 
 Revision B replaces the index with ``min(255, (mag[n] >> 1) + (mag[n] & 1))``.
+Revision C reads each active set with one of the two: the rounded index of
+revision B, or the index of A0 when the set was made active with the
+``truncate`` field of SWAP set (*SWAP fields, revision C*).
 
 Gains and terms
 ~~~~~~~~~~~~~~~
@@ -192,6 +195,9 @@ After ``rst_n`` the block is in bypass, and ``y[n] = x[n]`` at the same
 sampled together for each sample, so the last bypassed sample is followed
 directly by the first sample computed with the new bank, and no output sample
 is computed from tables that were never swapped in.
+
+In revision C a SWAP can also enter bypass, and an output sample is either
+bypassed or computed from one bank in one index mode on every term.
 
 Table switch
 ~~~~~~~~~~~~
@@ -241,7 +247,7 @@ Command headers
      - count
    * - 0x2
      - SWAP
-     - none
+     - none in A0 and B; 1 ``enter_bypass`` and 0 ``truncate`` in revision C
      - 0
    * - 0x3
      - ARM_CAPTURE
@@ -256,7 +262,9 @@ Command headers
      - none
      - 0
 
-Bits not named are ignored. Any other opcode is answered with status 1 and
+Bits not named are ignored. Bits 1 and 0 of SWAP were not named in A0 and B,
+so firmware that sets them behaves differently on revision C; firmware that
+writes them as zero sees the same behaviour on all revisions. Any other opcode is answered with status 1 and
 takes only its header word.
 
 Response header
@@ -306,7 +314,61 @@ SWAP waits until every entry of earlier WRITE_TABLE commands is in its table,
 then toggles the bank bit and ends bypass, and then sends its response
 (status 0). A SWAP in bypass makes the bank written before it active. A
 second SWAP returns to the other bank and does not re-enter bypass; only
-``rst_n`` does.
+``rst_n`` does, and in revision C a SWAP with ``enter_bypass`` set.
+
+SWAP fields (revision C)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C keeps an index mode beside the bank bit. The mode is 0 (rounded
+index of revision B) after ``rst_n``, and 1 selects A0's index ``mag[n] >> 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SWAP taken
+     - ``enter_bypass``
+     - bank bit
+     - bypass
+     - index mode
+   * - in bypass
+     - 0
+     - toggled
+     - ends
+     - loads ``truncate``
+   * - with a set active
+     - 0
+     - toggled
+     - stays off
+     - kept
+   * - in bypass or with a set active
+     - 1
+     - kept
+     - on
+     - kept
+
+The mode changes only when bypass ends. The index of ``x[n]`` addresses
+table 0 for ``y[n]``, tables 1 and 3 for ``y[n+1]`` and table 2 for
+``y[n+2]``, so a mode change between two active sets would mix the modes
+within an output sample.
+``truncate`` is ignored on every other SWAP, and ``enter_bypass`` with both
+bits set enters bypass and keeps the mode.
+
+Each SWAP switches the output stream on one sample ``y[s]``, as in *Table
+switch*: every ``y[n]`` with ``n < s`` is computed as before the SWAP and
+every ``y[n]`` with ``n >= s`` as after it, where each side is either bypass
+or one bank read in one mode on all ``NUM_TERMS`` terms. The first switched
+output appears after the SWAP header is transferred and before the SWAP
+response header is transferred. The latency stays 17 cycles.
+
+Firmware picks the mode with its first SWAP after reset. To change it later:
+
+#. SWAP with ``enter_bypass`` set, and wait for its response.
+#. WRITE_TABLE the new set into the shadow bank, as in normal operation.
+#. SWAP with ``enter_bypass`` clear and ``truncate`` giving the new mode. The
+   set written in step 2 becomes active in that mode.
+
+Bit 1 of status word 0 shows bypass as the packet unit holds it, from the
+edge that takes the SWAP header. Bit 9 shows the index mode.
 
 ARM_CAPTURE
 ~~~~~~~~~~~
@@ -421,10 +483,13 @@ The response header (status 0, 3 in bits 11:0) is followed by three words.
      - feedback overflow flag of the last capture
    * - 0
      - 7
-     - reserved, reads 0 in A0; saturation flag in B
+     - reserved, reads 0 in A0; saturation flag in B and C
    * - 0
      - 8
      - feedback domain in reset, as seen in the core domain
+   * - 0
+     - 9
+     - reserved, reads 0 in A0 and B; index mode in C (1 truncated)
    * - 0
      - 18:16
      - ``NUM_TERMS``
@@ -451,7 +516,7 @@ response's word 0.
 Saturation flag (revision B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In revision B, bit 7 of status word 0 is a sticky flag, cleared by
+In revisions B and C, bit 7 of status word 0 is a sticky flag, cleared by
 ``rst_n``. It is set by an output sample that is valid, not bypassed, and
 whose I or Q part was clamped by the summer, at the clock edge on which that
 sample appears on ``tx_out_*``. It is cleared in the cycle in which READ_STATUS copies it into
@@ -484,8 +549,16 @@ Requests that meet
      - status 4, no capture starts
    * - ``fb_rst_n`` during a feedback capture
      - feedback buffer ABORTED, output capture goes on
-   * - READ_STATUS and a saturation (B)
+   * - READ_STATUS and a saturation (B, C)
      - see the saturation flag
+   * - SWAP with ``truncate`` between two active sets (C)
+     - the bank toggles and the index mode is kept
+   * - SWAP with ``enter_bypass`` and WRITE_TABLE (C)
+     - SWAP waits for the last entry as usual; the entries stay in the
+       shadow bank, which the next SWAP with ``enter_bypass`` clear makes
+       active
+   * - READ_STATUS after a SWAP (C)
+     - bits 0, 1 and 9 show the state after the SWAP
 
 Resets
 ------
@@ -502,7 +575,8 @@ handshake.
    * - reset
      - what it does
    * - ``rst_n``
-     - Clears every core-domain register: bypass on, bank 0, both buffers
+     - Clears every core-domain register: bypass on, bank 0, index mode 0
+       (revision C), both buffers
        IDLE, counts and flags zero, packet unit idle with any command in
        progress lost. ``tx_out_valid``, ``cfg_ready`` and ``rsp_valid`` are
        low. The feedback domain clears its side of the FIFO and the capture
