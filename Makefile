@@ -31,6 +31,7 @@ endif
 include flow/scan_sim.mk
 include flow/views.mk
 include flow/eco_b.mk
+include flow/eco_c.mk
 include flow/dpd_135.mk
 
 PLACED_DEF ?= build/pnr/place.def

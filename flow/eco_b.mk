@@ -75,7 +75,7 @@ a0-check: $(addprefix $(ECO_B_BASE)/,$(A0_RELEASE_FILES))
 	fi
 
 # LAYOUT
-$(ECO_B_DIR)/final.def: flow/eco_b.tcl flow/common.tcl flow/settings.tcl $(ECO_B_BASE)/final.def | a0-check
+$(ECO_B_DIR)/final.def: flow/eco_b.tcl flow/stepping.tcl flow/common.tcl flow/settings.tcl $(ECO_B_BASE)/final.def | a0-check
 	@mkdir -p $(@D)
 	PNR_DIR=$(ECO_B_BASE) ECO_DIR=$(ECO_B_DIR) ECO_THREADS=$(ECO_B_THREADS) FUNC_SDC=$(FUNC_SDC) PNR_HOOKS=$(PNR_HOOKS) \
 	    taskset -c $(ECO_B_CPUS) $(PNR) -no_init -no_splash -exit flow/eco_b.tcl > $(ECO_B_DIR)/eco.log 2>&1 \

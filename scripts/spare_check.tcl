@@ -130,22 +130,34 @@ proc count_of {mix cells} {
 }
 
 # SMALL GROUPS
+# Each group holds the planned cells as placed. A group that a stepping took
+# cells from keeps the rest, and its middle stays where it was placed.
+set placed_small [dict filter $groups key {[0-9]*}]
 set small [dict filter $free key {[0-9]*}]
 set wrong {}
-dict for {group insts} $small {
+set partial {}
+dict for {group insts} $placed_small {
     set mix [mix_of $insts]
     foreach {cell count} $spare_small {
         if {[count_of $mix $cell] != $count} { lappend wrong "group $group has [count_of $mix $cell] $cell" }
     }
+    set left [llength [dict get $small $group]]
+    if {$left < [llength $insts]} { lappend partial "$group:$left" }
 }
 set planned [join [lmap {cell count} $spare_small {string cat "$count " [regsub {^sg13g2_} $cell ""]}] {, }]
-judge small_groups [expr {[dict size $small] > 0 && ![llength $wrong]}] \
-    "[dict size $small] groups of $planned, [llength $wrong] faults [lrange $wrong 0 4]"
+judge small_groups [expr {[dict size $placed_small] > 0 && ![llength $wrong]}] \
+    "[dict size $placed_small] groups of $planned, [llength $wrong] faults [lrange $wrong 0 4]"
+if {[llength $partial]} {
+    puts "note  [llength $partial] small groups were taken from, with the cells they keep: [join $partial { }]"
+}
 
 # REACH
-# Every cell lies within the reach of a small group, measured from the middle
-# of the group.
-set centres [lmap {group insts} $small { if {![llength $insts]} continue; centroid $insts }]
+# Every cell lies within the reach of a small group that keeps a free cell,
+# measured from the middle of the group as placed.
+set centres [lmap {group insts} $placed_small {
+    if {![llength [dict get $small $group]]} continue
+    centroid $insts
+}]
 set worst 0.0
 set worst_cell ""
 foreach inst $logic {
@@ -258,6 +270,30 @@ if {[dict size $taken]} {
     }
     judge taken [expr {![llength $wrong]}] \
         "[dict size $taken] spares taken by the stepping, [llength $wrong] faults [lrange $wrong 0 4]"
+}
+
+# WHAT IS LEFT
+# The stepping's own list names what it took. What every kind of group keeps
+# is counted for the next stepping.
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) ne ""} {
+    if {![file readable $::env(STEPPING)]} {
+        judge stepping 0 "no list of the stepping's spares at $::env(STEPPING)"
+    } else {
+        set channel [open $::env(STEPPING)]
+        set names [lmap line [split [read $channel] \n] { if {[string trim $line] eq ""} continue; string trim $line }]
+        close $channel
+        set insts [lmap name $names { $block findInst $name }]
+        set unlisted [lmap name $names { if {[dict exists $taken $name]} continue; set name }]
+        set took [lmap {cell count} [mix_of $insts] { string cat "$count " [regsub {^sg13g2_} $cell ""] }]
+        judge stepping [expr {[llength $names] && ![llength $unlisted]}] \
+            "[llength $names] spares taken by this stepping ([join $took {, }]), [llength $unlisted] missing from the list of taken spares"
+    }
+}
+foreach kind {rounding saturation small} {
+    set kept [expr {$kind eq "small" ? [concat {*}[dict values $small]] :
+        ([dict exists $free $kind] ? [dict get $free $kind] : {})}]
+    set counted [lmap {cell count} [mix_of $kept] { string cat "$count " [regsub {^sg13g2_} $cell ""] }]
+    puts "note  left in the $kind groups: [join [lsort -dictionary $counted] {, }]"
 }
 
 puts "$passed passed, [llength $faults] failed"
