@@ -147,3 +147,12 @@ early-c: $(ECO_C_DIR)/final.def $(ECO_C_DIR)/design.json eco-c-synth
 
 signoff-c: eco-c-signoff
 	$(MAKE) --no-print-directory eco-c-equiv eco-c-xor eco-c-scan eco-c-spares eco-c-sim-b
+
+# The picture marks the spares that C took and the wires of the nets that it
+# rerouted.
+$(ECO_C_DIR)/stepping.png: $(ECO_C_DIR)/final.def flow/picture_eco.py
+	python3 flow/picture_eco.py $< $(ECO_C_DIR)/stepping_spares.txt $(ECO_C_DIR)/rerouted_nets.txt \
+	    $(ECO_C_DIR)/stepping.svg "Revision C" $(GDS_LEFS)
+	$(MAGICK) $(ECO_C_DIR)/stepping.svg +dither -colors 128 PNG8:$@
+
+eco-c-picture: $(ECO_C_DIR)/stepping.png

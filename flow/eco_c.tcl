@@ -241,6 +241,10 @@ set channel [open $::env(ECO_DIR)/consumed_spares.txt w]
 puts $channel [join [lsort -dictionary $taken] \n]
 close $channel
 
+set channel [open $::env(ECO_DIR)/rerouted_nets.txt w]
+puts $channel [join [lsort -dictionary [lmap net $touched { $net getName }]] \n]
+close $channel
+
 # ROUTING AND CHECKS
 route_touched $reports
 set markers [count_markers $reports]

@@ -13,7 +13,7 @@ VIEW_CPUS ?= $(call cpu_range,8,4)
 VIEW_THREADS ?= 4
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-VIEW_REVISIONS = a0 b dpd_135
+VIEW_REVISIONS = a0 b dpd_135 c
 STA ?= sta
 OPENROAD ?= openroad
 
@@ -23,11 +23,14 @@ views_layout_b = $(VIEWS_B)
 views_spef_b = $(VIEWS_B_SPEF)
 views_layout_dpd_135 = $(G135_PNR)
 views_spef_dpd_135 = $(G135_PNR)/final.spef
+views_layout_c = $(ECO_C_DIR)
+views_spef_c = $(ECO_C_DIR)/final.spef
 
-# A0 and B share the project's constraints; the 135 MHz grade has its own,
+# A0, B and C share the project's constraints; the 135 MHz grade has its own,
 # which only its own stamps read.
 views_constraints_a0 = constraints
 views_constraints_b = constraints
+views_constraints_c = constraints
 views_constraints_dpd_135 = constraints/dpd_135
 views_constraint_files_dpd_135 = $(sort $(wildcard constraints/dpd_135/*.sdc))
 
@@ -189,8 +192,9 @@ $(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_checks,$(revision)))
 
 # The layouts are brought up to date first, which reruns no stage whose
 # inputs are unchanged, and B's stepping and the grade's floorplan check A0
-# against its release.
+# against its release, as C's stepping checks B.
 views:
 	$(MAKE) --no-print-directory $(PNR_DIR)/final.gds $(ECO_B_DIR)/final.gds
 	$(MAKE) --no-print-directory g135-gds
+	$(MAKE) --no-print-directory $(ECO_C_DIR)/final.gds
 	$(MAKE) --no-print-directory $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
