@@ -59,10 +59,10 @@ package dpd_model_pkg;
     return (scaled > 511) ? 511 : int'(scaled);
   endfunction
 
-  function automatic int table_index(int mag, bit revision_b);
+  function automatic int table_index(int mag, bit rounded);
     int index;
     index = mag >> 1;
-    if (revision_b)
+    if (rounded)
       index = index + (mag & 1);
     return (index > 255) ? 255 : index;
   endfunction
@@ -154,6 +154,7 @@ package dpd_model_pkg;
     int overflow;
     int saturation;
     int feedback_in_reset;
+    int index_mode;
     int num_terms;
     int output_count;
     int feedback_count;
@@ -170,10 +171,11 @@ package dpd_model_pkg;
     status.overflow = int'(word0[6]);
     status.saturation = int'(word0[7]);
     status.feedback_in_reset = int'(word0[8]);
+    status.index_mode = int'(word0[9]);
     status.num_terms = int'(word0[18:16]);
     status.output_count = int'(word1[11:0]);
     status.feedback_count = int'(word1[27:16]);
-    status.unused_bits = int'(word0[31:19]) | int'(word0[15:9]) | int'(word1[31:28]) | int'(word1[15:12]);
+    status.unused_bits = int'(word0[31:19]) | int'(word0[15:10]) | int'(word1[31:28]) | int'(word1[15:12]);
     status.start_count = word2;
     return status;
   endfunction
@@ -185,16 +187,29 @@ package dpd_model_pkg;
     bit saturated;
   } result_t;
 
+  // An output sample is bypassed or reads one bank in one index mode on
+  // every term. Index mode 1 is A0's truncated index.
+  typedef struct packed {
+    bit bypass;
+    bit bank;
+    bit index_mode;
+  } setting_t;
+
+  localparam setting_t RESET_SETTING = '{bypass: 1'b1, bank: 1'b0, index_mode: 1'b0};
+
   class dpd_model;
     bit revision_b;
+    bit revision_c;
     int gain_i[2][NUM_TERMS][TABLE_ENTRIES];
     int gain_q[2][NUM_TERMS][TABLE_ENTRIES];
     bit trusted[2][NUM_TERMS][TABLE_ENTRIES];
     bit bank;
     bit bypass;
+    bit index_mode;
 
-    function new(bit revision_b = 0);
-      this.revision_b = revision_b;
+    function new(bit revision_b = 0, bit revision_c = 0);
+      this.revision_b = revision_b || revision_c;
+      this.revision_c = revision_c;
       for (int b = 0; b < 2; b++)
         for (int k = 0; k < NUM_TERMS; k++)
           for (int e = 0; e < TABLE_ENTRIES; e++)
@@ -204,16 +219,25 @@ package dpd_model_pkg;
 
     // Table contents survive rst_n but are not trusted afterwards.
     function void reset();
-      bank = 0;
-      bypass = 1;
+      apply(RESET_SETTING);
       for (int b = 0; b < 2; b++)
         for (int k = 0; k < NUM_TERMS; k++)
           for (int e = 0; e < TABLE_ENTRIES; e++)
             trusted[b][k][e] = 0;
     endfunction
 
-    function int index_of(int sample_i, int sample_q);
-      return table_index(magnitude(sample_i, sample_q), revision_b);
+    function int index_of(int sample_i, int sample_q, bit mode);
+      return table_index(magnitude(sample_i, sample_q), revision_b && !mode);
+    endfunction
+
+    function string mode_name(bit mode);
+      return (revision_b && !mode) ? "rounded" : "truncated";
+    endfunction
+
+    function string setting_name(setting_t chosen);
+      if (chosen.bypass)
+        return "bypass";
+      return $sformatf("bank %0d %s", chosen.bank, mode_name(chosen.index_mode));
     endfunction
 
     // Entry number counts across tables, table * 256 + entry.
@@ -227,13 +251,49 @@ package dpd_model_pkg;
       trusted[to_bank][table_number][entry] = 1;
     endfunction
 
-    function void swap();
-      bank = !bank;
-      bypass = 0;
+    // SWAP
+    function setting_t setting();
+      return '{bypass: bypass, bank: bank, index_mode: index_mode};
     endfunction
 
-    // y[n] from x[n], x[n-1], x[n-2], with the bank and bypass given.
-    function result_t compute(int xi[3], int xq[3], bit use_bypass, bit use_bank, output bit is_trusted);
+    function void apply(setting_t to);
+      bypass = to.bypass;
+      bank = to.bank;
+      index_mode = to.index_mode;
+    endfunction
+
+    // Revision C reads enter_bypass (bit 1) and truncate (bit 0) of the
+    // header. The mode loads only where bypass ends.
+    function setting_t after_swap(setting_t from, bit [31:0] header);
+      setting_t to;
+      to = from;
+      if (revision_c && header[1]) begin
+        to.bypass = 1;
+        return to;
+      end
+      if (revision_c && from.bypass)
+        to.index_mode = header[0];
+      to.bank = !from.bank;
+      to.bypass = 0;
+      return to;
+    endfunction
+
+    // y[n] from x[n], x[n-1], x[n-2] with the setting given.
+    function result_t compute(int xi[3], int xq[3], setting_t chosen, output bit is_trusted);
+      result_t result;
+      if (chosen.bypass) begin
+        is_trusted = 1;
+        result.sample_i = xi[0];
+        result.sample_q = xq[0];
+        result.saturated = 0;
+        return result;
+      end
+      return compute_terms(xi, xq, {NUM_TERMS{chosen.bank}}, {NUM_TERMS{chosen.index_mode}}, is_trusted);
+    endfunction
+
+    // each term with its own bank and mode
+    function result_t compute_terms(int xi[3], int xq[3], bit [NUM_TERMS-1:0] term_bank,
+                                    bit [NUM_TERMS-1:0] term_mode, output bit is_trusted);
       result_t result;
       longint sum_i;
       longint sum_q;
@@ -243,24 +303,19 @@ package dpd_model_pkg;
       int gq;
       is_trusted = 1;
       result.saturated = 0;
-      if (use_bypass) begin
-        result.sample_i = xi[0];
-        result.sample_q = xq[0];
-        return result;
-      end
       sum_i = 0;
       sum_q = 0;
       for (int k = 0; k < NUM_TERMS; k++) begin
         if (k == NUM_TERMS - 1) begin
           sample_k = 0;
-          index_k = index_of(xi[1], xq[1]);
+          index_k = index_of(xi[1], xq[1], term_mode[k]);
         end else begin
           sample_k = k;
-          index_k = index_of(xi[k], xq[k]);
+          index_k = index_of(xi[k], xq[k], term_mode[k]);
         end
-        gi = gain_i[use_bank][k][index_k];
-        gq = gain_q[use_bank][k][index_k];
-        if (!trusted[use_bank][k][index_k])
+        gi = gain_i[term_bank[k]][k][index_k];
+        gq = gain_q[term_bank[k]][k][index_k];
+        if (!trusted[term_bank[k]][k][index_k])
           is_trusted = 0;
         sum_i += longint'(xi[sample_k]) * gi - longint'(xq[sample_k]) * gq;
         sum_q += longint'(xi[sample_k]) * gq + longint'(xq[sample_k]) * gi;

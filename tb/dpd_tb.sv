@@ -39,8 +39,18 @@ class command_record;
   bit lost;
   bit committed;
   int flat_start;
+  bit write_bank;
+  setting_t status_setting;            // bank, bypass and index mode a READ_STATUS must show
   int tag;                             // the test's own use
   bit [31:0] gains[$];
+endclass
+
+class swap_window;
+  command_record record;
+  setting_t old_setting;
+  setting_t new_setting;
+  int ambiguous;
+  int switch_edge = -1;                // input edge of the first output with the new setting
 endclass
 
 class cfg_word;
@@ -212,6 +222,7 @@ class dpd_bench;
   localparam int STREAM_SINGLE = 5;
   localparam int STREAM_SWEEP = 6;
   localparam int STREAM_CONSTANT = 7;
+  localparam int STREAM_ODD = 8;
 
   int stream_mode = STREAM_OFF;
   int stream_valid_percent = 100;
@@ -226,6 +237,7 @@ class dpd_bench;
   int constant_i = 0;
   int constant_q = 0;
   int constant_samples = -1;           // valid samples left, negative for no limit
+  int odd_angle = 0;                   // degrees, lowest angle of STREAM_ODD
 
   dpd_model model;
 
@@ -243,12 +255,14 @@ class dpd_bench;
   int prev_rsp_epoch = 0;
   int cfg_stall_cycles = 0;
 
-  // SWAP WINDOW
-  bit swap_open = 0;
-  bit swap_switched = 0;
-  int swap_seq = -1;
-  int swap_ambiguous = 0;
-  int swap_switch_edge = -1;
+  // SWAP WINDOWS
+  // A SWAP's window runs from its header to its response header. SWAPs sent
+  // back to back open windows that overlap, and the outputs pass through
+  // their settings in order.
+  swap_window open_swaps[$];
+  int swaps_passed = 0;                // open windows whose switch the outputs have passed
+  setting_t issued_setting = RESET_SETTING;
+  bit strict_windows = 0;
 
   // SATURATION FLAG
   localparam byte FLAG_NONE = 0;
@@ -326,6 +340,14 @@ class dpd_bench;
         sample_i = clamp16(longint'(radius * $cos(angle)));
         sample_q = clamp16(longint'(radius * $sin(angle)));
       end
+      // Odd magnitudes 33 to 199, each at the middle of its step, at angles
+      // within 35 degrees of one another.
+      STREAM_ODD: begin
+        radius = real'((2 * pick(random_sample, 16, 99) + 1) * 64 + 32);
+        angle = real'(odd_angle * 100 + pick(random_sample, 0, 3500)) * 6.283185307179586 / 36000.0;
+        sample_i = clamp16(longint'(radius * $cos(angle)));
+        sample_q = clamp16(longint'(radius * $sin(angle)));
+      end
       STREAM_CONSTANT: begin
         if (constant_samples == 0)
           valid = 0;
@@ -380,12 +402,8 @@ class dpd_bench;
     bit expect_valid;
     int xi[3];
     int xq[3];
-    result_t old_result;
-    result_t new_result;
-    bit old_trusted;
-    bit new_trusted;
-    bit match_old;
-    bit match_new;
+    result_t result;
+    bit is_trusted;
     int got_i;
     int got_q;
     n = c - LATENCY_CYCLES;
@@ -436,56 +454,164 @@ class dpd_bench;
       return;
 
     tap_samples(n, xi, xq);
-    old_result = model.compute(xi, xq, model.bypass, model.bank, old_trusted);
-    if (!swap_open) begin
-      if (!old_trusted) begin
-        untrusted_samples++;
-        flag_event_log[(c - 1) & LOG_MASK] = FLAG_UNKNOWN;
-        return;
-      end
-      checked_samples++;
-      note_saturation(old_result);
-      flag_event_log[(c - 1) & LOG_MASK] = old_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
-      if (got_i != old_result.sample_i || got_q != old_result.sample_q)
-        fail($sformatf("output of input edge %0d is (%0d, %0d), model (%0d, %0d), bypass %0d bank %0d, x (%0d, %0d)",
-                       n, got_i, got_q, old_result.sample_i, old_result.sample_q, model.bypass, model.bank,
-                       xi[0], xq[0]));
+    if (open_swaps.size() > 0) begin
+      check_window_output(c, n, xi, xq, got_i, got_q);
       return;
     end
+    result = model.compute(xi, xq, model.setting(), is_trusted);
+    if (!is_trusted) begin
+      untrusted_samples++;
+      flag_event_log[(c - 1) & LOG_MASK] = FLAG_UNKNOWN;
+      return;
+    end
+    checked_samples++;
+    note_saturation(result);
+    flag_event_log[(c - 1) & LOG_MASK] = result.saturated ? FLAG_CLAMPED : FLAG_NONE;
+    if (!equal_result(result, got_i, got_q))
+      fail($sformatf("output of input edge %0d is (%0d, %0d), model (%0d, %0d), bypass %0d bank %0d%s, x (%0d, %0d)%s",
+                     n, got_i, got_q, result.sample_i, result.sample_q, model.bypass, model.bank,
+                     model.revision_c ? $sformatf(" index mode %0d", model.index_mode) : "", xi[0], xq[0],
+                     reading_of(xi, xq, got_i, got_q)));
+  endfunction
 
-    // Inside the window of a SWAP, every sample must match the old setting
-    // until the first one that matches only the new, and the new after it.
-    new_result = model.compute(xi, xq, 1'b0, !model.bank, new_trusted);
-    match_old = old_trusted && got_i == old_result.sample_i && got_q == old_result.sample_q;
-    match_new = new_trusted && got_i == new_result.sample_i && got_q == new_result.sample_q;
-    if (!old_trusted || !new_trusted)
+  // SWAP WINDOW CHECKS
+  function setting_t reached_setting();
+    return (swaps_passed == 0) ? model.setting() : open_swaps[swaps_passed - 1].new_setting;
+  endfunction
+
+  function bit same_output(setting_t first, setting_t second);
+    return (first.bypass && second.bypass) || first == second;
+  endfunction
+
+  // A SWAP that leaves the output as it was (bypass to bypass) shows no
+  // switch, so its window is passed as soon as the outputs reach it.
+  function void pass_silent_swaps();
+    while (swaps_passed < open_swaps.size() && same_output(reached_setting(), open_swaps[swaps_passed].new_setting))
+      swaps_passed++;
+  endfunction
+
+  function bit equal_result(result_t result, int got_i, int got_q);
+    return got_i == result.sample_i && got_q == result.sample_q;
+  endfunction
+
+  function string term_names(bit [NUM_TERMS-1:0] term_bank, bit [NUM_TERMS-1:0] term_mode);
+    string text;
+    text = "";
+    for (int k = 0; k < NUM_TERMS; k++)
+      text = {text, (k > 0) ? ", " : "", $sformatf("term %0d bank %0d %s", k, term_bank[k], model.mode_name(term_mode[k]))};
+    return text;
+  endfunction
+
+  // Every choice of bank and index mode per term, uniform ones first. A
+  // bypass `except` skips none.
+  function bit find_reading(int xi[3], int xq[3], int got_i, int got_q, setting_t except,
+                            output bit [NUM_TERMS-1:0] term_bank, output bit [NUM_TERMS-1:0] term_mode);
+    result_t result;
+    bit is_trusted;
+    bit uniform;
+    for (int pass = 0; pass < 2; pass++)
+      for (int choice = 0; choice < (1 << (2 * NUM_TERMS)); choice++) begin
+        term_bank = NUM_TERMS'(choice);
+        term_mode = NUM_TERMS'(choice >> NUM_TERMS);
+        uniform = (term_bank == 0 || term_bank == '1) && (term_mode == 0 || term_mode == '1);
+        if (uniform != (pass == 0))
+          continue;
+        if (!except.bypass && term_bank == {NUM_TERMS{except.bank}}
+            && term_mode == {NUM_TERMS{except.index_mode}})
+          continue;
+        if (!model.revision_c && term_mode != 0)
+          continue;
+        result = model.compute_terms(xi, xq, term_bank, term_mode, is_trusted);
+        if (is_trusted && equal_result(result, got_i, got_q))
+          return 1;
+      end
+    return 0;
+  endfunction
+
+  // Only printed errors pay for the search.
+  function string reading_of(int xi[3], int xq[3], int got_i, int got_q);
+    bit [NUM_TERMS-1:0] term_bank;
+    bit [NUM_TERMS-1:0] term_mode;
+    if (errors >= ERROR_PRINT_LIMIT || finished)
+      return "";
+    if (!find_reading(xi, xq, got_i, got_q, RESET_SETTING, term_bank, term_mode))
+      return "";
+    if ((term_bank == 0 || term_bank == '1) && (term_mode == 0 || term_mode == '1))
+      return $sformatf("; it reads bank %0d %s on every term", term_bank[0], model.mode_name(term_mode[0]));
+    return $sformatf("; it mixes settings: %s", term_names(term_bank, term_mode));
+  endfunction
+
+  // In the mode tests no other choice of bank and index mode per term may
+  // give the output that matched, or a mixed read could pass unseen.
+  function void check_decisive(int n, int xi[3], int xq[3], setting_t matched, int got_i, int got_q);
+    bit [NUM_TERMS-1:0] term_bank;
+    bit [NUM_TERMS-1:0] term_mode;
+    if (!strict_windows || matched.bypass)
+      return;
+    if (find_reading(xi, xq, got_i, got_q, matched, term_bank, term_mode))
+      fail($sformatf("output of input edge %0d reads the same as %s and as %s; the bench cannot tell them apart",
+                     n, model.setting_name(matched), term_names(term_bank, term_mode)));
+  endfunction
+
+  // Each output matches the setting the outputs have reached, or the next
+  // one; the first output that matches only the next one is that SWAP's
+  // switch, and no output after it may match the earlier setting.
+  function void check_window_output(int c, int n, int xi[3], int xq[3], int got_i, int got_q);
+    swap_window window;
+    setting_t current;
+    setting_t next;
+    result_t current_result;
+    result_t next_result;
+    bit current_trusted;
+    bit next_trusted;
+    bit has_next;
+    bit match_current;
+    bit match_next;
+    current = reached_setting();
+    has_next = swaps_passed < open_swaps.size();
+    current_result = model.compute(xi, xq, current, current_trusted);
+    match_current = current_trusted && equal_result(current_result, got_i, got_q);
+    next_trusted = 1;
+    match_next = 0;
+    if (has_next) begin
+      next = open_swaps[swaps_passed].new_setting;
+      next_result = model.compute(xi, xq, next, next_trusted);
+      match_next = next_trusted && equal_result(next_result, got_i, got_q);
+    end
+    if (!current_trusted || !next_trusted)
       untrusted_samples++;
     else
       checked_samples++;
     flag_event_log[(c - 1) & LOG_MASK] = FLAG_UNKNOWN;
-    if (!swap_switched) begin
-      if (match_new && !match_old) begin
-        swap_switched = 1;
-        swap_switch_edge = n;
-        note_saturation(new_result);
-        flag_event_log[(c - 1) & LOG_MASK] = new_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
-      end else if (match_old && match_new) begin
-        swap_ambiguous++;
-        if (old_result.saturated == new_result.saturated)
-          flag_event_log[(c - 1) & LOG_MASK] = old_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
-      end else if (match_old) begin
-        flag_event_log[(c - 1) & LOG_MASK] = old_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
-      end else if (!match_old && old_trusted && new_trusted) begin
-        fail($sformatf("output of input edge %0d in SWAP window is (%0d, %0d), old (%0d, %0d), new (%0d, %0d)",
-                       n, got_i, got_q, old_result.sample_i, old_result.sample_q,
-                       new_result.sample_i, new_result.sample_q));
-      end
-    end else if (match_new) begin
-      flag_event_log[(c - 1) & LOG_MASK] = new_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
-    end else if (new_trusted) begin
-      fail($sformatf("output of input edge %0d after the switch is (%0d, %0d), new (%0d, %0d), old (%0d, %0d)",
-                     n, got_i, got_q, new_result.sample_i, new_result.sample_q,
-                     old_result.sample_i, old_result.sample_q));
+
+    if (match_next && !match_current) begin
+      window = open_swaps[swaps_passed];
+      window.switch_edge = n;
+      swaps_passed++;
+      note_saturation(next_result);
+      flag_event_log[(c - 1) & LOG_MASK] = next_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
+      check_decisive(n, xi, xq, next, got_i, got_q);
+      pass_silent_swaps();
+    end else if (match_current && match_next) begin
+      open_swaps[swaps_passed].ambiguous++;
+      if (current_result.saturated == next_result.saturated)
+        flag_event_log[(c - 1) & LOG_MASK] = current_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
+    end else if (match_current) begin
+      flag_event_log[(c - 1) & LOG_MASK] = current_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
+      check_decisive(n, xi, xq, current, got_i, got_q);
+    end else if (current_trusted && next_trusted) begin
+      if (swaps_passed == 0)
+        fail($sformatf("output of input edge %0d in SWAP window is (%0d, %0d), old %s (%0d, %0d), new %s (%0d, %0d)%s",
+                       n, got_i, got_q, model.setting_name(current), current_result.sample_i, current_result.sample_q,
+                       model.setting_name(next), next_result.sample_i, next_result.sample_q,
+                       reading_of(xi, xq, got_i, got_q)));
+      else
+        fail($sformatf("output of input edge %0d after the switch is (%0d, %0d), new %s (%0d, %0d), old %s%s%s",
+                       n, got_i, got_q, model.setting_name(current), current_result.sample_i, current_result.sample_q,
+                       model.setting_name(open_swaps[swaps_passed - 1].old_setting),
+                       has_next ? $sformatf(", next %s (%0d, %0d)", model.setting_name(next), next_result.sample_i,
+                                            next_result.sample_q) : "",
+                       reading_of(xi, xq, got_i, got_q)));
     end
   endfunction
 
@@ -537,7 +663,7 @@ class dpd_bench;
       if (record.committed || record.seq >= before_seq)
         continue;
       foreach (record.gains[i])
-        model.write_entry(!model.bank, record.flat_start + i, record.gains[i]);
+        model.write_entry(record.write_bank, record.flat_start + i, record.gains[i]);
       record.committed = 1;
     end
     for (int k = pending_writes.size() - 1; k >= 0; k--)
@@ -554,28 +680,58 @@ class dpd_bench;
       item.record.header_edge = c;
     if (item.index == item.last_index)
       item.record.last_edge = c;
-    if (item.index == 0 && item.record.opcode == OP_SWAP) begin
-      if (swap_open)
-        fail("two SWAP commands outstanding; the bench does not model that");
-      swap_open = 1;
-      swap_switched = 0;
-      swap_ambiguous = 0;
-      swap_switch_edge = -1;
-      swap_seq = item.record.seq;
-      commit_writes(item.record.seq);
-    end
+    if (item.index == 0 && item.record.opcode == OP_SWAP)
+      open_swap(item.record);
+  endfunction
+
+  function void open_swap(command_record record);
+    swap_window window;
+    window = new();
+    window.record = record;
+    window.old_setting = (open_swaps.size() == 0) ? model.setting() : open_swaps[$].new_setting;
+    window.new_setting = model.after_swap(window.old_setting, record.header);
+    open_swaps.push_back(window);
+    commit_writes(record.seq);
+    pass_silent_swaps();
   endfunction
 
   function void close_swap(command_record record);
-    if (!swap_open || swap_seq != record.seq)
+    swap_window window;
+    if (open_swaps.size() == 0 || open_swaps[0].record != record)
       return;
-    if (!swap_switched && swap_ambiguous == 0)
+    window = open_swaps.pop_front();
+    if (swaps_passed > 0)
+      swaps_passed--;
+    else if (window.ambiguous == 0)
       fail($sformatf("SWAP at edge %0d answered at edge %0d with no switched output sample in between",
                      record.header_edge, record.response_edge));
-    if (swap_switched)
+    else if (strict_windows)
+      fail($sformatf("SWAP at edge %0d answered at edge %0d: no output in between told %s from %s",
+                     record.header_edge, record.response_edge, model.setting_name(window.old_setting),
+                     model.setting_name(window.new_setting)));
+    if (window.switch_edge >= 0)
       swaps_seen++;
-    model.swap();
-    swap_open = 0;
+    if (strict_windows)
+      $display("INFO SWAP %h at edge %0d, response at edge %0d: %s to %s, %s", record.header, record.header_edge,
+               record.response_edge, model.setting_name(window.old_setting), model.setting_name(window.new_setting),
+               (window.switch_edge >= 0)
+                 ? $sformatf("switch on input edge %0d, on tx_out_* after edge %0d", window.switch_edge,
+                             window.switch_edge + LATENCY_CYCLES - 1)
+                 : "no change at the output");
+    model.apply(window.new_setting);
+  endfunction
+
+  // bits 0, 1 and 9 against the SWAPs sent before
+  function void check_status_setting(command_record record);
+    bit [31:0] word;
+    if (!model.revision_c || record.data.size() != 3)
+      return;
+    word = record.data[0];
+    if (word[0] !== record.status_setting.bank || word[1] !== record.status_setting.bypass
+        || word[9] !== record.status_setting.index_mode)
+      fail($sformatf("READ_STATUS of edge %0d shows bank %b bypass %b index mode %b, expected %0d %0d %0d",
+                     record.header_edge, word[0], word[1], word[9], record.status_setting.bank,
+                     record.status_setting.bypass, record.status_setting.index_mode));
   endfunction
 
   function void rsp_transfer(int c, bit [31:0] word);
@@ -585,8 +741,11 @@ class dpd_bench;
       if (current_response.opcode == OP_READ_STATUS && current_response.data.size() == 1)
         check_flag_copy(current_response, c, word);
       response_remaining--;
-      if (response_remaining == 0)
+      if (response_remaining == 0) begin
         current_response.done = 1;
+        if (current_response.opcode == OP_READ_STATUS)
+          check_status_setting(current_response);
+      end
       return;
     end
     if (expect_queue.size() == 0) begin
@@ -725,7 +884,9 @@ class dpd_bench;
     pending_writes.delete();
     response_remaining = 0;
     cfg_presenting = 0;
-    swap_open = 0;
+    open_swaps.delete();
+    swaps_passed = 0;
+    issued_setting = RESET_SETTING;
     copy_first = cycle + 1;
     copy_last = cycle + 1;
     model.reset();
@@ -758,6 +919,10 @@ class dpd_bench;
     next_seq++;
     record.header = words[0];
     record.opcode = words[0][31:28];
+    record.write_bank = !issued_setting.bank;
+    if (record.opcode == OP_SWAP)
+      issued_setting = model.after_swap(issued_setting, record.header);
+    record.status_setting = issued_setting;
     expect_queue.push_back(record);
     if (record.opcode == OP_WRITE_TABLE && write_table_status(words[0]) == STATUS_DONE) begin
       record.flat_start = int'(words[0][27:25]) * TABLE_ENTRIES + int'(words[0][23:16]);
@@ -803,9 +968,14 @@ class dpd_bench;
       fail($sformatf("%s: %0d data words after status %0d", what, record.count, record.status));
   endtask
 
+  // Revision C keeps enter_bypass clear here; the mode tests set it.
   task issue_swap(output command_record record);
     bit [31:0] words[$];
-    words.push_back(plain_header(OP_SWAP) | (xorshift(random_test) & 32'h0fff_ffff));
+    bit [31:0] header;
+    header = plain_header(OP_SWAP) | (xorshift(random_test) & 32'h0fff_ffff);
+    if (model.revision_c)
+      header[1] = 1'b0;
+    words.push_back(header);
     issue(words, record);
   endtask
 
@@ -850,6 +1020,8 @@ class dpd_bench;
       fail($sformatf("READ_STATUS reports %0d terms", status.num_terms));
     if (!model.revision_b && status.saturation != 0)
       fail("status bit 7 is set in revision A0");
+    if (!model.revision_c && status.index_mode != 0)
+      fail($sformatf("status bit 9 is set in revision %s", model.revision_b ? "B" : "A0"));
     if (status.feedback_in_reset != 0 && status.feedback_in_reset != 1)
       fail("status bit 8 unknown");
   endtask
@@ -2024,6 +2196,217 @@ class dpd_bench;
     capture_and_check(128, 0, "capture from a random start");
   endtask
 
+  // INDEX MODE TESTS
+  // Each gain rises along its table by a real step, and the two banks differ
+  // by an imaginary offset of one sign. With odd magnitudes the two index
+  // modes read neighbouring entries, so a term read in the other mode or
+  // from the other bank moves the output by 3 LSB or more, and with all
+  // samples within 35 degrees no two such moves cancel.
+  int mode_step[NUM_TERMS];
+  int mode_offset[NUM_TERMS];
+  int bank_variant[2];
+
+  function bit [31:0] mode_gain(int table_number, int entry, int variant);
+    int gain_i;
+    int gain_q;
+    gain_i = mode_step[table_number] * (entry - 64) + ((table_number == 0) ? 2048 : 0);
+    gain_q = variant * mode_offset[table_number] - 200 * table_number;
+    return gain_word(gain_i, gain_q);
+  endfunction
+
+  // shadow bank, a variant neither bank holds
+  task issue_mode_reload(output command_record record);
+    bit [31:0] gains[$];
+    bit to_bank;
+    int variant;
+    to_bank = !issued_setting.bank;
+    variant = 0;
+    while (variant == bank_variant[0] || variant == bank_variant[1])
+      variant++;
+    bank_variant[to_bank] = variant;
+    for (int k = 0; k < NUM_TERMS; k++)
+      for (int e = 0; e < TABLE_ENTRIES; e++)
+        gains.push_back(mode_gain(k, e, variant));
+    write_table(0, 0, gains, record);
+  endtask
+
+  task mode_reload(string what);
+    command_record record;
+    issue_mode_reload(record);
+    expect_status(record, STATUS_DONE, what);
+  endtask
+
+  task issue_mode_swap(bit enter_bypass, bit truncate, output command_record record);
+    bit [31:0] words[$];
+    bit [31:0] header;
+    header = plain_header(OP_SWAP) | (xorshift(random_test) & 32'h0fff_ffff);
+    header[1:0] = {enter_bypass, truncate};
+    words.push_back(header);
+    issue(words, record);
+  endtask
+
+  // READ_STATUS, SWAP, READ_STATUS
+  task mode_swap(bit enter_bypass, bit truncate, string what);
+    command_record record;
+    status_t status;
+    read_status(status);
+    issue_mode_swap(enter_bypass, truncate, record);
+    expect_status(record, STATUS_DONE, what);
+    read_status(status);
+    cycles(pick(random_test, 20, 60));
+  endtask
+
+  // back to back, fields {enter_bypass, truncate}
+  task swap_burst(bit [1:0] fields[$], bit status_between, string what);
+    command_record records[$];
+    command_record record;
+    int gap_percent;
+    gap_percent = cfg_gap_percent;
+    cfg_gap_percent = 0;
+    issue_read_status(record);
+    records.push_back(record);
+    foreach (fields[k]) begin
+      if (status_between && k > 0) begin
+        issue_read_status(record);
+        records.push_back(record);
+      end
+      issue_mode_swap(fields[k][1], fields[k][0], record);
+      records.push_back(record);
+    end
+    issue_read_status(record);
+    records.push_back(record);
+    foreach (records[k])
+      expect_status(records[k], STATUS_DONE, $sformatf("%s, command %0d", what, k));
+    cfg_gap_percent = gap_percent;
+    cycles(pick(random_test, 20, 60));
+  endtask
+
+  task expect_switches(int count);
+    if (swaps_seen != count)
+      fail($sformatf("%0d switches seen at the output, expected %0d", swaps_seen, count));
+  endtask
+
+  task mode_start();
+    if (!model.revision_c)
+      fatal($sformatf("test %s needs DPD_REVISION_C", test_name));
+    initial_reset();
+    strict_windows = 1;
+    cfg_gap_percent = pick(random_test, 0, 25);
+    rsp_ready_percent = pick(random_test, 60, 100);
+    odd_angle = pick(random_test, 0, 359);
+    for (int k = 0; k < NUM_TERMS; k++) begin
+      mode_step[k] = pick(random_test, 12, 20);
+      mode_offset[k] = pick(random_test, 150, 250);
+    end
+    bank_variant = '{-1, -1};
+    stream_mode = STREAM_ODD;
+    stream_valid_percent = 100;
+    cycles(LATENCY_CYCLES + 4);
+  endtask
+
+  task test_mode_leave();
+    mode_start();
+
+    // rounded after reset, truncated from the first SWAP
+    mode_reload("first set");
+    mode_swap(0, 1, "SWAP out of bypass, truncate set");
+
+    // through bypass to a rounded set
+    mode_swap(1, 0, "SWAP into bypass");
+    mode_reload("second set");
+    mode_swap(0, 0, "SWAP out of bypass, truncate clear");
+
+    // and to a truncated set again, the old bank written
+    mode_swap(1, 0, "second SWAP into bypass");
+    mode_reload("third set");
+    mode_swap(0, 1, "second SWAP out of bypass, truncate set");
+    expect_switches(5);
+  endtask
+
+  task test_mode_keep();
+    mode_start();
+
+    // between rounded sets truncate is ignored
+    mode_reload("first set");
+    mode_swap(0, 0, "SWAP out of bypass, truncate clear");
+    mode_reload("second set");
+    mode_swap(0, 1, "SWAP between rounded sets, truncate set");
+    mode_swap(0, 1, "SWAP back to the first set, truncate set");
+
+    // and between truncated sets
+    mode_swap(1, 0, "SWAP into bypass");
+    mode_reload("third set");
+    mode_swap(0, 1, "SWAP out of bypass, truncate set");
+    mode_reload("fourth set");
+    mode_swap(0, 0, "SWAP between truncated sets, truncate clear");
+    mode_swap(0, 0, "SWAP back to the third set, truncate clear");
+    expect_switches(7);
+  endtask
+
+  task test_mode_enter();
+    mode_start();
+    mode_reload("first set");
+    mode_swap(0, 1, "SWAP out of bypass, truncate set");
+    mode_reload("second set");
+
+    // into bypass from a truncated set, truncate clear
+    mode_swap(1, 0, "SWAP into bypass from a truncated set");
+
+    // in bypass already: both bits, then enter_bypass alone
+    mode_swap(1, 1, "SWAP with both bits in bypass");
+    mode_swap(1, 0, "SWAP into bypass in bypass");
+    mode_swap(0, 0, "SWAP out of bypass, truncate clear");
+
+    // both bits from a rounded set and from a truncated set
+    mode_swap(1, 1, "SWAP with both bits from a rounded set");
+    mode_swap(0, 1, "SWAP out of bypass to the first set, truncate set");
+    mode_swap(1, 1, "SWAP with both bits from a truncated set");
+    mode_swap(0, 1, "SWAP out of bypass to the second set, truncate set");
+    expect_switches(7);
+  endtask
+
+  task test_mode_burst();
+    command_record records[$];
+    command_record record;
+    status_t status;
+    int gap_percent;
+
+    mode_start();
+    mode_reload("first set");
+    mode_swap(0, 0, "SWAP out of bypass, truncate clear");
+    mode_reload("second set");
+
+    // pairs of SWAPs, the second header right after the first
+    swap_burst('{2'b01, 2'b10}, 0, "between rounded sets, then into bypass");
+    swap_burst('{2'b01, 2'b00}, 0, "out of bypass truncated, then between truncated sets");
+    swap_burst('{2'b11, 2'b00}, 0, "into bypass with both bits, then out rounded");
+    swap_burst('{2'b00, 2'b00, 2'b00}, 1, "three SWAPs between rounded sets");
+    swap_burst('{2'b10, 2'b01}, 0, "into bypass and straight out truncated");
+
+    // the mode change of the firmware procedure, sent as one burst
+    gap_percent = cfg_gap_percent;
+    cfg_gap_percent = 0;
+    read_status(status);
+    issue_mode_swap(1, 0, record);
+    records.push_back(record);
+    issue_mode_reload(record);
+    records.push_back(record);
+    issue_mode_swap(0, 0, record);
+    records.push_back(record);
+    issue_read_status(record);
+    records.push_back(record);
+    foreach (records[k])
+      expect_status(records[k], STATUS_DONE, $sformatf("mode change in one burst, command %0d", k));
+    cfg_gap_percent = gap_percent;
+    cycles(pick(random_test, 20, 60));
+
+    // and with the waits of the procedure
+    mode_swap(1, 0, "SWAP into bypass to change the mode");
+    mode_reload("set for the new mode");
+    mode_swap(0, 1, "SWAP out of bypass in the new mode");
+    expect_switches(16);
+  endtask
+
   // MAIN
   // Called before the clocks start, because they read its settings.
   function void configure();
@@ -2044,6 +2427,10 @@ class dpd_bench;
     model = new(1'b0);
 `ifdef DPD_REVISION_B
     model.revision_b = 1;
+`endif
+`ifdef DPD_REVISION_C
+    model.revision_b = 1;
+    model.revision_c = 1;
 `endif
   endfunction
 
@@ -2068,10 +2455,14 @@ class dpd_bench;
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "reset_start": test_reset_start();
+      "mode_leave": test_mode_leave();
+      "mode_keep": test_mode_keep();
+      "mode_enter": test_mode_enter();
+      "mode_burst": test_mode_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(LATENCY_CYCLES + 4);
-    if (swap_open)
+    if (open_swaps.size() > 0)
       fail("a SWAP was still open at the end");
     if (expect_queue.size() != 0 || response_remaining != 0)
       fail($sformatf("%0d responses missing at the end", expect_queue.size()));
