@@ -1302,7 +1302,12 @@ class dpd_bench;
       fatal("cfg_ready not high after reset");
   endtask
 
+  // From a random start the reset synchronizer may already hold the core in
+  // reset, and a simulator clears an asynchronous-reset flop only on an edge
+  // of its reset, so rst_n falling before any clk edge would show nothing.
+  // Two edges take the synchronizer to its released state first.
   task initial_reset();
+    cycles(2);
     #1.0;
     set_resets(0, 0);
     #(min_reset_ns() + 10.0);
