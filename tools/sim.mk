@@ -51,7 +51,7 @@ define run_and_record
 	fi
 endef
 
-.PHONY: sim sim-verilator sim-four-state sim-random sim-unknown sim-clean
+.PHONY: sim sim-verilator sim-four-state sim-random sim-random-init sim-unknown sim-clean
 
 sim-verilator: $(SIM_BUILD)/verilator/Vdpd_tb $(SIM_RUNS_FILE)
 	@while read -r args; do \
@@ -70,6 +70,14 @@ sim-random:
 		$(call run_and_record,random-start-$$seed,+test=reset_start +seed=$$seed,$(POPPY) --two-state=random:$$seed --two-state-module dpd +test=reset_start +seed=$$seed +period_ns=$(SIM_PERIOD_NS)); \
 	done
 
+# Every run again with the flops of the whole bench at random initial values.
+sim-random-init: $(SIM_BUILD)/verilator/Vdpd_tb $(SIM_RUNS_FILE)
+	@for seed in $(SIM_RANDOM_SEEDS); do \
+		while read -r args; do \
+			$(call run_and_record,verilator-random-$$seed,$$args,$(PIN) $(SIM_BUILD)/verilator/Vdpd_tb +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$$seed $$args +period_ns=$(SIM_PERIOD_NS)); \
+		done < $(SIM_RUNS_FILE); \
+	done
+
 # The flops start unknown and the resets are high for the first cycles, so
 # the bench's check on tx_out_valid, cfg_ready and rsp_valid shows whether
 # reset makes them known.
@@ -79,7 +87,7 @@ sim-unknown:
 sim:
 	@mkdir -p $(SIM_BUILD)
 	@rm -f $(SIM_BUILD)/results.txt
-	@$(MAKE) --no-print-directory -f tools/sim.mk SIM_CPUS=$(SIM_CPUS) sim-verilator sim-four-state sim-random sim-unknown || true
+	@$(MAKE) --no-print-directory -f tools/sim.mk SIM_CPUS=$(SIM_CPUS) sim-verilator sim-four-state sim-random sim-random-init sim-unknown || true
 	@touch $(SIM_BUILD)/results.txt
 	@passed=$$(grep -c '^PASS' $(SIM_BUILD)/results.txt || true); failed=$$(grep -c '^FAIL' $(SIM_BUILD)/results.txt || true); \
 	[ -f $(SIM_BUILD)/verilator/Vdpd_tb ] || failed=$$((failed + 1)); \
