@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan found the
-cases C1 to C5. Each row gives the failing case, its severity, the fix now in
+cases S1 to S5. Each row gives the failing case, its severity, the fix now in
 the plan and the specification, and the test or run that covers it.
 
 .. list-table::
@@ -83,7 +83,7 @@ the plan and the specification, and the test or run that covers it.
      - flag set only by valid samples outside bypass
      - bench run ``test=datapath`` (A0: bit 7 reads 0; B: the flag's
        cases under the B define)
-   * - C1
+   * - S1
      - Re-arming a running feedback capture let about five old FIFO samples
        open the new buffer, so the feedback offset differed from a first
        arm's.
@@ -91,7 +91,7 @@ the plan and the specification, and the test or run that covers it.
      - each FIFO entry carries its capture's toggle value and the read side
        drops entries of an earlier capture; no pointer is cleared alone
      - bench run ``test=feedback``
-   * - C2
+   * - S2
      - ``fb_rst_n`` alone during a capture either spliced two captures or
        left the buffer filling for ever, depending on the toggle's parity.
      - high
@@ -99,21 +99,21 @@ the plan and the specification, and the test or run that covers it.
        becomes ABORTED; ARM_CAPTURE answers status 4 while the feedback
        domain is in reset
      - bench run ``test=fb_loss`` (both parities)
-   * - C3
+   * - S3
      - The asynchronous clear of the FIFO read side by the feedback reset
        changed running core-domain logic inside its setup window.
      - high
      - the other domain's reset passes through a plain two-flop synchronizer
        and clears synchronously; its delay is in the minimum reset length
      - bench run ``test=reset_sweep`` (reset phase swept over the crossing)
-   * - C4
+   * - S4
      - Two ARM_CAPTURE commands in consecutive words moved the toggle for
        one period only, which the ``fb_clk`` synchronizer could miss.
      - medium
      - ARM_CAPTURE's response comes at least 16 cycles after its captures
        start, so toggles are always at least 16 cycles apart
      - bench run ``test=feedback``
-   * - C5
+   * - S5
      - The B saturation flag could lose an event that meets its clear.
      - medium
      - cleared in the cycle that READ_STATUS copies it; a saturation in
@@ -246,3 +246,79 @@ in the grade's own runs. Run names are those of the runs table.
        0.299 ns
      - runs g135-b and g135-b2; ``macro_clock_method`` in the grade's
        settings selects either
+
+Stepping C
+----------
+
+The plan of stepping C (*DPD block plan*, section Stepping C) was read
+against the RTL and B's records before the first edit, cycle by cycle
+through the envelope and the packet unit. C1 to C5 were found in that
+reading. The figures are those of C's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A first plan let every SWAP change the index mode together with the
+       tables. Each index is used by three output samples (table 0 at once,
+       tables 1 and 3 one sample later, table 2 two samples later), so a
+       mode change between two active sets mixes the modes in at least two
+       outputs, whatever the delay. Rounding after the delay line would
+       cost about 48 cells, over the 30-gate limit.
+     - high
+     - The mode loads only on a SWAP that ends bypass. One spare flop
+       delays ``bypass`` into ``table_bypass`` and the bank is not delayed,
+       so the first active output reads three indices in the new mode.
+     - bench runs ``mode_leave`` (seeds 10 and 11), every output across
+       the switch held to one bank in one mode, which fail on C without
+       the delay stage; ``mode_keep`` (seed 12), which fails when the mode
+       loads on every SWAP
+   * - C2
+     - With every SWAP loading the mode, a SWAP that enters bypass with
+       ``truncate`` clear switches a truncated set to rounded indices for
+       the outputs before bypass reaches the tables, and bit 9 then reports
+       a mode that the set never ran.
+     - medium
+     - A SWAP that enters bypass keeps the mode.
+     - bench run ``mode_enter`` (seed 13): the last active outputs and
+       status bit 9
+   * - C3
+     - B took both MUX2 cells of the saturation group, and the small groups
+       hold only a flop, NAND2, NOR2 and INV, so neither the read-back mux
+       nor the mode's hold mux exists as a cell. A gate-built read-back
+       loads ``push_status``, which is on B's worst path.
+     - medium
+     - Bit 9 as NAND(NAND(``push_status``, mode), INV(A0's input)), which
+       holds because A0's input is 0 whenever ``push_status`` is high; the
+       hold mux from three NOR2; both built from small groups beside the
+       queue and the packet decode, since the saturation group lies 970 um
+       from the queue. Paths timed before the edit.
+     - spare check of C (17 cells taken, what each group keeps), the
+       equivalence proof, and the paths through the changed nets in C's run
+       record
+   * - C4
+     - The spare flops reset to 0 and ``bypass`` resets to 1, so a delay
+       flop that holds ``bypass`` is wrong for the first cycles after
+       reset. The ports hide it, because those samples are invalid.
+     - low
+     - The delay flop takes the bypass register's output, which already
+       holds the complement, and feeds ``table_bypass``, which does too.
+     - equivalence proof of C's routed netlist against C's RTL
+   * - C5
+     - The SWAP header's unnamed bits were ignored in A0 and B, so firmware
+       that set bit 0 or 1 by chance behaves differently on C. The mode has
+       loads at the table addresses and at the response queue, which may
+       lie far apart for a ``sdfrbpq_1`` output.
+     - low
+     - The interface specification states the protocol change. The mode
+       flop drives four loads within 140 um, and an inverter among them
+       drives the 685 um wire to the rounding carry, so no flop output
+       carries the long run.
+     - interface specification (*SWAP fields, revision C*); sign-off's
+       electrical check on C

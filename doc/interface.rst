@@ -160,9 +160,9 @@ For a sample with integer parts ``I`` and ``Q``::
     index[n] = mag[n] >> 1                                (8 bits, revision A0)
 
 Revision B replaces the index with ``min(255, (mag[n] >> 1) + (mag[n] & 1))``.
-Revision C reads each active set with one of the two: the rounded index of
-revision B, or the index of A0 when the set was made active with the
-``truncate`` field of SWAP set (*SWAP fields, revision C*).
+Revision C uses the rounded index of revision B while its index mode is 0
+and the index of A0 while it is 1. The mode is set by the SWAP that ends
+bypass (*SWAP fields, revision C*).
 
 Gains and terms
 ~~~~~~~~~~~~~~~
@@ -358,7 +358,8 @@ switch*: every ``y[n]`` with ``n < s`` is computed as before the SWAP and
 every ``y[n]`` with ``n >= s`` as after it, where each side is either bypass
 or one bank read in one mode on all ``NUM_TERMS`` terms. The first switched
 output appears after the SWAP header is transferred and before the SWAP
-response header is transferred. The latency stays 17 cycles.
+response header is transferred. The switches of successive SWAPs happen in
+their order, on different samples. The latency stays 17 cycles.
 
 Firmware picks the mode with its first SWAP after reset. To change it later:
 
@@ -367,8 +368,9 @@ Firmware picks the mode with its first SWAP after reset. To change it later:
 #. SWAP with ``enter_bypass`` clear and ``truncate`` giving the new mode. The
    set written in step 2 becomes active in that mode.
 
-Bit 1 of status word 0 shows bypass as the packet unit holds it, from the
-edge that takes the SWAP header. Bit 9 shows the index mode.
+Bits 1 and 9 of status word 0 show bypass and the index mode as the packet
+unit holds them, from the edge that takes the SWAP header, so they can
+change before the output stream does.
 
 ARM_CAPTURE
 ~~~~~~~~~~~

@@ -142,7 +142,7 @@ eco-c-spares: $(ECO_C_DIR)/final.def
 eco-c-signoff: $(ECO_C_DIR)/final.gds $(ECO_C_DIR)/design.json eco-c-synth
 	taskset -c $(ECO_C_CPUS) signoff run signoff/dpd_c.toml -j 4 --out $(ECO_C_DIR)/signoff $(SIGNOFF_ARGS)
 
-early-c: $(ECO_C_DIR)/final.def $(ECO_C_DIR)/design.json eco-c-synth
+early-c: $(ECO_C_DIR)/final.def $(ECO_C_DIR)/design.json
 	signoff run signoff/dpd_c.toml --early $< --out $(ECO_C_DIR)/early
 
 signoff-c: eco-c-signoff
