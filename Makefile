@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all signoff-a0 signoff-b signoff-135 sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
+.PHONY: all signoff-a0 signoff-b signoff-c signoff-135 sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
 
 NUM_TERMS ?= 4
 
@@ -142,10 +142,10 @@ SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 # run with SIGNOFF_ARGS=--release compares a clean checkout with them.
 SIGNOFF_ARGS ?=
 
-# The two revisions run side by side, and the 135 MHz grade runs after them
+# The three revisions run side by side, and the 135 MHz grade runs after them
 # on A0's cores, so that no run shares its cores with another.
 signoff:
-	$(MAKE) --no-print-directory -j2 signoff-a0 signoff-b
+	$(MAKE) --no-print-directory -j3 signoff-a0 signoff-b signoff-c
 	$(MAKE) --no-print-directory signoff-135
 
 # The grade's whole run, then the project's own checks as on A0.

@@ -53,6 +53,45 @@ flag):
 Everything else, the latency of 17 cycles included, is the same. Firmware
 that reads bit 7 must know which revision it runs on.
 
+Differences of revision C
+-------------------------
+
+C keeps B's function and adds two SWAP header fields and a status bit,
+specified in *DPD interface specification* (section SWAP fields, revision
+C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - B
+     - C
+   * - SWAP header bits 1:0
+     - ignored
+     - bit 1 ``enter_bypass`` enters bypass and keeps the bank; bit 0
+       ``truncate`` selects A0's index for the set made active by a SWAP
+       that ends bypass
+   * - table index
+     - rounded
+     - rounded after reset; ``mag >> 1`` while the index mode is 1
+   * - status word 0, bit 9
+     - always 0
+     - index mode
+   * - registers
+     - 
+     - two flops added from the spares: the index mode, and one stage of
+       ``bypass`` ahead of ``table_bypass``
+
+Firmware that writes the SWAP header's other bits as zero sees B's
+behaviour. Firmware that changes the mode after its first SWAP enters
+bypass first, writes the new set and leaves bypass with the new mode.
+
+The LEF of C equals B's byte for byte. The timing models differ from B's
+only in delays: the largest change is 15 ps at the slow corner, on the
+clock-to-output of ``rsp_data``, whose wires lie beside the rerouted nets.
+No arc or pin was added or removed. The stand-alone SDCs carry C's own
+clock arrivals.
+
 The 135 MHz grade
 -----------------
 
@@ -219,9 +258,9 @@ netlist.
 Views
 -----
 
-``make views`` builds the hand-off views of both revisions and of the
+``make views`` builds the hand-off views of every revision and of the
 grade, each from its own routed database, in ``build/views/a0``,
-``build/views/b`` and ``build/views/dpd_135``:
+``build/views/b``, ``build/views/c`` and ``build/views/dpd_135``:
 
 .. list-table::
    :header-rows: 1

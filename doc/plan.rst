@@ -425,6 +425,70 @@ Metal1 must be empty.
   READ_STATUS that copies it. One spare flop and a few gates on the pipelined
   valid and bypass bits that A0 already carries.
 
+Revision C
+----------
+
+C is a second metal-only stepping, made on B's routed database. It keeps
+B's function and the 17-cycle latency, and adds an index mode chosen by the
+SWAP header (*DPD interface specification*, section SWAP fields, revision C).
+
+* The mode register loads header bit 0 only on a SWAP taken in bypass with
+  bit 1 clear. Each index is read by three outputs, so a change between two
+  active sets would mix the modes in an output sample.
+* With the magnitude of ``x[n]`` loaded at edge ``n+7`` and the SWAP taken at
+  edge ``T``, indices from ``i[T-7]`` on are in the new mode and the bank
+  switches from ``y[T-6]`` on. One spare flop delays ``bypass`` into
+  ``table_bypass``, so the first output that leaves bypass is ``y[T-5]``,
+  whose three indices are all new. The bank is not delayed.
+* The truncated index is the rounded one with its carry in gated off, one
+  AND2 of the rounding group on the path from the magnitude register to the
+  table addresses.
+* Header bit 1 changes the next state of ``bank`` and ``bypass`` in the
+  packet unit. Status bit 9 is NAND(NAND(``push_status``, mode), INV(A0's
+  input)), since A0's input for that bit is 0 whenever ``push_status`` is
+  high.
+
+The spares were counted on B's database before the first edit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - free after B
+     - C takes
+   * - rounding
+     - 3 XOR2, 2 AND2, 2 OR2, 6 NAND2, 6 NOR2, 2 INV, 2 delay cells
+     - 1 AND2
+   * - saturation (970 um from the queue)
+     - 1 scan flop, 2 NAND2, 2 NOR2, 1 INV
+     - none
+   * - small groups (124)
+     - each 1 scan flop, NAND2, NOR2 and INV
+     - 2 scan flops, 5 NAND2, 4 NOR2, 5 INV from the six groups nearest
+       the packet decode and the response queue
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - status bit 9
+     - 2 NAND2, 1 INV
+   * - ``enter_bypass`` in the bank and bypass next state
+     - 2 NAND2, 1 NOR2, 2 INV
+   * - mode register and its hold mux
+     - 1 scan flop, 1 NAND2, 3 NOR2, 1 INV
+   * - gated carry and the mode's drive to it
+     - 1 AND2, 1 INV
+   * - bypass delay
+     - 1 scan flop
+
+The mode register drives the read-back at the queue and the hold mux in the
+packet unit, both within 140 um, and an inverter beside them drives the run
+of about 450 um to the rounding group, so the flop's output carries no long
+wire. The saturation group is not used, because its wires to the queue
+would cross the die twice on ``push_status``'s path.
+
 Size
 ----
 

@@ -117,3 +117,97 @@ Verification
 * The sign-off configuration ``signoff/dpd_b.toml`` holds B to the
   specification's limits, and its ``[frozen]`` table to A0's placement,
   cells, pins and clock tree.
+
+Revision C
+==========
+
+Revision C is a metal-only stepping of B. Its RTL change is
+``dpd_c.patch``, applied after ``dpd_b.patch`` to a copy of ``rtl/`` in
+``build/eco_c/tree``, and ``flow/eco_c.tcl`` edits B's routed database. The
+procedures that B's and C's scripts share are in ``flow/stepping.tcl``.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - RTL
+     - gates
+   * - index mode
+     - ``index_truncate`` in ``dpd_packet``, loaded with ``head[0]`` on a
+       SWAP taken in bypass with ``head[1]`` clear; the rounding carry in
+       ``dpd_envelope`` is ``magnitude[0] && !index_truncate``
+     - 1 scan flop, 1 NAND2, 3 NOR2, 2 INV of small groups, 1 AND2 of the
+       rounding group
+   * - ``enter_bypass``
+     - a SWAP with ``head[1]`` set sets ``bypass`` and keeps ``bank``
+     - 2 NAND2, 1 NOR2, 2 INV of small groups
+   * - bypass delay
+     - ``bypass_late`` between ``bypass`` and ``table_bypass``
+     - 1 scan flop of a small group
+   * - status bit 9
+     - ``index_truncate`` in bit 9 of status word 0
+     - 2 NAND2, 1 INV of small groups
+
+Nets taken by query
+-------------------
+
+The script finds every net it needs by a query on register names and on
+the structure around them, and stops when a query finds none or more than
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - query
+   * - SWAP condition
+     - the one net that both the bank register's XOR and the bypass
+       register's OR take besides the registers themselves (``_26594_`` on
+       B's layout). Synthesis shares it with the decode of other commands,
+       so its cone holds more registers than the SWAP decode.
+   * - ``head[0]``, ``head[1]``
+     - the data inputs of ``table_data[0]`` and ``table_data[1]``, whose
+       cones must be exactly ``skid[0][k]``, ``cfg_word[k]`` and
+       ``skid_count``
+   * - ``bypass``
+     - the register holds the complement (``_DFFE_PP1P_``), and the one
+       inverter on its output gives ``bypass``
+   * - ``push_status``
+     - B's query
+   * - rounding carry
+     - ``magnitude[0]``, whose two logic loads are B's first carry gates
+
+Both registers of the change that hold a complement, ``bypass`` and
+``table_bypass``, are checked by name, and the delay flop between them
+takes the complement too. The spare flops reset to 0, as the complement of
+a bypass that resets to 1 does.
+
+Each gate takes the nearest free cell of its type among the small groups,
+measured from the middle of the cells that it connects, and the script
+stops if none lies within 250 um. The cells taken lie 37 to 190 um from
+their pins.
+
+Verification
+------------
+
+* The bench runs with ``DPD_REVISION_C``, which keeps every check of B and
+  adds the index mode to the model (``make eco-c-sim``). Across every SWAP
+  each output must be bypass or one bank read in one mode on all terms,
+  and runs ``mode_leave``, ``mode_keep``, ``mode_enter`` and ``mode_burst``
+  (``tb/revision_c_runs.txt``) cover the cases of the design review's
+  table *Stepping C*. The same bench fails on B's RTL (``make
+  eco-c-sim-b``).
+* C steps the B that was released. ``runs/b_identity.sha256`` holds the
+  digests of B's routed DEF, netlist and GDS (``make b-identity``), and
+  ``make b-check`` compares the rebuilt B with them before the script runs.
+* Equivalence proves C's routed netlist against the RTL with both patches
+  (``make eco-c-equiv``), and the XOR against A0 covers every layer below
+  Metal1 (``make eco-c-xor``).
+* The spare check runs on C with the list of all spares that B and C took,
+  reports what C took from its own list, and counts what each kind of group
+  keeps (``make eco-c-spares``).
+* ``signoff/dpd_c.toml`` holds C to the specification's limits and, by its
+  ``[frozen]`` table, to A0's placement, cells, pins and clock tree.
