@@ -157,8 +157,15 @@ signoff-a0: $(SIGNOFF_FILES)
 	taskset -c $(PNR_CPUS) signoff run signoff/dpd.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory layout-checks scan-sim sim sim-mutant
 
-signoff-b: $(SIGNOFF_FILES)
+signoff-b: $(SIGNOFF_FILES) $(ECO_B_DIR)/final.gds $(ECO_B_TREE)/rtl/dpd.f
 	$(MAKE) --no-print-directory eco-b-signoff eco-b-equiv eco-b-xor eco-b-scan eco-b-spares
+
+# C's whole run, then the project's own checks of the stepping. B's layout
+# and tree are built here first, so that B's and C's runs do not both build
+# them.
+signoff-c: $(SIGNOFF_FILES) $(ECO_B_DIR)/final.gds $(ECO_B_TREE)/rtl/dpd.f
+	$(MAKE) --no-print-directory eco-c-signoff
+	$(MAKE) --no-print-directory eco-c-equiv eco-c-xor eco-c-scan eco-c-spares eco-c-sim-b
 
 # B is held to the limits before routing as A0 is, on the stepped database.
 early-b: build/eco_b/final.def build/eco_b/design.json

@@ -145,10 +145,6 @@ eco-c-signoff: $(ECO_C_DIR)/final.gds $(ECO_C_DIR)/design.json eco-c-synth
 early-c: $(ECO_C_DIR)/final.def $(ECO_C_DIR)/design.json
 	signoff run signoff/dpd_c.toml --early $< --out $(ECO_C_DIR)/early
 
-# The whole run, then the project's own checks of the stepping.
-signoff-c: $(SIGNOFF_FILES)
-	$(MAKE) --no-print-directory eco-c-signoff
-	$(MAKE) --no-print-directory eco-c-equiv eco-c-xor eco-c-scan eco-c-spares eco-c-sim-b
 
 # The picture marks the spares that C took and the wires of the nets that it
 # rerouted.
