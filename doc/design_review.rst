@@ -277,8 +277,8 @@ reading. The figures are those of C's run record.
        so the first active output reads three indices in the new mode.
      - bench runs ``mode_leave`` (seeds 10 and 11), every output across
        the switch held to one bank in one mode, which fail on C without
-       the delay stage; ``mode_keep`` (seed 12), which fails when the mode
-       loads on every SWAP
+       the delay stage; ``mode_keep`` (seed 12) and ``mode_burst`` (seeds
+       14 and 15), which fail when the mode loads on every SWAP
    * - C2
      - With every SWAP loading the mode, a SWAP that enters bypass with
        ``truncate`` clear switches a truncated set to rounded indices for

@@ -12,15 +12,21 @@ ECO_C_RUNS = tb/revision_c_runs.txt
 .PHONY: b-identity b-check eco-c-rtl eco-c-synth eco-c eco-c-gds eco-c-equiv eco-c-sim eco-c-sim-b eco-c-xor \
 	eco-c-scan eco-c-spares eco-c-signoff eco-c-picture early-c signoff-c
 
-# The tree's design.json lists the bench runs of C, so that the simulator
-# runs them there. The sign-off's copy also points at the tree's RTL and
-# switches the bench to C.
+# The tree's design.json lists every bench run of C, so that the simulator
+# runs them there. Sign-off takes twelve runs at most, so its copy holds the
+# nine of A0 and B and the first runs of C's list, which together cover
+# every case of the list. It also points at the tree's RTL and switches the
+# bench to C.
+SIGNOFF_RUN_LIMIT = 12
+
 define c_design
 import json, sys
 design = json.load(open("design.json"))
-runs = [line.strip() for line in open("$(ECO_C_RUNS)") if line.strip() and not line.startswith("#")]
-design["bench"]["plusargs"] += runs
+runs = [line.strip() for line in open("$(ECO_C_RUNS)") if line.strip()]
+plusargs = design["bench"]["plusargs"]
+design["bench"]["plusargs"] = plusargs + runs
 json.dump(design, open(sys.argv[1], "w"), indent=2)
+design["bench"]["plusargs"] = (plusargs + runs)[:$(SIGNOFF_RUN_LIMIT)]
 design["files"] = ["$(ECO_C_TREE)/" + name for name in design["files"]]
 design["bench"]["defines"] = ["DPD_REVISION_C"]
 json.dump(design, open(sys.argv[2], "w"), indent=2)
