@@ -55,8 +55,8 @@ proc driver_of {net} {
     $driver getInst
 }
 
-# A gate from the small groups, placed by the cells that drive its inputs
-# and those that it drives.
+# A gate from the small groups, taken nearest to the cells that drive its
+# inputs and those that it drives.
 proc gate {master output inputs {loads {}}} {
     set anchors [concat [lmap {pin net} $inputs { driver_of $net }] $loads]
     set inst [pick $master $anchors]
@@ -159,7 +159,8 @@ global_route -start_incremental
 
 # STATUS BIT 9
 # A0's input for this bit is 0 whenever push_status is high, so
-# (push_status & mode) | input replaces the constant of the status word.
+# (push_status & mode) | input replaces the constant of the status word. The
+# mode flop's output keeps its scan net, which now also carries the mode.
 set mode_register [pick sg13g2_sdfrbpq_1 [list $status_register $bank_register $bypass_register]]
 set mode [[$mode_register findITerm Q] getNet]
 set status_and [new_net eco_c_status_and]
@@ -188,7 +189,6 @@ gate sg13g2_inv_1 $bypass_loaded [list A $bypass_held] [list $bypass_register]
 attach $bypass_register D $bypass_loaded
 
 # INDEX MODE
-# The flop's output keeps its scan net, which now also carries the mode.
 # The mode loads the truncate field on a SWAP that leaves bypass, and holds
 # otherwise: mode <= load ? truncate : mode, as NOR(NOR(truncate, !load),
 # NOR(mode, load)).

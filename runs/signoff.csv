@@ -47,3 +47,19 @@ dpd_b,setup_slack_ns,0.692751
 dpd_b,synth_cells,29946
 dpd_b,timed_endpoints,27411
 dpd_b,wire_length_um,1.96448e+06
+dpd_c,bench_latency_cycles,17
+dpd_c,bench_msps,115.009
+dpd_c,bench_reload_cycles,1028
+dpd_c,cell_area_um2,548020
+dpd_c,core_area_um2,3.26855e+06
+dpd_c,die_area_um2,3.84129e+06
+dpd_c,excepted_endpoints,188
+dpd_c,exceptions,9
+dpd_c,hold_slack_ns,0.135268
+dpd_c,max_delays_ns,8.695
+dpd_c,period_ns,8.695
+dpd_c,power_mw,78.6252
+dpd_c,setup_slack_ns,0.692689
+dpd_c,synth_cells,29980
+dpd_c,timed_endpoints,27415
+dpd_c,wire_length_um,1.96786e+06
