@@ -164,6 +164,60 @@ Checks
    * - hand-off views of C (``make views-c``)
      - 18 files, every check passes; LEF equal to B's
 
+Sign-off
+--------
+
+``signoff run signoff/dpd_c.toml -j 4 --record`` ran on four cores of the
+stepped layout and took 25 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 228 s
+           note: logic: frozen.except allows 17 changes
+   PASS  bench        16 of 16 items passed, 276 s
+   PASS  coverage     3 of 3 items passed, 326 s
+   PASS  gatesim      24 of 24 items passed, 1375 s
+   PASS  mutants      2 of 2 items passed, 1440 s
+           note: survivor 10 (all): .../eco_c/tree/rtl/dpd_clock_gate.sv:9: u_fb_fifo.g_entry[0].u_gate.clk inverted at pin CLK of u_fb_fifo.g_entry[5].u_gate.u_cell
+   PASS  drc          3 of 3 items passed, 1496 s
+   figures: ... synth_cells=29980 ... power_mw=78.625 period_ns=8.695 setup_slack_ns=0.69269 hold_slack_ns=0.13527 ...
+   SIGNOFF PASS dpd_c: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - B
+     - C
+   * - worst setup, both modes, slow corner
+     - +0.693 ns
+     - +0.693 ns
+   * - worst hold, fast corner
+     - +0.135 ns
+     - +0.135 ns
+   * - power, workload run
+     - 78.6 mW
+     - 78.6 mW
+   * - static IR drop, VDD
+     - 0.111%
+     - 0.111%
+   * - cells synthesized from the revision's RTL
+     - 29,946
+     - 29,980
+   * - coverage, lines and branches
+     - 100%, 98.3%
+     - 100%, 98.3%
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - spare cells taken, nets rerouted
+     - 33, 62
+     - 17 more, 33
+
+The survivor is the one of A0 and B, the clock of one feedback FIFO entry's
+gate inverted, which no port shows in zero-delay simulation and only the
+project's own simulators catch (``make sim-mutant``).
+
 Reset runs from random initial values
 -------------------------------------
 

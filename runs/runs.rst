@@ -13,7 +13,8 @@ records "First placement of the synthesized netlist", "Placement regions",
 sign-off", "Placer seeds on the frozen netlist" and "Hold repair on the
 extracted corners" give the causes and the paths; "135 MHz grade" gives
 those of the ``g135-*`` runs, whose routed figures are the flow's own until
-sign-off ran (g135-4, g135-record).
+sign-off ran (g135-4, g135-record), and "Revision C on B's routed database"
+those of the ``eco-c-*`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -588,3 +589,53 @@ sign-off ran (g135-4, g135-record).
      - 7
      - 0
      - 0.545
+   * - eco-c-1
+     - stepping C on B's routed database, SWAP condition taken as the bank XOR's input with an exact cone
+     - 29,980
+     - stopped at the query, no edit
+     - not run
+     - 
+     - not run
+     - 
+     - not run
+     - 
+   * - eco-c-2
+     - SWAP condition as the net shared by the bank and bypass next-state gates
+     - 29,980
+     - stopped at B's untouchable carry gates (ODB-0370)
+     - not run
+     - 
+     - not run
+     - 
+     - not run
+     - 
+   * - eco-c-3
+     - B's carry gates released for the edit and set untouchable again
+     - 29,980
+     - routed, equivalent to C's RTL
+     - +0.646
+     - 0.00
+     - +0.135
+     - not recorded
+     - not run
+     - 0.548
+   * - eco-c-signoff
+     - whole sign-off of eco-c-3 with 15 bench runs
+     - 29,980
+     - whole sign-off, failed design (15 runs, at most 12)
+     - +0.693
+     - 0.00
+     - +0.135
+     - not recorded
+     - not recorded
+     - 0.548
+   * - eco-c-record
+     - sign-off's copy with the nine runs and three of C's, ``--record``
+     - 29,980
+     - whole sign-off, passed
+     - +0.693
+     - 0.00
+     - +0.135
+     - not recorded
+     - 0
+     - 0.548

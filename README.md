@@ -8,9 +8,10 @@ sample's magnitude, and sends the rounded and saturated sum to the DAC
 interface 17 cycles later. Firmware reloads and swaps the tables and captures
 2,048 output and 2,048 feedback samples over a 32-bit packet interface. The
 block holds about 30,000 standard cells and eight SRAMs on an L-shaped
-outline, with the DAC interface in the notch. Two revisions are handed
-over, A0 and its metal-only stepping B, and a speed grade `dpd_135`: B's
-function laid out anew for 135 MHz in A0's slot.
+outline, with the DAC interface in the notch. Three revisions are handed
+over, A0, its metal-only stepping B and B's metal-only stepping C, and a
+speed grade `dpd_135`: B's function laid out anew for 135 MHz in A0's slot.
+C adds an index mode and a bypass entry to the SWAP command.
 
 ![Routed layout of revision A0](doc/images/dpd_a0_layout.png)
 
@@ -25,6 +26,10 @@ tables and the multipliers to `tx_out` at the notch.
 Routed layout of the 135 MHz grade `dpd_135`, drawn the same way (`make
 g135-picture`): A0's outline, pins and SRAM places, with the feedback FIFO
 moved to the `fb_*` pins on the south edge.
+
+## Release 1.2
+
+@@RELEASE12@@
 
 ## Release 1.1
 
