@@ -29,14 +29,30 @@ moved to the `fb_*` pins on the south edge.
 
 ## Release 1.2
 
-@@RELEASE12@@
+Release 1.2 is commit c6ad97e. A clean checkout of it with an empty build
+folder ran `make signoff SIGNOFF_ARGS=--release` and `make views` (35
+minutes on 15 cores), and every figure below comes from that run (record
+*Release 1.2* in `runs/`).
+It hands over A0, B and the grade of Release 1.1 unchanged, and adds C.
+
+* C: stepped from the released B (B identity check) by a script on B's
+  routed database; `signoff run signoff/dpd_c.toml --release` gave
+  **SIGNOFF PASS** (31 checks, `frozen` against A0's routed DEF and the
+  record included). Its routed netlist is proved equal to A0's RTL with B's
+  and C's patches, its XOR against A0 below Metal1 is empty, every scan
+  chain shifts, and the spare check reports the 17 cells it took and what
+  each group keeps. The bench with C's define fails on B's RTL.
+* A0, B and `dpd_135` passed at the release bars again, and their routed
+  databases and views are byte for byte those of Release 1.1.
+* The bench gives two clock edges before its first reset, so that every
+  run passes from random initial values as well (record *Revision C on
+  B's routed database*).
 
 ## Release 1.1
 
 Release 1.1 is commit 72a8475. A clean checkout of it with an empty build
 folder ran `make signoff SIGNOFF_ARGS=--release` and `make views` (33
-minutes on 15 cores), and every figure below comes from that run (record
-*Release 1.1* in `runs/`). Release 1.0 (commit 484fe58) handed over A0 and
+minutes on 15 cores; record *Release 1.1* in `runs/`). Release 1.0 (commit 484fe58) handed over A0 and
 B; Release 1.1 hands over the same A0 and B, unchanged, and adds the grade.
 
 * A0: rebuilt from the RTL to GDS and equal to the released A0 (A0 identity
@@ -55,65 +71,66 @@ B; Release 1.1 hands over the same A0 and B, unchanged, and adds the grade.
   the simulator suite at 7.407 ns passed. The clock check fails one item,
   the insertion limit (see Open items).
 
-RTL freeze: the RTL is frozen at commit 49bc1b9. B's RTL change is the
-patch in `eco/`, described in *Revision B*.
+RTL freeze: the RTL is frozen at commit 49bc1b9. B's and C's RTL changes
+are the patches in `eco/`, described in *Revision B* and *Revision C*.
 
 ## Targets
 
-| target | specification | A0 | B | dpd_135 | checked by |
-|---|---|---|---|---|---|
-| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | +0.223 ns at 7.407 ns | signoff slack |
-| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | +5.128 ns | signoff slack |
-| hold, worst | clean | +0.135 ns | +0.135 ns | +0.074 ns | signoff slack |
-| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | as specified | signoff sdc |
-| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | as specified (ns as A0's) | signoff sdc |
-| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | as specified | signoff sdc |
-| throughput | 115 MS/s; grade 135 MS/s | 115.009 MS/s | 115.009 MS/s | 135.007 MS/s | bench workload run |
-| latency | at most 17 cycles, fixed | 17 | 17 | 17 | bench workload run |
-| table reload | at most 1,100 cycles | 1,028 | 1,028 | 1,028 | bench workload run |
-| die bounding box | at most 3,850,000 um2, A0's slot | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2, A0's outline and pins | signoff goals, frozen |
-| starting utilization | 52%; grade below the placed limit | 51.9% of the L-shaped core | A0's layout | 52.0% of A0's core | `make check-floorplan-final`, `make g135-floorplan-check` |
-| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | 0.137%, at A0's feed points | signoff ir |
-| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | 2.32%, farthest cell 94.5 um | spare checks |
-| cells | about 31,000 (62,000 ceiling) | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | 30,122 synthesized, 36,572 placed | signoff size, placement |
-| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | as specified | signoff routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
-| clock insertion, slow corner | 20% of the period (plan) | 1.735 ns, limit 1.8 | as A0 | 1.529 ns, limit 1.48: missed | `make check-clocks`, `make g135-clocks` |
-| clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | clock checks |
-| SRAM clock offset | grade: 0.40 ns planned |  |  | 0.358 to 0.388 ns ahead | `make g135-clocks` |
-| power, workload run |  | 78.6 mW | 78.6 mW | 91.4 mW | signoff power |
-| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | signoff mutants |
-| metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty |  | signoff frozen, `make eco-b-xor` |
+| target | specification | A0 | B | C | dpd_135 | checked by |
+|---|---|---|---|---|---|---|
+| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | +0.693 ns | +0.223 ns at 7.407 ns | signoff slack |
+| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | +6.607 ns | +5.128 ns | signoff slack |
+| hold, worst | clean | +0.135 ns | +0.135 ns | +0.135 ns | +0.074 ns | signoff slack |
+| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | as specified | as specified | signoff sdc |
+| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | as specified | as specified (ns as A0's) | signoff sdc |
+| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | as specified | as specified | signoff sdc |
+| throughput | 115 MS/s; grade 135 MS/s | 115.009 MS/s | 115.009 MS/s | 115.009 MS/s | 135.007 MS/s | bench workload run |
+| latency | at most 17 cycles, fixed | 17 | 17 | 17 | 17 | bench workload run |
+| table reload | at most 1,100 cycles | 1,028 | 1,028 | 1,028 | 1,028 | bench workload run |
+| die bounding box | at most 3,850,000 um2, A0's slot | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2, A0's outline and pins | signoff goals, frozen |
+| starting utilization | 52%; grade below the placed limit | 51.9% of the L-shaped core | A0's layout | A0's layout | 52.0% of A0's core | `make check-floorplan-final`, `make g135-floorplan-check` |
+| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | 0.111% | 0.137%, at A0's feed points | signoff ir |
+| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | 17 more taken, the rest held to A0's rules | 2.32%, farthest cell 94.5 um | spare checks |
+| cells | about 31,000 (62,000 ceiling) | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | 29,980 synthesized from C's RTL, 36,705 placed | 30,122 synthesized, 36,572 placed | signoff size, placement |
+| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | as specified | as specified | signoff routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
+| clock insertion, slow corner | 20% of the period (plan) | 1.735 ns, limit 1.8 | as A0 | as A0 | 1.529 ns, limit 1.48: missed | `make check-clocks`, `make g135-clocks` |
+| clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | clock checks |
+| SRAM clock offset | grade: 0.40 ns planned |  |  |  | 0.358 to 0.388 ns ahead | `make g135-clocks` |
+| power, workload run |  | 78.6 mW | 78.6 mW | 78.6 mW | 91.4 mW | signoff power |
+| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | signoff mutants |
+| metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty | 0 cells changed, 33 nets rerouted, XOR against A0 empty |  | signoff frozen, `make eco-b-xor`, `make eco-c-xor` |
 
 ## Hand-off views
 
 `make views` builds each revision's views from its own routed database in
-`build/views/a0`, `build/views/b` and `build/views/dpd_135`, with a
-`SHA256SUMS` file in each. *DPD integration notes* say how to use them.
-First 16 hex digits of each file's SHA-256 in Release 1.1 (the full
-digests are in the release record); A0's and B's equal Release 1.0's.
+`build/views/a0`, `build/views/b`, `build/views/c` and `build/views/dpd_135`,
+with a `SHA256SUMS` file in each. *DPD integration notes* say how to use
+them. First 16 hex digits of each file's SHA-256 in Release 1.2 (the full
+digests are in the release records); A0's and B's equal Release 1.0's, and
+the grade's Release 1.1's.
 
-| file | A0 | B | dpd_135 |
-|---|---|---|---|
-| `dpd.gds` | `25829787d3af8073` | `a37338d99527d9b3` | `1b1ddd9a1e5d2de9` |
-| `dpd.v` | `678f23eea1191d27` | `2fcd506b7bb240ca` | `ee5932d1119b5efe` |
-| `dpd.lef` | `0e778ff373ea6830` | `0e778ff373ea6830` | `8a954bf786459a0b` |
-| `dpd_slow_1p08V_125C.spef` | `46066642ebb81ebd` | `6996eb177d1b4e1d` | `ab9c8c809465e5ea` |
-| `dpd_typ_1p20V_25C.spef` | `3ca4147b674e4e6c` | `2df970e4631716b9` | `7a0cf66f44d22e18` |
-| `dpd_fast_1p32V_m40C.spef` | `a623d2e71a38c326` | `0993e548bbe70d52` | `e40f6eca9ab4d582` |
-| `dpd_func_slow_1p08V_125C.sdc` | `4f7c408295d6522d` | `65d085611120fec4` | `30d12a842114524b` |
-| `dpd_func_slow_1p08V_125C.lib` | `91e0df7d68b4f68d` | `26d0beb3fd1a515e` | `a56934ff5c721c90` |
-| `dpd_func_typ_1p20V_25C.sdc` | `a4f141902890d3e2` | `00f13c481e41ef78` | `a3b69299933fc962` |
-| `dpd_func_typ_1p20V_25C.lib` | `f43b933fb5fcbe2b` | `e3dd15c085dc03e8` | `7ad614b01e957e51` |
-| `dpd_func_fast_1p32V_m40C.sdc` | `2159e37c8f95f8a1` | `d57992b0016f50b7` | `618f645cac27d31c` |
-| `dpd_func_fast_1p32V_m40C.lib` | `78301ff36214c6d2` | `d82f931f03152c52` | `95b87582a7b82d33` |
-| `dpd_shift_slow_1p08V_125C.sdc` | `8e2f77643b3f066c` | `06eb92cd304281b4` | `f68a4d2beba1946b` |
-| `dpd_shift_slow_1p08V_125C.lib` | `c05aebb7498e8e4a` | `0f6a5757a2c65abc` | `61e55665d3af258e` |
-| `dpd_shift_typ_1p20V_25C.sdc` | `b641a4e76d05370f` | `0267dee59cf43b74` | `3846b1cc4b5f58c6` |
-| `dpd_shift_typ_1p20V_25C.lib` | `d8e99da40a494923` | `b1b2aea0bcf5833e` | `5ad5bea850489a1a` |
-| `dpd_shift_fast_1p32V_m40C.sdc` | `efaa4543386b71d3` | `0b59cb016c652539` | `bb4104e7c61c7d35` |
-| `dpd_shift_fast_1p32V_m40C.lib` | `9256bd4facfc7d05` | `84b125838fe5201b` | `66c3ee3e53057a78` |
+| file | A0 | B | C | dpd_135 |
+|---|---|---|---|---|
+| `dpd.gds` | `25829787d3af8073` | `a37338d99527d9b3` | `38be1ef62f7b2210` | `1b1ddd9a1e5d2de9` |
+| `dpd.v` | `678f23eea1191d27` | `2fcd506b7bb240ca` | `73846d60c7daba34` | `ee5932d1119b5efe` |
+| `dpd.lef` | `0e778ff373ea6830` | `0e778ff373ea6830` | `0e778ff373ea6830` | `8a954bf786459a0b` |
+| `dpd_slow_1p08V_125C.spef` | `46066642ebb81ebd` | `6996eb177d1b4e1d` | `3a8323c922c7b3e1` | `ab9c8c809465e5ea` |
+| `dpd_typ_1p20V_25C.spef` | `3ca4147b674e4e6c` | `2df970e4631716b9` | `81cdfe77b46e008a` | `7a0cf66f44d22e18` |
+| `dpd_fast_1p32V_m40C.spef` | `a623d2e71a38c326` | `0993e548bbe70d52` | `1a6f8900cb3a747a` | `e40f6eca9ab4d582` |
+| `dpd_func_slow_1p08V_125C.sdc` | `4f7c408295d6522d` | `65d085611120fec4` | `f70e4d20a3a72629` | `30d12a842114524b` |
+| `dpd_func_slow_1p08V_125C.lib` | `91e0df7d68b4f68d` | `26d0beb3fd1a515e` | `5552cb5b76090c9b` | `a56934ff5c721c90` |
+| `dpd_func_typ_1p20V_25C.sdc` | `a4f141902890d3e2` | `00f13c481e41ef78` | `199568a91bd0a057` | `a3b69299933fc962` |
+| `dpd_func_typ_1p20V_25C.lib` | `f43b933fb5fcbe2b` | `e3dd15c085dc03e8` | `5218cb91197d34b7` | `7ad614b01e957e51` |
+| `dpd_func_fast_1p32V_m40C.sdc` | `2159e37c8f95f8a1` | `d57992b0016f50b7` | `b70eb8ff2366afd2` | `618f645cac27d31c` |
+| `dpd_func_fast_1p32V_m40C.lib` | `78301ff36214c6d2` | `d82f931f03152c52` | `509e9795a7edf623` | `95b87582a7b82d33` |
+| `dpd_shift_slow_1p08V_125C.sdc` | `8e2f77643b3f066c` | `06eb92cd304281b4` | `7ba24aa4bb74ca6f` | `f68a4d2beba1946b` |
+| `dpd_shift_slow_1p08V_125C.lib` | `c05aebb7498e8e4a` | `0f6a5757a2c65abc` | `5ff985d43ab9e3ad` | `61e55665d3af258e` |
+| `dpd_shift_typ_1p20V_25C.sdc` | `b641a4e76d05370f` | `0267dee59cf43b74` | `45a74194913860a6` | `3846b1cc4b5f58c6` |
+| `dpd_shift_typ_1p20V_25C.lib` | `d8e99da40a494923` | `b1b2aea0bcf5833e` | `1be4ffccb6b62c96` | `5ad5bea850489a1a` |
+| `dpd_shift_fast_1p32V_m40C.sdc` | `efaa4543386b71d3` | `0b59cb016c652539` | `c8cba597d08523a4` | `bb4104e7c61c7d35` |
+| `dpd_shift_fast_1p32V_m40C.lib` | `9256bd4facfc7d05` | `84b125838fe5201b` | `21e1738666ab9863` | `66c3ee3e53057a78` |
 
 ## Open items
 
@@ -141,7 +158,19 @@ each with its reason in the release record:
   and the planned SRAM offset is built by delaying the registers' side.
   The derates' share of the insertion is inside every sign-off slack
   (design review G10).
-* The grade's sign-off draw shows the same surviving mutant as A0's.
+* The grade's and C's sign-off draws show the same surviving mutant as
+  A0's.
+* The sign-off's bench takes twelve runs at most, so C's sign-off runs
+  three of its six new runs (`mode_leave`, `mode_enter`, `mode_burst`);
+  all six run in `make eco-c-sim` in both simulators.
+* C's new runs never clamp, and their indices span 16 to 100, so the
+  saturation flag across a mode change and index 255 are not covered.
+* A mutant in which `rsp_valid` loses its asynchronous reset passes the
+  zero-initialized Verilator runs, because no run asserts `rst_n` while a
+  response is held; the four-state runs catch it.
+* C takes its read-back and hold mux from six small groups up to 190 um
+  from their pins, not from the saturation group, which lies 970 um from
+  the response queue (design review C3).
 
 ## Test command
 
@@ -153,23 +182,26 @@ check, synthesis and the `mag[0]` netlist check, the flow through
 placement, equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF, the floorplan, spare-cell and scan-shift
 checks, B's early sign-off run on its stepping of the rebuilt A0, which must match
-A0's release identity, and the 135 MHz grade's synthesis, placement and
-early sign-off run. It ends with a line `N passed, N failed` (14 steps,
-3 minutes 46 seconds on a clean clone at commit 72a8475).
+A0's release identity, C's early sign-off run on its stepping of the
+rebuilt B, which must match B's release identity, and the 135 MHz grade's
+synthesis, placement and early sign-off run. It ends with a line `N passed,
+N failed` (@@CI@@).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and
 runs, side by side, A0's whole sign-off with the project's own layout
-checks, scan shift, simulator suite and known-mutant check, and B's
+checks, scan shift, simulator suite and known-mutant check, B's
 stepping, whole sign-off, equivalence with the patched RTL, XOR below
-Metal1, scan shift and spare check; then, on A0's cores, the 135 MHz
+Metal1, scan shift and spare check, and the same for C on B, with the
+bench of C run on B's RTL, where it must fail; then, on A0's cores, the 135 MHz
 grade's whole sign-off and its own checks (`make signoff-135`). It ends
 with an error while the grade's clock check fails its insertion limit, the
 listed miss under Open items; every other step passes.
 `SIGNOFF_ARGS=--record` writes the
 figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` compares with
 them.
-`make views` builds the hand-off views of A0, B and the grade and checks
-them.
+`make views` builds the hand-off views of A0, B, C and the grade and checks
+them. `make eco-c-sim` runs the bench with C's define and all of C's runs
+in both simulators.
 `make sim-mutant` runs the bench against a known mutant of the feedback
 FIFO and fails if the bench misses it.
 
@@ -186,11 +218,12 @@ FIFO and fails if the bench misses it.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, `rtl/dpd.f` in compile order |
+| `eco/` | RTL patches of the steppings B and C, and their notes |
 | `model/`, `tb/` | reference model and self-checking testbench, scan-shift bench |
 | `constraints/` | SDC for the modes `func` and `shift`; `constraints/dpd_135/` those of the grade |
 | `flow/` | layout flow by stage, settings, make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of A0, B and the grade, and the locked limits |
+| `signoff/` | sign-off configurations of A0, B, C and the grade, and the locked limits |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
 | `tools/` | everything that names the team's tools |
