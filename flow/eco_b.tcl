@@ -168,14 +168,7 @@ attach $status_register D $status_bit
 list_taken $::env(ECO_DIR)/consumed_spares.txt
 
 # ROUTING AND CHECKS
-route_touched $reports
-set markers [count_markers $reports]
-set antenna_nets [count_antennas]
-extract_corners $::env(ECO_DIR)/final
-check_endpoints
-set violators [report_stage final]
+set faults [route_and_check $reports]
 report_through [get_nets {eco_b_index_* eco_b_flag_next eco_b_status_bit_7}] $reports eco changed
 save_stage final
-if {$markers} { fail "$markers router markers after the stepping" }
-if {$antenna_nets} { fail "$antenna_nets nets break the antenna rule" }
-if {$violators} { fail "$violators pins over the slew, capacitance or fanout limits" }
+stop_on_faults {*}$faults

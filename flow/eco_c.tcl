@@ -246,16 +246,9 @@ puts $channel [join [lsort -dictionary [lmap net $touched { $net getName }]] \n]
 close $channel
 
 # ROUTING AND CHECKS
-route_touched $reports
-set markers [count_markers $reports]
-set antenna_nets [count_antennas]
-extract_corners $::env(ECO_DIR)/final
-check_endpoints
-set violators [report_stage final]
+set faults [route_and_check $reports]
 report_through [get_nets eco_c_*] $reports after changed
 report_checks -through $push_status -to $status_pin -path_delay max -corner slow \
     -format full_clock_expanded -digits 3 > $reports/after_push_status.rpt
 save_stage final
-if {$markers} { fail "$markers router markers after the stepping" }
-if {$antenna_nets} { fail "$antenna_nets nets break the antenna rule" }
-if {$violators} { fail "$violators pins over the slew, capacitance or fanout limits" }
+stop_on_faults {*}$faults

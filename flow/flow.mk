@@ -92,11 +92,16 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
 GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
+# $(1) folder of the routed DEF, whose GDS and log go beside it
+define stream_gds
+$(KLAYOUT) -b -r flow/gds.py -rd def_file=$(1)/final.def -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+    -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='$(GDS_EMPTY)' \
+    -rd out_file=$(1)/final.gds > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+@grep -h '^gds:' $(1)/gds.log
+endef
+
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
-	$(KLAYOUT) -b -r flow/gds.py -rd def_file=$< -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
-	    -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='$(GDS_EMPTY)' \
-	    -rd out_file=$@ > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
-	@grep -h '^gds:' $(PNR_DIR)/gds.log
+	$(call stream_gds,$(PNR_DIR))
 
 # PICTURES
 $(PNR_DIR)/placed.png: $(PNR_DIR)/place.def flow/picture.tcl

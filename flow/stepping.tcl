@@ -280,3 +280,21 @@ proc report_through {nets reports tag label} {
         }
     }
 }
+
+# The routed stepping is extracted at the sign-off corners and reported as a
+# stage, and its faults are counted for the end of the script.
+proc route_and_check {reports} {
+    route_touched $reports
+    set markers [count_markers $reports]
+    set antenna_nets [count_antennas]
+    extract_corners $::env(ECO_DIR)/final
+    check_endpoints
+    set violators [report_stage final]
+    list $markers $antenna_nets $violators
+}
+
+proc stop_on_faults {markers antenna_nets violators} {
+    if {$markers} { fail "$markers router markers after the stepping" }
+    if {$antenna_nets} { fail "$antenna_nets nets break the antenna rule" }
+    if {$violators} { fail "$violators pins over the slew, capacitance or fanout limits" }
+}
