@@ -1,12 +1,14 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit c6ad97e. It hands over A0, B and the 135 MHz grade as
+Release 1.2 is commit 5c74b9d. It hands over A0, B and the 135 MHz grade as
 in Release 1.1, unchanged, and adds revision C, a metal-only stepping of B
 (*Revision C on B's routed database*). A clean checkout of it, with an
-empty build folder, ran ``make signoff SIGNOFF_ARGS=--release`` (25 minutes
-40 seconds) and then ``make views`` (9 minutes 46 seconds), 35 minutes in
-all on 15 cores. ``make signoff`` ran A0, B and C side by side, then the
+empty build folder, ran ``make signoff SIGNOFF_ARGS=--release`` (28 minutes
+1 second) and then ``make views`` (10 minutes 2 seconds), 38 minutes in all
+on 15 cores. A first run of the same targets at commit c6ad97e, before the
+steppings' make rules and script endings were shared, passed in the same
+way in 35 minutes and gave the same files. ``make signoff`` ran A0, B and C side by side, then the
 grade on A0's eight cores. The sign-off command passed all four at the
 release bars, each compared with its record in ``runs/signoff.csv``:
 
@@ -48,7 +50,8 @@ Identity of the earlier revisions
 
 The bench changed after Release 1.1 (two clock edges before the first
 reset, and C's runs under its own define), and the stepping scripts now
-share ``flow/stepping.tcl``. Neither reached a layout:
+share ``flow/stepping.tcl`` and their identity, GDS and routed-check rules.
+None of it reached a layout:
 
 * A0's and B's routed DEF, netlist and GDS equal their release digests
   (``runs/a0_identity.sha256``, ``runs/b_identity.sha256``).

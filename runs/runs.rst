@@ -640,7 +640,7 @@ those of the ``eco-c-*`` runs.
      - 0
      - 0.548
    * - release-1.2
-     - clean checkout of commit c6ad97e, ``make signoff SIGNOFF_ARGS=--release``: A0, B and the grade unchanged from Release 1.1, and C
+     - clean checkout of commit 5c74b9d, ``make signoff SIGNOFF_ARGS=--release``: A0, B and the grade unchanged from Release 1.1, and C
      - 29,980 (C)
      - whole sign-off of A0, B, C and the grade at the release bars, passed; the grade's clock check failed the insertion limit
      - +0.693 (C)

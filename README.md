@@ -29,8 +29,8 @@ moved to the `fb_*` pins on the south edge.
 
 ## Release 1.2
 
-Release 1.2 is commit c6ad97e. A clean checkout of it with an empty build
-folder ran `make signoff SIGNOFF_ARGS=--release` and `make views` (35
+Release 1.2 is commit 5c74b9d. A clean checkout of it with an empty build
+folder ran `make signoff SIGNOFF_ARGS=--release` and `make views` (38
 minutes on 15 cores), and every figure below comes from that run (record
 *Release 1.2* in `runs/`).
 It hands over A0, B and the grade of Release 1.1 unchanged, and adds C.
