@@ -186,7 +186,7 @@ A0's release identity, C's early sign-off run on its stepping of the
 rebuilt B, which must match B's release identity, and the 135 MHz grade's
 synthesis, placement and early sign-off run. It ends with a line `N passed,
 N failed` (15 steps,
-4 minutes 26 seconds on a clean clone at commit 6f075ce).
+5 minutes 18 seconds on a clean clone at commit a0b29d2).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and
 runs, side by side, A0's whole sign-off with the project's own layout
