@@ -1,4 +1,5 @@
-lassign $argv out_dir file_list num_terms sdc
+lassign $argv out_dir file_list num_terms sdc top
+if {$top eq ""} { set top dpd }
 file mkdir $out_dir
 
 # LIBRARIES
@@ -34,7 +35,7 @@ foreach line [split [read $list_file] \n] {
     }
 }
 close $list_file
-set read_options [list -top dpd -parameter NUM_TERMS=$num_terms]
+set read_options [list -top $top -parameter NUM_TERMS=$num_terms]
 foreach folder $includes { lappend read_options -include $folder }
 read_rtl {*}$read_options $sources
 link_design

@@ -4,6 +4,11 @@
 TOOL_CPUS ?= $(call cpu_range,0,4)
 pinned = taskset -c $(TOOL_CPUS)
 
+# The top module: dpd, or the derivative's dpd5 in its own tree. The
+# equivalence reference may name another top than the netlist.
+DESIGN_TOP ?= dpd
+REF_TOP ?= $(DESIGN_TOP)
+
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -16,7 +21,7 @@ SLOW_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # $(1) output folder, $(2) NUM_TERMS
 define synthesize
 mkdir -p $(1)
-$(pinned) gatesyn tools/synth.tcl $(1) rtl/dpd.f $(2) $(SYNTH_SDC) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+$(pinned) gatesyn tools/synth.tcl $(1) rtl/dpd.f $(2) $(SYNTH_SDC) $(DESIGN_TOP) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 ! grep -h 'SDC-[0-9]*\]' $(1)/synth.log | grep -v '\] tools/synth.tcl:'
 grep -h 'FLOW-040' $(1)/synth.log
 endef
@@ -26,7 +31,7 @@ endef
 # $(1) output folder
 define write_reference
 mkdir -p $(1)
-gatesyn ref --top dpd $(addprefix --lib ,$(SLOW_LIBERTY)) -G NUM_TERMS=$(NUM_TERMS) --remove-port scan_out --findings $(1)/ref.findings -o $(1)/ref.v -f rtl/dpd.f > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+gatesyn ref --top $(REF_TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) -G NUM_TERMS=$(NUM_TERMS) --remove-port scan_out --findings $(1)/ref.findings -o $(1)/ref.v -f rtl/dpd.f > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 endef
 
 # EQUIVALENCE PROOF
@@ -43,6 +48,6 @@ mkdir -p $(1)/in
 cp $(2)/ref.v $(2)/ref.v.boxes $(1)/in/
 cp -r $(4) $(1)/in/stages
 perl -0pe 's/,\s*scan_out\b(?=[^;]*\);)//; s/\boutput\s+(\[8:0\]\s*)?scan_out;/wire $$1scan_out;/' $(3) > $(1)/in/netlist.v
-sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|; s|,]|]|" -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' $(EQUIV_JOB) > $(1)/job.yaml
+sed -e "s|@REF_TOP@|$(REF_TOP)|; s|@TOP@|$(DESIGN_TOP)|" -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|; s|,]|]|" -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' $(EQUIV_JOB) > $(1)/job.yaml
 cd $$(realpath $(1)); $(pinned) eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; grep -h 'Verdict' run.log || tail -5 run.log; exit $$status
 endef
