@@ -33,6 +33,7 @@ include flow/views.mk
 include flow/eco_b.mk
 include flow/eco_c.mk
 include flow/dpd_135.mk
+include flow/dpd5.mk
 
 PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v

@@ -613,3 +613,65 @@ The tester holds ``rst_n`` and ``fb_rst_n`` high while it shifts.
 Eight chains run on ``clk`` and one on ``fb_clk``. Scan is not a functional
 feature and is held off (``scan_en`` and ``test_mode`` low) in normal
 operation.
+
+Derivative dpd5
+---------------
+
+``dpd5`` is revision C's function at ``NUM_TERMS`` = 5, for a power amplifier
+that needs a longer memory. Its top module and cell are named ``dpd5``; its
+ports, clocks, modes, commands, responses, resets and test mode are those of
+``dpd`` above, and its latency stays 17 cycles. Every rule above that is
+written with ``NUM_TERMS`` holds with 5. This section gives what differs.
+
+Terms
+~~~~~
+
+Four aligned taps and the lagging cross term::
+
+    y[n] = x[n] G0(i[n]) + x[n-1] G1(i[n-1]) + x[n-2] G2(i[n-2])
+         + x[n-3] G3(i[n-3]) + x[n] G4(i[n-1])
+
+where ``i[n]`` is the index of ``x[n]`` in the index mode of revision C.
+The summer adds the five products, then rounds and clamps as above.
+
+Tables
+~~~~~~
+
+There are five tables, numbered 0 to 4, each with two banks of 256 entries.
+Table ``k`` holds the gains ``G_k`` of the equation, so table 4 holds the
+cross term's gains. WRITE_TABLE names tables 0 to 4 in bits 27:25; a command
+with ``table*256 + start + count`` above 1,280 is out of range, as are tables
+5 to 7.
+
+A full reload is one WRITE_TABLE with start 0 in table 0 and count 1,280,
+that is 1,281 words with the header. With ``rsp_ready`` and ``cfg_valid``
+held high it takes at most 256 x 5 + 76 = 1,356 cycles from the edge that
+transfers the header to the edge that transfers the response header.
+
+Status
+~~~~~~
+
+Bits 18:16 of status word 0 read 5. Bits 0, 1, 7 and 9 are the bank bit,
+bypass, the saturation flag and the index mode, as in revision C.
+
+Bank and index mode
+~~~~~~~~~~~~~~~~~~~
+
+The index of ``x[n]`` addresses table 0 for ``y[n]``, tables 1 and 4 for
+``y[n+1]``, table 2 for ``y[n+2]`` and table 3 for ``y[n+3]``. Each index
+therefore serves four outputs, one more than at four terms, and the index
+mode may change only when bypass ends, as in revision C (*SWAP fields,
+revision C*).
+
+Let a SWAP with ``enter_bypass`` clear be taken in bypass at edge ``T``, the
+edge from which bit 1 of status word 0 reads 0. Then ``y[T-5]`` and every
+earlier output are bypassed, and ``y[T-4]`` is the first output computed
+from the tables: all five of its terms read the bank made active by that
+SWAP, with all four of its indices ``i[T-4]`` to ``i[T-7]`` in the index
+mode that the SWAP loaded. At four terms, revision C's first computed output
+after such a SWAP is ``y[T-5]``.
+
+Every other rule of *SWAP fields (revision C)* holds: each SWAP switches the
+output stream on one sample, each output is either bypassed or computed from
+one bank in one index mode on all five terms, and the switches of successive
+SWAPs happen in their order.
