@@ -34,6 +34,7 @@ include flow/eco_b.mk
 include flow/eco_c.mk
 include flow/dpd_135.mk
 include flow/dpd5.mk
+include flow/dpd5_bench.mk
 
 PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v

@@ -4,11 +4,20 @@ package dpd_model_pkg;
   timeprecision 1ps;
 
   // SIZES
+`ifdef DPD5
+  localparam int NUM_TERMS = 5;
+`else
   localparam int NUM_TERMS = 4;
+`endif
+  localparam int TAPS = NUM_TERMS - 1;           // x[n] back to x[n-NUM_TERMS+2]
   localparam int TABLE_ENTRIES = 256;
   localparam int CAPTURE_SAMPLES = 2048;
   localparam int LATENCY_CYCLES = 17;
   localparam int RELOAD_MARGIN_CYCLES = 76;
+
+  // A SWAP that ends bypass at edge T makes y[T-5] the first computed output
+  // of revision C, and y[T-4] that of dpd5.
+  localparam int FIRST_COMPUTED_LAG = (NUM_TERMS == 5) ? 4 : 5;
 
   // OPCODES
   localparam bit [3:0] OP_WRITE_TABLE = 4'h1;
@@ -185,6 +194,7 @@ package dpd_model_pkg;
     int sample_i;
     int sample_q;
     bit saturated;
+    bit last_entry;                    // some term read entry 255
   } result_t;
 
   // An output sample is bypassed or reads one bank in one index mode on
@@ -278,21 +288,22 @@ package dpd_model_pkg;
       return to;
     endfunction
 
-    // y[n] from x[n], x[n-1], x[n-2] with the setting given.
-    function result_t compute(int xi[3], int xq[3], setting_t chosen, output bit is_trusted);
+    // y[n] from x[n] to x[n-TAPS+1] with the setting given.
+    function result_t compute(int xi[TAPS], int xq[TAPS], setting_t chosen, output bit is_trusted);
       result_t result;
       if (chosen.bypass) begin
         is_trusted = 1;
         result.sample_i = xi[0];
         result.sample_q = xq[0];
         result.saturated = 0;
+        result.last_entry = 0;
         return result;
       end
       return compute_terms(xi, xq, {NUM_TERMS{chosen.bank}}, {NUM_TERMS{chosen.index_mode}}, is_trusted);
     endfunction
 
     // each term with its own bank and mode
-    function result_t compute_terms(int xi[3], int xq[3], bit [NUM_TERMS-1:0] term_bank,
+    function result_t compute_terms(int xi[TAPS], int xq[TAPS], bit [NUM_TERMS-1:0] term_bank,
                                     bit [NUM_TERMS-1:0] term_mode, output bit is_trusted);
       result_t result;
       longint sum_i;
@@ -303,6 +314,7 @@ package dpd_model_pkg;
       int gq;
       is_trusted = 1;
       result.saturated = 0;
+      result.last_entry = 0;
       sum_i = 0;
       sum_q = 0;
       for (int k = 0; k < NUM_TERMS; k++) begin
@@ -317,6 +329,8 @@ package dpd_model_pkg;
         gq = gain_q[term_bank[k]][k][index_k];
         if (!trusted[term_bank[k]][k][index_k])
           is_trusted = 0;
+        if (index_k == TABLE_ENTRIES - 1)
+          result.last_entry = 1;
         sum_i += longint'(xi[sample_k]) * gi - longint'(xq[sample_k]) * gq;
         sum_q += longint'(xi[sample_k]) * gq + longint'(xq[sample_k]) * gi;
       end

@@ -51,6 +51,8 @@ class swap_window;
   setting_t new_setting;
   int ambiguous;
   int switch_edge = -1;                // input edge of the first output with the new setting
+  int bypass_end_edge = -1;            // edge T from which the bypass bit reads 0
+  bit first_checked;
 endclass
 
 class cfg_word;
@@ -82,6 +84,8 @@ class dpd_bench;
   real fb_speed = 1.0;                 // feedback clock rate over nominal
   real fb_phase_ns = 0.0;
   bit fb_stopped = 0;
+  bit bypass_probe = 0;                // the packet unit's bypass bit is seen
+  bit report_bypass_end = 0;
 
   function new();
     pins = new();
@@ -97,6 +101,10 @@ class dpd_bench;
   int saturated_high = 0;
   int saturated_low = 0;
   int swaps_seen = 0;
+  int bypass_exits = 0;                // SWAPs closed that ended bypass
+  int bypass_ends_checked = 0;         // of those, first computed output checked at its edge
+  int last_entry_outputs[2] = '{0, 0}; // unclamped outputs that read entry 255, by index mode
+  int clamped_outputs[2] = '{0, 0};
 
   function void fail(string message);
     if (finished)
@@ -223,6 +231,7 @@ class dpd_bench;
   localparam int STREAM_SWEEP = 6;
   localparam int STREAM_CONSTANT = 7;
   localparam int STREAM_ODD = 8;
+  localparam int STREAM_TOP = 9;
 
   int stream_mode = STREAM_OFF;
   int stream_valid_percent = 100;
@@ -238,6 +247,7 @@ class dpd_bench;
   int constant_q = 0;
   int constant_samples = -1;           // valid samples left, negative for no limit
   int odd_angle = 0;                   // degrees, lowest angle of STREAM_ODD
+  int top_percent = 0;                 // share of STREAM_TOP samples at the top of the tables
 
   dpd_model model;
 
@@ -348,6 +358,20 @@ class dpd_bench;
         sample_i = clamp16(longint'(radius * $cos(angle)));
         sample_q = clamp16(longint'(radius * $sin(angle)));
       end
+      // STREAM_ODD with some samples at magnitudes 508 to 511 and above,
+      // each at the middle of its step, where index 255 is reached. Only 509
+      // reads entry 255 in one mode and 254 in the other.
+      STREAM_TOP: begin
+        if (chance(random_sample, top_percent)) begin
+          choice = pick(random_sample, 508, 512);
+          radius = (choice < 512) ? real'(choice * 64 + 32) : real'(pick(random_sample, 32800, 37000));
+        end else begin
+          radius = real'((2 * pick(random_sample, 16, 99) + 1) * 64 + 32);
+        end
+        angle = real'(odd_angle * 100 + pick(random_sample, 0, 3500)) * 6.283185307179586 / 36000.0;
+        sample_i = clamp16(longint'(radius * $cos(angle)));
+        sample_q = clamp16(longint'(radius * $sin(angle)));
+      end
       STREAM_CONSTANT: begin
         if (constant_samples == 0)
           valid = 0;
@@ -375,9 +399,9 @@ class dpd_bench;
   endfunction
 
   // EXPECTED OUTPUT
-  function void tap_samples(int n, output int xi[3], output int xq[3]);
+  function void tap_samples(int n, output int xi[TAPS], output int xq[TAPS]);
     int m;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < TAPS; k++) begin
       m = n - k;
       xi[k] = 0;
       xq[k] = 0;
@@ -397,11 +421,21 @@ class dpd_bench;
       saturated_low++;
   endfunction
 
+  // outputs that matched a computed setting
+  function void note_reading(result_t result, setting_t chosen);
+    if (chosen.bypass)
+      return;
+    if (result.saturated)
+      clamped_outputs[chosen.index_mode]++;
+    else if (result.last_entry)
+      last_entry_outputs[chosen.index_mode]++;
+  endfunction
+
   function void check_output(int c);
     int n;
     bit expect_valid;
-    int xi[3];
-    int xq[3];
+    int xi[TAPS];
+    int xq[TAPS];
     result_t result;
     bit is_trusted;
     int got_i;
@@ -454,6 +488,8 @@ class dpd_bench;
       return;
 
     tap_samples(n, xi, xq);
+    if (model.revision_c)
+      check_bypass_end(n, xi, xq, got_i, got_q);
     if (open_swaps.size() > 0) begin
       check_window_output(c, n, xi, xq, got_i, got_q);
       return;
@@ -467,7 +503,9 @@ class dpd_bench;
     checked_samples++;
     note_saturation(result);
     flag_event_log[(c - 1) & LOG_MASK] = result.saturated ? FLAG_CLAMPED : FLAG_NONE;
-    if (!equal_result(result, got_i, got_q))
+    if (equal_result(result, got_i, got_q))
+      note_reading(result, model.setting());
+    else
       fail($sformatf("output of input edge %0d is (%0d, %0d), model (%0d, %0d), bypass %0d bank %0d%s, x (%0d, %0d)%s",
                      n, got_i, got_q, result.sample_i, result.sample_q, model.bypass, model.bank,
                      model.revision_c ? $sformatf(" index mode %0d", model.index_mode) : "", xi[0], xq[0],
@@ -504,7 +542,7 @@ class dpd_bench;
 
   // Every choice of bank and index mode per term, uniform ones first. A
   // bypass `except` skips none.
-  function bit find_reading(int xi[3], int xq[3], int got_i, int got_q, setting_t except,
+  function bit find_reading(int xi[TAPS], int xq[TAPS], int got_i, int got_q, setting_t except,
                             output bit [NUM_TERMS-1:0] term_bank, output bit [NUM_TERMS-1:0] term_mode);
     result_t result;
     bit is_trusted;
@@ -529,7 +567,7 @@ class dpd_bench;
   endfunction
 
   // Only printed errors pay for the search.
-  function string reading_of(int xi[3], int xq[3], int got_i, int got_q);
+  function string reading_of(int xi[TAPS], int xq[TAPS], int got_i, int got_q);
     bit [NUM_TERMS-1:0] term_bank;
     bit [NUM_TERMS-1:0] term_mode;
     if (errors >= ERROR_PRINT_LIMIT || finished)
@@ -543,7 +581,7 @@ class dpd_bench;
 
   // In the mode tests no other choice of bank and index mode per term may
   // give the output that matched, or a mixed read could pass unseen.
-  function void check_decisive(int n, int xi[3], int xq[3], setting_t matched, int got_i, int got_q);
+  function void check_decisive(int n, int xi[TAPS], int xq[TAPS], setting_t matched, int got_i, int got_q);
     bit [NUM_TERMS-1:0] term_bank;
     bit [NUM_TERMS-1:0] term_mode;
     if (!strict_windows || matched.bypass)
@@ -556,7 +594,7 @@ class dpd_bench;
   // Each output matches the setting the outputs have reached, or the next
   // one; the first output that matches only the next one is that SWAP's
   // switch, and no output after it may match the earlier setting.
-  function void check_window_output(int c, int n, int xi[3], int xq[3], int got_i, int got_q);
+  function void check_window_output(int c, int n, int xi[TAPS], int xq[TAPS], int got_i, int got_q);
     swap_window window;
     setting_t current;
     setting_t next;
@@ -589,14 +627,17 @@ class dpd_bench;
       window.switch_edge = n;
       swaps_passed++;
       note_saturation(next_result);
+      note_reading(next_result, next);
       flag_event_log[(c - 1) & LOG_MASK] = next_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
       check_decisive(n, xi, xq, next, got_i, got_q);
+      check_bypass_bound(window);
       pass_silent_swaps();
     end else if (match_current && match_next) begin
       open_swaps[swaps_passed].ambiguous++;
       if (current_result.saturated == next_result.saturated)
         flag_event_log[(c - 1) & LOG_MASK] = current_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
     end else if (match_current) begin
+      note_reading(current_result, current);
       flag_event_log[(c - 1) & LOG_MASK] = current_result.saturated ? FLAG_CLAMPED : FLAG_NONE;
       check_decisive(n, xi, xq, current, got_i, got_q);
     end else if (current_trusted && next_trusted) begin
@@ -612,6 +653,69 @@ class dpd_bench;
                        has_next ? $sformatf(", next %s (%0d, %0d)", model.setting_name(next), next_result.sample_i,
                                             next_result.sample_q) : "",
                        reading_of(xi, xq, got_i, got_q)));
+    end
+  endfunction
+
+  // FIRST COMPUTED OUTPUT
+  function bit ends_bypass(swap_window window);
+    return window.old_setting.bypass && !window.new_setting.bypass;
+  endfunction
+
+  // The ports show the edge T of a SWAP that ends bypass only within its
+  // window. The packet unit cannot take the header before the edge after
+  // the one that transfers it, which bounds T from below.
+  function void check_bypass_bound(swap_window window);
+    if (!model.revision_c || !ends_bypass(window)
+        || window.switch_edge + FIRST_COMPUTED_LAG > window.record.header_edge)
+      return;
+    fail($sformatf("first computed output after the SWAP at edge %0d is that of input edge %0d, so bypass ended at edge %0d, before the edge after the header",
+                   window.record.header_edge, window.switch_edge, window.switch_edge + FIRST_COMPUTED_LAG));
+  endfunction
+
+  // Called at the edge on which the packet unit's bypass bit falls. The
+  // edge goes to the oldest open SWAP that ends bypass and has none yet.
+  function void note_bypass_end(real when);
+    int edge_number;
+    if (!model.revision_c || !reset_acted || pins.rst_n !== 1'b1)
+      return;
+    edge_number = (clk_time_log[cycle & LOG_MASK] == when) ? cycle : cycle + 1;
+    foreach (open_swaps[k])
+      if (ends_bypass(open_swaps[k]) && open_swaps[k].bypass_end_edge < 0) begin
+        open_swaps[k].bypass_end_edge = edge_number;
+        if (edge_number <= open_swaps[k].record.header_edge)
+          fail($sformatf("bypass bit low from edge %0d, the SWAP header transferred at edge %0d",
+                         edge_number, open_swaps[k].record.header_edge));
+        return;
+      end
+    fail($sformatf("bypass bit low from edge %0d with no SWAP open that ends bypass", edge_number));
+  endfunction
+
+  // With T known, y[T - FIRST_COMPUTED_LAG - 1] is still bypassed and
+  // y[T - FIRST_COMPUTED_LAG] reads the new bank in the new mode.
+  function void check_bypass_end(int n, int xi[TAPS], int xq[TAPS], int got_i, int got_q);
+    swap_window window;
+    result_t result;
+    bit is_trusted;
+    int first;
+    foreach (open_swaps[k]) begin
+      window = open_swaps[k];
+      if (window.bypass_end_edge < 0)
+        continue;
+      first = window.bypass_end_edge - FIRST_COMPUTED_LAG;
+      if (n == first - 1 && (got_i != xi[0] || got_q != xq[0]))
+        fail($sformatf("output of input edge %0d is (%0d, %0d), x (%0d, %0d): not bypassed, with the bypass bit low from edge %0d",
+                       n, got_i, got_q, xi[0], xq[0], window.bypass_end_edge));
+      if (n != first)
+        continue;
+      result = model.compute(xi, xq, window.new_setting, is_trusted);
+      if (!is_trusted)
+        continue;
+      window.first_checked = 1;
+      bypass_ends_checked++;
+      if (!equal_result(result, got_i, got_q))
+        fail($sformatf("output of input edge %0d is (%0d, %0d), %s (%0d, %0d): with the bypass bit low from edge %0d it must be the first computed output%s",
+                       n, got_i, got_q, model.setting_name(window.new_setting), result.sample_i, result.sample_q,
+                       window.bypass_end_edge, reading_of(xi, xq, got_i, got_q)));
     end
   endfunction
 
@@ -711,6 +815,10 @@ class dpd_bench;
                      model.setting_name(window.new_setting)));
     if (window.switch_edge >= 0)
       swaps_seen++;
+    if (ends_bypass(window))
+      bypass_exits++;
+    if (report_bypass_end && ends_bypass(window))
+      report_bypass_end_of(window);
     if (strict_windows)
       $display("INFO SWAP %h at edge %0d, response at edge %0d: %s to %s, %s", record.header, record.header_edge,
                record.response_edge, model.setting_name(window.old_setting), model.setting_name(window.new_setting),
@@ -719,6 +827,20 @@ class dpd_bench;
                              window.switch_edge + LATENCY_CYCLES - 1)
                  : "no change at the output");
     model.apply(window.new_setting);
+  endfunction
+
+  function void report_bypass_end_of(swap_window window);
+    string seen;
+    string verdict;
+    seen = "";
+    verdict = "checked";
+    if (!window.first_checked)
+      verdict = "not checked";
+    if (window.bypass_end_edge >= 0)
+      seen = $sformatf(", bypass bit low from edge %0d, first computed output of input edge %0d %s",
+                       window.bypass_end_edge, window.bypass_end_edge - FIRST_COMPUTED_LAG, verdict);
+    $display("INFO SWAP %h at edge %0d ends bypass: switch seen on input edge %0d%s", window.record.header,
+             window.record.header_edge, window.switch_edge, seen);
   endfunction
 
   // bits 0, 1 and 9 against the SWAPs sent before
@@ -1698,8 +1820,8 @@ class dpd_bench;
   endtask
 
   // A single valid sample of amplitude 12000 against gains of 8191 clamps
-  // its own output (about 48000 from terms 0 and 3) and no later one, since
-  // the delayed terms alone give about 24000.
+  // its own output (about 48000 from term 0 and the cross term) and no later
+  // one, since the delayed terms alone give about 24000.
   function void clamp_once(int kind);
     case (kind % 4)
       0: begin constant_i = 12000; constant_q = 0; end
@@ -2219,6 +2341,20 @@ class dpd_bench;
     return gain_word(gain_i, gain_q);
   endfunction
 
+  // Gains that fall along each table to 0.5 (table 0) or 0.3 at entry 255,
+  // so that one top sample among odd ones leaves its outputs unclamped and
+  // two in a row clamp them.
+  bit top_tables = 0;
+  int top_step[NUM_TERMS];
+
+  function bit [31:0] top_gain(int table_number, int entry, int variant);
+    int gain_i;
+    int gain_q;
+    gain_i = ((table_number == 0) ? 2048 : 1229) + top_step[table_number] * (entry - 255);
+    gain_q = variant * mode_offset[table_number] - 100 * table_number;
+    return gain_word(gain_i, gain_q);
+  endfunction
+
   // shadow bank, a variant neither bank holds
   task issue_mode_reload(output command_record record);
     bit [31:0] gains[$];
@@ -2231,7 +2367,7 @@ class dpd_bench;
     bank_variant[to_bank] = variant;
     for (int k = 0; k < NUM_TERMS; k++)
       for (int e = 0; e < TABLE_ENTRIES; e++)
-        gains.push_back(mode_gain(k, e, variant));
+        gains.push_back(top_tables ? top_gain(k, e, variant) : mode_gain(k, e, variant));
     write_table(0, 0, gains, record);
   endtask
 
@@ -2412,6 +2548,192 @@ class dpd_bench;
     expect_switches(16);
   endtask
 
+  // BYPASS END TESTS
+  // Bypass ends into each index mode from either mode while odd samples
+  // stream. With the packet unit idle, the header is taken on the edge after
+  // its transfer, so the bound from the header edge pins the first computed
+  // output even in runs that do not see the bypass bit.
+  task test_bypass_end();
+    command_record records[$];
+    command_record record;
+    status_t status;
+    int gap_percent;
+
+    mode_start();
+    report_bypass_end = 1;
+
+    // from reset to truncated, then truncated again
+    mode_reload("first set");
+    mode_swap(0, 1, "SWAP out of bypass, rounded to truncated");
+    mode_swap(1, 0, "SWAP into bypass");
+    mode_reload("second set");
+    mode_swap(0, 1, "SWAP out of bypass, truncated to truncated");
+
+    // to rounded through bypass entered with both bits, then rounded again
+    mode_swap(1, 1, "SWAP into bypass with both bits");
+    mode_reload("third set");
+    mode_swap(0, 0, "SWAP out of bypass, truncated to rounded");
+    mode_swap(0, 1, "SWAP between rounded sets, truncate set");
+    mode_swap(1, 0, "second SWAP into bypass");
+    mode_reload("fourth set");
+    mode_swap(0, 0, "SWAP out of bypass, rounded to rounded");
+
+    // The mode change of the firmware procedure in one burst. The last SWAP
+    // waits for the reload, so its header is taken well after its transfer.
+    gap_percent = cfg_gap_percent;
+    cfg_gap_percent = 0;
+    read_status(status);
+    issue_mode_swap(1, 0, record);
+    records.push_back(record);
+    issue_mode_reload(record);
+    records.push_back(record);
+    issue_mode_swap(0, 1, record);
+    records.push_back(record);
+    issue_read_status(record);
+    records.push_back(record);
+    foreach (records[k])
+      expect_status(records[k], STATUS_DONE, $sformatf("mode change in one burst, command %0d", k));
+    cfg_gap_percent = gap_percent;
+    cycles(pick(random_test, 20, 60));
+
+    expect_switches(10);
+    if (bypass_exits != 5)
+      fail($sformatf("%0d SWAPs ended bypass, expected 5", bypass_exits));
+    if (bypass_probe && bypass_ends_checked != bypass_exits)
+      fail($sformatf("first computed output checked on its edge for %0d of %0d SWAPs that ended bypass",
+                     bypass_ends_checked, bypass_exits));
+  endtask
+
+  // Clamped outputs and entry 255 in both index modes, and the saturation
+  // flag through each change of mode. An output that clamps can read alike
+  // in several settings, so the windows are not held to decisive outputs.
+  task test_mode_clamp();
+    mode_start();
+    strict_windows = 0;
+    report_bypass_end = 1;
+    for (int k = 0; k < NUM_TERMS; k++)
+      top_step[k] = pick(random_test, 4, 6);
+    top_tables = 1;
+    top_percent = 25;
+    stream_mode = STREAM_TOP;
+
+    mode_reload("rounded set");
+    mode_swap(0, 0, "SWAP out of bypass, truncate clear");
+    clamp_then_bypass("rounded set");
+    mode_reload("truncated set");
+    mode_swap(0, 1, "SWAP out of bypass, truncate set");
+    clamp_then_bypass("truncated set");
+    mode_reload("second rounded set");
+    mode_swap(0, 0, "SWAP out of bypass to rounded again");
+    clamp_then_bypass("second rounded set");
+
+    $display("INFO entry 255 read by %0d rounded and %0d truncated unclamped outputs, %0d and %0d clamped outputs",
+             last_entry_outputs[0], last_entry_outputs[1], clamped_outputs[0], clamped_outputs[1]);
+    for (int mode = 0; mode < 2; mode++)
+      if (last_entry_outputs[mode] == 0 || clamped_outputs[mode] == 0)
+        fail($sformatf("%s mode: %0d unclamped outputs read entry 255 and %0d clamped", model.mode_name(1'(mode)),
+                       last_entry_outputs[mode], clamped_outputs[mode]));
+  endtask
+
+  // The SWAP into bypass follows the clamped outputs with no READ_STATUS in
+  // between, so the flag they set must reach the READ_STATUS after it. Top
+  // samples in bypass must then leave it clear.
+  task clamp_then_bypass(string what);
+    command_record record;
+    status_t status;
+    int set_before;
+    int clear_before;
+    cycles(600);
+    set_before = flag_must_set;
+    issue_mode_swap(1, 0, record);
+    expect_status(record, STATUS_DONE, $sformatf("SWAP into bypass from the %s", what));
+    read_status(status);
+    if (flag_must_set == set_before)
+      fail($sformatf("no clamped output of the %s before the READ_STATUS after bypass", what));
+    clear_before = flag_must_clear;
+    cycles(300);
+    read_status(status);
+    if (flag_must_clear == clear_before)
+      fail($sformatf("flag not judged clear after 300 cycles of bypass that followed the %s", what));
+  endtask
+
+  // RESPONSES HELD THROUGH RST_N
+  // rst_n asserts at a random phase of clk while rsp_valid holds a refused
+  // word, a header in the first rounds and a data word in the later ones.
+  // rsp_valid must fall with rst_n, and no word of the lost command may
+  // appear after the release.
+  task test_reset_held();
+    bit [31:0] gains[$];
+    bit [31:0] words[$];
+    command_record record;
+    command_record arm_record;
+    status_t status;
+    int reload_cycles;
+    int waited;
+    int kind;
+
+    initial_reset();
+    set_carriers();
+    stream_mode = STREAM_CARRIERS;
+
+    for (int round = 0; round < 8; round++) begin
+      rsp_ready_percent = 100;
+      kind = (round < 4) ? round : 3 * (round % 2);
+      if (round == 0 || round == 4) begin
+        realistic_tables(round, gains);
+        full_reload(gains, "reload", reload_cycles);
+        swap("SWAP");
+      end
+      if (kind == 3) begin
+        arm(arm_record);
+        wait_captures(2048 * 3, 0, status);
+      end
+
+      // the command whose response is held
+      words.delete();
+      case (kind)
+        0: words.push_back(plain_header(OP_READ_STATUS));
+        1: words.push_back(plain_header(OP_SWAP));
+        2: words.push_back({4'(6 + round), 28'(xorshift(random_test))});
+        default: words.push_back(read_capture_header(BUFFER_OUTPUT, pick(random_test, 0, 1900), 64));
+      endcase
+      if (round < 4) begin
+        rsp_ready_percent = 0;
+        issue(words, record);
+      end else begin
+        issue(words, record);
+        waited = 0;
+        while (record.response_edge < 0 && waited < 200) begin
+          cycles(1);
+          waited++;
+        end
+        rsp_ready_percent = 0;
+      end
+      cycles(2);
+      waited = 0;
+      while (pins.rsp_valid !== 1'b1 && waited < 200) begin
+        cycles(1);
+        waited++;
+      end
+      if (pins.rsp_valid !== 1'b1)
+        fail($sformatf("round %0d: no response word held for command %h", round, record.header));
+      else if (round >= 4 && record.response_edge < 0)
+        fail($sformatf("round %0d: response header of %h still held", round, record.header));
+
+      // rst_n, with fb_rst_n in the last rounds
+      cycles(pick(random_test, 1, 12));
+      #(pick(random_test, 0, 8000) / 1000.0);
+      $display("INFO round %0d: rst_n falls %0.3f ns after the edge of cycle %0d with rsp_data %h held",
+               round, $realtime - clk_time_log[cycle & LOG_MASK], cycle, pins.rsp_data);
+      pulse_reset(1, round >= 6, min_reset_ns());
+      wait_core_ready();
+      cycles(4);
+      rsp_ready_percent = 100;
+      check_idle_status($sformatf("round %0d: rst_n with a response held", round), 0, 1);
+      cycles(LATENCY_CYCLES);
+    end
+  endtask
+
   // MAIN
   // Called before the clocks start, because they read its settings.
   function void configure();
@@ -2436,6 +2758,13 @@ class dpd_bench;
 `ifdef DPD_REVISION_C
     model.revision_b = 1;
     model.revision_c = 1;
+`endif
+`ifdef DPD5
+    model.revision_b = 1;
+    model.revision_c = 1;
+`endif
+`ifdef BENCH_INTERNAL_CHECKS
+    bypass_probe = 1;
 `endif
   endfunction
 
@@ -2464,6 +2793,9 @@ class dpd_bench;
       "mode_keep": test_mode_keep();
       "mode_enter": test_mode_enter();
       "mode_burst": test_mode_burst();
+      "bypass_end": test_bypass_end();
+      "mode_clamp": test_mode_clamp();
+      "reset_held": test_reset_held();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(LATENCY_CYCLES + 4);
@@ -2500,7 +2832,16 @@ module dpd_tb;
 
   dpd_bench bench;
 
+  // The sign-off's bench may not override a parameter of the top, so the
+  // term count is given only where the bench drives another design's module
+  // (DPD_MODULE=dpd runs revision C's RTL at five terms).
+`ifdef DPD_MODULE
+  `DPD_MODULE #(.NUM_TERMS(NUM_TERMS)) dut (
+`elsif DPD5
+  dpd5 dut (
+`else
   dpd dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .fb_clk(fb_clk),
@@ -2662,5 +3003,23 @@ bind dpd_fb_fifo fb_entry_check u_entry_check (
   .fb_clk  (fb_clk),
   .fb_rst_n(fb_rst_n),
   .entries ({storage[7], storage[6], storage[5], storage[4], storage[3], storage[2], storage[1], storage[0]})
+);
+`endif
+
+// BYPASS END
+// The edge at which the packet unit's bypass bit falls, which the ports
+// give only to within a SWAP's window, so that the first computed output
+// after it is checked on its own edge. It looks inside, as the FIFO check.
+`ifdef BENCH_INTERNAL_CHECKS
+module bypass_end_probe (
+  input logic bypass
+);
+  always @(negedge bypass)
+    if (dpd_tb.bench != null)
+      dpd_tb.bench.note_bypass_end($realtime);
+endmodule
+
+bind dpd_packet bypass_end_probe u_bypass_end_probe (
+  .bypass(bypass)
 );
 `endif
