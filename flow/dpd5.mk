@@ -78,3 +78,38 @@ dpd5-placed-picture: dpd5-place
 
 $(DPD5_PNR)/final.def $(DPD5_PNR)/final.gds $(DPD5_PNR)/final.v: dpd5-gds ;
 $(DPD5_PNR)/place.def: dpd5-place ;
+
+# SIGN-OFF
+# The design.json of dpd5 comes with the bench's run list, in
+# flow/dpd5_bench.mk.
+dpd5-early: dpd5-place $(DPD5_DIR)/design.json
+	$(DPD5_SUBMAKE) -o $(CURDIR)/$(DPD5_PNR)/place.def $(CURDIR)/$(DPD5_PNR)/place.def
+	signoff run signoff/dpd5.toml --early $(DPD5_PNR)/place.def --out $(DPD5_DIR)/early
+
+dpd5-signoff: dpd5-gds dpd5-synth $(DPD5_DIR)/design.json
+	taskset -c $(DPD5_CPUS) signoff run signoff/dpd5.toml -j 8 --out $(DPD5_DIR)/signoff $(SIGNOFF_ARGS)
+
+# The project's own checks, as on A0: floorplan, spares, clock trees, feed
+# points, scan shift and equivalence.
+dpd5-floorplan-check-placed: dpd5-place
+	$(DPD5_SUBMAKE) check-floorplan
+
+dpd5-floorplan-check: dpd5-final
+	$(DPD5_SUBMAKE) check-floorplan-final
+
+dpd5-spares: dpd5-final
+	$(DPD5_SUBMAKE) check-spares-final
+
+dpd5-clocks: dpd5-final
+	$(DPD5_SUBMAKE) FUNC_SDC=constraints/dpd_func.sdc check-clocks
+
+dpd5-feeds: dpd5-pdn
+	tclsh scripts/check_feeds.tcl signoff/dpd5.toml $(DPD5_PNR)/power_sources.toml
+
+dpd5-scan: dpd5-final
+	$(DPD5_SUBMAKE) SCAN_DIR=$(CURDIR)/$(DPD5_DIR)/scan SCAN_CPUS=$(DPD5_CPUS) SCAN_THREADS=8 scan-sim
+
+dpd5-checks:
+	@failed=0; for check in dpd5-floorplan-check dpd5-spares dpd5-clocks dpd5-feeds dpd5-scan dpd5-equiv; do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; exit $$failed

@@ -9,7 +9,7 @@ read_lef $sram_views/lef/$table_master.lef
 read_lef $sram_views/lef/$capture_master.lef
 read_views
 read_verilog $::env(SYNTH_NETLIST)
-link_design dpd
+link_design [expr {[info exists ::env(DESIGN_TOP)] && $::env(DESIGN_TOP) ne "" ? $::env(DESIGN_TOP) : "dpd"}]
 read_constraints $::env(FUNC_SDC)
 
 set db [ord::get_db]
@@ -50,6 +50,22 @@ set table_width [um [$table getWidth]]
 set table_height [um [$table getHeight]]
 set capture_width [um [$capture getWidth]]
 set capture_height [um [$capture getHeight]]
+
+# A derivative whose tables stand in rows may size the outline by its lower
+# row: that row and the east strip fit under the arm, and the height is solved
+# for the start utilization. Otherwise the row must at least fit the width.
+if {[info exists table_rows]} {
+    set row_count [lindex $table_rows 0]
+    set row_width [expr {$row_count * $table_width + ($row_count - 1) * $table_gap}]
+    if {$outline_rule eq "table_row"} {
+        set width [expr {($margin_x + $row_width + $side_halo + $east_strip) / (1.0 - $notch_width_share)}]
+        set height [expr {($core_goal + 2.0 * $margin_y * ($width - 2.0 * $margin_x))
+            / ($width - 2.0 * $margin_x - $notch_share * $width)}]
+    } elseif {$width < 2.0 * $margin_x + $row_width} {
+        fail [format "a row of %d tables needs %.0f um, the outline is %.0f um wide" $row_count $row_width $width]
+    }
+    puts [format "die: outline by %s, %.1f x %.1f um before snapping" $outline_rule $width $height]
+}
 
 # The capture block needs the whole arm beside the notch: widen and flatten if short.
 set arm_width [expr {2.0 * $capture_width + $capture_gap + $east_strip + 2.0 * $margin_x}]
@@ -125,14 +141,42 @@ set tables [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $table_master} continue
     $inst getName
 }]]
-if {[llength $tables] != 4} { fail "[llength $tables] gain table SRAMs, the floorplan holds 4" }
-set west_x $margin_x
-set east_x [snap [expr {$margin_x + $table_width + $table_gap}] $site_width]
 set lower_y $margin_y
 set upper_y [snap [expr {$margin_y + $table_height + $table_channel}] $pitch_y]
-foreach name $tables x [list $west_x $east_x $west_x $east_x] y [list $lower_y $lower_y $upper_y $upper_y] \
-    orient {MX MX R0 R0} {
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+if {[info exists table_rows]} {
+    # Rows of tables, west to east in the order of their terms: the lower row
+    # first, then the upper row from the west. Each column keeps a gap.
+    lassign $table_rows lower_count upper_count
+    if {[llength $tables] != $lower_count + $upper_count} {
+        fail "[llength $tables] gain table SRAMs, the floorplan holds $lower_count + $upper_count"
+    }
+    set column_xs {}
+    for {set column 0} {$column < max($lower_count, $upper_count)} {incr column} {
+        lappend column_xs [snap [expr {$margin_x + $column * ($table_width + $table_gap)}] $site_width]
+    }
+    set table_places {}
+    foreach name $tables {
+        set slot [llength $table_places]
+        if {$slot < $lower_count} {
+            lappend table_places [list $name [lindex $column_xs $slot] $lower_y MX]
+        } else {
+            lappend table_places [list $name [lindex $column_xs [expr {$slot - $lower_count}]] $upper_y R0]
+        }
+    }
+    foreach place $table_places {
+        lassign $place name x y orient
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    }
+    set west_x [lindex $column_xs 0]
+    set east_x [lindex $column_xs end]
+} else {
+    if {[llength $tables] != 4} { fail "[llength $tables] gain table SRAMs, the floorplan holds 4" }
+    set west_x $margin_x
+    set east_x [snap [expr {$margin_x + $table_width + $table_gap}] $site_width]
+    foreach name $tables x [list $west_x $east_x $west_x $east_x] y [list $lower_y $lower_y $upper_y $upper_y] \
+        orient {MX MX R0 R0} {
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    }
 }
 
 # CAPTURE MEMORIES
@@ -184,9 +228,29 @@ foreach inst [$block getInsts] {
     }
 }
 create_blockage -region [list $notch_x $notch_y $width $height]
-foreach y [list $lower_y $upper_y] {
-    create_blockage -region [list [expr {$margin_x + $table_width}] [expr {$y - $side_halo}] $east_x \
-        [expr {$y + $table_height + $side_halo}]]
+if {[info exists table_rows]} {
+    # A strip of rows narrower than the capture channel between the upper
+    # tables and the capture block would take stray buffers that no spare
+    # group or clock leaf reaches: it is blocked.
+    set strip_y0 [expr {$upper_y + $table_height}]
+    set strip_y1 $bottom_y
+    if {$strip_y1 - $strip_y0 < $capture_channel} {
+        set strip_x1 [expr {[lindex $column_xs [expr {[lindex $table_rows 1] - 1}]] + $table_width + $side_halo}]
+        create_blockage -region [list $margin_x $strip_y0 $strip_x1 $strip_y1]
+        puts [format "die: strip of %.1f um between the upper tables and the capture block blocked" \
+            [expr {$strip_y1 - $strip_y0}]]
+    }
+    foreach y [list $lower_y $upper_y] count $table_rows {
+        for {set column 1} {$column < $count} {incr column} {
+            create_blockage -region [list [expr {[lindex $column_xs [expr {$column - 1}]] + $table_width}] \
+                [expr {$y - $side_halo}] [lindex $column_xs $column] [expr {$y + $table_height + $side_halo}]]
+        }
+    }
+} else {
+    foreach y [list $lower_y $upper_y] {
+        create_blockage -region [list [expr {$margin_x + $table_width}] [expr {$y - $side_halo}] $east_x \
+            [expr {$y + $table_height + $side_halo}]]
+    }
 }
 foreach y [list $bottom_y $top_y] {
     create_blockage -region [list [expr {$margin_x + $capture_width}] [expr {$y - $side_halo}] $capture_east_x \
@@ -236,14 +300,31 @@ place_row [ports_of {tx_in_i* tx_in_q* tx_in_valid}] $along_layer west \
     [expr {$lower_y + $table_height + $pin_edge_halo}] [expr {$upper_y - $pin_edge_halo}] $pin_pitch $pitch_y
 place_row [ports_of {tx_out_i*}] $across_layer notch_south \
     [expr {$notch_x + $margin_x}] [expr {$notch_x + 200.0}] $pin_pitch $pitch_x
+# Where the capture block stands clear of the notch, its west edge faces
+# rows, and the pins take a fixed span above the notch's corner.
+if {[info exists output_pin_span]} {
+    set output_top [expr {$notch_y + $output_pin_span}]
+} else {
+    set output_top [expr {min($notch_y + 200.0, $bottom_y - $side_halo)}]
+}
 place_row [ports_of {tx_out_q* tx_out_valid}] $along_layer notch_west \
-    [expr {$notch_y + $margin_y}] [expr {min($notch_y + 200.0, $bottom_y - $side_halo)}] $pin_pitch $pitch_y
+    [expr {$notch_y + $margin_y}] $output_top $pin_pitch $pitch_y
 
 # The packet unit lies north-west of the south edge, so its ports take the west
 # end. rsp_ready comes first: it enables the response registers and the queue
 # without a register between, the one port path that holds logic.
 set south [ports_of {rsp_ready cfg_valid cfg_data* cfg_ready rsp_valid rsp_data* fb_i* fb_q* fb_valid
     fb_clk fb_rst_n clk rst_n test_mode scan_en scan_in* scan_out*}]
+# A derivative may set clk apart, in a column gap of the lower table row, so
+# that the tree starts in the table channel at the middle of the die.
+if {[info exists clock_pin_gap]} {
+    set south [lsearch -all -inline -not -exact $south clk]
+    set gap_x [expr {([lindex $column_xs [expr {$clock_pin_gap - 1}]] + $table_width
+        + [lindex $column_xs $clock_pin_gap]) / 2.0}]
+    place_row clk $across_layer south $gap_x $gap_x $pin_pitch $pitch_x
+    puts [format "die: clk at x %.2f um, in the gap after lower table %d" \
+        [expr {round($gap_x / $pitch_x) * $pitch_x}] $clock_pin_gap]
+}
 place_row $south $across_layer south [expr {$notch_x + $margin_x}] [expr {$width - $margin_x}] $pin_pitch $pitch_x
 
 # A speed grade puts every signal pin where the released layout has it, with
@@ -334,7 +415,11 @@ foreach name $tables {
         lappend address_xs [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
     }
 }
-set centre_x [expr {[tcl::mathop::+ {*}$address_xs] / [llength $address_xs]}]
+if {[info exists index_centre] && $index_centre eq "span"} {
+    set centre_x [expr {([tcl::mathfunc::min {*}$address_xs] + [tcl::mathfunc::max {*}$address_xs]) / 2.0}]
+} else {
+    set centre_x [expr {[tcl::mathop::+ {*}$address_xs] / [llength $address_xs]}]
+}
 set centre_y [expr {($lower_y + $table_height + $upper_y) / 2.0}]
 set region [odb::dbRegion_create $block index_registers]
 odb::dbBox_create $region [dbu [expr {$centre_x - $region_width / 2}]] [dbu [expr {$centre_y - $region_height / 2}]] \
@@ -347,25 +432,111 @@ foreach inst [$block getInsts] {
 if {[llength [$group getInsts]] < 9} { fail "index registers: [llength [$group getInsts]] match $index_registers" }
 puts "regions: index_registers holds [llength [$group getInsts]] registers"
 
+# The gates in the fan-in of the given registers, back to any register,
+# SRAM or port, that no cell outside the cone reads.
+proc stage_gates {registers} {
+    set cone {}
+    set pending {}
+    foreach register $registers { lappend pending [[$register findITerm D] getNet] }
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+        set gate [$driver getInst]
+        set master [$gate getMaster]
+        if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [dict exists $cone $gate]} continue
+        dict set cone $gate 1
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal]} { lappend pending [$iterm getNet] }
+        }
+    }
+    set inside [dict create {*}[concat {*}[lmap register $registers { list $register 1 }]]]
+    set gates {}
+    foreach gate [dict keys $cone] {
+        set private 1
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set reader [$load getInst]
+                if {$reader ne $gate && ![dict exists $cone $reader] && ![dict exists $inside $reader]} { set private 0 }
+            }
+        }
+        if {$private} { lappend gates $gate }
+    }
+    return $gates
+}
+
 # TAP REGISTERS
 # The sample chain runs from the west input to the bypass output at the
 # notch, and the placer strings each bit evenly along that way, so a tap
 # stage can land a millimetre from its multiplier. The region holds the taps
 # at the east mouth of the table channel, where the multipliers take their
 # gains.
-lassign $tap_region region_width region_height
-set mouth_x [expr {$east_x + $table_width + $region_width / 2}]
-set region [odb::dbRegion_create $block tap_registers]
-odb::dbBox_create $region [dbu [expr {$mouth_x - $region_width / 2}]] [dbu [expr {$centre_y - $region_height / 2}]] \
-    [dbu [expr {$mouth_x + $region_width / 2}]] [dbu [expr {$centre_y + $region_height / 2}]]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region tap_registers]
-foreach inst [$block getInsts] {
-    if {[matches $tap_registers [$inst getName]]} { $group addInst $inst }
+# A derivative holds each term's tap register, and where it names them the
+# registers of the term's first multiplier stage with the gates in front of
+# them, in a region of its own at its table's pin edge, in front of the read
+# registers. The first stage then reads the gain and the tap within the region.
+if {[info exists term_taps]} {
+    lassign $term_region region_width region_height
+    foreach {term patterns} $term_taps {
+        set inst [lindex [lmap name $tables { if {![matches "*g_term?$term?.*" $name]} continue; $block findInst $name }] 0]
+        if {$inst eq ""} { fail "no table SRAM for term $term" }
+        set dout_xs {}
+        foreach iterm [$inst getITerms] {
+            if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} continue
+            lassign [lindex [$iterm getGeometries] 0] layer pin
+            lappend dout_xs [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[tcl::mathop::+ {*}$dout_xs] / [llength $dout_xs] - $region_width / 2}]
+        set x0 [expr {max([um [$box xMin]], min($x0, [um [$box xMax]] - $region_width))}]
+        if {[$inst getOrient] in {MX R180}} {
+            set y0 [expr {[um [$box yMax]] + $pin_edge_halo + $term_region_offset}]
+        } else {
+            set y0 [expr {[um [$box yMin]] - $pin_edge_halo - $term_region_offset - $region_height}]
+        }
+        set region [odb::dbRegion_create $block term_$term]
+        odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu [expr {$x0 + $region_width}]] [dbu [expr {$y0 + $region_height}]]
+        $region setRegionType INCLUSIVE
+        set group [odb::dbGroup_create $region term_$term]
+        set taps 0
+        set stage {}
+        foreach member [$block getInsts] {
+            if {[matches $patterns [$member getName]]} {
+                $group addInst $member
+                incr taps
+            } elseif {[info exists term_stage_registers]
+                && [matches [string map [list %k $term] $term_stage_registers] [$member getName]]} {
+                lappend stage $member
+            }
+        }
+        # I and Q of one tap, 16 bits each.
+        if {$taps != 32} { fail "term $term: $taps tap registers match $patterns" }
+        set gates 0
+        if {[llength $stage]} {
+            foreach member $stage { $group addInst $member }
+            foreach gate [expr {[info exists term_stage_gates] && !$term_stage_gates ? {} : [stage_gates $stage]}] {
+                $group addInst $gate
+                incr gates
+            }
+        }
+        puts [format "regions: term_%d at (%.0f, %.0f), %.0f x %.0f um, holds %d tap registers, %d stage registers, %d gates" \
+            $term $x0 $y0 $region_width $region_height $taps [llength $stage] $gates]
+    }
+} else {
+    lassign $tap_region region_width region_height
+    set mouth_x [expr {$east_x + $table_width + $region_width / 2}]
+    set region [odb::dbRegion_create $block tap_registers]
+    odb::dbBox_create $region [dbu [expr {$mouth_x - $region_width / 2}]] [dbu [expr {$centre_y - $region_height / 2}]] \
+        [dbu [expr {$mouth_x + $region_width / 2}]] [dbu [expr {$centre_y + $region_height / 2}]]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region tap_registers]
+    foreach inst [$block getInsts] {
+        if {[matches $tap_registers [$inst getName]]} { $group addInst $inst }
+    }
+    # Four tap stages of I and Q, 16 bits each.
+    if {[llength [$group getInsts]] != 128} { fail "tap registers: [llength [$group getInsts]] match $tap_registers" }
+    puts "regions: tap_registers holds [llength [$group getInsts]] registers"
 }
-# Four tap stages of I and Q, 16 bits each.
-if {[llength [$group getInsts]] != 128} { fail "tap registers: [llength [$group getInsts]] match $tap_registers" }
-puts "regions: tap_registers holds [llength [$group getInsts]] registers"
 
 if {[info exists feedback_region]} {
     lassign $feedback_region region_width region_height

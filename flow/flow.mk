@@ -7,7 +7,7 @@ FUNC_SDC ?= constraints/dpd_func.sdc
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PNR_SUMMARY = die|changed|regions|read registers|macros|supplies|endpoints|feeds|trees|scan|spares|setup|hold|area|congestion|antennas|drc|fill|limits
-PNR_ENV = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_HOOKS=$(PNR_HOOKS) \
+PNR_ENV = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_HOOKS=$(PNR_HOOKS) DESIGN_TOP=$(DESIGN_TOP) \
 	GRADE_SETTINGS=$(GRADE_SETTINGS) OUTLINE_DEF=$(OUTLINE_DEF)
 
 # A speed grade adds a settings file, read after flow/settings.tcl, and may

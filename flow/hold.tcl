@@ -24,6 +24,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# A layout may repair slew and load once more, where a hold buffer that
+# repair set at the driver's end drives a long wire to an SRAM pin.
+if {[info exists repair_after_hold] && $repair_after_hold} { repair_design }
 foreach inst [$block getInsts] {
     if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }

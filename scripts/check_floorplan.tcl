@@ -150,13 +150,22 @@ proc block_rows {insts} {
     }
     list $lower $upper
 }
+# A derivative with rows of tables holds its row counts, and every table
+# lies in the lower part of the L, under the arm.
 lassign [block_rows $tables] lower upper
-set ok [expr {[llength $tables] == 4 && [llength $lower] == 2 && [llength $upper] == 2}]
+if {[info exists table_rows]} {
+    lassign $table_rows lower_count upper_count
+    set ok [expr {[llength $lower] == $lower_count && [llength $upper] == $upper_count}]
+} else {
+    set ok [expr {[llength $tables] == 4 && [llength $lower] == 2 && [llength $upper] == 2}]
+}
 foreach inst $lower { if {[$inst getOrient] ne "MX"} { set ok 0 } }
 foreach inst $upper { if {[$inst getOrient] ne "R0"} { set ok 0 } }
 foreach inst $tables {
     lassign [centre $inst] x y
-    if {$x > $notch_x || $y > $height / 2} { set ok 0 }
+    if {[info exists table_rows]} {
+        if {[um [[$inst getBBox] xMax]] > $notch_x || $y > $notch_y} { set ok 0 }
+    } elseif {$x > $notch_x || $y > $height / 2} { set ok 0 }
 }
 set table_channel_height 0.0
 if {$ok} {
@@ -193,12 +202,16 @@ foreach inst [concat $tables $captures] {
     set y1 [expr {[um [$box yMax]] + ([pin_edge_up $inst] ? $pin_edge_halo : $side_halo)}]
     lappend keepouts [list $x0 $y0 $x1 $y1]
 }
+# The gap east of every SRAM that has a neighbour of its block in its row.
 foreach group [list $tables $captures] gap [list $table_gap $capture_gap] {
-    set west_edge [tcl::mathfunc::min {*}[lmap i $group {um [[$i getBBox] xMax]}]]
     foreach inst $group {
-        if {[um [[$inst getBBox] xMax]] != $west_edge} continue
         set box [$inst getBBox]
-        lappend keepouts [list $west_edge [um [$box yMin]] [expr {$west_edge + $gap}] [um [$box yMax]]]
+        foreach other $group {
+            set next [$other getBBox]
+            if {[$next yMin] != [$box yMin] || [$next xMin] <= [$box xMax]
+                || [um [$next xMin]] > [um [$box xMax]] + $gap + 1.0} continue
+            lappend keepouts [list [um [$box xMax]] [um [$box yMin]] [um [$next xMin]] [um [$box yMax]]]
+        }
     }
 }
 set intruders {}
@@ -223,7 +236,17 @@ judge keepouts [expr {![llength $intruders]}] \
 set table_height [um [[[ord::get_db] findMaster $table_master] getHeight]]
 set table_top [tcl::mathfunc::max {*}[lmap i $tables {um [[$i getBBox] yMax]}]]
 set table_bottom [tcl::mathfunc::min {*}[lmap i $tables {um [[$i getBBox] yMin]}]]
+# A derivative puts clk in the gap after the lower row's table number
+# clock_pin_gap, counted from the west.
+if {[info exists clock_pin_gap]} {
+    set lower_row [lsort -real -index 0 [lmap inst [lindex [block_rows $tables] 0] {
+        list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]
+    }]]
+    set clock_gap_x0 [lindex $lower_row [expr {$clock_pin_gap - 1}] 1]
+    set clock_gap_x1 [lindex $lower_row $clock_pin_gap 0]
+}
 set misplaced {}
+set along [dict create]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -236,11 +259,40 @@ foreach bterm [$block getBTerms] {
     switch -glob $name {
         tx_in_* { set ok [expr {$x0 == 0.0 && $y0 > $table_bottom + $table_height && $y1 < $table_top - $table_height}] }
         tx_out_i* { set ok [expr {abs($y1 - $notch_y) < 0.01 && $x0 >= $notch_x}] }
-        tx_out_* { set ok [expr {abs($x1 - $notch_x) < 0.01 && $y0 >= $notch_y}] }
+        tx_out_* {
+            set ok [expr {abs($x1 - $notch_x) < 0.01 && $y0 >= $notch_y}]
+            if {[info exists output_pin_span] && $y1 > $notch_y + $output_pin_span} { set ok 0 }
+        }
+        clk {
+            if {[info exists clock_pin_gap]} {
+                set ok [expr {$y0 == 0.0 && $x0 >= $clock_gap_x0 && $x1 <= $clock_gap_x1}]
+            } else {
+                set ok [expr {$y0 == 0.0 && $x0 >= $notch_x}]
+            }
+        }
         default { set ok [expr {$y0 == 0.0 && $x0 >= $notch_x}] }
     }
     if {!$ok} { lappend misplaced "$name at [format %.1f,%.1f $x0 $y0]" }
+    if {$y0 == 0.0} {
+        dict lappend along south [expr {($x0 + $x1) / 2}]
+    } elseif {$x0 == 0.0} {
+        dict lappend along west [expr {($y0 + $y1) / 2}]
+    } elseif {abs($y1 - $notch_y) < 0.01} {
+        dict lappend along notch_south [expr {($x0 + $x1) / 2}]
+    } elseif {abs($x1 - $notch_x) < 0.01} {
+        dict lappend along notch_west [expr {($y0 + $y1) / 2}]
+    }
 }
+# Pins on one edge stand at least half the pin pitch apart.
+set crowded {}
+dict for {edge places} $along {
+    set places [lsort -real $places]
+    foreach a [lrange $places 0 end-1] b [lrange $places 1 end] {
+        if {$b - $a < $pin_pitch / 2} { lappend crowded [format "%s %.2f and %.2f" $edge $a $b] }
+    }
+}
+judge pin_spacing [expr {![llength $crowded]}] \
+    "[dict size $along] edges, [llength $crowded] pairs closer than [format %.1f [expr {$pin_pitch / 2}]] um [lrange $crowded 0 2]"
 judge pins [expr {![llength $misplaced]}] "[llength [$block getBTerms]] ports, [llength $misplaced] off their edge [lrange $misplaced 0 4]"
 
 # ROUTING LAYERS
@@ -311,7 +363,7 @@ foreach inst [$block getInsts] {
     set worst [expr {max($worst, hypot($fx - $px, $fy - $py))}]
     incr count
 }
-judge read_registers [expr {$count >= 4 * 28 && $worst <= $read_reach}] \
+judge read_registers [expr {$count >= [llength $tables] * 28 && $worst <= $read_reach}] \
     [format "%d read flops, farthest %.0f um from its DOUT pin, limit %.0f um" $count $worst $read_reach]
 
 # SCAN CHAINS
