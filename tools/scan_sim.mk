@@ -16,5 +16,5 @@ SCAN_MODELS = \
 	-v $(SCAN_KIT_CELLS)/sg13g2_udp.v
 
 # $(1) netlist, $(2) chain list, $(3) log
-simulate_scan = taskset -c $(SCAN_CPUS) poppy sim -nospecify --threads $(SCAN_THREADS) --top scan_tb \
+simulate_scan = taskset -c $(SCAN_CPUS) poppy sim -nospecify -DSCAN_DUT=$(DESIGN_TOP) --threads $(SCAN_THREADS) --top scan_tb \
 	tb/scan/scan_tb.sv $(1) $(SCAN_MODELS) +chains=$(2) > $(3) 2>&1
