@@ -37,7 +37,10 @@ module scan_tb;
   wire [15:0] tx_out_i;
   wire [15:0] tx_out_q;
 
-  dpd dut (
+`ifndef SCAN_DUT
+`define SCAN_DUT dpd
+`endif
+  `SCAN_DUT dut (
     .clk          (clk),
     .fb_clk       (fb_clk),
     .rst_n        (rst_n),
