@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all signoff-a0 signoff-b signoff-c signoff-135 sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
+.PHONY: all signoff-a0 signoff-b signoff-c signoff-135 signoff-dpd5 sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
 
 NUM_TERMS ?= 4
 
@@ -144,10 +144,11 @@ SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 # run with SIGNOFF_ARGS=--release compares a clean checkout with them.
 SIGNOFF_ARGS ?=
 
-# The three revisions run side by side, and the 135 MHz grade runs after them
-# on A0's cores, so that no run shares its cores with another.
+# The three revisions and dpd5 run side by side, and the 135 MHz grade runs
+# after them on A0's cores. dpd5 shares B's and C's cores; its design-rule
+# decks run one rule set a core for most of its run.
 signoff:
-	$(MAKE) --no-print-directory -j3 signoff-a0 signoff-b signoff-c
+	$(MAKE) --no-print-directory -j4 signoff-a0 signoff-b signoff-c signoff-dpd5
 	$(MAKE) --no-print-directory signoff-135
 
 # The grade's whole run, then the project's own checks as on A0.
@@ -169,13 +170,18 @@ signoff-c: $(SIGNOFF_FILES) $(ECO_B_DIR)/final.gds $(ECO_B_TREE)/rtl/dpd.f
 	$(MAKE) --no-print-directory eco-c-signoff
 	$(MAKE) --no-print-directory eco-c-equiv eco-c-xor eco-c-scan eco-c-spares eco-c-sim-b
 
+# dpd5's whole run, then the project's own checks and its bench.
+signoff-dpd5:
+	$(MAKE) --no-print-directory dpd5-signoff
+	$(MAKE) --no-print-directory dpd5-checks
+
 # B is held to the limits before routing as A0 is, on the stepped database.
 early-b: build/eco_b/final.def build/eco_b/design.json
 	signoff run signoff/dpd_b.toml --early $< --out build/eco_b/early
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b early-c g135-early
+CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b early-c g135-early dpd5-synth dpd5-place dpd5-floorplan-check-placed dpd5-early
 
 ci:
 	@passed=0; failed=0; \

@@ -322,3 +322,86 @@ reading. The figures are those of C's run record.
        carries the long run.
      - interface specification (*SWAP fields, revision C*); sign-off's
        electrical check on C
+
+Derivative dpd5
+---------------
+
+The plan for ``dpd5`` (*DPD block plan*, section Derivative dpd5) was read
+against the requirements, the RTL with B's and C's patches at five terms,
+the floorplan script and its settings, and the records of A0, C and the
+grade, before the first synthesis. A SWAP was worked cycle by cycle through
+the envelope at five terms, and the outline was recomputed from the
+floorplan script's formulas at 0.54 mm2 of cells, which gives a box of
+3,318.7 x 1,304.1 um with the notch corner at (2,212.3, 782.5). D0 to D4
+were found in that reading. The figures are those of the run record *Derivative dpd5*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D0
+     - C's RTL at five terms: with the SWAP taken at edge ``T``, the first
+       computed output is ``y[T-5]``, and its oldest index ``i[T-8]`` is
+       still in the old index mode.
+     - high
+     - The delay from ``bypass`` to ``table_bypass`` is ``NUM_TERMS - 3``
+       stages, two at five terms, so the first computed output is
+       ``y[T-4]`` with all four indices new. At four terms it stays C's
+       one stage, and dpd5's RTL at four terms is proved equal to C's.
+     - bench run ``bypass_end`` (seed 16), which ends bypass into each
+       index mode while samples stream and checks ``y[T-4]`` cycle by
+       cycle; it passes on dpd5 and fails on C's RTL at five terms
+       (``make dpd5-sim-c5``); ``make dpd5-four-terms``
+   * - D1
+     - With the capture block pushed against the notch, as in A0, the
+       520 um arm leaves 11 um of the notch's west edge for
+       ``tx_out_q[15:0]`` and ``tx_out_valid``, which need about 102 um at
+       a 6 um pitch. The pins would snap 0.12 um apart and fail spacing.
+     - medium
+     - The capture block sits at the arm's west end, and the notch's west
+       edge faces rows of cells. The pins run from the notch corner to
+       190 um above it.
+     - floorplan check of dpd5 (pins within the span, pin spacing of at
+       least half the pitch, seen to fail on a 100 um span and a 20 um
+       pitch); sign-off's DRC and port timing
+   * - D2
+     - The multipliers were planned in the empty slot east of the upper
+       row. The west tables' gain registers lie 0.9 to 1.9 mm from it, and
+       A0 lost 2.4 ns with gains 300 to 900 um from their first stage. The
+       slot is also 0.15 mm2 against about 0.42 mm2 that five multipliers
+       need at the 60% placed limit.
+     - medium
+     - Each term's first multiplier stage is held with its tap register at
+       its own table's pin edge; stages 11 and 12 and the summer take the
+       slot and the leg. The stage is 58,000 um2 a term, so two facing
+       stages need a table channel of 350 um, not 200 um.
+     - placed and routed timing of dpd5, with the worst paths into stage 10
+       at every comparison run and at sign-off in the run record
+   * - D3
+     - A0's index region (40 x 60 um, 30 flops) and reach rule (420 um to
+       the mean of the address groups) do not carry over. The five groups
+       sit at x 372, 1,118 and 1,864 um, so the mean rule gives 901 um and
+       a 700 um reach fails the floorplan check.
+     - low
+     - A 60 x 60 um region midway across the span for the 33 flops. The
+       reach limit is 800 um, 20 um over the plan's 780 um, because the
+       350 um channel adds height.
+     - floorplan check (farthest group 786 um); address paths' setup and
+       hold in the run record
+   * - D4
+     - Moving ``clk`` to the south edge below the table block's east end
+       saves only 7 to 10% of the tree's reach, since the farthest
+       registers stay 3.3 mm away. A0's tree reached 1.735 ns, 4 ps under
+       20% of the period, and dpd5 has about 3,800 sinks.
+     - low
+     - ``clk`` in the lower row's gap between the second and third tables
+       (x 1,471.68 um), with the root buffer in the channel, so the
+       farthest register is 2.56 mm away. The insertion limit is 1.739 ns,
+       and the tree starts from the grade's settings without the SRAM
+       clock offset.
+     - clock check of dpd5 at all three corners

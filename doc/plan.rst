@@ -628,3 +628,152 @@ Clock trees of the grade
   the south-east; the farthest registers lie 3.6 mm away by the rows.
 * Spread. 0.105 ns on ``clk`` and 0.183 ns on ``fb_clk`` at the slow
   corner, against the limit of 0.20 ns.
+
+Derivative dpd5
+---------------
+
+``dpd5`` is revision C's function at five memory terms, the top of the
+accepted range, for a later chip whose power amplifier needs a longer
+memory. It is laid out anew on all layers in an outline of its own, and
+signs off under its own name with its own limits. Its top module and cell
+are ``dpd5``, with the ports of ``dpd``, so one chip library can hold both.
+A0, B, C and the grade are not changed by it: their identity checks and
+view digests show it.
+
+* RTL. A0's RTL with B's and C's patches and one patch of dpd5's own, built
+  in a tree of its own as the grade's is. The patch renames the top and sets
+  ``NUM_TERMS`` to 5, and delays ``bypass`` into ``table_bypass`` by
+  ``NUM_TERMS - 3`` stages. Each index now serves four outputs, so C's one
+  stage is one short at five terms: with the SWAP taken at edge ``T`` the
+  first computed output would be ``y[T-5]``, whose oldest index ``i[T-8]``
+  is still in the old mode. With two stages it is ``y[T-4]``. At four terms
+  the patched RTL is proved equal to C's.
+* Function, latency 17 cycles, the reload bound of 256 x 5 + 76 = 1,356
+  cycles and the status word are in the interface specification, section
+  Derivative dpd5.
+* Memories. Five table SRAMs and four capture SRAMs, 1,353,660 um2.
+* Constraints. A0's, in both modes: 8.695 ns, the same uncertainty,
+  derating and port budgets.
+
+Size of dpd5
+~~~~~~~~~~~~
+
+The estimate before the first synthesis was about 34,000 cells, A0's
+29,983 plus 3,759 measured by a trial synthesis from four terms to five.
+The first synthesis of ``dpd5`` (run dpd5-synth-1) gives 36,382 cells, and
+we take that figure in place of the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - dpd5
+   * - cells
+     - 29,991
+     - 36,382
+   * - cells without buffers
+     - 29,424
+     - 35,678
+   * - flip-flops
+     - 3,587
+     - 3,978
+   * - standard-cell area with scan flops
+     - 480,347 um2
+     - 561,483 um2
+   * - macros
+     - 8
+     - 9
+
+The fifth term adds 6,391 cells, 21%. Most of it is the fifth complex
+multiplier: its first stage alone, the eight partial products with their
+registers, holds 4,650 to 4,710 gates and 184 flip-flops, about
+58,000 um2 a term. The ceiling of 68,000 cells is not approached.
+
+Outline
+~~~~~~~
+
+An L with the notch a third of the box's width and two fifths of its
+height, at 52% start utilization of dpd5's own synthesized cells (scan
+flops counted at their size) and its nine macros. The width follows from
+the lower row of three tables and a 20 um strip under the arm, and the
+height is solved for 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - box
+     - 3,317.76 x 1,319.22 um, 4,376,791 um2 (goal 4,400,000 um2 or less)
+   * - notch corner
+     - (2,211.84, 790.02) um
+   * - L-shaped core
+     - 3,690,217 um2, 51.9% at the start
+   * - placed
+     - 53.9% with repairs, scan and spares (limit 60%)
+
+Floorplan of dpd5
+~~~~~~~~~~~~~~~~~
+
+* Tables. Two rows facing one channel: tables 0, 1 and 2 below, mirrored,
+  and tables 3 and 4 above them, upright, with 60 um column gaps. The slot
+  east of the upper row and the leg under the notch take stages 11 and 12,
+  the summer and the output registers.
+* Table channel. 350 um, not the 200 um planned. Each term's first
+  multiplier stage is held with its tap register in a region of 685 x
+  125 um at its own table's pin edge: the tap register, the 184 partial
+  product registers and the gates in front of them. Two such stages face
+  each other in the first two columns, with the index region between
+  them, and at 200 um they do not fit.
+* Index registers. The 33 magnitude and index flip-flops sit in a 60 x
+  60 um region at the middle of the address pin groups' span. The wider
+  channel adds 75 um of height to the longest address wire, so the reach
+  limit of the floorplan check is 800 um, not the 780 um planned; the
+  farthest group lies 786 um away. The address paths keep more than 4 ns
+  of setup slack.
+* Capture block. The 2 x 2 block sits at the arm's west end, so the
+  notch's west edge faces rows of cells. ``tx_out_q`` and ``tx_out_valid``
+  run from the notch corner to 190 um above it at a 6 um pitch, and the
+  floorplan check holds that span and the pin spacing.
+* Strip. The upper tables' top edge lies 24 um below the capture block,
+  which leaves a strip of three rows. Cells that repair set there had no
+  spare group and no clock leaf within reach, so the strip is blocked.
+* ``clk``. On the south edge at x 1,471.68 um, in the gap between the lower
+  row's second and third tables. The tree's root buffer lands in the
+  channel above the gap, and the farthest register lies 2.56 mm away by the
+  rows. The other pins keep A0's edges.
+* Feedback. Every ``fb_clk`` register is held in a region 240 um wide and
+  200 um high at the ``fb_*`` pins, as in the grade.
+* Spares. Small groups on a 140 um grid with groups added where the tree
+  and the repairs leave cells out of reach, a rounding group beside the
+  magnitude register and a saturation group beside the summer, 245 um from
+  the status register. Spare cells set down in a region join its group.
+
+We compared the first floorplan at placement with the same blocks in an
+outline of A0's aspect ratio (2,654.40 x 1,644.30 um), and with two ways
+of holding the first multiplier stage. The figures are the run record's
+(run record *Derivative dpd5*, section Floorplan). The first floorplan with each stage
+held met setup on every seed with under 200 tracks of overflow; A0's
+aspect ratio overflowed by 3,357 to 4,213 tracks, because its narrower leg
+loses rows to the third lower table and the summer and the later
+multiplier stages crowd into it. We keep the first floorplan.
+
+Clock trees of dpd5
+~~~~~~~~~~~~~~~~~~~
+
+* The tree starts from the grade's settings: wire estimates from the
+  extraction rules, spare flops on the leaf nearest the mean arrival, and
+  leaf buffers upsized above a slew of 0.15 ns.
+* The grade's SRAM clock offset is left out. Built as skew on 3,794
+  sinks, an offset of 0.40 ns put the latest register at 1.873 ns and the
+  spread at 0.205 ns (run dpd5-flow-1). Without it the latest register
+  arrives at 1.365 ns and the spread is 0.170 ns, and setup closes with
+  1.0 ns to spare.
+* Insertion limit 1.739 ns (20% of the period) and spread 0.20 ns at
+  every corner.
+
+Hold repair on the routed layout is followed by a repair of slew and load
+in dpd5. The address nets run up to 800 um, and hold repair set its
+buffers at their driver's end, which left an SRAM address pin over its
+0.60 ns slew limit in four of six trial layouts.

@@ -11,7 +11,9 @@ DPD5_SYNTH = $(DPD5_DIR)/synth
 DPD5_PATCHES = eco/dpd_b.patch eco/dpd_c.patch derivative/dpd5.patch
 DPD5_SETTINGS = flow/settings_dpd5.tcl
 DPD5_TERMS = 5
-DPD5_CPUS ?= $(PNR_CPUS)
+# dpd5 runs beside A0, B and C in make signoff, on the cores after A0's
+# first seven, with the same thread counts.
+DPD5_CPUS ?= $(call cpu_range,7,8)
 DPD5_TOOL_CPUS ?= $(call cpu_range,8,4)
 
 .PHONY: dpd5-rtl dpd5-synth dpd5-equiv-synth dpd5-four-terms dpd5-floorplan dpd5-pdn dpd5-place dpd5-cts dpd5-grt \
@@ -83,7 +85,6 @@ $(DPD5_PNR)/place.def: dpd5-place ;
 # The design.json of dpd5 comes with the bench's run list, in
 # flow/dpd5_bench.mk.
 dpd5-early: dpd5-place $(DPD5_DIR)/design.json
-	$(DPD5_SUBMAKE) -o $(CURDIR)/$(DPD5_PNR)/place.def $(CURDIR)/$(DPD5_PNR)/place.def
 	signoff run signoff/dpd5.toml --early $(DPD5_PNR)/place.def --out $(DPD5_DIR)/early
 
 dpd5-signoff: dpd5-gds dpd5-synth $(DPD5_DIR)/design.json
@@ -110,6 +111,7 @@ dpd5-scan: dpd5-final
 	$(DPD5_SUBMAKE) SCAN_DIR=$(CURDIR)/$(DPD5_DIR)/scan SCAN_CPUS=$(DPD5_CPUS) SCAN_THREADS=8 scan-sim
 
 dpd5-checks:
-	@failed=0; for check in dpd5-floorplan-check dpd5-spares dpd5-clocks dpd5-feeds dpd5-scan dpd5-equiv; do \
+	@failed=0; for check in dpd5-floorplan-check dpd5-spares dpd5-clocks dpd5-feeds dpd5-scan dpd5-equiv \
+	    dpd5-four-terms dpd5-sim dpd5-sim-c5 dpd5-sim-mutant; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; exit $$failed

@@ -649,3 +649,123 @@ those of the ``eco-c-*`` runs.
      - not recorded
      - 0
      - 0.548
+   * - dpd5-synth-1
+     - first synthesis of dpd5, five terms (16c7818)
+     - 36,382
+     - synthesis
+     - -0.810 estimated, ideal clocks
+     - 
+     - not run
+     - not run
+     - not run
+     - 0.561 with scan flops
+   * - dpd5-place-1
+     - dpd5's first floorplan, 200 um table channel, each term's tap register at its table; seeds 1, 2 and 3
+     - 36,382
+     - placement
+     - +1.038, -0.546, -2.723
+     - 0.00, -1.62, -15.98
+     - ideal clocks
+     - 0, 0, 1
+     - not run
+     - 0.618 to 0.619
+   * - dpd5-place-1c
+     - dpd5-place-1 with a 350 um channel
+     - 36,382
+     - placement
+     - -1.237
+     - -10.67
+     - ideal clocks
+     - 0
+     - not run
+     - 0.619
+   * - dpd5-place-2
+     - 350 um channel, each term's first multiplier stage (184 registers and their gates) held with its tap at its table; seeds 1 to 4
+     - 36,382
+     - placement
+     - +0.514, +0.724, +0.306, +0.421
+     - 0.00
+     - ideal clocks
+     - 92, 73, 82, 168
+     - not run
+     - 0.619 to 0.621
+   * - dpd5-place-3
+     - 200 um channel, the stage's registers held without their gates
+     - 36,382
+     - placement
+     - -0.120
+     - -0.12
+     - ideal clocks
+     - 27,170
+     - not run
+     - 0.622
+   * - dpd5-place-4
+     - A0's aspect ratio (2,654.40 x 1,644.30 um), taps held; seeds 1, 2 and 3
+     - 36,382
+     - placement
+     - +0.616, +0.432, -0.253
+     - 0.00, 0.00, -1.24
+     - ideal clocks
+     - 69, 81, 816
+     - not run
+     - 0.617
+   * - dpd5-place-5
+     - A0's aspect ratio, stage held as in dpd5-place-2; seeds 1, 2 and 3
+     - 36,382
+     - placement
+     - +0.165, +0.573, +0.352
+     - 0.00
+     - ideal clocks
+     - 3,357, 4,213, 4,105
+     - not run
+     - 0.620 to 0.621
+   * - dpd5-flow-1
+     - dpd5-place-2 seed 1 to GDS with the grade's tree, SRAM clock offset 0.40 ns
+     - 36,382
+     - routed; clock check failed insertion (1.873 ns) and spread
+     - +0.985
+     - 0.00
+     - +0.101
+     - 67 after global route
+     - 33 at the notch
+     - 0.639
+   * - dpd5-cts-1 to dpd5-cts-6
+     - without the SRAM offset (1), offset 0.20 ns (2), spares joining regions (3), skew bound 0.12 ns (4), leaf slew aims 0.12 and 0.10 ns (5, 6)
+     - 36,382
+     - routed; 2 to 6 stopped in the hold stage on SRAM address slew, except 4
+     - +0.184 to +0.778
+     - 0.00
+     - +0.104 to +0.109
+     - not recorded
+     - 33 at the notch
+     - 0.635 to 0.643
+   * - dpd5-flow-2
+     - dpd5-cts-1 in the build folder
+     - 36,382
+     - routed; fast-corner spread 0.209 ns, one cell 100.5 um from a spare group
+     - +0.778
+     - 0.00
+     - +0.104
+     - not recorded
+     - 33 at the notch
+     - 0.640
+   * - dpd5-cts-7, dpd5-cts-8
+     - slew repair after hold repair, spares joining regions; leaf slew aim 0.15 and 0.12 ns
+     - 36,382
+     - routed; a spare flop in the strip under the capture block latest (spread 0.373 and 0.220 ns)
+     - +0.528, +0.594
+     - 0.00
+     - +0.106
+     - not recorded
+     - 33 at the notch
+     - 0.639
+   * - dpd5-flow-3
+     - the strip between the upper tables and the capture block blocked (b1181b4)
+     - 36,382
+     - routed; every project check passed
+     - +1.028
+     - 0.00
+     - +0.101
+     - 138 after global route, none over the real capacity
+     - 33 at the notch
+     - 0.635

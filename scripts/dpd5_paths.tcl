@@ -31,14 +31,14 @@ if {[info exists ::env(SPEF)]} {
 }
 set block [ord::get_db_block]
 
-proc worst {pattern} {
+proc worst {patterns} {
     set slack 1e9
     set where ""
-    foreach pin [get_pins -hierarchical $pattern] {
+    foreach pin [concat {*}[lmap pattern $patterns { get_pins -hierarchical -quiet $pattern }]] {
         set value [get_property $pin slack_max]
         if {$value ne "" && $value < $slack} { set slack $value; set where [get_full_name $pin] }
     }
-    if {$where eq ""} { puts "FAIL  no pin matches $pattern"; exit 1 }
+    if {$where eq ""} { puts "FAIL  no pin matches $patterns"; exit 1 }
     list $slack $where
 }
 
@@ -97,15 +97,44 @@ foreach inst [get_cells -hierarchical * -filter "ref_name==$table_master"] {
 }
 
 foreach {label pattern} {
-    "stage 11, multiplier sums" *u_cmul.first_*/D
+    "stages 11 and 12" {*u_cmul.*_i*/D *u_cmul.*_q*/D}
     "summer" *u_summer.*/D
     "index delay line" *u_envelope.delayed_index*/D
     "magnitude register" *u_envelope.magnitude*/D
     "output registers" *u_summer.out_*/D
 } {
-    if {![llength [get_pins -hierarchical -quiet $pattern]]} { puts "group $label: no pin matches $pattern"; continue }
+    if {![llength [concat {*}[lmap one $pattern { get_pins -hierarchical -quiet $one }]]]} {
+        puts "FAIL  group $label: no pin matches $pattern"
+        exit 1
+    }
     lassign [worst $pattern] slack where
     puts [format "group %-28s %.3f ns at %s" $label $slack $where]
 }
+# Registers in the leg, under the notch.
+if {[info exists ::env(DEF)]} {
+    set channel [open $::env(DEF)]
+    regexp {DIEAREA([^;]*);} [read $channel] -> corners
+    close $channel
+    set xs [lsort -integer -unique [lmap {x y} [regexp -all -inline {[-\d]+} $corners] { set x }]]
+    set ys [lsort -integer -unique [lmap {x y} [regexp -all -inline {[-\d]+} $corners] { set y }]]
+    set notch [list [lindex $xs 1] [lindex $ys 1]]
+} else {
+    set notch [lrange [notch_box] 0 1]
+}
+lassign $notch notch_x notch_y
+set slack 1e9
+set where ""
+set count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x < $notch_x || $y > $notch_y} continue
+    incr count
+    set pin [get_pins -quiet [$inst getName]/D]
+    if {![llength $pin]} continue
+    set value [get_property $pin slack_max]
+    if {$value ne "" && $value < $slack} { set slack $value; set where [get_full_name $pin] }
+}
+puts [format "group %-28s %.3f ns at %s, %d registers in the leg" "registers in the leg" $slack $where $count]
 puts [format "worst setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {cap fanout} -digits 3

@@ -11,7 +11,9 @@ block holds about 30,000 standard cells and eight SRAMs on an L-shaped
 outline, with the DAC interface in the notch. Three revisions are handed
 over, A0, its metal-only stepping B and B's metal-only stepping C, and a
 speed grade `dpd_135`: B's function laid out anew for 135 MHz in A0's slot.
-C adds an index mode and a bypass entry to the SWAP command.
+C adds an index mode and a bypass entry to the SWAP command. The derivative
+`dpd5` is C's function with five memory terms and nine SRAMs, laid out anew
+in an L outline of its own for a later chip.
 
 ![Routed layout of revision A0](doc/images/dpd_a0_layout.png)
 
@@ -26,6 +28,13 @@ tables and the multipliers to `tx_out` at the notch.
 Routed layout of the 135 MHz grade `dpd_135`, drawn the same way (`make
 g135-picture`): A0's outline, pins and SRAM places, with the feedback FIFO
 moved to the `fb_*` pins on the south edge.
+
+![Routed layout of dpd5](doc/images/dpd5_layout.png)
+
+Routed layout of `dpd5` (3,318 x 1,319 um bounding box), drawn the same
+way (`make dpd5-picture`): five gain tables in two rows on a 350 um channel,
+each term's first multiplier stage at its own table, the capture block at
+the arm's west end and the summer east of the upper row.
 
 ## Release 1.2
 
@@ -224,7 +233,8 @@ FIFO and fails if the bench misses it.
 | `constraints/` | SDC for the modes `func` and `shift`; `constraints/dpd_135/` those of the grade |
 | `flow/` | layout flow by stage, settings, make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of A0, B, C and the grade, and the locked limits |
+| `signoff/` | sign-off configurations of A0, B, C, the grade and `dpd5`, and the locked limits |
+| `derivative/` | the RTL patch of the derivative `dpd5` |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
 | `tools/` | everything that names the team's tools |
