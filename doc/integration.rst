@@ -154,6 +154,225 @@ The chip's tree must be balanced for the grade separately, since its
 insertion differs from A0's. The grade's views are in
 ``build/views/dpd_135``.
 
+Derivative dpd5
+---------------
+
+``dpd5`` is revision C's function at five memory terms, for a chip whose
+power amplifier needs a longer memory. Its top module and cell are named
+``dpd5``, so one chip library can hold it beside ``dpd``. It is laid out
+anew in an L of its own, so it does not drop into A0's place, and its
+database, netlist, abstract and test patterns are its own. The terms, the
+tables, the reload bound and the status word are specified in *DPD
+interface specification* (section Derivative dpd5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - ``dpd5``
+   * - cell and top module
+     - ``dpd``
+     - ``dpd5``
+   * - box of the L
+     - 2,490.72 x 1,542.24 um
+     - 3,317.76 x 1,319.22 um
+   * - notch at the north-east corner
+     - 830.40 x 616.14 um, inner corner at (1,660.32, 926.10) um
+     - 1,105.92 x 529.20 um, inner corner at (2,211.84, 790.02) um
+   * - area of the L
+     - 3,329,645 um2
+     - 3,791,602 um2
+   * - terms
+     - 4
+     - 5, with ``x[n-3] G3(i[n-3])`` added and the cross term in table 4
+   * - tables
+     - 4, 1,024 entries
+     - 5, 1,280 entries
+   * - full reload
+     - 1,100 cycles at most
+     - 1,356 cycles at most (1,284 in the bench)
+   * - status word 0, bits 18:16
+     - 4
+     - 5
+   * - SRAMs
+     - 8
+     - 9
+   * - power of the workload run
+     - 78.6 mW at 115 MHz
+     - 92.9 mW at 115 MHz
+   * - static IR drop
+     - 0.111%
+     - 0.206% (``VSS``), 0.119% (``VDD``)
+   * - feed points on ``VDD`` and ``VSS``
+     - 231 and 226
+     - 263 and 230
+   * - ``clk`` arrival at the slow corner, sign-off's mean
+     - 1.706 ns
+     - 1.329 ns
+   * - ``fb_clk`` arrival at the slow corner, sign-off's mean
+     - 1.242 ns
+     - 0.877 ns
+
+The block is 827.04 um wider and 223.02 um lower than A0. The notch is
+275.52 um wider and 86.94 um lower, so the DAC interface block must fit in
+529.20 um of height there.
+
+Pins
+~~~~
+
+Every pin keeps its edge, layer and shape from A0, and only ``clk`` leaves
+its group. Positions are pin centres in um, from the routed DEF of each
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - A0
+     - ``dpd5``
+   * - ``tx_in_i``, ``tx_in_q``, ``tx_in_valid`` (33)
+     - west
+     - y 244.02 to 418.74
+     - y 310.38 to 502.32
+   * - ``tx_out_i`` (16)
+     - notch, south edge
+     - x 1,720.32 to 1,810.56
+     - x 2,271.84 to 2,362.08
+   * - ``tx_out_q``, ``tx_out_valid`` (17)
+     - notch, west edge
+     - y 942.06 to 1,038.24
+     - y 842.52 to 938.70
+   * - ``clk``
+     - south
+     - x 2,321.28, between ``fb_rst_n`` and ``rst_n``
+     - x 1,471.68
+   * - configuration, responses, feedback, ``fb_clk``, resets and test
+       (124)
+     - south
+     - x 1,703.52 to 2,447.52
+     - x 2,395.68 to 3,133.92
+
+* ``clk`` sits in the gap between the lower row's second and third tables,
+  924 um west of the next south pin (``rsp_ready``). The chip's clock must
+  be routed to that point. ``rst_n`` and the test pins close up the slot
+  that ``clk`` had in A0's group.
+* ``tx_out_q`` and ``tx_out_valid`` lie 52.5 to 148.7 um above the notch
+  corner at a pitch of about 6 um (A0: 16.0 to 112.1 um). The floorplan
+  keeps them within 190 um of the corner.
+* Signal pins are 0.3 x 1.0 um, on Metal2 on the south edges and Metal3 on
+  the west edges. The abstract has 193 pins, the 191 signal bits and the
+  ``VDD`` and ``VSS`` straps on TopMetal1, and obstructions on OVERLAP and
+  on Metal1 to Metal5 with their vias over the L alone, so the notch stays
+  free. Chip wires may cross the block on TopMetal2 only, as on A0.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+* Ports. The 191 signal bits of ``dpd``, with the same names, widths and
+  directions. The view checks hold the Liberty, LEF and netlist of ``dpd5``
+  to them.
+* Clocks and resets. ``clk`` and ``fb_clk`` at 8.695 ns (115 MHz),
+  asynchronous to each other, with the reset rules of A0.
+* Constraints. A0's ``func`` and ``shift`` constraints, with the same port
+  budgets, loads, uncertainty and derates. Only the clock arrivals written
+  into the stand-alone SDCs are dpd5's own.
+* Latency. 17 cycles, in bypass too.
+* Scan. Nine chains, ``scan_in[7:0]``/``scan_out[7:0]`` on ``clk`` and
+  ``scan_in[8]``/``scan_out[8]`` on ``fb_clk``, of 338 to 503 flops. The
+  test patterns must be generated from dpd5's netlist.
+* Supply. The chip's TopMetal2 straps cross the block's TopMetal1 straps
+  at a pitch of 200 um or less with a via stack at every crossing, as
+  described in section Power.
+
+Clock insertion and models
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's tree must be balanced for ``dpd5`` separately, since its
+``clk`` arrives 0.39 ns earlier than A0's at the slow corner (mean 1.330
+against 1.717 ns). Arrivals in ns from the clock port, measured as for A0
+(section Clock insertion delay):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean
+     - early / late
+   * - ``clk``
+     - slow
+     - 1.330
+     - 1.263 / 1.396
+   * - ``clk``
+     - typical
+     - 0.840
+     - 0.798 / 0.882
+   * - ``clk``
+     - fast
+     - 0.559
+     - 0.531 / 0.587
+   * - ``fb_clk``
+     - slow
+     - 0.881
+     - 0.831 / 0.918
+   * - ``fb_clk``
+     - typical
+     - 0.556
+     - 0.521 / 0.576
+   * - ``fb_clk``
+     - fast
+     - 0.368
+     - 0.349 / 0.385
+
+Worst slack inside the block in each model's session, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow setup / hold
+     - typical setup / hold
+     - fast setup / hold
+   * - ``func``
+     - 1.028 / 0.372
+     - 2.678 / 0.206
+     - 3.206 / 0.101
+   * - ``shift``
+     - 6.510 / 0.358
+     - 7.423 / 0.190
+     - 7.912 / 0.101
+
+The views are in ``build/views/dpd5`` and are named after the cell:
+``dpd5.gds``, ``dpd5.lef``, ``dpd5.v``, ``dpd5_CORNER.spef``,
+``dpd5_MODE_CORNER.sdc`` and ``dpd5_MODE_CORNER.lib``. The GDS top cell,
+the LEF macro and the Liberty cell are ``dpd5``, and each Liberty library
+is named after its file. All 58 view checks pass: ports and arcs of the six
+models, clock to ``tx_out_valid`` falling from slow to fast, the
+abstract's ports, layers, supplies and obstructions, and the six
+stand-alone SDCs, which keep every port's slack within 0.5 ps.
+
+Where the figures come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Box, notch and pins. The ``DIEAREA`` and ``PINS`` of dpd5's routed DEF
+  and of A0's, with the areas computed from them.
+* Terms, tables, reload bound and status. *DPD interface specification*,
+  section Derivative dpd5.
+* Power, IR drop, feed points, sign-off's mean arrivals, and the reload
+  of 1,284 cycles and the latency of 17 cycles measured by the bench. The
+  whole sign-off run of this layout, whose input digests equal those of
+  its routed DEF, GDS and synthesized netlist. Power is that of the
+  workload run in ``func`` at the typical corner. Every check of that run
+  passed or did not apply, except the record of its figures, which has no
+  row for dpd5 yet.
+* Arrivals, model slacks, abstract and checks. ``make views``, which built
+  the views of all five layouts. A0's, B's, C's and the grade's
+  ``SHA256SUMS`` were the same before and after dpd5 was added.
+* Scan chains. The chain list written by dpd5's placement.
+* A0's figures. The sections above.
+
 Power
 -----
 
@@ -258,9 +477,11 @@ netlist.
 Views
 -----
 
-``make views`` builds the hand-off views of every revision and of the
-grade, each from its own routed database, in ``build/views/a0``,
-``build/views/b``, ``build/views/c`` and ``build/views/dpd_135``:
+``make views`` builds the hand-off views of every revision, of the grade
+and of ``dpd5``, each from its own routed database, in ``build/views/a0``,
+``build/views/b``, ``build/views/c``, ``build/views/dpd_135`` and
+``build/views/dpd5``. The files are named after the cell, ``dpd`` below and
+``dpd5`` for the derivative:
 
 .. list-table::
    :header-rows: 1

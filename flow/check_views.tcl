@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set check $::env(VIEW_CHECK)
 if {$check ni {liberty lef sdc}} { error "VIEW_CHECK is liberty, lef or sdc, not $check" }
+set cell $::env(CELL)
 
 set faults {}
 set passed 0
@@ -65,14 +66,14 @@ if {$check eq "liberty"} {
     set mode $::env(MODE)
     set corners {}
     foreach file $::env(LIBERTY) {
-        if {![regexp "dpd_${mode}_(\\w+)\\.lib\$" $file -> corner]} { error "$file is not named dpd_${mode}_CORNER.lib" }
+        if {![regexp "${cell}_${mode}_(\\w+)\\.lib\$" $file -> corner]} { error "$file is not named ${cell}_${mode}_CORNER.lib" }
         lappend corners $corner
     }
     define_corners {*}$corners
     foreach corner $corners file $::env(LIBERTY) {
         read_liberty -corner $corner $file
         set found {}
-        foreach pin [get_lib_pins dpd_${mode}_$corner/dpd/*] {
+        foreach pin [get_lib_pins ${cell}_${mode}_$corner/$cell/*] {
             dict set found [get_name $pin] [get_property $pin direction]
         }
         compare_ports "$mode $corner" $found
@@ -133,7 +134,7 @@ if {$check eq "liberty"} {
         set name [lindex $declaration 3]
         format ".%s(%s)" $name $name
     }]
-    puts $channel " dpd u_dpd ([join $connections {, }]);"
+    puts $channel " $cell u_$cell ([join $connections {, }]);"
     puts $channel "endmodule"
     close $channel
     read_verilog $wrapper
@@ -178,7 +179,7 @@ if {$check eq "sdc"} {
     read_liberty $sram_views/lib/${table_master}_$srams.lib
     read_liberty $sram_views/lib/${capture_master}_$srams.lib
     read_verilog $::env(NETLIST)
-    link_design dpd
+    link_design $cell
     with_output_to_variable messages [list read_sdc $sdc]
     set warnings [lmap line [split $messages \n] { if {![regexp -nocase {warning|error} $line]} continue; set line }]
     judge "sdc read" [expr {![llength $warnings]}] "[llength $warnings] warnings [lrange $warnings 0 2]"
@@ -222,8 +223,8 @@ if {$check eq "sdc"} {
 if {$check eq "lef"} {
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $::env(LEF)
-    set master [[ord::get_db] findMaster dpd]
-    judge "lef macro" [expr {$master ne "NULL"}] "dpd in $::env(LEF)"
+    set master [[ord::get_db] findMaster $cell]
+    judge "lef macro" [expr {$master ne "NULL"}] "$cell in $::env(LEF)"
     if {$master eq "NULL"} {
         puts "$passed passed, [llength $faults] failed"
         exit 1

@@ -13,7 +13,7 @@ VIEW_CPUS ?= $(call cpu_range,8,4)
 VIEW_THREADS ?= 4
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-VIEW_REVISIONS = a0 b dpd_135 c
+VIEW_REVISIONS = a0 b dpd_135 c dpd5
 STA ?= sta
 OPENROAD ?= openroad
 
@@ -25,12 +25,24 @@ views_layout_dpd_135 = $(G135_PNR)
 views_spef_dpd_135 = $(G135_PNR)/final.spef
 views_layout_c = $(ECO_C_DIR)
 views_spef_c = $(ECO_C_DIR)/final.spef
+views_layout_dpd5 = $(DPD5_PNR)
+views_spef_dpd5 = $(DPD5_PNR)/final.spef
 
-# A0, B and C share the project's constraints; the 135 MHz grade has its own,
-# which only its own stamps read.
+# CELL NAMES
+# Every file of a revision, the macro of its abstract and the cell of its
+# models are named after its top module.
+views_cell_a0 = dpd
+views_cell_b = dpd
+views_cell_c = dpd
+views_cell_dpd_135 = dpd
+views_cell_dpd5 = dpd5
+
+# A0, B, C and dpd5 share the project's constraints; the 135 MHz grade has
+# its own, which only its own stamps read.
 views_constraints_a0 = constraints
 views_constraints_b = constraints
 views_constraints_c = constraints
+views_constraints_dpd5 = constraints
 views_constraints_dpd_135 = constraints/dpd_135
 views_constraint_files_dpd_135 = $(sort $(wildcard constraints/dpd_135/*.sdc))
 
@@ -66,15 +78,15 @@ endef
 # LAYOUT AND PARASITICS
 # $(1) revision
 define revision_copies
-$(VIEWS_DIR)/$(1)/dpd.gds: FORCE
+$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).gds: FORCE
 	$$(call copy_view,$$(views_layout_$(1))/final.gds)
 
-$(VIEWS_DIR)/$(1)/dpd.v: FORCE
+$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v: FORCE
 	$$(call copy_view,$$(views_layout_$(1))/final.v)
 
 # Only the unit line of the routed SPEF changes, and the copy must differ from
 # it in that line alone.
-$(VIEWS_DIR)/$(1)/dpd_%.spef: FORCE
+$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_%.spef: FORCE
 	@mkdir -p $$(@D)
 	@test -f $$(views_spef_$(1)) || { echo "views: $$(views_spef_$(1)) is missing"; exit 1; }
 	@test -n "$$(capacitance_$$*)" || { echo "views: no capacitance factor for $$*"; exit 1; }
@@ -91,10 +103,10 @@ define revision_abstract
 $(VIEWS_DIR)/work/$(1)/lef.sha256: FORCE
 	$$(call stamp,$(VIEW_SCRIPTS) $$(views_layout_$(1))/final.odb)
 
-$(VIEWS_DIR)/$(1)/dpd.lef: private PNR_CPUS = $$(VIEW_CPUS)
-$(VIEWS_DIR)/$(1)/dpd.lef: $(VIEWS_DIR)/work/$(1)/lef.sha256
-	$$(call view_session,$(VIEWS_DIR)/work/$(1)/lef.log,VIEW=lef VIEW_THREADS=$$(VIEW_THREADS) \
-	    DATABASE=$$(views_layout_$(1))/final.odb LEF=$$@ $$(PNR_RUN) flow/views.tcl)
+$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).lef: private PNR_CPUS = $$(VIEW_CPUS)
+$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).lef: $(VIEWS_DIR)/work/$(1)/lef.sha256
+	$$(call view_session,$(VIEWS_DIR)/work/$(1)/lef.log,VIEW=lef CELL=$(views_cell_$(1)) \
+	    VIEW_THREADS=$$(VIEW_THREADS) DATABASE=$$(views_layout_$(1))/final.odb LEF=$$@ $$(PNR_RUN) flow/views.tcl)
 	@test -s $$@
 	@grep -h '^abstract:' $(VIEWS_DIR)/work/$(1)/lef.log
 endef
@@ -106,39 +118,45 @@ endef
 # own on the cores set aside for the views.
 # $(1) revision, $(2) mode, $(3) corner
 define revision_corner
-$(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256: $(VIEWS_DIR)/$(1)/dpd.v $(VIEWS_DIR)/$(1)/dpd_$(3).spef FORCE
-	$$(call stamp,$(SDC_SCRIPTS) $$(views_constraint_files_$(1)) $(VIEWS_DIR)/$(1)/dpd.v $(VIEWS_DIR)/$(1)/dpd_$(3).spef,$$(views_layout_$(1)))
+$(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256: $(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v \
+	    $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef FORCE
+	$$(call stamp,$(SDC_SCRIPTS) $$(views_constraint_files_$(1)) $(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v \
+	    $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef,$$(views_layout_$(1)))
 
-$(VIEWS_DIR)/$(1)/dpd_$(2)_$(3).sdc: $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256
-	$$(call view_session,$(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).log,MODE=$(2) CORNER=$(3) \
-	    CONSTRAINTS=$$(views_constraints_$(1))/dpd_$(2).sdc LAYOUT=$$(views_layout_$(1)) NETLIST=$(VIEWS_DIR)/$(1)/dpd.v \
-	    SPEF=$(VIEWS_DIR)/$(1)/dpd_$(3).spef SDC=$$@ PORTS=$(VIEWS_DIR)/work/$(1)/ports_$(2)_$(3).txt \
+$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).sdc: $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256
+	$$(call view_session,$(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).log,MODE=$(2) CORNER=$(3) CELL=$(views_cell_$(1)) \
+	    CONSTRAINTS=$$(views_constraints_$(1))/dpd_$(2).sdc LAYOUT=$$(views_layout_$(1)) \
+	    NETLIST=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v SPEF=$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef SDC=$$@ \
+	    PORTS=$(VIEWS_DIR)/work/$(1)/ports_$(2)_$(3).txt \
 	    taskset -c $$(VIEW_CPUS) $$(STA) -no_init -no_splash -threads $$(VIEW_THREADS) -exit flow/views_sdc.tcl)
 	@grep -h '^arrival' $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).log
 
-$(VIEWS_DIR)/work/$(1)/model/dpd_$(2)_$(3).sdc: $(VIEWS_DIR)/$(1)/dpd_$(2)_$(3).sdc FORCE
+$(VIEWS_DIR)/work/$(1)/model/$(views_cell_$(1))_$(2)_$(3).sdc: $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).sdc FORCE
 	@mkdir -p $$(@D)
 	@sed '/^[[:space:]]*set_driving_cell\b/d' $$< > $$@.new
 	@! grep -n 'set_driving_cell' $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).sha256: $(VIEWS_DIR)/work/$(1)/model/dpd_$(2)_$(3).sdc $(VIEWS_DIR)/$(1)/dpd_$(3).spef FORCE
-	$$(call stamp,$(VIEW_SCRIPTS) $$(views_layout_$(1))/final.odb $(VIEWS_DIR)/work/$(1)/model/dpd_$(2)_$(3).sdc $(VIEWS_DIR)/$(1)/dpd_$(3).spef)
+$(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).sha256: $(VIEWS_DIR)/work/$(1)/model/$(views_cell_$(1))_$(2)_$(3).sdc \
+	    $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef FORCE
+	$$(call stamp,$(VIEW_SCRIPTS) $$(views_layout_$(1))/final.odb $(VIEWS_DIR)/work/$(1)/model/$(views_cell_$(1))_$(2)_$(3).sdc \
+	    $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef)
 
-$(VIEWS_DIR)/$(1)/dpd_$(2)_$(3).lib: private PNR_CPUS = $$(VIEW_CPUS)
-$(VIEWS_DIR)/$(1)/dpd_$(2)_$(3).lib: $(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).sha256
+$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).lib: private PNR_CPUS = $$(VIEW_CPUS)
+$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).lib: $(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).sha256
 	$$(call view_session,$(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).log,VIEW=model MODE=$(2) CORNER=$(3) \
-	    VIEW_THREADS=$$(VIEW_THREADS) DATABASE=$$(views_layout_$(1))/final.odb \
-	    MODEL_SDC=$(VIEWS_DIR)/work/$(1)/model/dpd_$(2)_$(3).sdc SPEF=$(VIEWS_DIR)/$(1)/dpd_$(3).spef LIBERTY=$$@ \
-	    $$(PNR_RUN) flow/views.tcl)
+	    CELL=$(views_cell_$(1)) VIEW_THREADS=$$(VIEW_THREADS) DATABASE=$$(views_layout_$(1))/final.odb \
+	    MODEL_SDC=$(VIEWS_DIR)/work/$(1)/model/$(views_cell_$(1))_$(2)_$(3).sdc \
+	    SPEF=$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef LIBERTY=$$@ $$(PNR_RUN) flow/views.tcl)
 	@test -s $$@
 	@grep -h '^model' $(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).log
 
 # Each stand-alone SDC is timed with the hand-off netlist and SPEF alone.
 .PHONY: views-check-$(1)-$(2)-$(3)
-views-check-$(1)-$(2)-$(3): $(VIEWS_DIR)/$(1)/dpd_$(2)_$(3).sdc
-	@status=0; VIEW_CHECK=sdc NETLIST=$(VIEWS_DIR)/$(1)/dpd.v SDC=$$< CORNER=$(3) SPEF=$(VIEWS_DIR)/$(1)/dpd_$(3).spef \
-	    PORTS=$(VIEWS_DIR)/work/$(1)/ports_$(2)_$(3).txt TOLERANCE=$$(SDC_TOLERANCE) \
+views-check-$(1)-$(2)-$(3): $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).sdc
+	@status=0; VIEW_CHECK=sdc CELL=$(views_cell_$(1)) NETLIST=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v SDC=$$< CORNER=$(3) \
+	    SPEF=$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef PORTS=$(VIEWS_DIR)/work/$(1)/ports_$(2)_$(3).txt \
+	    TOLERANCE=$$(SDC_TOLERANCE) \
 	    taskset -c $$(VIEW_CPUS) $$(STA) -no_init -no_splash -threads $$(VIEW_THREADS) -exit flow/check_views.tcl \
 	    > $(VIEWS_DIR)/work/$(1)/check_sdc_$(2)_$(3).log 2>&1 || status=1; \
 	    sed -n 's/^\(pass\|FAIL\|note\) /$(1) $(2) $(3): &/p' $(VIEWS_DIR)/work/$(1)/check_sdc_$(2)_$(3).log; \
@@ -151,10 +169,10 @@ endef
 # each is held to the ports of the revision's own routed netlist.
 # $(1) revision
 define revision_checks
-views_files_$(1) = $(VIEWS_DIR)/$(1)/dpd.gds $(VIEWS_DIR)/$(1)/dpd.v $(VIEWS_DIR)/$(1)/dpd.lef \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/dpd_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/dpd_$(mode)_$(corner).sdc \
-	    $(VIEWS_DIR)/$(1)/dpd_$(mode)_$(corner).lib))
+views_files_$(1) = $(addprefix $(VIEWS_DIR)/$(1)/$(views_cell_$(1)),.gds .v .lef) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(mode)_$(corner).sdc \
+	    $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(mode)_$(corner).lib))
 
 $(VIEWS_DIR)/$(1)/SHA256SUMS: $$(views_files_$(1)) FORCE
 	@cd $$(@D) && sha256sum $$(notdir $$(views_files_$(1))) > SHA256SUMS.new
@@ -163,15 +181,17 @@ $(VIEWS_DIR)/$(1)/SHA256SUMS: $$(views_files_$(1)) FORCE
 .PHONY: views-check-$(1)-models
 views-check-$(1)-models: $$(views_files_$(1))
 	@failed=0; for mode in $(VIEW_MODES); do \
-	  VIEW_CHECK=liberty MODE=$$$$mode NETLIST=$(VIEWS_DIR)/$(1)/dpd.v WORK=$(VIEWS_DIR)/work/$(1)/check_$$$$mode \
-	    LIBERTY="$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/dpd_$$$${mode}_$(corner).lib)" \
-	    SDC=$(VIEWS_DIR)/$(1)/dpd_$$$${mode}_$(firstword $(VIEW_CORNERS)).sdc \
+	  VIEW_CHECK=liberty CELL=$(views_cell_$(1)) MODE=$$$$mode NETLIST=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v \
+	    WORK=$(VIEWS_DIR)/work/$(1)/check_$$$$mode \
+	    LIBERTY="$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$$$${mode}_$(corner).lib)" \
+	    SDC=$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$$$${mode}_$(firstword $(VIEW_CORNERS)).sdc \
 	    taskset -c $$(VIEW_CPUS) $$(STA) -no_init -no_splash -exit flow/check_views.tcl \
 	    > $(VIEWS_DIR)/work/$(1)/check_$$$$mode.log 2>&1 || failed=1; \
 	  sed -n 's/^\(pass\|FAIL\|note\) /$(1) &/p' $(VIEWS_DIR)/work/$(1)/check_$$$$mode.log; \
 	  grep -q '^[0-9]* passed, ' $(VIEWS_DIR)/work/$(1)/check_$$$$mode.log || { tail -5 $(VIEWS_DIR)/work/$(1)/check_$$$$mode.log; failed=1; }; \
 	done; \
-	VIEW_CHECK=lef NETLIST=$(VIEWS_DIR)/$(1)/dpd.v LEF=$(VIEWS_DIR)/$(1)/dpd.lef \
+	VIEW_CHECK=lef CELL=$(views_cell_$(1)) NETLIST=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v \
+	    LEF=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).lef \
 	    taskset -c $$(VIEW_CPUS) $$(OPENROAD) -no_init -exit flow/check_views.tcl \
 	    > $(VIEWS_DIR)/work/$(1)/check_lef.log 2>&1 || failed=1; \
 	sed -n 's/^\(pass\|FAIL\) /$(1) &/p' $(VIEWS_DIR)/work/$(1)/check_lef.log; \
@@ -197,4 +217,5 @@ views:
 	$(MAKE) --no-print-directory $(PNR_DIR)/final.gds $(ECO_B_DIR)/final.gds
 	$(MAKE) --no-print-directory g135-gds
 	$(MAKE) --no-print-directory $(ECO_C_DIR)/final.gds
+	$(MAKE) --no-print-directory dpd5-gds
 	$(MAKE) --no-print-directory $(foreach revision,$(VIEW_REVISIONS),views-$(revision))

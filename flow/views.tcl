@@ -4,6 +4,12 @@ set_thread_count $::env(VIEW_THREADS)
 set view $::env(VIEW)
 read_db $::env(DATABASE)
 
+# The abstract's macro and the model's cell take the block's name, which must
+# be the cell that the files are named after.
+set cell $::env(CELL)
+set block_name [[ord::get_db_block] getName]
+if {$block_name ne $cell} { fail "$::env(DATABASE) holds $block_name, not $cell" }
+
 # TIMING MODEL
 # One corner a session, because with several loaded the fast model takes the
 # slow clock-to-output. The constraints are the mode's hand-off ones without

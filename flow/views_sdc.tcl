@@ -9,7 +9,7 @@ read_liberty $platform/lib/sg13g2_stdcell_$view_corner.lib
 read_liberty $sram_views/lib/${table_master}_$srams.lib
 read_liberty $sram_views/lib/${capture_master}_$srams.lib
 read_verilog $::env(NETLIST)
-link_design dpd
+link_design $::env(CELL)
 
 # CLOCK ARRIVAL
 # The project's constraints are read as sign-off reads them, after this
