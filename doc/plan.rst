@@ -705,7 +705,7 @@ height is solved for 52%.
    * - figure
      - value
    * - box
-     - 3,317.76 x 1,319.22 um, 4,376,791 um2 (goal 4,400,000 um2 or less)
+     - 3,317.76 x 1,319.22 um, 4,376,855 um2 (goal 4,400,000 um2 or less)
    * - notch corner
      - (2,211.84, 790.02) um
    * - L-shaped core

@@ -305,3 +305,97 @@ read pins, and 348 to 366 um at the farthest.
 
 Table 0 is addressed from the rounded index itself, so its path carries
 the increment; the others read the delay line.
+
+The flow's hold stage is the ECO stage on the routed database: hold repair
+against the extracted slow and fast parasitics (capacitance scaled by 1.12
+and 0.88, as sign-off does), then slew repair, legalization of the new
+cells only, and routing of the changed nets. On dpd5-flow-3 it ended with
+the 33 markers where ports meet the notch and no antenna fault.
+
+Checks of the layout
+--------------------
+
+On dpd5-flow-3, with the make targets of commit b1181b4 and later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make dpd5-floorplan-check``
+     - 12 of 12: outline 3,317.8 x 1,319.2 um, start 51.9%, placed 53.9%,
+       tables 3 + 2 on a 350.2 um channel, pins on their edges with no
+       two closer than 3 um, farthest address group 786 um (limit 800 um),
+       farthest read register 34 um from its pin, 9 chains of 4,123 flops
+   * - ``make dpd5-spares``
+     - 6 of 6: 2.22% of the cell area in 143 small groups, farthest cell
+       94.4 um from a group, rounding group 20 um from the magnitude
+       register, saturation group 14 um from the summer's saturation
+       registers and 245 um from the status register
+   * - ``make dpd5-clocks``
+     - 6 of 6 at each corner: ``clk`` latest 1.365 ns (limit 1.739 ns) and
+       spread 0.170 ns at the slow corner; ``fb_clk`` latest 0.885 ns
+   * - ``make dpd5-feeds``
+     - 263 VDD and 230 VSS feed points, the same in the sign-off
+       configuration and on the grid
+   * - ``make dpd5-scan``
+     - 9 chains shift clean in the routed netlist, 338 to 505 flops each
+   * - ``make dpd5-equiv``
+     - routed netlist equal to dpd5's RTL, exit 0
+   * - ``make dpd5-four-terms``
+     - dpd5's RTL at ``NUM_TERMS`` = 4 equal to C's RTL, exit 0
+
+The floorplan check's new items were seen to fail on bad settings: with
+the output pin span set to 100 um, the pitch to 20 um and ``clk`` in the
+first gap, the check failed ``pins`` (10 off their edge) and
+``pin_spacing`` (186 pairs).
+
+Sign-off
+--------
+
+``signoff run signoff/dpd5.toml -j 8`` on dpd5-flow-3 (run dpd5-signoff,
+49 minutes, 2,944 s of them in the design-rule decks) passed 29 checks and
+failed only ``record``, because ``runs/signoff.csv`` had no row for dpd5
+yet::
+
+   PASS  bench        16 of 16 items passed, 35 s
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  coverage     3 of 3 items passed, 165 s
+   PASS  slack        42 of 42 items passed, 193 s
+   PASS  mutants      2 of 2 items passed, 522 s
+   PASS  power        4 of 4 items passed, 527 s
+   PASS  ir           2 of 2 items passed, 736 s
+   PASS  lvs          11 of 11 items passed, 921 s
+   PASS  drc          3 of 3 items passed, 2944 s
+   PASS  goals        4 of 4 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func, slow corner
+     - +1.084 ns, ``u_packet.skid_count[1]`` to ``u_packet.queue[0][27]``
+   * - setup, shift, slow corner
+     - +6.515 ns
+   * - hold
+     - +0.075 ns (figure), +0.104 ns at the fast corner in the slack check
+   * - bench
+     - 115.01 MS/s, 17 cycles, full reload 1,284 cycles (limit 1,356)
+   * - power, workload run, typical corner
+     - 92.86 mW (37.08 mW in the SRAMs, 7.29 mW in the clock trees)
+   * - IR drop
+     - 0.206% on VSS, 0.119% on VDD
+   * - DRC, LVS, antennas
+     - 0 markers, clean (168,924 instances, 44,367 nets), 0
+   * - coverage
+     - 100% of 649 lines, 98.3% of branches
+   * - mutants
+     - 29 of 30 (the feedback FIFO entry-clock survivor of A0, B and C),
+       20 of 20 in control
+   * - synthesized cells, die box
+     - 36,373 standard cells, 4,376,900 um2
+
+The RTL check notes that 798 of its 14,697 compare points rest on 20,000
+random cycles, against 534 in C: the fifth multiplier adds its own.

@@ -284,7 +284,7 @@ cores, wrote the grade's rows of ``runs/signoff.csv``:
 
 The project's own checks on the same layout: floorplan 12 of 12, spares 6
 of 6, feed points (231 and 226), scan shift of all nine chains, routed
-netlist proved equivalent to B's patched RTL (eqcheck, exit 0), clock trees
+netlist proved equivalent to B's patched RTL (equivalence check, exit 0), clock trees
 6 of 7 at the slow corner (``clk_insertion`` fails, 1.529 ns against 1.48
 ns) and 6 of 6 at the typical and fast corners, where the SRAM offset is
 reported, not judged.
