@@ -46,7 +46,7 @@ set spare_regions {feedback_registers index_registers term_0 term_1 term_2 term_
 # The grade's tree settings, with the insertion limit at 20% of the period,
 # and without the grade's SRAM clock offset. Built as skew on 3,794 sinks,
 # an offset of 0.40 ns put the latest register at 1.873 ns and the spread at
-# 0.205 ns (run dpd5-cts-1); without it the latest is 1.309 ns.
+# 0.205 ns (run dpd5-flow-1); without it the latest is 1.309 ns (run dpd5-cts-1).
 set clock_insertion_limit 1.739
 set clock_slew_limit 0.15
 set spare_leaf_by_arrival 1
@@ -54,5 +54,5 @@ set spare_leaf_by_arrival 1
 # DETAILED ROUTE
 # The address nets run up to 800 um from the index region. Hold repair set
 # buffers at their driver's end, and four of six trial layouts ended with an
-# SRAM address pin over the 0.60 ns slew limit (runs dpd5-cts-2 to dpd5-cts-5).
+# SRAM address pin over the 0.60 ns slew limit (runs dpd5-cts-1 to dpd5-cts-6).
 set repair_after_hold 1

@@ -15,6 +15,22 @@ dpd,setup_slack_ns,1.14522
 dpd,synth_cells,29983
 dpd,timed_endpoints,27409
 dpd,wire_length_um,1.95962e+06
+dpd5,bench_latency_cycles,17
+dpd5,bench_msps,115.009
+dpd5,bench_reload_cycles,1284
+dpd5,cell_area_um2,635120
+dpd5,core_area_um2,4.27547e+06
+dpd5,die_area_um2,4.37686e+06
+dpd5,excepted_endpoints,188
+dpd5,exceptions,9
+dpd5,hold_slack_ns,0.07462
+dpd5,max_delays_ns,8.695
+dpd5,period_ns,8.695
+dpd5,power_mw,92.8603
+dpd5,setup_slack_ns,1.08436
+dpd5,synth_cells,36373
+dpd5,timed_endpoints,30337
+dpd5,wire_length_um,2.90053e+06
 dpd_135,bench_latency_cycles,17
 dpd_135,bench_msps,135.007
 dpd_135,bench_reload_cycles,1028
