@@ -85,31 +85,31 @@ are the patches in `eco/`, described in *Revision B* and *Revision C*.
 
 ## Targets
 
-| target | specification | A0 | B | C | dpd_135 | checked by |
-|---|---|---|---|---|---|---|
-| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | +0.693 ns | +0.223 ns at 7.407 ns | signoff slack |
-| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | +6.607 ns | +5.128 ns | signoff slack |
-| hold, worst | clean | +0.135 ns | +0.135 ns | +0.135 ns | +0.074 ns | signoff slack |
-| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | as specified | as specified | signoff sdc |
-| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | as specified | as specified (ns as A0's) | signoff sdc |
-| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | as specified | as specified | signoff sdc |
-| throughput | 115 MS/s; grade 135 MS/s | 115.009 MS/s | 115.009 MS/s | 115.009 MS/s | 135.007 MS/s | bench workload run |
-| latency | at most 17 cycles, fixed | 17 | 17 | 17 | 17 | bench workload run |
-| table reload | at most 1,100 cycles | 1,028 | 1,028 | 1,028 | 1,028 | bench workload run |
-| die bounding box | at most 3,850,000 um2, A0's slot | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2, A0's outline and pins | signoff goals, frozen |
-| starting utilization | 52%; grade below the placed limit | 51.9% of the L-shaped core | A0's layout | A0's layout | 52.0% of A0's core | `make check-floorplan-final`, `make g135-floorplan-check` |
-| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | 0.111% | 0.137%, at A0's feed points | signoff ir |
-| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | 17 more taken, the rest held to A0's rules | 2.32%, farthest cell 94.5 um | spare checks |
-| cells | about 31,000 (62,000 ceiling) | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | 29,980 synthesized from C's RTL, 36,705 placed | 30,122 synthesized, 36,572 placed | signoff size, placement |
-| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | as specified | as specified | signoff routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
-| clock insertion, slow corner | 20% of the period (plan) | 1.735 ns, limit 1.8 | as A0 | as A0 | 1.529 ns, limit 1.48: missed | `make check-clocks`, `make g135-clocks` |
-| clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | clock checks |
-| SRAM clock offset | grade: 0.40 ns planned |  |  |  | 0.358 to 0.388 ns ahead | `make g135-clocks` |
-| power, workload run |  | 78.6 mW | 78.6 mW | 78.6 mW | 91.4 mW | signoff power |
-| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | signoff mutants |
-| metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty | 0 cells changed, 33 nets rerouted, XOR against A0 empty |  | signoff frozen, `make eco-b-xor`, `make eco-c-xor` |
+| target | specification | A0 | B | C | dpd_135 | dpd5 | checked by |
+|---|---|---|---|---|---|---|---|
+| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | +0.693 ns | +0.223 ns at 7.407 ns | +1.084 ns | signoff slack |
+| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | +6.607 ns | +5.128 ns | +6.515 ns | signoff slack |
+| hold, worst | clean | +0.135 ns | +0.135 ns | +0.135 ns | +0.074 ns | +0.075 ns | signoff slack |
+| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | as specified | as specified | as specified | signoff sdc |
+| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | as specified | as specified (ns as A0's) | as specified | signoff sdc |
+| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | as specified | as specified | as specified | signoff sdc |
+| throughput | 115 MS/s; grade 135 MS/s | 115.009 MS/s | 115.009 MS/s | 115.009 MS/s | 135.007 MS/s | 115.01 MS/s | bench workload run |
+| latency | at most 17 cycles, fixed | 17 | 17 | 17 | 17 | 17 | bench workload run |
+| table reload | at most 1,100 cycles; dpd5 1,356 | 1,028 | 1,028 | 1,028 | 1,028 | 1,284 for 1,280 entries | bench workload run |
+| die bounding box | at most 3,850,000 um2, A0's slot; dpd5 at most 4,400,000 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2, A0's outline and pins | 4,376,855 um2 (limit 4,400,000), own outline | signoff goals, frozen |
+| starting utilization | 52%; grade below the placed limit | 51.9% of the L-shaped core | A0's layout | A0's layout | 52.0% of A0's core | 51.9% of its own L-shaped core | `make check-floorplan-final`, `make g135-floorplan-check`, `make dpd5-floorplan-check` |
+| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | 0.111% | 0.137%, at A0's feed points | 0.206%, fed at 200 um TopMetal2 crossings | signoff ir |
+| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | 17 more taken, the rest held to A0's rules | 2.32%, farthest cell 94.5 um | 2.22%, farthest cell 94.4 um | spare checks |
+| cells | about 31,000 (62,000 ceiling); dpd5 68,000 ceiling | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | 29,980 synthesized from C's RTL, 36,705 placed | 30,122 synthesized, 36,572 placed | 36,373 synthesized (68,000 ceiling), 43,675 placed | signoff size, placement |
+| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | as specified | as specified | as specified | signoff routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
+| clock insertion, slow corner | 20% of the period (plan); dpd5 1.739 ns | 1.735 ns, limit 1.8 | as A0 | as A0 | 1.529 ns, limit 1.48: missed | 1.365 ns, limit 1.739 | `make check-clocks`, `make g135-clocks`, `make dpd5-clocks` |
+| clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | 0.170 ns `clk`, 0.063 ns `fb_clk` | clock checks |
+| SRAM clock offset | grade: 0.40 ns planned |  |  |  | 0.358 to 0.388 ns ahead | none planned | `make g135-clocks` |
+| power, workload run |  | 78.6 mW | 78.6 mW | 78.6 mW | 91.4 mW | 92.9 mW | signoff power |
+| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | signoff mutants |
+| metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty | 0 cells changed, 33 nets rerouted, XOR against A0 empty |  |   | signoff frozen, `make eco-b-xor`, `make eco-c-xor` |
 
 ## Hand-off views
 
