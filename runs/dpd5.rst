@@ -399,3 +399,35 @@ yet::
 
 The RTL check notes that 798 of its 14,697 compare points rest on 20,000
 random cycles, against 534 in C: the fifth multiplier adds its own.
+
+The same run with ``--record`` (run dpd5-record, commit b81c774, 58
+minutes beside the views) ended ``SIGNOFF PASS dpd5: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`` with the same figures,
+and wrote dpd5's rows to ``runs/signoff.csv``. Rerunning the flow after the
+settings' comments changed gave the same routed DEF, netlist and GDS, byte
+for byte.
+
+Not run or not covered
+----------------------
+
+* The surviving mutant of A0, B and C (the inverted clock of one feedback
+  FIFO entry's gate) survives dpd5's draw too; ``make sim-mutant`` kills it
+  on A0's RTL only.
+* Density and fill were not run, as for the other revisions.
+* The exact ``y[T-4]`` check runs in the project's own simulations, with a
+  probe on the packet unit's bypass bit. Sign-off's bench, which may not
+  look inside, holds only the bound that the header transfer gives.
+* dpd5's sign-off list of twelve runs leaves out part of C's six mode runs
+  (SWAPs with both bits set or with ``enter_bypass`` alone in bypass, SWAPs
+  between truncated sets, three-SWAP bursts); all 18 runs pass in ``make
+  dpd5-sim``.
+* No random-start runs at five terms: the random-start targets of the
+  suite run on A0's RTL only.
+* In the truncated index mode entry 255 is reached only from magnitudes 510
+  and 511, so ``mode_clamp`` cannot show a mixed reading in a clamped
+  output.
+* The four-state simulator rounds delays in class code to whole
+  nanoseconds, so the sub-nanosecond reset phases take effect in Verilator
+  only.
+* The table channel (350 um) and the index reach limit (800 um) depart
+  from the plan's 200 and 780 um, for the reasons above.

@@ -769,3 +769,23 @@ those of the ``eco-c-*`` runs.
      - 138 after global route, none over the real capacity
      - 33 at the notch
      - 0.635
+   * - dpd5-signoff
+     - whole sign-off of dpd5-flow-3
+     - 36,373
+     - whole sign-off, 29 checks passed, failed ``record`` (no row yet)
+     - +1.084
+     - 0.00
+     - +0.075
+     - 138 after global route
+     - 0
+     - 0.635
+   * - dpd5-record
+     - the same with ``--record`` (b81c774)
+     - 36,373
+     - whole sign-off, passed
+     - +1.084
+     - 0.00
+     - +0.075
+     - 138 after global route
+     - 0
+     - 0.635
