@@ -172,11 +172,26 @@ each with its reason in the release record:
 * The sign-off's bench takes twelve runs at most, so C's sign-off runs
   three of its six new runs (`mode_leave`, `mode_enter`, `mode_burst`);
   all six run in `make eco-c-sim` in both simulators.
-* C's new runs never clamp, and their indices span 16 to 100, so the
-  saturation flag across a mode change and index 255 are not covered.
-* A mutant in which `rsp_valid` loses its asynchronous reset passes the
-  zero-initialized Verilator runs, because no run asserts `rst_n` while a
-  response is held; the four-state runs catch it.
+* The runs `mode_clamp` and `reset_held` close two earlier gaps, on C and
+  on dpd5: a run that clamps and reads index 255 across a mode change, and
+  one that asserts `rst_n` while a response is held, which catches the
+  mutant of `rsp_valid` without its asynchronous reset in zero-initialized
+  Verilator runs (`make dpd5-sim-mutant`). They run in `make eco-c-sim`,
+  after the twelve runs of C's sign-off list, which are unchanged.
+* dpd5: its table channel is 350 um and its index reach limit 800 um,
+  against the plan's 200 and 780 um. Each term's first multiplier stage is
+  58,000 um2, so two facing stages do not fit a 200 um channel, and the
+  wider channel lengthens the address wires (design review D2 and D3).
+* dpd5: the grade's SRAM clock offset is left out. Built as skew it put
+  the latest register at 1.873 ns, over the 1.739 ns limit; without it the
+  table reads still have over 1 ns of setup slack.
+* dpd5: the exact check of the first computed output after a SWAP
+  (`y[T-4]`) needs a probe inside the design, so it runs in the project's
+  own simulations; sign-off's bench holds a bound from the ports only.
+  dpd5's twelve sign-off runs leave out part of C's mode runs, which run in
+  `make dpd5-sim`, and no random-start run is made at five terms.
+* dpd5: the RTL check rests on random cycles for 798 of its 14,697 compare
+  points; the netlist proofs are full.
 * C takes its read-back and hold mux from six small groups up to 190 um
   from their pins, not from the saturation group, which lies 970 um from
   the response queue (design review C3).
@@ -192,25 +207,30 @@ placement, equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF, the floorplan, spare-cell and scan-shift
 checks, B's early sign-off run on its stepping of the rebuilt A0, which must match
 A0's release identity, C's early sign-off run on its stepping of the
-rebuilt B, which must match B's release identity, and the 135 MHz grade's
-synthesis, placement and early sign-off run. It ends with a line `N passed,
-N failed` (15 steps,
-5 minutes 18 seconds on a clean clone at commit a0b29d2).
+rebuilt B, which must match B's release identity, the 135 MHz grade's
+synthesis, placement and early sign-off run, and dpd5's synthesis,
+placement, placed floorplan check and early sign-off run. It ends with a
+line `N passed, N failed` (19 steps, 19 passed, 13 minutes 25 seconds on a
+clean clone at commit 3351446, with a whole sign-off and the views running
+beside it on the same machine).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and
 runs, side by side, A0's whole sign-off with the project's own layout
 checks, scan shift, simulator suite and known-mutant check, B's
 stepping, whole sign-off, equivalence with the patched RTL, XOR below
 Metal1, scan shift and spare check, and the same for C on B, with the
-bench of C run on B's RTL, where it must fail; then, on A0's cores, the 135 MHz
-grade's whole sign-off and its own checks (`make signoff-135`). It ends
+bench of C run on B's RTL, where it must fail, and dpd5's whole sign-off
+with its layout checks, scan shift, equivalence, four-term proof against
+C, bench at five terms, bypass run on C's RTL and mutant check (`make
+signoff-dpd5`); then, on A0's cores, the 135 MHz grade's whole sign-off
+and its own checks (`make signoff-135`). It ends
 with an error while the grade's clock check fails its insertion limit, the
 listed miss under Open items; every other step passes.
 `SIGNOFF_ARGS=--record` writes the
 figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` compares with
 them.
-`make views` builds the hand-off views of A0, B, C and the grade and checks
-them. `make eco-c-sim` runs the bench with C's define and all of C's runs
+`make views` builds the hand-off views of A0, B, C, the grade and dpd5
+and checks them. `make eco-c-sim` runs the bench with C's define and all of C's runs
 in both simulators.
 `make sim-mutant` runs the bench against a known mutant of the feedback
 FIFO and fails if the bench misses it.
