@@ -14,7 +14,7 @@ sign-off", "Placer seeds on the frozen netlist" and "Hold repair on the
 extracted corners" give the causes and the paths; "135 MHz grade" gives
 those of the ``g135-*`` runs, whose routed figures are the flow's own until
 sign-off ran (g135-4, g135-record), and "Revision C on B's routed database"
-those of the ``eco-c-*`` runs.
+those of the ``eco-c-*`` runs, and "Derivative dpd5" those of the ``dpd5-*`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -789,3 +789,13 @@ those of the ``eco-c-*`` runs.
      - 138 after global route
      - 0
      - 0.635
+   * - release-1.3
+     - clean checkout of commit 1de5d65, ``make signoff SIGNOFF_ARGS=--release`` and ``make views``: A0, B, C and the grade unchanged from Release 1.2, and dpd5
+     - 36,373 (dpd5)
+     - whole sign-off of A0, B, C, the grade and dpd5 at the release bars, passed; the grade's clock check failed the insertion limit
+     - +1.084 (dpd5)
+     - 0.00
+     - +0.075 (dpd5)
+     - 138 after global route (dpd5)
+     - 0
+     - 0.635 (dpd5)

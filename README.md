@@ -36,6 +36,28 @@ way (`make dpd5-picture`): five gain tables in two rows on a 350 um channel,
 each term's first multiplier stage at its own table, the capture block at
 the arm's west end and the summer east of the upper row.
 
+## Release 1.3
+
+Release 1.3 is commit 1de5d65. A clean checkout of it with an empty build
+folder ran `make signoff SIGNOFF_ARGS=--release` and `make views` (86
+minutes on 15 cores), and every figure of the `dpd5` column comes from that
+run (record *Release 1.3* in `runs/`). It hands over A0, B, C and the grade
+of Release 1.2 unchanged, and adds the derivative `dpd5`.
+
+* `dpd5`: C's function at five memory terms (top module and cell `dpd5`,
+  the ports of `dpd`), built from the frozen RTL with B's and C's patches
+  and its own patch in `derivative/`, and laid out anew on all layers in an
+  L of 3,317.76 x 1,319.22 um at 51.9% start utilization of its own cells
+  and nine SRAMs. `signoff run signoff/dpd5.toml --release` gave **SIGNOFF
+  PASS** (30 checks, the record included). Its routed netlist is proved
+  equal to its RTL, and its RTL at four terms to C's. Floorplan, spares,
+  clock trees, feed points, scan shift, the bench at five terms, the
+  bypass run that must fail on C's RTL at five terms and the `rsp_valid`
+  reset mutant check passed. Record *Derivative dpd5* in `runs/`.
+* A0, B, C and `dpd_135` passed at the release bars again. A0's and B's
+  routed databases equal their release digests, and the views of all four
+  equal Release 1.2's, file for file.
+
 ## Release 1.2
 
 Release 1.2 is commit 5c74b9d. A clean checkout of it with an empty build
@@ -114,11 +136,11 @@ are the patches in `eco/`, described in *Revision B* and *Revision C*.
 ## Hand-off views
 
 `make views` builds each revision's views from its own routed database in
-`build/views/a0`, `build/views/b`, `build/views/c` and `build/views/dpd_135`,
-with a `SHA256SUMS` file in each. *DPD integration notes* say how to use
-them. First 16 hex digits of each file's SHA-256 in Release 1.2 (the full
-digests are in the release records); A0's and B's equal Release 1.0's, and
-the grade's Release 1.1's.
+`build/views/a0`, `build/views/b`, `build/views/c`, `build/views/dpd_135`
+and `build/views/dpd5`, with a `SHA256SUMS` file in each. *DPD integration
+notes* say how to use them. First 16 hex digits of each file's SHA-256 in
+Release 1.2, unchanged in Release 1.3 (the full digests are in the release
+records); A0's and B's equal Release 1.0's, and the grade's Release 1.1's.
 
 | file | A0 | B | C | dpd_135 |
 |---|---|---|---|---|
@@ -140,6 +162,30 @@ the grade's Release 1.1's.
 | `dpd_shift_typ_1p20V_25C.lib` | `d8e99da40a494923` | `b1b2aea0bcf5833e` | `1be4ffccb6b62c96` | `5ad5bea850489a1a` |
 | `dpd_shift_fast_1p32V_m40C.sdc` | `efaa4543386b71d3` | `0b59cb016c652539` | `c8cba597d08523a4` | `bb4104e7c61c7d35` |
 | `dpd_shift_fast_1p32V_m40C.lib` | `9256bd4facfc7d05` | `84b125838fe5201b` | `21e1738666ab9863` | `66c3ee3e53057a78` |
+
+`dpd5`'s views are in `build/views/dpd5`, named after its cell. First 16
+hex digits of each file's SHA-256 in Release 1.3:
+
+| file | dpd5 |
+|---|---|
+| `dpd5.gds` | `5f32d6e2617a1ec7` |
+| `dpd5.v` | `b4fcf5978b9ca304` |
+| `dpd5.lef` | `c150cc040e374f1c` |
+| `dpd5_slow_1p08V_125C.spef` | `7f7c064a6c6c310c` |
+| `dpd5_typ_1p20V_25C.spef` | `4397f26cdbbad2fc` |
+| `dpd5_fast_1p32V_m40C.spef` | `9ae0bf79360767fc` |
+| `dpd5_func_slow_1p08V_125C.sdc` | `7f08e40a1b3da8b7` |
+| `dpd5_func_slow_1p08V_125C.lib` | `90033bf2ba8a6024` |
+| `dpd5_func_typ_1p20V_25C.sdc` | `698497fe47691907` |
+| `dpd5_func_typ_1p20V_25C.lib` | `a44faf24806f433c` |
+| `dpd5_func_fast_1p32V_m40C.sdc` | `f68a269d2e5ff8e8` |
+| `dpd5_func_fast_1p32V_m40C.lib` | `aa7e6ee9e4f8ea0e` |
+| `dpd5_shift_slow_1p08V_125C.sdc` | `ec54afeb45e06446` |
+| `dpd5_shift_slow_1p08V_125C.lib` | `fa93134cb562883d` |
+| `dpd5_shift_typ_1p20V_25C.sdc` | `bd1cc629d5605b66` |
+| `dpd5_shift_typ_1p20V_25C.lib` | `413b440858fc1726` |
+| `dpd5_shift_fast_1p32V_m40C.sdc` | `bce3ca0934b440e5` |
+| `dpd5_shift_fast_1p32V_m40C.lib` | `0c3fa8aca6b6be8f` |
 
 ## Open items
 
