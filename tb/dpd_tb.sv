@@ -2507,11 +2507,6 @@ class dpd_bench;
   endtask
 
   task test_mode_burst();
-    command_record records[$];
-    command_record record;
-    status_t status;
-    int gap_percent;
-
     mode_start();
     mode_reload("first set");
     mode_swap(0, 0, "SWAP out of bypass, truncate clear");
@@ -2525,21 +2520,7 @@ class dpd_bench;
     swap_burst('{2'b10, 2'b01}, 0, "into bypass and straight out truncated");
 
     // the mode change of the firmware procedure, sent as one burst
-    gap_percent = cfg_gap_percent;
-    cfg_gap_percent = 0;
-    read_status(status);
-    issue_mode_swap(1, 0, record);
-    records.push_back(record);
-    issue_mode_reload(record);
-    records.push_back(record);
-    issue_mode_swap(0, 0, record);
-    records.push_back(record);
-    issue_read_status(record);
-    records.push_back(record);
-    foreach (records[k])
-      expect_status(records[k], STATUS_DONE, $sformatf("mode change in one burst, command %0d", k));
-    cfg_gap_percent = gap_percent;
-    cycles(pick(random_test, 20, 60));
+    mode_change_burst(0);
 
     // and with the waits of the procedure
     mode_swap(1, 0, "SWAP into bypass to change the mode");
@@ -2548,17 +2529,37 @@ class dpd_bench;
     expect_switches(16);
   endtask
 
+  // The mode change of the firmware procedure sent as one burst, leaving
+  // bypass with the given truncate bit.
+  task mode_change_burst(bit truncate);
+    command_record records[$];
+    command_record record;
+    status_t status;
+    int gap_percent;
+
+    gap_percent = cfg_gap_percent;
+    cfg_gap_percent = 0;
+    read_status(status);
+    issue_mode_swap(1, 0, record);
+    records.push_back(record);
+    issue_mode_reload(record);
+    records.push_back(record);
+    issue_mode_swap(0, truncate, record);
+    records.push_back(record);
+    issue_read_status(record);
+    records.push_back(record);
+    foreach (records[k])
+      expect_status(records[k], STATUS_DONE, $sformatf("mode change in one burst, command %0d", k));
+    cfg_gap_percent = gap_percent;
+    cycles(pick(random_test, 20, 60));
+  endtask
+
   // BYPASS END TESTS
   // Bypass ends into each index mode from either mode while odd samples
   // stream. With the packet unit idle, the header is taken on the edge after
   // its transfer, so the bound from the header edge pins the first computed
   // output even in runs that do not see the bypass bit.
   task test_bypass_end();
-    command_record records[$];
-    command_record record;
-    status_t status;
-    int gap_percent;
-
     mode_start();
     report_bypass_end = 1;
 
@@ -2580,21 +2581,7 @@ class dpd_bench;
 
     // The mode change of the firmware procedure in one burst. The last SWAP
     // waits for the reload, so its header is taken well after its transfer.
-    gap_percent = cfg_gap_percent;
-    cfg_gap_percent = 0;
-    read_status(status);
-    issue_mode_swap(1, 0, record);
-    records.push_back(record);
-    issue_mode_reload(record);
-    records.push_back(record);
-    issue_mode_swap(0, 1, record);
-    records.push_back(record);
-    issue_read_status(record);
-    records.push_back(record);
-    foreach (records[k])
-      expect_status(records[k], STATUS_DONE, $sformatf("mode change in one burst, command %0d", k));
-    cfg_gap_percent = gap_percent;
-    cycles(pick(random_test, 20, 60));
+    mode_change_burst(1);
 
     expect_switches(10);
     if (bypass_exits != 5)
