@@ -256,9 +256,8 @@ A0's release identity, C's early sign-off run on its stepping of the
 rebuilt B, which must match B's release identity, the 135 MHz grade's
 synthesis, placement and early sign-off run, and dpd5's synthesis,
 placement, placed floorplan check and early sign-off run. It ends with a
-line `N passed, N failed` (19 steps, 19 passed, 13 minutes 25 seconds on a
-clean clone at commit 3351446, with a whole sign-off and the views running
-beside it on the same machine).
+line `N passed, N failed` (19 steps, 19 passed, 13 minutes 23 seconds on a
+clean clone at commit 4c6e84b with an empty home folder).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and
 runs, side by side, A0's whole sign-off with the project's own layout
