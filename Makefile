@@ -36,6 +36,7 @@ include flow/dpd_135.mk
 include flow/dpd5.mk
 include flow/dpd5_bench.mk
 include flow/dpd_d.mk
+include flow/macro_states.mk
 
 PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v
