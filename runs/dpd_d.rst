@@ -1,0 +1,497 @@
+Revision D
+==========
+
+Revision D is C's function at lower power, laid out anew in A0's slot. Its
+limit is 62.9 mW on sign-off's workload run at the typical corner, 20% below
+C's 78.6 mW (``signoff/dpd_d.limits.toml``).
+
+Baseline
+--------
+
+C's figures below are those of its sign-off run in Release 1.3 (commit
+1de5d65, ``make signoff SIGNOFF_ARGS=--release``), whose results are kept in
+``/var/cache/dpd-release13/eco_c/signoff``. That run prices the workload
+``+test=workload +seed=1`` with ``DPD_REVISION_C``, 101,022.858 ns and 11,619
+rising edges of ``clk`` at 8.695 ns, on the routed netlist with extracted
+parasitics at ``typ_1p20V_25C``. Our own figures were made at commit 9a152d7
+by ``make power-groups-c``, ``make macro-states-c`` and ``make
+macro-states-bad`` on cores 8 and 9. Their reports are in
+``build/macro_states/c/`` (``power_groups.txt``, ``report.txt``,
+``activity_check.tsv``).
+
+Where C's power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_groups.py`` splits sign-off's ``power/instances.tsv`` by the
+instance's hierarchy. Synthesis left 30,087 cells (14.56 mW) without a
+hierarchical name, most of them the multipliers' adders and the repair
+buffers. Each of them is given to the unit whose registers or macros its
+outputs reach through other such cells, or to the unit that drives it when
+its outputs reach only ports. Cells that reach several units (0.61 mW) are
+split evenly among them. Clock gates, clock tree buffers, spares and fill
+cells are grouped by cell or name wherever they sit.
+
+.. list-table:: C by unit, mW
+   :header-rows: 1
+
+   * - unit
+     - macros
+     - named cells
+     - cells reached by fanout
+     - total
+     - share
+   * - ``g_term[*].u_table`` (tables, read registers, ties)
+     - 16.734
+     - 0.893
+     - 0.193
+     - 17.820
+     - 22.7%
+   * - ``g_term[*].u_cmul`` (multipliers)
+     - 0
+     - 10.896
+     - 11.156
+     - 22.051
+     - 28.0%
+   * - ``u_capture``
+     - 16.621
+     - 0.547
+     - 0.677
+     - 17.844
+     - 22.7%
+   * - ``u_delay``
+     - 0
+     - 4.300
+     - 0.250
+     - 4.550
+     - 5.8%
+   * - ``u_envelope``
+     - 0
+     - 1.980
+     - 0.844
+     - 2.824
+     - 3.6%
+   * - ``u_summer``
+     - 0
+     - 1.682
+     - 0.445
+     - 2.127
+     - 2.7%
+   * - ``u_packet``
+     - 0
+     - 1.605
+     - 0.719
+     - 2.324
+     - 3.0%
+   * - ``u_fb_fifo``
+     - 0
+     - 1.099
+     - 0.207
+     - 1.307
+     - 1.7%
+   * - reset synchronizers
+     - 0
+     - 0.042
+     - 0
+     - 0.042
+     - 0.1%
+   * - clock tree buffers
+     - 0
+     - 6.883
+     - 0
+     - 6.883
+     - 8.8%
+   * - clock gates
+     - 0
+     - 0.045
+     - 0.016
+     - 0.061
+     - 0.1%
+   * - spares
+     - 0
+     - 0.738
+     - 0.054
+     - 0.792
+     - 1.0%
+   * - fill, tap and antenna
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.0%
+   * - total
+     - 33.354
+     - 30.710
+     - 14.561
+     - 78.625
+     - 100%
+
+.. list-table:: C by cell class, mW
+   :header-rows: 1
+
+   * - class
+     - instances
+     - internal
+     - switching
+     - leakage
+     - total
+   * - macros
+     - 8
+     - 33.321
+     - 0.031
+     - 0.003
+     - 33.354
+   * - flops
+     - 3,713
+     - 21.102
+     - 2.652
+     - 0.003
+     - 23.757
+   * - combinational
+     - 32,290
+     - 4.775
+     - 9.807
+     - 0.004
+     - 14.586
+   * - clock tree buffers
+     - 674
+     - 3.205
+     - 3.678
+     - 0.000
+     - 6.883
+   * - clock gates
+     - 18
+     - 0.038
+     - 0.007
+     - 0.000
+     - 0.045
+   * - fill, tap and antenna
+     - 110,787
+     - 0
+     - 0
+     - 0
+     - 0
+   * - total
+     - 147,490
+     - 62.440
+     - 16.175
+     - 0.010
+     - 78.625
+
+Both totals equal sign-off's ``power_mw`` of 78.625 mW. The classes equal
+its ``macro_``, ``sequential_`` and ``combinational_power_mw`` figures, and
+the clock tree buffers with the clock gates its ``clock_power_mw``. The
+spares hold 126 scan flops on the clock tree, two of them taken by C, which
+draw 0.71 mW together.
+
+SRAM clock pins by joint state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off sets each pin's toggle rate and high probability, and prices a
+Liberty ``when`` condition as if its pins were independent. The energy of an
+SRAM clock edge depends on the joint state of MEN, WEN and REN, which the
+RTL drives from one net or from related ones, so that product is wrong.
+
+We count the joint state instead. ``tb/power/macro_states.sv`` binds a probe
+into every port of both macro types. At each rising edge of the port's clock
+it prints all the port's pins, and only when they differ from the last edge.
+``make macro-states-c`` builds the locked bench with C's RTL tree, the kit's
+functional SRAM and cell models and the probe in Verilator, which is also
+sign-off's simulator. It then runs sign-off's workload plusargs
+(``+verilator+seed+1 +test=workload +seed=1 +period_ns=8.695``), which pass.
+``scripts/macro_states.py`` reads the macro Liberty that sign-off used
+(``power/macro0.lib`` and ``macro1.lib``) and prices every event by the
+``when`` conditions that hold at it:
+
+* A rising clock edge is priced in the state sampled at that edge. A falling
+  edge takes the state of the next rising edge, because every pin changes
+  just after a rising edge.
+* A toggle of any other input between two edges takes the rise or fall
+  energy of the state at the later edge, which the new value sees.
+* Leakage is the Liberty's ``cell_leakage_power``.
+
+Both views give every energy as a scalar, one value for each state and
+direction, so no slew or load index is taken. The script would interpolate
+an indexed table at ``--slew-ns`` and ``--load-pf``, and stops when such a
+table appears without them. The outputs are priced at zero internal energy
+by the Liberty. The switching power of the output nets (``A_DOUT``,
+``B_DOUT``) depends on their loads and toggle rates only, so the count takes
+it from ``instances.tsv`` unchanged.
+
+Two checks tie the count to sign-off. The script repeats sign-off's own
+method, each pin independent with the rates and probabilities of
+``activity/activity.tcl``, and gets the internal power of every macro in
+``instances.tsv`` to 0.000001 mW. The Liberty is therefore read as
+sign-off reads it, and only the independence differs. The activity of all
+2,896 macro pins is then compared with sign-off's annotation. The tolerance
+is 0.1% of sign-off's toggle count plus 2 toggles, and 0.001 of high
+probability. The worst pin was 1 toggle and 0.00004 apart:
+
+.. code-block:: text
+
+   instance                          pins  toggles   sign-off  largest toggle difference  largest probability difference
+   g_term[0].u_table.u_macro          376   229371   229383.9  -1.0 A_DOUT[8]             -0.00004 B_DIN[12]
+   u_capture.g_ram[0].u_ram.u_macro   348  1183545  1183576.1  -1.0 A_DIN[10]             -0.00003 A_DOUT[23]
+   u_capture.g_ram[2].u_ram.u_macro   348   891344   891347.1  -0.0 A_BM[0]               -0.00004 A_DOUT[0]
+   ACTIVITY MATCH: 0 pins outside the tolerance
+
+The missing toggles are changes at the run's last edge, which sign-off
+counts and an edge sample cannot see. The probabilities of the clock pins are
+not compared, because the samples see them high, but their 23,237 toggles
+are.
+
+The clock pins spend their edges as follows. The four tables are alike, and
+so are the four capture memories.
+
+.. list-table:: Clock pin energy by joint state, per macro
+   :header-rows: 1
+
+   * - macro
+     - port
+     - state (Liberty ``when``)
+     - edges
+     - pJ/edge
+     - mW
+   * - table
+     - A
+     - ``A_MEN & !A_WEN & A_REN``
+     - 11,619
+     - 36.010
+     - 4.142
+   * - table
+     - B
+     - ``!B_MEN & !B_WEN & !B_REN``
+     - 11,107
+     - 0
+     - 0
+   * - table
+     - B
+     - ``B_MEN & B_WEN & !B_REN``
+     - 512
+     - 42.317
+     - 0.215
+   * - capture
+     - A
+     - ``!A_MEN & !A_WEN & A_REN``
+     - 6,243
+     - 0.354
+     - 0.022
+   * - capture
+     - A
+     - ``A_MEN & A_WEN & A_REN``
+     - 2,048
+     - 91.423
+     - 1.853
+   * - capture
+     - A
+     - ``!A_MEN & A_WEN & A_REN``
+     - 2,048
+     - 2.127
+     - 0.043
+   * - capture
+     - A
+     - ``A_MEN & !A_WEN & A_REN``
+     - 1,280
+     - 68.897
+     - 0.873
+
+A table's port B takes ``write_enable`` on both MEN and WEN, so it writes on
+4.41% of the edges where the independent product gives 0.19%: 0.215 mW
+against 0.012 mW. A capture memory writes on 17.6% of the edges and reads on
+11.0%, where the product of its probabilities (0.286 and 0.353) gives 10.1%
+and 18.5%. Port A of a table sees constant enables and is priced alike both
+ways.
+
+.. list-table:: Internal and leakage power by pin group, counted, mW
+   :header-rows: 1
+
+   * - macro
+     - clock
+     - address
+     - data in
+     - mask
+     - enables
+     - outputs
+     - leakage
+     - total
+   * - ``g_term[0].u_table.u_macro``
+     - 4.356
+     - 0.004
+     - 0.021
+     - 0
+     - 0.000
+     - 0
+     - 0.000
+     - 4.381
+   * - ``g_term[1..3].u_table.u_macro``
+     - 4.356
+     - 0.004
+     - 0.021
+     - 0
+     - 0.000
+     - 0
+     - 0.000
+     - 4.381
+   * - ``u_capture.g_ram[0..1].u_ram.u_macro``
+     - 2.791
+     - 0.001
+     - 0.584
+     - 1.175
+     - 0.000
+     - 0
+     - 0.000
+     - 4.552
+   * - ``u_capture.g_ram[2..3].u_ram.u_macro``
+     - 2.791
+     - 0.001
+     - 0.145
+     - 1.175
+     - 0.000
+     - 0
+     - 0.000
+     - 4.112
+
+Sign-off's method gives the clock 4.154 mW for a table and 2.612 mW for a
+capture memory, and the other groups within 0.0001 mW of the count. Note
+that the capture memories' mask pins toggle at almost every edge and their
+data pins at about every second one, also while MEN is low. Mask and data
+cost 1.76 mW in memories 0 and 1 and 1.32 mW in memories 2 and 3, each. The
+tables' read ports read at every edge, 4.14 mW each.
+
+Sign-off against the count
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count is the counted internal power, the Liberty's leakage and
+sign-off's switching power of the output nets.
+
+.. list-table:: Macro power of C, mW
+   :header-rows: 1
+
+   * - instance
+     - counted internal
+     - switching (sign-off)
+     - leakage
+     - count
+     - sign-off
+     - difference
+   * - ``g_term[0].u_table.u_macro``
+     - 4.3805
+     - 0.0043
+     - 0.0003
+     - 4.3851
+     - 4.1825
+     - +0.2026
+   * - ``g_term[1].u_table.u_macro``
+     - 4.3804
+     - 0.0057
+     - 0.0003
+     - 4.3864
+     - 4.1839
+     - +0.2025
+   * - ``g_term[2].u_table.u_macro``
+     - 4.3804
+     - 0.0055
+     - 0.0003
+     - 4.3863
+     - 4.1838
+     - +0.2025
+   * - ``g_term[3].u_table.u_macro``
+     - 4.3804
+     - 0.0054
+     - 0.0003
+     - 4.3862
+     - 4.1836
+     - +0.2025
+   * - ``u_capture.g_ram[0].u_ram.u_macro``
+     - 4.5517
+     - 0.0030
+     - 0.0004
+     - 4.5551
+     - 4.3755
+     - +0.1797
+   * - ``u_capture.g_ram[1].u_ram.u_macro``
+     - 4.5517
+     - 0.0030
+     - 0.0004
+     - 4.5551
+     - 4.3755
+     - +0.1797
+   * - ``u_capture.g_ram[2].u_ram.u_macro``
+     - 4.1120
+     - 0.0020
+     - 0.0004
+     - 4.1144
+     - 3.9348
+     - +0.1796
+   * - ``u_capture.g_ram[3].u_ram.u_macro``
+     - 4.1120
+     - 0.0020
+     - 0.0004
+     - 4.1144
+     - 3.9348
+     - +0.1796
+   * - all eight
+     -
+     -
+     -
+     - 34.8830
+     - 33.3543
+     - +1.5287
+
+Sign-off adds ``macro_mw.NAME`` to every instance of a macro, so the value
+for each macro type is the sum of its instances' positive differences
+divided by its number of instances. For C's sign-off configuration:
+
+.. code-block:: toml
+
+   [power]
+   macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.2026   # 0.8102 mW over 4 tables
+   macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.1796   # 0.7185 mW over 4 capture memories
+
+With them C comes to 80.15 mW, and the limit of 62.9 mW is then 21.5% below
+it. The values hold for C's enables only, and a revision that drives its
+enables otherwise has other differences. D's values must therefore come
+from ``make macro-states-d`` against D's own sign-off results
+(``build/dpd_d/signoff``), which the target reads when they exist. Until
+then it prices D from the kit's typical Liberty with no comparison.
+
+Bad inputs
+~~~~~~~~~~
+
+``make macro-states-bad`` feeds the script eight broken inputs and passes
+only when each stops it with its own message and a non-zero exit:
+
+.. code-block:: text
+
+   refused truncated_log: ... truncated.log:38323: 8 values for 17 pins, so the log is truncated or damaged
+   refused missing_log: ... simulation log build/macro_states/bad/absent.log is missing
+   refused truncated_activity: ... activity file build/macro_states/bad/signoff/activity/activity.tcl is truncated: it lacks its entries or the closing loop that applies them
+   refused missing_activity: ... activity file build/macro_states/bad/nothing/activity/activity.tcl is missing
+   refused pin_never_seen: ... u_capture.g_ram[1].u_ram.u_macro: pins of RM_IHPSG13_1P_512x64_c2_bm_bist never seen in the simulation: A_BM[0], ...
+   refused state_not_in_liberty: ... u_capture.g_ram[0].u_ram.u_macro: pin A_CLK toggles in the state A_MEN & A_REN & A_WEN, which no when condition of RM_IHPSG13_1P_512x64_c2_bm_bist's Liberty covers
+   refused unparsed_table: ... bad_table.lib: RM_IHPSG13_1P_512x64_c2_bm_bist/A_CLK, line 664: 2 values for indices of sizes []
+   refused zero_edges: ... u_capture.g_ram[0].u_ram.u_macro.u_probe_a saw zero clock edges
+   macro-states-bad: every broken input was refused
+
+The script also stops when the bench fails, when a pin value is not
+hexadecimal, and when sign-off's power table lists a macro that the
+simulation never sampled.
+
+What the count leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The activity is the RTL's at zero delay, as sign-off's is the netlist's.
+  Glitches on the macro input nets are counted by neither.
+* Pins are sampled at rising edges only. A pin that changes twice between
+  two edges would be counted once, and the count was checked only on C's
+  run, where every toggle count agrees with sign-off's.
+* A pin that changes with MEN at the same edge is priced in MEN's new state.
+* The energies are the Liberty's scalars, whatever the real slews at the
+  pins (sign-off's ``clock_slew_ps`` is 75 ps). The output nets' switching
+  is sign-off's and was not recounted.
+* The probe binds the two macro types that C uses. Another type needs its
+  own bind line, and the script then stops until it has one.
+* The standard cells' own ``when`` conditions, such as those of a flop's
+  clock pin, are priced by sign-off with the same independence and were not
+  examined.
+* The unit table gives cells without a hierarchical name to a unit by
+  their fanout, which is our rule, not sign-off's.
