@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all signoff-a0 signoff-b signoff-c signoff-135 signoff-dpd5 sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
+.PHONY: all signoff-a0 signoff-b signoff-c signoff-135 signoff-dpd5 signoff-d sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
 
 NUM_TERMS ?= 4
 
@@ -146,12 +146,18 @@ SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 # run with SIGNOFF_ARGS=--release compares a clean checkout with them.
 SIGNOFF_ARGS ?=
 
-# The three revisions and dpd5 run side by side, and the 135 MHz grade runs
-# after them on A0's cores. dpd5 shares B's and C's cores; its design-rule
+# The three revisions and dpd5 run side by side, and the 135 MHz grade and D
+# run after them, the grade on A0's cores. dpd5 shares B's and C's cores; its design-rule
 # decks run one rule set a core for most of its run.
 signoff:
 	$(MAKE) --no-print-directory -j4 signoff-a0 signoff-b signoff-c signoff-dpd5
-	$(MAKE) --no-print-directory signoff-135
+	$(MAKE) --no-print-directory -k -j2 signoff-135 signoff-d
+
+# D's whole run, then the project's own checks and its lockstep against C.
+# It runs beside the grade, on the cores after A0's first seven.
+signoff-d:
+	$(MAKE) --no-print-directory dpd-d-signoff
+	$(MAKE) --no-print-directory dpd-d-checks
 
 # The grade's whole run, then the project's own checks as on A0.
 signoff-135:
@@ -183,7 +189,8 @@ early-b: build/eco_b/final.def build/eco_b/design.json
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b early-c g135-early dpd5-synth dpd5-place dpd5-floorplan-check-placed dpd5-early
+CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b early-c g135-early dpd5-synth dpd5-place dpd5-floorplan-check-placed dpd5-early \
+	dpd-d-synth dpd-d-place dpd-d-floorplan-check-placed dpd-d-early
 
 ci:
 	@passed=0; failed=0; \

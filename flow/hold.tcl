@@ -23,6 +23,12 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
+# A layout may trade setup slack for power first: cells on paths that keep
+# more than the recovery margin at the slow corner are downsized.
+if {[info exists power_recovery]} {
+    repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
+    puts [format "power: cells downsized on paths with slack, worst setup %.3f ns at slow" [worst_slack -max -corner slow]]
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # A layout may repair slew and load once more, where a hold buffer that
 # repair set at the driver's end drives a long wire to an SRAM pin.

@@ -10,7 +10,7 @@ MACRO_STATES_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MACRO_STATES_RUN ?= +verilator+seed+1 +test=workload +seed=1 +period_ns=8.695
 MACRO_STATES_PROBE = tb/power/macro_states.sv
 MACRO_STATES_SCRIPTS = scripts/macro_states.py scripts/liberty.py
-MACRO_STATES_C_SIGNOFF ?= /var/cache/dpd-release13/eco_c/signoff
+MACRO_STATES_C_SIGNOFF ?= $(ECO_C_DIR)/signoff
 DPD_D_DIR ?= build/dpd_d
 MACRO_STATES_D_SIGNOFF ?= $(DPD_D_DIR)/signoff
 MACRO_STATES_KIT_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \

@@ -13,7 +13,7 @@ VIEW_CPUS ?= $(call cpu_range,8,4)
 VIEW_THREADS ?= 4
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-VIEW_REVISIONS = a0 b dpd_135 c dpd5
+VIEW_REVISIONS = a0 b dpd_135 c dpd5 dpd_d
 STA ?= sta
 OPENROAD ?= openroad
 
@@ -27,6 +27,8 @@ views_layout_c = $(ECO_C_DIR)
 views_spef_c = $(ECO_C_DIR)/final.spef
 views_layout_dpd5 = $(DPD5_PNR)
 views_spef_dpd5 = $(DPD5_PNR)/final.spef
+views_layout_dpd_d = $(DPD_D_PNR)
+views_spef_dpd_d = $(DPD_D_PNR)/final.spef
 
 # CELL NAMES
 # Every file of a revision, the macro of its abstract and the cell of its
@@ -36,13 +38,15 @@ views_cell_b = dpd
 views_cell_c = dpd
 views_cell_dpd_135 = dpd
 views_cell_dpd5 = dpd5
+views_cell_dpd_d = dpd
 
-# A0, B, C and dpd5 share the project's constraints; the 135 MHz grade has
+# A0, B, C, dpd5 and D share the project's constraints; the 135 MHz grade has
 # its own, which only its own stamps read.
 views_constraints_a0 = constraints
 views_constraints_b = constraints
 views_constraints_c = constraints
 views_constraints_dpd5 = constraints
+views_constraints_dpd_d = constraints
 views_constraints_dpd_135 = constraints/dpd_135
 views_constraint_files_dpd_135 = $(sort $(wildcard constraints/dpd_135/*.sdc))
 
@@ -218,4 +222,5 @@ views:
 	$(MAKE) --no-print-directory g135-gds
 	$(MAKE) --no-print-directory $(ECO_C_DIR)/final.gds
 	$(MAKE) --no-print-directory dpd5-gds
+	$(MAKE) --no-print-directory dpd-d-gds
 	$(MAKE) --no-print-directory $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
