@@ -4,8 +4,15 @@
 # latencies set on their clock pins are built as skew with -latency_as_skew,
 # which also takes them off the pins.
 set tool_options [dict create \
-    clock_tree_synthesis {-max_skew $::clock_max_skew} \
+    clock_tree_synthesis {-max_skew $::clock_max_skew [leaf_slew_option]} \
     clock_tree_offsets {-latency_as_skew}]
+
+# A layout may let the leaves of its trees aim at a slower edge than the
+# libraries' pace, which fills the clusters and saves leaf buffers.
+proc leaf_slew_option {} {
+    if {![info exists ::clock_leaf_slew]} { return {} }
+    list -max_slew $::clock_leaf_slew
+}
 
 # laypnr can make its wire estimates foretell extraction from the rules that
 # the routed stages extract with; -flow keeps them when the platform's own
