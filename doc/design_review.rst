@@ -405,3 +405,83 @@ were found in that reading. The figures are those of the run record *Derivative 
        and the tree starts from the grade's settings without the SRAM
        clock offset.
      - clock check of dpd5 at all three corners
+
+Revision D
+----------
+
+The plan for revision D (*DPD block plan*, section Revision D: power
+recovery) was read against the requirements, A0's RTL with B's and C's
+patches, the testbench's workload run, sign-off's rules on power, A0's
+sign-off instance report of Release 1.3 and the SRAM Liberty, before the
+first edit. Each macro's power was recomputed from the activity file and the
+Liberty's state-dependent clock energies. P1 to P5 were found in that
+reading. The figures are those of the run record *Revision D*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Sign-off prices an SRAM's clock energy from each pin's own high
+       probability, as if ``A_MEN``, ``A_WEN`` and ``A_REN`` were
+       independent. Capture macro 0 of A0 is priced at 2.61 mW for its clock
+       pin, and the real states give 2.79 mW. With D's write and read strobes
+       (1,024 writes and 640 reads a macro) a capture macro is priced at
+       0.18 mW against a real 1.25 mW, so the capture change would show about
+       15 mW where it saves about 11.6 mW, and D could pass the goal while
+       drawing about 67 mW.
+     - high
+     - The project counts each macro's joint pin states at every edge of the
+       workload on the same activity, and adds any excess over sign-off's
+       figure through ``[power] macro_mw``, with its reason, for C's baseline
+       and for D. Both figures are recorded.
+     - ``make macro-states-c`` and ``make macro-states-d``, whose activity
+       matches sign-off's annotation on every macro pin; ``make
+       macro-states-bad``, in which each of eight broken inputs stops the
+       count; sign-off's power figure of D with the added macro power
+   * - P2
+     - Every three-multiplication complex product needs a pre-add of the gain
+       halves after the fixed SRAM read register. The table word has 4 free
+       bits, against 15 for a pre-added gain. The gain to stage 10 path has
+       +1.17 ns in A0 (``gain[3]`` to ``ii_low[21]``), about the cost of a
+       14-bit carry add at the slow corner, and the latency has no stage to
+       spare. It saves about 2 mW, not 3 to 5.
+     - high
+     - The lever is dropped from the plan. It may be taken up only with
+       stage 10 met at synthesis and every added register counted.
+     - the plan
+   * - P3
+     - Without the multiplier lever, the plan's ranges gave 10.5 to 15.5 mW,
+       short of the 15.6 mW needed. Its capture estimate rested on ``A_REN``
+       (91.4 against 80.0 pJ), worth about 0.5 mW, and missed the mask pins
+       (4.7 mW, following the packet unit's position bit through every reload
+       and read), the data pins of the output macros (1.5 mW, following
+       ``tx_out`` every cycle) and the table reads in bypass before the first
+       SWAP (about 1.6 mW).
+     - medium
+     - Mask inactive and address, data and mask pins quiet outside access
+       cycles, table reads stopped in bypass, the estimates re-based on the
+       instance report.
+     - the run record's table of each lever's saving, by unit group and
+       macro pin, with its run
+   * - P4
+     - If the table reads stop with the packet unit's ``bypass``, a SWAP with
+       ``enter_bypass`` at edge ``T`` stops them from ``y[T-7]``, while C
+       still computes ``y[T-7]`` and ``y[T-6]`` from the tables. Those two
+       outputs then use held gains, and a clamp on them can set the
+       saturation flag where C does not.
+     - medium
+     - ``A_MEN`` follows ``table_bypass``, which travels with the address.
+     - ``make dpd-d-lockstep``, which enters bypass while samples stream, in
+       both index modes, and compares every output port in every cycle with
+       C's RTL
+   * - P5
+     - 63.0 mW is 19.8% below 78.6 mW.
+     - low
+     - The goal is 62.9 mW.
+     - the locked limits
