@@ -17,7 +17,7 @@ DPD_D_SIM_THREADS ?= 4
 .PHONY: dpd-d-rtl dpd-d-synth dpd-d-equiv-synth dpd-d-equiv dpd-d-sim dpd-d-floorplan dpd-d-pdn dpd-d-place \
 	dpd-d-cts dpd-d-grt dpd-d-route dpd-d-hold dpd-d-final dpd-d-gds dpd-d-picture dpd-d-placed-picture \
 	dpd-d-early dpd-d-signoff dpd-d-checks dpd-d-scan dpd-d-spares dpd-d-floorplan-check \
-	dpd-d-floorplan-check-placed dpd-d-clocks dpd-d-feeds
+	dpd-d-floorplan-check-placed dpd-d-clocks dpd-d-feeds dpd-d-power
 
 $(DPD_D_TREE)/rtl/dpd.f: $(DPD_D_PATCHES) $(wildcard rtl/*)
 	rm -rf $(DPD_D_TREE)
@@ -131,3 +131,14 @@ dpd-d-checks:
 	    dpd-d-sim; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; exit $$failed
+
+# LEVER TRIALS
+# A trial builds in a folder of its own, from a patch of a given commit and
+# a settings file, and prices the workload with sign-off's power check alone,
+# then counts the SRAM states on the same activity:
+#   git show COMMIT:revision_d/dpd_d.patch > P
+#   make dpd-d-power DPD_D_DIR=build/trial DPD_D_PATCHES="eco/dpd_b.patch eco/dpd_c.patch P"
+dpd-d-power: dpd-d-gds dpd-d-synth $(DPD_D_DIR)/design.json
+	taskset -c $(DPD_D_CPUS) signoff run signoff/dpd_d.toml -D build=$(DPD_D_DIR) --only power --out $(DPD_D_DIR)/power -j 4
+	$(MAKE) --no-print-directory macro-states-d power-groups-d MACRO_STATES_D_SIGNOFF=$(DPD_D_DIR)/power \
+	    MACRO_STATES_DIR=$(DPD_D_DIR)/states MACRO_STATES_CPUS=$(DPD_D_CPUS)
