@@ -35,6 +35,7 @@ include flow/eco_c.mk
 include flow/dpd_135.mk
 include flow/dpd5.mk
 include flow/dpd5_bench.mk
+include flow/dpd_d_lockstep.mk
 include flow/dpd_d.mk
 include flow/macro_states.mk
 
