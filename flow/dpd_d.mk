@@ -106,7 +106,8 @@ dpd-d-signoff: dpd-d-gds dpd-d-synth $(DPD_D_DIR)/design.json
 	taskset -c $(DPD_D_CPUS) signoff run signoff/dpd_d.toml -j 8 --out $(DPD_D_DIR)/signoff $(SIGNOFF_ARGS)
 
 # The project's own checks, as on A0: floorplan, spares, clock trees, feed
-# points, scan shift, equivalence and the bench.
+# points, scan shift, equivalence and the bench, then the lockstep against
+# C's RTL and its planted differences.
 dpd-d-floorplan-check-placed: dpd-d-place
 	$(DPD_D_SUBMAKE) check-floorplan
 
@@ -128,7 +129,7 @@ dpd-d-scan: dpd-d-final
 
 dpd-d-checks:
 	@failed=0; for check in dpd-d-floorplan-check dpd-d-spares dpd-d-clocks dpd-d-feeds dpd-d-scan dpd-d-equiv \
-	    dpd-d-sim; do \
+	    dpd-d-sim dpd-d-lockstep dpd-d-lockstep-planted; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; exit $$failed
 
