@@ -15,9 +15,8 @@ set flag_anchors {*u_summer.clamp_*_DFF* *u_summer.valid_15*_DFF*}   ;# register
 set flag_region {40.0 40.0}                 ;# width and height, at the anchors' centre after the first placement
 
 # CLOCK TREE
-# Built for power: leaves aim at a 0.15 ns edge and the tree takes no
-# buf_16, which saved 1.48 mW of trees and flops in run d-L2-s3.
+# Built for power: leaves aim at a 0.15 ns edge, which saved 1.35 mW of trees
+# in run d-L2-s1. Without buf_16 as well (d-L2-s3) the final layout's latest
+# register came at 2.004 ns, over A0's 1.80 ns (run d-final-1).
 set clock_leaf_slew 0.15
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set clock_root_buffer sg13g2_buf_8
 set clock_slew_limit 0.15                   ;# leaves of scattered spare flops reached 0.30 ns in the grade

@@ -35,6 +35,13 @@ sdc = ["constraints/dpd_shift.sdc"]
 # list in A0's configuration.
 [power]
 mode = "func"
+# Sign-off prices each SRAM's clock pin from the high probability of each
+# enable alone. D strobes A_MEN, A_WEN and A_REN, so the count of their joint
+# states at every edge of the workload (make macro-states-d) is higher, and
+# the excess of the eight macros is added, spread over the instances of each
+# macro as sign-off adds it to every instance.
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.5547
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.0661
 
 # MACROS
 [[macro]]
