@@ -147,15 +147,15 @@ SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 # run with SIGNOFF_ARGS=--release compares a clean checkout with them.
 SIGNOFF_ARGS ?=
 
-# The three revisions and dpd5 run side by side, and the 135 MHz grade and D
-# run after them, the grade on A0's cores. dpd5 shares B's and C's cores; its design-rule
-# decks run one rule set a core for most of its run.
+# The three revisions, dpd5 and D run side by side, and the 135 MHz grade
+# runs after them on A0's cores. dpd5 shares B's and C's cores, and D takes
+# any core; their design-rule decks run one rule set a core for most of the
+# run.
 signoff:
-	$(MAKE) --no-print-directory -j4 signoff-a0 signoff-b signoff-c signoff-dpd5
-	$(MAKE) --no-print-directory -k -j2 signoff-135 signoff-d
+	$(MAKE) --no-print-directory -j5 signoff-a0 signoff-b signoff-c signoff-dpd5 signoff-d
+	$(MAKE) --no-print-directory signoff-135
 
 # D's whole run, then the project's own checks and its lockstep against C.
-# It runs beside the grade, on the cores after A0's first seven.
 signoff-d:
 	$(MAKE) --no-print-directory dpd-d-signoff
 	$(MAKE) --no-print-directory dpd-d-checks

@@ -675,3 +675,63 @@ Every other rule of *SWAP fields (revision C)* holds: each SWAP switches the
 output stream on one sample, each output is either bypassed or computed from
 one bank in one index mode on all five terms, and the switches of successive
 SWAPs happen in their order.
+
+Revision D
+----------
+
+Revision D is revision C's function at lower power, laid out anew on all
+layers in A0's chip slot. Its top module and cell stay ``dpd``. Every port,
+its side, pin and timing budget, every command, response and status word,
+the latency of 17 cycles, the reload bound, the reset behaviour, bypass, both
+index modes, captures, scan and test mode are those of revision C above.
+Every output port of D carries the same value as C's in every cycle, from
+the same inputs and the same reset.
+
+What changes is inside the block and is invisible at its ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - change
+   * - capture
+     - The first sample of a pair waits in a register, and the word of two
+       samples is written once, in the cycle after the second sample, with
+       the write mask open and ``A_REN`` low. A read fetches a word once
+       and answers the other half from its read register until the memory
+       is written again. The memories' address, data and mask pins hold
+       still outside access cycles.
+   * - sample delay line
+     - Stages 1 to 8 and 12 to 15 are rings of clock-gated entries read
+       through a multiplexer. The stage 9 to 11 taps and the cross-term
+       copy stay registers.
+   * - tables
+     - A table is not read while ``table_bypass`` is set for the sample that
+       addresses it, and its gain register then holds. The write port's
+       pins hold still outside writes.
+   * - packet unit
+     - The configuration input register, the skid buffer, each place of the
+       response queue and ``rsp_data`` load behind clock gates, only when
+       they take a word.
+   * - capture count and feedback input
+     - The upper 28 bits of the sample count load on a carry, and the
+       feedback sample registers only while a capture runs.
+
+Note that ``cfg_valid`` in D opens the clock gate of the register that takes
+``cfg_data``, so it is used ahead of a register, as ``rsp_ready`` is. Its
+path to the gate is timed against the port's budget of 3.9 ns. The last word
+of a capture is written one edge after its buffer shows done, and a read
+reaches the memory two edges after that edge at the earliest.
+
+Power
+~~~~~
+
+D's power is judged by sign-off's power check on the testbench's workload
+run, the run on which C was judged: the whole run with no window, at the
+typical corner and 8.695 ns. It must be at most 62.9 mW, 20% below C's
+78.6 mW. Sign-off prices an SRAM's clock energy from each enable pin's own
+probability of being high. The block's own count of each macro's joint
+enable states at every clock edge of the same run is priced from the macro's
+Liberty, and where it exceeds sign-off's figure for a macro, the difference
+is added to the power check, for C's baseline as for D.

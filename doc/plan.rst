@@ -777,3 +777,155 @@ Hold repair on the routed layout is followed by a repair of slew and load
 in dpd5. The address nets run up to 800 um, and hold repair set its
 buffers at their driver's end, which left an SRAM address pin over its
 0.60 ns slew limit in four of six trial layouts.
+
+Revision D: power recovery
+--------------------------
+
+Revision D is the chip's next all-layer revision of the block: C's
+function at 20% less power, laid out anew on all layers in A0's slot, so
+that the chip takes it in C's place with no other change. It signs off as
+``dpd_d`` with A0's limits and a power goal of at most 62.9 mW on the
+workload run, 20% below C's 78.6 mW. Its top module and cell stay ``dpd``,
+and its views are named as A0's, in a folder of their own. A0, B, C, the
+grade and ``dpd5`` are not changed by it: their identity checks and view
+digests show it.
+
+* RTL. A0's RTL with B's and C's patches and one patch of D's own
+  (``revision_d/``), built in a tree of its own as ``dpd5``'s is.
+* Function. C's, cycle for cycle at every port, in every mode
+  (interface specification, section Revision D). The testbench and the
+  model are held as they stood for C, so power is judged on the workload
+  on which C was judged.
+* Constraints. A0's SDC files for both modes, unchanged.
+* Floorplan. A0's outline, pins and feed points, held by the sign-off
+  configuration's frozen table against A0's routed DEF. The SRAM places
+  and unit regions are A0's. Spares follow A0's rules: about 2% of the cell
+  area, every cell within 100 um of a group, a mixed group beside the
+  magnitude register and one beside the summer and status register.
+* Clocks. A0's limits, 1.80 ns insertion and 0.20 ns spread at the slow
+  corner.
+
+Baseline
+~~~~~~~~
+
+Sign-off's power check on the workload run (typical corner, 8.695 ns,
+101.0 us of activity) gives A0 and C 78.6 mW. From A0's instance report of
+Release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - group
+     - mW
+     - note
+   * - table SRAMs
+     - 16.7
+     - four reads of 36.0 pJ every cycle
+   * - capture SRAMs
+     - 16.6
+     -
+   * - flip-flops
+     - 23.8
+     - multiplier pipelines 10.9 (1,368 flops), delay line 3.9 (480 flops)
+   * - combinational cells
+     - 14.6
+     -
+   * - clock tree buffers
+     - 6.9
+     -
+   * - clock gates and leakage
+     - under 0.1
+     -
+
+Sign-off prices a macro's clock energy from each pin's own probability of
+being high, as if ``A_MEN``, ``A_WEN`` and ``A_REN`` were independent. On
+A0 this gives 2.61 mW for the clock pin of capture macro 0, where the real
+states at each edge give 2.79 mW. A design that drives the enables as
+strobes is underpriced many times over. We therefore count each macro's
+joint pin states at every clock edge of the workload on the same activity,
+and where the count exceeds sign-off's figure for a macro, the difference
+is added through the sign-off configuration's ``[power] macro_mw`` with its
+reason, for C's baseline as for D. The count and its comparison are in the
+run record *Revision D*.
+
+Levers
+~~~~~~
+
+In the order of their expected saving, re-based on A0's instance report.
+Each is measured on the workload's activity at the routed layout before it
+is kept, and its figure is in the run record.
+
+1. Capture, about 11 mW. C writes each sample on its own with a write mask,
+   every cycle of a capture, with ``A_REN`` tied high. The mask pins follow
+   the packet unit's position bit through every reload and read (4.7 mW on
+   the four macros), and the output macros' data pins follow ``tx_out`` in
+   every cycle (1.5 mW). D keeps the first sample of each pair in a
+   register and writes the word once with the second, with the mask
+   inactive and ``A_REN`` low on writes. READ_CAPTURE reads each word once
+   and returns both halves from a register. Address, data and mask pins
+   hold still outside access cycles.
+2. Sample delay line, about 2.5 to 3.5 mW with its clock tree leaves.
+   Stages that only delay become a circular buffer whose entries are
+   written one per cycle behind their own clock gates and read through a
+   mux. The taps at stage 9 stay registers beside their multipliers.
+3. Table reads in bypass, about 1.6 mW. After reset the block is in bypass
+   until the first SWAP (about 1,100 of the workload's 11,619 cycles), and
+   no gain is used then. ``A_MEN`` of each table follows ``table_bypass``,
+   the bit that travels with the address, never the packet unit's
+   ``bypass``: with ``enter_bypass`` set at edge ``T``, C still computes
+   ``y[T-7]`` and ``y[T-6]`` from the tables. The write ports' data and
+   address pins hold still outside writes.
+4. Clock tree, sizing and unused enables, about 1 to 3 mW. A tree built for
+   power within A0's limits, downsizing of cells on paths with slack at the
+   routed layout, and clock gates on registers that load rarely.
+
+A three-multiplication complex product is not planned. Every such form
+needs a pre-add of the two gain halves after the SRAM read register, the
+table word has no room for the pre-added gain, and the gain to stage 10
+path has +1.17 ns in A0, about what a 14-bit carry add costs at the slow
+corner. It would save about 2 mW.
+
+New clock gates are held open in test mode, and every new register has a
+reset value and is on a scan chain.
+
+Size of D
+~~~~~~~~~
+
+C's RTL synthesizes to 29,988 cells with 3,590 registers in D's flow (run
+d-0). D's first synthesis, with the capture lever alone (run d-L1), gives
+30,472 cells, and the four levers 31,749 cells with 3,972 registers, 1,761
+more than C, against a ceiling of 62,000. The capture unit takes 373 new
+registers (the pair and word registers and the held word), the delay
+rings keep the chain's 480 bits, and the clock gates rise from 18 to 53.
+D starts at 53.1% of A0's core (A0 at 51.9%) and fills 55.3% once placed
+with repairs, scan and spares, against the limit of 60%.
+
+Clock trees of D
+~~~~~~~~~~~~~~~~
+
+* A0's buffers, skew bound and limits: 1.80 ns insertion and 0.20 ns
+  spread at the slow corner.
+* The leaves aim at a 0.15 ns edge at the registers, where the tree builder
+  takes the libraries' pace of 93.6 ps by default. Fuller and slower leaves
+  saved 1.35 mW of trees on L2's trial.
+* Leaving out ``buf_16`` saved 0.13 mW more on that trial, but on the final
+  RTL the latest register then arrived at 2.004 ns and the spread was
+  0.208 ns. D keeps A0's buffers.
+* Gated branches are balanced with the rest, so a gate behind a long wire
+  sets the latest register. The capture unit's word registers, on the far
+  side of the block from ``clk``, are the latest leaves.
+
+Checks of D
+~~~~~~~~~~~
+
+* The locked testbench with C's define on D's RTL in both simulators, with
+  every run of C's list, the random-start runs and the unknown-output run.
+* A lockstep simulation of D's RTL against C's RTL that compares every
+  output port in every cycle on random traffic, captures, bypass changes
+  and resets, seen to fail once on a planted difference.
+* Equivalence of D's routed netlist with D's RTL.
+* Mutants and coverage on D's RTL with the locked testbench.
+* A0's floorplan, spare, clock, feed and scan-shift checks on D.
+* ``signoff run signoff/dpd_d.toml`` to SIGNOFF PASS, with the record and at
+  the release bars.

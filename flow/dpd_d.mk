@@ -9,7 +9,8 @@ DPD_D_PNR = $(DPD_D_DIR)/pnr
 DPD_D_SYNTH = $(DPD_D_DIR)/synth
 DPD_D_PATCHES = eco/dpd_b.patch eco/dpd_c.patch revision_d/dpd_d.patch
 DPD_D_SETTINGS = flow/settings_d.tcl
-DPD_D_CPUS ?= $(call cpu_range,7,8)
+# D runs beside A0, B, C and dpd5 in make signoff, on any core.
+DPD_D_CPUS ?= $(call cpu_range,0,15)
 DPD_D_TOOL_CPUS ?= $(call cpu_range,8,4)
 DPD_D_SIM_CPUS ?= $(call cpu_range,11,4)
 DPD_D_SIM_THREADS ?= 4

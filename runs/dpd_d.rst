@@ -495,3 +495,218 @@ What the count leaves out
   examined.
 * The unit table gives cells without a hierarchical name to a unit by
   their fanout, which is our rule, not sign-off's.
+
+Levers
+------
+
+Each lever was measured on its own layout in A0's slot before it was kept.
+A trial takes the patch of the commit that added the lever (every earlier
+lever included), runs the whole layout flow, which takes about two minutes,
+and prices the workload with sign-off's power check alone (``make
+dpd-d-power`` with ``DPD_D_DIR`` and ``DPD_D_PATCHES``). The SRAM state
+count then runs on the same activity, and the judged figure is sign-off's
+power plus the count's excess over sign-off's price of the eight macros. We
+measured at the routed layout rather than at placement because the flow
+reaches it in the same time, and the tree and its leaves move with every
+lever.
+
+.. list-table:: Each lever, mW on the workload run
+   :header-rows: 1
+
+   * - run
+     - lever (patch commit)
+     - sign-off
+     - macro excess
+     - judged
+     - saving
+   * - d-0
+     - none, C's RTL laid out anew by D's flow
+     - 77.50
+     - +1.53
+     - 79.03
+     -
+   * - d-L1
+     - capture words written and read once (806a896)
+     - 62.82
+     - +5.07
+     - 67.90
+     - 11.13
+   * - d-L2
+     - no table read for a bypassed sample (e2fc371)
+     - 59.88
+     - +6.48
+     - 66.37
+     - 1.53
+   * - d-L3
+     - delay line as rings of gated entries (748eff5)
+     - 57.92
+     - +6.48
+     - 64.41
+     - 1.96
+   * - d-L4
+     - clock gates on rarely loading registers (66ea6d1)
+     - 56.67
+     - +6.48
+     - 63.15
+     - 1.25
+
+Sign-off alone would have shown L1 saving 14.68 mW. The count puts the
+capture memories at 17.34 mW in C and 5.18 mW in D, a saving of 12.16 mW at
+their pins, of which the new pair and word registers and their leaves take
+back 1.03 mW. The excess over sign-off's price is 1.07 mW for each capture
+memory in D, because ``A_MEN`` and ``A_WEN`` are strobes that sign-off takes
+as independent. L2 moves 1,100 of the 11,619 reads of each table to the idle
+state, and its excess rises from 0.20 to 0.55 mW a table for the same
+reason.
+
+.. list-table:: Units and macros after each lever, mW (sign-off's instance report, macros by the count)
+   :header-rows: 1
+
+   * - unit
+     - d-0
+     - d-L1
+     - d-L2
+     - d-L3
+     - d-L4
+   * - table SRAMs (count)
+     - 17.54
+     - 17.54
+     - 15.91
+     - 15.91
+     - 15.91
+   * - capture SRAMs (count)
+     - 17.34
+     - 5.18
+     - 5.18
+     - 5.18
+     - 5.18
+   * - table read registers and ties
+     - 1.15
+     - 1.03
+     - 0.97
+     - 1.07
+     - 1.12
+   * - multipliers
+     - 21.71
+     - 22.22
+     - 22.09
+     - 21.83
+     - 21.97
+   * - capture logic
+     - 1.19
+     - 1.34
+     - 1.32
+     - 1.36
+     - 1.25
+   * - delay line
+     - 4.59
+     - 4.53
+     - 4.54
+     - 3.05
+     - 3.07
+   * - envelope
+     - 2.84
+     - 2.83
+     - 2.83
+     - 2.87
+     - 2.90
+   * - summer
+     - 2.15
+     - 2.23
+     - 2.24
+     - 2.22
+     - 2.20
+   * - packet unit
+     - 2.32
+     - 2.32
+     - 2.28
+     - 2.32
+     - 1.50
+   * - feedback FIFO
+     - 1.18
+     - 1.19
+     - 1.19
+     - 1.20
+     - 0.81
+   * - clock tree buffers
+     - 6.18
+     - 6.57
+     - 6.85
+     - 6.37
+     - 6.27
+   * - clock gates
+     - 0.06
+     - 0.12
+     - 0.15
+     - 0.22
+     - 0.21
+   * - spares
+     - 0.75
+     - 0.75
+     - 0.75
+     - 0.75
+     - 0.72
+
+The multipliers hold their 22 mW through every lever: their 1,368 flops and
+the logic between them see a new sample and gain in every cycle.
+
+Clock tree for power
+~~~~~~~~~~~~~~~~~~~~
+
+The trees were tried on L2's patch, each against the same placement. The
+tree builder's leaves aim at 93.6 ps by default, the libraries' pace.
+
+.. list-table:: Tree settings on d-L2, mW
+   :header-rows: 1
+
+   * - run
+     - setting
+     - buffers on ``clk``
+     - trees
+     - sign-off
+     - saving
+   * - d-L2
+     - A0's: ``buf_2`` to ``buf_16``, skew bound 0.15 ns
+     - 621
+     - 6.85
+     - 59.88
+     -
+   * - d-L2-s1
+     - leaves aim at 0.15 ns
+     - 608
+     - 5.56
+     - 58.53
+     - 1.35
+   * - d-L2-s2
+     - no ``buf_16``, root ``buf_8``
+     - 703
+     - 6.47
+     - 59.45
+     - 0.43
+   * - d-L2-s3
+     - both
+     - 655
+     - 5.32
+     - 58.40
+     - 1.48
+   * - d-L2-s4
+     - both, leaves at 0.20 ns
+     - 703
+     - 5.57
+     - 58.52
+     - 1.36
+
+On C's RTL a skew bound of 0.18 ns cost 1.28 mW of trees (run d-0-c1, 576
+buffers on ``clk`` against 779, but larger ones) and 0.12 ns cost 0.23 mW
+(d-0-c2, 570 buffers), so A0's 0.15 ns stays. D takes s3. Its trees on L2 met A0's limits at the slow
+corner with 0.181 ns of spread and 1.602 ns of insertion.
+
+Downsizing
+~~~~~~~~~~
+
+The hold stage can downsize cells on paths with setup slack on the
+extracted routes (``power_recovery``). On C's RTL (run d-0-p1, margin
+0.30 ns) it took the worst setup slack from 0.98 ns to 0.38 ns and 1,831 um2
+of cell area, and saved 0.03 mW. The multipliers' cells are already the
+library's smallest on most of their paths, and the flops, the SRAMs and the
+trees, which hold most of the power, are not sized by it. D does not use it.

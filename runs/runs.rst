@@ -14,7 +14,7 @@ sign-off", "Placer seeds on the frozen netlist" and "Hold repair on the
 extracted corners" give the causes and the paths; "135 MHz grade" gives
 those of the ``g135-*`` runs, whose routed figures are the flow's own until
 sign-off ran (g135-4, g135-record), and "Revision C on B's routed database"
-those of the ``eco-c-*`` runs, and "Derivative dpd5" those of the ``dpd5-*`` runs.
+those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, and "Revision D" those of the ``d-*`` runs, whose setup and hold are the flow's own until sign-off ran.
 
 .. list-table::
    :header-rows: 1
@@ -799,3 +799,183 @@ those of the ``eco-c-*`` runs, and "Derivative dpd5" those of the ``dpd5-*`` run
      - 138 after global route (dpd5)
      - 0
      - 0.635 (dpd5)
+   * - d-0
+     - C's RTL laid out anew by D's flow in A0's slot (07f5162); 77.50 mW, 79.03 mW with the SRAM state count
+     - 29,988
+     - routed, power check
+     - +0.980
+     - 0.00
+     - +0.105
+     - 3 after global route
+     - not run
+     - 0.541
+   * - d-0-c1
+     - d-0 with a tree skew bound of 0.18 ns; 78.88 mW
+     - 29,988
+     - routed, power check
+     - +0.973
+     - 0.00
+     - +0.109
+     - 1 after global route
+     - not run
+     - 0.546
+   * - d-0-c2
+     - d-0 with a skew bound of 0.12 ns; 77.81 mW
+     - 29,988
+     - routed, power check
+     - +0.914
+     - 0.00
+     - +0.105
+     - 3 after global route
+     - not run
+     - 0.541
+   * - d-0-c3
+     - d-0 with no ``buf_16`` in the tree; 77.28 mW
+     - 29,988
+     - routed, power check
+     - +0.888
+     - 0.00
+     - +0.104
+     - 3 after global route
+     - not run
+     - 0.540
+   * - d-0-p1
+     - d-0 with cells downsized on paths with 0.30 ns of slack at the hold stage; 77.53 mW
+     - 29,988
+     - routed, power check
+     - +0.379
+     - 0.00
+     - +0.127
+     - 3 after global route
+     - not run
+     - 0.539
+   * - d-L1
+     - capture words written and read once (806a896); 62.82 mW, 67.90 mW with the count
+     - 30,472
+     - routed, power check
+     - +0.945
+     - 0.00
+     - +0.110
+     - 10 after global route
+     - not run
+     - 0.587
+   * - d-L2
+     - table reads stopped for bypassed samples (e2fc371); 59.88 mW, 66.37 mW with the count
+     - 30,692
+     - routed, power check
+     - +1.025
+     - 0.00
+     - +0.109
+     - 12 after global route
+     - not run
+     - 0.583
+   * - d-L2-s1
+     - d-L2 with leaves aiming at 0.15 ns; 58.53 mW
+     - 30,692
+     - routed, power check
+     - +1.076
+     - 0.00
+     - +0.123
+     - 14 after global route
+     - not run
+     - 0.582
+   * - d-L2-s2
+     - d-L2 with no ``buf_16``; 59.45 mW
+     - 30,692
+     - routed, power check
+     - +0.945
+     - 0.00
+     - +0.111
+     - 16 after global route
+     - not run
+     - 0.581
+   * - d-L2-s3
+     - both; 58.40 mW
+     - 30,692
+     - routed, power check
+     - +1.008
+     - 0.00
+     - +0.109
+     - 19 after global route
+     - not run
+     - 0.577
+   * - d-L2-s4
+     - both, leaves at 0.20 ns; 58.52 mW
+     - 30,692
+     - routed, power check
+     - +1.017
+     - 0.00
+     - +0.104
+     - 15 after global route
+     - not run
+     - 0.576
+   * - d-L3
+     - delay line as rings of gated entries (748eff5); 57.92 mW, 64.41 mW with the count
+     - 31,058
+     - routed, power check
+     - +0.821
+     - 0.00
+     - +0.114
+     - 8 after global route
+     - not run
+     - 0.590
+   * - d-L4
+     - clock gates on rarely loading registers (66ea6d1); 56.67 mW, 63.15 mW with the count
+     - 31,047
+     - routed, power check
+     - +0.977
+     - 0.00
+     - +0.104
+     - 9 after global route
+     - not run
+     - 0.586
+   * - d-L4b
+     - data inputs of gated registers held still, a gate for each queue place (cdf449a); 61.92 mW with the count
+     - 31,749
+     - routed, power check
+     - +0.840
+     - 0.00
+     - +0.100
+     - 11 after global route
+     - not run
+     - 0.594
+   * - d-final-1
+     - cdf449a with the trees of s3; 60.67 mW with the count, and the clock check failed: latest register 2.004 ns, spread 0.208 ns
+     - 31,749
+     - routed, power check and project checks
+     - +1.024
+     - 0.00
+     - +0.109
+     - not recorded
+     - not run
+     - 0.589
+   * - d-final-t2
+     - the same with ``buf_16`` at the root only; 60.81 mW, latest register 1.837 ns
+     - 31,749
+     - routed, power and clock checks
+     - +0.841
+     - 0.00
+     - +0.124
+     - 9 after global route
+     - not run
+     - 0.590
+   * - d-final-t3
+     - the trees of s3 with leaves at 0.12 ns; 61.59 mW, latest register 1.721 ns
+     - 31,749
+     - routed, power and clock checks
+     - +0.577
+     - 0.00
+     - +0.126
+     - 12 after global route
+     - not run
+     - 0.595
+   * - d-final-t1
+     - leaves at 0.15 ns with A0's buffers (3802ad2); 60.81 mW, latest register 1.650 ns, spread 0.143 ns
+     - 31,749
+     - routed, power and clock checks
+     - +0.753
+     - 0.00
+     - +0.106
+     - 31 after global route
+     - not run
+     - 0.591
