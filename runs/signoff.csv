@@ -79,3 +79,19 @@ dpd_c,setup_slack_ns,0.692689
 dpd_c,synth_cells,29980
 dpd_c,timed_endpoints,27415
 dpd_c,wire_length_um,1.96786e+06
+dpd_d,bench_latency_cycles,17
+dpd_d,bench_msps,115.009
+dpd_d,bench_reload_cycles,1028
+dpd_d,cell_area_um2,591157
+dpd_d,core_area_um2,3.26855e+06
+dpd_d,die_area_um2,3.84129e+06
+dpd_d,excepted_endpoints,188
+dpd_d,exceptions,9
+dpd_d,hold_slack_ns,0.084301
+dpd_d,max_delays_ns,8.695
+dpd_d,period_ns,8.695
+dpd_d,power_mw,60.8108
+dpd_d,setup_slack_ns,0.862176
+dpd_d,synth_cells,31741
+dpd_d,timed_endpoints,29726
+dpd_d,wire_length_um,2.09248e+06
