@@ -154,6 +154,59 @@ The chip's tree must be balanced for the grade separately, since its
 insertion differs from A0's. The grade's views are in
 ``build/views/dpd_135``.
 
+Revision D
+----------
+
+D is revision C's function at lower power, laid out anew on all layers in
+A0's slot. It keeps A0's outline, notch, pin shapes, pin order and feed
+points, which sign-off's ``frozen`` check holds against A0's routed DEF, and
+C's function at every port in every cycle (*DPD interface specification*,
+section Revision D). The chip takes it in C's place. Everything inside the
+outline is its own layout, so its database, netlist and test patterns are
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - C
+     - D
+   * - function, ports, budgets, latency, reload bound
+     - 
+     - C's
+   * - power of the workload run
+     - 78.6 mW (80.15 mW with the SRAM state count)
+     - 60.81 mW, with the SRAM state count
+   * - static IR drop
+     - 0.111%
+     - 0.100%
+   * - ``clk`` arrival at the slow corner, sign-off's mean
+     - 1.706 ns
+     - 1.631 ns
+   * - ``fb_clk`` arrival at the slow corner, sign-off's mean
+     - 1.242 ns
+     - 0.824 ns
+   * - SRAM clock pins
+     - within the registers' spread
+     - within the registers' spread
+   * - clock gates
+     - 18
+     - 53, held open in test mode
+   * - scan chains
+     - nine, from A0's layout
+     - nine, of D's own 4,106 flops
+   * - abstract
+     - A0's
+     - same size and the same 193 pin shapes as A0's; obstructions and
+       antenna figures are D's own
+
+The timing models differ from C's in every delay, since the layout is new,
+but not in their pins, arcs or constraints. The input ``cfg_valid`` now also
+opens the clock gate of the configuration input register, with +2.68 ns of
+setup slack at the slow corner within its budget. The chip's tree must be
+balanced for D separately, since its insertion differs from C's. D's views
+are in ``build/views/dpd_d``.
+
 Derivative dpd5
 ---------------
 

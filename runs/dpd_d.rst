@@ -549,6 +549,72 @@ lever.
      - +6.48
      - 63.15
      - 1.25
+   * - d-L4b
+     - data inputs of gated registers held still, a gate for each queue
+       place (cdf449a)
+     - 55.44
+     - +6.48
+     - 61.92
+     - 1.23
+
+.. list-table:: SRAM power by pin group after each lever, mW, counted (four macros of each kind together)
+   :header-rows: 1
+
+   * - macros, pins
+     - d-0
+     - d-L1
+     - d-L2
+     - d-L3 to d-L4b
+   * - tables, clock
+     - 17.424
+     - 17.424
+     - 15.856
+     - 15.856
+   * - tables, address
+     - 0.015
+     - 0.015
+     - 0.014
+     - 0.014
+   * - tables, data in
+     - 0.083
+     - 0.083
+     - 0.021
+     - 0.021
+   * - tables, output switching
+     - 0.021
+     - 0.021
+     - 0.021
+     - 0.021
+   * - capture, clock
+     - 11.165
+     - 4.990
+     - 4.990
+     - 4.990
+   * - capture, address
+     - 0.003
+     - 0.001
+     - 0.001
+     - 0.001
+   * - capture, data in
+     - 1.458
+     - 0.173
+     - 0.173
+     - 0.173
+   * - capture, mask
+     - 4.702
+     - 0
+     - 0
+     - 0
+   * - capture, enables and output switching
+     - 0.010
+     - 0.015
+     - 0.015
+     - 0.015
+   * - all eight
+     - 34.883
+     - 22.725
+     - 21.093
+     - 21.093
 
 Sign-off alone would have shown L1 saving 14.68 mW. The count puts the
 capture memories at 17.34 mW in C and 5.18 mW in D, a saving of 12.16 mW at
@@ -647,8 +713,19 @@ reason.
      - 0.75
      - 0.72
 
+L4b follows from a property of the kit's flops: a toggle of the data input
+costs about as much as a clock edge, so a register behind a closed gate
+still draws power while its input moves. The entries of both delay rings
+and the capture unit's pair and word registers now see zero outside their
+loads (delay line 3.04 to 2.55 mW, capture logic 2.16 to 2.04 mW), and each
+place of the response queue has its own gate, since a push loads one place
+and READ_STATUS all four (packet unit 1.48 to 1.32 mW).
+
 The multipliers hold their 22 mW through every lever: their 1,368 flops and
-the logic between them see a new sample and gain in every cycle.
+the logic between them see a new sample and gain in every cycle. Holding
+the multipliers' tap registers for bypassed samples was tried on top of L4b
+and saved 0.23 mW, because C's gains are still zero before the first SWAP
+and the products barely move. It was not kept.
 
 Clock tree for power
 ~~~~~~~~~~~~~~~~~~~~
@@ -710,3 +787,200 @@ extracted routes (``power_recovery``). On C's RTL (run d-0-p1, margin
 of cell area, and saved 0.03 mW. The multipliers' cells are already the
 library's smallest on most of their paths, and the flops, the SRAMs and the
 trees, which hold most of the power, are not sized by it. D does not use it.
+
+Final layout
+------------
+
+D is commit cdf449a's patch with the trees of run d-final-t1 (leaves at
+0.15 ns, A0's buffers), at commit 3802ad2. With the trees of s3 the latest
+register came at 2.004 ns and the spread was 0.208 ns at the slow corner
+(run d-final-1), over A0's limits. Keeping ``buf_16`` at the root only gave
+1.837 ns (d-final-t2), and leaves at 0.12 ns without ``buf_16`` 1.721 ns for
+0.8 mW more (d-final-t3).
+
+.. list-table:: D against C, mW on the workload run
+   :header-rows: 1
+
+   * - group
+     - C (Release 1.3)
+     - D (3802ad2)
+   * - table SRAMs (count)
+     - 17.54
+     - 15.91
+   * - capture SRAMs (count)
+     - 17.34
+     - 5.18
+   * - flops
+     - 23.76
+     - 20.36
+   * - combinational cells
+     - 14.59
+     - 14.09
+   * - clock tree buffers and gates
+     - 6.93
+     - 5.27
+   * - total, SRAMs by the count
+     - 80.15
+     - 60.81
+
+Sign-off's own figure for C is 78.63 mW. C's configuration is left as
+released, so its 80.15 mW stands here only. For D it is 54.33 mW before the
+macro power that the count adds (0.5547 mW a table and 1.0661 mW a capture
+memory, 6.48 mW in all), so the goal of 62.9 mW is met by 2.09 mW on
+the higher figure.
+
+Sign-off
+~~~~~~~~
+
+``make dpd-d-signoff SIGNOFF_ARGS=--record`` at commit 3802ad2 (run
+d-record, record committed as fb22e54) gave SIGNOFF PASS with 30 checks:
+
+.. code-block:: text
+
+   figures: bench_latency_cycles=17 bench_msps=115.01 bench_reload_cycles=1028 synth_cells=31741
+     die_area_um2=3.8413e+06 cell_area_um2=5.9116e+05 power_mw=60.811 setup_slack_ns=0.86218
+     hold_slack_ns=0.084301
+   SIGNOFF PASS dpd_d: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup at the slow corner is +0.862 ns in ``func`` and +6.226 ns in
+``shift``, hold +0.084 ns. Coverage is 100% of lines and 98.5% of
+branches, and the draw of mutants is killed in full (30 of 30, 20 of 20 in
+control). The static drop is 0.100% (1.2 mV), DRC and router checks find
+nothing, and LVS is clean. A whole run on an uncommitted state of the
+patch between 66ea6d1 and cdf449a, with the trees of s3, had passed every
+check but the record, at 61.82 mW; its clock trees were not checked by the
+project's script.
+
+Worst paths
+~~~~~~~~~~~
+
+From sign-off's timing of the functional mode at the slow corner:
+
+.. code-block:: text
+
+   0.8622 g_term[3].u_table.gain[25] -> g_term[3].u_cmul.qq_high[22]
+   0.9059 g_term[0].u_table.gain[8]  -> g_term[0].u_cmul.ii_high[21]
+   0.9240 g_term[1].u_table.gain[17] -> g_term[1].u_cmul.iq_low[21]
+   1.3579 u_core_reset.stages[1]     -> u_capture.g_ram[3].data[49]  (recovery)
+   2.6822 cfg_valid                  -> u_packet.u_cfg_gate.u_cell/GATE
+
+The gain to stage 10 path is A0's worst path too, with +1.17 ns there. In
+D the gain register is behind its clock gate and is clocked at 1.713 ns,
+later than the registers that it feeds, which takes part of that slack. ``cfg_valid`` now also opens the gate of the configuration
+input register, within its budget of 3.9 ns.
+
+Clock trees
+~~~~~~~~~~~
+
+From ``make dpd-d-clocks`` on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` registers
+     - ``clk`` latest
+     - ``clk`` spread
+     - SRAM clock pins
+     - ``fb_clk`` latest
+     - ``fb_clk`` spread
+   * - slow
+     - 1.507 to 1.650 ns
+     - 1.650 ns
+     - 0.143 ns
+     - 1.476 to 1.537 ns
+     - 0.841 ns
+     - 0.062 ns
+   * - typical
+     - 1.026 to 1.162 ns
+     - 1.162 ns
+     - 0.136 ns
+     - 1.012 to 1.064 ns
+     - 0.549 ns
+     - 0.055 ns
+   * - fast
+     - 0.744 to 0.871 ns
+     - 0.871 ns
+     - 0.127 ns
+     -
+     -
+     -
+
+The latest register is a pair register of the capture unit
+(``u_capture.g_first[0].data[18]``), behind its gate on the far side of
+the block from ``clk``. There are 53 clock gates, against C's 18.
+
+What sign-off does not count
+----------------------------
+
+Sign-off's power check and the state count both run at zero delay, so no
+glitch is counted. D adds logic that can glitch:
+
+* the read multiplexers of the two delay rings, whose select rotates in
+  every cycle (33 bits of eight entries and 32 bits of four);
+* the AND gates that hold the data inputs of gated registers at zero, which
+  follow ``tx_out``, ``fifo_data`` and the ring inputs;
+* the capture memories' address multiplexer, which passes ``read_sample``
+  in a read cycle;
+* the enables of the new clock gates, whose glitches a latch-based gate
+  stops while the clock is high.
+
+Each of these is a few hundred cells beside the 31,749 of the netlist, on
+wires of under 100 um, so their glitch power is small beside the margin,
+but it is not measured.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - locked bench with C's define on D's RTL (``make dpd-d-sim``)
+     - 94 of 94: 18 runs in each simulator, 3 random starts, 54 runs from
+       random initial values and the unknown-output run
+   * - lockstep against C's RTL (``make dpd-d-lockstep``)
+     - 42 of 42, 21 runs in each simulator, every case counter met
+   * - planted differences (``make dpd-d-lockstep-planted``)
+     - both caught in both simulators
+   * - equivalence of the routed netlist with D's RTL (``make
+       dpd-d-equiv``)
+     - equivalent
+   * - floorplan, spares, clocks, feed points, scan shift (``make
+       dpd-d-checks``)
+     - 13, 6 and 18 items passed, feed points equal to A0's, scan shift
+       passed on nine chains of 4,106 flops
+   * - SRAM state count against sign-off's annotation (``make
+       macro-states-d``)
+     - 0 of 2,896 pins outside the tolerance
+
+Each changed unit was also proved against C's unit by hand, in a scratch
+folder, where the registers allow: the delay line, the feedback FIFO and
+the packet unit's queue and ``rsp_data`` are equivalent. The packet unit's
+configuration word and skid registers were left undecided after 740 s,
+because they equal C's only where they are read. The capture unit and the
+table wrapper differ from C at the memory pins by design and were not
+proved. These proofs are not make targets.
+
+Weak points
+-----------
+
+* The lockstep holds ``scan_en`` and ``test_mode`` low, so scan and test
+  mode are compared only by the scan shift simulation of the netlist. With
+  every gate open in test mode, the data inputs that D holds at zero load
+  zeros there.
+* The lockstep compares ports only. A gate that loads on a wrong edge
+  without a port showing it, or an extra SRAM access, is seen only by the
+  power figures.
+* The lockstep's ``fb_clk`` edges are kept 60 ps from ``clk`` edges and its
+  resets 300 ps from any edge, so coincident edges are not run, and the
+  parity of the feedback samples at an ``rst_n`` is not counted.
+* In the four-state simulator an unknown value on both sides compares
+  equal.
+* The planted differences match D's current lines and must be renewed
+  when those lines change.
+* Verilator 5.046 lets a process that waits on a named event after a delay
+  catch that event's earlier trigger. The locked testbench waits so on
+  ``monitor_done``, and whether its Verilator runs count one edge short
+  there was not checked.

@@ -979,3 +979,13 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, a
      - 31 after global route
      - not run
      - 0.591
+   * - d-record
+     - cdf449a's patch with leaves at 0.15 ns (3802ad2), ``--record``; 60.81 mW with the count
+     - 31,741
+     - whole sign-off, passed
+     - +0.862
+     - 0.00
+     - +0.084
+     - 31 after global route
+     - 0
+     - 0.591
