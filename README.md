@@ -13,7 +13,9 @@ over, A0, its metal-only stepping B and B's metal-only stepping C, and a
 speed grade `dpd_135`: B's function laid out anew for 135 MHz in A0's slot.
 C adds an index mode and a bypass entry to the SWAP command. The derivative
 `dpd5` is C's function with five memory terms and nine SRAMs, laid out anew
-in an L outline of its own for a later chip.
+in an L outline of its own for a later chip. Revision D is C's function at
+less power, laid out anew on all layers in A0's slot, so that the chip takes
+it in C's place.
 
 ![Routed layout of revision A0](doc/images/dpd_a0_layout.png)
 
@@ -35,6 +37,13 @@ Routed layout of `dpd5` (3,318 x 1,319 um bounding box), drawn the same
 way (`make dpd5-picture`): five gain tables in two rows on a 350 um channel,
 each term's first multiplier stage at its own table, the capture block at
 the arm's west end and the summer east of the upper row.
+
+![Routed layout of revision D](doc/images/dpd_d_layout.png)
+
+Routed layout of revision D, drawn the same way (`make dpd-d-picture`):
+A0's outline, pins and SRAM places, with the capture unit's pair and word
+registers in the channel between the capture memories and the delay rings
+beside the envelope.
 
 ## Release 1.3
 
@@ -107,31 +116,31 @@ are the patches in `eco/`, described in *Revision B* and *Revision C*.
 
 ## Targets
 
-| target | specification | A0 | B | C | dpd_135 | dpd5 | checked by |
-|---|---|---|---|---|---|---|---|
-| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | +0.693 ns | +0.223 ns at 7.407 ns | +1.084 ns | signoff slack |
-| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | +6.607 ns | +5.128 ns | +6.515 ns | signoff slack |
-| hold, worst | clean | +0.135 ns | +0.135 ns | +0.135 ns | +0.074 ns | +0.075 ns | signoff slack |
-| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | as specified | as specified | as specified | signoff sdc |
-| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | as specified | as specified (ns as A0's) | as specified | signoff sdc |
-| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | as specified | as specified | as specified | signoff sdc |
-| throughput | 115 MS/s; grade 135 MS/s | 115.009 MS/s | 115.009 MS/s | 115.009 MS/s | 135.007 MS/s | 115.01 MS/s | bench workload run |
-| latency | at most 17 cycles, fixed | 17 | 17 | 17 | 17 | 17 | bench workload run |
-| table reload | at most 1,100 cycles; dpd5 1,356 | 1,028 | 1,028 | 1,028 | 1,028 | 1,284 for 1,280 entries | bench workload run |
-| die bounding box | at most 3,850,000 um2, A0's slot; dpd5 at most 4,400,000 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2, A0's outline and pins | 4,376,855 um2 (limit 4,400,000), own outline | signoff goals, frozen |
-| starting utilization | 52%; grade below the placed limit | 51.9% of the L-shaped core | A0's layout | A0's layout | 52.0% of A0's core | 51.9% of its own L-shaped core | `make check-floorplan-final`, `make g135-floorplan-check`, `make dpd5-floorplan-check` |
-| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | 0.111% | 0.137%, at A0's feed points | 0.206%, fed at 200 um TopMetal2 crossings | signoff ir |
-| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | 17 more taken, the rest held to A0's rules | 2.32%, farthest cell 94.5 um | 2.22%, farthest cell 94.4 um | spare checks |
-| cells | about 31,000 (62,000 ceiling); dpd5 68,000 ceiling | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | 29,980 synthesized from C's RTL, 36,705 placed | 30,122 synthesized, 36,572 placed | 36,373 synthesized (68,000 ceiling), 43,675 placed | signoff size, placement |
-| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | as specified | as specified | as specified | signoff routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
-| clock insertion, slow corner | 20% of the period (plan); dpd5 1.739 ns | 1.735 ns, limit 1.8 | as A0 | as A0 | 1.529 ns, limit 1.48: missed | 1.365 ns, limit 1.739 | `make check-clocks`, `make g135-clocks`, `make dpd5-clocks` |
-| clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | 0.170 ns `clk`, 0.063 ns `fb_clk` | clock checks |
-| SRAM clock offset | grade: 0.40 ns planned |  |  |  | 0.358 to 0.388 ns ahead | none planned | `make g135-clocks` |
-| power, workload run |  | 78.6 mW | 78.6 mW | 78.6 mW | 91.4 mW | 92.9 mW | signoff power |
-| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | signoff mutants |
-| metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty | 0 cells changed, 33 nets rerouted, XOR against A0 empty |  |   | signoff frozen, `make eco-b-xor`, `make eco-c-xor` |
+| target | specification | A0 | B | C | dpd_135 | dpd5 | D | checked by |
+|---|---|---|---|---|---|---|---|---|
+| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | +0.693 ns | +0.223 ns at 7.407 ns | +1.084 ns | +0.862 ns | signoff slack |
+| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | +6.607 ns | +5.128 ns | +6.515 ns | +6.226 ns | signoff slack |
+| hold, worst | clean | +0.135 ns | +0.135 ns | +0.135 ns | +0.074 ns | +0.075 ns | +0.084 ns | signoff slack |
+| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | as specified | as specified | as specified | as specified | signoff sdc |
+| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | as specified | as specified (ns as A0's) | as specified | as specified | signoff sdc |
+| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | as specified | as specified | as specified | as specified | signoff sdc |
+| throughput | 115 MS/s; grade 135 MS/s | 115.009 MS/s | 115.009 MS/s | 115.009 MS/s | 135.007 MS/s | 115.01 MS/s | 115.01 MS/s | bench workload run |
+| latency | at most 17 cycles, fixed | 17 | 17 | 17 | 17 | 17 | 17 | bench workload run |
+| table reload | at most 1,100 cycles; dpd5 1,356 | 1,028 | 1,028 | 1,028 | 1,028 | 1,284 for 1,280 entries | 1,028 | bench workload run |
+| die bounding box | at most 3,850,000 um2, A0's slot; dpd5 at most 4,400,000 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2, A0's outline and pins | 4,376,855 um2 (limit 4,400,000), own outline | 3,841,288 um2, A0's outline and pins | signoff goals, frozen |
+| starting utilization | 52%; grade below the placed limit | 51.9% of the L-shaped core | A0's layout | A0's layout | 52.0% of A0's core | 51.9% of its own L-shaped core | 53.1% of A0's core | `make check-floorplan-final`, `make g135-floorplan-check`, `make dpd5-floorplan-check`, `make dpd-d-floorplan-check` |
+| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | 0.111% | 0.137%, at A0's feed points | 0.206%, fed at 200 um TopMetal2 crossings | 0.100%, at A0's feed points | signoff ir |
+| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | 17 more taken, the rest held to A0's rules | 2.32%, farthest cell 94.5 um | 2.22%, farthest cell 94.4 um | 2.24%, farthest cell 94.9 um | spare checks |
+| cells | about 31,000 (62,000 ceiling); dpd5 68,000 ceiling | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | 29,980 synthesized from C's RTL, 36,705 placed | 30,122 synthesized, 36,572 placed | 36,373 synthesized (68,000 ceiling), 43,675 placed | 31,741 synthesized, 39,050 placed | signoff size, placement |
+| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | as specified | as specified | as specified | as specified | signoff routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
+| clock insertion, slow corner | 20% of the period (plan); dpd5 1.739 ns | 1.735 ns, limit 1.8 | as A0 | as A0 | 1.529 ns, limit 1.48: missed | 1.365 ns, limit 1.739 | 1.650 ns, limit 1.8 | `make check-clocks`, `make g135-clocks`, `make dpd5-clocks`, `make dpd-d-clocks` |
+| clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | 0.170 ns `clk`, 0.063 ns `fb_clk` | 0.143 ns `clk`, 0.062 ns `fb_clk` | clock checks |
+| SRAM clock offset | grade: 0.40 ns planned |  |  |  | 0.358 to 0.388 ns ahead | none planned | none planned | `make g135-clocks` |
+| power, workload run | D: at most 62.9 mW | 78.6 mW | 78.6 mW | 78.6 mW | 91.4 mW | 92.9 mW | 60.81 mW with the SRAM state count (goal 62.9) | signoff power |
+| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.5% | signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | signoff mutants |
+| metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty | 0 cells changed, 33 nets rerouted, XOR against A0 empty |  |   | | signoff frozen, `make eco-b-xor`, `make eco-c-xor` |
 
 ## Hand-off views
 
@@ -212,7 +221,8 @@ each with its reason in the release record:
   pin at the south-east, 3.6 mm by the rows from the farthest registers,
   and the planned SRAM offset is built by delaying the registers' side.
   The derates' share of the insertion is inside every sign-off slack
-  (design review G10).
+  (design review G10). The miss stands in `tb/pending` as a row of the
+  project's own clock check (`g135-clocks`).
 * The grade's and C's sign-off draws show the same surviving mutant as
   A0's.
 * The sign-off's bench takes twelve runs at most, so C's sign-off runs
@@ -241,6 +251,32 @@ each with its reason in the release record:
 * C takes its read-back and hold mux from six small groups up to 190 um
   from their pins, not from the saturation group, which lies 970 um from
   the response queue (design review C3).
+* D: sign-off prices each SRAM's clock pin from the enables' own
+  probabilities. D's power of 60.81 mW includes, through the configuration's
+  `macro_mw`, the project's count of the joint enable states on the same
+  run, 6.48 mW above sign-off's own 54.33 mW (`make macro-states-d`). C's
+  configuration is left as released, so its 78.6 mW is sign-off's price;
+  the count gives C 80.15 mW.
+* D: no glitch is counted, in sign-off or in the count, and D adds logic
+  that can glitch (the delay rings' read multiplexers with a rotating
+  select, the gating of data inputs, the capture address multiplexer).
+* D: `cfg_valid` now opens the clock gate of the configuration input
+  register, ahead of any register, as `rsp_ready` already did (+2.68 ns of
+  setup within its budget). The last capture word is written one edge
+  after the buffer shows done, and a read reaches the memory two edges
+  after that edge at the earliest.
+* D: the lockstep against C's RTL compares ports only, with `scan_en` and
+  `test_mode` low, no coincident clock edges and unknown equal to unknown
+  in the four-state simulator. In test mode the data inputs that D holds
+  at zero load zeros.
+* D: each changed unit was proved against C's by hand where the registers
+  allow (delay line, feedback FIFO, the packet unit's queue); the packet
+  unit's configuration and skid registers were left undecided, and the
+  capture unit and table wrapper differ by design. These proofs are not
+  make targets. The routed netlist is proved equal to D's RTL in full.
+* The locked testbench waits on a named event after a delay, where
+  Verilator 5.046 can catch the event's earlier trigger; whether its
+  Verilator runs count one edge short there was not checked.
 
 ## Test command
 
@@ -255,9 +291,10 @@ checks, B's early sign-off run on its stepping of the rebuilt A0, which must mat
 A0's release identity, C's early sign-off run on its stepping of the
 rebuilt B, which must match B's release identity, the 135 MHz grade's
 synthesis, placement and early sign-off run, and dpd5's synthesis,
-placement, placed floorplan check and early sign-off run. It ends with a
-line `N passed, N failed` (19 steps, 19 passed, 13 minutes 23 seconds on a
-clean clone at commit 4c6e84b with an empty home folder).
+placement, placed floorplan check and early sign-off run, and the same
+four steps for D. It ends with a line `N passed, N failed` (23 steps, 23
+passed, 15 minutes 48 seconds on a clean clone at commit 92b96f8 with an
+empty home folder, beside a sign-off run of D).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and
 runs, side by side, A0's whole sign-off with the project's own layout
@@ -267,14 +304,16 @@ Metal1, scan shift and spare check, and the same for C on B, with the
 bench of C run on B's RTL, where it must fail, and dpd5's whole sign-off
 with its layout checks, scan shift, equivalence, four-term proof against
 C, bench at five terms, bypass run on C's RTL and mutant check (`make
-signoff-dpd5`); then, on A0's cores, the 135 MHz grade's whole sign-off
-and its own checks (`make signoff-135`). It ends
+signoff-dpd5`), and D's whole sign-off with its layout checks, scan shift,
+equivalence, simulator suite, lockstep against C's RTL and its planted
+differences (`make signoff-d`); then, on A0's cores, the 135 MHz grade's
+whole sign-off and its own checks (`make signoff-135`). It ends
 with an error while the grade's clock check fails its insertion limit, the
 listed miss under Open items; every other step passes.
 `SIGNOFF_ARGS=--record` writes the
 figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` compares with
 them.
-`make views` builds the hand-off views of A0, B, C, the grade and dpd5
+`make views` builds the hand-off views of A0, B, C, the grade, dpd5 and D
 and checks them. `make eco-c-sim` runs the bench with C's define and all of C's runs
 in both simulators.
 `make sim-mutant` runs the bench against a known mutant of the feedback
@@ -294,12 +333,13 @@ FIFO and fails if the bench misses it.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, `rtl/dpd.f` in compile order |
 | `eco/` | RTL patches of the steppings B and C, and their notes |
-| `model/`, `tb/` | reference model and self-checking testbench, scan-shift bench |
+| `model/`, `tb/` | reference model and self-checking testbench, scan-shift bench, D's lockstep against C, the SRAM state probe, the pending list |
 | `constraints/` | SDC for the modes `func` and `shift`; `constraints/dpd_135/` those of the grade |
 | `flow/` | layout flow by stage, settings, make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of A0, B, C, the grade and `dpd5`, and the locked limits |
+| `signoff/` | sign-off configurations of A0, B, C, the grade, `dpd5` and D, and the locked limits |
 | `derivative/` | the RTL patch of the derivative `dpd5` |
+| `revision_d/` | the RTL patch of revision D |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
 | `tools/` | everything that names the team's tools |
