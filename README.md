@@ -45,6 +45,29 @@ A0's outline, pins and SRAM places, with the capture unit's pair and word
 registers in the channel between the capture memories and the delay rings
 beside the envelope.
 
+## Release 1.4
+
+Release 1.4 is commit fb22e54. A clean checkout of it with an empty build
+folder ran `make signoff SIGNOFF_ARGS=--release` (65 minutes 43 seconds on
+15 cores) and `make views` (37 minutes), and every figure of the D column
+comes from that run (record *Release 1.4* in `runs/`). It hands over A0, B,
+C, the grade and `dpd5` of Release 1.3 unchanged, and adds revision D.
+
+* D: C's function at 60.81 mW on the workload run, against a goal of
+  62.9 mW and C's 78.6 mW (80.15 mW by the SRAM state count). It is built
+  from the frozen RTL with B's and C's patches and its own patch in
+  `revision_d/`, and laid out anew on all layers in A0's outline with A0's
+  pins and feed points. `signoff run signoff/dpd_d.toml --release` gave
+  **SIGNOFF PASS** (30 checks, `frozen` against A0's routed DEF and the
+  record included). Its routed netlist is proved equal to its RTL; the
+  bench with C's define (94 of 94 runs), the lockstep against C's RTL at
+  every port in every cycle (42 of 42) with both planted differences
+  caught, floorplan, spares, clock trees, feed points and scan shift
+  passed. Record *Revision D* in `runs/`.
+* A0, B, C, `dpd_135` and `dpd5` passed at the release bars again. A0's
+  and B's routed databases equal their release digests, and the views of
+  all five equal Release 1.3's, file for file.
+
 ## Release 1.3
 
 Release 1.3 is commit 1de5d65. A clean checkout of it with an empty build
@@ -145,8 +168,8 @@ are the patches in `eco/`, described in *Revision B* and *Revision C*.
 ## Hand-off views
 
 `make views` builds each revision's views from its own routed database in
-`build/views/a0`, `build/views/b`, `build/views/c`, `build/views/dpd_135`
-and `build/views/dpd5`, with a `SHA256SUMS` file in each. *DPD integration
+`build/views/a0`, `build/views/b`, `build/views/c`, `build/views/dpd_135`,
+`build/views/dpd5` and `build/views/dpd_d`, with a `SHA256SUMS` file in each. *DPD integration
 notes* say how to use them. First 16 hex digits of each file's SHA-256 in
 Release 1.2, unchanged in Release 1.3 (the full digests are in the release
 records); A0's and B's equal Release 1.0's, and the grade's Release 1.1's.
@@ -171,6 +194,30 @@ records); A0's and B's equal Release 1.0's, and the grade's Release 1.1's.
 | `dpd_shift_typ_1p20V_25C.lib` | `d8e99da40a494923` | `b1b2aea0bcf5833e` | `1be4ffccb6b62c96` | `5ad5bea850489a1a` |
 | `dpd_shift_fast_1p32V_m40C.sdc` | `efaa4543386b71d3` | `0b59cb016c652539` | `c8cba597d08523a4` | `bb4104e7c61c7d35` |
 | `dpd_shift_fast_1p32V_m40C.lib` | `9256bd4facfc7d05` | `84b125838fe5201b` | `21e1738666ab9863` | `66c3ee3e53057a78` |
+
+D's views are in `build/views/dpd_d`, named as A0's. First 16 hex digits
+of each file's SHA-256 in Release 1.4:
+
+| file | D |
+|---|---|
+| `dpd.gds` | `8e00cbfb53c65362` |
+| `dpd.v` | `623ef6b4099fc0bd` |
+| `dpd.lef` | `dbb9ebe58ec4fc7f` |
+| `dpd_slow_1p08V_125C.spef` | `700c8809c70d64f5` |
+| `dpd_typ_1p20V_25C.spef` | `2a8f76048a23b51a` |
+| `dpd_fast_1p32V_m40C.spef` | `9b68567e1fa9d69e` |
+| `dpd_func_slow_1p08V_125C.sdc` | `e10629ab10478d69` |
+| `dpd_func_slow_1p08V_125C.lib` | `0a4a9d3a290a0052` |
+| `dpd_func_typ_1p20V_25C.sdc` | `4bb610c4cb148bf4` |
+| `dpd_func_typ_1p20V_25C.lib` | `b0615fd2e39aadd1` |
+| `dpd_func_fast_1p32V_m40C.sdc` | `e68167245b165e49` |
+| `dpd_func_fast_1p32V_m40C.lib` | `a20ec5727947b11b` |
+| `dpd_shift_slow_1p08V_125C.sdc` | `5e4d5d30103a88c4` |
+| `dpd_shift_slow_1p08V_125C.lib` | `b5d30fe6167aa1f5` |
+| `dpd_shift_typ_1p20V_25C.sdc` | `86fd7e2b21e7aecb` |
+| `dpd_shift_typ_1p20V_25C.lib` | `4841f509b5c46b03` |
+| `dpd_shift_fast_1p32V_m40C.sdc` | `8d76a5443b4d126d` |
+| `dpd_shift_fast_1p32V_m40C.lib` | `a1e1a61ca696289c` |
 
 `dpd5`'s views are in `build/views/dpd5`, named after its cell. First 16
 hex digits of each file's SHA-256 in Release 1.3:
