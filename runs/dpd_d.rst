@@ -9,8 +9,8 @@ Baseline
 --------
 
 C's figures below are those of its sign-off run in Release 1.3 (commit
-1de5d65, ``make signoff SIGNOFF_ARGS=--release``), whose results are kept in
-``/var/cache/dpd-release13/eco_c/signoff``. That run prices the workload
+1de5d65, ``make signoff SIGNOFF_ARGS=--release``), whose results lie in
+that checkout's ``build/eco_c/signoff``. That run prices the workload
 ``+test=workload +seed=1`` with ``DPD_REVISION_C``, 101,022.858 ns and 11,619
 rising edges of ``clk`` at 8.695 ns, on the routed netlist with extracted
 parasitics at ``typ_1p20V_25C``. Our own figures were made at commit 9a152d7

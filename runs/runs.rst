@@ -989,3 +989,13 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, a
      - 31 after global route
      - 0
      - 0.591
+   * - release-1.4
+     - clean checkout of commit fb22e54, ``make signoff SIGNOFF_ARGS=--release`` and ``make views``: A0, B, C, the grade and dpd5 unchanged from Release 1.3, and D
+     - 31,741 (D)
+     - whole sign-off of A0, B, C, the grade, dpd5 and D at the release bars, passed; the grade's clock check failed the insertion limit
+     - +0.862 (D)
+     - 0.00
+     - +0.084 (D)
+     - 31 after global route (D)
+     - 0
+     - 0.591 (D)
