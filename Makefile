@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all signoff-a0 signoff-b signoff-c signoff-135 signoff-dpd5 signoff-d sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
+.PHONY: all signoff-shared signoff-a0 signoff-b signoff-c signoff-135 signoff-dpd5 signoff-d sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
 
 NUM_TERMS ?= 4
 
@@ -147,11 +147,24 @@ SIGNOFF_FILES ?= $(SYNTH_DIR)/dpd.v build/pnr/final.def build/pnr/final.gds
 # run with SIGNOFF_ARGS=--release compares a clean checkout with them.
 SIGNOFF_ARGS ?=
 
+# SHARED DATABASES
+# A0's synthesis, layout and GDS, B's patched tree and layout, and C's
+# patched tree are read by more than one level. The first step builds them in
+# one make, without parallel jobs, before the levels start: each level's run
+# is a make of its own, which would otherwise build whatever is missing at
+# the same time as the others, into the same files.
+SHARED_DATABASES = $(SIGNOFF_FILES) $(ECO_B_TREE)/rtl/dpd.f $(ECO_B_DIR)/design.json $(ECO_B_DIR)/final.gds \
+	$(ECO_C_DIR)/design.json
+
+signoff-shared: $(SHARED_DATABASES)
+	$(MAKE) --no-print-directory a0-check
+
 # The three revisions, dpd5 and D run side by side, and the 135 MHz grade
 # runs after them on A0's cores. dpd5 shares B's and C's cores, and D takes
 # any core; their design-rule decks run one rule set a core for most of the
 # run.
 signoff:
+	$(MAKE) --no-print-directory -j1 signoff-shared
 	$(MAKE) --no-print-directory -j5 signoff-a0 signoff-b signoff-c signoff-dpd5 signoff-d
 	$(MAKE) --no-print-directory signoff-135
 
@@ -169,7 +182,10 @@ signoff-a0: $(SIGNOFF_FILES)
 	taskset -c $(PNR_CPUS) signoff run signoff/dpd.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory layout-checks scan-sim sim sim-mutant
 
+# B's synthesis runs before its checks, since the equivalence proof reads the
+# netlist that sign-off's call builds.
 signoff-b: $(SIGNOFF_FILES) $(ECO_B_DIR)/final.gds $(ECO_B_TREE)/rtl/dpd.f
+	$(MAKE) --no-print-directory eco-b-synth
 	$(MAKE) --no-print-directory eco-b-signoff eco-b-equiv eco-b-xor eco-b-scan eco-b-spares
 
 # C's whole run, then the project's own checks of the stepping. B's layout

@@ -66,7 +66,9 @@ dpd5-four-terms: $(DPD5_TREE)/rtl/dpd.f $(ECO_C_DIR)/design.json
 	    PLACED_NETLIST=$(CURDIR)/$(DPD5_FOUR)/synth/dpd.v $(CURDIR)/$(DPD5_FOUR)/equiv/placed/pass
 
 # LAYOUT
-dpd5-floorplan dpd5-pdn dpd5-place dpd5-cts dpd5-grt dpd5-route dpd5-hold dpd5-final: dpd5-%: $(DPD5_TREE)/rtl/dpd.f
+# Synthesis comes first, so that sign-off's own call of it does not build the
+# netlist at the same time as the layout's.
+dpd5-floorplan dpd5-pdn dpd5-place dpd5-cts dpd5-grt dpd5-route dpd5-hold dpd5-final: dpd5-%: $(DPD5_TREE)/rtl/dpd.f dpd5-synth
 	$(DPD5_SUBMAKE) $*
 
 dpd5-gds: dpd5-final

@@ -60,7 +60,10 @@ g135-sim: $(ECO_B_TREE)/rtl/dpd.f
 
 # LAYOUT
 # The grade's floorplan reads A0's released layout, so A0 is checked first.
-g135-floorplan g135-place g135-cts g135-grt g135-final: g135-%: $(ECO_B_TREE)/rtl/dpd.f $(ECO_B_BASE)/final.def | a0-check
+# Synthesis comes first too, so that sign-off's own call of it does not
+# build the netlist at the same time as the layout's.
+g135-floorplan g135-place g135-cts g135-grt g135-final: g135-%: $(ECO_B_TREE)/rtl/dpd.f $(ECO_B_BASE)/final.def g135-synth \
+	    | a0-check-135
 	$(G135_SUBMAKE) $*
 
 g135-gds: g135-final

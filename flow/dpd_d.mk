@@ -83,8 +83,10 @@ dpd-d-sim: $(DPD_D_DIR)/design.json
 
 # LAYOUT
 # The floorplan reads A0's released layout, so A0 is checked first.
+# Synthesis comes first too, so that sign-off's own call of it does not
+# build the netlist at the same time as the layout's.
 dpd-d-floorplan dpd-d-pdn dpd-d-place dpd-d-cts dpd-d-grt dpd-d-route dpd-d-hold dpd-d-final: dpd-d-%: \
-	    $(DPD_D_DIR)/design.json $(ECO_B_BASE)/final.def | a0-check
+	    $(DPD_D_DIR)/design.json $(ECO_B_BASE)/final.def dpd-d-synth | a0-check-d
 	$(DPD_D_SUBMAKE) $*
 
 dpd-d-gds: dpd-d-final

@@ -80,11 +80,25 @@ endef
 a0-identity: $(addprefix $(ECO_B_BASE)/,$(RELEASE_FILES))
 	$(call write_identity,A0,$(ECO_B_BASE),$(A0_IDENTITY))
 
+# Each level that reads A0 checks it in a folder of its own, so that checks
+# running side by side in make signoff write no common file.
+A0_CHECK_DIR = build/a0_check
+A0_CHECK_DIR_b = $(ECO_B_DIR)/a0_check
+A0_CHECK_DIR_c = $(ECO_C_DIR)/a0_check
+A0_CHECK_DIR_d = $(DPD_D_DIR)/a0_check
+A0_CHECK_DIR_135 = $(G135_DIR)/a0_check
+A0_LEVEL_CHECKS = a0-check-b a0-check-c a0-check-d a0-check-135
+
+.PHONY: $(A0_LEVEL_CHECKS)
+
 a0-check: $(addprefix $(ECO_B_BASE)/,$(RELEASE_FILES))
-	$(call check_identity,A0,$(ECO_B_BASE),$(A0_IDENTITY),$(ECO_B_DIR))
+	$(call check_identity,A0,$(ECO_B_BASE),$(A0_IDENTITY),$(A0_CHECK_DIR))
+
+$(A0_LEVEL_CHECKS): a0-check-%: $(addprefix $(ECO_B_BASE)/,$(RELEASE_FILES))
+	$(call check_identity,A0,$(ECO_B_BASE),$(A0_IDENTITY),$(A0_CHECK_DIR_$*))
 
 # LAYOUT
-$(ECO_B_DIR)/final.def: flow/eco_b.tcl flow/stepping.tcl flow/common.tcl flow/settings.tcl $(ECO_B_BASE)/final.def | a0-check
+$(ECO_B_DIR)/final.def: flow/eco_b.tcl flow/stepping.tcl flow/common.tcl flow/settings.tcl $(ECO_B_BASE)/final.def | a0-check-b
 	@mkdir -p $(@D)
 	PNR_DIR=$(ECO_B_BASE) ECO_DIR=$(ECO_B_DIR) ECO_THREADS=$(ECO_B_THREADS) FUNC_SDC=$(FUNC_SDC) PNR_HOOKS=$(PNR_HOOKS) \
 	    taskset -c $(ECO_B_CPUS) $(PNR) -no_init -no_splash -exit flow/eco_b.tcl > $(ECO_B_DIR)/eco.log 2>&1 \
@@ -104,7 +118,7 @@ eco-b-equiv: $(ECO_B_DIR)/final.def $(ECO_B_TREE)/rtl/dpd.f
 	$(ECO_B_SUBMAKE) PLACED_NETLIST=$(CURDIR)/$(ECO_B_DIR)/final.v equiv-placed
 
 # Every layer below Metal1 must match A0's GDS shape for shape.
-eco-b-xor: $(ECO_B_DIR)/final.gds $(ECO_B_BASE)/final.gds a0-check
+eco-b-xor: $(ECO_B_DIR)/final.gds $(ECO_B_BASE)/final.gds a0-check-b
 	taskset -c $(ECO_B_CPUS) $(KLAYOUT) -b -r scripts/xor_base_layers.py -rd first=$(ECO_B_BASE)/final.gds -rd second=$< \
 	    -rd threads=$(ECO_B_THREADS) -rd report=$(ECO_B_DIR)/xor.txt
 

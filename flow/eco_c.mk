@@ -114,7 +114,7 @@ eco-c-equiv: $(ECO_C_DIR)/final.def $(ECO_C_DIR)/design.json
 	$(ECO_C_SUBMAKE) PLACED_NETLIST=$(CURDIR)/$(ECO_C_DIR)/final.v equiv-placed
 
 # Every layer below Metal1 must match A0's GDS shape for shape.
-eco-c-xor: $(ECO_C_DIR)/final.gds $(ECO_B_BASE)/final.gds a0-check
+eco-c-xor: $(ECO_C_DIR)/final.gds $(ECO_B_BASE)/final.gds a0-check-c
 	taskset -c $(ECO_C_CPUS) $(KLAYOUT) -b -r scripts/xor_base_layers.py -rd first=$(ECO_B_BASE)/final.gds -rd second=$< \
 	    -rd threads=$(ECO_C_THREADS) -rd report=$(ECO_C_DIR)/xor.txt
 
