@@ -10,7 +10,7 @@ SCAN_KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SCAN_MODELS = \
 	$(SCAN_KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(SCAN_KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(SCAN_KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(SCAN_KIT_SRAM)/$(CAPTURE_MASTER).v \
 	$(SCAN_KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	-v $(SCAN_KIT_CELLS)/sg13g2_stdcell.v \
 	-v $(SCAN_KIT_CELLS)/sg13g2_udp.v

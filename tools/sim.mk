@@ -6,12 +6,13 @@ SIM_RANDOM_SEEDS ?= 1 2 3
 PDK_ROOT ?= /opt/pdk
 
 # KIT MODELS
+CAPTURE_MASTER ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_KIT := \
 	$(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT_SRAM)/$(CAPTURE_MASTER).v \
 	$(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	-v $(KIT_CELLS)/sg13g2_stdcell.v \
 	-v $(KIT_CELLS)/sg13g2_udp.v

@@ -1,5 +1,6 @@
-lassign $argv out_dir file_list num_terms sdc top
+lassign $argv out_dir file_list num_terms sdc top capture
 if {$top eq ""} { set top dpd }
+if {$capture eq ""} { set capture RM_IHPSG13_1P_512x64_c2_bm_bist }
 file mkdir $out_dir
 
 # LIBRARIES
@@ -7,7 +8,7 @@ file mkdir $out_dir
 set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $lib_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $lib_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $lib_dir/sg13g2_sram/lib/${capture}_slow_1p08V_125C.lib
 
 # Wires come from the technology LEF, so the library's wire-load model is not used.
 read_lef -tech $lib_dir/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -12,7 +12,7 @@ REF_TOP ?= $(DESIGN_TOP)
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+	$(KIT_LIBS)/sg13g2_sram/lib/$(CAPTURE_MASTER)_slow_1p08V_125C.lib
 
 # SYNTHESIS
 # A constraint that synthesis could not apply is only a warning to it, and
@@ -21,7 +21,7 @@ SLOW_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # $(1) output folder, $(2) NUM_TERMS
 define synthesize
 mkdir -p $(1)
-$(pinned) gatesyn tools/synth.tcl $(1) rtl/dpd.f $(2) $(SYNTH_SDC) $(DESIGN_TOP) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+$(pinned) gatesyn tools/synth.tcl $(1) rtl/dpd.f $(2) $(SYNTH_SDC) $(DESIGN_TOP) $(CAPTURE_MASTER) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 ! grep -h 'SDC-[0-9]*\]' $(1)/synth.log | grep -v '\] tools/synth.tcl:'
 grep -h 'FLOW-040' $(1)/synth.log
 endef
