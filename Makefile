@@ -4,6 +4,8 @@ SHELL = /bin/bash
 .PHONY: all signoff-shared signoff-a0 signoff-b signoff-c signoff-135 signoff-dpd5 signoff-d sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
 
 NUM_TERMS ?= 4
+# Each capture buffer's SRAM master.
+CAPTURE_MASTER ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # CORES
 # Each group of runs is pinned to its own cores, counted from the first one
@@ -37,6 +39,7 @@ include flow/dpd5.mk
 include flow/dpd5_bench.mk
 include flow/dpd_d_lockstep.mk
 include flow/dpd_d.mk
+include flow/dpd_e.mk
 include flow/macro_states.mk
 
 PLACED_DEF ?= build/pnr/place.def

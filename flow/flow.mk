@@ -86,7 +86,7 @@ $(PNR_DIR)/spare_chains.txt: $(PNR_DIR)/grt.def
 # array, which alone may stay empty.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(KIT_LIBS)/sg13g2_sram
-SRAM_MASTERS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_MASTERS = RM_IHPSG13_2P_512x32_c2_bm_bist $(CAPTURE_MASTER)
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
