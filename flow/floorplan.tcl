@@ -68,12 +68,24 @@ if {[info exists table_rows]} {
 }
 
 # The capture block needs the whole arm beside the notch: widen and flatten if short.
+set capture_row_count [expr {[info exists capture_rows] ? $capture_rows : 2}]
 set arm_width [expr {2.0 * $capture_width + $capture_gap + $east_strip + 2.0 * $margin_x}]
 set least_width [expr {$arm_width / (1.0 - $notch_width_share)}]
 if {$width < $least_width} {
     set width $least_width
     set height [expr {($core_goal + 2.0 * $margin_y * ($width - 2.0 * $margin_x))
         / ($width - 2.0 * $margin_x - $notch_share * $width)}]
+}
+# A derivative for a smaller slot gives its outline, whatever its cells ask for.
+if {[info exists die_size]} {
+    lassign $die_size width height
+    if {$width < $least_width} {
+        fail [format "the capture block needs a die of %.0f um, the outline is %.0f um wide" $least_width $width]
+    }
+    set width [expr {2 * $margin_x + round(($width - 2 * $margin_x) / $site_width) * $site_width}]
+    set height [expr {2 * $margin_y + round(($height - 2 * $margin_y) / $row_height) * $row_height}]
+    puts [format "die: outline of %.2f x %.2f um as set, %d rows" $width $height \
+        [expr {round(($height - 2 * $margin_y) / $row_height)}]]
 }
 set width [expr {2 * $margin_x + ceil(($width - 2 * $margin_x) / $site_width) * $site_width}]
 set height [expr {2 * $margin_y + ceil(($height - 2 * $margin_y) / $row_height) * $row_height}]
@@ -102,7 +114,8 @@ if {$from_layout} {
         $outline_def $width $height $notch_x $notch_y]
 }
 
-set stack [expr {2.0 * $table_height + $table_channel + 2.0 * $capture_height + $capture_channel}]
+set stack [expr {2.0 * $table_height + $table_channel + $capture_row_count * $capture_height
+    + ($capture_row_count - 1) * $capture_channel}]
 if {$stack + 2 * $margin_y + 2 * $pin_edge_halo > $height} {
     fail "the table and capture blocks need [format %.0f $stack] um of height"
 }
@@ -197,16 +210,24 @@ foreach name $captures {
         lappend feedback_pair $name
     }
 }
-if {[llength $output_pair] != 2 || [llength $feedback_pair] != 2} {
-    fail "capture SRAMs: output pair {$output_pair}, feedback pair {$feedback_pair}"
+if {[llength $output_pair] != $capture_row_count || [llength $feedback_pair] != $capture_row_count} {
+    fail "capture SRAMs: output {$output_pair}, feedback {$feedback_pair}, $capture_row_count of each planned"
 }
 set top_y [expr {floor(($height - $margin_y - $capture_height) / $pitch_y) * $pitch_y}]
 set bottom_y [expr {floor(($top_y - $capture_channel - $capture_height) / $pitch_y) * $pitch_y}]
 set capture_east_x [snap [expr {$margin_x + $capture_width + $capture_gap}] $site_width]
-foreach name [concat $feedback_pair $output_pair] \
-    x [list $margin_x $margin_x $capture_east_x $capture_east_x] \
-    y [list $bottom_y $top_y $bottom_y $top_y] orient {MX R0 MX R0} {
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+if {$capture_row_count == 1} {
+    # One SRAM a buffer, side by side at the north edge, every pin facing south.
+    set bottom_y $top_y
+    foreach name [concat $feedback_pair $output_pair] x [list $margin_x $capture_east_x] {
+        place_macro -macro_name $name -location [list $x $top_y] -orientation R0 -exact
+    }
+} else {
+    foreach name [concat $feedback_pair $output_pair] \
+        x [list $margin_x $margin_x $capture_east_x $capture_east_x] \
+        y [list $bottom_y $top_y $bottom_y $top_y] orient {MX R0 MX R0} {
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    }
 }
 
 # KEEP-OUTS
@@ -252,7 +273,7 @@ if {[info exists table_rows]} {
             [expr {$y + $table_height + $side_halo}]]
     }
 }
-foreach y [list $bottom_y $top_y] {
+foreach y [lsort -unique -real [list $bottom_y $top_y]] {
     create_blockage -region [list [expr {$margin_x + $capture_width}] [expr {$y - $side_halo}] $capture_east_x \
         [expr {min($y + $capture_height + $side_halo, $height - $margin_y)}]]
 }
@@ -304,6 +325,8 @@ place_row [ports_of {tx_out_i*}] $across_layer notch_south \
 # rows, and the pins take a fixed span above the notch's corner.
 if {[info exists output_pin_span]} {
     set output_top [expr {$notch_y + $output_pin_span}]
+} elseif {$capture_row_count == 1} {
+    set output_top [expr {min($notch_y + 200.0, $top_y - $pin_edge_halo)}]
 } else {
     set output_top [expr {min($notch_y + 200.0, $bottom_y - $side_halo)}]
 }
@@ -324,6 +347,12 @@ if {[info exists clock_pin_gap]} {
     place_row clk $across_layer south $gap_x $gap_x $pin_pitch $pitch_x
     puts [format "die: clk at x %.2f um, in the gap after lower table %d" \
         [expr {round($gap_x / $pitch_x) * $pitch_x}] $clock_pin_gap]
+}
+# Or at a given place on the south edge, near the middle of its registers.
+if {[info exists clock_pin_x]} {
+    set south [lsearch -all -inline -not -exact $south clk]
+    place_row clk $across_layer south $clock_pin_x $clock_pin_x $pin_pitch $pitch_x
+    puts [format "die: clk at x %.2f um" [expr {round($clock_pin_x / $pitch_x) * $pitch_x}]]
 }
 place_row $south $across_layer south [expr {$notch_x + $margin_x}] [expr {$width - $margin_x}] $pin_pitch $pitch_x
 

@@ -99,13 +99,13 @@ if {[file readable $record_file]} {
     foreach {key value} [read $channel] { dict set record $key $value }
     close $channel
 }
-if {[info exists outline_def] && $outline_def ne ""} {
-    # The grade's core is A0's, so its start follows from its own cells and is
-    # held only below the placed limit.
+if {([info exists outline_def] && $outline_def ne "") || [info exists die_size]} {
+    # A grade's core is A0's, and a derivative may set its own outline, so the
+    # start follows from its own cells and is held only below the placed limit.
     if {[dict exists $record utilization] && [dict exists $record core_area_um2]} {
         judge start_utilization [expr {[dict get $record utilization] <= $placed_utilization_limit
             && abs([dict get $record core_area_um2] - $core_area) < 1.0}] \
-            [format "%.1f%% of A0's L-shaped core of %.0f um2 at the start, limit %.0f%% placed" \
+            [format "%.1f%% of the L-shaped core of %.0f um2 at the start, limit %.0f%% placed" \
                 [expr {100.0 * [dict get $record utilization]}] $core_area [expr {100.0 * $placed_utilization_limit}]]
     } else {
         judge start_utilization 0 "no floorplan record in $record_file"
@@ -178,7 +178,16 @@ judge table_block [expr {$ok && abs($table_channel_height - $table_channel) < 1.
         [lmap i $lower {$i getOrient}] [lmap i $upper {$i getOrient}] $table_channel_height]
 
 lassign [block_rows $captures] lower upper
-set ok [expr {[llength $captures] == 4 && [llength $lower] == 2 && [llength $upper] == 2}]
+if {[info exists capture_rows] && $capture_rows == 1} {
+    # One row at the north edge of the arm, every pin edge facing south.
+    set lower {}
+    set upper $captures
+    set top [expr {$height - $margin_y}]
+    set ok [expr {[llength $captures] == 2}]
+    foreach inst $captures { if {[um [[$inst getBBox] yMax]] < $top - $row_height} { set ok 0 } }
+} else {
+    set ok [expr {[llength $captures] == 4 && [llength $lower] == 2 && [llength $upper] == 2}]
+}
 foreach inst $lower { if {![pin_edge_up $inst]} { set ok 0 } }
 foreach inst $upper { if {[pin_edge_up $inst]} { set ok 0 } }
 set east [tcl::mathfunc::max {*}[lmap i $captures {[$i getBBox] xMin}]]
@@ -264,7 +273,9 @@ foreach bterm [$block getBTerms] {
             if {[info exists output_pin_span] && $y1 > $notch_y + $output_pin_span} { set ok 0 }
         }
         clk {
-            if {[info exists clock_pin_gap]} {
+            if {[info exists clock_pin_x]} {
+                set ok [expr {$y0 == 0.0 && abs(($x0 + $x1) / 2 - $clock_pin_x) <= $pin_pitch}]
+            } elseif {[info exists clock_pin_gap]} {
                 set ok [expr {$y0 == 0.0 && $x0 >= $clock_gap_x0 && $x1 <= $clock_gap_x1}]
             } else {
                 set ok [expr {$y0 == 0.0 && $x0 >= $notch_x}]
