@@ -41,6 +41,7 @@ include flow/dpd_d_lockstep.mk
 include flow/dpd_d.mk
 include flow/dpd_e.mk
 include flow/macro_states.mk
+include flow/event_wait.mk
 
 PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v

@@ -980,7 +980,10 @@ Weak points
   equal.
 * The planted differences match D's current lines and must be renewed
   when those lines change.
-* Verilator 5.046 lets a process that waits on a named event after a delay
-  catch that event's earlier trigger. The locked testbench waits so on
-  ``monitor_done``, and whether its Verilator runs count one edge short
-  there was not checked.
+* Verilator 5.046 lets a wait on an event of the testbench's class return on
+  a trigger that went by with no waiter. In the locked testbench
+  ``cycles(n)`` then counts one edge short in the datapath, fb_loss, resets,
+  reset_sweep and reset_held runs, and the reset sweep misses its intended
+  phase in 6 of its 10 steps; no run ends early (run record *Event waits of
+  the bench in Verilator*, rows ``event-waits`` and ``class-precision`` of
+  the pending list).

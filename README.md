@@ -321,9 +321,13 @@ each with its reason in the release record:
   unit's configuration and skid registers were left undecided, and the
   capture unit and table wrapper differ by design. These proofs are not
   make targets. The routed netlist is proved equal to D's RTL in full.
-* The locked testbench waits on a named event after a delay, where
-  Verilator 5.046 can catch the event's earlier trigger; whether its
-  Verilator runs count one edge short there was not checked.
+* The locked testbench waits on events of its own class, which Verilator
+  5.046 lets return on a trigger that went by with no waiter: ``cycles(n)``
+  counts one edge short in the datapath, fb_loss, resets, reset_sweep and
+  reset_held runs, and 6 of the 10 steps of the reset sweep miss their
+  phase; no run ends early (`runs/event_wait.rst`, `make event-wait`). The
+  four-state simulator rounds the bench's delays to 1 ns. Both are rows of
+  `tb/pending`, to be fixed when the bench is unlocked.
 
 ## Test command
 
