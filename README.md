@@ -325,9 +325,10 @@ each with its reason in the release record:
   5.046 lets return on a trigger that went by with no waiter: ``cycles(n)``
   counts one edge short in the datapath, fb_loss, resets, reset_sweep and
   reset_held runs, and 6 of the 10 steps of the reset sweep miss their
-  phase; no run ends early (`runs/event_wait.rst`, `make event-wait`). The
+  phase; no run ends early (run record *Event waits of the bench in
+  Verilator*, `make event-wait`). The
   four-state simulator rounds the bench's delays to 1 ns. Both are rows of
-  `tb/pending`, to be fixed when the bench is unlocked.
+  the pending list, to be fixed when the bench is unlocked.
 
 ## Test command
 
