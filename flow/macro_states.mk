@@ -13,13 +13,19 @@ MACRO_STATES_SCRIPTS = scripts/macro_states.py scripts/liberty.py
 MACRO_STATES_C_SIGNOFF ?= $(ECO_C_DIR)/signoff
 DPD_D_DIR ?= build/dpd_d
 MACRO_STATES_D_SIGNOFF ?= $(DPD_D_DIR)/signoff
-MACRO_STATES_KIT_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+DPD_E_DIR ?= build/dpd_e
+MACRO_STATES_E_SIGNOFF ?= $(DPD_E_DIR)/signoff
+MACRO_STATES_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The bad inputs break the second file, so a new type is added at the end.
+MACRO_STATES_KIT_LIBERTY = $(MACRO_STATES_KIT)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+	$(MACRO_STATES_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(MACRO_STATES_KIT)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
 
-.PHONY: macro-states-c macro-states-d macro-states-bad power-groups-c power-groups-d
+.PHONY: macro-states-c macro-states-d macro-states-e macro-states-bad power-groups-c power-groups-d
 
 # $(1) run folder, $(2) design.json of the revision's sign-off, whose files
-# and bench defines are taken, $(3) name of the run
+# and bench defines are taken, $(3) name of the run, $(4) macro models that
+# the simulation kit lacks
 define macro_states_sim
 rm -rf $(1)
 mkdir -p $(1)
@@ -28,7 +34,7 @@ $(MACRO_STATES_PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1]
 	$(2) $(1)/defines > $(1)/rtl.f
 $(MACRO_STATES_PIN) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
 	$$(cat $(1)/defines) --top-module dpd_tb -Mdir $(1)/obj -j 2 model/dpd_model_pkg.sv $$(cat $(1)/rtl.f) \
-	$(SIM_KIT) tb/dpd_tb.sv $(MACRO_STATES_PROBE) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	$(SIM_KIT) $(filter-out $(SIM_KIT),$(4)) tb/dpd_tb.sv $(MACRO_STATES_PROBE) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 $(MACRO_STATES_PIN) $(1)/obj/Vdpd_tb $(MACRO_STATES_RUN) > $(1)/sim.log 2>&1 \
 	|| { tail -20 $(1)/sim.log; exit 1; }
 @echo "$(3): $$(grep -c '^MACRO_EDGE' $(1)/sim.log) sample lines, $$(grep -c '^MACRO_END' $(1)/sim.log) ports, $$(grep -m 1 '^BENCH' $(1)/sim.log)"
@@ -42,7 +48,14 @@ $(MACRO_STATES_PIN) $(MACRO_STATES_PYTHON) scripts/macro_states.py --log $(1)/si
 endef
 
 # REVISION C
+# C's sign-off is not run here. A checkout without its results names the
+# folder of a release checkout in MACRO_STATES_C_SIGNOFF.
+define need_c_signoff
+@test -f $(MACRO_STATES_C_SIGNOFF)/report.json || { echo "C's sign-off results are missing in $(MACRO_STATES_C_SIGNOFF)"; exit 1; }
+endef
+
 macro-states-c: $(ECO_C_DIR)/design.json
+	$(need_c_signoff)
 	$(call macro_states_sim,$(MACRO_STATES_DIR)/c,$(ECO_C_DIR)/design.json,C)
 	$(call macro_states_count,$(MACRO_STATES_DIR)/c,$(MACRO_STATES_C_SIGNOFF),C at $(shell git rev-parse --short HEAD))
 
@@ -52,6 +65,16 @@ macro-states-c: $(ECO_C_DIR)/design.json
 macro-states-d: $(DPD_D_DIR)/design.json
 	$(call macro_states_sim,$(MACRO_STATES_DIR)/d,$(DPD_D_DIR)/design.json,D)
 	$(call macro_states_count,$(MACRO_STATES_DIR)/d,$(wildcard $(MACRO_STATES_D_SIGNOFF)),D at $(shell git rev-parse --short HEAD))
+
+# REVISION E
+# One 1024x64 macro in place of each capture buffer's two 512x64 macros.
+# Until E's sign-off has run, E is priced from the kit's typical Liberty,
+# with no comparison.
+MACRO_STATES_E_MODELS = $(MACRO_STATES_KIT)/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+
+macro-states-e: $(DPD_E_DIR)/design.json
+	$(call macro_states_sim,$(MACRO_STATES_DIR)/e,$(DPD_E_DIR)/design.json,E,$(MACRO_STATES_E_MODELS))
+	$(call macro_states_count,$(MACRO_STATES_DIR)/e,$(wildcard $(MACRO_STATES_E_SIGNOFF)),E at $(shell git rev-parse --short HEAD))
 
 # POWER BY UNIT AND CELL CLASS
 # Sign-off's instances.tsv, with the cells that synthesis left without a
@@ -91,6 +114,7 @@ endef
 MACRO_STATES_KIT_1P = $(word 2,$(MACRO_STATES_KIT_LIBERTY))
 
 macro-states-bad: $(MACRO_STATES_SCRIPTS)
+	$(need_c_signoff)
 	@test -f $(MACRO_STATES_C_LOG) || $(MAKE) --no-print-directory macro-states-c
 	@rm -rf $(MACRO_STATES_BAD)
 	@mkdir -p $(MACRO_STATES_BAD)/signoff/activity $(MACRO_STATES_BAD)/nothing

@@ -421,8 +421,13 @@ def main():
         seconds = count.end_ns * 1e-9
         groups = {group: count.energy[group] / seconds * 1e3 for group in GROUP_ORDER}
         leakage = count.cell.leakage_w * 1e3
+        own_rates = {pin: count.toggles[pin] / seconds for pin in count.cell.pins}
+        own_highs = {pin: count.high_edges[pin] / count.edges[pin.split("_", 1)[0]] for pin in count.cell.pins}
+        own_replica = independent_power(count.cell, own_rates, own_highs)
         result = {"cell": count.cell.name, "groups_mw": groups, "leakage_mw": leakage,
-                  "internal_mw": sum(groups.values()), "states": count.states, "edges": dict(count.edges)}
+                  "internal_mw": sum(groups.values()), "states": count.states, "edges": dict(count.edges),
+                  "independent_own_groups_mw": {group: own_replica[group] * 1e3 for group in GROUP_ORDER},
+                  "independent_own_mw": sum(own_replica.values()) * 1e3}
         if signoff:
             row = signoff["instances"].get(name)
             if row is None:
@@ -430,9 +435,6 @@ def main():
             rates = {pin: signoff["activity"][f"{name}.{pin}"][0] for pin in count.cell.pins}
             highs = {pin: signoff["activity"][f"{name}.{pin}"][1] for pin in count.cell.pins}
             replica = independent_power(count.cell, rates, highs)
-            own_rates = {pin: count.toggles[pin] / seconds for pin in count.cell.pins}
-            own_highs = {pin: count.high_edges[pin] / count.edges[pin.split("_", 1)[0]] for pin in count.cell.pins}
-            own_replica = independent_power(count.cell, own_rates, own_highs)
             result["signoff"] = {"internal_mw": row["internal"] * 1e3, "switching_mw": row["switching"] * 1e3,
                                  "leakage_mw": row["leakage"] * 1e3, "total_mw": row["total"] * 1e3,
                                  "independent_groups_mw": {group: replica[group] * 1e3 for group in GROUP_ORDER},
@@ -483,9 +485,33 @@ def main():
                        "signoff": arguments.signoff, "signoff_power_mw": signoff["power_mw"],
                        "instances": results, "macro_mw": macro_mw, "activity_failures": failures},
                       open(arguments.json, "w"), indent=1)
-    elif arguments.json:
-        json.dump({"label": arguments.label, "log": arguments.log, "liberty": liberty_files,
-                   "instances": results}, open(arguments.json, "w"), indent=1)
+    else:
+        # Without sign-off results, sign-off's method is repeated on the
+        # simulated activity. The output nets' switching is left out on both
+        # sides, as it cancels in the difference.
+        print("\nSIGN-OFF'S METHOD ON THE COUNT'S ACTIVITY (mW): each pin independent, no switching")
+        rows = []
+        excess = defaultdict(float)
+        instances_of = Counter()
+        for name, result in results.items():
+            counted = result["internal_mw"] + result["leakage_mw"]
+            independent = result["independent_own_mw"] + result["leakage_mw"]
+            rows.append([name, result["cell"], f"{result['independent_own_groups_mw']['clock']:.4f}",
+                         f"{result['groups_mw']['clock']:.4f}", f"{independent:.4f}", f"{counted:.4f}",
+                         f"{counted - independent:+.4f}"])
+            excess[result["cell"]] += max(0.0, counted - independent)
+            instances_of[result["cell"]] += 1
+        print(table(["instance", "cell", "clock, independent", "clock, counted", "independent", "count",
+                     "difference"], rows))
+        print("\nMACRO_MW ESTIMATE: the same sum, until sign-off's results replace it")
+        estimate = {}
+        for cell_name in sorted(excess):
+            estimate[cell_name] = excess[cell_name] / instances_of[cell_name]
+            print(f"macro_mw.{cell_name} = {estimate[cell_name]:.4f}    "
+                  f"# {excess[cell_name]:.4f} mW over {instances_of[cell_name]} instances")
+        if arguments.json:
+            json.dump({"label": arguments.label, "log": arguments.log, "liberty": liberty_files,
+                       "instances": results, "macro_mw_estimate": estimate}, open(arguments.json, "w"), indent=1)
 
     if failures:
         raise Failure(f"the simulated activity differs from sign-off's on {len(failures)} pins, "
