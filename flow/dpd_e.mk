@@ -20,7 +20,7 @@ DPD_E_SIM_KIT = $(subst $(CAPTURE_MASTER),$(DPD_E_CAPTURE),$(SIM_KIT))
 .PHONY: dpd-e-rtl dpd-e-synth dpd-e-equiv-synth dpd-e-equiv dpd-e-sim dpd-e-floorplan dpd-e-pdn dpd-e-place \
 	dpd-e-cts dpd-e-grt dpd-e-route dpd-e-hold dpd-e-final dpd-e-gds dpd-e-picture dpd-e-placed-picture \
 	dpd-e-early dpd-e-signoff dpd-e-checks dpd-e-scan dpd-e-spares dpd-e-floorplan-check \
-	dpd-e-floorplan-check-placed dpd-e-clocks dpd-e-feeds dpd-e-power
+	dpd-e-floorplan-check-placed dpd-e-clocks dpd-e-feeds dpd-e-power dpd-e-route-demand
 
 $(DPD_E_TREE)/rtl/dpd.f: $(DPD_E_PATCHES) $(wildcard rtl/*)
 	rm -rf $(DPD_E_TREE)
@@ -139,3 +139,9 @@ dpd-e-checks:
 # activity, as D's trials do.
 dpd-e-power: dpd-e-gds dpd-e-synth $(DPD_E_DIR)/design.json
 	taskset -c $(DPD_E_CPUS) signoff run signoff/dpd_e.toml -D build=$(DPD_E_DIR) --only power --out $(DPD_E_DIR)/power -j 4
+
+# ROUTE DEMAND
+# The global router's guides over the leg under the notch, layer by layer,
+# for comparing floorplans at global route.
+dpd-e-route-demand: dpd-e-grt
+	python3 scripts/route_demand.py --guides $(DPD_E_PNR)/grt.guide --def $(DPD_E_PNR)/grt.def --label $(DPD_E_DIR)
