@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Global-route demand in the leg under the notch, from the router's guides."""
 import argparse
 import re
 import sys
