@@ -485,3 +485,81 @@ reading. The figures are those of the run record *Revision D*.
      - low
      - The goal is 62.9 mW.
      - the locked limits
+
+Derivative dpd_e
+----------------
+
+The plan for ``dpd_e`` (*DPD block plan*, section Derivative dpd_e: area
+recovery) was read against the requirements, D's capture RTL and patch, the
+floorplan script, its settings and check, the records of D and ``dpd5`` and
+the SRAM LEF and Liberty, before the first edit. The outline was recomputed
+with the floorplan script's margins, gaps and row snapping, the pin spacing
+on each edge was worked out, and the capture macros' power was recomputed
+from D's access counts and the Liberty. E1 to E5 were found in that reading.
+The figures are those of the run record *Derivative dpd_e*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A first arrangement put each term's first multiplier stage at its own
+       table's pin edge, as ``dpd5`` does, in a 120 um table channel. After
+       the pin-edge halos that channel holds 137,100 um2 of rows, where the
+       four first stages take about 232,000 um2, and ``dpd5`` needed 350 um
+       for two facing stage regions. The 33 ``tx_in_*`` pins over 100 um
+       would stand 2.94 um apart on the track grid, under the check's 3.0 um.
+     - high
+     - The table block is A0's: a 200 um channel holding the envelope,
+       index and delay registers, the multipliers' tap region at its east
+       mouth and the multipliers east of the tables. ``tx_in_*`` get about
+       180 um.
+     - placed and routed timing of ``dpd_e`` with its gain to stage 10
+       paths, and the floorplan check's pin spacing (``make
+       dpd-e-floorplan-check``)
+   * - E2
+     - Two 1024x64 capture macros draw 6.82 mW at their clock pins on the
+       workload against D's 4.99 mW, so ``dpd_e`` starts at about 62.64 mW,
+       0.26 mW under the goal. Four 512x64 macros in the arm would need a
+       box of about 3.35 mm2 to leave the ``tx_out_q`` pins their edge, over
+       the area goal.
+     - high
+     - The memory choice stays at two 1024x64 macros. The change is priced
+       first with the SRAM state count, and the savings of the smaller die
+       and any further lever are measured and kept only where they save.
+     - ``make macro-states-e`` on ``dpd_e``'s RTL before layout, each kept
+       saving's run, and sign-off's power figure with the added macro power
+   * - E3
+     - With A0's core margin, ``capture_gap`` of 40 um and ``east_strip`` of
+       20 um, the floorplan script needs a 1,649 um arm and widens the die to
+       2,474 um (3,166,310 um2). Snapping 1,280 um to whole rows gives 333
+       rows and 3,075,408 um2. Both miss the goal.
+     - medium
+     - Gap and strip at the 5 um side halo, since every signal pin of the
+       1024x64 is on its south face, and 332 rows: 2,400 x 1,277.64 um,
+       3,066,336 um2. The floorplan check takes a one-row capture block.
+     - the floorplan check on ``dpd_e`` and sign-off's die area goal
+   * - E4
+     - The state count's probe fixes the 1P address at 9 bits. A bind copied
+       for the 1024x64 drops ``A_ADDR[9]`` and ``A_BIST_ADDR[9]`` silently,
+       so the script stops on pins never seen and the new macro can't be
+       priced. The kit list holds only the 512x64 Liberty.
+     - low
+     - The probe takes the address width as a parameter and prints it, the
+       1024x64 Liberty joins the list, and the bad-input cases stay on the
+       512x64 files.
+     - ``make macro-states-bad`` and ``make macro-states-e``
+   * - E5
+     - The 1024x64's clock to ``A_DOUT`` is 7.27 to 7.41 ns at the slow
+       corner against 6.42 to 6.56 ns, which leaves about +0.44 ns into the
+       capture read register after uncertainty, derate and setup, 0.86 ns
+       less than in D.
+     - low
+     - The read register sits at the macro's pin edge, and the path is
+       timed at the first placement.
+     - placed and routed timing of the capture read path in the run record
