@@ -145,3 +145,22 @@ dpd-e-power: dpd-e-gds dpd-e-synth $(DPD_E_DIR)/design.json
 # for comparing floorplans at global route.
 dpd-e-route-demand: dpd-e-grt
 	python3 scripts/route_demand.py --guides $(DPD_E_PNR)/grt.guide --def $(DPD_E_PNR)/grt.def --label $(DPD_E_DIR)
+
+# PATHS
+# The worst paths into each term's stage 10, the table addresses, the
+# summer, the output and capture read registers and the leg, at the slow
+# corner: on the placed database with ideal clocks, or on the routed layout
+# with its slow-corner parasitics.
+# $(1) the stage's files as environment settings
+dpd_e_paths = cd $(DPD_E_TREE) && GRADE_SETTINGS=$(DPD_E_SETTINGS) \
+	PNR_DIR=$(CURDIR)/$(DPD_E_PNR) SDC=constraints/dpd_func.sdc $(1) taskset -c $(DPD_E_TOOL_CPUS) \
+	$(PNR) -no_init -no_splash -exit scripts/dpd5_paths.tcl
+
+dpd-e-paths-placed: dpd-e-place
+	$(call dpd_e_paths,ODB=$(CURDIR)/$(DPD_E_PNR)/place.odb CLOCKS=ideal) > $(CURDIR)/$(DPD_E_PNR)/paths_placed.txt
+	grep -E '^(stage10|address|group|worst)' $(DPD_E_PNR)/paths_placed.txt
+
+dpd-e-paths: dpd-e-final
+	$(call dpd_e_paths,DEF=$(CURDIR)/$(DPD_E_PNR)/final.def SPEF=$(CURDIR)/$(DPD_E_PNR)/final_slow.spef CLOCKS=propagated) \
+	    > $(CURDIR)/$(DPD_E_PNR)/paths_routed.txt
+	grep -E '^(stage10|address|group|worst)' $(DPD_E_PNR)/paths_routed.txt

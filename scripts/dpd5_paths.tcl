@@ -102,6 +102,7 @@ foreach {label pattern} {
     "index delay line" *u_envelope.delayed_index*/D
     "magnitude register" *u_envelope.magnitude*/D
     "output registers" *u_summer.out_*/D
+    "capture read registers" *u_capture.g_read*/D
 } {
     if {![llength [concat {*}[lmap one $pattern { get_pins -hierarchical -quiet $one }]]]} {
         puts "FAIL  group $label: no pin matches $pattern"
