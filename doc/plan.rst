@@ -929,3 +929,115 @@ Checks of D
 * A0's floorplan, spare, clock, feed and scan-shift checks on D.
 * ``signoff run signoff/dpd_d.toml`` to SIGNOFF PASS, with the record and at
   the release bars.
+
+Derivative dpd_e: area recovery
+-------------------------------
+
+``dpd_e`` is the block for a later chip that gives it a smaller slot: D's
+design, with C's function and D's power goal, in a fifth less area. Each
+capture buffer moves into one larger SRAM, and the block is laid out anew on
+all layers in an L outline of its own. It signs off as ``dpd_e`` with A0's
+limits, a die box of at most 3,073,000 um2 (20% below A0's 3,841,288 um2)
+and a power goal of at most 62.9 mW on the workload run. Its top module and
+cell stay ``dpd``, so the locked testbench drives it unchanged, and its
+views are named as A0's, in a folder of their own. A0, B, C, the grade,
+``dpd5`` and D are not changed by it.
+
+* RTL. D's RTL (A0's with B's, C's and D's patches) and one patch of its
+  own (``revision_e/``), built in a tree of its own.
+* Function. C's, cycle for cycle at every port, in every mode (interface
+  specification, section Derivative dpd_e).
+* Constraints. A0's SDC files for both modes, unchanged.
+* Clocks. A0's limits, 1.80 ns insertion and 0.20 ns spread at the slow
+  corner, and D's tree settings for power.
+* Spares. A0's rules, with a mixed group beside the magnitude register and
+  one beside the summer and status register.
+
+Memories
+~~~~~~~~
+
+D writes each capture word once with two samples, so each buffer is exactly
+1,024 words of 64 bits. ``dpd_e`` holds each buffer in one
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um, every signal pin
+on its south face) in place of two 512x64 macros. Sample ``k`` of a buffer
+sits at word ``k[10:1]``, the memory select and its read multiplexer go, and
+the held word is dropped by a write to its own buffer. ``A_ADDR`` and
+``A_BIST_ADDR`` are 10 bits wide, and the other tie-offs stay D's. The four
+tables stay ``RM_IHPSG13_2P_512x32_c2_bm_bist``. The six SRAMs take
+1,130,492 um2 against D's 1,203,000 um2.
+
+One 2048x64 macro for both buffers is not an option, since both buffers fill
+in the same cycles through one port. Four 512x64 macros in the arm would
+need a box of about 3.35 mm2 to leave the ``tx_out_q`` pins their edge.
+
+Power
+~~~~~
+
+The larger macro costs more per access at the typical corner: 110.92 pJ
+against 80.02 pJ for a write and 91.83 pJ against 68.90 pJ for a read. On
+the workload each ``dpd_e`` macro takes 2,048 writes and 1,280 reads, twice
+a D macro's, so the capture clock pins go from 4.99 mW to 6.82 mW and
+``dpd_e`` starts at about 62.64 mW, 0.26 mW under the goal. This is priced
+with the SRAM state count on ``dpd_e``'s RTL before any layout. The savings
+of the smaller die in trees and nets, and any further lever, are measured on
+routed layouts and kept only where they save. Power is judged as for D, with
+the count's excess over sign-off's price of each macro type added through
+``[power] macro_mw``.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The L keeps A0's shares: the notch takes a third of the box's width and two
+fifths of its height. The arm above the notch line holds the two capture
+macros side by side at its north edge. With A0's core margin of 10.08 um the
+arm's rows are 1,579.68 um wide, and the macros take 1,568.96 um of it, so
+the gap between them and the strip beside the notch are the 5 um side halo,
+not A0's 40 and 20 um. Nothing routes to a pin on those faces. The box is
+then at least 2,398.68 um wide, and we take 2,400 um.
+
+The height is set by what routes. A0's 52% start was the mission's for A0's
+slot. With D's 591,160 um2 of placed cells and the six macros, 332 rows
+(1,277.64 um, 3,066,336 um2) give a start of about 63% of the L-shaped core,
+where the standard cells fill about 43% of the core outside macros and
+halos, against about 30% in A0. The floorplan check measures ``dpd_e``'s
+start and placed utilization on its own figures and holds them below a
+placed limit of 75%.
+
+The band below the arm holds the four tables as A0 does: two rows facing a
+200 um channel at the west end, the envelope, index and delay registers in
+the channel, the multipliers' tap region at its east mouth, and the
+multipliers east of the table block in the leg under the notch. About
+150 um of rows lie between the macros' pin-edge halo and the notch line,
+where the ``tx_out_q`` pins on the notch's west edge meet standard cells.
+
+The leg under the notch is about 800 x 767 um, against A0's 830 x 925 um,
+and the read buses, the multipliers, the summer and the capture write path
+still converge there. Floorplans are therefore compared at global route by
+overflow, by the router's demand in the leg and by the worst placed slack,
+and detailed routing starts only with no overflow and placed timing within
+5% of the period. The smallest outline tried, and what stopped it, are in
+the run record.
+
+The 1024x64's clock to ``A_DOUT`` is 7.27 to 7.41 ns at the slow corner,
+against 6.42 to 6.56 ns for the 512x64. That leaves about +0.44 ns into the
+capture read register, which is held at the macro's pin edge and timed at
+the first placement.
+
+Pins and grid
+~~~~~~~~~~~~~
+
+* ``tx_in_*`` on the west edge at the table channel, about 180 um for 33
+  pins.
+* ``tx_out_i`` on the notch's south edge, ``tx_out_q`` and
+  ``tx_out_valid`` on its west edge near the notch's corner.
+* Configuration, responses, feedback, resets and scan on the south edge
+  under the leg (about 125 pins), with the feedback registers held at the
+  ``fb_*`` pins.
+* ``clk`` on the south edge just east of the table block, near the middle
+  of its registers' span and not at a corner, where the grade's tree missed
+  its insertion limit.
+
+The grid is A0's method on the new outline, fed at the crossings of its
+TopMetal1 straps with the chip's TopMetal2 straps every 200 um. The feed
+list is ``dpd_e``'s own, in its sign-off configuration, and the feed check
+compares it with the grid.
