@@ -735,3 +735,44 @@ probability of being high. The block's own count of each macro's joint
 enable states at every clock edge of the same run is priced from the macro's
 Liberty, and where it exceeds sign-off's figure for a macro, the difference
 is added to the power check, for C's baseline as for D.
+
+Derivative dpd_e
+----------------
+
+``dpd_e`` is revision D's design for a smaller slot. Its top module and cell
+stay ``dpd``. Every port, its timing budget, every command, response and
+status word, the latency of 17 cycles, the reload bound, the reset
+behaviour, bypass, both index modes, captures, scan and test mode are those
+of revision C above, and every output port carries the same value as C's in
+every cycle, from the same inputs and the same reset, as in revision D.
+
+What changes inside, beyond revision D, is the capture memory:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - change
+   * - capture buffers
+     - Each buffer is one SRAM of 1,024 words of 64 bits. Sample ``k`` of a
+       buffer is half ``k[0]`` of word ``k[10:1]``. The address pins are 10
+       bits wide.
+   * - held word
+     - The word last read stays in its read register and answers a read of
+       either half until its own buffer is written.
+
+The outline differs from A0's and is ``dpd_e``'s own: an L in a box of
+2,400 x 1,277.64 um with the notch at the north-east corner, a third of the
+box's width and two fifths of its height. The pins keep their edges:
+``tx_in_*`` on the west edge, ``tx_out_i`` on the notch's south edge,
+``tx_out_q`` and ``tx_out_valid`` on the notch's west edge, and every other
+port on the south edge under the leg, with ``clk`` east of the table block.
+
+Area and power
+~~~~~~~~~~~~~~
+
+The die's bounding box must be at most 3,073,000 um2. Power is judged as for
+revision D, on the testbench's workload run at the typical corner and
+8.695 ns, with the block's own count of each SRAM's joint enable states
+added where it exceeds sign-off's figure. It must be at most 62.9 mW.
