@@ -21,7 +21,7 @@ MACRO_STATES_KIT_LIBERTY = $(MACRO_STATES_KIT)/lib/RM_IHPSG13_2P_512x32_c2_bm_bi
 	$(MACRO_STATES_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
 	$(MACRO_STATES_KIT)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
 
-.PHONY: macro-states-c macro-states-d macro-states-e macro-states-bad power-groups-c power-groups-d
+.PHONY: macro-states-c macro-states-d macro-states-e macro-states-bad power-groups-c power-groups-d power-groups-e
 
 # $(1) run folder, $(2) design.json of the revision's sign-off, whose files
 # and bench defines are taken, $(3) name of the run, $(4) macro models that
@@ -93,6 +93,9 @@ power-groups-c: scripts/power_groups.py scripts/liberty.py
 
 power-groups-d: scripts/power_groups.py scripts/liberty.py
 	$(call power_groups,$(MACRO_STATES_DIR)/d,$(MACRO_STATES_D_SIGNOFF),D at $(shell git rev-parse --short HEAD))
+
+power-groups-e: scripts/power_groups.py scripts/liberty.py
+	$(call power_groups,$(MACRO_STATES_DIR)/e,$(MACRO_STATES_E_SIGNOFF),E at $(shell git rev-parse --short HEAD))
 
 # BAD INPUTS
 # Each broken input must stop the script with its own message. The target

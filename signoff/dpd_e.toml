@@ -28,6 +28,13 @@ sdc = ["constraints/dpd_shift.sdc"]
 # on dpd_e's outline, and make dpd-e-feeds compares them with the current grid.
 [power]
 mode = "func"
+# Sign-off prices each SRAM's clock pin from the high probability of each
+# enable alone. dpd_e strobes A_MEN, A_WEN and A_REN as D does, so the count
+# of their joint states at every edge of the workload (make macro-states-e)
+# is higher, and the excess of each macro type is added to every instance of
+# it.
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.5547
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.4765
 sources.VDD = [
     ["TopMetal1", 23.680, 100.000],
     ["TopMetal1", 23.680, 300.000],
