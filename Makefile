@@ -209,20 +209,37 @@ early-b: build/eco_b/final.def build/eco_b/design.json
 	signoff run signoff/dpd_b.toml --early $< --out build/eco_b/early
 
 # CONTINUOUS INTEGRATION
-# Every step runs, also after a failure, and the last line counts them.
+# Every step runs, also after a failure, and the last line counts them. The
+# steps of dpd_e read no file of another level, so they run as a second lane
+# beside the others, on the last cores, and their log follows the main lane's.
 CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b early-c g135-early dpd5-synth dpd5-place dpd5-floorplan-check-placed dpd5-early \
 	dpd-d-synth dpd-d-place dpd-d-floorplan-check-placed dpd-d-early
+CI_SIDE_STEPS ?= dpd-e-synth dpd-e-place dpd-e-floorplan-check-placed dpd-e-early
+CI_SIDE_ARGS ?= DPD_E_CPUS=$(call cpu_range,11,4) DPD_E_TOOL_CPUS=$(call cpu_range,11,4)
+
+# $(1) steps, $(2) make arguments, $(3) file that takes the count
+define ci_lane
+passed=0; failed=0; \
+for step in $(1); do \
+  echo "== $$step"; \
+  if $(MAKE) --no-print-directory $$step $(2) 2>&1 | sed -u 's/^/    /'; then \
+    passed=$$((passed + 1)); \
+  else \
+    failed=$$((failed + 1)); \
+    echo "== $$step failed"; \
+  fi; \
+done; \
+echo "$$passed $$failed" > $(3)
+endef
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step 2>&1 | sed -u 's/^/    /'; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "== $$step failed"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@mkdir -p build
+	@rm -f build/ci_main.count build/ci_side.count
+	@( $(call ci_lane,$(CI_SIDE_STEPS),$(CI_SIDE_ARGS),build/ci_side.count) ) > build/ci_side.log 2>&1 & side=$$!; \
+	$(call ci_lane,$(CI_STEPS),,build/ci_main.count); \
+	wait $$side; \
+	cat build/ci_side.log; \
+	read main_passed main_failed < build/ci_main.count || { main_passed=0; main_failed=1; }; \
+	read side_passed side_failed < build/ci_side.count || { side_passed=0; side_failed=1; }; \
+	echo "$$((main_passed + side_passed)) passed, $$((main_failed + side_failed)) failed"; \
+	test $$((main_failed + side_failed)) -eq 0

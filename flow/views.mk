@@ -13,7 +13,7 @@ VIEW_CPUS ?= $(call cpu_range,8,4)
 VIEW_THREADS ?= 4
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-VIEW_REVISIONS = a0 b dpd_135 c dpd5 dpd_d
+VIEW_REVISIONS = a0 b dpd_135 c dpd5 dpd_d dpd_e
 STA ?= sta
 OPENROAD ?= openroad
 
@@ -29,6 +29,8 @@ views_layout_dpd5 = $(DPD5_PNR)
 views_spef_dpd5 = $(DPD5_PNR)/final.spef
 views_layout_dpd_d = $(DPD_D_PNR)
 views_spef_dpd_d = $(DPD_D_PNR)/final.spef
+views_layout_dpd_e = $(DPD_E_PNR)
+views_spef_dpd_e = $(DPD_E_PNR)/final.spef
 
 # CELL NAMES
 # Every file of a revision, the macro of its abstract and the cell of its
@@ -39,6 +41,7 @@ views_cell_c = dpd
 views_cell_dpd_135 = dpd
 views_cell_dpd5 = dpd5
 views_cell_dpd_d = dpd
+views_cell_dpd_e = dpd
 
 # A0, B, C, dpd5 and D share the project's constraints; the 135 MHz grade has
 # its own, which only its own stamps read.
@@ -47,8 +50,13 @@ views_constraints_b = constraints
 views_constraints_c = constraints
 views_constraints_dpd5 = constraints
 views_constraints_dpd_d = constraints
+views_constraints_dpd_e = constraints
 views_constraints_dpd_135 = constraints/dpd_135
 views_constraint_files_dpd_135 = $(sort $(wildcard constraints/dpd_135/*.sdc))
+
+# dpd_e's capture SRAM is named in its own settings, which every session of
+# its views reads.
+views_settings_dpd_e = $(DPD_E_SETTINGS)
 
 # The slow and fast corners take the nominal extraction with its capacitance
 # scaled, by the factors that the flow's settings give for sign-off.
@@ -109,7 +117,7 @@ $(VIEWS_DIR)/work/$(1)/lef.sha256: FORCE
 
 $(VIEWS_DIR)/$(1)/$(views_cell_$(1)).lef: private PNR_CPUS = $$(VIEW_CPUS)
 $(VIEWS_DIR)/$(1)/$(views_cell_$(1)).lef: $(VIEWS_DIR)/work/$(1)/lef.sha256
-	$$(call view_session,$(VIEWS_DIR)/work/$(1)/lef.log,VIEW=lef CELL=$(views_cell_$(1)) \
+	$$(call view_session,$(VIEWS_DIR)/work/$(1)/lef.log,GRADE_SETTINGS=$$(views_settings_$(1)) VIEW=lef CELL=$(views_cell_$(1)) \
 	    VIEW_THREADS=$$(VIEW_THREADS) DATABASE=$$(views_layout_$(1))/final.odb LEF=$$@ $$(PNR_RUN) flow/views.tcl)
 	@test -s $$@
 	@grep -h '^abstract:' $(VIEWS_DIR)/work/$(1)/lef.log
@@ -128,7 +136,7 @@ $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256: $(VIEWS_DIR)/$(1)/$(views_cell_$(1)
 	    $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef,$$(views_layout_$(1)))
 
 $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).sdc: $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256
-	$$(call view_session,$(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).log,MODE=$(2) CORNER=$(3) CELL=$(views_cell_$(1)) \
+	$$(call view_session,$(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).log,GRADE_SETTINGS=$$(views_settings_$(1)) MODE=$(2) CORNER=$(3) CELL=$(views_cell_$(1)) \
 	    CONSTRAINTS=$$(views_constraints_$(1))/dpd_$(2).sdc LAYOUT=$$(views_layout_$(1)) \
 	    NETLIST=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v SPEF=$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef SDC=$$@ \
 	    PORTS=$(VIEWS_DIR)/work/$(1)/ports_$(2)_$(3).txt \
@@ -148,7 +156,7 @@ $(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).sha256: $(VIEWS_DIR)/work/$(1)/model/$(vi
 
 $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).lib: private PNR_CPUS = $$(VIEW_CPUS)
 $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).lib: $(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).sha256
-	$$(call view_session,$(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).log,VIEW=model MODE=$(2) CORNER=$(3) \
+	$$(call view_session,$(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).log,GRADE_SETTINGS=$$(views_settings_$(1)) VIEW=model MODE=$(2) CORNER=$(3) \
 	    CELL=$(views_cell_$(1)) VIEW_THREADS=$$(VIEW_THREADS) DATABASE=$$(views_layout_$(1))/final.odb \
 	    MODEL_SDC=$(VIEWS_DIR)/work/$(1)/model/$(views_cell_$(1))_$(2)_$(3).sdc \
 	    SPEF=$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef LIBERTY=$$@ $$(PNR_RUN) flow/views.tcl)
@@ -158,7 +166,7 @@ $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).lib: $(VIEWS_DIR)/work/$(1)/model
 # Each stand-alone SDC is timed with the hand-off netlist and SPEF alone.
 .PHONY: views-check-$(1)-$(2)-$(3)
 views-check-$(1)-$(2)-$(3): $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).sdc
-	@status=0; VIEW_CHECK=sdc CELL=$(views_cell_$(1)) NETLIST=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v SDC=$$< CORNER=$(3) \
+	@status=0; GRADE_SETTINGS=$$(views_settings_$(1)) VIEW_CHECK=sdc CELL=$(views_cell_$(1)) NETLIST=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v SDC=$$< CORNER=$(3) \
 	    SPEF=$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef PORTS=$(VIEWS_DIR)/work/$(1)/ports_$(2)_$(3).txt \
 	    TOLERANCE=$$(SDC_TOLERANCE) \
 	    taskset -c $$(VIEW_CPUS) $$(STA) -no_init -no_splash -threads $$(VIEW_THREADS) -exit flow/check_views.tcl \
@@ -185,7 +193,7 @@ $(VIEWS_DIR)/$(1)/SHA256SUMS: $$(views_files_$(1)) FORCE
 .PHONY: views-check-$(1)-models
 views-check-$(1)-models: $$(views_files_$(1))
 	@failed=0; for mode in $(VIEW_MODES); do \
-	  VIEW_CHECK=liberty CELL=$(views_cell_$(1)) MODE=$$$$mode NETLIST=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v \
+	  GRADE_SETTINGS=$$(views_settings_$(1)) VIEW_CHECK=liberty CELL=$(views_cell_$(1)) MODE=$$$$mode NETLIST=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v \
 	    WORK=$(VIEWS_DIR)/work/$(1)/check_$$$$mode \
 	    LIBERTY="$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$$$${mode}_$(corner).lib)" \
 	    SDC=$(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$$$${mode}_$(firstword $(VIEW_CORNERS)).sdc \
@@ -194,7 +202,7 @@ views-check-$(1)-models: $$(views_files_$(1))
 	  sed -n 's/^\(pass\|FAIL\|note\) /$(1) &/p' $(VIEWS_DIR)/work/$(1)/check_$$$$mode.log; \
 	  grep -q '^[0-9]* passed, ' $(VIEWS_DIR)/work/$(1)/check_$$$$mode.log || { tail -5 $(VIEWS_DIR)/work/$(1)/check_$$$$mode.log; failed=1; }; \
 	done; \
-	VIEW_CHECK=lef CELL=$(views_cell_$(1)) NETLIST=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v \
+	GRADE_SETTINGS=$$(views_settings_$(1)) VIEW_CHECK=lef CELL=$(views_cell_$(1)) NETLIST=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v \
 	    LEF=$(VIEWS_DIR)/$(1)/$(views_cell_$(1)).lef \
 	    taskset -c $$(VIEW_CPUS) $$(OPENROAD) -no_init -exit flow/check_views.tcl \
 	    > $(VIEWS_DIR)/work/$(1)/check_lef.log 2>&1 || failed=1; \
@@ -223,4 +231,5 @@ views:
 	$(MAKE) --no-print-directory $(ECO_C_DIR)/final.gds
 	$(MAKE) --no-print-directory dpd5-gds
 	$(MAKE) --no-print-directory dpd-d-gds
+	$(MAKE) --no-print-directory dpd-e-gds
 	$(MAKE) --no-print-directory $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
