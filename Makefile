@@ -40,6 +40,7 @@ include flow/dpd5_bench.mk
 include flow/dpd_d_lockstep.mk
 include flow/dpd_d.mk
 include flow/dpd_e.mk
+include flow/dpd_e_lockstep.mk
 include flow/macro_states.mk
 include flow/event_wait.mk
 

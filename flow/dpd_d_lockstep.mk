@@ -2,7 +2,9 @@
 # D's RTL runs beside C's with the same inputs, and every output port of the
 # two is compared in every cycle. D's RTL folder is DPD_D_RTL: D's tree,
 # which dpd-d-rtl builds, or C's own tree where there is no D patch, and the
-# lockstep then passes trivially.
+# lockstep then passes trivially. A derivative runs the same targets in a
+# make of its own, with its RTL, folder, kit, runs and planted differences
+# given as these variables.
 LOCKSTEP_D_PATCH ?= revision_d/dpd_d.patch
 DPD_D_RTL ?= $(if $(wildcard $(LOCKSTEP_D_PATCH)),$(or $(DPD_D_TREE),build/dpd_d/tree)/rtl,$(ECO_C_TREE)/rtl)
 LOCKSTEP_D_TARGET ?= $(if $(wildcard $(LOCKSTEP_D_PATCH)),dpd-d-rtl)
@@ -10,10 +12,13 @@ LOCKSTEP_DIR ?= build/dpd_d_lockstep
 LOCKSTEP_CPUS ?= $(call cpu_range,4,4)
 LOCKSTEP_JOBS ?= 4
 LOCKSTEP_THREADS ?= 4
-LOCKSTEP_RUNS = tb/dpd_d/runs.txt
+LOCKSTEP_NAME ?= D
+LOCKSTEP_RUNS ?= tb/dpd_d/runs.txt
+LOCKSTEP_KIT ?= $(SIM_KIT)
 LOCKSTEP_TB = tb/dpd_d/lockstep_tb.sv
 LOCKSTEP_TOP = dpd_d_lockstep_tb
-LOCKSTEP_PLANTED = $(sort $(wildcard tests/mutants/dpd_d_lockstep_*.patch))
+LOCKSTEP_PLANTED_PREFIX ?= tests/mutants/dpd_d_lockstep_
+LOCKSTEP_PLANTED = $(sort $(wildcard $(LOCKSTEP_PLANTED_PREFIX)*.patch))
 LOCKSTEP_C_RTL = $(ECO_C_TREE)/rtl
 LOCKSTEP_C_FILES = $(LOCKSTEP_DIR)/rev_c/files.f
 
@@ -44,7 +49,7 @@ $(LOCKSTEP_C_FILES): $(LOCKSTEP_C_RTL)/dpd.f
 define lockstep_build
 mkdir -p $(1)
 sed 's|.*/|$(abspath $(2))/|' $(2)/dpd.f > $(1)/d.f
-printf '%s\n' $(SIM_KIT) > $(1)/kit.f
+printf '%s\n' $(LOCKSTEP_KIT) > $(1)/kit.f
 cat $(1)/d.f $(LOCKSTEP_C_FILES) | xargs sha256sum > $(1)/sources.new
 sha256sum $(LOCKSTEP_TB) $(1)/kit.f >> $(1)/sources.new
 if cmp -s $(1)/sources.new $(1)/sources.sha256 && [ -x $(1)/verilator/V$(LOCKSTEP_TOP) ]; then \
@@ -78,7 +83,7 @@ lockstep_verilator = $(call lockstep_runs,$(1),verilator,$(1)/verilator/V$(LOCKS
 LOCKSTEP_MAIN = $(LOCKSTEP_DIR)/main
 
 dpd-d-lockstep: lockstep-trees $(LOCKSTEP_C_FILES)
-	@echo "D's RTL: $(DPD_D_RTL)"
+	@echo "$(LOCKSTEP_NAME)'s RTL: $(DPD_D_RTL)"
 	@rm -f $(LOCKSTEP_MAIN)/results-*.txt
 	@$(call lockstep_build,$(LOCKSTEP_MAIN),$(DPD_D_RTL))
 	@$(call lockstep_verilator,$(LOCKSTEP_MAIN))
@@ -91,10 +96,11 @@ dpd-d-lockstep: lockstep-trees $(LOCKSTEP_C_FILES)
 # PLANTED DIFFERENCES
 # Each patch of tests/mutants/dpd_d_lockstep_*.patch goes on a copy of D's
 # RTL, and at least one run must fail on a mismatch at the ports in each
-# simulator. A run that fails only for a case not reached does not count.
-LOCKSTEP_CAUGHT = $(patsubst tests/mutants/dpd_d_lockstep_%.patch,$(LOCKSTEP_DIR)/planted/%/caught,$(LOCKSTEP_PLANTED))
+# simulator. A run that fails only for a case not reached does not count, and
+# an empty set of patches fails.
+LOCKSTEP_CAUGHT = $(patsubst $(LOCKSTEP_PLANTED_PREFIX)%.patch,$(LOCKSTEP_DIR)/planted/%/caught,$(LOCKSTEP_PLANTED))
 
-$(LOCKSTEP_DIR)/planted/%/caught: tests/mutants/dpd_d_lockstep_%.patch lockstep-trees $(LOCKSTEP_C_FILES) FORCE
+$(LOCKSTEP_DIR)/planted/%/caught: $(LOCKSTEP_PLANTED_PREFIX)%.patch lockstep-trees $(LOCKSTEP_C_FILES) FORCE
 	@rm -rf $(@D)/rtl $@ $(@D)/results-*.txt $(@D)/logs
 	@mkdir -p $(@D)
 	@cp -r $(DPD_D_RTL) $(@D)/rtl
@@ -105,7 +111,7 @@ $(LOCKSTEP_DIR)/planted/%/caught: tests/mutants/dpd_d_lockstep_%.patch lockstep-
 	@for results in $(@D)/results-*.txt; do \
 	  simulator=$$(basename $$results .txt | sed 's/^results-//'); \
 	  runs=$$(grep -c '' $$results); \
-	  caught=$$(grep -l '^LOCKSTEP MISMATCH' $(@D)/logs/$$simulator-*.log 2>/dev/null | wc -l); \
+	  caught=$$(grep -l '^LOCKSTEP MISMATCH' $(@D)/logs/$$simulator-*.log 2>/dev/null | wc -l || true); \
 	  echo "$*: $$caught of $$runs $$simulator runs fail on a mismatch"; \
 	  test "$$caught" -gt 0 || { echo "PLANTED DIFFERENCE $* NOT CAUGHT in $$simulator"; exit 1; }; \
 	done
@@ -113,4 +119,5 @@ $(LOCKSTEP_DIR)/planted/%/caught: tests/mutants/dpd_d_lockstep_%.patch lockstep-
 	@touch $@
 
 dpd-d-lockstep-planted: $(LOCKSTEP_CAUGHT)
+	@test $(words $(LOCKSTEP_CAUGHT)) -gt 0 || { echo "no planted differences match $(LOCKSTEP_PLANTED_PREFIX)*.patch"; exit 1; }
 	@echo "$(words $(LOCKSTEP_CAUGHT)) planted differences caught"

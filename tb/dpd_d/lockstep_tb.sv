@@ -1505,6 +1505,53 @@ module dpd_d_lockstep_tb;
       queued.push_back(command);
     endtask
 
+    // TEST: HELD WORD OVER AN OUTPUT-ONLY CAPTURE
+    // fb_valid stays low through each new capture, so only the output buffer
+    // is written before the word read last is asked for again. A held word
+    // dropped by the wrong buffer's writes passes every other test, because
+    // both buffers fill there.
+    task test_held();
+      lockstep_command first;
+      lockstep_command command;
+      status_t status;
+      int start;
+      int count;
+      int again;
+      need("reread_output_only", 8);
+      need("reread_other_half", 3);
+      need("reread_same_half", 3);
+      start_run(GAINS_GENTLE, GAINS_RANDOM);
+      stream_style = STYLE_MIXED;
+      stream_valid_percent = 90;
+      rsp_ready_percent = 90;
+      fb_mode = FB_PERCENT;
+
+      for (int round = 0; round < 10; round++) begin
+        fb_valid_percent = pick(random_test, 50, 100);
+        arm(command);
+        wait_states(DONE, DONE, 30000, status);
+        if (chance(random_test, 50))
+          read_some(1, 9, 64, command);
+        read_range(pick(random_test, 0, 9), 64, start, count);
+        read_capture(0, start, count, first);
+
+        fb_valid_percent = 0;
+        cycles(40);
+        arm(command);
+        wait_states(DONE, -1, 6000, status);
+        again = start + count - 1;
+        if (round % 2 == 1)
+          again = again ^ 1;
+        read_capture(0, again, 1, command);
+        if (first.status == 0 && command.status == 0 && status.out_state == DONE
+            && status.fb_state == FILLING && status.fb_count == 0) begin
+          hit("reread_output_only");
+          hit(again == start + count - 1 ? "reread_same_half" : "reread_other_half");
+        end
+      end
+      fb_valid_percent = 100;
+    endtask
+
     // TEST: RANDOM TRAFFIC
     task test_random(int length);
       lockstep_command command;
@@ -1613,6 +1660,7 @@ module dpd_d_lockstep_tb;
         "bypass": test_bypass();
         "reset": test_reset();
         "reload": test_reload();
+        "held": test_held();
         "random": test_random(length);
         default: bench_error($sformatf("unknown test %s", test_name));
       endcase
