@@ -27,3 +27,7 @@ set placed_utilization_limit 0.75
 # D's tree settings for power.
 set clock_leaf_slew 0.15
 set clock_slew_limit 0.15
+# With A0's bound of 0.15 ns on the tree's own skew, the gated subtrees of
+# the table gain registers of terms 1 and 3 came 0.213 ns after the earliest
+# register on the extracted wires at the slow corner (run e-1).
+set clock_max_skew 0.12
