@@ -663,3 +663,85 @@ A0's and B's figures above come from ``make views`` on the layout of commit
 rebuilt both with the same digests. The grade's come from ``make views`` in
 the Release 1.1 run (commit 72a8475). Its SDCs carry a mean ``clk`` arrival
 of 1.531 ns and a ``fb_clk`` arrival of 1.041 ns at the slow corner.
+
+Derivative dpd_e
+----------------
+
+``dpd_e`` is revision D's design for a later chip with a smaller slot. Its
+top module and cell stay ``dpd``, with C's function at every port in every
+cycle (*DPD interface specification*, section Derivative dpd_e), and its
+views are named as A0's, in ``build/views/dpd_e``. It is laid out anew in an
+L of its own, so it does not drop into A0's or D's place, and its database,
+netlist, abstract and test patterns are its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - D
+     - ``dpd_e``
+   * - box of the L
+     - 2,490.72 x 1,542.24 um, 3,841,288 um2
+     - 2,400.00 x 1,277.64 um, 3,066,336 um2
+   * - notch at the north-east corner
+     - 830.40 x 616.14 um, inner corner at (1,660.32, 926.10) um
+     - 800.16 x 510.30 um, inner corner at (1,599.84, 767.34) um
+   * - SRAMs
+     - four tables and four 512x64 capture macros
+     - four tables and two 1024x64 capture macros
+   * - power of the workload run
+     - 60.81 mW, with the SRAM state count
+     - 62.11 mW, with the SRAM state count
+   * - feed points on ``VDD`` and ``VSS``
+     - A0's 231 and 226
+     - 170 and 166 of its own
+   * - ``clk`` arrival at the slow corner, the views' mean
+     - 1.631 ns
+     - 1.303 ns
+   * - ``fb_clk`` arrival at the slow corner, the views' mean
+     - 0.824 ns
+     - 0.830 ns
+
+Pins
+~~~~
+
+Every pin keeps its edge and layer as in A0, with new positions on the new
+outline. Positions are pin centres in um, from the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - ``dpd_e``
+   * - ``tx_in_i``, ``tx_in_q``, ``tx_in_valid`` (33)
+     - west
+     - y 244.02 to 418.74
+   * - ``tx_out_i`` (16)
+     - notch, south edge
+     - x 1,659.84 to 1,750.08
+   * - ``tx_out_q``, ``tx_out_valid`` (17)
+     - notch, west edge
+     - y 800.94 to 897.12
+   * - ``clk``
+     - south
+     - x 1,460.16, just east of the table block
+   * - configuration, responses, feedback, ``fb_clk``, resets and test
+       (124)
+     - south
+     - x 1,631.04 to 2,368.80
+
+``clk`` stands 171 um west of the next south pin, so the chip's clock must
+be routed to that point.
+
+Abstract and models
+~~~~~~~~~~~~~~~~~~~
+
+The abstract is 2,400.00 x 1,277.64 um with the 800.16 x 510.30 um notch,
+193 pins and obstructions on OVERLAP and Metal1 to Metal5 with their vias
+over the L alone. Chip wires may cross the block on TopMetal2 only. The
+timing models keep D's pins, arcs and constraints, with ``dpd_e``'s own
+delays: inside the block, setup keeps 0.357 ns at the slow corner in
+``func`` and hold 0.103 ns at the fast corner in ``shift``. The chip's tree
+must be balanced for ``dpd_e``, whose ``clk`` arrives 0.33 ns earlier than
+D's at the slow corner.
