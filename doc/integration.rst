@@ -695,12 +695,12 @@ netlist, abstract and test patterns are its own.
    * - feed points on ``VDD`` and ``VSS``
      - A0's 231 and 226
      - 170 and 166 of its own
-   * - ``clk`` arrival at the slow corner, the views' mean
-     - 1.631 ns
-     - 1.303 ns
-   * - ``fb_clk`` arrival at the slow corner, the views' mean
-     - 0.824 ns
-     - 0.830 ns
+   * - ``clk`` arrival at the slow corner, mean
+     - 1.631 ns, sign-off's
+     - 1.303 ns, the views'
+   * - ``fb_clk`` arrival at the slow corner, mean
+     - 0.824 ns, sign-off's
+     - 0.830 ns, the views'
 
 Pins
 ~~~~
