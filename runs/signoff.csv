@@ -95,3 +95,19 @@ dpd_d,setup_slack_ns,0.862176
 dpd_d,synth_cells,31741
 dpd_d,timed_endpoints,29726
 dpd_d,wire_length_um,2.09248e+06
+dpd_e,bench_latency_cycles,17
+dpd_e,bench_msps,115.009
+dpd_e,bench_reload_cycles,1028
+dpd_e,cell_area_um2,552527
+dpd_e,core_area_um2,2.16799e+06
+dpd_e,die_area_um2,3.06634e+06
+dpd_e,excepted_endpoints,188
+dpd_e,exceptions,9
+dpd_e,hold_slack_ns,0.085327
+dpd_e,max_delays_ns,8.695
+dpd_e,period_ns,8.695
+dpd_e,power_mw,62.1095
+dpd_e,setup_slack_ns,0.35642
+dpd_e,synth_cells,31127
+dpd_e,timed_endpoints,27357
+dpd_e,wire_length_um,1.92839e+06
