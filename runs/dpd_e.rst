@@ -318,8 +318,58 @@ spread between runs of one layout.
 Sign-off
 --------
 
-Run e-record is ``make dpd-e-signoff SIGNOFF_ARGS=--record`` at commit
-4fb545c.
+Run e-record is ``make dpd-e-signoff SIGNOFF_ARGS=--record`` on e-2's
+layout at commit 4fb545c, with the figures written to ``runs/signoff.csv``
+(commit 7475a5a).
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 179 s
+   PASS  ir           2 of 2 items passed, 751 s
+   PASS  lvs          11 of 11 items passed, 906 s
+   PASS  drc          3 of 3 items passed, 3701 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_latency_cycles=17 bench_msps=115.01 bench_reload_cycles=1028 synth_cells=31127
+     die_area_um2=3.0663e+06 power_mw=62.11 setup_slack_ns=0.35642 hold_slack_ns=0.085327
+   SIGNOFF PASS dpd_e: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Targets of dpd_e, run e-record
+   :header-rows: 1
+
+   * - target
+     - limit
+     - ``dpd_e``
+   * - die bounding box
+     - 3,073,000 um2
+     - 3,066,336 um2, 20.2% below A0's box
+   * - power of the workload run
+     - 62.9 mW
+     - 62.11 mW with the SRAM state count (54.94 mW by sign-off's price)
+   * - setup, func and shift, slow corner
+     - clean
+     - +0.356 ns (capture read of ``A_DOUT[57]``), +6.283 ns
+   * - hold, worst
+     - clean
+     - +0.085 ns
+   * - throughput, latency, reload
+     - 115 MS/s, 17 cycles, 1,100 cycles
+     - 115.01 MS/s, 17, 1,028
+   * - cells
+     - 62,000
+     - 31,127 by sign-off's count, 37,161 placed
+   * - static IR drop
+     - 3% a rail
+     - 0.133% on ``VDD``, 0.089% on ``VSS``
+   * - coverage, mutants
+     - 90%, 85% and 70%
+     - 100% and 98.5%, 100% and 90%
+   * - DRC, LVS, antennas
+     - clean
+     - 0, clean, 0
+
+The worst setup path is the capture read, as planned, and the worst hold
+is the feedback input samples' at the fast corner. Sign-off left the SRAMs
+as black boxes and did not check density.
 
 Checks
 ------
