@@ -367,8 +367,10 @@ layout at commit 4fb545c, with the figures written to ``runs/signoff.csv``
      - clean
      - 0, clean, 0
 
-The worst setup path is the capture read, as planned, and the worst hold
-is the feedback input samples' at the fast corner. Sign-off left the SRAMs
+The worst setup path is the capture read, as planned. The worst hold
+figure is the removal check of ``fb_rst_n`` at the feedback reset
+synchronizer in shift mode at the fast corner (+0.085 ns); the worst data
+hold is the feedback input samples' at the fast corner (+0.117 ns). Sign-off left the SRAMs
 as black boxes and did not check density.
 
 Checks
