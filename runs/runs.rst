@@ -14,7 +14,7 @@ sign-off", "Placer seeds on the frozen netlist" and "Hold repair on the
 extracted corners" give the causes and the paths; "135 MHz grade" gives
 those of the ``g135-*`` runs, whose routed figures are the flow's own until
 sign-off ran (g135-4, g135-record), and "Revision C on B's routed database"
-those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, and "Revision D" those of the ``d-*`` runs, whose setup and hold are the flow's own until sign-off ran.
+those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "Revision D" those of the ``d-*`` runs, and "Derivative dpd_e" those of the ``e-*`` runs, whose setup and hold are the flow's own until sign-off ran.
 
 .. list-table::
    :header-rows: 1
@@ -999,3 +999,83 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, a
      - 31 after global route (D)
      - 0
      - 0.591 (D)
+   * - e-fp1
+     - dpd_e's planned floorplan, 332 rows, output capture SRAM east; placed +0.448 ns
+     - 31,133
+     - global route
+     - +0.386
+     - 0.00
+     - +0.100
+     - 3 after global route
+     - not run
+     - 0.551
+   * - e-fp2
+     - e-fp1 with the capture SRAMs swapped; placed -0.201 ns
+     - 31,133
+     - global route
+     - +0.419
+     - 0.00
+     - +0.101
+     - 0 after global route
+     - not run
+     - 0.552
+   * - e-s310
+     - e-fp1 at 310 rows, 2,866,752 um2
+     - 31,133
+     - global route
+     - +0.376
+     - 0.00
+     - +0.100
+     - 0 after global route
+     - not run
+     - 0.550
+   * - e-s290
+     - e-fp1 at 290 rows, 2,685,312 um2
+     - 31,133
+     - global route
+     - +0.395
+     - 0.00
+     - +0.101
+     - 1 after global route
+     - not run
+     - 0.550
+   * - e-s270
+     - e-fp1 at 270 rows, 2,503,872 um2; pins on the notch's west edge 2.9 um apart
+     - 31,133
+     - global route
+     - +0.416
+     - 0.00
+     - +0.097
+     - 687 after global route
+     - not run
+     - 0.549
+   * - e-1
+     - e-fp1 to GDS with D's tree settings; 62.23 mW; clk spread 0.213 ns
+     - 31,133
+     - routed, sign-off to LVS
+     - +0.378
+     - 0.00
+     - +0.103
+     - 3 after global route
+     - not run
+     - 0.554
+   * - e-2
+     - e-1 with a tree skew bound of 0.12 ns; 62.11 mW; clk spread 0.151 ns
+     - 31,133
+     - routed, power check
+     - +0.357
+     - 0.00
+     - +0.102
+     - 3 after global route
+     - not run
+     - 0.553
+   * - e-record
+     - e-2 (4fb545c), ``--record``; 62.11 mW with the count
+     - 31,127
+     - whole sign-off, passed
+     - +0.356
+     - 0.00
+     - +0.085
+     - 3 after global route
+     - 0
+     - 0.553
