@@ -1066,7 +1066,7 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - +0.357
      - 0.00
      - +0.102
-     - 3 after global route
+     - 2 after global route
      - not run
      - 0.553
    * - e-record
@@ -1076,6 +1076,6 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - +0.356
      - 0.00
      - +0.085
-     - 3 after global route
+     - 2 after global route
      - 0
      - 0.553
