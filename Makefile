@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all signoff-shared signoff-a0 signoff-b signoff-c signoff-135 signoff-dpd5 signoff-d sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
+.PHONY: all signoff-shared signoff-e signoff-a0 signoff-b signoff-c signoff-135 signoff-dpd5 signoff-d sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
 
 NUM_TERMS ?= 4
 # Each capture buffer's SRAM master.
@@ -164,19 +164,24 @@ SHARED_DATABASES = $(SIGNOFF_FILES) $(ECO_B_TREE)/rtl/dpd.f $(ECO_B_DIR)/design.
 signoff-shared: $(SHARED_DATABASES)
 	$(MAKE) --no-print-directory a0-check
 
-# The three revisions, dpd5 and D run side by side, and the 135 MHz grade
-# runs after them on A0's cores. dpd5 shares B's and C's cores, and D takes
-# any core; their design-rule decks run one rule set a core for most of the
-# run.
+# The three revisions, dpd5, D and dpd_e run side by side, and the 135 MHz
+# grade runs after them on A0's cores. dpd5 shares B's and C's cores, and D
+# and dpd_e take any core; their design-rule decks run one rule set a core
+# for most of the run.
 signoff:
 	$(MAKE) --no-print-directory -j1 signoff-shared
-	$(MAKE) --no-print-directory -j5 signoff-a0 signoff-b signoff-c signoff-dpd5 signoff-d
+	$(MAKE) --no-print-directory -j6 signoff-a0 signoff-b signoff-c signoff-dpd5 signoff-d signoff-e
 	$(MAKE) --no-print-directory signoff-135
 
 # D's whole run, then the project's own checks and its lockstep against C.
 signoff-d:
 	$(MAKE) --no-print-directory dpd-d-signoff
 	$(MAKE) --no-print-directory dpd-d-checks
+
+# dpd_e's whole run, then the project's own checks and its lockstep against C.
+signoff-e:
+	$(MAKE) --no-print-directory dpd-e-signoff
+	$(MAKE) --no-print-directory dpd-e-checks
 
 # The grade's whole run, then the project's own checks as on A0.
 signoff-135:

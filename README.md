@@ -139,31 +139,31 @@ are the patches in `eco/`, described in *Revision B* and *Revision C*.
 
 ## Targets
 
-| target | specification | A0 | B | C | dpd_135 | dpd5 | D | checked by |
-|---|---|---|---|---|---|---|---|---|
-| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | +0.693 ns | +0.223 ns at 7.407 ns | +1.084 ns | +0.862 ns | signoff slack |
-| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | +6.607 ns | +5.128 ns | +6.515 ns | +6.226 ns | signoff slack |
-| hold, worst | clean | +0.135 ns | +0.135 ns | +0.135 ns | +0.074 ns | +0.075 ns | +0.084 ns | signoff slack |
-| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | as specified | as specified | as specified | as specified | signoff sdc |
-| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | as specified | as specified (ns as A0's) | as specified | as specified | signoff sdc |
-| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | as specified | as specified | as specified | as specified | signoff sdc |
-| throughput | 115 MS/s; grade 135 MS/s | 115.009 MS/s | 115.009 MS/s | 115.009 MS/s | 135.007 MS/s | 115.01 MS/s | 115.01 MS/s | bench workload run |
-| latency | at most 17 cycles, fixed | 17 | 17 | 17 | 17 | 17 | 17 | bench workload run |
-| table reload | at most 1,100 cycles; dpd5 1,356 | 1,028 | 1,028 | 1,028 | 1,028 | 1,284 for 1,280 entries | 1,028 | bench workload run |
-| die bounding box | at most 3,850,000 um2, A0's slot; dpd5 at most 4,400,000 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2, A0's outline and pins | 4,376,855 um2 (limit 4,400,000), own outline | 3,841,288 um2, A0's outline and pins | signoff goals, frozen |
-| starting utilization | 52%; grade below the placed limit | 51.9% of the L-shaped core | A0's layout | A0's layout | 52.0% of A0's core | 51.9% of its own L-shaped core | 53.1% of A0's core | `make check-floorplan-final`, `make g135-floorplan-check`, `make dpd5-floorplan-check`, `make dpd-d-floorplan-check` |
-| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | 0.111% | 0.137%, at A0's feed points | 0.206%, fed at 200 um TopMetal2 crossings | 0.100%, at A0's feed points | signoff ir |
-| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | 17 more taken, the rest held to A0's rules | 2.32%, farthest cell 94.5 um | 2.22%, farthest cell 94.4 um | 2.24%, farthest cell 94.9 um | spare checks |
-| cells | about 31,000 (62,000 ceiling); dpd5 68,000 ceiling | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | 29,980 synthesized from C's RTL, 36,705 placed | 30,122 synthesized, 36,572 placed | 36,373 synthesized (68,000 ceiling), 43,675 placed | 31,741 synthesized, 39,050 placed | signoff size, placement |
-| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | as specified | as specified | as specified | as specified | signoff routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
-| clock insertion, slow corner | 20% of the period (plan); dpd5 1.739 ns | 1.735 ns, limit 1.8 | as A0 | as A0 | 1.529 ns, limit 1.48: missed | 1.365 ns, limit 1.739 | 1.650 ns, limit 1.8 | `make check-clocks`, `make g135-clocks`, `make dpd5-clocks`, `make dpd-d-clocks` |
-| clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | 0.170 ns `clk`, 0.063 ns `fb_clk` | 0.143 ns `clk`, 0.062 ns `fb_clk` | clock checks |
-| SRAM clock offset | grade: 0.40 ns planned |  |  |  | 0.358 to 0.388 ns ahead | none planned | none planned | `make g135-clocks` |
-| power, workload run | D: at most 62.9 mW | 78.6 mW | 78.6 mW | 78.6 mW | 91.4 mW | 92.9 mW | 60.81 mW with the SRAM state count (goal 62.9) | signoff power |
-| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.5% | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | signoff mutants |
-| metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty | 0 cells changed, 33 nets rerouted, XOR against A0 empty |  |   | | signoff frozen, `make eco-b-xor`, `make eco-c-xor` |
+| target | specification | A0 | B | C | dpd_135 | dpd5 | D | dpd_e | checked by |
+|---|---|---|---|---|---|---|---|---|---|
+| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | +0.693 ns | +0.223 ns at 7.407 ns | +1.084 ns | +0.862 ns | +0.356 ns | signoff slack |
+| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | +6.607 ns | +5.128 ns | +6.515 ns | +6.226 ns | +6.283 ns | signoff slack |
+| hold, worst | clean | +0.135 ns | +0.135 ns | +0.135 ns | +0.074 ns | +0.075 ns | +0.084 ns | +0.085 ns | signoff slack |
+| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | as specified | as specified | as specified | as specified | as specified | signoff sdc |
+| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | as specified | as specified (ns as A0's) | as specified | as specified | as specified | signoff sdc |
+| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | as specified | as specified | as specified | as specified | as specified | signoff sdc |
+| throughput | 115 MS/s; grade 135 MS/s | 115.009 MS/s | 115.009 MS/s | 115.009 MS/s | 135.007 MS/s | 115.01 MS/s | 115.01 MS/s | 115.01 MS/s | bench workload run |
+| latency | at most 17 cycles, fixed | 17 | 17 | 17 | 17 | 17 | 17 | 17 | bench workload run |
+| table reload | at most 1,100 cycles; dpd5 1,356 | 1,028 | 1,028 | 1,028 | 1,028 | 1,284 for 1,280 entries | 1,028 | 1,028 | bench workload run |
+| die bounding box | at most 3,850,000 um2, A0's slot; dpd5 at most 4,400,000 um2; dpd_e at most 3,073,000 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2, A0's outline and pins | 4,376,855 um2 (limit 4,400,000), own outline | 3,841,288 um2, A0's outline and pins | 3,066,336 um2 (limit 3,073,000), own outline | signoff goals, frozen |
+| starting utilization | 52%; grade and dpd_e below the placed limit | 51.9% of the L-shaped core | A0's layout | A0's layout | 52.0% of A0's core | 51.9% of its own L-shaped core | 53.1% of A0's core | 63.1% of its own L-shaped core, placed 65.3% (limit 75%) | `make check-floorplan-final`, `make g135-floorplan-check`, `make dpd5-floorplan-check`, `make dpd-d-floorplan-check`, `make dpd-e-floorplan-check` |
+| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | 0.111% | 0.137%, at A0's feed points | 0.206%, fed at 200 um TopMetal2 crossings | 0.100%, at A0's feed points | 0.133%, fed at 200 um TopMetal2 crossings | signoff ir |
+| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | 17 more taken, the rest held to A0's rules | 2.32%, farthest cell 94.5 um | 2.22%, farthest cell 94.4 um | 2.24%, farthest cell 94.9 um | 1.94%, farthest cell 94.9 um | spare checks |
+| cells | about 31,000 (62,000 ceiling); dpd5 68,000 ceiling | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | 29,980 synthesized from C's RTL, 36,705 placed | 30,122 synthesized, 36,572 placed | 36,373 synthesized (68,000 ceiling), 43,675 placed | 31,741 synthesized, 39,050 placed | 31,133 synthesized, 37,161 placed | signoff size, placement |
+| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | as specified | as specified | as specified | as specified | as specified | signoff routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
+| clock insertion, slow corner | 20% of the period (plan); dpd5 1.739 ns | 1.735 ns, limit 1.8 | as A0 | as A0 | 1.529 ns, limit 1.48: missed | 1.365 ns, limit 1.739 | 1.650 ns, limit 1.8 | 1.323 ns, limit 1.8 | `make check-clocks`, `make g135-clocks`, `make dpd5-clocks`, `make dpd-d-clocks`, `make dpd-e-clocks` |
+| clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | 0.170 ns `clk`, 0.063 ns `fb_clk` | 0.143 ns `clk`, 0.062 ns `fb_clk` | 0.151 ns `clk`, 0.082 ns `fb_clk` | clock checks |
+| SRAM clock offset | grade: 0.40 ns planned |  |  |  | 0.358 to 0.388 ns ahead | none planned | none planned | none planned | `make g135-clocks` |
+| power, workload run | D and dpd_e: at most 62.9 mW | 78.6 mW | 78.6 mW | 78.6 mW | 91.4 mW | 92.9 mW | 60.81 mW with the SRAM state count (goal 62.9) | 62.11 mW with the SRAM state count (goal 62.9) | signoff power |
+| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.5% | 100%, 98.5% | signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | 100%, 90% | signoff mutants |
+| metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty | 0 cells changed, 33 nets rerouted, XOR against A0 empty |  |   |  | | signoff frozen, `make eco-b-xor`, `make eco-c-xor` |
 
 ## Hand-off views
 
@@ -344,12 +344,15 @@ A0's release identity, C's early sign-off run on its stepping of the
 rebuilt B, which must match B's release identity, the 135 MHz grade's
 synthesis, placement and early sign-off run, and dpd5's synthesis,
 placement, placed floorplan check and early sign-off run, and the same
-four steps for D. It ends with a line `N passed, N failed` (23 steps, 23
-passed, 15 minutes 48 seconds on a clean clone at commit 92b96f8 with an
-empty home folder, beside a sign-off run of D).
+four steps for D and for dpd_e. dpd_e's four steps read no file of another
+level and run as a second lane beside the rest. It ends with a line `N
+passed, N failed` (27 steps, 27 passed, 19 minutes 38 seconds on a clean
+clone at commit 8c70ba8 with an empty home folder, on a machine busy with
+a release run and a sign-off run of dpd_e).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and
-runs, side by side, A0's whole sign-off with the project's own layout
+`make signoff` first builds, in one make, what more than one level reads:
+A0's synthesis, layout and GDS, B's tree and layout, and C's tree. It
+then runs, side by side, A0's whole sign-off with the project's own layout
 checks, scan shift, simulator suite and known-mutant check, B's
 stepping, whole sign-off, equivalence with the patched RTL, XOR below
 Metal1, scan shift and spare check, and the same for C on B, with the
@@ -358,15 +361,16 @@ with its layout checks, scan shift, equivalence, four-term proof against
 C, bench at five terms, bypass run on C's RTL and mutant check (`make
 signoff-dpd5`), and D's whole sign-off with its layout checks, scan shift,
 equivalence, simulator suite, lockstep against C's RTL and its planted
-differences (`make signoff-d`); then, on A0's cores, the 135 MHz grade's
+differences (`make signoff-d`), and dpd_e's whole sign-off with the same
+checks and its lockstep (`make signoff-e`); then, on A0's cores, the 135 MHz grade's
 whole sign-off and its own checks (`make signoff-135`). It ends
 with an error while the grade's clock check fails its insertion limit, the
 listed miss under Open items; every other step passes.
 `SIGNOFF_ARGS=--record` writes the
 figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` compares with
 them.
-`make views` builds the hand-off views of A0, B, C, the grade, dpd5 and D
-and checks them. `make eco-c-sim` runs the bench with C's define and all of C's runs
+`make views` builds the hand-off views of A0, B, C, the grade, dpd5, D and
+dpd_e and checks them. `make eco-c-sim` runs the bench with C's define and all of C's runs
 in both simulators.
 `make sim-mutant` runs the bench against a known mutant of the feedback
 FIFO and fails if the bench misses it.
