@@ -15,7 +15,9 @@ C adds an index mode and a bypass entry to the SWAP command. The derivative
 `dpd5` is C's function with five memory terms and nine SRAMs, laid out anew
 in an L outline of its own for a later chip. Revision D is C's function at
 less power, laid out anew on all layers in A0's slot, so that the chip takes
-it in C's place.
+it in C's place. The derivative `dpd_e` is D's design in a fifth less area,
+with each capture buffer in one 1024x64 SRAM, laid out anew in an L outline
+of its own for a later chip with a smaller slot.
 
 ![Routed layout of revision A0](doc/images/dpd_a0_layout.png)
 
@@ -44,6 +46,14 @@ Routed layout of revision D, drawn the same way (`make dpd-d-picture`):
 A0's outline, pins and SRAM places, with the capture unit's pair and word
 registers in the channel between the capture memories and the delay rings
 beside the envelope.
+
+![Routed layout of dpd_e](doc/images/dpd_e_layout.png)
+
+Routed layout of `dpd_e` (2,400 x 1,278 um bounding box), drawn the same
+way (`make dpd-e-picture`): the two 1024x64 capture SRAMs side by side
+along the arm's north edge, A0's table block with its 200 um channel at
+the west end, and the multipliers, summer and feedback FIFO in the leg
+under the notch.
 
 ## Release 1.4
 
@@ -321,6 +331,23 @@ each with its reason in the release record:
   unit's configuration and skid registers were left undecided, and the
   capture unit and table wrapper differ by design. These proofs are not
   make targets. The routed netlist is proved equal to D's RTL in full.
+* dpd_e: its power of 62.11 mW includes, through `macro_mw`, the SRAM
+  state count's excess of 7.17 mW over sign-off's own 54.94 mW
+  (`make macro-states-e`); its margin to the goal of 62.9 mW is 0.79 mW.
+  No glitch is counted, as for D.
+* dpd_e: two control mutants survive sign-off's draw (18 of 20, limit
+  70%). Mutant 96, a held word not dropped by a write to the output
+  buffer, is caught by the lockstep against C's RTL (`make
+  dpd-e-lockstep-planted`, `held_output`). Mutant 104, an inverted enable
+  of the feedback buffer's address register gate, moves only the idle
+  address pins of its SRAM, which no port shows; no test of ours catches
+  it.
+* dpd_e: the tree's own skew bound is 0.12 ns, against A0's 0.15 ns,
+  because the gated subtrees of two tables put the extracted spread at
+  0.213 ns with A0's bound (run record *Derivative dpd_e*).
+* dpd_e: outlines below 332 rows were judged at global route only. 290
+  rows (2.69 mm2) routed globally; 270 rows did not, and broke the pin
+  spacing on the notch's west edge.
 * The locked testbench waits on events of its own class, which Verilator
   5.046 lets return on a trigger that went by with no waiter: ``cycles(n)``
   counts one edge short in the datapath, fb_loss, resets, reset_sweep and
