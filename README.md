@@ -345,6 +345,9 @@ each with its reason in the release record:
 * dpd_e: the tree's own skew bound is 0.12 ns, against A0's 0.15 ns,
   because the gated subtrees of two tables put the extracted spread at
   0.213 ns with A0's bound (run record *Derivative dpd_e*).
+* dpd_e: the saturation spare group lies beside the summer's saturation
+  registers (12 um), 1,109 um from the response queue that takes the status
+  words, as in C, where the two lie 970 um apart.
 * dpd_e: outlines below 332 rows were judged at global route only. 290
   rows (2.69 mm2) routed globally; 270 rows did not, and broke the pin
   spacing on the notch's west edge.
