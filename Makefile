@@ -164,14 +164,15 @@ SHARED_DATABASES = $(SIGNOFF_FILES) $(ECO_B_TREE)/rtl/dpd.f $(ECO_B_DIR)/design.
 signoff-shared: $(SHARED_DATABASES)
 	$(MAKE) --no-print-directory a0-check
 
-# The three revisions, dpd5, D and dpd_e run side by side, and the 135 MHz
-# grade runs after them on A0's cores. dpd5 shares B's and C's cores, and D
-# and dpd_e take any core; their design-rule decks run one rule set a core
-# for most of the run.
+# The three revisions, dpd5 and D run side by side, then the 135 MHz grade
+# on A0's cores beside dpd_e on any core. dpd5 shares B's and C's cores, and
+# D takes any core; their design-rule decks run one rule set a core for
+# most of the run. Six whole runs side by side took over 43 GB, and the
+# kernel stopped D's for want of memory, so dpd_e waits for the second step.
 signoff:
 	$(MAKE) --no-print-directory -j1 signoff-shared
-	$(MAKE) --no-print-directory -j6 signoff-a0 signoff-b signoff-c signoff-dpd5 signoff-d signoff-e
-	$(MAKE) --no-print-directory signoff-135
+	$(MAKE) --no-print-directory -j5 signoff-a0 signoff-b signoff-c signoff-dpd5 signoff-d
+	$(MAKE) --no-print-directory -j2 signoff-135 signoff-e
 
 # D's whole run, then the project's own checks and its lockstep against C.
 signoff-d:

@@ -391,9 +391,10 @@ with its layout checks, scan shift, equivalence, four-term proof against
 C, bench at five terms, bypass run on C's RTL and mutant check (`make
 signoff-dpd5`), and D's whole sign-off with its layout checks, scan shift,
 equivalence, simulator suite, lockstep against C's RTL and its planted
-differences (`make signoff-d`), and dpd_e's whole sign-off with the same
-checks and its lockstep (`make signoff-e`); then, on A0's cores, the 135 MHz grade's
-whole sign-off and its own checks (`make signoff-135`). It ends
+differences (`make signoff-d`); then, on A0's cores, the 135 MHz grade's
+whole sign-off and its own checks (`make signoff-135`), beside dpd_e's
+whole sign-off with the same checks as D's and its lockstep (`make
+signoff-e`). It ends
 with an error while the grade's clock check fails its insertion limit, the
 listed miss under Open items; every other step passes.
 `SIGNOFF_ARGS=--record` writes the
