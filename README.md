@@ -55,6 +55,23 @@ along the arm's north edge, A0's table block with its 200 um channel at
 the west end, and the multipliers, summer and feedback FIFO in the leg
 under the notch.
 
+## Release 1.4.1
+
+Release 1.4.1 is commit 57cdf57. It hands over the six levels of Release
+1.4 unchanged and fixes how `make signoff` builds them. Release 1.4's
+`make signoff` could stop on a race: its levels' makes ran side by side and
+each built A0's synthesis and layout where they were missing, into the same
+files, and B's, C's, dpd5's and D's makes checked A0's identity in the same
+two work files at once. The run recorded as Release 1.4 passed by the order
+in which its jobs happened to run. Commit 57cdf57 builds every database
+that more than one level reads in one make first, and each level checks A0
+in a folder of its own. A clean checkout of it beside the locks with an
+empty build folder ran `make signoff SIGNOFF_ARGS=--release` in 100 minutes
+36 seconds on shared cores: each of A0's stages ran once, all six levels
+gave **SIGNOFF PASS** with every figure of Release 1.4, and make ended only
+on the grade's listed insertion miss. `make views` then reproduced all 108
+view digests of Release 1.4 (record *Release 1.4.1* in `runs/`).
+
 ## Release 1.4
 
 Release 1.4 is commit fb22e54. A clean checkout of it with an empty build
