@@ -1079,3 +1079,13 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - 2 after global route
      - 0
      - 0.553
+   * - release-1.4.1
+     - clean checkout of commit 57cdf57 beside the locks, ``make signoff SIGNOFF_ARGS=--release`` and ``make views``: the shared databases built once, every level unchanged from Release 1.4
+     - 31,741 (D)
+     - whole sign-off of A0, B, C, the grade, dpd5 and D at the release bars, passed; the grade's clock check failed the insertion limit
+     - +0.862 (D)
+     - 0.00
+     - +0.084 (D)
+     - 31 after global route (D)
+     - 0
+     - 0.591 (D)
