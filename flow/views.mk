@@ -55,7 +55,7 @@ views_constraints_dpd_135 = constraints/dpd_135
 views_constraint_files_dpd_135 = $(sort $(wildcard constraints/dpd_135/*.sdc))
 
 # dpd_e's capture SRAM is named in its own settings, which every session of
-# its views reads.
+# its views reads, so the settings join the inputs of each session's stamp.
 views_settings_dpd_e = $(DPD_E_SETTINGS)
 
 # The slow and fast corners take the nominal extraction with its capacitance
@@ -113,7 +113,7 @@ endef
 # $(1) revision
 define revision_abstract
 $(VIEWS_DIR)/work/$(1)/lef.sha256: FORCE
-	$$(call stamp,$(VIEW_SCRIPTS) $$(views_layout_$(1))/final.odb)
+	$$(call stamp,$(VIEW_SCRIPTS) $$(views_settings_$(1)) $$(views_layout_$(1))/final.odb)
 
 $(VIEWS_DIR)/$(1)/$(views_cell_$(1)).lef: private PNR_CPUS = $$(VIEW_CPUS)
 $(VIEWS_DIR)/$(1)/$(views_cell_$(1)).lef: $(VIEWS_DIR)/work/$(1)/lef.sha256
@@ -132,7 +132,7 @@ endef
 define revision_corner
 $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256: $(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v \
 	    $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef FORCE
-	$$(call stamp,$(SDC_SCRIPTS) $$(views_constraint_files_$(1)) $(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v \
+	$$(call stamp,$(SDC_SCRIPTS) $$(views_settings_$(1)) $$(views_constraint_files_$(1)) $(VIEWS_DIR)/$(1)/$(views_cell_$(1)).v \
 	    $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef,$$(views_layout_$(1)))
 
 $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).sdc: $(VIEWS_DIR)/work/$(1)/sdc_$(2)_$(3).sha256
@@ -151,7 +151,7 @@ $(VIEWS_DIR)/work/$(1)/model/$(views_cell_$(1))_$(2)_$(3).sdc: $(VIEWS_DIR)/$(1)
 
 $(VIEWS_DIR)/work/$(1)/model_$(2)_$(3).sha256: $(VIEWS_DIR)/work/$(1)/model/$(views_cell_$(1))_$(2)_$(3).sdc \
 	    $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef FORCE
-	$$(call stamp,$(VIEW_SCRIPTS) $$(views_layout_$(1))/final.odb $(VIEWS_DIR)/work/$(1)/model/$(views_cell_$(1))_$(2)_$(3).sdc \
+	$$(call stamp,$(VIEW_SCRIPTS) $$(views_settings_$(1)) $$(views_layout_$(1))/final.odb $(VIEWS_DIR)/work/$(1)/model/$(views_cell_$(1))_$(2)_$(3).sdc \
 	    $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(3).spef)
 
 $(VIEWS_DIR)/$(1)/$(views_cell_$(1))_$(2)_$(3).lib: private PNR_CPUS = $$(VIEW_CPUS)
