@@ -196,7 +196,7 @@ are the patches in `eco/`, described in *Revision B* and *Revision C*.
 
 `make views` builds each revision's views from its own routed database in
 `build/views/a0`, `build/views/b`, `build/views/c`, `build/views/dpd_135`,
-`build/views/dpd5` and `build/views/dpd_d`, with a `SHA256SUMS` file in each. *DPD integration
+`build/views/dpd5`, `build/views/dpd_d` and `build/views/dpd_e`, with a `SHA256SUMS` file in each. *DPD integration
 notes* say how to use them. First 16 hex digits of each file's SHA-256 in
 Release 1.2, unchanged in Release 1.3 (the full digests are in the release
 records); A0's and B's equal Release 1.0's, and the grade's Release 1.1's.
@@ -437,13 +437,14 @@ FIFO and fails if the bench misses it.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, `rtl/dpd.f` in compile order |
 | `eco/` | RTL patches of the steppings B and C, and their notes |
-| `model/`, `tb/` | reference model and self-checking testbench, scan-shift bench, D's lockstep against C, the SRAM state probe, the pending list |
+| `model/`, `tb/` | reference model and self-checking testbench, scan-shift bench, the lockstep of D and of dpd_e against C, the SRAM state probe, the event-wait test of the bench, the pending list |
 | `constraints/` | SDC for the modes `func` and `shift`; `constraints/dpd_135/` those of the grade |
 | `flow/` | layout flow by stage, settings, make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of A0, B, C, the grade, `dpd5` and D, and the locked limits |
+| `signoff/` | sign-off configurations of A0, B, C, the grade, `dpd5`, D and `dpd_e`, and the locked limits |
 | `derivative/` | the RTL patch of the derivative `dpd5` |
 | `revision_d/` | the RTL patch of revision D |
+| `revision_e/` | the RTL patch of the derivative `dpd_e` |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
 | `tools/` | everything that names the team's tools |
