@@ -1089,3 +1089,13 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - 31 after global route (D)
      - 0
      - 0.591 (D)
+   * - release-1.5
+     - clean checkout of commit 92a32aa beside the locks, ``make signoff SIGNOFF_ARGS=--release`` and ``make views``: A0, B, C, the grade, dpd5 and D unchanged from Release 1.4.1, and dpd_e
+     - 31,127 (dpd_e)
+     - whole sign-off of A0, B, C, the grade, dpd5, D and dpd_e at the release bars, passed; the grade's clock check failed the insertion limit
+     - +0.356 (dpd_e)
+     - 0.00
+     - +0.085 (dpd_e)
+     - 2 after global route (dpd_e)
+     - 0
+     - 0.553 (dpd_e)

@@ -55,6 +55,34 @@ along the arm's north edge, A0's table block with its 200 um channel at
 the west end, and the multipliers, summer and feedback FIFO in the leg
 under the notch.
 
+## Release 1.5
+
+Release 1.5 is commit 92a32aa. It hands over A0, B, C, the 135 MHz grade,
+`dpd5` and D of Release 1.4.1 unchanged, and adds the derivative `dpd_e`
+(the dpd_e column of the targets and views tables). A clean checkout of it
+beside the locks, with an empty build folder, ran `make signoff
+SIGNOFF_ARGS=--release` in 70 minutes 17 seconds on 15 cores and then
+`make views` in 37 minutes 33 seconds (record *Release 1.5* in `runs/`).
+Every figure of the dpd_e column comes from that run, and each equals the
+figure of its sign-off record e-record.
+
+* All seven levels gave **SIGNOFF PASS** at the release bars, with the
+  lock check, and all 112 recorded figures equal their records. Make ended
+  only on the grade's listed insertion miss; every project check passed.
+* dpd_e: D's design with each capture buffer in one 1024x64 SRAM, in an L
+  outline of 3,066,336 um2 (goal at most 3,073,000 um2, A0's 3,841,288
+  um2 less 20%) at 62.11 mW on the workload run (goal 62.9 mW), setup
+  +0.356 / +6.283 ns and hold +0.085 ns. Its routed netlist is proved
+  equal to its RTL; the locked bench with C's define (94 of 94 runs), the
+  lockstep against C's RTL (48 of 48, three planted differences caught),
+  floorplan, spares, clock trees, feed points and scan shift passed
+  (record *Derivative dpd_e* in `runs/`).
+* The views of A0, B, C, the grade, `dpd5` and D equal Release 1.4.1's,
+  all 108 digests, and dpd_e's 18 views passed their checks.
+* Before it, a run with six whole sign-off runs side by side took over
+  43 GB and the kernel stopped D's for want of memory; commit 9f8b95f runs
+  dpd_e after them, beside the grade.
+
 ## Release 1.4.1
 
 Release 1.4.1 is commit 57cdf57. It hands over the six levels of Release
@@ -198,8 +226,8 @@ are the patches in `eco/`, described in *Revision B* and *Revision C*.
 `build/views/a0`, `build/views/b`, `build/views/c`, `build/views/dpd_135`,
 `build/views/dpd5`, `build/views/dpd_d` and `build/views/dpd_e`, with a `SHA256SUMS` file in each. *DPD integration
 notes* say how to use them. First 16 hex digits of each file's SHA-256 in
-Release 1.2, unchanged in Release 1.3 (the full digests are in the release
-records); A0's and B's equal Release 1.0's, and the grade's Release 1.1's.
+Release 1.2, unchanged in Releases 1.3 to 1.5 (the full digests of every
+level are in the record *Release 1.5*); A0's and B's equal Release 1.0's, and the grade's Release 1.1's.
 
 | file | A0 | B | C | dpd_135 |
 |---|---|---|---|---|
@@ -222,32 +250,35 @@ records); A0's and B's equal Release 1.0's, and the grade's Release 1.1's.
 | `dpd_shift_fast_1p32V_m40C.sdc` | `efaa4543386b71d3` | `0b59cb016c652539` | `c8cba597d08523a4` | `bb4104e7c61c7d35` |
 | `dpd_shift_fast_1p32V_m40C.lib` | `9256bd4facfc7d05` | `84b125838fe5201b` | `21e1738666ab9863` | `66c3ee3e53057a78` |
 
-D's views are in `build/views/dpd_d`, named as A0's. First 16 hex digits
-of each file's SHA-256 in Release 1.4:
+D's views are in `build/views/dpd_d` and dpd_e's in `build/views/dpd_e`,
+both named as A0's. First 16 hex digits of each file's SHA-256, D's in
+Release 1.4, unchanged in Releases 1.4.1 and 1.5, and dpd_e's in Release
+1.5:
 
-| file | D |
-|---|---|
-| `dpd.gds` | `8e00cbfb53c65362` |
-| `dpd.v` | `623ef6b4099fc0bd` |
-| `dpd.lef` | `dbb9ebe58ec4fc7f` |
-| `dpd_slow_1p08V_125C.spef` | `700c8809c70d64f5` |
-| `dpd_typ_1p20V_25C.spef` | `2a8f76048a23b51a` |
-| `dpd_fast_1p32V_m40C.spef` | `9b68567e1fa9d69e` |
-| `dpd_func_slow_1p08V_125C.sdc` | `e10629ab10478d69` |
-| `dpd_func_slow_1p08V_125C.lib` | `0a4a9d3a290a0052` |
-| `dpd_func_typ_1p20V_25C.sdc` | `4bb610c4cb148bf4` |
-| `dpd_func_typ_1p20V_25C.lib` | `b0615fd2e39aadd1` |
-| `dpd_func_fast_1p32V_m40C.sdc` | `e68167245b165e49` |
-| `dpd_func_fast_1p32V_m40C.lib` | `a20ec5727947b11b` |
-| `dpd_shift_slow_1p08V_125C.sdc` | `5e4d5d30103a88c4` |
-| `dpd_shift_slow_1p08V_125C.lib` | `b5d30fe6167aa1f5` |
-| `dpd_shift_typ_1p20V_25C.sdc` | `86fd7e2b21e7aecb` |
-| `dpd_shift_typ_1p20V_25C.lib` | `4841f509b5c46b03` |
-| `dpd_shift_fast_1p32V_m40C.sdc` | `8d76a5443b4d126d` |
-| `dpd_shift_fast_1p32V_m40C.lib` | `a1e1a61ca696289c` |
+| file | D | dpd_e |
+|---|---|---|
+| `dpd.gds` | `8e00cbfb53c65362` | `8c9d6d67150d6c50` |
+| `dpd.v` | `623ef6b4099fc0bd` | `6198633a49bce393` |
+| `dpd.lef` | `dbb9ebe58ec4fc7f` | `fb17c42cb8f62622` |
+| `dpd_slow_1p08V_125C.spef` | `700c8809c70d64f5` | `b5807f33c13f7164` |
+| `dpd_typ_1p20V_25C.spef` | `2a8f76048a23b51a` | `c3220bab60b7c91f` |
+| `dpd_fast_1p32V_m40C.spef` | `9b68567e1fa9d69e` | `00bd9fb228e381f9` |
+| `dpd_func_slow_1p08V_125C.sdc` | `e10629ab10478d69` | `a1df115751ecff18` |
+| `dpd_func_slow_1p08V_125C.lib` | `0a4a9d3a290a0052` | `924f1cfc3d389d29` |
+| `dpd_func_typ_1p20V_25C.sdc` | `4bb610c4cb148bf4` | `8aa42834e185ea9f` |
+| `dpd_func_typ_1p20V_25C.lib` | `b0615fd2e39aadd1` | `0fd9bf129b3590f1` |
+| `dpd_func_fast_1p32V_m40C.sdc` | `e68167245b165e49` | `fdc8cbdcb28e86fc` |
+| `dpd_func_fast_1p32V_m40C.lib` | `a20ec5727947b11b` | `6150518a844c4abc` |
+| `dpd_shift_slow_1p08V_125C.sdc` | `5e4d5d30103a88c4` | `9a6916e92ba02810` |
+| `dpd_shift_slow_1p08V_125C.lib` | `b5d30fe6167aa1f5` | `703ecd016f43e806` |
+| `dpd_shift_typ_1p20V_25C.sdc` | `86fd7e2b21e7aecb` | `8f74e963f38d7ed7` |
+| `dpd_shift_typ_1p20V_25C.lib` | `4841f509b5c46b03` | `922f51729bf3a9e1` |
+| `dpd_shift_fast_1p32V_m40C.sdc` | `8d76a5443b4d126d` | `cac4230385efcd0b` |
+| `dpd_shift_fast_1p32V_m40C.lib` | `a1e1a61ca696289c` | `19cebb810d7f2bee` |
 
 `dpd5`'s views are in `build/views/dpd5`, named after its cell. First 16
-hex digits of each file's SHA-256 in Release 1.3:
+hex digits of each file's SHA-256 in Release 1.3, unchanged in Releases
+1.4 to 1.5:
 
 | file | dpd5 |
 |---|---|
@@ -393,9 +424,9 @@ synthesis, placement and early sign-off run, and dpd5's synthesis,
 placement, placed floorplan check and early sign-off run, and the same
 four steps for D and for dpd_e. dpd_e's four steps read no file of another
 level and run as a second lane beside the rest. It ends with a line `N
-passed, N failed` (27 steps, 27 passed, 19 minutes 38 seconds on a clean
-clone at commit 8c70ba8 with an empty home folder, on a machine busy with
-a release run and a sign-off run of dpd_e).
+passed, N failed` (27 steps, 27 passed, 13 minutes 28 seconds on a clean
+clone at commit e9e9646 with an empty home folder, beside the views run of
+Release 1.5).
 
 `make signoff` first builds, in one make, what more than one level reads:
 A0's synthesis, layout and GDS, B's tree and layout, and C's tree. It
