@@ -264,7 +264,7 @@ box's width and two fifths of its height.
   bounding box, so the box is about 3.71 mm2.
 * The capture arm must hold two 784.48 um macros side by side with a
   channel, 1,609 um, in two thirds of the width, so the box is at least
-  2,414 um wide. We take about 2,450 x 1,515 um and recompute it from the
+  2,414 um wide. The plan takes about 2,450 x 1,515 um and recomputes it from the
   synthesized area.
 
 Placement follows the data flow:
@@ -310,7 +310,7 @@ Pins:
 The SRAMs block Metal1 to Metal4, so signals cross them only on Metal5.
 Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
 straps and TopMetal1 straps, and the block's power pins are TopMetal1 straps.
-TopMetal2 belongs to the chip. For IR drop we assume that the chip's
+TopMetal2 belongs to the chip. For IR drop the plan assumes that the chip's
 TopMetal2 straps cross the block every 200 um, and the feed points are those
 crossings. The SRAM supply pins are joined by Metal5 straps across each
 macro.
@@ -661,7 +661,7 @@ Size of dpd5
 The estimate before the first synthesis was about 34,000 cells, A0's
 29,983 plus 3,759 measured by a trial synthesis from four terms to five.
 The first synthesis of ``dpd5`` (run dpd5-synth-1) gives 36,382 cells, and
-we take that figure in place of the estimate:
+the plan takes that figure in place of the estimate:
 
 .. list-table::
    :header-rows: 1
@@ -750,14 +750,14 @@ Floorplan of dpd5
   magnitude register and a saturation group beside the summer, 245 um from
   the status register. Spare cells set down in a region join its group.
 
-We compared the first floorplan at placement with the same blocks in an
+The first floorplan was compared at placement with the same blocks in an
 outline of A0's aspect ratio (2,654.40 x 1,644.30 um), and with two ways
 of holding the first multiplier stage. The figures are the run record's
 (run record *Derivative dpd5*, section Floorplan). The first floorplan with each stage
 held met setup on every seed with under 200 tracks of overflow; A0's
 aspect ratio overflowed by 3,357 to 4,213 tracks, because its narrower leg
 loses rows to the third lower table and the summer and the later
-multiplier stages crowd into it. We keep the first floorplan.
+multiplier stages crowd into it. The first floorplan stays.
 
 Clock trees of dpd5
 ~~~~~~~~~~~~~~~~~~~
@@ -842,7 +842,7 @@ Sign-off prices a macro's clock energy from each pin's own probability of
 being high, as if ``A_MEN``, ``A_WEN`` and ``A_REN`` were independent. On
 A0 this gives 2.61 mW for the clock pin of capture macro 0, where the real
 states at each edge give 2.79 mW. A design that drives the enables as
-strobes is underpriced many times over. We therefore count each macro's
+strobes is underpriced many times over. The project therefore counts each macro's
 joint pin states at every clock edge of the workload on the same activity,
 and where the count exceeds sign-off's figure for a macro, the difference
 is added through the sign-off configuration's ``[power] macro_mw`` with its
@@ -993,7 +993,7 @@ macros side by side at its north edge. With A0's core margin of 10.08 um the
 arm's rows are 1,579.68 um wide, and the macros take 1,568.96 um of it, so
 the gap between them and the strip beside the notch are the 5 um side halo,
 not A0's 40 and 20 um. Nothing routes to a pin on those faces. The box is
-then at least 2,398.68 um wide, and we take 2,400 um.
+then at least 2,398.68 um wide, and the plan takes 2,400 um.
 
 The height is set by what routes. A0's 52% start was the mission's for A0's
 slot. With D's 591,160 um2 of placed cells and the six macros, 332 rows

@@ -29,7 +29,7 @@ Changes
 Index rounding
 --------------
 
-The increment is a ripple of AND gates from ``magnitude[0]``. We write
+The increment is a ripple of AND gates from ``magnitude[0]``. Let
 ``a = magnitude[8:1]`` and ``c0 = magnitude[0]``::
 
     c[k+1]   = a[k] & c[k]              k = 0 .. 7

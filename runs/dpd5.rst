@@ -111,7 +111,7 @@ blocks) ran with both ways of placing the stage:
      - 371 / 370 / 371
      - 3,357 / 4,213 / 4,105
 
-We keep the first floorplan with each stage held (dpd5-place-2). It met
+The first floorplan with each stage held (dpd5-place-2) is kept. It met
 setup on every seed, and A0's aspect ratio with the same holding
 overflowed 40 to 50 times as much. In A0's aspect the third lower table
 reaches under the notch (the notch starts at x 1,769.76 um, the table ends

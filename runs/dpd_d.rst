@@ -13,7 +13,7 @@ C's figures below are those of its sign-off run in Release 1.3 (commit
 that checkout's ``build/eco_c/signoff``. That run prices the workload
 ``+test=workload +seed=1`` with ``DPD_REVISION_C``, 101,022.858 ns and 11,619
 rising edges of ``clk`` at 8.695 ns, on the routed netlist with extracted
-parasitics at ``typ_1p20V_25C``. Our own figures were made at commit 9a152d7
+parasitics at ``typ_1p20V_25C``. The project's own figures were made at commit 9a152d7
 by ``make power-groups-c``, ``make macro-states-c`` and ``make
 macro-states-bad`` on cores 8 and 9. Their reports are in
 ``build/macro_states/c/`` (``power_groups.txt``, ``report.txt``,
@@ -191,7 +191,7 @@ Liberty ``when`` condition as if its pins were independent. The energy of an
 SRAM clock edge depends on the joint state of MEN, WEN and REN, which the
 RTL drives from one net or from related ones, so that product is wrong.
 
-We count the joint state instead. ``tb/power/macro_states.sv`` binds a probe
+The project counts the joint state instead. ``tb/power/macro_states.sv`` binds a probe
 into every port of both macro types. At each rising edge of the port's clock
 it prints all the port's pins, and only when they differ from the last edge.
 ``make macro-states-c`` builds the locked bench with C's RTL tree, the kit's
@@ -494,7 +494,7 @@ What the count leaves out
   clock pin, are priced by sign-off with the same independence and were not
   examined.
 * The unit table gives cells without a hierarchical name to a unit by
-  their fanout, which is our rule, not sign-off's.
+  their fanout, which is the project's rule, not sign-off's.
 
 Levers
 ------
@@ -505,8 +505,8 @@ lever included), runs the whole layout flow, which takes about two minutes,
 and prices the workload with sign-off's power check alone (``make
 dpd-d-power`` with ``DPD_D_DIR`` and ``DPD_D_PATCHES``). The SRAM state
 count then runs on the same activity, and the judged figure is sign-off's
-power plus the count's excess over sign-off's price of the eight macros. We
-measured at the routed layout rather than at placement because the flow
+power plus the count's excess over sign-off's price of the eight macros. It
+was measured at the routed layout rather than at placement because the flow
 reaches it in the same time, and the tree and its leaves move with every
 lever.
 

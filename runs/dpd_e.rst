@@ -71,7 +71,7 @@ and routed globally from the same netlist and settings.
      - 28.8%
 
 The leg carries the same demand in both, since the multipliers, the summer
-and the read buses do not move with the captures. We kept e-fp1: its placed
+and the read buses do not move with the captures. e-fp1 is kept: its placed
 timing meets the goal of 5% of the period with margin where e-fp2 misses by
 0.2 ns. In e-fp2 the path report's worst placed paths start at the core
 reset synchronizer and end at the table gain registers, and term 2's
@@ -82,7 +82,7 @@ Smallest outline
 ----------------
 
 The box cannot be narrower than 2,398.68 um, where the two capture macros
-fill the arm. We therefore tried lower boxes of the same width, each to
+fill the arm. Lower boxes of the same width were therefore tried, each to
 global route with e-fp1's arrangement and a placed limit raised for the
 trial.
 
@@ -134,8 +134,8 @@ y = 655 um). The notch's west edge below the halo leaves 47 um for the 17
 under the check's 3.0 um. The upper tables' centre lies above half the box,
 which the floorplan check's table rule refuses. At 290 rows (2.69 mm2, 30%
 below A0's box) the layout still routed globally, so the limit of the
-recovery lies between 270 and 290 rows. We kept 332 rows, the plan's
-outline, because it meets the area goal with the placed utilization that D
+recovery lies between 270 and 290 rows. The layout keeps 332 rows, the
+plan's outline, because it meets the area goal with the placed utilization that D
 and A0 routed with, and the lower outlines were run to global route only.
 
 Layout
@@ -306,14 +306,16 @@ those of d-record.
      - 7.172
 
 The smaller die saves 0.39 mW of trees and 0.13 mW of spares, and the
-other units' cells 0.17 mW. The multipliers cost 0.17 mW more, which we did
-not trace. With the capture SRAMs' 1.84 mW more by the count, the block
+other units' cells 0.17 mW. The multipliers cost 0.17 mW more, which was
+not traced. With the capture SRAMs' 1.84 mW more by the count, the block
 draws 62.11 mW, 0.79 mW under the goal.
 
 The multipliers' tap registers held for bypassed samples saved 0.23 mW on D
-and were not tried on ``dpd_e``. The goal is met without them, and they
-would add a patch line and a lockstep case for less than the figures'
-spread between runs of one layout.
+and were not tried on ``dpd_e``: a trial needs a patch line, a lockstep case
+and a new layout and sign-off, and none was run. The goal is met without
+them. The saving on D is larger than the 0.12 mW between e-1 and e-2 (two
+layouts of the same RTL with different tree settings), so it stays an
+untried lever, listed among the open items.
 
 Sign-off
 --------

@@ -3,7 +3,7 @@ dpd_e capture SRAMs before layout
 
 ``dpd_e`` keeps each capture buffer in one ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
 where D has two ``RM_IHPSG13_1P_512x64_c2_bm_bist``, so the block has two
-capture macros instead of four. We priced the two new macros with the SRAM
+capture macros instead of four. The two new macros were priced with the SRAM
 state count on the workload run of dpd_e's RTL, before any layout, and
 compared them with D's four on the same run.
 
@@ -34,7 +34,7 @@ The run is sign-off's workload (``+test=workload +seed=1``, C's define,
 passed, and the log holds 61,606 sample lines from ten ports. dpd_e has no
 sign-off results yet, so its count is priced from the kit's typical Liberty
 and nothing is compared with an annotation. To price D on the same footing,
-we also ran the script on D's log with the three kit files:
+the script also ran on D's log with the three kit files:
 
 .. code-block:: text
 
@@ -254,8 +254,9 @@ state:
 Margin to 62.9 mW
 -----------------
 
-We start from D's sign-off on the workload run, 54.33 mW by sign-off's
-price and 60.81 mW with the count's excess of 6.48 mW, and change only the
+The estimate starts from D's sign-off on the workload run, 54.33 mW by
+sign-off's price and 60.81 mW with the count's excess of 6.48 mW, and
+changes only the
 capture macros.
 
 .. list-table:: dpd_e estimated from D, mW on the workload run
@@ -335,13 +336,13 @@ differ only in the simulator's wall time.
 message.
 
 This checkout has no ``build/eco_c/signoff``, and C's sign-off was not
-run. We copied the report, the power folder and the activity annotation of
-C's Release 1.4 sign-off into ``build/macro_states/c_signoff``, checked
-them by SHA-256 against their source, and named that folder in
+run. The report, the power folder and the activity annotation of C's
+Release 1.4 sign-off were copied into ``build/macro_states/c_signoff``,
+checked by SHA-256 against their source, and that folder was named in
 ``MACRO_STATES_C_SIGNOFF``. The counts of C equal those made for
 *Revision D* from Release 1.3, to the last digit. A first run of C before
 the changes named Release 1.3's results, which were removed from the
-machine while we worked, and stopped with ``no macro Liberty``.
+machine during the work, and stopped with ``no macro Liberty``.
 
 What is not counted
 -------------------

@@ -24,7 +24,7 @@ First runs
 
   ``bypass_15`` resets to 1, so the reset-to-0 scan flop holds its
   complement, and the NOR gate that took the flop's output as ``bypass_15``
-  set the flag only in bypass. We rebuilt the term as two AND gates on the
+  set the flag only in bypass. The term was rebuilt as two AND gates on the
   flop's output as "not bypassed", and the script stops if the register is
   no longer the inverted kind. The next proof passed.
 

@@ -222,8 +222,8 @@ Reset runs from random initial values
 -------------------------------------
 
 The bench's reset check failed from the simulator's random initial values
-(``+verilator+rand+reset+2``) with ``rst_n did not clear at once``. We
-traced it in a waveform of seed 1: the core reset synchronizer started at
+(``+verilator+rand+reset+2``) with ``rst_n did not clear at once``. A
+waveform of seed 1 shows the cause: the core reset synchronizer started at
 0, so ``core_rst_n`` was already low and did not fall when ``rst_n`` fell at
 1 ns, before the first clock edge. The simulator acts on an asynchronous
 reset only at its edge, so every core flop kept its random value until the

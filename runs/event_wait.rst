@@ -6,7 +6,7 @@ the core monitor triggers at the end of every rising edge of ``clk``
 (``cycles(n)`` is ``repeat (n) @(monitor_done)``). The reset sweep also waits
 on ``fb_edge_done``, triggered at every rising edge of ``fb_clk``. Both events
 are members of the class ``dpd_bench``, and the waits are written inside its
-tasks. We checked whether Verilator 5.046 lets such a wait return on a
+tasks. This record checks whether Verilator 5.046 lets such a wait return on a
 trigger from before the wait started, and where the locked bench meets this.
 
 Verilator's behaviour
@@ -76,7 +76,7 @@ every ``cycles()`` call and the sweep's three waits through tasks that count
 the ``cycle`` and ``fb_edge`` steps each wait sees. Its lines keep the bench's
 numbers. For every run and both simulators the copy gives the same cycle
 count, verdict and reset times as the unchanged bench, so the counting does
-not change the runs. We ran A0's nine runs, C's eighteen (on C's tree with
+not change the runs. The copy ran A0's nine runs, C's eighteen (on C's tree with
 ``DPD_REVISION_C``) and dpd5's eighteen (``DPD5``). Every run passes in both
 simulators. No run ends early, because each reaches the final
 ``cycles(LATENCY_CYCLES + 4)`` and ``BENCH PASS`` without the watchdog.
@@ -193,7 +193,7 @@ fall then lands wherever the offset puts it. Step 5 still falls 10 ps before
 an edge, only because its offset is exactly two periods. The second loop (``rst_n``)
 likewise starts its offsets from a ``clk`` edge instead of an ``fb_clk`` edge.
 
-We also ran A0's copy with every counted wait following ``cycle`` and
+A0's copy also ran with every counted wait following ``cycle`` and
 ``fb_edge`` (``wait (cycle >= start + n)``) instead of the events
 (``make event-wait-counted``). Then no wait is short, all nine runs pass,
 and the sweep lands as intended. Time from each sweep fall of ``fb_rst_n``
@@ -286,7 +286,7 @@ Not checked
   sweep's phases do depend on the seed and ``fb_ppm``.
 * The counted waits in the four-state simulator, and a bench with
   ``timeprecision 1ps`` at compilation-unit scope: both need a change of the
-  locked bench, which we did not make.
+  locked bench, which was not made.
 * Verilator versions other than 5.046, and multithreaded Verilator models.
 * The D and E benches, and the 135 MHz grade's runs.
 

@@ -31,7 +31,7 @@ for the word and half-word select, the queue's input gates and the wire. The
 eight pins that one read bit selects from lie 1,230 um apart along the
 capture channel, so no place of the queue is near all of them. The queue is
 also loaded, without a register, from ``rsp_ready`` at the south edge. This is
-a structure of the RTL; the fix we propose is a register on the capture read
+a structure of the RTL; the fix proposed is a register on the capture read
 data at the SRAMs.
 
 Congestion and placement

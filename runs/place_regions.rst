@@ -3,8 +3,8 @@ Placement regions
 
 The plan puts the multipliers and the summer in the leg below the notch, and
 the first placement did not: it spread the multipliers around the table block
-and let the read data of the upper tables cross the upper row of SRAMs. We
-tried to hold units in place with regions. Every region here is inclusive:
+and let the read data of the upper tables cross the upper row of SRAMs.
+Regions were tried to hold units in place. Every region here is inclusive:
 its group must lie inside it. The placer also keeps every cell of no group out
 of it, which the first trial showed and which decided the others.
 
@@ -53,7 +53,7 @@ The first four rows ran on the netlist of 29,240 cells, the last on the one of
   trees, which belong to no group, could not reach the registers inside
   (``u_core_reset.stages[1]`` to ``g_term[2].u_cmul.iq[20]/RESET_B``, -0.910 ns).
 
-We keep one region, for the magnitude register and the index delay line: 25
+One region is kept, for the magnitude register and the index delay line: 25
 flip-flops in 40 x 60 um in the table channel. Without it, over four draws of
 the placer on the final flow, the worst slack was -0.195 to -1.248 ns with
 up to 2,323 tracks of overflow, against -1.170 to +0.015 ns and at most 953

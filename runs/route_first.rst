@@ -61,7 +61,7 @@ description outside the repository. Seventeen checks passed. Two failed:
            fail port_buffers: 4 ports meet logic with no buffer or pad between:
                 scan_in[1], scan_in[3], scan_in[4], scan_in[8]
 
-* The sign-off configuration had no crossing entries. We wrote one for each
+* The sign-off configuration had no crossing entries. One was written for each
   scheme of the plan: the two reset synchronizers, each domain's copy of the
   other's reset, the arm toggle and overflow flag, the Gray pointers with
   three stages, and the FIFO words as a qualified crossing.

@@ -1,7 +1,7 @@
 Scan shift through the routed netlist
 =====================================
 
-The sign-off command does not trace scan chains, so we shift a sequence
+The sign-off command does not trace scan chains, so the project shifts a sequence
 through every chain of the routed netlist in simulation (``make scan-sim``).
 The netlist runs in four states with the kit's cell and SRAM models, with
 their specify blocks off, and every flop starts unknown. The bench holds

@@ -2,8 +2,8 @@ Synthesis at three term counts
 ==============================
 
 The plan sets ``NUM_TERMS`` at 4 and accepts 3 to 5, whichever comes nearest
-the estimate of 31,000 cells at the first synthesis. We synthesized the full
-RTL at each of the three values with the functional constraints, the
+the estimate of 31,000 cells at the first synthesis. The full RTL was
+synthesized at each of the three values with the functional constraints, the
 slow-corner libraries (1.08 V, 125 C) and the technology LEF for the wires:
 
 .. code-block:: sh
@@ -72,7 +72,7 @@ that counts.
 Choice
 ------
 
-We keep ``NUM_TERMS`` at 4. It comes to 29,194 cells, 1,806 below the
+``NUM_TERMS`` stays at 4. It comes to 29,194 cells, 1,806 below the
 estimate, against 1,953 above it at 5 and 9,000 below it at 3. Without
 buffers the order of 4 and 5 turns (2,301 below against 1,244 above), but the
 estimate also holds the hold buffers on the SRAM inputs and the spare cells,

@@ -383,6 +383,9 @@ each with its reason in the release record:
   state count's excess of 7.17 mW over sign-off's own 54.94 mW
   (`make macro-states-e`); its margin to the goal of 62.9 mW is 0.79 mW.
   No glitch is counted, as for D.
+* dpd_e: the one further lever that D measured, the multipliers' tap
+  registers held for bypassed samples (0.23 mW on D), was not tried on
+  dpd_e; the goal is met without it (run record *Derivative dpd_e*).
 * dpd_e: two control mutants survive sign-off's draw (18 of 20, limit
   70%). Mutant 96, a held word not dropped by a write to the output
   buffer, is caught by the lockstep against C's RTL (`make
