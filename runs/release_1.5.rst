@@ -321,7 +321,8 @@ the items of ``dpd5`` and D, the bench's event waits and the four-state
 simulator's delay rounding (rows ``event-waits`` and ``class-precision`` of
 ``tb/pending``), and those of ``dpd_e``: its power margin of 0.79 mW to the
 goal, which rests on the SRAM state count's 7.17 mW over sign-off's own
-price, no glitch counted, two control mutants that survive sign-off's draw
+price, no glitch counted, the tap-hold lever left untried, two control
+mutants that survive sign-off's draw
 (one caught by the lockstep, one that no port shows), the tree's skew
 bound of 0.12 ns, the saturation spare group 1,109 um from the response
 queue, and outlines under 332 rows judged at global route only.
