@@ -2,7 +2,7 @@
 # Poppy runs the netlist in four states from unknown flops, with the kit's cell
 # and SRAM models and their specify blocks off. Its zero-delay flops behind the
 # clock tree and the clock gates shift without losing bits, so no cell model of
-# our own is needed.
+# the project's own is needed.
 SCAN_CPUS ?= $(call cpu_range,8,4)
 SCAN_THREADS ?= 4
 SCAN_KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
