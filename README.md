@@ -427,9 +427,10 @@ synthesis, placement and early sign-off run, and dpd5's synthesis,
 placement, placed floorplan check and early sign-off run, and the same
 four steps for D and for dpd_e. dpd_e's four steps read no file of another
 level and run as a second lane beside the rest. It ends with a line `N
-passed, N failed` (27 steps, 27 passed, 13 minutes 28 seconds on a clean
-clone at commit e9e9646 with an empty home folder, beside the views run of
-Release 1.5).
+passed, N failed` (27 steps, 27 passed, 12 minutes 19 seconds on a clean
+clone at commit 54bfb59 with an empty home folder and no other run on the
+machine; 13 minutes 28 seconds at e9e9646 beside the views run of Release
+1.5).
 
 `make signoff` first builds, in one make, what more than one level reads:
 A0's synthesis, layout and GDS, B's tree and layout, and C's tree. It
