@@ -43,6 +43,7 @@ include flow/dpd_e.mk
 include flow/dpd_e_lockstep.mk
 include flow/macro_states.mk
 include flow/event_wait.mk
+include flow/timed.mk
 
 PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v
