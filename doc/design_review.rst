@@ -563,3 +563,89 @@ The figures are those of the run record *Derivative dpd_e*.
      - The read register sits at the macro's pin edge, and the path is
        timed at the first placement.
      - placed and routed timing of the capture read path in the run record
+
+Timed gate-level simulation
+---------------------------
+
+The plan for the timed runs (*DPD block plan*, section Timed gate-level
+simulation and glitch power) was read against the locked testbench's reset
+checks, the cell and SRAM models' timing checks, sign-off's crossing report
+and its power and activity sessions before the first run. T1 to T5 were
+found in that reading. The figures are those of the run record *Timed
+gate-level simulation and glitch power*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The testbench reads ``tx_out_valid``, ``cfg_ready`` and ``rsp_valid``
+       0.1 ns after ``rst_n`` falls and at every edge while it is low. In a
+       netlist the reset reaches them through the synchronizer's
+       asynchronous clear, the reset tree and the shell's output delay
+       (about 4.5 ns), so every run would fail at its first reset, on every
+       level.
+     - high
+     - The shell shows the testbench these outputs low while its ``rst_n``
+       is low, and its own assertion holds the netlist's outputs to a
+       reset-to-output time of 8.5 ns, which the interface specification
+       states and static timing bounds (8.19 ns at worst).
+     - ``make timed-shell-bad`` (the assertion fails on a 1.0 ns time),
+       ``make reset-to-output-bad``, and the reset runs of every level at
+       both corners
+   * - T2
+     - ``resets`` asserts ``rst_n`` at a random phase. While the
+       sample-delay and gain registers clear, the stage 10 products change
+       through their whole path delay, so a setup or hold check fires on a
+       stage 10 flop that is itself in reset, and the run fails on a
+       correct design. SRAM pins driven from cleared registers do the same.
+     - high
+     - Setup and hold checks of a register are excused while its own reset
+       pin is low, and SRAM checks from a reset's assertion to its release.
+       Recovery and removal stay checked at every release.
+     - the reset runs at both corners, with the count of excused checks in
+       the run record
+   * - T3
+     - The first plan exempted the pointer and reset synchronizers only.
+       ``u_arm_sync``, ``u_overflow_sync``, ``u_fb_reset_seen`` and
+       ``u_core_reset_seen`` are synchronizers too, and both stages of each
+       ``dpd_reset_sync`` take the reset port at ``RESET_B``, so a release
+       near a clock edge fires a recovery check, and whether a level passes
+       would depend on its seed.
+     - high
+     - The first stage of every ``dpd_sync`` is exempt from setup and hold
+       and both stages of each ``dpd_reset_sync`` from recovery and
+       removal, taken per level from sign-off's crossing report. One
+       directed run per synchronizer places its event within 0.3 ns of that
+       flop's clock.
+     - the exemption list in the run record, and ``make timed-directed``
+   * - T4
+     - The multipliers' logic draws about 11 mW at zero delay. An excess of
+       19% there puts D over 62.9 mW and 7% puts ``dpd_e`` over, and D's
+       gain register is clocked at 1.713 ns against 1.51 to 1.65 ns for the
+       sample-delay registers feeding the same products. Stage 11 is
+       already carry-save, a register stage at stage 10 costs about 5.9 mW,
+       and the simulator has no transport option for an upper bound.
+     - high
+     - D's excess is measured first, on its released database, by unit
+       group, and any fix is sized to it. The bound comes from zero pulse
+       limits in the delay file where the simulator honours them, else it is
+       listed as not measured.
+     - ``make glitch-check``, D's and ``dpd_e``'s check in ``make signoff``
+   * - T5
+     - Sign-off's activity comes from its own two-state run from set
+       initial values, memories included. A four-state zero-delay run from
+       unknown values reads a table bank never written in bypass, so the
+       multipliers' activity differs, and a 2% tie could fail for a reason
+       that has nothing to do with pricing.
+     - medium
+     - The price is tied by pricing sign-off's own activity with the flow's
+       power analysis. The timed and zero-delay runs start from the same
+       initial values, memories included, and only their difference is
+       used.
+     - the tie figure of each level in the run record

@@ -591,6 +591,14 @@ handshake.
        sample path, the tables, the packet interface and the output capture
        go on.
 
+``tx_out_valid``, ``cfg_ready`` and ``rsp_valid`` fall at most 8.5 ns after
+``rst_n`` falls, whether ``clk`` runs or not, and stay low while it is low.
+Until then they may still show their last value. The time runs from the
+``rst_n`` pin through the core reset synchronizer's asynchronous clear, the
+reset tree and the output registers' clear to the pins, and static timing
+bounds it at the slow corner with the derates on every level (8.19 ns at
+worst, A0's ``cfg_ready``).
+
 While a domain is in reset its inputs are ignored: ``tx_in_*`` and
 ``cfg_*`` while the core is in reset, ``fb_*`` while the feedback domain is.
 The first input sample after the core leaves reset is the one registered at

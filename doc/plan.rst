@@ -1041,3 +1041,123 @@ The grid is A0's method on the new outline, fed at the crossings of its
 TopMetal1 straps with the chip's TopMetal2 straps every 200 um. The feed
 list is ``dpd_e``'s own, in its sign-off configuration, and the feed check
 compares it with the grid.
+
+Timed gate-level simulation and glitch power
+--------------------------------------------
+
+Every level is signed off on zero-delay simulation of its netlist and on
+static timing. Two things rest on that alone: that each routed netlist works
+at its extracted delays through resets, the feedback crossing, clock gates
+and scan shift, and the power of D and ``dpd_e``, whose goal of 62.9 mW
+leaves 2.09 and 0.79 mW over sign-off's figures, which count no glitch.
+Every level's routed netlist is therefore simulated with its delays, and the
+glitches are priced. No level, limit, port or outline changes unless a run
+finds a fault.
+
+Delays and clock arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delays come from the flow's static timing of each level's routed
+database, with the parasitics that sign-off extracted and the SRAM views it
+used, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners for
+function and at the typical corner (1.20 V, 25 C) for power. No derate is
+applied, because on-chip variation stays with static timing. The same
+session measures the mean arrival of ``clk`` and ``fb_clk`` at the block's
+registers in both modes, since the port budgets count from it. The reset
+and set arcs of the registers are written too, although timing leaves them
+out by default.
+
+Port shell
+~~~~~~~~~~
+
+The locked testbench changes inputs and samples outputs at the ``clk``
+pin's edge, while the block's registers see that edge 0.5 to 1.7 ns later.
+The simulation top wraps each netlist in a shell of transport delays that
+reproduces the constraints:
+
+* Each input changes at the mean arrival of its clock plus the budget under
+  test: the minimum (0.0 ns) at the fast corner, the maximum at the slow
+  corner (samples 4.3 ns, configuration 3.9 ns, feedback 3.5 ns from
+  ``fb_clk``). The budgets are read from the level's own constraints.
+* Each output reaches the testbench its maximum budget less the mean
+  arrival after it leaves the block, so that a sample at the ``clk`` pin
+  stands for the external register at the mean arrival.
+* The resets and clocks pass unchanged.
+
+The testbench reads ``tx_out_valid``, ``cfg_ready`` and ``rsp_valid`` 0.1 ns
+after ``rst_n`` falls. In the netlist they fall only after the reset
+synchronizer's clear, the reset tree and the output delay, so the shell
+shows the testbench these three outputs low while its ``rst_n`` is low, and
+an assertion of its own holds the netlist's outputs to the specification's
+reset-to-output time of 8.5 ns (interface specification, section Resets).
+The shell also fails a run in which one of the three is unknown at a clock
+edge after the first release.
+
+Timing checks
+~~~~~~~~~~~~~
+
+Every check of the cell and SRAM models is on. The simulator can't excuse a
+check by instance, so every check reports, and the project's judge fails the
+run on any check outside these rules:
+
+* setup and hold of a register while its own reset pin is low, since the
+  registers that feed it are clearing at the same time;
+* SRAM checks from a reset's assertion to its release, since no memory
+  content is trusted across a reset;
+* setup and hold of the first stage of every ``dpd_sync`` instance (the
+  FIFO's pointer synchronizers, the arm and overflow synchronizers and the
+  two reset-seen synchronizers), which take asynchronous data by design;
+* recovery and removal of both stages of the two ``dpd_reset_sync``
+  instances, which take the reset port at ``RESET_B``.
+
+The synchronizer list is built per level from sign-off's crossing report,
+by instance, with the reason. Recovery and removal stay checked on every
+other register at every release. One directed run per synchronizer places
+its event within 0.3 ns of that flop's clock arrival, so each exempt stage
+is seen to settle either way.
+
+Runs
+~~~~
+
+For each of the seven levels, with its define and period (7.407 ns for the
+grade), at the slow and at the fast corner: the workload, the resets, the
+reset sweep, the feedback loss and the handshake run, which reloads, swaps
+and reads back captures. B and C run on their stepped netlists. The
+scan-shift bench runs through every chain at 25 MHz at both corners. A run
+passes when the testbench passes, no check fires outside the rules and no
+control output is unknown after reset.
+
+Glitch power
+~~~~~~~~~~~~
+
+The project's price is tied to sign-off's first. The flow's static power
+analysis, with the typical parasitics, prices sign-off's own workload
+activity of the level and must come within 2% of sign-off's power less its
+macro power, or the method is not used. The workload run is then simulated
+on the routed netlist twice, with the typical delays and at zero delay, from
+the same initial values, memories included, over sign-off's whole workload
+run. The glitch excess is the difference of the two prices, split by the
+unit groups of D's record. A level's power is sign-off's figure plus that
+excess. For D and ``dpd_e`` a check in ``make signoff`` holds it to
+62.9 mW. For the other levels it goes into the integration notes.
+
+The simulator's delays are inertial and drop pulses shorter than a cell's
+delay. The record states the pulse rule behind the judged figure and gives
+an upper bound with zero pulse limits where the simulator honours them.
+
+The multipliers' logic draws about 11 mW at zero delay, so an excess of 19%
+there puts D over its goal and 7% puts ``dpd_e`` over. D's gain register is
+gated and clocked at 1.713 ns, later than the sample-delay registers that
+feed the same stage 10 products (1.51 to 1.65 ns), so each product can
+settle twice a cycle. D is measured first, on its released database. If D
+or ``dpd_e`` goes over, the fixes are sized to the excess by unit group and
+cut the glitches at their source: equal launch times at stage 10, a
+multiplier form with shorter unbalanced paths within the 17-cycle latency,
+or operands held on idle and bypassed samples. Stage 11 is already
+carry-save, and a register stage at stage 10 would double its 736 product
+flops (about 5.9 mW).
+
+A bound assertion in the project's simulations of D and ``dpd_e`` holds
+each SRAM's address, data and mask pins still in every cycle in which the
+macro is not enabled. It catches mutant 104 of ``dpd_e``'s control draw (the
+feedback buffer's address gate enable inverted), which no other test sees.
