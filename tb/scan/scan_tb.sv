@@ -181,30 +181,63 @@ module scan_tb;
   end
 
   // SHIFT
-  // At each falling edge the chain's output is sampled and its next input
-  // bit is driven, so scan_out[k] at step n carries the bit driven at step
-  // n - length[k].
-  always @(negedge clk) begin
-    if (running && clk_cycle < cycles) begin
-      for (int k = 0; k < CHAINS; k++) begin
-        if (!listed[k] || on_fb_clk[k]) continue;
-        seen[k][clk_cycle] = scan_out[k];
-        driven[k][clk_cycle] = next_bit(k);
-        clk_scan_in[k] = driven[k][clk_cycle];
-      end
-      clk_cycle++;
+  // Each rising edge starts one step, which drives the chain's next input bit
+  // and samples its output at set offsets from that edge, so scan_out[k] at
+  // step n carries the bit driven at step n - length[k]. Both offsets default
+  // to the falling edge, the output being read first. A timed run moves them
+  // to where the shift constraints put the tester.
+  real clk_drive_ns = HALF_PERIOD_NS;
+  real clk_sample_ns = HALF_PERIOD_NS;
+  real fb_drive_ns = HALF_PERIOD_NS;
+  real fb_sample_ns = HALF_PERIOD_NS;
+  int clk_started = 0;
+  int fb_started = 0;
+
+  task automatic sample_chains(bit feedback, int step);
+    for (int k = 0; k < CHAINS; k++) begin
+      if (!listed[k] || on_fb_clk[k] != feedback) continue;
+      seen[k][step] = scan_out[k];
+    end
+  endtask
+
+  task automatic drive_chains(bit feedback, int step);
+    for (int k = 0; k < CHAINS; k++) begin
+      if (!listed[k] || on_fb_clk[k] != feedback) continue;
+      driven[k][step] = next_bit(k);
+      if (feedback) fb_scan_in[k] = driven[k][step];
+      else clk_scan_in[k] = driven[k][step];
+    end
+  endtask
+
+  task automatic shift_step(bit feedback, int step, real drive_ns, real sample_ns);
+    if (sample_ns <= drive_ns) begin
+      #(sample_ns) sample_chains(feedback, step);
+      #(drive_ns - sample_ns) drive_chains(feedback, step);
+    end else begin
+      #(drive_ns) drive_chains(feedback, step);
+      #(sample_ns - drive_ns) sample_chains(feedback, step);
+    end
+    if (feedback) fb_cycle++;
+    else clk_cycle++;
+  endtask
+
+  always @(posedge clk) begin
+    if (running && clk_started < cycles) begin
+      fork
+        automatic int step = clk_started;
+        shift_step(0, step, clk_drive_ns, clk_sample_ns);
+      join_none
+      clk_started++;
     end
   end
 
-  always @(negedge fb_clk) begin
-    if (running && fb_cycle < cycles) begin
-      for (int k = 0; k < CHAINS; k++) begin
-        if (!listed[k] || !on_fb_clk[k]) continue;
-        seen[k][fb_cycle] = scan_out[k];
-        driven[k][fb_cycle] = next_bit(k);
-        fb_scan_in[k] = driven[k][fb_cycle];
-      end
-      fb_cycle++;
+  always @(posedge fb_clk) begin
+    if (running && fb_started < cycles) begin
+      fork
+        automatic int step = fb_started;
+        shift_step(1, step, fb_drive_ns, fb_sample_ns);
+      join_none
+      fb_started++;
     end
   end
 
@@ -258,8 +291,20 @@ module scan_tb;
       $fatal(1, "the chain list %s is not usable", chain_file);
     end
     foreach (prbs[k]) prbs[k] = 31'h2545_F491 ^ (31'(k + 1) * 31'h0001_3579);
+    void'($value$plusargs("clk_drive_ns=%f", clk_drive_ns));
+    void'($value$plusargs("clk_sample_ns=%f", clk_sample_ns));
+    void'($value$plusargs("fb_drive_ns=%f", fb_drive_ns));
+    void'($value$plusargs("fb_sample_ns=%f", fb_sample_ns));
+    if (clk_drive_ns < 0 || clk_sample_ns < 0 || fb_drive_ns < 0 || fb_sample_ns < 0 ||
+        clk_drive_ns >= 2 * HALF_PERIOD_NS || clk_sample_ns >= 2 * HALF_PERIOD_NS ||
+        fb_drive_ns >= 2 * HALF_PERIOD_NS || fb_sample_ns >= 2 * HALF_PERIOD_NS) begin
+      $display("SCAN FAIL");
+      $fatal(1, "port offsets must lie within one shift period");
+    end
 
     $display("shifting %0d cycles on each clock through %0d chains (%s)", cycles, CHAINS, chain_file);
+    $display("ports: clk inputs at +%.3f ns, outputs at +%.3f ns; fb_clk inputs at +%.3f ns, outputs at +%.3f ns",
+             clk_drive_ns, clk_sample_ns, fb_drive_ns, fb_sample_ns);
     running = 1;
     wait (clk_cycle >= cycles && fb_cycle >= cycles);
 
