@@ -1,0 +1,256 @@
+#!/usr/bin/env python3
+import argparse
+import bisect
+import csv
+import math
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+COLUMNS = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
+DATA_CHECKS = {"setup", "hold", "setuphold"}
+RESET_CHECKS = {"recovery", "removal", "recrem"}
+RULES = ["a", "b", "c", "d"]
+RESETS = {"clk": ("rst_n", "release_clk"), "fb_clk": ("fb_rst_n", "release_fb_clk")}
+
+
+class Unjudged(Exception):
+    pass
+
+
+def plain(instance, scope):
+    if not instance.startswith(scope):
+        raise Unjudged(f"violation outside the netlist: {instance}")
+    name = instance[len(scope):].strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_exemptions(path):
+    exempt = {}
+    with open(path) as handle:
+        rows = list(csv.reader(handle, delimiter="\t"))
+    if not rows or rows[0] != ["instance", "checks", "reason"]:
+        raise Unjudged(f"{path}: not an exemption list")
+    for row in rows[1:]:
+        if len(row) != 3:
+            raise Unjudged(f"{path}: unparsed row {row}")
+        checks = set(row[1].split(","))
+        rule = "a" if checks == {"setup", "hold"} else "b" if checks == {"recovery", "removal"} else None
+        if rule is None:
+            raise Unjudged(f"{path}: checks {row[1]} belong to no rule")
+        exempt[row[0]] = (rule, checks)
+    return exempt
+
+
+def read_registers(path):
+    registers, memories = {}, {}
+    with open(path) as handle:
+        rows = list(csv.reader(handle, delimiter="\t"))
+    if not rows or rows[0] != ["index", "instance", "kind", "reset_pin_net", "domain", "wire_rise_ps", "wire_fall_ps"]:
+        raise Unjudged(f"{path}: not a register map")
+    for row in rows[1:]:
+        if len(row) != 7:
+            raise Unjudged(f"{path}: unparsed row {row}")
+        if row[2] == "register":
+            try:
+                registers[row[1]] = (row[3], float(row[5]), float(row[6]))
+            except ValueError:
+                raise Unjudged(f"{path}: unparsed row {row}")
+        elif row[2] == "memory":
+            memories[row[1]] = row[4]
+        else:
+            raise Unjudged(f"{path}: unknown kind {row[2]}")
+    return registers, memories
+
+
+def read_trace(path):
+    changes = defaultdict(list)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 3 or words[2] not in ("0", "1", "x", "z"):
+                raise Unjudged(f"{path}:{number}: unparsed line {line.rstrip()}")
+            changes[words[1]].append((float(words[0]), words[2]))
+    for label in changes:
+        changes[label].sort(key=lambda change: change[0])
+    return changes
+
+
+def pin_changes(changes, register, cache):
+    """The RESET_B pin: its net's changes, each late by the wire's rise or fall delay."""
+    if register not in cache:
+        net, rise, fall = register
+        shifted = [(time + (rise if value == "1" else fall if value == "0" else max(rise, fall)), value)
+                   for time, value in changes.get(net, [])]
+        cache[register] = sorted(shifted, key=lambda change: change[0])
+    return cache[register]
+
+
+def low_at(changes, time):
+    """Low just before the time or just after every change at it."""
+    times = [change[0] for change in changes]
+    before = bisect.bisect_left(times, time)
+    after = bisect.bisect_right(times, time)
+    value_before = changes[before - 1][1] if before > 0 else "x"
+    value_after = changes[after - 1][1] if after > 0 else "x"
+    return value_before == "0" or value_after == "0"
+
+
+def last_change(changes, time):
+    times = [change[0] for change in changes]
+    after = bisect.bisect_right(times, time)
+    if after == 0:
+        return "none"
+    moment, value = changes[after - 1]
+    return f"to {value} at {moment / 1000.0:.3f} ns"
+
+
+def next_change(changes, time):
+    times = [change[0] for change in changes]
+    after = bisect.bisect_right(times, time)
+    if after == len(changes):
+        return "none"
+    moment, value = changes[after]
+    return f"to {value} at {moment / 1000.0:.3f} ns"
+
+
+def reset_windows(changes, domain):
+    port, release = RESETS[domain]
+    windows = []
+    releases = [time for time, value in changes.get(release, []) if value == "1"]
+    for time, value in changes.get(port, []):
+        if value != "0":
+            continue
+        later = [moment for moment in releases if moment > time]
+        windows.append((time, later[0] if later else math.inf))
+    return windows
+
+
+def read_limits(path, wanted):
+    """Setup and hold limits in ps of each data pin of the wanted instances."""
+    limits = defaultdict(lambda: defaultdict(set))
+    if not wanted or not path:
+        return limits
+    check = re.compile(r"\((SETUP|HOLD)\s+\((?:posedge|negedge)\s+(\w+)\)\s+\(posedge CLK\)\s+\(([-\d.]+):")
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if "(INSTANCE" in line:
+                name = line.split("(INSTANCE", 1)[1].strip().rstrip(")").replace("\\", "")
+                current = name if name in wanted else None
+            elif current:
+                match = check.search(line)
+                if match:
+                    limits[current][match.group(1).lower()].add((abs(float(match.group(3))) * 1000.0, match.group(2)))
+    return limits
+
+
+def data_pin(limits, instance, check, limit):
+    pins = sorted({pin for value, pin in limits.get(instance, {}).get(check, set()) if abs(value - abs(float(limit))) <= 1.0})
+    return "|".join(pins) if pins else "unknown"
+
+
+def judge(arguments):
+    for path in (arguments.tchk, arguments.exemptions, arguments.registers, arguments.trace):
+        if not os.path.exists(path):
+            raise Unjudged(f"missing {path}")
+    exempt = read_exemptions(arguments.exemptions)
+    registers, memories = read_registers(arguments.registers)
+    changes = read_trace(arguments.trace)
+    for domain, (port, release) in RESETS.items():
+        if port not in changes:
+            raise Unjudged(f"the trace holds no change of {port}")
+    windows = {domain: reset_windows(changes, domain) for domain in RESETS}
+
+    excused = Counter()
+    pins = {}
+    faults = []
+    total = 0
+    with open(arguments.tchk) as handle:
+        rows = csv.reader(handle, delimiter="\t")
+        header = next(rows, None)
+        if header != COLUMNS:
+            raise Unjudged(f"{arguments.tchk}: header {header}, expected {COLUMNS}")
+        for number, row in enumerate(rows, 2):
+            if len(row) != len(COLUMNS):
+                raise Unjudged(f"{arguments.tchk}:{number}: unparsed row {row}")
+            record = dict(zip(COLUMNS, row))
+            try:
+                time = float(record["t"])
+                for column in ("t_ref", "t_event", "limit", "short_by"):
+                    float(record[column])
+            except ValueError:
+                raise Unjudged(f"{arguments.tchk}:{number}: unparsed row {row}")
+            total += 1
+            instance = plain(record["instance"], arguments.scope)
+            check = record["check"].lstrip("$")
+            clock_edge = float(record["t_ref"])
+
+            # Crossings
+            if instance in exempt and check in exempt[instance][1] | ({"setuphold"} if exempt[instance][0] == "a"
+                                                                       else {"recrem"}):
+                excused[exempt[instance][0]] += 1
+                continue
+
+            # Register in its own reset, at the clock edge of the check
+            if check in DATA_CHECKS and instance in registers:
+                if low_at(pin_changes(changes, registers[instance], pins), clock_edge):
+                    excused["c"] += 1
+                    continue
+
+            # Memory across a reset
+            if instance in memories:
+                if any(start <= time <= end for start, end in windows[memories[instance]]):
+                    excused["d"] += 1
+                    continue
+
+            state = ""
+            if instance in registers:
+                pin = pin_changes(changes, registers[instance], pins)
+                state = (f" RESET_B {'low' if low_at(pin, clock_edge) else 'not low'} at the clock edge, "
+                         f"last change {last_change(pin, clock_edge)}, next {next_change(pin, clock_edge)}")
+            faults.append((instance, check, record, time, state))
+
+    # Data pin of each unexcused setup or hold, told by its limit in the delay file
+    limits = read_limits(arguments.sdf, {instance for instance, check, *_ in faults if check in DATA_CHECKS})
+    lines = []
+    for instance, check, record, time, state in faults:
+        pin = f" pin {data_pin(limits, instance, check, record['limit'])}" if check in ("setup", "hold") else ""
+        lines.append(f"{time / 1000.0:.3f} ns {instance} ({record['cell']}) {check}{pin} "
+                     f"ref {float(record['t_ref']) / 1000.0:.3f} ns event {float(record['t_event']) / 1000.0:.3f} ns "
+                     f"limit {record['limit']} ps short by {record['short_by']} ps{state}")
+    return total, excused, lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tchk", required=True)
+    parser.add_argument("--exemptions", required=True)
+    parser.add_argument("--registers", required=True)
+    parser.add_argument("--trace", required=True)
+    parser.add_argument("--sdf", help="the run's delay file, to name the data pin of an unexcused check")
+    parser.add_argument("--scope", default="dpd_tb.dut.u_net.")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        total, excused, faults = judge(arguments)
+    except (Unjudged, OSError, StopIteration) as error:
+        with open(arguments.out, "w") as handle:
+            handle.write(f"JUDGE FAIL unjudged: {error}\n")
+        print(f"JUDGE FAIL unjudged: {error}")
+        sys.exit(1)
+
+    counts = " ".join(f"{rule}={excused[rule]}" for rule in RULES)
+    verdict = "PASS" if not faults else "FAIL"
+    lines = [f"JUDGE {verdict} violations={total} excused {counts} unexcused={len(faults)}"]
+    lines += [f"UNEXCUSED {fault}" for fault in faults]
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines[:21]))
+    sys.exit(0 if not faults else 1)
+
+
+if __name__ == "__main__":
+    main()

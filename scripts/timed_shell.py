@@ -1,0 +1,470 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+CONTROL_OUTPUTS = ["tx_out_valid", "cfg_ready", "rsp_valid"]
+PAYLOADS = ["tx_out_i", "tx_out_q", "rsp_data"]  # zero while their valid is low
+
+# The functional bench ties these to constants, so they pass unchanged.
+TEST_INPUTS = ["scan_en", "test_mode", "scan_in"]
+
+RESET_RELEASES = {"clk": "u_core_reset.stages[1]", "fb_clk": "u_fb_reset.stages[1]"}
+
+
+def fail(message):
+    sys.exit(f"timed_shell: {message}")
+
+
+# NETLIST
+def read_statements(text):
+    body = re.search(r"^module\s+(\w+)\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    if not body:
+        fail("no module in the netlist")
+    return body.group(1), body.group(3)
+
+
+def read_ports(body):
+    ports = []
+    for match in re.finditer(r"^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", body, re.M):
+        direction, msb, lsb, name = match.groups()
+        width = int(msb) - int(lsb) + 1 if msb is not None else 0
+        if width and int(lsb) != 0:
+            fail(f"port {name} does not start at bit 0")
+        ports.append((direction, name, width))
+    if not ports:
+        fail("no ports in the netlist")
+    return ports
+
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]]+)?\s*\)")
+
+
+def read_instances(body):
+    for match in INSTANCE.finditer(body):
+        cell, name, pins = match.groups()
+        if cell in ("input", "output", "wire", "assign", "module"):
+            continue
+        yield cell, name.strip(), {pin: (net or "").strip() for pin, net in PIN.findall(pins)}, match
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def reference(name):
+    return f"\\{plain(name)} " if not re.fullmatch(r"[A-Za-z_]\w*", name) else name
+
+
+def prepare_netlist(text, top):
+    module, body = read_statements(text)
+    if module != top:
+        fail(f"the netlist's module is {module}, expected {top}")
+    kept = []
+    last = 0
+    dropped = 0
+    for cell, _name, _pins, match in read_instances(body):
+        if cell.startswith(("sg13g2_fill_", "sg13g2_decap_")):
+            kept.append(body[last:match.start()])
+            last = match.end()
+            dropped += 1
+    kept.append(body[last:])
+    body = "".join(kept)
+    head = re.search(r"^module\s+\w+\s*\(.*?\);", text, re.S | re.M).group(0)
+    head = re.sub(r"^module\s+\w+", f"module {top}_net", head)
+    return f"`timescale 1ns/1ps\n{head}{body}endmodule\n", body, dropped
+
+
+# CONSTRAINTS
+class Constraints:
+    """The few Tcl forms that the port budgets are written in."""
+
+    def __init__(self, ports):
+        self.bits = []
+        for _direction, name, width in ports:
+            self.bits += [f"{name}[{i}]" for i in range(width)] if width else [name]
+        self.variables = {}
+        self.clocks = []
+        self.inputs = {}
+        self.outputs = {}
+        self.bounded_only = []
+
+    def substitute(self, text):
+        def value(match):
+            name = match.group(1)
+            if name not in self.variables:
+                fail(f"constraints use ${name} before setting it")
+            return str(self.variables[name])
+        return re.sub(r"\$(\w+)", value, text)
+
+    def evaluate(self, word):
+        word = word.strip()
+        command = re.fullmatch(r"\[(\w+)\s+(.*)\]", word, re.S)
+        if command:
+            verb, argument = command.group(1), command.group(2).strip().strip("{}")
+            if verb == "get_ports":
+                return self.match_ports(argument)
+            if verb == "expr":
+                expression = self.substitute(argument)
+                if not re.fullmatch(r"[\d.\s+*/()-]+", expression):
+                    fail(f"cannot evaluate expr {argument}")
+                return float(eval(expression))
+            if verb == "at_mean_arrival":
+                return ("clock", argument)
+            return ("unknown", word)
+        if word.startswith("$"):
+            name = word[1:]
+            if name not in self.variables:
+                fail(f"constraints use {word} before setting it")
+            return self.variables[name]
+        try:
+            return float(word)
+        except ValueError:
+            return ("unknown", word)
+
+    def match_ports(self, patterns):
+        found = []
+        for pattern in patterns.split():
+            hits = [bit for bit in self.bits if fnmatch.fnmatchcase(bit, pattern.replace("[*]", "[[]*[]]"))
+                    or bit == pattern]
+            if not hits:
+                fail(f"get_ports {pattern} matches no port")
+            found += hits
+        return found
+
+    def read(self, path):
+        text = open(path).read()
+        for line in text.splitlines():
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            words = re.match(r"(\S+)\s*(.*)", line)
+            verb, rest = words.group(1), words.group(2)
+            if verb == "set":
+                name, value = re.match(r"(\w+)\s+(.*)", rest).groups()
+                self.variables[name] = self.evaluate(value)
+            elif verb == "source":
+                included = re.fullmatch(r"\[file join \[file dirname \[info script\]\] (\S+)\]", rest)
+                if not included:
+                    continue
+                self.read(os.path.join(os.path.dirname(path), included.group(1)))
+            elif verb == "create_clock":
+                self.clocks.append(re.search(r"-name\s+(\w+)", rest).group(1))
+            elif verb in ("set_input_delay", "set_output_delay"):
+                self.read_delay(verb, rest, line)
+            elif verb == "set_max_delay":
+                source = re.search(r"-from\s+(\[get_ports \{[^}]*\}\])", rest)
+                if source:
+                    self.bounded_only += self.evaluate(source.group(1))
+
+    def read_delay(self, verb, rest, line):
+        form = re.fullmatch(r"\{\*\}(\$\w+)\s+-(max|min)\s+(\S+)\s+(\$\w+|\[get_ports \{[^}]*\}\])", rest)
+        if not form:
+            fail(f"unparsed port budget: {line}")
+        reference_clock = self.evaluate(form.group(1))
+        if not (isinstance(reference_clock, tuple) and reference_clock[0] == "clock"):
+            fail(f"port budget not taken from a mean clock arrival: {line}")
+        budget = self.evaluate(form.group(3))
+        if not isinstance(budget, float):
+            fail(f"port budget is not a number: {line}")
+        table = self.inputs if verb == "set_input_delay" else self.outputs
+        for bit in self.evaluate(form.group(4)):
+            table.setdefault(bit, {})[form.group(2)] = (reference_clock[1], budget)
+
+
+def read_reset_wires(path, column):
+    """Rise and fall wire delays into every RESET_B pin, in ps."""
+    wires = {}
+    triple = r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)"
+    pattern = re.compile(r"\(INTERCONNECT\s+\S+\s+(\S+)\.RESET_B\s+" + triple + r"\s+" + triple + r"\)")
+    with open(path) as handle:
+        for line in handle:
+            if "RESET_B" not in line or "INTERCONNECT" not in line:
+                continue
+            match = pattern.search(line)
+            if not match:
+                fail(f"unparsed wire delay in {path}: {line.strip()}")
+            values = match.groups()[1:]
+            rise, fall = values[column] or "0", values[3 + column] or "0"
+            wires[match.group(1).replace("\\", "")] = (round(float(rise) * 1000.0), round(float(fall) * 1000.0))
+    if not wires:
+        fail(f"no wire delays into RESET_B pins in {path}")
+    return wires
+
+
+def read_arrivals(path):
+    arrivals = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) != 2:
+            fail(f"unparsed line in {path}: {line.rstrip()}")
+        arrivals[words[0]] = float(words[1])
+    return arrivals
+
+
+# SHELL
+def port_declaration(direction, name, width):
+    kind = "input" if direction == "input" else "output"
+    return f"  {kind} wire {f'[{width - 1}:0] ' if width else ''}{name}"
+
+
+def write_shell(top, ports, delays, registers, reset_nets):
+    lines = [
+        "`timescale 1ns/1ps",
+        f"module {top} (",
+        ",\n".join(port_declaration(*port) for port in ports),
+        ");",
+        "",
+    ]
+    for direction, name, width in ports:
+        lines.append(f"  wire {f'[{width - 1}:0] ' if width else ''}net_{name};")
+    lines.append("")
+    lines.append(f"  {top}_net u_net (")
+    lines.append(",\n".join(f"    .{name}(net_{name})" for _direction, name, _width in ports))
+    lines.append("  );")
+    lines.append("")
+
+    lines.append("  // PORT DELAYS")
+    lines.append("  // Transport delays: every change is scheduled, so no pulse is swallowed.")
+    for direction, name, width in ports:
+        bits = [f"{name}[{i}]" for i in range(width)] if width else [name]
+        source, target = (name, f"net_{name}") if direction == "input" else (f"net_{name}", f"late_{name}")
+        if direction == "output":
+            lines.append(f"  logic {f'[{width - 1}:0] ' if width else ''}late_{name};")
+        for bit in bits:
+            index = bit[len(name):]
+            delay = delays.get(bit)
+            if delay is None:
+                if direction == "output":
+                    fail(f"output {bit} has no delay")
+                lines.append(f"  assign {target}{index} = {source}{index};")
+                continue
+            if direction == "input":
+                lines.append(f"  logic delayed_{name}_{index.strip('[]') or 'bit'};")
+                held = f"delayed_{name}_{index.strip('[]') or 'bit'}"
+                lines.append(f"  initial begin {held} <= #({delay:.4f}) {source}{index}; "
+                             f"forever @({source}{index}) {held} <= #({delay:.4f}) {source}{index}; end")
+                lines.append(f"  assign {target}{index} = {held};")
+            else:
+                lines.append(f"  initial begin {target}{index} <= #({delay:.4f}) {source}{index}; "
+                             f"forever @({source}{index}) {target}{index} <= #({delay:.4f}) {source}{index}; end")
+        if direction == "output" and name not in CONTROL_OUTPUTS + PAYLOADS:
+            lines.append(f"  assign {name} = late_{name};")
+    lines.append("")
+
+    lines.append("  // RESET TO OUTPUTS")
+    lines.append("  // The bench reads the control outputs 0.1 ns after rst_n falls, before the")
+    lines.append("  // reset has crossed the synchronizer, the reset tree and the output delay,")
+    lines.append("  // and it wants the payloads zero while their valid is low. Both show low")
+    lines.append("  // while rst_n is low, and the checks below hold the netlist itself to the")
+    lines.append("  // specified reset-to-output time.")
+    for name in CONTROL_OUTPUTS + PAYLOADS:
+        lines.append(f"  assign {name} = (rst_n === 1'b0) ? '0 : late_{name};")
+    lines.append("")
+    lines.append("  real reset_to_output_ns;")
+    lines.append("  int shell_failures = 0;")
+    lines.append("  int reset_count = 0;")
+    lines.append("  bit reset_settled = 0;")
+    lines.append("  bit released_once = 0;")
+    lines.append("  bit seen_low = 0;")
+    lines.append("  wire [2:0] controls = {" + ", ".join(f"net_{name}" for name in CONTROL_OUTPUTS) + "};")
+    lines.append("  wire payloads_zero = (" + " | ".join(f"(|net_{name})" for name in PAYLOADS) + ") === 1'b0;")
+    lines.append("")
+    lines.append("  function automatic void shell_fail(string message);")
+    lines.append("    shell_failures++;")
+    lines.append("    if (shell_failures <= 20)")
+    lines.append("      $error(\"SHELL FAIL %0.3f ns: %s\", $realtime, message);")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("  initial")
+    lines.append("    if (!$value$plusargs(\"reset_to_output_ns=%f\", reset_to_output_ns))")
+    lines.append("      $fatal(1, \"SHELL FAIL: +reset_to_output_ns is not given\");")
+    lines.append("")
+    lines.append("  // A fall that comes back before the time is up is still checked, because")
+    lines.append("  // each fall waits in a process of its own.")
+    lines.append("  always @(negedge rst_n) begin")
+    lines.append("    seen_low = 1;")
+    lines.append("    reset_count++;")
+    lines.append("    reset_settled = 0;")
+    lines.append("    fork")
+    lines.append("      begin : reset_to_output")
+    lines.append("        automatic int this_reset = reset_count;")
+    lines.append("        #(reset_to_output_ns);")
+    lines.append("        if (rst_n === 1'b0 && this_reset == reset_count) begin")
+    lines.append("          reset_settled = 1;")
+    lines.append("          if (controls !== 3'b000 || !payloads_zero)")
+    lines.append("            shell_fail($sformatf(\"reset to output: {tx_out_valid, cfg_ready, rsp_valid} = %b, payloads %s, %0.3f ns after rst_n fell\",")
+    lines.append("                                 controls, payloads_zero ? \"zero\" : \"not zero\", reset_to_output_ns));")
+    lines.append("        end")
+    lines.append("      end")
+    lines.append("    join_none")
+    lines.append("  end")
+    lines.append("")
+    lines.append("  always @(posedge rst_n) begin")
+    lines.append("    reset_settled = 0;")
+    lines.append("    if (seen_low)")
+    lines.append("      released_once = 1;")
+    lines.append("  end")
+    lines.append("")
+    lines.append("  always @(controls or payloads_zero)")
+    lines.append("    if (reset_settled && rst_n === 1'b0 && (controls !== 3'b000 || !payloads_zero))")
+    lines.append("      shell_fail($sformatf(\"reset to output: {tx_out_valid, cfg_ready, rsp_valid} = %b, payloads %s, while rst_n is low\",")
+    lines.append("                           controls, payloads_zero ? \"zero\" : \"not zero\"));")
+    lines.append("")
+    lines.append("  // NO UNKNOWN CONTROL OUTPUT AFTER RESET")
+    lines.append("  always @(posedge clk)")
+    lines.append("    if (released_once && $isunknown(controls))")
+    lines.append("      shell_fail($sformatf(\"{tx_out_valid, cfg_ready, rsp_valid} = %b at a clk edge after reset\", controls));")
+    lines.append("")
+    lines.append("  final")
+    lines.append("    $display(\"SHELL CHECKS %0d failure(s), reset_to_output_ns %0.3f, %0d rst_n assertion(s)\",")
+    lines.append("             shell_failures, reset_to_output_ns, reset_count);")
+    lines.append("")
+
+    lines.append("  // RESET PIN TRACE")
+    lines.append("  // The nets that drive the registers' RESET_B pins, and the reset ports and")
+    lines.append("  // releases at the netlist, one change a line in ps, for the judgement of")
+    lines.append("  // timing checks. Nets, not pins: a reference into every register slows the")
+    lines.append("  // run several times, and the pins lag their nets only by the wire delays")
+    lines.append("  // of the register map.")
+    lines.append("  function automatic int open_trace();")
+    lines.append("    string path;")
+    lines.append("    if (!$value$plusargs(\"timed_trace=%s\", path))")
+    lines.append("      $fatal(1, \"SHELL FAIL: +timed_trace is not given\");")
+    lines.append("    return $fopen(path, \"w\");")
+    lines.append("  endfunction")
+    lines.append("  int trace = open_trace();")
+    lines.append("")
+    for label, net in reset_nets:
+        lines.append(f"  always @(u_net.{reference(net)}) "
+                     f"$fwrite(trace, \"%0.0f {label} %b\\n\", $realtime * 1000.0, u_net.{reference(net)});")
+    for net in sorted({plain(net) for _instance, net in registers}):
+        lines.append(f"  always @(u_net.{reference(net)}) "
+                     f"$fwrite(trace, \"%0.0f {net} %b\\n\", $realtime * 1000.0, u_net.{reference(net)});")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--constraints", required=True)
+    parser.add_argument("--arrivals", required=True)
+    parser.add_argument("--budget", choices=["max", "min"], required=True)
+    parser.add_argument("--sdf", required=True)
+    parser.add_argument("--sdf-mtm", choices=["min", "typ", "max"], required=True)
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--define", default="")
+    parser.add_argument("--capture-master", required=True)
+    parser.add_argument("--kit", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    text = open(arguments.netlist).read()
+    netlist, body, dropped = prepare_netlist(text, arguments.top)
+    ports = read_ports(body)
+    constraints = Constraints(ports)
+    constraints.read(arguments.constraints)
+    arrivals = read_arrivals(arguments.arrivals)
+    for clock in constraints.clocks:
+        if clock not in arrivals:
+            fail(f"no mean arrival of {clock} in {arguments.arrivals}")
+
+    # Port delays
+    delays = {}
+    table = []
+    for direction, name, width in ports:
+        bits = [f"{name}[{i}]" for i in range(width)] if width else [name]
+        for bit in bits:
+            if direction == "input":
+                if name in constraints.clocks or name in TEST_INPUTS or bit not in constraints.inputs:
+                    if name not in constraints.clocks and name not in TEST_INPUTS and bit not in constraints.bounded_only:
+                        fail(f"input {bit} has no budget and is neither a clock, a reset nor a test input")
+                    table.append((bit, "input", "-", "-", "-", 0.0))
+                    continue
+                if arguments.budget not in constraints.inputs[bit]:
+                    fail(f"input {bit} has no {arguments.budget} budget")
+                clock, budget = constraints.inputs[bit][arguments.budget]
+                delays[bit] = arrivals[clock] + budget
+            else:
+                if "max" not in constraints.outputs.get(bit, {}):
+                    fail(f"output {bit} has no max budget")
+                clock, budget = constraints.outputs[bit]["max"]
+                delays[bit] = budget - arrivals[clock]
+                if delays[bit] < 0.0:
+                    fail(f"output {bit}: budget {budget} ns is below the mean arrival of {clock}")
+            table.append((bit, direction, clock, f"{arrivals[clock]:.4f}", f"{budget:.4f}", delays[bit]))
+
+    # Registers and memories
+    registers = []
+    map_lines = ["index\tinstance\tkind\treset_pin_net\tdomain\twire_rise_ps\twire_fall_ps"]
+    wires = read_reset_wires(arguments.sdf, ["min", "typ", "max"].index(arguments.sdf_mtm))
+    memories = []
+    for cell, name, pins, _match in read_instances(body):
+        if "RESET_B" in pins and "CLK" in pins:
+            rise, fall = wires.get(plain(name), (0, 0))
+            map_lines.append(f"{len(registers)}\t{plain(name)}\tregister\t{plain(pins['RESET_B'])}\t-\t{rise}\t{fall}")
+            registers.append((name, pins["RESET_B"]))
+        elif cell.startswith("RM_IHPSG13_"):
+            clock_net = plain(pins.get("A_CLK", ""))
+            domain = "fb_clk" if clock_net.endswith("fb_clk") else "clk" if clock_net.endswith("clk") else None
+            if domain is None:
+                fail(f"memory {plain(name)}: clock net {clock_net} names no clock")
+            memories.append(f"-\t{plain(name)}\tmemory\t-\t{domain}\t-\t-")
+    if not registers or not memories:
+        fail("no registers or no memories found in the netlist")
+    unreset = [plain(name) for cell, name, pins, _m in read_instances(body)
+               if re.match(r"sg13g2_.*df", cell) and "RESET_B" not in pins]
+    if unreset:
+        fail(f"registers without RESET_B, which the rules do not cover: {unreset[:5]}")
+    nets = set(re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\w+)\s*;", body, re.M))
+    nets |= {name for _direction, name, _width in ports}
+    reset_nets = [("rst_n", "rst_n"), ("fb_rst_n", "fb_rst_n")]
+    for clock, net in RESET_RELEASES.items():
+        if f"\\{net}" not in nets:
+            fail(f"release net {net} not found in the netlist")
+        reset_nets.append((f"release_{clock}", f"\\{net}"))
+
+    os.makedirs(arguments.out, exist_ok=True)
+    netlist_path = os.path.join(arguments.out, "net.v")
+    if not os.path.exists(netlist_path) or open(netlist_path).read() != netlist:
+        with open(netlist_path, "w") as handle:
+            handle.write(netlist)
+    with open(os.path.join(arguments.out, f"registers_{arguments.corner}.tsv"), "w") as handle:
+        handle.write("\n".join(map_lines + memories) + "\n")
+    with open(os.path.join(arguments.out, f"shell_{arguments.corner}.sv"), "w") as handle:
+        handle.write(write_shell(arguments.top, ports, delays, registers, reset_nets))
+    with open(os.path.join(arguments.out, f"ports_{arguments.corner}.tsv"), "w") as handle:
+        handle.write("port\tdirection\tclock\tmean_arrival_ns\tbudget_ns\tdelay_ns\n")
+        for row in table:
+            handle.write("\t".join(row[:5]) + f"\t{row[5]:.4f}\n")
+    memory_models = os.path.join(arguments.kit, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
+    cell_models = os.path.join(arguments.kit, "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
+    files = [f"-D{arguments.define}"] if arguments.define else []
+    files += [
+        "model/dpd_model_pkg.sv",
+        f"{memory_models}/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+        f"{memory_models}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+        f"{memory_models}/{arguments.capture_master}.v",
+        f"{memory_models}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        f"-v {cell_models}/sg13g2_stdcell.v",
+        f"-v {cell_models}/sg13g2_udp.v",
+        netlist_path,
+        os.path.join(arguments.out, f"shell_{arguments.corner}.sv"),
+        "tb/dpd_tb.sv",
+    ]
+    for path in files:
+        if not path.startswith("-D") and not os.path.exists(path.split()[-1]):
+            fail(f"missing source {path}")
+    with open(os.path.join(arguments.out, f"files_{arguments.corner}.f"), "w") as handle:
+        handle.write("\n".join(files) + "\n")
+    print(f"timed_shell: {arguments.corner}: {len(delays)} delayed port bits, {len(registers)} registers, "
+          f"{len(memories)} memories, {dropped} fill and decap instances dropped")
+
+
+if __name__ == "__main__":
+    main()
