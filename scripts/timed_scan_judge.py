@@ -1,13 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import re
 import sys
 
 REPORT_HEADER = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
-CHECK_SUMMARY = re.compile(r"^\[tchk\] timing checks \(report-only, unit 1ps\): (\d+) violation\(s\)")
-ANNOTATION = re.compile(r"^\[sdf\] .*cells (\d+)/(\d+) matched .*INTERCONNECT/PORT \d+ \(\d+ applied, (\d+) unresolved\)"
-                        r".*parse errors (\d+)")
 
 
 # EXEMPT CHECKS
@@ -68,6 +64,9 @@ def main():
     parser.add_argument("--scope", required=True, help="hierarchical prefix of the netlist's instances")
     parser.add_argument("--pass-line", required=True)
     parser.add_argument("--fail-line", required=True)
+    parser.add_argument("--violations", required=True, help="violations the simulator counted")
+    parser.add_argument("--annotation", required=True,
+                        help="cells annotated, cells, interconnects unresolved, parse errors")
     args = parser.parse_args()
     problems = []
 
@@ -88,14 +87,17 @@ def main():
         problems.append(f"the log has no '{args.pass_line}'")
     if args.fail_line in log:
         problems.append(f"the log says '{args.fail_line}'")
-    summaries = [int(match.group(1)) for match in map(CHECK_SUMMARY.match, log) if match]
-    if len(summaries) != 1:
-        problems.append(f"the log has {len(summaries)} timing-check summaries, not one")
-    annotations = [match for match in map(ANNOTATION.match, log) if match]
-    if len(annotations) != 1:
-        problems.append(f"the log has {len(annotations)} delay annotations, not one")
+    counted = args.violations.split()
+    if len(counted) != 1 or not counted[0].isdigit():
+        problems.append(f"the simulator's violation count '{args.violations}' is not one number")
+        counted = None
     else:
-        matched, cells, unresolved, errors = (int(value) for value in annotations[0].groups())
+        counted = int(counted[0])
+    annotation = args.annotation.split()
+    if len(annotation) != 4 or not all(value.isdigit() for value in annotation):
+        problems.append(f"the annotation summary '{args.annotation}' is not four numbers")
+    else:
+        matched, cells, unresolved, errors = (int(value) for value in annotation)
         if matched != cells or unresolved or errors:
             problems.append(f"delays annotated on {matched} of {cells} cells, {unresolved} interconnects "
                             f"unresolved, {errors} parse errors")
@@ -127,8 +129,8 @@ def main():
             else:
                 refused[key] += 1
                 examples.setdefault(key, line.strip())
-    if summaries and summaries[0] != rows:
-        problems.append(f"the log counts {summaries[0]} violations, the report holds {rows}")
+    if counted is not None and counted != rows:
+        problems.append(f"the simulator counted {counted} violations, the report holds {rows}")
     if refused:
         problems.append(f"{sum(refused.values())} violations of checks that stay on")
 
