@@ -21,6 +21,12 @@ timed_crossings = $(timed_signoff_$(1))/crossings/crossings.tsv
 timed_exemption_list = $$(test -e $(TIMED_DIR)/$(1)/exemptions.tsv && echo --exemptions $(TIMED_DIR)/$(1)/exemptions.tsv)
 timed_arrival = $$(awk '$$1 == "$(3)" { print $$2 }' $(TIMED_DIR)/$(1)/sdf/arrivals_$(2).txt)
 
+# The simulator's own counts of violations and of annotated cells, from the
+# log $(1), for the judge to hold against the report and the netlist.
+timed_judge_counts = \
+	--violations "$$(sed -n 's/^\[tchk\] timing checks (report-only, unit 1ps): \([0-9]*\) violation.*/\1/p' $(1))" \
+	--annotation "$$(sed -n 's/^\[sdf\] .*cells \([0-9]*\)\/\([0-9]*\) matched .* (\([0-9]*\) applied, \([0-9]*\) unresolved).*parse errors \([0-9]*\).*/\1 \2 \4 \5/p' $(1))"
+
 # $(1) level, $(2) corner, $(3) bench top, $(4) check report
 timed_poppy = taskset -c $(TIMED_RUN_CPUS) poppy sim +neg_tchk --threads $(TIMED_RUN_THREADS) --top $(3) \
 	-sdf max:$(3).dut=$(TIMED_DIR)/$(1)/sdf/$(2).sdf -tchk_report $(4)
@@ -64,7 +70,8 @@ define timed_scan_run
 	wall=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN { printf "%.1f", e - s }'); \
 	echo "simulator exit $$status, wall $$wall s" >> $$folder/$(3).log; \
 	python3 scripts/timed_scan_judge.py --name "$(1) scan $(3)" --log $$folder/$(3).log --report $$folder/$(3).tsv \
-	    --crossings $(call timed_crossings,$(1)) $(call timed_exemption_list,$(1)) $(TIMED_SCAN_JUDGE) > $$folder/$(3).verdict \
+	    --crossings $(call timed_crossings,$(1)) $(call timed_exemption_list,$(1)) $(TIMED_SCAN_JUDGE) \
+	    $(call timed_judge_counts,$$folder/$(3).log) > $$folder/$(3).verdict \
 	    && verdict=0 || verdict=$$?; \
 	echo "wall $$wall s, simulator exit $$status" >> $$folder/$(3).verdict; \
 	cat $$folder/$(3).verdict; \
@@ -122,7 +129,7 @@ define timed_sync_run
 	echo "simulator exit $$status, wall $$wall s" >> $$folder/$(4).log; \
 	python3 scripts/timed_scan_judge.py --name "$(1) $(2) $(4)" --log $$folder/$(4).log --report $$folder/$(4).tsv \
 	    --crossings $(call timed_crossings,$(1)) $(call timed_exemption_list,$(1)) $(TIMED_SYNC_JUDGE) \
-	    > $$folder/$(4).verdict && verdict=0 || verdict=$$?; \
+	    $(call timed_judge_counts,$$folder/$(4).log) > $$folder/$(4).verdict && verdict=0 || verdict=$$?; \
 	grep -E '^(calibration|event|  )' $$folder/$(4).log >> $$folder/$(4).verdict || true; \
 	grep -E '^FAIL ' $$folder/$(4).log >> $$folder/$(4).verdict || true; \
 	echo "wall $$wall s, simulator exit $$status" >> $$folder/$(4).verdict; \
