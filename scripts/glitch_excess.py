@@ -20,12 +20,11 @@ UNIT_GROUPS = {"g_term[*] multipliers": "multipliers", "g_term[*] tables": "tabl
                "u_delay": "delay", "u_envelope": "envelope", "u_summer": "summer", "u_packet": "packet",
                "u_fb_fifo": "FIFO", "reset synchronizers": "reset synchronizers",
                "clock tree buffers": "clock tree", "clock gates": "clock tree"}
-LEVEL_RECORDS = {"dpd": "dpd", "dpd_b": "dpd_b", "dpd_c": "dpd_c", "dpd_135": "dpd_135", "dpd5": "dpd5",
-                 "dpd_d": "dpd_d", "dpd_e": "dpd_e"}
 SAIF_NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)")
 MEMORY = re.compile(r"^MEMORY (at_start|at_end) (\S+) words (\d+) unknown_bits (\d+) sum (\S+)$", re.M)
 PINS = re.compile(r"^PINS (\d+) UNANNOTATED (\d+)$", re.M)
 UNANNOTATED_LIMIT = 0.01
+SHELLS = {"project": "the timed runs' own", "own": "the plain shell of transport delays"}
 STAGE_TEN = re.compile(r"u_cmul\.(ii|qq|iq|qi)_(high|low)")
 
 
@@ -67,7 +66,7 @@ def tie(level, signoff, folder, limit):
     signoff_rows = read_instances(signoff / "power" / "instances.tsv")
     table_total, table_macros = totals(signoff_rows)
     added = figures["macro_power_mw"] - table_macros
-    record = tomllib.load(open(HERE.parent / "signoff" / f"{LEVEL_RECORDS[level]}.toml", "rb"))
+    record = tomllib.load(open(HERE.parent / "signoff" / f"{level}.toml", "rb"))
     counts = defaultdict(int)
     for _, cell, *_ in signoff_rows:
         if cell.startswith("RM_"):
@@ -87,8 +86,10 @@ def tie(level, signoff, folder, limit):
             "tie_passed": abs(error) <= limit and tie_unannotated == 0}
 
 
-def groups(signoff, folder, run, liberty):
+def groups(signoff, folder, run, liberty_paths):
     """Unit split of one run's per-instance table, through sign-off's unit rules."""
+    # The split reads a folder laid out as sign-off's, whose report's total
+    # must match the table, so one is made for the run.
     stage = folder / f"groups_{run}"
     (stage / "power").mkdir(parents=True, exist_ok=True)
     (stage / "layout").mkdir(exist_ok=True)
@@ -103,7 +104,7 @@ def groups(signoff, folder, run, liberty):
     total, _ = totals(read_instances(folder / f"{run}.instances.tsv"))
     json.dump({"figures": {"power_mw": total}}, open(stage / "report.json", "w"))
     result = subprocess.run([sys.executable, str(HERE / "power_groups.py"), "--signoff", str(stage), "--liberty",
-                             *liberty, "--json", str(stage / "groups.json"), "--label", run],
+                             *liberty_paths, "--json", str(stage / "groups.json"), "--label", run],
                             capture_output=True, text=True)
     (stage / "groups.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
@@ -187,11 +188,24 @@ def stage_ten(signoff, liberty_paths, nets, rows):
             "cells_top": [(mw, name) for mw, name in excess[:20]]}
 
 
-def shell_delays(path):
-    delays = defaultdict(list)
-    for port, delay in re.findall(r"(\w+)_shifted <= #([\d.]+) ", open(path).read()):
-        delays[delay].append(port)
-    cleared = re.findall(r"assign (\w+) = rst_n \? ", open(path).read())
+def shell_delays(folder, kind):
+    if kind == "own":
+        text = open(folder / "shell.sv").read()
+        delays = defaultdict(list)
+        for port, delay in re.findall(r"(\w+)_shifted <= #([\d.]+) ", text):
+            delays[delay].append(port)
+        cleared = re.findall(r"assign (\w+) = rst_n \? ", text)
+    else:
+        delays = defaultdict(list)
+        for path in (folder / "shell").glob("ports_*.tsv"):
+            for line in list(open(path))[1:]:
+                bit, direction, clock, arrival, budget, delay = line.rstrip("\n").split("\t")
+                port = bit.split("[")[0]
+                if float(delay) > 0 and port not in delays[f"{float(delay):.4f}"]:
+                    delays[f"{float(delay):.4f}"].append(port)
+        cleared = re.findall(r"assign (\w+) = \(rst_n === 1'b0\)", open(next((folder / "shell").glob("shell_*.sv"))).read())
+    if not delays:
+        raise Failure(f"no port delays found in the {kind} shell")
     return [f"{', '.join(ports)} {delay} ns" for delay, ports in sorted(delays.items())], cleared
 
 
@@ -261,6 +275,8 @@ def level(arguments):
     if start["zero"][0] != start["timed"][0]:
         raise Failure("the SRAM arrays do not start equal in both runs")
     unknown_start = sum(int(rest[1]) for rest in start["zero"][0].values())
+    if unknown_start or any(rest[2] != "0" for rest in start["zero"][0].values()):
+        raise Failure("the SRAM arrays do not start at 0")
     ends_equal = start["zero"][1] == start["timed"][1]
 
     split = {run: groups(signoff, folder, run, arguments.liberty) for run in ("zero", "timed")}
@@ -284,11 +300,13 @@ def level(arguments):
                       (read_instances(folder / "zero.instances.tsv"), read_instances(folder / "timed.instances.tsv")))
     figures["stage_ten"] = stage
 
-    delays, cleared = shell_delays(folder / "shell.sv")
+    delays, cleared = shell_delays(folder, arguments.shell)
+    figures["shell"] = arguments.shell
     violations = sum(1 for line in open(folder / "timed.checks.tsv") if line.strip()) - 1
     lines += ["", "RUNS",
               "  both runs end in BENCH PASS, from registers and SRAM arrays at 0; the timed run with the typical "
               f"delay file, {violations} timing check violations",
+              "  shell: " + SHELLS[arguments.shell],
               "  shell delays: " + "; ".join(delays),
               f"  shown low while rst_n is low: {', '.join(cleared)}"]
     rule = pulse_rule(folder)
@@ -304,7 +322,7 @@ def level(arguments):
               f"{prices['timed']['unannotated']} of {prices['timed']['pins']} pins without activity",
               f"  sign-off's own pricing left {signoff_pins} pins without activity",
               f"  run lengths {prices['zero']['duration_ps']} ps at zero delay, {prices['timed']['duration_ps']} ps timed",
-              f"  SRAM arrays equal at the start in both runs ({unknown_start} unknown bits), "
+              f"  SRAM arrays all 0 at the start of both runs ({len(start['zero'][0])} arrays, no unknown bit), "
               f"{'equal' if ends_equal else 'NOT equal'} at the end",
               "", "GLITCH EXCESS (mW)",
               f"  {'group':<22}{'zero delay':>12}{'excess':>10}{'of it macros':>14}"]
@@ -379,6 +397,7 @@ def main():
     parser.add_argument("--tie-percent", type=float, default=2.0)
     parser.add_argument("--tie-only", action="store_true")
     parser.add_argument("--goal-mw", type=float)
+    parser.add_argument("--shell", choices=["project", "own"], default="own")
     parser.add_argument("--table")
     parser.add_argument("--judged", nargs="*", default=[])
     parser.add_argument("figures", nargs="*")

@@ -101,26 +101,30 @@ def main():
     parser = argparse.ArgumentParser(description="Shell of transport delays around a routed netlist.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--arrivals", required=True)
-    parser.add_argument("--shell", required=True)
+    parser.add_argument("--arrivals")
+    parser.add_argument("--shell", help="writes the shell too; else only the probe")
     parser.add_argument("--probe", required=True)
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
+    macros = [(instance, kind) for _, kind, instance in MACRO.findall(text)]
+    if not macros:
+        raise Failure(f"{arguments.netlist}: no SRAM found")
+    with open(arguments.probe, "w") as out:
+        out.write(probe(macros))
+    print(f"probe of {len(macros)} SRAMs")
+    if not arguments.shell:
+        return
+    if not arguments.arrivals:
+        raise Failure("the shell needs --arrivals")
     header_end = text.find(";\n\n wire") + 1
     ports = [(direction, width or "", name) for direction, width, name in PORT.findall(text[:header_end])]
     if not ports:
         raise Failure(f"{arguments.netlist}: no ports found")
-    macros = [(instance, kind) for _, kind, instance in MACRO.findall(text)]
-    if not macros:
-        raise Failure(f"{arguments.netlist}: no SRAM found")
     arrivals = read_arrivals(arguments.arrivals)
     with open(arguments.shell, "w") as out:
         out.write(shell(arguments.top, ports, arrivals))
-    with open(arguments.probe, "w") as out:
-        out.write(probe(macros))
-    print(f"shell of {len(ports)} ports, clk {arrivals['clk']:.4f} ns, fb_clk {arrivals['fb_clk']:.4f} ns; "
-          f"probe of {len(macros)} SRAMs")
+    print(f"shell of {len(ports)} ports, clk {arrivals['clk']:.4f} ns, fb_clk {arrivals['fb_clk']:.4f} ns")
 
 
 if __name__ == "__main__":
