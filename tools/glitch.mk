@@ -19,7 +19,16 @@ GLITCH_STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(GLIT
 
 # SIMULATOR
 # Registers and SRAM arrays start at 0 in both runs; the probe module prints
-# each array's unknown bits and digest at the start and at the end.
+# each array's unknown bits and digest at the start and at the end. The
+# shell is the timed runs' own (project) by default; GLITCH_SHELL=own gives
+# the plain shell of transport delays of scripts/glitch_shell.py instead.
+GLITCH_SHELL ?= project
+glitch_netlist_project = $(1)/shell/net.v
+glitch_netlist_own = $(1)/net.v
+glitch_shell_project = $(1)/shell/shell_$(GLITCH_CORNER).sv
+glitch_shell_own = $(1)/shell.sv
+glitch_shell_args_project = +reset_to_output_ns=$(TIMED_RESET_TO_OUTPUT_NS) +timed_trace=$(1)/$(2).trace.txt
+glitch_shell_args_own =
 glitch_poppy = $(GLITCH_PIN) poppy sim --threads 1 --x-initial 0 \
 	$(if $(timed_define_$(1)),-D$(timed_define_$(1))) +incdir+model +incdir+tb --top dpd_tb --top glitch_memory_probe \
 	model/dpd_model_pkg.sv \
@@ -28,8 +37,8 @@ glitch_poppy = $(GLITCH_PIN) poppy sim --threads 1 --x-initial 0 \
 	$(GLITCH_KIT_SRAM)/$(call timed_capture_master,$(1)).v \
 	$(GLITCH_KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	-v $(GLITCH_KIT_CELLS)/sg13g2_stdcell.v -v $(GLITCH_KIT_CELLS)/sg13g2_udp.v \
-	$(2)/net.v $(2)/shell.sv $(2)/probe.sv tb/dpd_tb.sv \
-	+test=workload +seed=1 +period_ns=$(call timed_period,$(1)) \
+	$(call glitch_netlist_$(GLITCH_SHELL),$(2)) $(call glitch_shell_$(GLITCH_SHELL),$(2)) $(2)/probe.sv tb/dpd_tb.sv \
+	+test=workload +seed=1 +period_ns=$(call timed_period,$(1)) $(call glitch_shell_args_$(GLITCH_SHELL),$(2),$(3)) \
 	--activity $(2)/$(3).nets.saif --activity-scope $(GLITCH_SCOPE)
 glitch_delays_timed = -sdf typ:$(GLITCH_SCOPE)=$(GLITCH_DIR)/$(1)/sdf/$(GLITCH_CORNER).sdf -tchk_report $(2)/timed.checks.tsv
 glitch_delays_zero = -nospecify
@@ -50,13 +59,22 @@ glitch_price = LIBERTY="$(GLITCH_STDCELL_LIB) $(wildcard $(timed_signoff_$(1))/p
 
 # NETLIST AND SHELL
 # The netlist module takes a name of its own, and the shell that holds it
-# takes the level's top name, so the delay file's scope matches.
-define glitch_prepare
-	mkdir -p $(2)
+# takes the level's top name, so the delay file's scope matches. Inputs take
+# the minimum budget of the typical corner, outputs the maximum.
+define glitch_prepare_project
+	python3 scripts/timed_shell.py --netlist $(timed_signoff_$(1))/layout/final.v --top $(call timed_top,$(1)) \
+	    --constraints $(call timed_constraints,$(1))/dpd_func.sdc \
+	    --arrivals $(GLITCH_DIR)/$(1)/sdf/arrivals_func_$(GLITCH_CORNER).txt --budget min \
+	    --sdf $(GLITCH_DIR)/$(1)/sdf/$(GLITCH_CORNER).sdf --sdf-mtm typ --corner $(GLITCH_CORNER) \
+	    --define "$(timed_define_$(1))" --capture-master $(call timed_capture_master,$(1)) --kit $(PDK_ROOT) --out $(2)/shell
+	python3 scripts/glitch_shell.py --netlist $(2)/shell/net.v --top $(call timed_top,$(1)) --probe $(2)/probe.sv
+endef
+
+define glitch_prepare_own
 	sed -e 's/^module $(call timed_top,$(1)) (/module $(call timed_top,$(1))_net (/' \
 	    -e '/^ sg13g2_\(fill\|decap\)_[0-9]* /,/;/d' $(timed_signoff_$(1))/layout/final.v > $(2)/net.v
-	python3 scripts/glitch_shell.py --netlist $(2)/net.v --top $(call timed_top,$(1)) \
-	    --arrivals $(GLITCH_DIR)/$(1)/sdf/arrivals_func_$(GLITCH_CORNER).txt --shell $(2)/shell.sv --probe $(2)/probe.sv
+	python3 scripts/glitch_shell.py --netlist $(2)/net.v --top $(call timed_top,$(1)) --probe $(2)/probe.sv \
+	    --arrivals $(GLITCH_DIR)/$(1)/sdf/arrivals_func_$(GLITCH_CORNER).txt --shell $(2)/shell.sv
 endef
 
 # ONE LEVEL
@@ -65,18 +83,22 @@ endef
 define glitch_rules
 .SECONDARY: $(addprefix $(GLITCH_DIR)/$(1)/glitch/,zero.nets.saif timed.nets.saif zero.pins.saif timed.pins.saif)
 
-$(GLITCH_DIR)/$(1)/glitch/shell.sv:
-	$$(call glitch_prepare,$(1),$$(@D))
+$(GLITCH_DIR)/$(1)/glitch/probe.sv:
+	mkdir -p $$(@D)
+	$$(call glitch_prepare_$(GLITCH_SHELL),$(1),$$(@D))
 
 $(addprefix $(GLITCH_DIR)/$(1)/glitch/,zero.nets.saif timed.nets.saif): $(GLITCH_DIR)/$(1)/glitch/%.nets.saif: \
-		$(GLITCH_DIR)/$(1)/glitch/shell.sv
+		$(GLITCH_DIR)/$(1)/glitch/probe.sv
 	( time $$(call glitch_poppy,$(1),$$(@D),$$*) $$(call glitch_delays_$$*,$(1),$$(@D)) ) > $$(@D)/$$*.log 2>&1 || true
 	@grep -qx 'BENCH PASS' $$(@D)/$$*.log || { rm -f $$@; echo "the $$* run of $(1) did not pass, see $$(@D)/$$*.log"; exit 1; }
+	@[ $(GLITCH_SHELL) = own ] || grep -q '^SHELL CHECKS 0 failure' $$(@D)/$$*.log || \
+	    { rm -f $$@; echo "the $$* run of $(1) failed the shell's checks, see $$(@D)/$$*.log"; exit 1; }
 	@[ -s $$@ ] || { echo "the $$* run of $(1) wrote no activity"; exit 1; }
 
 $(addprefix $(GLITCH_DIR)/$(1)/glitch/,zero.pins.saif timed.pins.saif): $(GLITCH_DIR)/$(1)/glitch/%.pins.saif: \
 		$(GLITCH_DIR)/$(1)/glitch/%.nets.saif
-	python3 scripts/glitch_saif.py --netlist $$(@D)/net.v --saif $$< --scope $(GLITCH_SCOPE) --out $$@ > $$(@D)/$$*.pins.log
+	python3 scripts/glitch_saif.py --netlist $$(call glitch_netlist_$(GLITCH_SHELL),$$(@D)) --saif $$< --scope $(GLITCH_SCOPE) \
+	    --out $$@ > $$(@D)/$$*.pins.log
 
 $(GLITCH_DIR)/$(1)/glitch/tie.instances.tsv:
 	@mkdir -p $$(@D)
@@ -92,7 +114,7 @@ $(addprefix $(GLITCH_DIR)/$(1)/glitch/,zero.instances.tsv timed.instances.tsv): 
 glitch-$(1):
 	$(MAKE) --no-print-directory -j3 $(addprefix $(GLITCH_DIR)/$(1)/glitch/,tie.instances.tsv zero.instances.tsv timed.instances.tsv)
 	python3 scripts/glitch_excess.py --level $(1) --signoff $$(timed_signoff_$(1)) --folder $(GLITCH_DIR)/$(1)/glitch \
-	    --liberty $(GLITCH_STDCELL_LIB) --tie-percent $(GLITCH_TIE_PERCENT) \
+	    --liberty $(GLITCH_STDCELL_LIB) --tie-percent $(GLITCH_TIE_PERCENT) --shell $(GLITCH_SHELL) \
 	    $(if $(filter $(1),$(GLITCH_JUDGED)),--goal-mw $(GLITCH_GOAL_MW))
 
 glitch-tie-$(1): $(GLITCH_DIR)/$(1)/glitch/tie.instances.tsv
