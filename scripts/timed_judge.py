@@ -233,6 +233,7 @@ def main():
     parser.add_argument("--scope", default="dpd_tb.dut.u_net.")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
 
     try:
         total, excused, faults = judge(arguments)
