@@ -10,7 +10,6 @@ from collections import Counter, defaultdict
 
 COLUMNS = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
 DATA_CHECKS = {"setup", "hold", "setuphold"}
-RESET_CHECKS = {"recovery", "removal", "recrem"}
 RULES = ["a", "b", "c", "d"]
 RESETS = {"clk": ("rst_n", "release_clk"), "fb_clk": ("fb_rst_n", "release_fb_clk")}
 
