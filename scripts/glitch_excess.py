@@ -154,24 +154,31 @@ def stage_ten(signoff, liberty_paths, nets, rows):
                 elif direction == "input":
                     inputs[name].append(net)
                     if pin == "D" and STAGE_TEN.search(name):
-                        starts.append(net)
+                        starts.append((name.split(".")[0], net))
     if not starts:
         raise Failure("no stage 10 registers found in the netlist")
     cone = set()
     logic = set()
-    stack = list(starts)
-    while stack:
-        net = stack.pop()
-        if net in cone:
-            continue
-        cone.add(net)
-        if net not in drivers:
-            continue
-        instance, cell = drivers[net]
-        if cells[cell].sequential or cell.startswith("RM_"):
-            continue
-        logic.add(instance)
-        stack.extend(inputs[instance])
+    terms = defaultdict(set)
+    owner = defaultdict(set)
+    for term in sorted({term for term, _ in starts}):
+        stack = [net for start_term, net in starts if start_term == term]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            owner[net].add(term)
+            if net not in drivers:
+                continue
+            instance, cell = drivers[net]
+            if cells[cell].sequential or cell.startswith("RM_"):
+                continue
+            terms[term].add(instance)
+            stack.extend(inputs[instance])
+        cone |= seen
+        logic |= terms[term]
     zero_nets, timed_nets = nets
     toggles = sorted(((timed_nets[net][3] - zero_nets[net][3], net) for net in cone
                       if net in zero_nets and net in timed_nets), reverse=True)
@@ -183,8 +190,11 @@ def stage_ten(signoff, liberty_paths, nets, rows):
             "excess_mw": sum(item[0] for item in excess),
             "zero_toggles": sum(zero_nets[net][3] for net in cone if net in zero_nets),
             "timed_toggles": sum(timed_nets[net][3] for net in cone if net in timed_nets),
-            "nets_top": [(count, net, *drivers.get(net, ("port", "-")), zero_nets[net][3], timed_nets[net][3])
-                         for count, net in toggles[:20]],
+            "terms_mw": {term: [sum(zero_rows[name] for name in names) * 1e3,
+                                sum(timed_rows[name] - zero_rows[name] for name in names) * 1e3]
+                         for term, names in sorted(terms.items())},
+            "nets_top": [(count, net, *drivers.get(net, ("port", "-")), zero_nets[net][3], timed_nets[net][3],
+                          ",".join(sorted(owner[net]))) for count, net in toggles[:20]],
             "cells_top": [(mw, name) for mw, name in excess[:20]]}
 
 
@@ -341,10 +351,12 @@ def level(arguments):
               f"  {stage['cells']} cells and {stage['nets']} nets feed the D pins of {stage['registers']} registers",
               f"  zero delay {stage['zero_mw']:.4f} mW, glitch excess {stage['excess_mw']:.4f} mW; "
               f"toggles {stage['zero_toggles']} at zero delay, {stage['timed_toggles']} timed",
-              "", "  nets of most glitch toggles (timed less zero delay)",
-              f"  {'glitches':>9}  {'zero':>7}  {'timed':>7}  {'net':<14}{'driver':<16}cell"]
-    lines += [f"  {count:>9}  {zero:>7}  {timed:>7}  {net:<14}{driver:<16}{cell}"
-              for count, net, driver, cell, zero, timed in stage["nets_top"]]
+              "", f"  {'term':<12}{'zero delay':>12}{'excess':>10}"]
+    lines += [f"  {term:<12}{zero:>12.4f}{extra:>10.4f}" for term, (zero, extra) in stage["terms_mw"].items()]
+    lines += ["", "  nets of most glitch toggles (timed less zero delay)",
+              f"  {'glitches':>9}  {'zero':>7}  {'timed':>7}  {'net':<14}{'driver':<16}{'cell':<18}term"]
+    lines += [f"  {count:>9}  {zero:>7}  {timed:>7}  {net:<14}{driver:<16}{cell:<18}{term}"
+              for count, net, driver, cell, zero, timed, term in stage["nets_top"]]
     lines += ["", "  cells of most glitch excess (uW)"]
     lines += [f"  {mw * 1e3:>9.3f}  {name}" for mw, name in stage["cells_top"]]
     text = "\n".join(lines) + "\n"
