@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all signoff-shared signoff-e signoff-a0 signoff-b signoff-c signoff-135 signoff-dpd5 signoff-d sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci FORCE
+.PHONY: all signoff-shared signoff-e signoff-a0 signoff-b signoff-c signoff-135 signoff-dpd5 signoff-d sim-mutant synth equiv equiv-placed early early-synth check-mag0 check-mag0-placed signoff signoff-ci ci signoff-timed timed-lane-runs timed-lane-glitch timed-lane-shift FORCE
 
 NUM_TERMS ?= 4
 # Each capture buffer's SRAM master.
@@ -173,7 +173,45 @@ signoff-shared: $(SHARED_DATABASES)
 signoff:
 	$(MAKE) --no-print-directory -j1 signoff-shared
 	$(MAKE) --no-print-directory -j5 signoff-a0 signoff-b signoff-c signoff-dpd5 signoff-d
-	$(MAKE) --no-print-directory -j2 signoff-135 signoff-e
+	status=0; \
+	$(MAKE) --no-print-directory -j2 -k signoff-135 signoff-e || status=1; \
+	$(MAKE) --no-print-directory signoff-timed || status=1; \
+	exit $$status
+
+# TIMED RUNS
+# Every level's delays come from its own sign-off folder, so the timed runs
+# follow the last whole run and take the whole machine. The bench runs take
+# eleven cores, the glitch runs three, and the scan shift, the directed
+# synchronizer runs and the SRAM pin-hold runs the last one. Each lane runs
+# its checks seen to fail beside its own.
+TIMED_LANES = timed-lane-runs timed-lane-glitch timed-lane-shift
+
+signoff-timed:
+	@echo "timed runs start $$(date -u +%FT%TZ)"
+	$(MAKE) --no-print-directory -j2 timed-sdf
+	status=0; $(MAKE) --no-print-directory -j3 -k $(TIMED_LANES) || status=1; \
+	echo "timed runs end $$(date -u +%FT%TZ)"; exit $$status
+
+timed-lane-runs:
+	status=0; \
+	$(MAKE) --no-print-directory timed-sim TIMED_SIM_CPUS=$(call cpu_range,0,11) TIMED_SIM_JOBS=11 || status=1; \
+	$(MAKE) --no-print-directory timed-shell-bad TIMED_SIM_CPUS=$(call cpu_range,0,11) || status=1; \
+	exit $$status
+
+timed-lane-glitch:
+	status=0; \
+	$(MAKE) --no-print-directory glitch-check GLITCH_CPUS=$(call cpu_range,11,3) || status=1; \
+	$(MAKE) --no-print-directory glitch-check-low || status=1; \
+	exit $$status
+
+timed-lane-shift:
+	status=0; \
+	for step in reset-to-output-bad timed-scan timed-scan-bad timed-directed timed-directed-bad \
+	    sram-hold-dpd_d sram-hold-dpd_e sram-hold-mutant104; do \
+	    $(MAKE) --no-print-directory $$step TIMED_RUN_CPUS=$(call cpu_range,14,1) SRAM_HOLD_CPUS=$(call cpu_range,14,1) \
+	        || status=1; \
+	done; \
+	exit $$status
 
 # D's whole run, then the project's own checks and its lockstep against C.
 signoff-d:

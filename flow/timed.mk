@@ -75,8 +75,11 @@ $(foreach level,$(TIMED_LEVELS),$(eval $(call timed_sdf_rules,$(level))))
 .PHONY: timed-sdf reset-to-output-bad
 timed-sdf: $(addprefix timed-sdf-,$(TIMED_LEVELS))
 
-# The bound's check against a limit that A0's slow corner exceeds.
-reset-to-output-bad: timed-sdf-dpd
+# The bound's check against a limit that A0's slow corner exceeds. It reads
+# A0's arrivals as they stand, so that it never rewrites a delay file that a
+# timed run is reading.
+reset-to-output-bad:
+	@ls $(TIMED_DIR)/dpd/sdf/arrivals_func_*.txt > /dev/null
 	@if python3 scripts/reset_to_output.py --limit 7.0 --level dpd $(TIMED_DIR)/dpd/sdf/arrivals_func_*.txt; then \
 	    echo "reset-to-output-bad: a 7.0 ns limit passed"; exit 1; \
 	else echo "reset-to-output-bad: a 7.0 ns limit fails, as it must"; fi
