@@ -396,6 +396,9 @@ def table(arguments):
             out.write("\t".join(row) + "\n")
     for row in rows:
         print(f"{row[0]:<8} power_mw {row[2]:>8} excess {row[5]:>8} sum {row[6]:>8} {row[8]}")
+    unjudged = set(arguments.judged) - {row[0] for row in rows}
+    if unjudged:
+        failed.append(f"no figures of {', '.join(sorted(unjudged))}")
     if failed:
         raise Failure("; ".join(failed))
 
@@ -411,12 +414,12 @@ def main():
     parser.add_argument("--goal-mw", type=float)
     parser.add_argument("--shell", choices=["project", "own"], default="own")
     parser.add_argument("--table")
-    parser.add_argument("--judged", nargs="*", default=[])
-    parser.add_argument("figures", nargs="*")
+    parser.add_argument("--judged", nargs="+", default=[])
+    parser.add_argument("--figures", nargs="+", default=[])
     arguments = parser.parse_args()
     if arguments.table:
-        if arguments.goal_mw is None:
-            raise Failure("the table needs a goal")
+        if arguments.goal_mw is None or not arguments.figures or not arguments.judged:
+            raise Failure("the table needs a goal, the judged levels and the figures of every level")
         table(arguments)
     else:
         if not (arguments.level and arguments.signoff and arguments.folder):
