@@ -162,8 +162,8 @@ glitch-check:
 
 glitch-table:
 	python3 scripts/glitch_excess.py --table $(GLITCH_TABLE) --goal-mw $(GLITCH_GOAL_MW) \
-	    --judged $(GLITCH_JUDGED) $(foreach level,$(GLITCH_LEVELS),$(GLITCH_DIR)/$(level)/glitch/figures.json)
+	    --judged $(GLITCH_JUDGED) --figures $(foreach level,$(GLITCH_LEVELS),$(GLITCH_DIR)/$(level)/glitch/figures.json)
 
 glitch-check-low:
-	! $(MAKE) --no-print-directory glitch-table GLITCH_GOAL_MW=60.0 GLITCH_TABLE=$(GLITCH_DIR)/glitch_summary_low.tsv
+	! $(MAKE) --no-print-directory glitch-table GLITCH_GOAL_MW=60.0 GLITCH_TABLE=$(GLITCH_DIR)/dpd_d/glitch/glitch_summary_low.tsv
 	@echo "glitch-check-low: the check failed on a goal of 60.0 mW, as it must"
