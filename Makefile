@@ -180,10 +180,11 @@ signoff:
 
 # TIMED RUNS
 # Every level's delays come from its own sign-off folder, so the timed runs
-# follow the last whole run and take the whole machine. The bench runs take
-# eleven cores, the glitch runs three, and the scan shift, the directed
-# synchronizer runs and the SRAM pin-hold runs the last one. Each lane runs
-# its checks seen to fail beside its own.
+# follow the last whole run and take the whole machine. The seventy bench
+# runs take nine cores and the glitch runs five, seven levels side by side,
+# since a timed workload with its activity takes up to 12 minutes. The scan
+# shift, the directed synchronizer runs and the SRAM pin-hold runs take the
+# last core. Each lane runs its checks seen to fail beside its own.
 TIMED_LANES = timed-lane-runs timed-lane-glitch timed-lane-shift
 
 signoff-timed:
@@ -194,13 +195,13 @@ signoff-timed:
 
 timed-lane-runs:
 	status=0; \
-	$(MAKE) --no-print-directory timed-sim TIMED_SIM_CPUS=$(call cpu_range,0,11) TIMED_SIM_JOBS=11 || status=1; \
-	$(MAKE) --no-print-directory timed-shell-bad TIMED_SIM_CPUS=$(call cpu_range,0,11) || status=1; \
+	$(MAKE) --no-print-directory timed-sim TIMED_SIM_CPUS=$(call cpu_range,0,9) TIMED_SIM_JOBS=9 || status=1; \
+	$(MAKE) --no-print-directory timed-shell-bad TIMED_SIM_CPUS=$(call cpu_range,0,9) || status=1; \
 	exit $$status
 
 timed-lane-glitch:
 	status=0; \
-	$(MAKE) --no-print-directory glitch-check GLITCH_CPUS=$(call cpu_range,11,3) || status=1; \
+	$(MAKE) --no-print-directory -j5 glitch-check GLITCH_CPUS=$(call cpu_range,9,5) || status=1; \
 	$(MAKE) --no-print-directory glitch-check-low || status=1; \
 	exit $$status
 
