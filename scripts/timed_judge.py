@@ -10,8 +10,13 @@ from collections import Counter, defaultdict
 
 COLUMNS = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
 DATA_CHECKS = {"setup", "hold", "setuphold"}
-RULES = ["a", "b", "c", "d"]
+RULES = ["a", "b", "c", "d", "e", "f"]
 RESETS = {"clk": ("rst_n", "release_clk"), "fb_clk": ("fb_rst_n", "release_fb_clk")}
+
+# The FIFO's core-domain read registers, and the core domain's view of the feedback reset.
+# read_tag is left out: it steers the capture unit's feedback count and state.
+READ_SIDE = re.compile(r"^u_fb_fifo\.read_data\[\d+\]")
+FEEDBACK_SEEN = "fb_running"
 
 
 class Unjudged(Exception):
@@ -43,7 +48,7 @@ def read_exemptions(path):
 
 
 def read_registers(path):
-    registers, memories = {}, {}
+    registers, memories, gates = {}, {}, {}
     with open(path) as handle:
         rows = list(csv.reader(handle, delimiter="\t"))
     if not rows or rows[0] != ["index", "instance", "kind", "reset_pin_net", "domain", "wire_rise_ps", "wire_fall_ps"]:
@@ -51,16 +56,20 @@ def read_registers(path):
     for row in rows[1:]:
         if len(row) != 7:
             raise Unjudged(f"{path}: unparsed row {row}")
+        if row[4] not in ("-", *RESETS):
+            raise Unjudged(f"{path}: unknown domain in {row}")
         if row[2] == "register":
             try:
-                registers[row[1]] = (row[3], float(row[5]), float(row[6]))
+                registers[row[1]] = (row[3], float(row[5]), float(row[6]), row[4])
             except ValueError:
                 raise Unjudged(f"{path}: unparsed row {row}")
         elif row[2] == "memory":
             memories[row[1]] = row[4]
+        elif row[2] == "gate":
+            gates[row[1]] = row[4]
         else:
             raise Unjudged(f"{path}: unknown kind {row[2]}")
-    return registers, memories
+    return registers, memories, gates
 
 
 def read_trace(path):
@@ -79,7 +88,7 @@ def read_trace(path):
 def pin_changes(changes, register, cache):
     """The RESET_B pin: its net's changes, each late by the wire's rise or fall delay."""
     if register not in cache:
-        net, rise, fall = register
+        net, rise, fall, _domain = register
         shifted = [(time + (rise if value == "1" else fall if value == "0" else max(rise, fall)), value)
                    for time, value in changes.get(net, [])]
         cache[register] = sorted(shifted, key=lambda change: change[0])
@@ -126,6 +135,63 @@ def reset_windows(changes, domain):
     return windows
 
 
+def last_fall(changes, time):
+    """The last fall at or before the time, and the rise after it."""
+    falls = [moment for moment, value in changes if value == "0" and moment <= time]
+    if not falls:
+        return None, None
+    rises = [moment for moment, value in changes if value == "1" and moment > falls[-1]]
+    return falls[-1], rises[0] if rises else math.inf
+
+
+def own_reset_window(changes, pin, register, edge, event):
+    """Rule c, widened: from the port's fall to the pin's own fall, if the pin falls in that assertion.
+
+    The window runs on to the pin's rise; the part where the pin is low is rule c proper."""
+    port = RESETS[register[3]][0] if register[3] in RESETS else None
+    if port is None:
+        return None
+    start, _rise = last_fall(changes.get(port, []), min(edge, event))
+    if start is None:
+        return None
+    later_falls = [moment for moment, value in changes[port] if value == "0" and moment > start]
+    next_port_fall = later_falls[0] if later_falls else math.inf
+    pin_falls = [moment for moment, value in pin if value == "0" and start <= moment < next_port_fall]
+    if not pin_falls:
+        return None
+    pin_rises = [moment for moment, value in pin if value == "1" and moment > pin_falls[0]]
+    end = pin_rises[0] if pin_rises else math.inf
+    if edge < pin_falls[0] and max(edge, event) < end:
+        return start, end
+    return None
+
+
+def read_side_window(changes, period, edge, event):
+    """Rule e: from the fall of fb_rst_n to the first core edge at which the read side takes its clear."""
+    start, _rise = last_fall(changes.get("fb_rst_n", []), min(edge, event))
+    if start is None:
+        return None
+    if FEEDBACK_SEEN not in changes:
+        raise Unjudged(f"a read register fails after fb_rst_n falls, and the trace holds no change of {FEEDBACK_SEEN}")
+    # a read side already held clear gets no window
+    seen = changes[FEEDBACK_SEEN]
+    falls = [moment for moment, value in seen if value == "0" and moment >= start]
+    if low_at(seen, start) or not falls:
+        return None
+    end = falls[0] + period
+    if max(edge, event) <= end:
+        return start, end
+    return None
+
+
+def gate_window(windows, edge, event):
+    """Rule f: from the fall of the gate's domain's reset port to that domain's synchronized release."""
+    for start, end in windows:
+        if start <= min(edge, event) and max(edge, event) <= end:
+            return start, end
+    return None
+
+
 def read_limits(path, wanted):
     """Setup and hold limits in ps of each data pin of the wanted instances."""
     limits = defaultdict(lambda: defaultdict(set))
@@ -155,7 +221,7 @@ def judge(arguments):
         if not os.path.exists(path):
             raise Unjudged(f"missing {path}")
     exempt = read_exemptions(arguments.exemptions)
-    registers, memories = read_registers(arguments.registers)
+    registers, memories, gates = read_registers(arguments.registers)
     changes = read_trace(arguments.trace)
     for domain, (port, release) in RESETS.items():
         if port not in changes:
@@ -165,6 +231,7 @@ def judge(arguments):
     excused = Counter()
     pins = {}
     faults = []
+    windows_used = []
     total = 0
     with open(arguments.tchk) as handle:
         rows = csv.reader(handle, delimiter="\t")
@@ -185,6 +252,7 @@ def judge(arguments):
             instance = plain(record["instance"], arguments.scope)
             check = record["check"].lstrip("$")
             clock_edge = float(record["t_ref"])
+            event = float(record["t_event"])
 
             # Crossings
             if instance in exempt and check in exempt[instance][1] | ({"setuphold"} if exempt[instance][0] == "a"
@@ -194,8 +262,30 @@ def judge(arguments):
 
             # Register in its own reset, at the clock edge of the check
             if check in DATA_CHECKS and instance in registers:
-                if low_at(pin_changes(changes, registers[instance], pins), clock_edge):
+                pin = pin_changes(changes, registers[instance], pins)
+                if low_at(pin, clock_edge):
                     excused["c"] += 1
+                    continue
+                window = own_reset_window(changes, pin, registers[instance], clock_edge, event)
+                if window:
+                    excused["c+"] += 1
+                    windows_used.append(("c+", window, row))
+                    continue
+
+            # FIFO read register while the feedback reset clears the words
+            if check in DATA_CHECKS and instance in registers and READ_SIDE.match(instance):
+                window = read_side_window(changes, arguments.period_ns * 1000.0, clock_edge, event)
+                if window:
+                    excused["e"] += 1
+                    windows_used.append(("e", window, row))
+                    continue
+
+            # Clock gate while its domain is in reset
+            if check in DATA_CHECKS and gates.get(instance) in RESETS:
+                window = gate_window(windows[gates[instance]], clock_edge, event)
+                if window:
+                    excused["f"] += 1
+                    windows_used.append(("f", window, row))
                     continue
 
             # Memory across a reset
@@ -219,7 +309,7 @@ def judge(arguments):
         lines.append(f"{time / 1000.0:.3f} ns {instance} ({record['cell']}) {check}{pin} "
                      f"ref {float(record['t_ref']) / 1000.0:.3f} ns event {float(record['t_event']) / 1000.0:.3f} ns "
                      f"limit {record['limit']} ps short by {record['short_by']} ps{state}")
-    return total, excused, lines
+    return total, excused, lines, windows_used
 
 
 def main():
@@ -229,20 +319,29 @@ def main():
     parser.add_argument("--registers", required=True)
     parser.add_argument("--trace", required=True)
     parser.add_argument("--sdf", help="the run's delay file, to name the data pin of an unexcused check")
+    parser.add_argument("--period-ns", type=float, required=True, help="the clk period, for the end of rule e")
     parser.add_argument("--scope", default="dpd_tb.dut.u_net.")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--windows", help="each violation excused under c (widened), e or f, with its window")
     arguments = parser.parse_args()
     os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
 
     try:
-        total, excused, faults = judge(arguments)
+        total, excused, faults, windows_used = judge(arguments)
     except (Unjudged, OSError, StopIteration) as error:
         with open(arguments.out, "w") as handle:
             handle.write(f"JUDGE FAIL unjudged: {error}\n")
         print(f"JUDGE FAIL unjudged: {error}")
         sys.exit(1)
 
-    counts = " ".join(f"{rule}={excused[rule]}" for rule in RULES)
+    if arguments.windows:
+        with open(arguments.windows, "w") as handle:
+            handle.write("\t".join(["rule", "window_start", "window_end"] + COLUMNS) + "\n")
+            for rule, (start, end), row in windows_used:
+                handle.write("\t".join([rule, f"{start:.0f}", f"{end:.0f}"] + row) + "\n")
+
+    # c in two parts: own RESET_B low, and from the port's fall to that pin's fall
+    counts = " ".join(f"{rule}={excused[rule]}" + (f"+{excused['c+']}" if rule == "c" else "") for rule in RULES)
     verdict = "PASS" if not faults else "FAIL"
     lines = [f"JUDGE {verdict} violations={total} excused {counts} unexcused={len(faults)}"]
     lines += [f"UNEXCUSED {fault}" for fault in faults]

@@ -12,6 +12,13 @@ PAYLOADS = ["tx_out_i", "tx_out_q", "rsp_data"]  # zero while their valid is low
 TEST_INPUTS = ["scan_en", "test_mode", "scan_in"]
 
 RESET_RELEASES = {"clk": "u_core_reset.stages[1]", "fb_clk": "u_fb_reset.stages[1]"}
+RESET_PORTS = {"clk": "rst_n", "fb_clk": "fb_rst_n"}
+CLOCK_PORTS = tuple(RESET_PORTS)
+
+# The core domain's view of the feedback reset, the last stage of its synchronizer.
+FEEDBACK_SEEN = r"u_fb_reset_seen\.stage\[(\d+)\]"
+
+OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 
 
 def fail(message):
@@ -76,6 +83,110 @@ def prepare_netlist(text, top):
     head = re.search(r"^module\s+\w+\s*\(.*?\);", text, re.S | re.M).group(0)
     head = re.sub(r"^module\s+\w+", f"module {top}_net", head)
     return f"`timescale 1ns/1ps\n{head}{body}endmodule\n", body, dropped
+
+
+# RESET AND CLOCK DOMAINS
+class Connections:
+    """Drivers and loads of every net, by plain name."""
+
+    def __init__(self, body):
+        self.cells = {}
+        self.driver = {}
+        self.loads = {}
+        for cell, name, pins, _match in read_instances(body):
+            name = plain(name)
+            pins = {pin: plain(net) for pin, net in pins.items() if net}
+            self.cells[name] = (cell, pins)
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def reset_domain(self, net):
+        """The domain whose reset reaches a RESET_B net: through buffers, inverters and the test mux."""
+        sources = set()
+        seen = set()
+        pending = [net]
+        releases = {release: clock for clock, release in RESET_RELEASES.items()}
+        ports = {port: clock for clock, port in RESET_PORTS.items()}
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in releases or net in ports:
+                sources.add(releases.get(net) or ports[net])
+                continue
+            if net not in self.driver:
+                sources.add("undriven")
+                continue
+            name, _pin = self.driver[net]
+            cell, pins = self.cells[name]
+            if re.match(r"sg13g2_(buf|inv|dlygate)", cell):
+                pending.append(pins["A"])
+            elif cell.startswith("sg13g2_mux2"):
+                pending += [pins["A0"], pins["A1"]]
+            else:
+                sources.add(cell)
+        return sources.pop() if len(sources) == 1 and sources <= set(CLOCK_PORTS) else "-"
+
+    def clock_domain(self, net):
+        """The clock port behind a clock net: back through buffers, inverters and gates."""
+        seen = set()
+        while net not in CLOCK_PORTS and net not in seen:
+            seen.add(net)
+            if net not in self.driver:
+                return "-"
+            name, _pin = self.driver[net]
+            cell, pins = self.cells[name]
+            if re.match(r"sg13g2_(buf|inv|dlygate)", cell):
+                net = pins["A"]
+            elif cell.startswith("sg13g2_slgcp"):
+                net = pins["CLK"]
+            else:
+                return "-"
+        return net if net in CLOCK_PORTS else "-"
+
+    def behind(self, gate):
+        """Every load that a gate's clock reaches: registers, memories and anything else."""
+        found = []
+        pending = [self.cells[gate][1]["GCLK"]]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in self.loads.get(net, []):
+                cell, pins = self.cells[name]
+                if re.match(r"sg13g2_(buf|inv|dlygate)", cell) and pin == "A":
+                    if pins.get("X") or pins.get("Y"):
+                        pending.append(pins.get("X") or pins.get("Y"))
+                elif cell.startswith("sg13g2_slgcp") and pin == "CLK":
+                    pending.append(pins["GCLK"])
+                elif cell.startswith("sg13g2_antenna"):
+                    continue
+                else:
+                    found.append((name, cell, pin))
+        return found
+
+
+def gate_domains(connections):
+    """Each clock gate's domain, where every register behind it is cleared by that domain's reset."""
+    gates = []
+    for name, (cell, pins) in sorted(connections.cells.items()):
+        if not cell.startswith("sg13g2_slgcp"):
+            continue
+        clock = connections.clock_domain(pins["CLK"])
+        loads = connections.behind(name)
+        resets = {connections.reset_domain(connections.cells[load][1]["RESET_B"])
+                  if "RESET_B" in connections.cells[load][1] and pin == "CLK" else f"{load_cell}.{pin}"
+                  for load, load_cell, pin in loads}
+        registers = sum(1 for load, _cell, pin in loads if pin == "CLK" and "RESET_B" in connections.cells[load][1])
+        domain = clock if clock != "-" and resets == {clock} else "-"
+        gates.append((name, clock, registers, ",".join(sorted(resets)) or "none", domain))
+    return gates
 
 
 # CONSTRAINTS
@@ -325,11 +436,11 @@ def write_shell(top, ports, delays, registers, reset_nets):
     lines.append("")
 
     lines.append("  // RESET PIN TRACE")
-    lines.append("  // The nets that drive the registers' RESET_B pins, and the reset ports and")
-    lines.append("  // releases at the netlist, one change a line in ps, for the judgement of")
-    lines.append("  // timing checks. Nets, not pins: a reference into every register slows the")
-    lines.append("  // run several times, and the pins lag their nets only by the wire delays")
-    lines.append("  // of the register map.")
+    lines.append("  // The nets that drive the registers' RESET_B pins, the reset ports and")
+    lines.append("  // releases at the netlist and the core domain's view of the feedback reset,")
+    lines.append("  // one change a line in ps, for the judgement of timing checks. Nets, not")
+    lines.append("  // pins: a reference into every register slows the run several times, and")
+    lines.append("  // the pins lag their nets only by the wire delays of the register map.")
     lines.append("  function automatic int open_trace();")
     lines.append("    string path;")
     lines.append("    if (!$value$plusargs(\"timed_trace=%s\", path))")
@@ -403,11 +514,13 @@ def main():
     registers = []
     map_lines = ["index\tinstance\tkind\treset_pin_net\tdomain\twire_rise_ps\twire_fall_ps"]
     wires = read_reset_wires(arguments.sdf, ["min", "typ", "max"].index(arguments.sdf_mtm))
+    connections = Connections(body)
     memories = []
     for cell, name, pins, _match in read_instances(body):
         if "RESET_B" in pins and "CLK" in pins:
             rise, fall = wires.get(plain(name), (0, 0))
-            map_lines.append(f"{len(registers)}\t{plain(name)}\tregister\t{plain(pins['RESET_B'])}\t-\t{rise}\t{fall}")
+            domain = connections.reset_domain(plain(pins["RESET_B"]))
+            map_lines.append(f"{len(registers)}\t{plain(name)}\tregister\t{plain(pins['RESET_B'])}\t{domain}\t{rise}\t{fall}")
             registers.append((name, pins["RESET_B"]))
         elif cell.startswith("RM_IHPSG13_"):
             clock_net = plain(pins.get("A_CLK", ""))
@@ -421,6 +534,17 @@ def main():
                if re.match(r"sg13g2_.*df", cell) and "RESET_B" not in pins]
     if unreset:
         fail(f"registers without RESET_B, which the rules do not cover: {unreset[:5]}")
+    unplaced = [line.split("\t")[1] for line in map_lines[1:] if line.split("\t")[4] == "-"]
+    if unplaced:
+        fail(f"registers whose RESET_B reaches no single reset: {unplaced[:5]}")
+
+    # Clock gates: the domain is the clock behind the gate; a gate whose registers
+    # are not all cleared by that clock's reset keeps none.
+    gates = gate_domains(connections)
+    gate_lines = ["gate\tclock\tregisters\tresets_behind\tdomain"]
+    for name, clock, count, resets, domain in gates:
+        map_lines.append(f"-\t{name}\tgate\t-\t{domain}\t-\t-")
+        gate_lines.append(f"{name}\t{clock}\t{count}\t{resets}\t{domain}")
     nets = set(re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\w+)\s*;", body, re.M))
     nets |= {name for _direction, name, _width in ports}
     reset_nets = [("rst_n", "rst_n"), ("fb_rst_n", "fb_rst_n")]
@@ -428,6 +552,10 @@ def main():
         if f"\\{net}" not in nets:
             fail(f"release net {net} not found in the netlist")
         reset_nets.append((f"release_{clock}", f"\\{net}"))
+    seen = sorted((int(stage), net) for net in nets for stage in re.findall(r"^\\" + FEEDBACK_SEEN + "$", net))
+    if not seen:
+        fail("the feedback reset's synchronizer into the core domain is not in the netlist")
+    reset_nets.append(("fb_running", seen[-1][1]))
 
     os.makedirs(arguments.out, exist_ok=True)
     netlist_path = os.path.join(arguments.out, "net.v")
@@ -436,6 +564,8 @@ def main():
             handle.write(netlist)
     with open(os.path.join(arguments.out, f"registers_{arguments.corner}.tsv"), "w") as handle:
         handle.write("\n".join(map_lines + memories) + "\n")
+    with open(os.path.join(arguments.out, f"gates_{arguments.corner}.tsv"), "w") as handle:
+        handle.write("\n".join(gate_lines) + "\n")
     with open(os.path.join(arguments.out, f"shell_{arguments.corner}.sv"), "w") as handle:
         handle.write(write_shell(arguments.top, ports, delays, registers, reset_nets))
     with open(os.path.join(arguments.out, f"ports_{arguments.corner}.tsv"), "w") as handle:
@@ -462,8 +592,10 @@ def main():
             fail(f"missing source {path}")
     with open(os.path.join(arguments.out, f"files_{arguments.corner}.f"), "w") as handle:
         handle.write("\n".join(files) + "\n")
+    covered = sum(1 for gate in gates if gate[4] != "-")
     print(f"timed_shell: {arguments.corner}: {len(delays)} delayed port bits, {len(registers)} registers, "
-          f"{len(memories)} memories, {dropped} fill and decap instances dropped")
+          f"{len(memories)} memories, {len(gates)} clock gates ({covered} with a domain), "
+          f"{dropped} fill and decap instances dropped")
 
 
 if __name__ == "__main__":
