@@ -39,11 +39,32 @@ timed-shell-$(1):
 endef
 $(foreach level,$(TIMED_SIM_LEVELS),$(eval $(call timed_shell_rules,$(level))))
 
+# VERDICT OF ONE RUN
+# $(1) level, $(2) corner, $(3) test, in a recipe that has set run, status and
+# wall. The judge's counts and the run's faults go to the run's result line.
+define timed_verdict
+judged=0; \
+python3 scripts/timed_judge.py --tchk $$run/tchk.tsv --exemptions $(TIMED_DIR)/$(1)/exemptions.tsv \
+    --registers $(TIMED_DIR)/$(1)/shell/registers_$(2).tsv --trace $$run/trace.txt \
+    --sdf $(TIMED_DIR)/$(1)/sdf/$(2).sdf --period-ns $(call timed_period,$(1)) \
+    --windows $$run/windows.tsv --out $$run/judge.txt > /dev/null || judged=$$?; \
+faults=; \
+[ $$status -eq 0 ] || faults="$$faults exit-$$status"; \
+[ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$run/sim.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL$$' $$run/sim.log || faults="$$faults bench"; \
+grep -q '^SHELL CHECKS 0 failure' $$run/sim.log && ! grep -q 'SHELL FAIL' $$run/sim.log || faults="$$faults shell"; \
+[ $$judged -eq 0 ] || faults="$$faults judge"; \
+counts=$$(sed -n '1s/.*excused \(a=[0-9]* b=[0-9]* c=[0-9]*+[0-9]* d=[0-9]* e=[0-9]* f=[0-9]*\).*/\1/p' $$run/judge.txt); \
+echo "$$([ -z "$$faults" ] && echo PASS || echo FAIL) $(2) $(3) $${counts:-a=? b=? c=? d=? e=? f=?} wall=$${wall}s$${faults:+ (}$${faults# }$${faults:+)}" \
+    | tee $$run/result.txt
+endef
+
 # ONE RUN
 # $(1) level, $(2) corner, $(3) test. The run's line goes to its own folder
 # and is gathered into results.txt once every run has ended.
+# timed-judge-* judges a finished run again, with the exit status and wall
+# time of its result line.
 define timed_run_rules
-.PHONY: timed-run-$(1)-$(2)-$(3)
+.PHONY: timed-run-$(1)-$(2)-$(3) timed-judge-$(1)-$(2)-$(3)
 timed-run-$(1)-$(2)-$(3): timed-shell-$(1)
 	@run=$$(TIMED_DIR)/$(1)/runs/$(2)-$(3)$$(TIMED_RUN_TAG); rm -rf $$$$run; mkdir -p $$$$run; \
 	plusargs=$$$$(python3 -c 'import json, sys; runs = [r for r in json.load(open(sys.argv[1]))["bench"]["plusargs"] if r.split()[0] == "+test=$(3)"]; print(runs[0] if len(runs) == 1 else "")' $$(timed_design_$(1))); \
@@ -53,18 +74,14 @@ timed-run-$(1)-$(2)-$(3): timed-shell-$(1)
 	    -sdf $$(call timed_budget,$(2)):dpd_tb.dut.u_net=$$(TIMED_DIR)/$(1)/sdf/$(2).sdf +neg_tchk -tchk_report $$$$run/tchk.tsv \
 	    $$$$plusargs +period_ns=$$(call timed_period,$(1)) +reset_to_output_ns=$$(TIMED_RESET_TO_OUTPUT_NS) \
 	    +timed_trace=$$$$run/trace.txt > $$$$run/sim.log 2>&1 || status=$$$$?; \
-	wall=$$$$(( $$$$(date +%s) - start )); judged=0; \
-	python3 scripts/timed_judge.py --tchk $$$$run/tchk.tsv --exemptions $$(TIMED_DIR)/$(1)/exemptions.tsv \
-	    --registers $$(TIMED_DIR)/$(1)/shell/registers_$(2).tsv --trace $$$$run/trace.txt \
-	    --sdf $$(TIMED_DIR)/$(1)/sdf/$(2).sdf --out $$$$run/judge.txt > /dev/null || judged=$$$$?; \
-	faults=; \
-	[ $$$$status -eq 0 ] || faults="$$$$faults exit-$$$$status"; \
-	[ "$$$$(grep -E '^BENCH (PASS|FAIL)$$$$' $$$$run/sim.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL$$$$' $$$$run/sim.log || faults="$$$$faults bench"; \
-	grep -q '^SHELL CHECKS 0 failure' $$$$run/sim.log && ! grep -q 'SHELL FAIL' $$$$run/sim.log || faults="$$$$faults shell"; \
-	[ $$$$judged -eq 0 ] || faults="$$$$faults judge"; \
-	counts=$$$$(sed -n '1s/.*excused \(a=[0-9]* b=[0-9]* c=[0-9]* d=[0-9]*\).*/\1/p' $$$$run/judge.txt); \
-	echo "$$$$([ -z "$$$$faults" ] && echo PASS || echo FAIL) $(2) $(3) $$$${counts:-a=? b=? c=? d=?} wall=$$$${wall}s$$$${faults:+ (}$$$${faults# }$$$${faults:+)}" \
-	    | tee $$$$run/result.txt
+	wall=$$$$(( $$$$(date +%s) - start )); \
+	$$(call timed_verdict,$(1),$(2),$(3))
+timed-judge-$(1)-$(2)-$(3):
+	@run=$$(TIMED_DIR)/$(1)/runs/$(2)-$(3); \
+	[ -f $$$$run/sim.log ] && [ -f $$$$run/result.txt ] || { echo "FAIL $(2) $(3) not run"; exit 0; }; \
+	wall=$$$$(sed -n 's/.* wall=\([0-9]*\)s.*/\1/p' $$$$run/result.txt); \
+	status=$$$$(sed -n 's/.*(.*exit-\([0-9]*\).*/\1/p' $$$$run/result.txt); status=$$$${status:-0}; \
+	$$(call timed_verdict,$(1),$(2),$(3))
 endef
 $(foreach level,$(TIMED_SIM_LEVELS),$(foreach corner,$(TIMED_SIM_CORNERS),$(foreach test,$(TIMED_SIM_TESTS),\
 	$(eval $(call timed_run_rules,$(level),$(corner),$(test))))))
@@ -84,21 +101,28 @@ define timed_gather
 endef
 
 define timed_level_rules
-.PHONY: timed-sim-$(1) timed-runs-$(1) timed-gather-$(1)
+.PHONY: timed-sim-$(1) timed-runs-$(1) timed-gather-$(1) timed-judge-$(1) timed-judges-$(1)
 timed-runs-$(1): $(call timed_runs,$(1))
 timed-sim-$(1):
 	@$$(MAKE) --no-print-directory -j$$(TIMED_SIM_JOBS) timed-runs-$(1) || true
 	@$$(MAKE) --no-print-directory timed-gather-$(1)
 timed-gather-$(1):
 	$$(call timed_gather,$(1))
+timed-judges-$(1): $(subst timed-run-,timed-judge-,$(call timed_runs,$(1)))
+timed-judge-$(1):
+	@taskset -c $$(TIMED_SIM_CPUS) $$(MAKE) --no-print-directory -j$$(TIMED_SIM_JOBS) timed-judges-$(1) > /dev/null
+	@$$(MAKE) --no-print-directory timed-gather-$(1)
 endef
 $(foreach level,$(TIMED_SIM_LEVELS),$(eval $(call timed_level_rules,$(level))))
 
-.PHONY: timed-sim timed-runs
+# timed-judge judges every finished run again and gathers each level's results.
+.PHONY: timed-sim timed-runs timed-judge
 timed-runs: $(foreach level,$(TIMED_SIM_LEVELS),timed-runs-$(level))
 timed-sim:
 	@$(MAKE) --no-print-directory -j$(TIMED_SIM_JOBS) timed-runs || true
 	@failed=0; $(foreach level,$(TIMED_SIM_LEVELS),$(MAKE) --no-print-directory timed-gather-$(level) || failed=1;) [ $$failed -eq 0 ]
+timed-judge:
+	@failed=0; $(foreach level,$(TIMED_SIM_LEVELS),$(MAKE) --no-print-directory timed-judge-$(level) || failed=1;) [ $$failed -eq 0 ]
 
 # RESET-TO-OUTPUT CHECK, SEEN TO FAIL
 # D's resets run at the slow corner with a reset-to-output time of 1.0 ns,
@@ -112,3 +136,45 @@ timed-shell-bad:
 	grep -m 3 'SHELL FAIL.*reset to output' $$run/sim.log && grep -q '^FAIL .*shell' $$run/result.txt \
 	    && echo "timed-shell-bad: the reset-to-output assertion failed the run, as it must" \
 	    || { echo "timed-shell-bad: the assertion did not fail the run"; exit 1; }
+
+# WIDENED AND NEW RULES, SEEN TO FAIL
+# A row that the judge excused under c (widened), e or f is judged alone as it
+# is, moved to end 1 ns before its window opens, moved to end 1 ns before the
+# run's first reset, and moved to start 1 ns after the window closes. The
+# target passes only if the judge excuses the row as it is and fails it at
+# every place outside.
+# $(1) level, $(2) corner, $(3) test, $(4) rule as the windows file gives it
+define timed_bad_case
+run=$(TIMED_DIR)/$(1)/runs/$(2)-$(3); bad=$(TIMED_DIR)/$(1)/runs/judge-bad/$(2)-$(3)-$(subst +,w,$(4)); \
+rm -rf $$bad; mkdir -p $$bad; \
+for place in inside before first after; do \
+    awk -F'\t' -v OFS='\t' -v rule='$(4)' -v place=$$place ' \
+        FNR == NR { if (first == "" && ($$2 == "rst_n" || $$2 == "fb_rst_n") && $$3 == "0") first = $$1; next } \
+        FNR == 1 { print "t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"; next } \
+        $$1 != rule { next } \
+        { low = $$8 < $$9 ? $$8 : $$9; high = $$8 < $$9 ? $$9 : $$8; shift = 0 } \
+        place == "before" { shift = $$2 - 1000 - high } \
+        place == "first" { shift = first - 1000 - high } \
+        place == "after" && $$3 == "inf" { exit } \
+        place == "after" { shift = $$3 + 1000 - low } \
+        { print $$4 + shift, $$5, $$6, $$7, $$8 + shift, $$9 + shift, $$10, $$11; exit }' \
+        FS=" " $$run/trace.txt FS="\t" $$run/windows.tsv > $$bad/$$place.tsv; \
+    [ $$(wc -l < $$bad/$$place.tsv) -eq 2 ] || { [ $$place = after ] && continue; echo "$(1) $(2)-$(3) $(4): no row"; failed=1; continue; }; \
+    python3 scripts/timed_judge.py --tchk $$bad/$$place.tsv --exemptions $(TIMED_DIR)/$(1)/exemptions.tsv \
+        --registers $(TIMED_DIR)/$(1)/shell/registers_$(2).tsv --trace $$run/trace.txt --period-ns $(call timed_period,$(1)) \
+        --out $$bad/$$place.judge.txt > /dev/null || true; \
+    verdict=$$(head -n 1 $$bad/$$place.judge.txt); \
+    echo "$(1) $(2)-$(3) rule $(4) $$place: $$(cut -f1,2,5,6 $$bad/$$place.tsv | tail -n 1 | tr '\t' ' '): $$verdict"; \
+    case $$place:$$verdict in inside:"JUDGE PASS"*) ;; before:"JUDGE FAIL"*unexcused=1|first:"JUDGE FAIL"*unexcused=1|after:"JUDGE FAIL"*unexcused=1) ;; *) failed=1;; esac; \
+done;
+endef
+
+.PHONY: timed-judge-bad
+timed-judge-bad:
+	@failed=0; \
+	$(call timed_bad_case,dpd_d,fast_1p32V_m40C,resets,c+) \
+	$(call timed_bad_case,dpd_d,fast_1p32V_m40C,reset_sweep,e) \
+	$(call timed_bad_case,dpd_e,slow_1p08V_125C,workload,f) \
+	$(call timed_bad_case,dpd_135,fast_1p32V_m40C,reset_sweep,f) \
+	[ $$failed -eq 0 ] && echo "timed-judge-bad: each row excused in its window and failed outside it, as it must" \
+	    || { echo "timed-judge-bad: a rule excused a row outside its window or not inside it"; exit 1; }
