@@ -605,9 +605,13 @@ gate-level simulation and glitch power*.
        stage 10 flop that is itself in reset, and the run fails on a
        correct design. SRAM pins driven from cleared registers do the same.
      - high
-     - Setup and hold checks of a register are excused while its own reset
-       pin is low, and SRAM checks from a reset's assertion to its release.
-       Recovery and removal stay checked at every release.
+     - Setup and hold checks of a register are excused from its reset
+       port's fall until its own reset pin rises, and SRAM checks from a
+       reset's assertion to its release. The first runs showed two more
+       cases of the same kind, the FIFO's read data register while
+       ``fb_rst_n`` clears the words and clock gates while their domain
+       clears, which have rules of their own. Recovery and removal stay
+       checked at every release.
      - the reset runs at both corners, with the count of excused checks in
        the run record
    * - T3

@@ -437,6 +437,47 @@ block's 3% static drop per rail is its own share. The chip's TopMetal2 grid
 and bumps add their own drop on top, so the chip's budget for the supply
 must hold both.
 
+Power with glitches
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power figures price zero-delay activity and count no glitch.
+With the typical delays of each routed netlist, the workload run draws the
+figures below, which the chip's power budget should take. Most of the
+excess is in the multipliers' products, and none in the SRAMs or the clock
+trees. The figures hold for the simulator's inertial delays, which drop
+pulses shorter than a cell's delay; no upper bound was measured (run record
+*Timed gate-level simulation and glitch power*).
+
+.. list-table:: Workload run at the typical corner, mW
+   :header-rows: 1
+
+   * - level
+     - sign-off
+     - glitch excess
+     - with glitches
+   * - A0, B, C
+     - 78.60 to 78.64
+     - 14.19 to 14.21
+     - 92.79 to 92.84
+   * - ``dpd_135``
+     - 91.40
+     - 15.88
+     - 107.28
+   * - ``dpd5``
+     - 92.86
+     - 19.93
+     - 112.79
+   * - D
+     - 60.81
+     - 14.96
+     - 75.77
+   * - ``dpd_e``
+     - 62.11
+     - 16.62
+     - 78.73
+
+D and ``dpd_e`` miss their goal of 62.9 mW by these figures.
+
 Metal fill and density
 ----------------------
 

@@ -1100,10 +1100,17 @@ Every check of the cell and SRAM models is on. The simulator can't excuse a
 check by instance, so every check reports, and the project's judge fails the
 run on any check outside these rules:
 
-* setup and hold of a register while its own reset pin is low, since the
-  registers that feed it are clearing at the same time;
+* setup and hold of a register from its reset port's fall until its own
+  reset pin rises, which allows for the reset tree's spread, since the
+  registers that feed it are clearing at the same time and its own clear
+  overrides whatever the edge took;
 * SRAM checks from a reset's assertion to its release, since no memory
   content is trusted across a reset;
+* setup and hold of the FIFO's read data register from ``fb_rst_n``'s fall
+  until the core domain has seen it, since the word read while the FIFO
+  clears goes only into the feedback buffer that the same reset aborts;
+* setup and hold of a clock gate's enable while its domain clears, where
+  every register behind the gate is cleared by that reset;
 * setup and hold of the first stage of every ``dpd_sync`` instance (the
   FIFO's pointer synchronizers, the arm and overflow synchronizers and the
   two reset-seen synchronizers), which take asynchronous data by design;

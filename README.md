@@ -216,6 +216,10 @@ are the patches in `eco/`, described in *Revision B* and *Revision C*.
 | clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | 0.170 ns `clk`, 0.063 ns `fb_clk` | 0.143 ns `clk`, 0.062 ns `fb_clk` | 0.151 ns `clk`, 0.082 ns `fb_clk` | clock checks |
 | SRAM clock offset | grade: 0.40 ns planned |  |  |  | 0.358 to 0.388 ns ahead | none planned | none planned | none planned | `make g135-clocks` |
 | power, workload run | D and dpd_e: at most 62.9 mW | 78.6 mW | 78.6 mW | 78.6 mW | 91.4 mW | 92.9 mW | 60.81 mW with the SRAM state count (goal 62.9) | 62.11 mW with the SRAM state count (goal 62.9) | signoff power |
+| power with glitches, workload run | D and dpd_e: at most 62.9 mW | 92.79 mW (excess 14.19) | 92.84 mW (14.21) | 92.82 mW (14.19) | 107.28 mW (15.88) | 112.79 mW (19.93) | 75.77 mW (14.96): missed | 78.73 mW (16.62): missed | `make glitch-check` |
+| timed runs, slow and fast corners | bench passes, no check outside the rules, no control output unknown | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 at 7.407 ns | 10 of 10 | 10 of 10 | 10 of 10 | `make timed-sim` |
+| timed scan shift, directed synchronizer runs | every chain at 25 MHz; each event within 0.3 ns of its clock | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | `make timed-scan`, `make timed-directed` |
+| reset to output, static timing at slow | at most 8.5 ns | 8.19 ns | 8.19 ns | 8.19 ns | 5.28 ns | 6.53 ns | 6.82 ns | 7.59 ns | `make timed-sdf` |
 | coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.5% | 100%, 98.5% | signoff coverage |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | 100%, 90% | signoff mutants |
 | metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty | 0 cells changed, 33 nets rerouted, XOR against A0 empty |  |   |  | | signoff frozen, `make eco-b-xor`, `make eco-c-xor` |
@@ -362,9 +366,23 @@ each with its reason in the release record:
   run, 6.48 mW above sign-off's own 54.33 mW (`make macro-states-d`). C's
   configuration is left as released, so its 78.6 mW is sign-off's price;
   the count gives C 80.15 mW.
-* D: no glitch is counted, in sign-off or in the count, and D adds logic
-  that can glitch (the delay rings' read multiplexers with a rotating
-  select, the gating of data inputs, the capture address multiplexer).
+* D and dpd_e miss their power goal of 62.9 mW once glitches are counted:
+  75.77 and 78.73 mW on the workload run, sign-off's 60.81 and 62.11 mW
+  plus a glitch excess of 14.96 and 16.62 mW, 12.5 and 14.0 mW of it in
+  the multipliers' ripple-carry products (`make glitch-check`, record
+  *Timed gate-level simulation and glitch power*). Three routed trials of
+  D reached at best an estimated 71.50 mW (record *Glitch trials of
+  revision D*). Both misses stand in `tb/pending` (`d-glitch-power`,
+  `e-glitch-power`), D and dpd_e are unchanged, and sign-off's power figure
+  of every level remains the one without glitches. The excess is a figure
+  under the simulator's inertial delays; the upper bound with zero pulse
+  limits is not measured, because the simulator does not honour them.
+* A word that the FIFO's read side takes while `fb_rst_n` clears the FIFO
+  is counted by the capture before the core domain sees the reset, so a
+  feedback buffer at its last sample can end DONE instead of ABORTED with
+  a last sample that may mix old and cleared bits. It was found by reading
+  the RTL after the timed runs, every level has it, and no run hit it
+  (`fb-reset-last-word` in `tb/pending`).
 * D: `cfg_valid` now opens the clock gate of the configuration input
   register, ahead of any register, as `rsp_ready` already did (+2.68 ns of
   setup within its budget). The last capture word is written one edge
@@ -381,8 +399,8 @@ each with its reason in the release record:
   make targets. The routed netlist is proved equal to D's RTL in full.
 * dpd_e: its power of 62.11 mW includes, through `macro_mw`, the SRAM
   state count's excess of 7.17 mW over sign-off's own 54.94 mW
-  (`make macro-states-e`); its margin to the goal of 62.9 mW is 0.79 mW.
-  No glitch is counted, as for D.
+  (`make macro-states-e`); its margin to the goal of 62.9 mW is 0.79 mW
+  without glitches.
 * dpd_e: the one further lever that D measured, the multipliers' tap
   registers held for bypassed samples (0.23 mW on D), was not tried on
   dpd_e; the goal is met without it (run record *Derivative dpd_e*).
@@ -391,8 +409,11 @@ each with its reason in the release record:
   buffer, is caught by the lockstep against C's RTL (`make
   dpd-e-lockstep-planted`, `held_output`). Mutant 104, an inverted enable
   of the feedback buffer's address register gate, moves only the idle
-  address pins of its SRAM, which no port shows; no test of ours catches
-  it.
+  address pins of its SRAM, which no port shows; the SRAM pin-hold
+  assertion on the lockstep runs kills it in 18 of 24 runs (`make
+  sram-hold-mutant104`). That assertion leaves the tables' read address
+  out, which follows the sample index in every cycle
+  (`sram-hold-table-address` in `tb/pending`).
 * dpd_e: the tree's own skew bound is 0.12 ns, against A0's 0.15 ns,
   because the gated subtrees of two tables put the extracted spread at
   0.213 ns with A0's bound (run record *Derivative dpd_e*).
@@ -402,6 +423,14 @@ each with its reason in the release record:
 * dpd_e: outlines below 332 rows were judged at global route only. 290
   rows (2.69 mm2) routed globally; 270 rows did not, and broke the pin
   spacing on the notch's west edge.
+* The timed runs report every timing check and judge the reports, because
+  the simulator can't excuse a check by instance; metastability is not
+  modelled, and a violated register takes the old or the new value. Six
+  rules excuse checks at the synchronizers and while a reset clears
+  (timed runs' notes beside the testbench). At the slow corner several
+  synchronizer first stages have their setup window more than 0.3 ns
+  before the clock, so their directed events there were seen to keep the
+  old value only.
 * The locked testbench waits on events of its own class, which Verilator
   5.046 lets return on a trigger that went by with no waiter: ``cycles(n)``
   counts one edge short in the datapath, fb_loss, resets, reset_sweep and
