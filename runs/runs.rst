@@ -14,7 +14,7 @@ sign-off", "Placer seeds on the frozen netlist" and "Hold repair on the
 extracted corners" give the causes and the paths; "135 MHz grade" gives
 those of the ``g135-*`` runs, whose routed figures are the flow's own until
 sign-off ran (g135-4, g135-record), and "Revision C on B's routed database"
-those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "Revision D" those of the ``d-*`` runs, and "Derivative dpd_e" those of the ``e-*`` runs, whose setup and hold are the flow's own until sign-off ran.
+those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "Revision D" those of the ``d-*`` runs, and "Derivative dpd_e" those of the ``e-*`` runs, whose setup and hold are the flow's own until sign-off ran, and "Glitch trials of revision D" those of the ``d-glitch-*`` runs, which are the flow's own.
 
 .. list-table::
    :header-rows: 1
@@ -1099,3 +1099,43 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - 2 after global route (dpd_e)
      - 0
      - 0.553 (dpd_e)
+   * - d-glitch-base
+     - released D measured by the glitch trials' method (layout's own extraction): 75.90 mW with 15.09 mW of glitch excess (record *Glitch trials of revision D*)
+     - 31,741
+     - routing
+     - +0.753
+     - 0.00
+     - +0.106
+     - not recorded
+     - not run
+     - 0.591
+   * - d-glitch-a1
+     - gain register on the ungated clock with its load as an enable: 71.50 mW estimated, excess 12.34 mW
+     - not recorded
+     - routing
+     - +0.434
+     - 0.00
+     - +0.113
+     - not recorded
+     - not run
+     - 0.552
+   * - d-glitch-a2
+     - stage 10 to 12 logic bound tighter in synthesis: 80.77 mW estimated, excess 18.61 mW
+     - not recorded
+     - routing
+     - +0.981
+     - 0.00
+     - +0.103
+     - not recorded
+     - not run
+     - 0.605
+   * - d-glitch-a3
+     - A1 and A2 together, envelope bound tighter: 76.11 mW estimated, excess 15.54 mW
+     - not recorded
+     - routing
+     - +0.711
+     - 0.00
+     - +0.132
+     - not recorded
+     - not run
+     - 0.574

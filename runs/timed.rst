@@ -6,10 +6,11 @@ extracted delays at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
 corners, and its workload with the typical delays (1.20 V, 25 C) to price
 its glitches. The method is the plan's (*DPD block plan*, section Timed
 gate-level simulation and glitch power); the shell, the rules and the
-judge are described in the timed runs' notes beside the testbench. All
-figures below come from the Release 1.5 databases of the seven levels,
-with the targets named at each table, at commit TIMED_COMMIT unless a
-table says otherwise.
+judge are described in the timed runs' notes beside the testbench. The
+figures below come from the Release 1.5 databases of the seven levels, made
+by the targets named at each table: the timed runs as judged at commit
+1ef8184, the scan shift and directed runs at 849b0bc, and the glitch runs
+at aa470ab. Release 1.6 ran them all again from a clean checkout.
 
 Delays and clock arrivals
 -------------------------
