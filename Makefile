@@ -181,10 +181,11 @@ signoff:
 # TIMED RUNS
 # Every level's delays come from its own sign-off folder, so the timed runs
 # follow the last whole run and take the whole machine. The seventy bench
-# runs take nine cores and the glitch runs five, seven levels side by side,
-# since a timed workload with its activity takes up to 12 minutes. The scan
-# shift, the directed synchronizer runs and the SRAM pin-hold runs take the
-# last core. Each lane runs its checks seen to fail beside its own.
+# runs take eleven cores (41 minutes on nine) and the glitch runs three,
+# levels side by side, since a timed workload with its activity takes up to
+# 12 minutes. The scan shift, the directed synchronizer runs and the SRAM
+# pin-hold runs take the last core. Each lane runs its checks seen to fail
+# beside its own.
 TIMED_LANES = timed-lane-runs timed-lane-glitch timed-lane-shift
 
 signoff-timed:
@@ -195,13 +196,13 @@ signoff-timed:
 
 timed-lane-runs:
 	status=0; \
-	$(MAKE) --no-print-directory timed-sim TIMED_SIM_CPUS=$(call cpu_range,0,9) TIMED_SIM_JOBS=9 || status=1; \
-	$(MAKE) --no-print-directory timed-shell-bad TIMED_SIM_CPUS=$(call cpu_range,0,9) || status=1; \
+	$(MAKE) --no-print-directory timed-sim TIMED_SIM_CPUS=$(call cpu_range,0,11) TIMED_SIM_JOBS=11 || status=1; \
+	$(MAKE) --no-print-directory timed-shell-bad TIMED_SIM_CPUS=$(call cpu_range,0,11) || status=1; \
 	exit $$status
 
 timed-lane-glitch:
 	status=0; \
-	$(MAKE) --no-print-directory -j5 glitch-check GLITCH_CPUS=$(call cpu_range,9,5) || status=1; \
+	$(MAKE) --no-print-directory -j3 glitch-check GLITCH_CPUS=$(call cpu_range,11,3) || status=1; \
 	$(MAKE) --no-print-directory glitch-check-low || status=1; \
 	exit $$status
 
@@ -261,7 +262,7 @@ early-b: build/eco_b/final.def build/eco_b/design.json
 # beside the others, on the last cores, and their log follows the main lane's.
 CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b early-c g135-early dpd5-synth dpd5-place dpd5-floorplan-check-placed dpd5-early \
 	dpd-d-synth dpd-d-place dpd-d-floorplan-check-placed dpd-d-early
-CI_SIDE_STEPS ?= dpd-e-synth dpd-e-place dpd-e-floorplan-check-placed dpd-e-early
+CI_SIDE_STEPS ?= dpd-e-synth dpd-e-place dpd-e-floorplan-check-placed dpd-e-early sram-hold-dpd_e sram-hold-mutant104
 CI_SIDE_ARGS ?= DPD_E_CPUS=$(call cpu_range,11,4) DPD_E_TOOL_CPUS=$(call cpu_range,11,4)
 
 # $(1) steps, $(2) make arguments, $(3) file that takes the count

@@ -454,12 +454,13 @@ A0's release identity, C's early sign-off run on its stepping of the
 rebuilt B, which must match B's release identity, the 135 MHz grade's
 synthesis, placement and early sign-off run, and dpd5's synthesis,
 placement, placed floorplan check and early sign-off run, and the same
-four steps for D and for dpd_e. dpd_e's four steps read no file of another
-level and run as a second lane beside the rest. It ends with a line `N
-passed, N failed` (27 steps, 27 passed, 12 minutes 19 seconds on a clean
-clone at commit 54bfb59 with an empty home folder and no other run on the
-machine; 13 minutes 28 seconds at e9e9646 beside the views run of Release
-1.5).
+four steps for D and for dpd_e, and the SRAM pin-hold assertions on
+dpd_e's lockstep runs with their kill of mutant 104. dpd_e's steps read no
+file of another level and run as a second lane beside the rest. It ends
+with a line `N passed, N failed` (27 steps, 27 passed, 12 minutes 19
+seconds on a clean clone at commit 54bfb59 with an empty home folder and
+no other run on the machine; 13 minutes 28 seconds at e9e9646 beside the
+views run of Release 1.5).
 
 `make signoff` first builds, in one make, what more than one level reads:
 A0's synthesis, layout and GDS, B's tree and layout, and C's tree. It
@@ -475,9 +476,15 @@ equivalence, simulator suite, lockstep against C's RTL and its planted
 differences (`make signoff-d`); then, on A0's cores, the 135 MHz grade's
 whole sign-off and its own checks (`make signoff-135`), beside dpd_e's
 whole sign-off with the same checks as D's and its lockstep (`make
-signoff-e`). It ends
-with an error while the grade's clock check fails its insertion limit, the
-listed miss under Open items; every other step passes.
+signoff-e`). Last, on the whole machine, come the timed runs of every
+level (`make signoff-timed`): the delays and clock arrivals of each routed
+database, the seventy timed runs of the bench, the timed scan shift and
+the directed synchronizer runs, the glitch runs with the goal check of D
+and dpd_e, the SRAM pin-hold runs, and the bad-input run of each of these
+checks (record *Timed gate-level simulation and glitch power*). It ends
+with an error while the grade's clock check fails its insertion limit and
+the glitch check fails D's and dpd_e's goal, the listed misses under Open
+items; every other step passes.
 `SIGNOFF_ARGS=--record` writes the
 figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` compares with
 them.
