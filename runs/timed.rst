@@ -291,8 +291,9 @@ each level with the typical parasitics. Every level ties within 0.001% of
 sign-off's ``power_mw`` less its macro power, with every one of the
 122,000 to 130,000 pins annotated. The place-and-route tool's own power
 analysis priced D 14.1% low (its clock-pin internal power is about half),
-so OpenROAD, sign-off's own power engine, prices every activity
-(``glitch-tie-laypnr-dpd_d``). The workload then runs twice on the routed
+so OpenROAD, sign-off's own power engine, prices every activity (the
+tools' notes name the target that repeats the place-and-route tool's
+tie). The workload then runs twice on the routed
 netlist, with the typical delays inside the timed runs' shell and at zero
 delay, from registers and SRAM arrays at 0, over the whole run of
 101,022,858 ps. A probe module shows every SRAM array with no unknown bit
