@@ -64,16 +64,22 @@ define write_identity
 cat $(3)
 endef
 
+# B's and C's lanes of make signoff both reach a0-check-b through B's
+# layout, so each check writes files of its own process and renames them.
 define check_identity
 @test -s $(3) || { echo "$(1) CHECK FAIL: no release identity in $(3)"; exit 1; }
-@mkdir -p $(4)
-@grep -v '^#' $(3) > $(4)/$(shell echo $(1) | tr A-Z a-z)_expected.sha256
-@cd $(2) && sha256sum $(RELEASE_FILES) > $(CURDIR)/$(4)/$(shell echo $(1) | tr A-Z a-z)_found.sha256
-@if cmp -s $(4)/$(shell echo $(1) | tr A-Z a-z)_expected.sha256 $(4)/$(shell echo $(1) | tr A-Z a-z)_found.sha256; then \
+@mkdir -p $(4); \
+run=$(4)/$(shell echo $(1) | tr A-Z a-z).$$$$; \
+grep -v '^#' $(3) > $$run.expected; \
+(cd $(2) && sha256sum $(RELEASE_FILES)) > $$run.found; \
+mv $$run.expected $(4)/$(shell echo $(1) | tr A-Z a-z)_expected.sha256; \
+if cmp -s $(4)/$(shell echo $(1) | tr A-Z a-z)_expected.sha256 $$run.found; then \
+  mv $$run.found $(4)/$(shell echo $(1) | tr A-Z a-z)_found.sha256; \
   echo "$(1) CHECK PASS: $(2) is the released $(1)"; \
 else \
   echo "$(1) CHECK FAIL: $(2) differs from the released $(1) in $(3)"; \
-  diff $(4)/$(shell echo $(1) | tr A-Z a-z)_expected.sha256 $(4)/$(shell echo $(1) | tr A-Z a-z)_found.sha256 || true; exit 1; \
+  diff $(4)/$(shell echo $(1) | tr A-Z a-z)_expected.sha256 $$run.found || true; \
+  mv $$run.found $(4)/$(shell echo $(1) | tr A-Z a-z)_found.sha256; exit 1; \
 fi
 endef
 
