@@ -170,10 +170,11 @@ signoff-shared: $(SHARED_DATABASES)
 # D takes any core; their design-rule decks run one rule set a core for
 # most of the run. Six whole runs side by side took over 43 GB, and the
 # kernel stopped D's for want of memory, so dpd_e waits for the second step.
+# Every step runs whatever an earlier one failed on, and the status is kept.
 signoff:
 	$(MAKE) --no-print-directory -j1 signoff-shared
-	$(MAKE) --no-print-directory -j5 signoff-a0 signoff-b signoff-c signoff-dpd5 signoff-d
 	status=0; \
+	$(MAKE) --no-print-directory -j5 -k signoff-a0 signoff-b signoff-c signoff-dpd5 signoff-d || status=1; \
 	$(MAKE) --no-print-directory -j2 -k signoff-135 signoff-e || status=1; \
 	$(MAKE) --no-print-directory signoff-timed || status=1; \
 	exit $$status
