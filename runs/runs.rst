@@ -1139,3 +1139,13 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - not recorded
      - not run
      - 0.574
+   * - release-1.6
+     - clean checkout of commit 33a06e7 beside the locks, ``make signoff SIGNOFF_ARGS=--release`` (stopped by a false A0 identity failure, the rest run by hand in the same folder, record *Release 1.6*) and ``make views``: every level unchanged from Release 1.5, and the timed step
+     - 31,127 (dpd_e)
+     - whole sign-off of all seven levels at the release bars, passed; the grade's clock check failed the insertion limit and the glitch check D's and dpd_e's goal
+     - +0.356 (dpd_e)
+     - 0.00
+     - +0.085 (dpd_e)
+     - 2 after global route (dpd_e)
+     - 0
+     - 0.553 (dpd_e)

@@ -501,7 +501,24 @@ follows the sample index in every cycle, bypass included, so that pin is
 left out (``sram-hold-table-address`` in ``tb/pending``), and the write
 port's pins return to zero in the edge after each write, which is exempt.
 
-TIME_SECTION
+Time and memory
+---------------
+
+In Release 1.6 the timed step of ``make signoff`` (``make signoff-timed``)
+took 63 minutes 5 seconds on the whole machine, from 04:00:58 to 05:04:03
+UTC, after the last whole sign-off run: the bench runs on eleven cores,
+the glitch runs on three and the scan shift, directed and SRAM pin-hold
+runs on one. The machine's memory in use peaked at 6.8 GB in that step,
+against 32.4 GB during the five whole sign-off runs side by side, so the
+timed step needs no room of its own. The glitch runs were the last lane to
+end: seven timed workloads with their activity, three levels at a time on
+three cores, each level's two runs and three pricings side by side. A trial
+of the same step on the Release 1.5 databases, with the glitch runs already
+made, took 41 minutes 27 seconds with nine cores for the bench runs. A
+bench run took 151 to 1,046 s in the release, sharing its cores. Every
+figure of this record came out the same in the release: all 70 runs passed
+with the same counts under each rule, and every glitch price, excess and
+sum is equal to the fourth decimal.
 
 Not checked
 -----------

@@ -55,6 +55,32 @@ along the arm's north edge, A0's table block with its 200 um channel at
 the west end, and the multipliers, summer and feedback FIFO in the leg
 under the notch.
 
+## Release 1.6
+
+Release 1.6 is commit 33a06e7. It hands over A0, B, C, the 135 MHz grade,
+`dpd5`, D and `dpd_e` of Release 1.5 unchanged, and adds the timed
+gate-level runs of every level, the glitch power of every level and the
+SRAM pin-hold assertions (record *Timed gate-level simulation and glitch
+power* in `runs/`). A clean checkout of it beside the locks, with empty
+build and home folders, ran `make signoff SIGNOFF_ARGS=--release` and
+`make views` on 15 cores (record *Release 1.6* in `runs/`).
+
+* `make signoff` did not run as one command. After 35 minutes 42 seconds
+  it stopped in its second step on a false A0 identity failure, a race of
+  B's and C's lanes on one digest file (fixed by commit 82870cc; commit
+  0482c8d runs every later step after a failure). C's, the grade's and
+  dpd_e's runs and the timed step were then run by hand in the same folder.
+* All seven levels gave **SIGNOFF PASS** at the release bars with the lock
+  check, and all 112 recorded figures equal their records. Every project
+  check passed, but the grade's listed insertion miss and the glitch check
+  of D and dpd_e, the listed misses under Open items.
+* The timed step took 63 minutes 5 seconds and at most 6.8 GB: all 70
+  timed bench runs, 14 timed scan-shift runs and 112 directed synchronizer
+  runs passed, the glitch figures equal the record's, and the SRAM pin-hold
+  assertions passed on D and dpd_e and caught mutant 104.
+* `make views` took 54 minutes 41 seconds beside those steps; all 126
+  digests equal Release 1.5's.
+
 ## Release 1.5
 
 Release 1.5 is commit 92a32aa. It hands over A0, B, C, the 135 MHz grade,
