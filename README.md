@@ -449,6 +449,10 @@ each with its reason in the release record:
 * dpd_e: outlines below 332 rows were judged at global route only. 290
   rows (2.69 mm2) routed globally; 270 rows did not, and broke the pin
   spacing on the notch's west edge.
+* Release 1.6's `make signoff` did not run as one command: a race of two
+  lanes on A0's identity digest stopped it, and the rest was run by hand in
+  the same folder (record *Release 1.6*). The fixes (82870cc, 0482c8d) have
+  not yet been through a whole release run.
 * The timed runs report every timing check and judge the reports, because
   the simulator can't excuse a check by instance; metastability is not
   modelled, and a violated register takes the old or the new value. Six
