@@ -263,7 +263,7 @@ early-b: build/eco_b/final.def build/eco_b/design.json
 # beside the others, on the last cores, and their log follows the main lane's.
 CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b early-c g135-early dpd5-synth dpd5-place dpd5-floorplan-check-placed dpd5-early \
 	dpd-d-synth dpd-d-place dpd-d-floorplan-check-placed dpd-d-early
-CI_SIDE_STEPS ?= dpd-e-synth dpd-e-place dpd-e-floorplan-check-placed dpd-e-early sram-hold-dpd_e sram-hold-mutant104
+CI_SIDE_STEPS ?= dpd-e-synth dpd-e-place dpd-e-floorplan-check-placed dpd-e-early
 CI_SIDE_ARGS ?= DPD_E_CPUS=$(call cpu_range,11,4) DPD_E_TOOL_CPUS=$(call cpu_range,11,4)
 
 # $(1) steps, $(2) make arguments, $(3) file that takes the count

@@ -484,13 +484,15 @@ A0's release identity, C's early sign-off run on its stepping of the
 rebuilt B, which must match B's release identity, the 135 MHz grade's
 synthesis, placement and early sign-off run, and dpd5's synthesis,
 placement, placed floorplan check and early sign-off run, and the same
-four steps for D and for dpd_e, and the SRAM pin-hold assertions on
-dpd_e's lockstep runs with their kill of mutant 104. dpd_e's steps read no
-file of another level and run as a second lane beside the rest. It ends
-with a line `N passed, N failed` (27 steps, 27 passed, 12 minutes 19
-seconds on a clean clone at commit 54bfb59 with an empty home folder and
-no other run on the machine; 13 minutes 28 seconds at e9e9646 beside the
-views run of Release 1.5).
+four steps for D and for dpd_e. dpd_e's four steps read no file of another
+level and run as a second lane beside the rest. It ends with a line `N
+passed, N failed` (27 steps, 27 passed, 12 minutes 19 seconds on a clean
+clone at commit 54bfb59 with an empty home folder and no other run on the
+machine; 13 minutes 28 seconds at e9e9646 beside the views run of Release
+1.5). At 0482c8d, with the SRAM pin-hold runs of dpd_e added to its lane,
+the same 27 passed in 16 minutes 43 seconds and the two new steps failed,
+because the lockstep reads C's tree, which that lane does not build; they
+were taken out of CI again and run only in `make signoff`.
 
 `make signoff` first builds, in one make, what more than one level reads:
 A0's synthesis, layout and GDS, B's tree and layout, and C's tree. It
