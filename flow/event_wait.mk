@@ -11,7 +11,12 @@ EVENT_WAIT_SRC = tb/event_wait
 EVENT_WAIT_CONFIGS = a0 c dpd5
 EVENT_WAIT_PERIOD_NS ?= $(SIM_PERIOD_NS)
 
-.PHONY: event-wait event-wait-verilator event-wait-four-state event-wait-counted event-wait-bad event-wait-clean
+# The bench under study. event-wait-before puts the committed one here.
+EVENT_WAIT_BENCH ?= tb/dpd_tb.sv
+EVENT_WAIT_BASE ?= HEAD
+
+.PHONY: event-wait event-wait-verilator event-wait-four-state event-wait-counted event-wait-bad event-wait-clean \
+	event-wait-before
 
 # MINIMAL MODULE
 EVENT_WAIT_MIN = $(EVENT_WAIT_DIR)/min
@@ -29,18 +34,35 @@ $(EVENT_WAIT_MIN)/verilator.log: $(EVENT_WAIT_MIN)/verilator/Vevent_wait_min
 # go through tasks of wait_log.svh that count the triggers each wait sees.
 # The edits keep every line in place, so lines in the logs are the bench's.
 # Each edit must land, or the copy is not what the notes describe.
+# A bench that waits on its edge counters has no monitor_done, so the log is
+# included on the line of cycles() instead, and its fb_edges() calls go
+# through fb_edges_at() as cycles() calls do (EVENT_WAIT_OWN).
 EVENT_WAIT_COPY = $(EVENT_WAIT_DIR)/copy/dpd_tb.sv
+EVENT_WAIT_OWN := $(shell grep -qs '^ *task fb_edges\>' $(EVENT_WAIT_BENCH) && echo 1)
 
-$(EVENT_WAIT_COPY): tb/dpd_tb.sv $(EVENT_WAIT_SRC)/wait_log.svh
+ifeq ($(EVENT_WAIT_OWN),1)
+EVENT_WAIT_COPY_EDITS = -e 's/^\( *\)\(task cycles(int count);\)$$/\1`include "wait_log.svh" \2/' \
+	-e '/task fb_edges(/!s/\bfb_edges(/fb_edges_at(`__LINE__, /g'
+EVENT_WAIT_EVENT_WAITS = 0 0
+EVENT_WAIT_FB_TASKS = 1
+EVENT_WAIT_COPY_DEFINES = -DEVENT_WAIT_OWN
+else
+EVENT_WAIT_COPY_EDITS = -e 's/^\( *event monitor_done;\)$$/\1 `include "wait_log.svh"/' \
+	-e 's/^\( *\)@(monitor_done);/\1monitor_done_at(`__LINE__);/' \
+	-e 's/^\( *\)@(fb_edge_done);/\1fb_edge_done_at(`__LINE__);/'
+EVENT_WAIT_EVENT_WAITS = 1 2
+EVENT_WAIT_FB_TASKS = 0
+EVENT_WAIT_COPY_DEFINES =
+endif
+
+$(EVENT_WAIT_COPY): $(EVENT_WAIT_BENCH) $(EVENT_WAIT_SRC)/wait_log.svh
 	@mkdir -p $(@D)
-	sed -e 's/^\( *event monitor_done;\)$$/\1 `include "wait_log.svh"/' \
-	    -e '/task cycles(/!s/\bcycles(/cycles_at(`__LINE__, /g' \
-	    -e 's/^\( *\)@(monitor_done);/\1monitor_done_at(`__LINE__);/' \
-	    -e 's/^\( *\)@(fb_edge_done);/\1fb_edge_done_at(`__LINE__);/' $< > $@.new
+	sed $(EVENT_WAIT_COPY_EDITS) -e '/task cycles(/!s/\bcycles(/cycles_at(`__LINE__, /g' $< > $@.new
 	test $$(wc -l < $@.new) -eq $$(wc -l < $<)
 	test $$(grep -c 'include "wait_log.svh"' $@.new) -eq 1
-	test $$(grep -c 'monitor_done_at(`__LINE__)' $@.new) -eq 1
-	test $$(grep -c 'fb_edge_done_at(`__LINE__)' $@.new) -eq 2
+	test $$(grep -c 'monitor_done_at(`__LINE__)' $@.new) -eq $(word 1,$(EVENT_WAIT_EVENT_WAITS))
+	test $$(grep -c 'fb_edge_done_at(`__LINE__)' $@.new) -eq $(word 2,$(EVENT_WAIT_EVENT_WAITS))
+	test $$(grep -c '\bfb_edges(' $@.new) -eq $(EVENT_WAIT_FB_TASKS)
 	test $$(grep -c '\bcycles(' $@.new) -eq 1
 	test $$(grep -c 'cycles_at(`__LINE__' $<) -eq 0
 	mv $@.new $@
@@ -58,7 +80,7 @@ EVENT_WAIT_DEFINES_dpd5 = -DDPD5
 
 # $(1) configuration
 event_wait_sources = model/dpd_model_pkg.sv $(addprefix $(EVENT_WAIT_TREE_$(1))/,$(shell cat $(EVENT_WAIT_TREE_$(1))/rtl/dpd.f)) $(SIM_KIT)
-event_wait_defines = -DFUNCTIONAL -DBENCH_INTERNAL_CHECKS $(EVENT_WAIT_DEFINES_$(1))
+event_wait_defines = -DFUNCTIONAL -DBENCH_INTERNAL_CHECKS $(EVENT_WAIT_DEFINES_$(1)) $(EVENT_WAIT_COPY_DEFINES)
 event_wait_tree = test -f $(EVENT_WAIT_TREE_$(1))/rtl/dpd.f || { echo "$(EVENT_WAIT_TREE_$(1))/rtl/dpd.f is missing"; exit 1; }
 
 # RUN LISTS
@@ -79,11 +101,11 @@ $(EVENT_WAIT_DIR)/dpd5/runs.txt: tb/dpd5_runs.txt
 
 # VERILATOR BUILDS
 # plain: the locked bench with the observer; copy: the counting copy.
-$(EVENT_WAIT_DIR)/%/verilator-plain/Vdpd_tb: tb/dpd_tb.sv $(EVENT_WAIT_SRC)/observer.sv
+$(EVENT_WAIT_DIR)/%/verilator-plain/Vdpd_tb: $(EVENT_WAIT_BENCH) $(EVENT_WAIT_SRC)/observer.sv
 	@$(call event_wait_tree,$*)
 	@mkdir -p $(@D)
 	$(EVENT_WAIT_PIN) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN $(call event_wait_defines,$*) \
-	    --top-module dpd_tb -Mdir $(@D) -j 4 $(call event_wait_sources,$*) tb/dpd_tb.sv $(EVENT_WAIT_SRC)/observer.sv \
+	    --top-module dpd_tb -Mdir $(@D) -j 4 $(call event_wait_sources,$*) $(EVENT_WAIT_BENCH) $(EVENT_WAIT_SRC)/observer.sv \
 	    > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 $(EVENT_WAIT_DIR)/%/verilator-copy/Vdpd_tb: $(EVENT_WAIT_COPY) $(EVENT_WAIT_SRC)/observer.sv
@@ -151,6 +173,18 @@ event-wait-counted: $(EVENT_WAIT_COUNTED)/Vdpd_tb $(EVENT_WAIT_DIR)/a0/runs.txt
 	@near=$$(grep '^EVENT_WAIT_RESET signal=fb_rst_n' $(EVENT_WAIT_COUNTED)/logs/test=reset_sweep,*.log | tail -n +2 \
 	    | awk -F'before_clk_ns=' '$$2 <= 0.3' | wc -l); \
 	echo "counted a0 reset_sweep: $$near of 10 sweep fb_rst_n falls within 0.3 ns before clk"; test $$near -eq 10
+
+# COMMITTED BENCH
+# The whole study again on the bench of EVENT_WAIT_BASE, in a folder of its
+# own, for the figures before a change of the bench.
+EVENT_WAIT_BEFORE = $(EVENT_WAIT_DIR)/before
+
+event-wait-before:
+	@mkdir -p $(EVENT_WAIT_BEFORE)
+	git show $(EVENT_WAIT_BASE):tb/dpd_tb.sv > $(EVENT_WAIT_BEFORE)/dpd_tb.sv.new
+	if cmp -s $(EVENT_WAIT_BEFORE)/dpd_tb.sv.new $(EVENT_WAIT_BEFORE)/dpd_tb.sv; then rm $(EVENT_WAIT_BEFORE)/dpd_tb.sv.new; \
+	else mv $(EVENT_WAIT_BEFORE)/dpd_tb.sv.new $(EVENT_WAIT_BEFORE)/dpd_tb.sv; fi
+	$(MAKE) --no-print-directory event-wait EVENT_WAIT_DIR=$(EVENT_WAIT_BEFORE) EVENT_WAIT_BENCH=$(EVENT_WAIT_BEFORE)/dpd_tb.sv
 
 # SUMMARY
 # One line a case of the minimal module and a run of the bench. The check

@@ -207,9 +207,19 @@ package dpd_model_pkg;
 
   localparam setting_t RESET_SETTING = '{bypass: 1'b1, bank: 1'b0, index_mode: 1'b0};
 
+  // FEEDBACK RESET
+  // A word written into the feedback FIFO is popped at the fourth clk edge
+  // after its write and counted at the fifth. After fb_rst_n falls, the core
+  // domain still sees fb_running high at the first two clk edges, and a word
+  // that a buffer counts at the third edge, where it aborts, still counts.
+  localparam int FIFO_POP_EDGES = 4;
+  localparam int FIFO_COUNT_EDGES = 5;
+  localparam int FB_RUNNING_EDGES = 2;
+
   class dpd_model;
     bit revision_b;
     bit revision_c;
+    bit revision_d1;                   // the FIFO keeps its words through fb_rst_n
     int gain_i[2][NUM_TERMS][TABLE_ENTRIES];
     int gain_q[2][NUM_TERMS][TABLE_ENTRIES];
     bit trusted[2][NUM_TERMS][TABLE_ENTRIES];
@@ -340,6 +350,23 @@ package dpd_model_pkg;
       result.sample_q = clamp16(sum_q);
       result.saturated = (result.sample_i != sum_i) || (result.sample_q != sum_q);
       return result;
+    endfunction
+
+    // State and count of a filling feedback buffer after fb_rst_n falls, by
+    // revision D1's rule. edges_before gives, for every word of the buffer
+    // written into the FIFO before the fall and in order, the clk edges
+    // between its write and the fall. Earlier revisions clear the FIFO's
+    // words at the fall and may depart from this.
+    function void feedback_reset_outcome(int edges_before[$], output int state, output int count);
+      state = BUFFER_ABORTED;
+      count = 0;
+      foreach (edges_before[m]) begin
+        if (count == CAPTURE_SAMPLES || FIFO_POP_EDGES - edges_before[m] > FB_RUNNING_EDGES)
+          break;
+        count++;
+        if (count == CAPTURE_SAMPLES && FIFO_COUNT_EDGES - edges_before[m] <= FB_RUNNING_EDGES)
+          state = BUFFER_DONE;
+      end
     endfunction
   endclass
 

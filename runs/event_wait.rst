@@ -278,15 +278,107 @@ What this means for the checks
 * ``wait_done`` and ``wait_core_ready`` lose one edge of their limits (20,000
   and 64), which no run comes near.
 
+The repaired bench
+------------------
+
+The line numbers above are those of the bench before the repair. We changed
+the bench in two places:
+
+* ``cycles(n)`` now waits until ``cycle`` has advanced by ``n``, and a new
+  task ``fb_edges(n)`` does the same on ``fb_edge``. The sweep's three event
+  waits use them, and the events ``monitor_done`` and ``fb_edge_done`` are
+  gone. No wait of the bench is now written on an event of its class.
+* ``timeunit 1ns`` and ``timeprecision 1ps`` stand at compilation-unit scope
+  ahead of the import of the model, so the four-state simulator keeps the
+  class delays to the picosecond. Verilator applies them to the whole
+  compilation unit, so its TIMESCALEMOD warnings on the RTL and the kit's
+  SRAM models are gone. None of these files has a delay, so nothing else
+  changes in Verilator.
+
+The study was repeated on the bench before the repair (``make
+event-wait-before``, which takes it from ``git show HEAD:tb/dpd_tb.sv``) and
+on the repaired bench (``make event-wait``). The counting copy of the
+repaired bench sends its ``cycles()`` and ``fb_edges()`` calls through tasks
+that call them and count the edges each one sees. Both studies ended with
+``event-wait: 0 faults``. The minimal module gave the same verdicts in both, since it does
+not use the bench. For the bench before the repair, every figure of the
+tables above came out again. For the repaired bench, no wait is short in any
+of the 45 runs in either simulator, and each run gives the same cycle count
+in both simulators:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before, Verilator
+     - before, four-state
+     - repaired, both
+   * - datapath, seed 4 (A0 and C / dpd5)
+     - 10952 / 11986
+     - 10953 / 11987
+     - 10953 / 11987
+   * - fb_loss, seed 5
+     - 24956
+     - 24959
+     - 24959
+   * - resets, seed 7 (A0 and C / dpd5)
+     - 16663 / 16967
+     - 16666 / 16970
+     - 16666 / 16970
+   * - reset_held, seed 18 (C / dpd5)
+     - 8875 / 9378
+     - 8883 / 9386
+     - 8883 / 9386
+   * - reset_sweep, seed 8
+     - 38220
+     - 38252
+     - 38244
+
+Every other run keeps its cycle count. The sweep's total moves in the
+four-state simulator too, because its offsets are no longer rounded to whole
+nanoseconds. The first loop of the sweep now takes ``fb_rst_n`` low where the
+test intends, on A0, C and dpd5 alike. Time from each fall to the next
+``clk`` edge, in ns, seed 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - steps 0 to 4
+     - steps 5 to 9
+   * - before, Verilator
+     - 0.010, 0.070, 0.130, 7.146, 3.728
+     - 0.010, 5.287, 1.869, 7.146, 3.728
+   * - before, four-state
+     - 8.390, 8.390, 8.390, 8.390, 0.695
+     - 8.390, 8.390, 8.390, 8.390, 0.695
+   * - repaired, both simulators
+     - 0.010, 0.070, 0.130, 0.190, 0.250
+     - 0.010, 0.070, 0.130, 0.190, 0.250
+
+The second loop now takes ``rst_n`` low 0.013, 6.969, 5.229, 3.489 and
+1.750 ns after an ``fb_clk`` edge in both simulators, as its offsets of
+0.013 ns plus steps of four fifths of a period give. Before the repair these
+were 7.706, 4.241, 0.777, 6.007 and 2.540 ns in Verilator and 0.000, 7.000,
+5.304, 3.608 and 1.913 ns in the four-state simulator.
+
+A0's sign-off list gives the same workload figures with both benches in both
+simulators (``FIGURE latency_cycles 17``, ``FIGURE msps 115.009``,
+``FIGURE reload_cycles 1028``, and 11619 cycles). The bench prints no
+``FIGURE cycles`` line.
+
+``wait_core_ready`` still returns at once after ``pulse_reset``, in both
+simulators, because ``ready_seen_edge`` is only cleared when the reset
+driver has applied the release. The ``cycles(4)`` that follows now counts
+four edges, so the first READ_STATUS after such a reset comes four edges
+after the release, as in the four-state simulator before.
+
 Not checked
 -----------
 
 * Other seeds and periods than the run lists give. The effect follows from
   the order of waits and delays, which the seed does not change, but the
   sweep's phases do depend on the seed and ``fb_ppm``.
-* The counted waits in the four-state simulator, and a bench with
-  ``timeprecision 1ps`` at compilation-unit scope: both need a change of the
-  locked bench, which was not made.
 * Verilator versions other than 5.046, and multithreaded Verilator models.
 * The D and E benches, and the 135 MHz grade's runs.
 
@@ -301,8 +393,14 @@ are not rebuilt.
 .. code-block:: text
 
    make event-wait           # minimal module and 45 runs, four builds a run, then the summary
+   make event-wait-before    # the same on the committed bench, under build/event_wait/before
    make event-wait-counted   # A0's runs with counted waits, in Verilator
    make event-wait-bad       # the summary must fail on a wrong expectation and a cut log
+
+The figures of the repaired bench and of the committed one came from ``make
+event-wait`` and ``make event-wait-before``, with ``EVENT_WAIT_CPUS=8-10`` and
+``EVENT_WAIT_DIR`` outside the checkout. ``make event-wait-bad`` then passed
+on the repaired bench's logs.
 
 ``make event-wait`` took about six minutes from clean (the Verilator builds
 and runs under four, the four-state runs two) and ended with

@@ -1,6 +1,12 @@
 // Self-checking top-level testbench of the DPD block.
 `timescale 1ns/1ps
 
+// The four-state simulator gives classes at compilation-unit scope this unit
+// and precision, not the `timescale, so both are set here to keep the
+// bench's delays to the picosecond.
+timeunit 1ns;
+timeprecision 1ps;
+
 import dpd_model_pkg::*;
 
 // Pin values sampled at the last edge, and the values to drive next.
@@ -74,7 +80,6 @@ class dpd_bench;
 
   dpd_pins pins;
   event reset_event;
-  event fb_edge_done;
 
   // PLUSARGS
   string test_name = "workload";
@@ -286,10 +291,20 @@ class dpd_bench;
   int flag_must_set = 0;
   int flag_must_clear = 0;
 
-  event monitor_done;
-
+  // EDGE WAITS
+  // Waits follow the edge counters, not events of this class. Verilator
+  // 5.046 lets a wait on a class event inside a class task return at once on
+  // a trigger that went by with no process waiting.
   task cycles(int count);
-    repeat (count) @(monitor_done);
+    int target;
+    target = cycle + count;
+    wait (cycle >= target);
+  endtask
+
+  task fb_edges(int count);
+    int target;
+    target = fb_edge + count;
+    wait (fb_edge >= target);
   endtask
 
   // SAMPLE GENERATION
@@ -964,7 +979,6 @@ class dpd_bench;
     pins.tx_in_valid = valid;
     pins.tx_in_i = valid ? 16'(sample_i) : 16'(xorshift(random_sample));
     pins.tx_in_q = valid ? 16'(sample_q) : 16'(xorshift(random_sample));
-    -> monitor_done;
   endfunction
 
   // FEEDBACK MONITOR AND DRIVER
@@ -986,7 +1000,6 @@ class dpd_bench;
     end else begin
       {pins.fb_i, pins.fb_q} = xorshift(random_fb);
     end
-    -> fb_edge_done;
   endfunction
 
   // RESET EVENTS
@@ -2260,11 +2273,11 @@ class dpd_bench;
       fb_ppm = (step % 2 == 0) ? 80.0 : -80.0;
       arm(arm_record);
       cycles(120 + pick(random_test, 0, 200));
-      @(fb_edge_done);
+      fb_edges(1);
       fb_edge_time = $realtime;
       offset = real'(step) * (4.0 * clk_period_ns) / real'(steps);
       #(offset);
-      @(monitor_done);
+      cycles(1);
       #(clk_period_ns - 0.010 - real'(step % 5) * 0.060);
       valid_before = 0;
       start_edge = first_fb_edge_after(clk_time_log[arm_record.header_edge & LOG_MASK]);
@@ -2291,7 +2304,7 @@ class dpd_bench;
     for (int step = 0; step < steps / 2; step++) begin
       arm(arm_record);
       cycles(150);
-      @(fb_edge_done);
+      fb_edges(1);
       #(real'(step) * (4.0 * clk_period_ns) / real'(steps / 2) + 0.013);
       pulse_reset(1, 0, min_reset_ns());
       wait_core_ready();
@@ -2721,6 +2734,204 @@ class dpd_bench;
     end
   endtask
 
+  // FEEDBACK RESET AT THE LAST WORD
+  // Every level is held to revision D1's rule, so that a level before D1
+  // fails with its fault fb-reset-last-word.
+  localparam int FB_RESET_PHASES = 3;
+
+  int fb_reset_cases = 0;
+  int fb_reset_departures = 0;
+
+  function string buffer_state_name(int state);
+    case (state)
+      BUFFER_IDLE: return "IDLE";
+      BUFFER_FILLING: return "FILLING";
+      BUFFER_DONE: return "DONE";
+      default: return "ABORTED";
+    endcase
+  endfunction
+
+  // last clk edge at or before a time
+  function int clk_edge_at(real when);
+    int c;
+    c = cycle;
+    while (c > 0 && cycle - c < LOG_SIZE - 1 && clk_time_log[c & LOG_MASK] > when)
+      c--;
+    return c;
+  endfunction
+
+  function real fb_edge_phase(int k);
+    return fb_time_log[k & LOG_MASK] - clk_time_log[clk_edge_at(fb_time_log[k & LOG_MASK]) & LOG_MASK];
+  endfunction
+
+  // The clock generator holds fb_clk low in steps of 1 ns while fb_stopped
+  // is set, so a stop of k steps moves the rising edges k ns later.
+  task move_fb_phase(real target_ns);
+    real shift;
+    int steps;
+    fb_edges(1);
+    shift = target_ns - fb_edge_phase(fb_edge);
+    while (shift < 0.0)
+      shift = shift + clk_period_ns;
+    steps = int'(shift);
+    if (steps > 0) begin
+      fb_stopped = 1;
+      #(fb_period_ns() / 2.0 + real'(steps) - 0.5);
+      fb_stopped = 0;
+    end
+    fb_edges(2);
+    $display("INFO fb_clk rises %0.3f ns after clk", fb_edge_phase(fb_edge));
+    if (fb_edge_phase(fb_edge) < 0.2 || fb_edge_phase(fb_edge) > clk_period_ns - 0.2)
+      fail($sformatf("fb_clk rises %0.3f ns after clk, too close to an edge", fb_edge_phase(fb_edge)));
+  endtask
+
+  // One buffer, whose tag is odd after one ARM_CAPTURE and even after two.
+  // fb_valid stays low until the capture runs, so the buffer's first sample
+  // is known. fb_rst_n falls `edges` clk edges after the FIFO write of sample
+  // `last`, at `fraction` of the way from that clk period's fb_clk edge to
+  // the next clk edge.
+  task fb_reset_case(int arms, int last, int edges, real fraction);
+    command_record record;
+    status_t status;
+    int first_taken;
+    int taken;
+    real write_ns;
+    real next_clk_ns;
+    real fall_ns;
+    int fall_edge;
+    int write_edges[$];
+    int edges_before[$];
+    int want_state;
+    int want_count;
+    int c;
+    int bad;
+    int first_bad;
+    logic [31:0] received;
+    string where;
+    string fault;
+    bit departs;
+
+    fb_reset_cases++;
+    fb_driving = 0;
+    arm_after_fb_reset(record);
+    for (int a = 1; a < arms; a++) begin
+      cycles(30);
+      arm(record);
+    end
+    cycles(8);
+
+    // samples up to the chosen one
+    fb_driving = 1;
+    first_taken = -1;
+    taken = 0;
+    while (taken < last) begin
+      fb_edges(1);
+      if (fb_taken_log[fb_edge & LOG_MASK]) begin
+        if (first_taken < 0)
+          first_taken = fb_edge;
+        taken++;
+      end
+    end
+
+    // fb_rst_n after its FIFO write
+    fb_edges(1);
+    write_ns = $realtime;
+    where = $sformatf("case %0d (fb_rst_n %0d clk edges after the FIFO write of sample %0d, fb_clk %0.3f ns after clk, tag %0d)",
+                      fb_reset_cases, edges, last, fb_edge_phase(fb_edge), arms % 2);
+    cycles(edges);
+    next_clk_ns = clk_time_log[clk_edge_at($realtime) & LOG_MASK] + clk_period_ns;
+    fall_ns = write_ns + real'(edges) * fb_period_ns();
+    fall_ns = fall_ns + fraction * (next_clk_ns - fall_ns);
+    #(fall_ns - $realtime);
+    set_resets(pins.rst_n, 0);
+    fb_driving = 0;
+    #(min_reset_ns());
+    set_resets(pins.rst_n, 1);
+    cycles(30);
+    read_status(status);
+
+    // the rule, from the clk edges between each word's write and the fall
+    for (int k = first_taken; k < fb_edge && write_edges.size() < CAPTURE_SAMPLES; k++)
+      if (fb_taken_log[k & LOG_MASK] && fb_time_log[(k + 1) & LOG_MASK] < fall_ns)
+        write_edges.push_back(k + 1);
+    fall_edge = clk_edge_at(fall_ns);
+    c = fall_edge;
+    for (int m = write_edges.size() - 1; m >= 0; m--) begin
+      while (c > 0 && clk_time_log[c & LOG_MASK] > fb_time_log[write_edges[m] & LOG_MASK])
+        c--;
+      edges_before.push_front(fall_edge - c);
+    end
+    if (edges_before.size() < last || edges_before[last - 1] != edges) begin
+      fail($sformatf("%s: fb_rst_n fell %0d clk edges after the write, not %0d", where,
+                     edges_before.size() < last ? -1 : edges_before[last - 1], edges));
+      return;
+    end
+    model.feedback_reset_outcome(edges_before, want_state, want_count);
+    fault = model.revision_d1 ? "" : "; this is the fault fb-reset-last-word, which revision D1 fixes";
+
+    departs = 0;
+    if (status.feedback_state != want_state || status.feedback_count != want_count) begin
+      departs = 1;
+      fail($sformatf("%s: feedback buffer %s with %0d samples, the rule gives %s with %0d%s", where,
+                     buffer_state_name(status.feedback_state), status.feedback_count,
+                     buffer_state_name(want_state), want_count, fault));
+    end
+
+    // every sample of a finished buffer
+    if (status.feedback_state == BUFFER_DONE) begin
+      read_capture(BUFFER_FEEDBACK, 0, CAPTURE_SAMPLES, STATUS_DONE, record);
+      bad = 0;
+      first_bad = -1;
+      foreach (record.data[m]) begin
+        received = (m < write_edges.size()) ? fb_word_log[(write_edges[m] - 1) & LOG_MASK] : 32'hxxxx_xxxx;
+        if (record.data[m] !== received) begin
+          bad++;
+          if (first_bad < 0)
+            first_bad = m;
+        end
+      end
+      if (bad > 0) begin
+        departs = 1;
+        fail($sformatf("%s: %0d of %0d samples read back differ from those received, first sample %0d read %h, received %h%s",
+                       where, bad, record.data.size(), first_bad, record.data[first_bad],
+                       (first_bad < write_edges.size()) ? fb_word_log[(write_edges[first_bad] - 1) & LOG_MASK] : 32'h0,
+                       fault));
+      end
+    end
+    if (departs)
+      fb_reset_departures++;
+    $display("INFO %s: %s with %0d samples, rule %s with %0d", where, buffer_state_name(status.feedback_state),
+             status.feedback_count, buffer_state_name(want_state), want_count);
+  endtask
+
+  task test_fb_reset_edge();
+    real phases[FB_RESET_PHASES] = '{0.15, 0.5, 0.8};
+    real fractions[3] = '{0.25, 0.5, 0.75};
+    int middle_sample;
+    int middle_edges;
+    int middle_fraction;
+
+    initial_reset();
+    set_carriers();
+    stream_mode = STREAM_CARRIERS;
+    fb_ppm = 0.0;
+    for (int p = 0; p < FB_RESET_PHASES; p++) begin
+      move_fb_phase(phases[p] * clk_period_ns);
+      for (int edges = 0; edges <= 4; edges++)
+        for (int arms = 1; arms <= 2; arms++)
+          fb_reset_case(arms, CAPTURE_SAMPLES, edges, fractions[(edges + arms + p) % 3]);
+      // drawn one by one, because the simulators order a call's arguments differently
+      for (int arms = 1; arms <= 2; arms++) begin
+        middle_sample = pick(random_test, 300, 700);
+        middle_edges = pick(random_test, 0, 4);
+        middle_fraction = pick(random_test, 0, 2);
+        fb_reset_case(arms, middle_sample, middle_edges, fractions[middle_fraction]);
+      end
+    end
+    $display("INFO %0d of %0d feedback buffers depart from revision D1's rule for fb_rst_n", fb_reset_departures,
+             fb_reset_cases);
+  endtask
+
   // MAIN
   // Called before the clocks start, because they read its settings.
   function void configure();
@@ -2749,6 +2960,9 @@ class dpd_bench;
 `ifdef DPD5
     model.revision_b = 1;
     model.revision_c = 1;
+`endif
+`ifdef DPD_REVISION_D1
+    model.revision_d1 = 1;
 `endif
 `ifdef BENCH_INTERNAL_CHECKS
     bypass_probe = 1;
@@ -2783,6 +2997,7 @@ class dpd_bench;
       "bypass_end": test_bypass_end();
       "mode_clamp": test_mode_clamp();
       "reset_held": test_reset_held();
+      "fb_reset_edge": test_fb_reset_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(LATENCY_CYCLES + 4);

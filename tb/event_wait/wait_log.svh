@@ -4,7 +4,8 @@
   // The counters cycle and fb_edge step with every trigger of monitor_done and
   // fb_edge_done, so a wait that sees fewer steps than it waits for has
   // returned on a trigger from before its start. With EVENT_WAIT_COUNTED the
-  // waits follow the counters instead of the events, as a candidate repair.
+  // waits follow the counters instead of the events, as a candidate repair,
+  // and with EVENT_WAIT_OWN they are the bench's own cycles() and fb_edges().
   int wait_calls[int];                 // by line of the bench
   int wait_short[int];
   int wait_long[int];
@@ -35,12 +36,28 @@
     start_ns = $realtime;
 `ifdef EVENT_WAIT_COUNTED
     wait (cycle >= start_cycle + count);
+`elsif EVENT_WAIT_OWN
+    cycles(count);
 `else
     repeat (count) @(monitor_done);
 `endif
     note_wait("cycles", line, start_ns, cycle - start_cycle, count);
   endtask
 
+`ifdef EVENT_WAIT_OWN
+  task fb_edges_at(int line, int count);
+    int start_edge;
+    realtime start_ns;
+    start_edge = fb_edge;
+    start_ns = $realtime;
+`ifdef EVENT_WAIT_COUNTED
+    wait (fb_edge >= start_edge + count);
+`else
+    fb_edges(count);
+`endif
+    note_wait("fb_edges", line, start_ns, fb_edge - start_edge, count);
+  endtask
+`else
   task monitor_done_at(int line);
     int start_cycle;
     realtime start_ns;
@@ -66,6 +83,7 @@
 `endif
     note_wait("fb_edge_done", line, start_ns, fb_edge - start_edge, 1);
   endtask
+`endif
 
   function void report_waits();
     foreach (wait_calls[line])
