@@ -39,6 +39,7 @@ include flow/dpd5.mk
 include flow/dpd5_bench.mk
 include flow/dpd_d_lockstep.mk
 include flow/dpd_d.mk
+include flow/dpd_d1.mk
 include flow/dpd_e.mk
 include flow/dpd_e_lockstep.mk
 include flow/macro_states.mk

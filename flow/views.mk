@@ -13,7 +13,7 @@ VIEW_CPUS ?= $(call cpu_range,8,4)
 VIEW_THREADS ?= 4
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-VIEW_REVISIONS = a0 b dpd_135 c dpd5 dpd_d dpd_e
+VIEW_REVISIONS = a0 b dpd_135 c dpd5 dpd_d dpd_e dpd_d1
 STA ?= sta
 OPENROAD ?= openroad
 
@@ -31,6 +31,8 @@ views_layout_dpd_d = $(DPD_D_PNR)
 views_spef_dpd_d = $(DPD_D_PNR)/final.spef
 views_layout_dpd_e = $(DPD_E_PNR)
 views_spef_dpd_e = $(DPD_E_PNR)/final.spef
+views_layout_dpd_d1 = $(DPD_D1_DIR)
+views_spef_dpd_d1 = $(DPD_D1_DIR)/final.spef
 
 # CELL NAMES
 # Every file of a revision, the macro of its abstract and the cell of its
@@ -42,8 +44,9 @@ views_cell_dpd_135 = dpd
 views_cell_dpd5 = dpd5
 views_cell_dpd_d = dpd
 views_cell_dpd_e = dpd
+views_cell_dpd_d1 = dpd
 
-# A0, B, C, dpd5 and D share the project's constraints; the 135 MHz grade has
+# A0, B, C, dpd5, D, dpd_e and D1 share the project's constraints; the 135 MHz grade has
 # its own, which only its own stamps read.
 views_constraints_a0 = constraints
 views_constraints_b = constraints
@@ -51,6 +54,7 @@ views_constraints_c = constraints
 views_constraints_dpd5 = constraints
 views_constraints_dpd_d = constraints
 views_constraints_dpd_e = constraints
+views_constraints_dpd_d1 = constraints
 views_constraints_dpd_135 = constraints/dpd_135
 views_constraint_files_dpd_135 = $(sort $(wildcard constraints/dpd_135/*.sdc))
 
@@ -232,4 +236,5 @@ views:
 	$(MAKE) --no-print-directory dpd5-gds
 	$(MAKE) --no-print-directory dpd-d-gds
 	$(MAKE) --no-print-directory dpd-e-gds
+	$(MAKE) --no-print-directory dpd-d1-gds
 	$(MAKE) --no-print-directory $(foreach revision,$(VIEW_REVISIONS),views-$(revision))

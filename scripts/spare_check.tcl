@@ -256,7 +256,25 @@ judge connections [expr {$spare_flops > 0 && ![llength $loose]}] \
     "$spare_flops spare flops on clk and [plain $core_reset], [llength $loose] faults [lrange $loose 0 4]"
 
 # A listed spare must exist and must be connected, so that the list and the
-# layout agree both ways.
+# layout agree both ways. A spare gate whose inputs stay tied drives a
+# constant, which is taken only for the loads that TIED_LOADS names (a
+# regular expression of instance/pin), reached directly or through buffers
+# that feed nothing else.
+set tied_loads [expr {[info exists ::env(TIED_LOADS)] ? $::env(TIED_LOADS) : ""}]
+proc constant_only {net} {
+    global tied_loads
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {![llength $loads]} { return 0 }
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[regexp $tied_loads "[plain [$inst getName]]/[[$iterm getMTerm] getName]"]} continue
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
+        set output [lmap term [$inst getITerms] { if {![$term isOutputSignal]} continue; $term getNet }]
+        if {[llength $output] != 1 || ![constant_only [lindex $output 0]]} { return 0 }
+    }
+    return 1
+}
+set constants 0
 if {[dict size $taken]} {
     set wrong {}
     dict for {name count} $taken {
@@ -264,12 +282,18 @@ if {[dict size $taken]} {
         if {$inst eq "NULL" || ![regexp {^spare_([a-z]+|\d+)_} $name]} {
             lappend wrong "$name is no spare"
         } elseif {![llength [loose_inputs $inst]]} {
-            lappend wrong "$name still tied"
+            set output [lmap term [$inst getITerms] { if {![$term isOutputSignal]} continue; $term getNet }]
+            if {$tied_loads eq "" || [llength $output] != 1 || [lindex $output 0] eq "NULL"
+                || ![constant_only [lindex $output 0]]} {
+                lappend wrong "$name still tied"
+            } else {
+                incr constants
+            }
         }
         if {$count > 1} { lappend wrong "$name listed $count times" }
     }
     judge taken [expr {![llength $wrong]}] \
-        "[dict size $taken] spares taken by the stepping, [llength $wrong] faults [lrange $wrong 0 4]"
+        "[dict size $taken] spares taken by the stepping, $constants of them tied constants, [llength $wrong] faults [lrange $wrong 0 4]"
 }
 
 # WHAT IS LEFT
