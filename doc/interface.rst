@@ -441,6 +441,12 @@ the abort, and its contents can't be read. The output buffer is not affected by
 so a feedback capture whose clock has stopped stays FILLING while the output
 buffer becomes DONE and can be read.
 
+Up to revision D and in ``dpd_e``, a buffer whose 2,048th sample meets a
+feedback reset can end DONE with a wrong last sample, and an ABORTED
+buffer's count can depend on a cleared FIFO word. Revision D1 fixes this and
+states the outcome in ``clk`` edges (section Revision D1). The erratum and
+its work-around are in the integration notes.
+
 READ_CAPTURE
 ~~~~~~~~~~~~
 
@@ -784,3 +790,64 @@ The die's bounding box must be at most 3,073,000 um2. Power is judged as for
 revision D, on the testbench's workload run at the typical corner and
 8.695 ns, with the block's own count of each SRAM's joint enable states
 added where it exceeds sign-off's figure. It must be at most 62.9 mW.
+
+Revision D1
+-----------
+
+Revision D1 is a metal-only stepping of revision D, and the chip takes it in
+D's place. Its top module and cell stay ``dpd``. Every port, budget, command,
+status word and timing figure is D's. Every output port carries the same
+value as C's in every cycle, from the same inputs and the same reset, except
+for a feedback buffer whose last samples meet a feedback reset, as below.
+
+Feedback buffer at a feedback reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``t0`` be the fall of ``fb_rst_n`` and e1, e2, e3 the first ``clk``
+edges after ``t0``. The core domain sees the reset at e3, or at e4 when its
+synchronizer resolves late. The FIFO's read side takes a waiting sample at
+every edge up to and including the last edge before the core domain sees the
+reset, and the capture counts each sample one edge after it is taken.
+
+* A feedback buffer ends DONE when its 2,048th sample is counted at an edge
+  where the core domain has not yet seen the reset.
+* Otherwise it ends ABORTED at the edge where the core domain sees the reset.
+  A sample counted at that edge still adds to the count and is stored, so an
+  ABORTED buffer can show a count of 2,048.
+* A buffer is therefore DONE only if its 2,048th sample entered the FIFO about
+  three ``clk`` edges or more before ``t0``. A last sample written between
+  two edges and one edge before ``t0`` is counted at e3 and leaves the buffer
+  ABORTED at 2,048. One written later never reaches the read side, and the
+  buffer ends ABORTED at 2,047.
+* Every sample that a buffer holds, DONE or ABORTED, is a sample that the
+  block received at ``fb_i`` and ``fb_q`` while the buffer filled, in order.
+
+FIFO storage and the write side's reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - revision D and earlier
+     - revision D1
+   * - storage words, 8 of 33 bits
+     - cleared by the feedback reset
+     - no reset, data qualified by the pointers
+   * - entry clock gate enables
+     - write decode
+     - write decode, forced low by ``fb_rst_n`` at its pin
+   * - pointers, tag, count and buffer state
+     - reset
+     - reset, as in D
+
+A word that the read side may still take is therefore never changed by a
+reset that the core domain has not yet seen. The enables take ``fb_rst_n``
+ahead of the feedback reset synchronizer. Its fall reaches every enable
+before the reset clears any register that forms an enable or a word
+(``write_binary``, ``capturing``, ``sample_valid``, ``tag`` and the sample
+registers), at the slow and fast corners. While ``fb_rst_n`` is released and
+the synchronizer still holds the write side, ``write`` is low, so the
+enables stay low. Scan and test mode are D's: ``test_mode`` holds every
+entry gate open, and the storage flops stay on their chains.
