@@ -653,3 +653,80 @@ gate-level simulation and glitch power*.
        initial values, memories included, and only their difference is
        used.
      - the tie figure of each level in the run record
+
+Stepping D1
+-----------
+
+The plan for D1 (*DPD block plan*, section Stepping D1) was read against D's
+RTL and routed database, the spare check, the library's limits and the
+lockstep of D against C before the stepping was written. F1 to F5 were found
+in that reading. The figures are those of the run record *Revision D1*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The first plan made a buffer DONE when its 2,048th sample was
+       written into the FIFO before ``fb_rst_n`` fell. A sample written just
+       before the fall is taken at e2 and counted at e3, where the core
+       domain has seen the reset, and one written later never reaches the
+       read side, so a correct D1 would fail the new run, or its model
+       would contradict the specification.
+     - high
+     - The rule is stated at the read side, in ``clk`` edges between a
+       sample's FIFO write and the fall (*DPD interface specification*,
+       section Revision D1), and the model follows it under D1's define.
+       The new run places the fall 0 to 4 edges after the write of the
+       2,048th sample.
+     - the run ``fb_reset_edge`` on D1's RTL and netlist, and its failure
+       on D and every earlier level
+   * - F2
+     - With the storage unreset, the write side's reset still writes
+       words. Its registers clear at times spread by the reset tree (1.36
+       to 2.12 ns after ``fb_rst_n`` at D's slow corner), so an entry
+       gate's enable can decode a wrong entry while ``fb_clk`` rises and
+       overwrite a word that the read side already sees as written.
+     - high
+     - Each entry gate's enable is forced low by ``fb_rst_n`` at its pin,
+       ahead of the synchronizer and the reset tree, through a spare
+       inverter and NOR beside each gate. A timing check of the project's
+       own shows that this path beats the reset to every register that
+       forms an enable or a word. No timed rule is added that could hide a
+       write into an entry already shown written.
+     - ``make dpd-d1-race`` (lead 0.575 ns slow, 0.256 ns fast) and
+       ``make dpd-d1-race-bad``, and the timed run that sweeps the fall
+       across one ``fb_clk`` period
+   * - F3
+     - The spare check fails a taken spare whose inputs are all still on a
+       tie cell, and the constant's drivers are spares whose inputs stay
+       tied on purpose.
+     - high
+     - The spare check accepts a tied spare only when its output drives
+       nothing but the storage flops' reset pins or buffers that feed only
+       them.
+     - ``make dpd-d1-spares`` and ``make dpd-d1-spares-bad``, in which a
+       write pointer flop's reset on a constant net fails it
+   * - F4
+     - One spare on all 264 ``RESET_B`` pins is about 1.28 pF before wire,
+       against a fanout limit of 8 and 0.3 pF in the slow library.
+     - medium
+     - The constant reaches 75 storage pins directly and 189 through the 8
+       reset buffers of D that feed only storage flops, whose inputs move to
+       it. Eleven spare drivers take eight loads at most (0.038 to 0.075 pF
+       each, with wire), and sign-off's slew, capacitance and fanout checks
+       judge the nets.
+     - sign-off of ``dpd_d1``
+   * - F5
+     - A lockstep excuse bounded by the reset window's edges fails on every
+       later READ_STATUS and READ_CAPTURE of the changed buffer, which keeps
+       its state and count until its next ARM_CAPTURE.
+     - medium
+     - The lockstep excuses a buffer that the rule changes for its life, to
+       its next ARM_CAPTURE or reset, by rule and with its count.
+     - the lockstep of D1 against C and its planted differences

@@ -814,11 +814,17 @@ reset, and the capture counts each sample one edge after it is taken.
 * Otherwise it ends ABORTED at the edge where the core domain sees the reset.
   A sample counted at that edge still adds to the count and is stored, so an
   ABORTED buffer can show a count of 2,048.
-* A buffer is therefore DONE only if its 2,048th sample entered the FIFO about
-  three ``clk`` edges or more before ``t0``. A last sample written between
-  two edges and one edge before ``t0`` is counted at e3 and leaves the buffer
-  ABORTED at 2,048. One written later never reaches the read side, and the
-  buffer ends ABORTED at 2,047.
+* Let ``n`` be the number of ``clk`` edges between a sample's FIFO write and
+  ``t0``. A sample with ``n`` of 3 or more is counted while the core domain
+  has not seen the reset. One with ``n`` of 2 is taken at e2 and counted at
+  e3, the aborting edge. One with ``n`` of 1 or 0 never reaches the read
+  side, because the write pointer is cleared before the core domain samples
+  it. A synchronizer that resolves late can move each bound by one edge.
+* A buffer is therefore DONE only if its 2,048th sample entered the FIFO
+  three ``clk`` edges or more before ``t0``. With ``n`` of 2 it ends ABORTED
+  at 2,048, and with a smaller ``n`` it ends ABORTED with the samples counted
+  up to e3 (2,046 when a sample arrives in every ``fb_clk`` cycle and the
+  fall follows the last write at once).
 * Every sample that a buffer holds, DONE or ABORTED, is a sample that the
   block received at ``fb_i`` and ``fb_q`` while the buffer filled, in order.
 

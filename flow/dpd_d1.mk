@@ -172,10 +172,16 @@ signoff-d1:
 	$(MAKE) --no-print-directory dpd-d1-signoff
 	$(MAKE) --no-print-directory dpd-d1-checks
 
-# The picture marks the spares that D1 took and the nets that it rerouted.
-$(DPD_D1_DIR)/stepping.png: $(DPD_D1_DIR)/final.def flow/picture_eco.py
+# The picture marks the spares that D1 took and the nets that it rerouted,
+# beside the same region of D with the same spares and D's wires of the nets
+# that both have.
+$(DPD_D1_DIR)/stepping.png: $(DPD_D1_DIR)/final.def $(DPD_D1_BASE)/final.def flow/picture_eco.py
 	python3 flow/picture_eco.py $< $(DPD_D1_DIR)/stepping_spares.txt $(DPD_D1_DIR)/rerouted_nets.txt \
-	    $(DPD_D1_DIR)/stepping.svg "Revision D1" $(GDS_LEFS)
-	$(MAGICK) $(DPD_D1_DIR)/stepping.svg +dither -colors 128 PNG8:$@
+	    $(DPD_D1_DIR)/stepping.svg "Revision D1" $(GDS_LEFS) | tee $(DPD_D1_DIR)/picture.log
+	grep -v '^eco_d1_' $(DPD_D1_DIR)/rerouted_nets.txt > $(DPD_D1_DIR)/base_nets.txt
+	view=$$(sed -n 's/.* in x \([0-9-]*\)-\([0-9]*\), y \([0-9-]*\)-\([0-9]*\) um$$/\1,\2,\3,\4/p' $(DPD_D1_DIR)/picture.log); \
+	test -n "$$view" && PICTURE_VIEW=$$view PICTURE_SPARES="spare cell that D1 takes" python3 flow/picture_eco.py $(DPD_D1_BASE)/final.def \
+	    $(DPD_D1_DIR)/stepping_spares.txt $(DPD_D1_DIR)/base_nets.txt $(DPD_D1_DIR)/base.svg "Revision D" $(GDS_LEFS)
+	$(MAGICK) $(DPD_D1_DIR)/base.svg $(DPD_D1_DIR)/stepping.svg +append +dither -colors 128 PNG8:$@
 
 dpd-d1-picture: $(DPD_D1_DIR)/stepping.png

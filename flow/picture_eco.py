@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -71,11 +72,14 @@ if not wires or any(not name.startswith("spare_") for name in unrouted):
 
 # VIEW
 # The picture shows the region that the change spans, with a margin.
+# PICTURE_VIEW gives the region instead, so that two layouts are drawn alike.
 xs = [x for shapes in wires.values() for layer, points in shapes for x, y in points]
 ys = [y for shapes in wires.values() for layer, points in shapes for x, y in points]
 margin = 40.0
 x0, x1 = min(xs) - margin, max(xs) + margin
 y0, y1 = min(ys) - margin, max(ys) + margin
+if os.environ.get("PICTURE_VIEW"):
+    x0, x1, y0, y1 = (float(value) for value in os.environ["PICTURE_VIEW"].split(","))
 height = 800
 scale = height / (y1 - y0)
 width = round((x1 - x0) * scale) + 230
@@ -129,7 +133,7 @@ for name in taken:
                'stroke="#ff7f0e" stroke-width="2" stroke-opacity="1"/>')
 
 # LEGEND AND SCALE
-legend = [("spare cell taken", "#ff7f0e")] + [(f"{layer} wire", colour) for layer, colour in layer_colours.items()
+legend = [(os.environ.get("PICTURE_SPARES", "spare cell taken"), "#ff7f0e")] + [(f"{layer} wire", colour) for layer, colour in layer_colours.items()
                                              if any(l == layer for s in wires.values() for l, p in s)]
 column = width - 215
 svg.append(f'<rect x="{column - 10}" y="0" width="225" height="{height}" fill="white"/>')
