@@ -42,6 +42,7 @@ include flow/dpd_d.mk
 include flow/dpd_d1.mk
 include flow/dpd_e.mk
 include flow/dpd_e_lockstep.mk
+include flow/fb_reset_errata.mk
 include flow/macro_states.mk
 include flow/event_wait.mk
 include flow/timed.mk

@@ -207,6 +207,62 @@ setup slack at the slow corner within its budget. The chip's tree must be
 balanced for D separately, since its insertion differs from C's. D's views
 are in ``build/views/dpd_d``.
 
+Revision D1
+-----------
+
+D1 is a metal-only stepping of D's routed database, and the chip takes it in
+D's place. Every layer below Metal1 is D's, as are the outline, pins,
+abstract, placement and clock trees, so D1 drops into D's place in the chip
+database. It fixes the erratum below (*DPD interface specification*, section
+Revision D1). Its views are in ``build/views/dpd_d1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - D
+     - D1
+   * - function at the ports
+     - C's
+     - C's, with the feedback buffer's rule at a feedback reset
+   * - FIFO storage words
+     - cleared by the feedback reset
+     - no reset
+   * - FIFO entry gate enables
+     - write decode
+     - forced low by ``fb_rst_n`` at its pin
+   * - cells
+     - D's
+     - D's, with 29 spares connected
+   * - power of the workload run
+     - 60.81 mW, with the SRAM state count
+     - @D1_POWER@
+   * - scan chains and test patterns
+     - D's
+     - D's chains; the storage flops' ``RESET_B`` pins are tied high
+
+Note that ``fb_rst_n`` now also reaches the eight FIFO entry clock gates'
+enables directly, ahead of its synchronizer. Sign-off lists this path as a
+crossing taken on its reason: the fall forces the enables low, and at the
+rise the write side is still held in reset, so no enable moves.
+
+Erratum: feedback buffer at a feedback reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A0, B, C, the 135 MHz grade, ``dpd5``, D and ``dpd_e`` clear the feedback
+FIFO's words when ``fb_rst_n`` falls, while the core domain can still read
+them for two ``clk`` edges. A feedback buffer whose last samples meet the
+reset can therefore end DONE with its last sample read as zero, or ABORTED
+with a count one or two samples below the samples received. The bench's run
+``fb_reset_edge`` shows it on the RTL of every one of these levels (18 of its
+36 buffers off D1's rule), and on D's routed netlist.
+
+Firmware on these levels must take a feedback buffer as valid only if
+READ_STATUS showed it DONE before ``fb_rst_n`` was asserted. A buffer that
+was FILLING when the feedback reset came must be discarded and captured
+again, whatever state and count it shows afterwards. The output buffer is
+not affected.
+
 Derivative dpd5
 ---------------
 
