@@ -261,12 +261,14 @@ early-b: build/eco_b/final.def build/eco_b/design.json
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after a failure, and the last line counts them. The
-# steps of dpd_e read no file of another level, so they run as a second lane
-# beside the others, on the last cores, and their log follows the main lane's.
+# steps of dpd_e and the run of D1's RTL read no file of another level, so
+# they run as a second lane beside the others, on the last cores, and their
+# log follows the main lane's. D1's early run takes D's placement, and the
+# run that D fails takes D's tree, so both follow D's steps.
 CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b early-c g135-early dpd5-synth dpd5-place dpd5-floorplan-check-placed dpd5-early \
-	dpd-d-synth dpd-d-place dpd-d-floorplan-check-placed dpd-d-early
-CI_SIDE_STEPS ?= dpd-e-synth dpd-e-place dpd-e-floorplan-check-placed dpd-e-early
-CI_SIDE_ARGS ?= DPD_E_CPUS=$(call cpu_range,11,4) DPD_E_TOOL_CPUS=$(call cpu_range,11,4)
+	dpd-d-synth dpd-d-place dpd-d-floorplan-check-placed dpd-d-early dpd-d1-early fb-reset-dpd_d
+CI_SIDE_STEPS ?= dpd-e-synth dpd-e-place dpd-e-floorplan-check-placed dpd-e-early fb-reset-dpd_d1
+CI_SIDE_ARGS ?= DPD_E_CPUS=$(call cpu_range,11,4) DPD_E_TOOL_CPUS=$(call cpu_range,11,4) FB_RESET_CPUS=$(call cpu_range,11,4)
 
 # $(1) steps, $(2) make arguments, $(3) file that takes the count
 define ci_lane

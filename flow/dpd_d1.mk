@@ -120,11 +120,21 @@ dpd-d1-spares-bad: $(DPD_D1_DIR)/final.def
 	! $(call dpd_d1_spare_check,$(DPD_D1_DIR)/spares_bad.def) > $(DPD_D1_DIR)/spares_bad.log 2>&1
 	grep -E '^FAIL +taken' $(DPD_D1_DIR)/spares_bad.log
 
+# D's checks run on D1's files directly: D's own targets would rebuild D's
+# stages in D1's folder.
+DPD_D1_CHECK_ENV = PNR_DIR=$(DPD_D1_DIR) DEF=$(DPD_D1_DIR)/final.def GRADE_SETTINGS=$(DPD_D_SETTINGS) \
+	OUTLINE_DEF=$(ECO_B_BASE)/final.def FUNC_SDC=$(FUNC_SDC)
+
 dpd-d1-floorplan-check: $(DPD_D1_DIR)/final.def
-	$(DPD_D_SUBMAKE) PNR_DIR=$(CURDIR)/$(DPD_D1_DIR) check-floorplan-final
+	$(DPD_D1_CHECK_ENV) CHAINS=$(DPD_D1_DIR)/spare_chains.txt taskset -c $(DPD_D1_TOOL_CPUS) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 dpd-d1-clocks: $(DPD_D1_DIR)/final.def
-	$(DPD_D_SUBMAKE) PNR_DIR=$(CURDIR)/$(DPD_D1_DIR) check-clocks
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  $(DPD_D1_CHECK_ENV) CORNER=$$corner taskset -c $(DPD_D1_TOOL_CPUS) $(OPENROAD) -no_init -exit scripts/check_clock_tree.tcl \
+	    > $(DPD_D1_DIR)/clocks.$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(pass|FAIL|note|[0-9]+ passed)' $(DPD_D1_DIR)/clocks.$$corner.log || tail -5 $(DPD_D1_DIR)/clocks.$$corner.log; \
+	done; exit $$failed
 
 dpd-d1-feeds: $(DPD_D1_DIR)/final.def
 	tclsh scripts/check_feeds.tcl signoff/dpd.toml $(DPD_D1_DIR)/power_sources.toml
