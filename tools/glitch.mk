@@ -5,8 +5,8 @@
 # glitch excess. The variables of flow/timed.mk are read at run time, since
 # that file is included after this one.
 GLITCH_DIR ?= build/timed
-GLITCH_LEVELS = dpd_d dpd dpd_b dpd_c dpd_135 dpd5 dpd_e
-GLITCH_JUDGED = dpd_d dpd_e
+GLITCH_LEVELS = dpd_d dpd dpd_b dpd_c dpd_135 dpd5 dpd_e dpd_d1
+GLITCH_JUDGED = dpd_d dpd_e dpd_d1
 GLITCH_GOAL_MW ?= 62.9
 GLITCH_TIE_PERCENT ?= 2
 GLITCH_CORNER = typ_1p20V_25C
@@ -30,7 +30,7 @@ glitch_shell_own = $(1)/shell.sv
 glitch_shell_args_project = +reset_to_output_ns=$(TIMED_RESET_TO_OUTPUT_NS) +timed_trace=$(1)/$(2).trace.txt
 glitch_shell_args_own =
 glitch_poppy = $(GLITCH_PIN) poppy sim --threads 1 --x-initial 0 \
-	$(if $(timed_define_$(1)),-D$(timed_define_$(1))) +incdir+model +incdir+tb --top dpd_tb --top glitch_memory_probe \
+	$(addprefix -D,$(timed_define_$(1))) +incdir+model +incdir+tb --top dpd_tb --top glitch_memory_probe \
 	model/dpd_model_pkg.sv \
 	$(GLITCH_KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(GLITCH_KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \

@@ -1,5 +1,5 @@
 # SRAM PIN HOLD
-# The lockstep runs of D and dpd_e in the four-state simulator, with the
+# The lockstep runs of D, D1 and dpd_e in the four-state simulator, with the
 # pin-hold assertions of tb/sram_hold.sv bound into every SRAM port of the
 # design's side. C's side runs unchecked beside it. The trees are read as
 # they are and never rebuilt here, so a missing tree fails.
@@ -13,7 +13,7 @@ SRAM_HOLD_D_PORTS ?= 12
 SRAM_HOLD_E_PORTS ?= 10
 SRAM_HOLD_MUTANT = $(SRAM_HOLD_DIR)/mutant104
 
-.PHONY: sram-hold-dpd_d sram-hold-dpd_e sram-hold-mutant104
+.PHONY: sram-hold-dpd_d sram-hold-dpd_d1 sram-hold-dpd_e sram-hold-mutant104
 
 # RUNS
 # $(1) folder, $(2) RTL folder, $(3) kit files, $(4) run lists. Each run
@@ -70,6 +70,18 @@ sram-hold-dpd_d:
 	$(call sram_hold_simulate,$(SRAM_HOLD_DIR)/dpd_d,$(DPD_D_TREE)/rtl,$(SIM_KIT),tb/dpd_d/runs.txt)
 	$(call sram_hold_verdicts,$(SRAM_HOLD_DIR)/dpd_d,$(SRAM_HOLD_D_PORTS))
 	$(call sram_hold_pass,$(SRAM_HOLD_DIR)/dpd_d)
+
+# D1 runs its own lockstep lists with its own bench, which D1's lockstep
+# patches from D's. The bench is read as it is, like the trees, and one
+# older than its sources fails.
+sram-hold-dpd_d1: LOCKSTEP_TB = $(DPD_D1_LOCKSTEP_TB)
+sram-hold-dpd_d1:
+	@test -n "$(DPD_D1_LOCKSTEP_TB)" || { echo "D1's lockstep bench is not defined: flow/dpd_d1_lockstep.mk is not included"; exit 1; }
+	@test $(DPD_D1_LOCKSTEP_TB) -nt $(DPD_D1_LOCKSTEP_PATCH) && test $(DPD_D1_LOCKSTEP_TB) -nt tb/dpd_d/lockstep_tb.sv \
+	  || { echo "$(DPD_D1_LOCKSTEP_TB) is missing or older than its sources: run make dpd-d1-lockstep"; exit 1; }
+	$(call sram_hold_simulate,$(SRAM_HOLD_DIR)/dpd_d1,$(DPD_D1_TREE)/rtl,$(SIM_KIT),$(DPD_D1_LOCKSTEP_RUNS))
+	$(call sram_hold_verdicts,$(SRAM_HOLD_DIR)/dpd_d1,$(SRAM_HOLD_D_PORTS))
+	$(call sram_hold_pass,$(SRAM_HOLD_DIR)/dpd_d1)
 
 sram-hold-dpd_e:
 	$(call sram_hold_simulate,$(SRAM_HOLD_DIR)/dpd_e,$(DPD_E_TREE)/rtl,$(DPD_E_LOCKSTEP_KIT),$(DPD_E_LOCKSTEP_RUNS))

@@ -4,7 +4,7 @@
 # the judge decides which violations the crossing list and the reset rules
 # excuse.
 TIMED_DIR ?= build/timed
-TIMED_SIM_LEVELS = dpd dpd_b dpd_c dpd_135 dpd5 dpd_d dpd_e
+TIMED_SIM_LEVELS = dpd dpd_b dpd_c dpd_135 dpd5 dpd_d dpd_e dpd_d1
 TIMED_SIM_CPUS ?= $(call cpu_range,0,6)
 TIMED_SIM_JOBS ?= 6
 TIMED_RESET_TO_OUTPUT_NS ?= 8.5
@@ -22,6 +22,13 @@ timed_design_dpd_135 = $(G135_DIR)/design.json
 timed_design_dpd5 = $(DPD5_DIR)/design.json
 timed_design_dpd_d = $(DPD_D_DIR)/design.json
 timed_design_dpd_e = $(DPD_E_DIR)/design.json
+# The tree's list holds every run, and sign-off's first twelve leave out reset_sweep.
+timed_design_dpd_d1 = $(DPD_D1_TREE)/design.json
+
+# D1 keeps its FIFO words through the feedback reset, so no read of them is
+# excused and rule e is off.
+timed_rules_dpd_d1 = abcdf
+timed_rules = $(or $(timed_rules_$(1)),abcdef)
 
 # SHELL AND EXEMPTIONS
 # $(1) level
@@ -47,7 +54,7 @@ judged=0; \
 python3 scripts/timed_judge.py --tchk $$run/tchk.tsv --exemptions $(TIMED_DIR)/$(1)/exemptions.tsv \
     --registers $(TIMED_DIR)/$(1)/shell/registers_$(2).tsv --trace $$run/trace.txt \
     --sdf $(TIMED_DIR)/$(1)/sdf/$(2).sdf --period-ns $(call timed_period,$(1)) \
-    --windows $$run/windows.tsv --out $$run/judge.txt > /dev/null || judged=$$?; \
+    --windows $$run/windows.tsv --rules $(call timed_rules,$(1)) --out $$run/judge.txt > /dev/null || judged=$$?; \
 faults=; \
 [ $$status -eq 0 ] || faults="$$faults exit-$$status"; \
 [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$run/sim.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL$$' $$run/sim.log || faults="$$faults bench"; \
@@ -169,6 +176,20 @@ for place in inside before first after; do \
 done;
 endef
 
+# D1's rules leave out e: D's run whose FIFO read rows rule e excused is judged
+# again without it, and every one of those rows must then fail it.
+# $(1) level, $(2) corner, $(3) test
+define timed_bad_rule_e
+run=$(TIMED_DIR)/$(1)/runs/$(2)-$(3); bad=$(TIMED_DIR)/$(1)/runs/judge-bad; mkdir -p $$bad; \
+rows=$$(awk -F'\t' '$$1 == "e"' $$run/windows.tsv | wc -l); \
+python3 scripts/timed_judge.py --tchk $$run/tchk.tsv --exemptions $(TIMED_DIR)/$(1)/exemptions.tsv \
+    --registers $(TIMED_DIR)/$(1)/shell/registers_$(2).tsv --trace $$run/trace.txt --period-ns $(call timed_period,$(1)) \
+    --rules $(timed_rules_dpd_d1) --out $$bad/$(2)-$(3)-rules-$(timed_rules_dpd_d1).judge.txt > /dev/null || true; \
+verdict=$$(head -n 1 $$bad/$(2)-$(3)-rules-$(timed_rules_dpd_d1).judge.txt); \
+echo "$(1) $(2)-$(3) rules $(timed_rules_dpd_d1): $$rows rows of rule e: $$verdict"; \
+case $$verdict in "JUDGE FAIL"*" unexcused=$$rows rule e off") [ $$rows -gt 0 ] || failed=1;; *) failed=1;; esac;
+endef
+
 .PHONY: timed-judge-bad
 timed-judge-bad:
 	@failed=0; \
@@ -176,5 +197,67 @@ timed-judge-bad:
 	$(call timed_bad_case,dpd_d,fast_1p32V_m40C,reset_sweep,e) \
 	$(call timed_bad_case,dpd_e,slow_1p08V_125C,workload,f) \
 	$(call timed_bad_case,dpd_135,fast_1p32V_m40C,reset_sweep,f) \
+	$(call timed_bad_rule_e,dpd_d,fast_1p32V_m40C,reset_sweep) \
 	[ $$failed -eq 0 ] && echo "timed-judge-bad: each row excused in its window and failed outside it, as it must" \
 	    || { echo "timed-judge-bad: a rule excused a row outside its window or not inside it"; exit 1; }
+
+# FEEDBACK RESET SWEEP
+# fb_rst_n falls at steps across one fb_clk period near the FIFO write of a
+# capture's last sample, with both tags, on the level's routed netlist in the
+# timed runs' shell. The bench checks each buffer's state and count against
+# the write times and every sample read back against the one sent at the
+# pins. The judge takes the level's rules, and a delay file that does not
+# annotate every cell fails the run.
+TIMED_SWEEP_LEVELS = dpd_d dpd_d1
+TIMED_SWEEP_ARGS ?= +phases=16 +base_first=0.0 +base_count=5 +tail=256
+TIMED_SWEEP_TOP = fb_reset_sweep_tb
+
+# $(1) level, $(2) corner, $(3) run folder, $(4) further plusargs
+define timed_sweep_run
+run=$(3); rm -rf $$run; mkdir -p $$run; \
+test -f $(TIMED_DIR)/$(1)/shell/files_$(2).f || { echo "FAIL $(2) sweep no shell" | tee $$run/result.txt; exit 1; }; \
+grep -v -e '^model/' -e '^tb/dpd_tb.sv$$' $(TIMED_DIR)/$(1)/shell/files_$(2).f > $$run/files.f; \
+start=$$(date +%s); status=0; \
+taskset -c $(TIMED_SIM_CPUS) poppy sim --threads 1 --top $(TIMED_SWEEP_TOP) -f $$run/files.f tb/timed/fb_reset_sweep_tb.sv \
+    -sdf $(call timed_budget,$(2)):$(TIMED_SWEEP_TOP).dut.u_net=$(TIMED_DIR)/$(1)/sdf/$(2).sdf +neg_tchk -tchk_report $$run/tchk.tsv \
+    +period_ns=$(call timed_period,$(1)) +reset_to_output_ns=$(TIMED_RESET_TO_OUTPUT_NS) +timed_trace=$$run/trace.txt \
+    $(TIMED_SWEEP_ARGS) $(4) > $$run/sim.log 2>&1 || status=$$?; \
+wall=$$(( $$(date +%s) - start )); judged=0; \
+python3 scripts/timed_judge.py --tchk $$run/tchk.tsv --exemptions $(TIMED_DIR)/$(1)/exemptions.tsv \
+    --registers $(TIMED_DIR)/$(1)/shell/registers_$(2).tsv --trace $$run/trace.txt \
+    --sdf $(TIMED_DIR)/$(1)/sdf/$(2).sdf --period-ns $(call timed_period,$(1)) --scope $(TIMED_SWEEP_TOP).dut.u_net. \
+    --windows $$run/windows.tsv --rules $(call timed_rules,$(1)) --out $$run/judge.txt > /dev/null || judged=$$?; \
+faults=; \
+[ $$status -eq 0 ] || faults="$$faults exit-$$status"; \
+grep -q '^SWEEP PASS' $$run/sim.log && ! grep -q '^SWEEP FAIL' $$run/sim.log || faults="$$faults sweep"; \
+grep -q '^SHELL CHECKS 0 failure' $$run/sim.log && ! grep -q 'SHELL FAIL' $$run/sim.log || faults="$$faults shell"; \
+annotated=$$(sed -n 's/^\[sdf\] .*cells \([0-9]*\)\/\([0-9]*\) matched (\([0-9]*\) not found.*parse errors \([0-9]*\).*/\1 \2 \3 \4/p' $$run/sim.log); \
+echo "$$annotated" | awk 'NF == 4 && $$1 == $$2 && $$3 == 0 && $$4 == 0 { found = 1 } END { exit !found }' || faults="$$faults sdf"; \
+[ $$judged -eq 0 ] || faults="$$faults judge"; \
+counts=$$(sed -n '1s/.*excused \(a=[0-9]* b=[0-9]* c=[0-9]*+[0-9]* d=[0-9]* e=[0-9]* f=[0-9]*\).*/\1/p' $$run/judge.txt); \
+outcomes=$$(sed -n 's/^SWEEP OUTCOME \([A-Z]*_[0-9]*\) \([0-9]*\)$$/\1:\2/p' $$run/sim.log | tr '\n' ' '); \
+echo "$$([ -z "$$faults" ] && echo PASS || echo FAIL) $(2) sweep $${counts:-a=? b=? c=? d=? e=? f=?} $${outcomes}wall=$${wall}s$${faults:+ (}$${faults# }$${faults:+)}" \
+    | tee $$run/result.txt; \
+[ -z "$$faults" ]
+endef
+
+define timed_sweep_rules
+.PHONY: timed-sweep-$(1)-$(2)
+timed-sweep-$(1)-$(2): timed-shell-$(1)
+	@$$(call timed_sweep_run,$(1),$(2),$$(TIMED_DIR)/$(1)/sweep/$(2),)
+endef
+$(foreach level,$(TIMED_SWEEP_LEVELS),$(foreach corner,$(TIMED_SIM_CORNERS),$(eval $(call timed_sweep_rules,$(level),$(corner)))))
+
+# Both corners of D1 side by side, then a third run at the fast corner with
+# one sample at the pins changed after the bench has taken note of it, which
+# must fail the sweep on that sample.
+.PHONY: timed-sweep-dpd_d1 timed-sweep-bad
+timed-sweep-dpd_d1: timed-shell-dpd_d1
+	@$(MAKE) --no-print-directory -j2 $(foreach corner,$(TIMED_SIM_CORNERS),timed-sweep-dpd_d1-$(corner)) -o timed-shell-dpd_d1
+
+timed-sweep-bad: timed-shell-dpd_d1
+	@$(call timed_sweep_run,dpd_d1,fast_1p32V_m40C,$(TIMED_DIR)/dpd_d1/sweep/bad_input,+corrupt) \
+	    && { echo "timed-sweep-bad: the sweep passed a sample that differs from the one sent"; exit 1; } || true
+	@grep -m 2 '^SWEEP FAIL .*sample 2043 read' $(TIMED_DIR)/dpd_d1/sweep/bad_input/sim.log \
+	    && echo "timed-sweep-bad: the sweep failed on the changed sample, as it must" \
+	    || { echo "timed-sweep-bad: the sweep did not fail on the changed sample"; exit 1; }
