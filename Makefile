@@ -40,6 +40,7 @@ include flow/dpd5_bench.mk
 include flow/dpd_d_lockstep.mk
 include flow/dpd_d.mk
 include flow/dpd_d1.mk
+include flow/dpd_d1_lockstep.mk
 include flow/dpd_e.mk
 include flow/dpd_e_lockstep.mk
 include flow/fb_reset_errata.mk
@@ -168,16 +169,17 @@ signoff-shared: $(SHARED_DATABASES)
 	$(MAKE) --no-print-directory a0-check
 
 # The three revisions, dpd5 and D run side by side, then the 135 MHz grade
-# on A0's cores beside dpd_e on any core. dpd5 shares B's and C's cores, and
-# D takes any core; their design-rule decks run one rule set a core for
-# most of the run. Six whole runs side by side took over 43 GB, and the
-# kernel stopped D's for want of memory, so dpd_e waits for the second step.
+# on A0's cores beside dpd_e and D1 on any core. dpd5 shares B's and C's
+# cores, and D takes any core; their design-rule decks run one rule set a
+# core for most of the run. Six whole runs side by side took over 43 GB, and
+# the kernel stopped D's for want of memory, so dpd_e waits for the second
+# step, as D1 must, since it steps D's layout.
 # Every step runs whatever an earlier one failed on, and the status is kept.
 signoff:
 	$(MAKE) --no-print-directory -j1 signoff-shared
 	status=0; \
 	$(MAKE) --no-print-directory -j5 -k signoff-a0 signoff-b signoff-c signoff-dpd5 signoff-d || status=1; \
-	$(MAKE) --no-print-directory -j2 -k signoff-135 signoff-e || status=1; \
+	$(MAKE) --no-print-directory -j3 -k signoff-135 signoff-e signoff-d1 || status=1; \
 	$(MAKE) --no-print-directory signoff-timed || status=1; \
 	exit $$status
 
@@ -201,6 +203,9 @@ timed-lane-runs:
 	status=0; \
 	$(MAKE) --no-print-directory timed-sim TIMED_SIM_CPUS=$(call cpu_range,0,11) TIMED_SIM_JOBS=11 || status=1; \
 	$(MAKE) --no-print-directory timed-shell-bad TIMED_SIM_CPUS=$(call cpu_range,0,11) || status=1; \
+	$(MAKE) --no-print-directory timed-judge-bad || status=1; \
+	$(MAKE) --no-print-directory -j3 timed-sweep-dpd_d1-slow_1p08V_125C timed-sweep-dpd_d1-fast_1p32V_m40C timed-sweep-bad \
+	    TIMED_SIM_CPUS=$(call cpu_range,0,11) || status=1; \
 	exit $$status
 
 timed-lane-glitch:
@@ -212,13 +217,14 @@ timed-lane-glitch:
 timed-lane-shift:
 	status=0; \
 	for step in reset-to-output-bad timed-scan timed-scan-bad timed-directed timed-directed-bad \
-	    sram-hold-dpd_d sram-hold-dpd_e sram-hold-mutant104; do \
+	    sram-hold-dpd_d sram-hold-dpd_d1 sram-hold-dpd_e sram-hold-mutant104; do \
 	    $(MAKE) --no-print-directory $$step TIMED_RUN_CPUS=$(call cpu_range,14,1) SRAM_HOLD_CPUS=$(call cpu_range,14,1) \
 	        || status=1; \
 	done; \
 	exit $$status
 
 # D's whole run, then the project's own checks and its lockstep against C.
+# D1's, with its stepping's checks, stands in flow/dpd_d1.mk.
 signoff-d:
 	$(MAKE) --no-print-directory dpd-d-signoff
 	$(MAKE) --no-print-directory dpd-d-checks

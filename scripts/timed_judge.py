@@ -56,7 +56,7 @@ def read_registers(path):
     for row in rows[1:]:
         if len(row) != 7:
             raise Unjudged(f"{path}: unparsed row {row}")
-        if row[4] not in ("-", *RESETS):
+        if row[4] not in ("-", "none", *RESETS):
             raise Unjudged(f"{path}: unknown domain in {row}")
         if row[2] == "register":
             try:
@@ -273,7 +273,7 @@ def judge(arguments):
                     continue
 
             # FIFO read register while the feedback reset clears the words
-            if check in DATA_CHECKS and instance in registers and READ_SIDE.match(instance):
+            if "e" in arguments.rules and check in DATA_CHECKS and instance in registers and READ_SIDE.match(instance):
                 window = read_side_window(changes, arguments.period_ns * 1000.0, clock_edge, event)
                 if window:
                     excused["e"] += 1
@@ -323,7 +323,10 @@ def main():
     parser.add_argument("--scope", default="dpd_tb.dut.u_net.")
     parser.add_argument("--out", required=True)
     parser.add_argument("--windows", help="each violation excused under c (widened), e or f, with its window")
+    parser.add_argument("--rules", default="".join(RULES), help="the reset rules that may excuse, of c to f")
     arguments = parser.parse_args()
+    if not set(arguments.rules) <= set(RULES) or not {"c", "d", "f"} <= set(arguments.rules):
+        parser.error(f"--rules {arguments.rules}: only rule e may be left out")
     os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
 
     try:
@@ -343,7 +346,8 @@ def main():
     # c in two parts: own RESET_B low, and from the port's fall to that pin's fall
     counts = " ".join(f"{rule}={excused[rule]}" + (f"+{excused['c+']}" if rule == "c" else "") for rule in RULES)
     verdict = "PASS" if not faults else "FAIL"
-    lines = [f"JUDGE {verdict} violations={total} excused {counts} unexcused={len(faults)}"]
+    lines = [f"JUDGE {verdict} violations={total} excused {counts} unexcused={len(faults)}"
+             + ("" if "e" in arguments.rules else " rule e off")]
     lines += [f"UNEXCUSED {fault}" for fault in faults]
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -20,6 +20,20 @@ FEEDBACK_SEEN = r"u_fb_reset_seen\.stage\[(\d+)\]"
 
 OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 
+# Logic of the cells that can hold a reset pin at a constant: tie cells, and
+# spare gates whose inputs stay on a tie cell.
+CONSTANT_CELLS = {
+    "tielo": lambda inputs: 0,
+    "tiehi": lambda inputs: 1,
+    "buf": lambda inputs: inputs[0],
+    "dlygate": lambda inputs: inputs[0],
+    "inv": lambda inputs: 1 - inputs[0],
+    "and2": lambda inputs: inputs[0] & inputs[1],
+    "nand2": lambda inputs: 1 - (inputs[0] & inputs[1]),
+    "or2": lambda inputs: inputs[0] | inputs[1],
+    "nor2": lambda inputs: 1 - (inputs[0] | inputs[1]),
+}
+
 
 def fail(message):
     sys.exit(f"timed_shell: {message}")
@@ -103,8 +117,26 @@ class Connections:
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
 
+    def constant(self, net, depth=0):
+        """0 or 1 where tie cells alone set the net, otherwise None."""
+        if net not in self.driver or depth > 100:
+            return None
+        name, _pin = self.driver[net]
+        cell, pins = self.cells[name]
+        kind = re.match(r"sg13g2_([a-z]+\d?)", cell)
+        if not kind or kind.group(1) not in CONSTANT_CELLS:
+            return None
+        inputs = [self.constant(pins[pin], depth + 1) for pin in sorted(pins) if pin not in OUTPUT_PINS]
+        if None in inputs:
+            return None
+        return CONSTANT_CELLS[kind.group(1)](inputs)
+
     def reset_domain(self, net):
-        """The domain whose reset reaches a RESET_B net: through buffers, inverters and the test mux."""
+        """The domain whose reset reaches a RESET_B net: through buffers, inverters and the test mux.
+
+        A net held high by tie cells alone is in no domain: its registers have no reset."""
+        if self.constant(net) == 1:
+            return "none"
         sources = set()
         seen = set()
         pending = [net]
@@ -290,7 +322,8 @@ def read_reset_wires(path, column):
     """Rise and fall wire delays into every RESET_B pin, in ps."""
     wires = {}
     triple = r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)"
-    pattern = re.compile(r"\(INTERCONNECT\s+\S+\s+(\S+)\.RESET_B\s+" + triple + r"\s+" + triple + r"\)")
+    # A single triple holds for both edges.
+    pattern = re.compile(r"\(INTERCONNECT\s+\S+\s+(\S+)\.RESET_B\s+" + triple + r"(?:\s+" + triple + r")?\)")
     with open(path) as handle:
         for line in handle:
             if "RESET_B" not in line or "INTERCONNECT" not in line:
@@ -299,6 +332,8 @@ def read_reset_wires(path, column):
             if not match:
                 fail(f"unparsed wire delay in {path}: {line.strip()}")
             values = match.groups()[1:]
+            if values[3] is None:
+                values = values[:3] * 2
             rise, fall = values[column] or "0", values[3 + column] or "0"
             wires[match.group(1).replace("\\", "")] = (round(float(rise) * 1000.0), round(float(fall) * 1000.0))
     if not wires:
@@ -574,7 +609,7 @@ def main():
             handle.write("\t".join(row[:5]) + f"\t{row[5]:.4f}\n")
     memory_models = os.path.join(arguments.kit, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
     cell_models = os.path.join(arguments.kit, "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
-    files = [f"-D{arguments.define}"] if arguments.define else []
+    files = [f"-D{define}" for define in arguments.define.split()]
     files += [
         "model/dpd_model_pkg.sv",
         f"{memory_models}/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
