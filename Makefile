@@ -47,6 +47,7 @@ include flow/fb_reset_errata.mk
 include flow/macro_states.mk
 include flow/event_wait.mk
 include flow/timed.mk
+include flow/bench_rerun.mk
 
 PLACED_DEF ?= build/pnr/place.def
 PLACED_NETLIST ?= build/pnr/place.v
