@@ -1,4 +1,5 @@
-include = ["signoff/dpd_d.limits.toml", "$build/power_sources.toml"]
+# D1 keeps D's grid and its feed points.
+include = ["signoff/dpd_d.limits.toml", "build/dpd_d/pnr/power_sources.toml"]
 design = "$build/design.json"
 patience = 3
 
