@@ -95,6 +95,22 @@ dpd_d,setup_slack_ns,0.862176
 dpd_d,synth_cells,31741
 dpd_d,timed_endpoints,29726
 dpd_d,wire_length_um,2.09248e+06
+dpd_d1,bench_latency_cycles,17
+dpd_d1,bench_msps,115.009
+dpd_d1,bench_reload_cycles,1028
+dpd_d1,cell_area_um2,591157
+dpd_d1,core_area_um2,3.26855e+06
+dpd_d1,die_area_um2,3.84129e+06
+dpd_d1,excepted_endpoints,204
+dpd_d1,exceptions,9
+dpd_d1,hold_slack_ns,0.114939
+dpd_d1,max_delays_ns,8.695
+dpd_d1,period_ns,8.695
+dpd_d1,power_mw,60.8135
+dpd_d1,setup_slack_ns,0.862177
+dpd_d1,synth_cells,31843
+dpd_d1,timed_endpoints,29198
+dpd_d1,wire_length_um,2.09633e+06
 dpd_e,bench_latency_cycles,17
 dpd_e,bench_msps,115.009
 dpd_e,bench_reload_cycles,1028

@@ -17,7 +17,11 @@ in an L outline of its own for a later chip. Revision D is C's function at
 less power, laid out anew on all layers in A0's slot, so that the chip takes
 it in C's place. The derivative `dpd_e` is D's design in a fifth less area,
 with each capture buffer in one 1024x64 SRAM, laid out anew in an L outline
-of its own for a later chip with a smaller slot.
+of its own for a later chip with a smaller slot. Revision D1 is a metal-only
+stepping of D's routed database, which the chip takes in D's place: the
+feedback FIFO keeps its words through a feedback reset, so a feedback buffer
+never ends DONE with a cleared last sample, the erratum of every earlier
+level.
 
 ![Routed layout of revision A0](doc/images/dpd_a0_layout.png)
 
@@ -217,6 +221,13 @@ B; Release 1.1 hands over the same A0 and B, unchanged, and adds the grade.
 
 RTL freeze: the RTL is frozen at commit 49bc1b9. B's and C's RTL changes
 are the patches in `eco/`, described in *Revision B* and *Revision C*.
+
+![Revision D1's stepping beside D](doc/images/dpd_d1_stepping.png)
+
+Revision D1 beside D in the FIFO region, drawn by `make dpd-d1-picture`
+(flow/picture_eco.py) from both routed DEFs: the 29 spares that D1 connects
+(orange) and the wires of the nets that it reroutes, with D's wires of the
+same nets on the left.
 
 ## Targets
 
