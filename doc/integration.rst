@@ -236,7 +236,7 @@ Revision D1). Its views are in ``build/views/dpd_d1``.
      - D's, with 29 spares connected
    * - power of the workload run
      - 60.81 mW, with the SRAM state count
-     - @D1_POWER@
+     - 60.81 mW, with the SRAM state count
    * - scan chains and test patterns
      - D's
      - D's chains; the storage flops' ``RESET_B`` pins are tied high
@@ -511,28 +511,42 @@ pulses shorter than a cell's delay; no upper bound was measured (run record
      - sign-off
      - glitch excess
      - with glitches
+     - cut against C with glitches
    * - A0, B, C
      - 78.60 to 78.64
      - 14.19 to 14.21
      - 92.79 to 92.84
+     - 
    * - ``dpd_135``
      - 91.40
      - 15.88
      - 107.28
+     - 
    * - ``dpd5``
      - 92.86
      - 19.93
      - 112.79
+     - 
    * - D
      - 60.81
      - 14.96
      - 75.77
+     - 18.4%
    * - ``dpd_e``
      - 62.11
      - 16.62
      - 78.73
+     - 15.2%
+   * - D1
+     - 60.81
+     - 14.96
+     - 75.77
+     - 18.4%
 
-D and ``dpd_e`` miss their goal of 62.9 mW by these figures.
+The goal of 62.9 mW was set as 20% below C's 78.6 mW without glitches. D,
+``dpd_e`` and D1 miss it by these figures, and the last column gives each
+one's cut against C's own 92.82 mW with glitches, which is 15% to 18% rather
+than 20%.
 
 Metal fill and density
 ----------------------

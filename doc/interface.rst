@@ -12,6 +12,44 @@ number the testbench checks is given here, once.
 ``NUM_TERMS`` is 4 in this release. Where a rule depends on it, it is written
 with the parameter.
 
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - level
+     - made as
+     - function at the ports
+   * - A0
+     - full implementation
+     - as specified below for A0
+   * - B
+     - metal-only stepping of A0
+     - rounded index, saturation flag
+   * - C
+     - metal-only stepping of B
+     - B's, with the index mode and the bypass entry of SWAP
+   * - ``dpd_135``
+     - B's RTL laid out anew at 135 MHz
+     - B's
+   * - ``dpd5``
+     - C's RTL at five terms, own outline
+     - C's at ``NUM_TERMS`` = 5
+   * - D
+     - laid out anew in A0's slot
+     - C's, at lower power
+   * - ``dpd_e``
+     - D's design in its own smaller outline
+     - C's, as D
+   * - D1
+     - metal-only stepping of D
+     - C's, with the feedback buffer's rule at a feedback reset (section
+       Revision D1)
+
+Every level before D1 carries the erratum of that rule, given with it.
+
 Ports
 -----
 

@@ -14,7 +14,7 @@ sign-off", "Placer seeds on the frozen netlist" and "Hold repair on the
 extracted corners" give the causes and the paths; "135 MHz grade" gives
 those of the ``g135-*`` runs, whose routed figures are the flow's own until
 sign-off ran (g135-4, g135-record), and "Revision C on B's routed database"
-those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "Revision D" those of the ``d-*`` runs, and "Derivative dpd_e" those of the ``e-*`` runs, whose setup and hold are the flow's own until sign-off ran, and "Glitch trials of revision D" those of the ``d-glitch-*`` runs, which are the flow's own.
+those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "Revision D" those of the ``d-*`` runs, and "Derivative dpd_e" those of the ``e-*`` runs, whose setup and hold are the flow's own until sign-off ran, "Glitch trials of revision D" those of the ``d-glitch-*`` runs, which are the flow's own, and "Revision D1" those of the ``d1-*`` runs, whose setup and hold are the stepping script's until sign-off ran.
 
 .. list-table::
    :header-rows: 1
@@ -1149,3 +1149,33 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - 2 after global route (dpd_e)
      - 0
      - 0.553 (dpd_e)
+   * - d1-race-1
+     - D1's first stepping, entry enables gated from fb_side_rst_n after the reset select, one inverter of eight NORs: enables 2.18 ns, earliest write-side reset 1.30 ns at the slow corner, lead -0.88 ns (race check failed)
+     - 31,843
+     - routing
+     - +0.753
+     - 0.00
+     - +0.105
+     - 0
+     - 33 at the notch, as D
+     - 0.591
+   * - d1-stepping
+     - entry enables gated from ``fb_rst_n`` at its port, two inverters of four NORs grouped by place: lead 0.575 ns slow, 0.256 ns fast; 29 spares, XOR below Metal1 empty, equivalent to D1's RTL
+     - 31,843
+     - routing
+     - +0.753
+     - 0.00
+     - +0.105
+     - 0
+     - 33 at the notch, as D
+     - 0.591
+   * - d1-record
+     - whole sign-off of D1 at D's limits with ``--record``
+     - 31,843
+     - sign-off, passed
+     - +0.862
+     - 0.00
+     - +0.115
+     - 0
+     - 0
+     - 0.591
