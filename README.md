@@ -231,41 +231,42 @@ same nets on the left.
 
 ## Targets
 
-| target | specification | A0 | B | C | dpd_135 | dpd5 | D | dpd_e | checked by |
-|---|---|---|---|---|---|---|---|---|---|
-| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | +0.693 ns | +0.223 ns at 7.407 ns | +1.084 ns | +0.862 ns | +0.356 ns | signoff slack |
-| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | +6.607 ns | +5.128 ns | +6.515 ns | +6.226 ns | +6.283 ns | signoff slack |
-| hold, worst | clean | +0.135 ns | +0.135 ns | +0.135 ns | +0.074 ns | +0.075 ns | +0.084 ns | +0.085 ns | signoff slack |
-| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | as specified | as specified | as specified | as specified | as specified | signoff sdc |
-| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | as specified | as specified (ns as A0's) | as specified | as specified | as specified | signoff sdc |
-| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | as specified | as specified | as specified | as specified | as specified | signoff sdc |
-| throughput | 115 MS/s; grade 135 MS/s | 115.009 MS/s | 115.009 MS/s | 115.009 MS/s | 135.007 MS/s | 115.01 MS/s | 115.01 MS/s | 115.01 MS/s | bench workload run |
-| latency | at most 17 cycles, fixed | 17 | 17 | 17 | 17 | 17 | 17 | 17 | bench workload run |
-| table reload | at most 1,100 cycles; dpd5 1,356 | 1,028 | 1,028 | 1,028 | 1,028 | 1,284 for 1,280 entries | 1,028 | 1,028 | bench workload run |
-| die bounding box | at most 3,850,000 um2, A0's slot; dpd5 at most 4,400,000 um2; dpd_e at most 3,073,000 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2, A0's outline and pins | 4,376,855 um2 (limit 4,400,000), own outline | 3,841,288 um2, A0's outline and pins | 3,066,336 um2 (limit 3,073,000), own outline | signoff goals, frozen |
-| starting utilization | 52%; grade and dpd_e below the placed limit | 51.9% of the L-shaped core | A0's layout | A0's layout | 52.0% of A0's core | 51.9% of its own L-shaped core | 53.1% of A0's core | 63.1% of its own L-shaped core, placed 65.3% (limit 75%) | `make check-floorplan-final`, `make g135-floorplan-check`, `make dpd5-floorplan-check`, `make dpd-d-floorplan-check`, `make dpd-e-floorplan-check` |
-| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | 0.111% | 0.137%, at A0's feed points | 0.206%, fed at 200 um TopMetal2 crossings | 0.100%, at A0's feed points | 0.133%, fed at 200 um TopMetal2 crossings | signoff ir |
-| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | 17 more taken, the rest held to A0's rules | 2.32%, farthest cell 94.5 um | 2.22%, farthest cell 94.4 um | 2.24%, farthest cell 94.9 um | 1.94%, farthest cell 94.9 um | spare checks |
-| cells | about 31,000 (62,000 ceiling); dpd5 68,000 ceiling | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | 29,980 synthesized from C's RTL, 36,705 placed | 30,122 synthesized, 36,572 placed | 36,373 synthesized (68,000 ceiling), 43,675 placed | 31,741 synthesized, 39,050 placed | 31,133 synthesized, 37,161 placed | signoff size, placement |
-| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | as specified | as specified | as specified | as specified | as specified | signoff routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
-| clock insertion, slow corner | 20% of the period (plan); dpd5 1.739 ns | 1.735 ns, limit 1.8 | as A0 | as A0 | 1.529 ns, limit 1.48: missed | 1.365 ns, limit 1.739 | 1.650 ns, limit 1.8 | 1.323 ns, limit 1.8 | `make check-clocks`, `make g135-clocks`, `make dpd5-clocks`, `make dpd-d-clocks`, `make dpd-e-clocks` |
-| clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | 0.170 ns `clk`, 0.063 ns `fb_clk` | 0.143 ns `clk`, 0.062 ns `fb_clk` | 0.151 ns `clk`, 0.082 ns `fb_clk` | clock checks |
-| SRAM clock offset | grade: 0.40 ns planned |  |  |  | 0.358 to 0.388 ns ahead | none planned | none planned | none planned | `make g135-clocks` |
-| power, workload run | D and dpd_e: at most 62.9 mW | 78.6 mW | 78.6 mW | 78.6 mW | 91.4 mW | 92.9 mW | 60.81 mW with the SRAM state count (goal 62.9) | 62.11 mW with the SRAM state count (goal 62.9) | signoff power |
-| power with glitches, workload run | D and dpd_e: at most 62.9 mW | 92.79 mW (excess 14.19) | 92.84 mW (14.21) | 92.82 mW (14.19) | 107.28 mW (15.88) | 112.79 mW (19.93) | 75.77 mW (14.96): missed | 78.73 mW (16.62): missed | `make glitch-check` |
-| timed runs, slow and fast corners | bench passes, no check outside the rules, no control output unknown | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 at 7.407 ns | 10 of 10 | 10 of 10 | 10 of 10 | `make timed-sim` |
-| timed scan shift, directed synchronizer runs | every chain at 25 MHz; each event within 0.3 ns of its clock | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | `make timed-scan`, `make timed-directed` |
-| reset to output, static timing at slow | at most 8.5 ns | 8.19 ns | 8.19 ns | 8.19 ns | 5.28 ns | 6.53 ns | 6.82 ns | 7.59 ns | `make timed-sdf` |
-| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.5% | 100%, 98.5% | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | 100%, 90% | signoff mutants |
-| metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty | 0 cells changed, 33 nets rerouted, XOR against A0 empty |  |   |  | | signoff frozen, `make eco-b-xor`, `make eco-c-xor` |
+| target | specification | A0 | B | C | dpd_135 | dpd5 | D | dpd_e | D1 | checked by |
+|---|---|---|---|---|---|---|---|---| --- |---|
+| setup, func, slow corner with OCV | clean | +1.145 ns | +0.693 ns | +0.693 ns | +0.223 ns at 7.407 ns | +1.084 ns | +0.862 ns | +0.356 ns | +0.862 ns | signoff slack |
+| setup, shift, slow corner | clean | +6.609 ns | +6.609 ns | +6.607 ns | +5.128 ns | +6.515 ns | +6.226 ns | +6.283 ns | +6.226 ns | signoff slack |
+| hold, worst | clean | +0.135 ns | +0.135 ns | +0.135 ns | +0.074 ns | +0.075 ns | +0.084 ns | +0.085 ns | +0.115 ns | signoff slack |
+| setup / hold uncertainty | 0.26 ns / 50 ps | as specified | as specified | as specified | as specified | as specified | as specified | as specified | as specified | signoff sdc |
+| input delays | samples 4.3, configuration 3.9, feedback 3.5 ns | as specified | as specified | as specified | as specified (ns as A0's) | as specified | as specified | as specified | as specified | signoff sdc |
+| output delays | samples 3.1, responses 3.9 ns | as specified | as specified | as specified | as specified | as specified | as specified | as specified | as specified | signoff sdc |
+| throughput | 115 MS/s; grade 135 MS/s | 115.009 MS/s | 115.009 MS/s | 115.009 MS/s | 135.007 MS/s | 115.01 MS/s | 115.01 MS/s | 115.01 MS/s | 115.009 MS/s | bench workload run |
+| latency | at most 17 cycles, fixed | 17 | 17 | 17 | 17 | 17 | 17 | 17 | 17 | bench workload run |
+| table reload | at most 1,100 cycles; dpd5 1,356 | 1,028 | 1,028 | 1,028 | 1,028 | 1,284 for 1,280 entries | 1,028 | 1,028 | 1,028 | bench workload run |
+| die bounding box | at most 3,850,000 um2, A0's slot; dpd5 at most 4,400,000 um2; dpd_e at most 3,073,000 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2 | 3,841,288 um2, A0's outline and pins | 4,376,855 um2 (limit 4,400,000), own outline | 3,841,288 um2, A0's outline and pins | 3,066,336 um2 (limit 3,073,000), own outline | 3,841,288 um2, D's outline and pins | signoff goals, frozen |
+| starting utilization | 52%; grade and dpd_e below the placed limit | 51.9% of the L-shaped core | A0's layout | A0's layout | 52.0% of A0's core | 51.9% of its own L-shaped core | 53.1% of A0's core | 63.1% of its own L-shaped core, placed 65.3% (limit 75%) | D's layout | `make check-floorplan-final`, `make g135-floorplan-check`, `make dpd5-floorplan-check`, `make dpd-d-floorplan-check`, `make dpd-e-floorplan-check` |
+| static IR drop per rail | 3% | 0.111%, fed at 200 um TopMetal2 crossings | 0.111% | 0.111% | 0.137%, at A0's feed points | 0.206%, fed at 200 um TopMetal2 crossings | 0.100%, at A0's feed points | 0.133%, fed at 200 um TopMetal2 crossings | 0.100%, at D's feed points | signoff ir |
+| spare cells | about 2% of cell area, within 100 um | 2.25%, farthest cell 93.2 um | 33 taken, the rest held to A0's rules | 17 more taken, the rest held to A0's rules | 2.32%, farthest cell 94.5 um | 2.22%, farthest cell 94.4 um | 2.24%, farthest cell 94.9 um | 1.94%, farthest cell 94.9 um | 29 taken, the rest held to D's rules | spare checks |
+| cells | about 31,000 (62,000 ceiling); dpd5 68,000 ceiling | 29,983 synthesized, 36,705 placed | 29,946 synthesized from B's RTL, 36,705 placed | 29,980 synthesized from C's RTL, 36,705 placed | 30,122 synthesized, 36,572 placed | 36,373 synthesized (68,000 ceiling), 43,675 placed | 31,741 synthesized, 39,050 placed | 31,133 synthesized, 37,161 placed | 31,843 synthesized from D1's RTL, 39,050 placed | signoff size, placement |
+| routing layers | signals Metal1 to Metal5, power to TopMetal1 | as specified | as specified | as specified | as specified | as specified | as specified | as specified | as specified | signoff routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | signoff drc, lvs, antenna |
+| clock insertion, slow corner | 20% of the period (plan); dpd5 1.739 ns | 1.735 ns, limit 1.8 | as A0 | as A0 | 1.529 ns, limit 1.48: missed | 1.365 ns, limit 1.739 | 1.650 ns, limit 1.8 | 1.323 ns, limit 1.8 | D's tree, limit 1.8 (`make dpd-d1-clocks` passes) | `make check-clocks`, `make g135-clocks`, `make dpd5-clocks`, `make dpd-d-clocks`, `make dpd-e-clocks` |
+| clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | 0.170 ns `clk`, 0.063 ns `fb_clk` | 0.143 ns `clk`, 0.062 ns `fb_clk` | 0.151 ns `clk`, 0.082 ns `fb_clk` | D's tree | clock checks |
+| SRAM clock offset | grade: 0.40 ns planned |  |  |  | 0.358 to 0.388 ns ahead | none planned | none planned | none planned | none planned | `make g135-clocks` |
+| power, workload run | D and dpd_e: at most 62.9 mW | 78.6 mW | 78.6 mW | 78.6 mW | 91.4 mW | 92.9 mW | 60.81 mW with the SRAM state count (goal 62.9) | 62.11 mW with the SRAM state count (goal 62.9) | 60.81 mW with the SRAM state count (goal 62.9) | signoff power |
+| power with glitches, workload run | D and dpd_e: at most 62.9 mW | 92.79 mW (excess 14.19) | 92.84 mW (14.21) | 92.82 mW (14.19) | 107.28 mW (15.88) | 112.79 mW (19.93) | 75.77 mW (14.96): missed | 78.73 mW (16.62): missed | @D1_GLITCH@ | `make glitch-check` |
+| timed runs, slow and fast corners | bench passes, no check outside the rules, no control output unknown | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 at 7.407 ns | 10 of 10 | 10 of 10 | 10 of 10 | @D1_TIMED@ | `make timed-sim` |
+| timed scan shift, directed synchronizer runs | every chain at 25 MHz; each event within 0.3 ns of its clock | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | not run: D's chains and synchronizers | `make timed-scan`, `make timed-directed` |
+| reset to output, static timing at slow | at most 8.5 ns | 8.19 ns | 8.19 ns | 8.19 ns | 5.28 ns | 6.53 ns | 6.82 ns | 7.59 ns | 6.83 ns | `make timed-sdf` |
+| coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.5% | 100%, 98.5% | 100%, 98.5% | signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | 100%, 90% | 100%, 100% | signoff mutants |
+| metal-only stepping | no change below Metal1 |  | 0 cells changed, 62 nets rerouted, XOR empty | 0 cells changed, 33 nets rerouted, XOR against A0 empty |  |   |  | | 29 spares taken, 75 nets rerouted, XOR against D empty | signoff frozen, `make eco-b-xor`, `make eco-c-xor`, `make dpd-d1-xor` |
+| feedback buffer at a feedback reset | D1's rule (specification, section Revision D1) | erratum | erratum | erratum | erratum | erratum | erratum | erratum | 36 of 36 buffers, RTL and netlist | `make fb-reset-errata`, `make fb-reset-netlists` |
 
 ## Hand-off views
 
 `make views` builds each revision's views from its own routed database in
 `build/views/a0`, `build/views/b`, `build/views/c`, `build/views/dpd_135`,
-`build/views/dpd5`, `build/views/dpd_d` and `build/views/dpd_e`, with a `SHA256SUMS` file in each. *DPD integration
+`build/views/dpd5`, `build/views/dpd_d`, `build/views/dpd_e` and `build/views/dpd_d1`, with a `SHA256SUMS` file in each. *DPD integration
 notes* say how to use them. First 16 hex digits of each file's SHA-256 in
 Release 1.2, unchanged in Releases 1.3 to 1.5 (the full digests of every
 level are in the record *Release 1.5*); A0's and B's equal Release 1.0's, and the grade's Release 1.1's.
@@ -291,31 +292,32 @@ level are in the record *Release 1.5*); A0's and B's equal Release 1.0's, and th
 | `dpd_shift_fast_1p32V_m40C.sdc` | `efaa4543386b71d3` | `0b59cb016c652539` | `c8cba597d08523a4` | `bb4104e7c61c7d35` |
 | `dpd_shift_fast_1p32V_m40C.lib` | `9256bd4facfc7d05` | `84b125838fe5201b` | `21e1738666ab9863` | `66c3ee3e53057a78` |
 
-D's views are in `build/views/dpd_d` and dpd_e's in `build/views/dpd_e`,
-both named as A0's. First 16 hex digits of each file's SHA-256, D's in
-Release 1.4, unchanged in Releases 1.4.1 and 1.5, and dpd_e's in Release
-1.5:
+D's views are in `build/views/dpd_d`, dpd_e's in `build/views/dpd_e` and
+D1's in `build/views/dpd_d1`, all named as A0's. First 16 hex digits of each
+file's SHA-256, D's in Release 1.4, unchanged in Releases 1.4.1 to 1.6,
+dpd_e's in Release 1.5, unchanged in Release 1.6, and D1's from `make
+views-dpd_d1` on the stepping of commit fe486ae:
 
-| file | D | dpd_e |
-|---|---|---|
-| `dpd.gds` | `8e00cbfb53c65362` | `8c9d6d67150d6c50` |
-| `dpd.v` | `623ef6b4099fc0bd` | `6198633a49bce393` |
-| `dpd.lef` | `dbb9ebe58ec4fc7f` | `fb17c42cb8f62622` |
-| `dpd_slow_1p08V_125C.spef` | `700c8809c70d64f5` | `b5807f33c13f7164` |
-| `dpd_typ_1p20V_25C.spef` | `2a8f76048a23b51a` | `c3220bab60b7c91f` |
-| `dpd_fast_1p32V_m40C.spef` | `9b68567e1fa9d69e` | `00bd9fb228e381f9` |
-| `dpd_func_slow_1p08V_125C.sdc` | `e10629ab10478d69` | `a1df115751ecff18` |
-| `dpd_func_slow_1p08V_125C.lib` | `0a4a9d3a290a0052` | `924f1cfc3d389d29` |
-| `dpd_func_typ_1p20V_25C.sdc` | `4bb610c4cb148bf4` | `8aa42834e185ea9f` |
-| `dpd_func_typ_1p20V_25C.lib` | `b0615fd2e39aadd1` | `0fd9bf129b3590f1` |
-| `dpd_func_fast_1p32V_m40C.sdc` | `e68167245b165e49` | `fdc8cbdcb28e86fc` |
-| `dpd_func_fast_1p32V_m40C.lib` | `a20ec5727947b11b` | `6150518a844c4abc` |
-| `dpd_shift_slow_1p08V_125C.sdc` | `5e4d5d30103a88c4` | `9a6916e92ba02810` |
-| `dpd_shift_slow_1p08V_125C.lib` | `b5d30fe6167aa1f5` | `703ecd016f43e806` |
-| `dpd_shift_typ_1p20V_25C.sdc` | `86fd7e2b21e7aecb` | `8f74e963f38d7ed7` |
-| `dpd_shift_typ_1p20V_25C.lib` | `4841f509b5c46b03` | `922f51729bf3a9e1` |
-| `dpd_shift_fast_1p32V_m40C.sdc` | `8d76a5443b4d126d` | `cac4230385efcd0b` |
-| `dpd_shift_fast_1p32V_m40C.lib` | `a1e1a61ca696289c` | `19cebb810d7f2bee` |
+| file | D | dpd_e | D1 |
+|---|---|---|---|
+| `dpd.gds` | `8e00cbfb53c65362` | `8c9d6d67150d6c50` | `9b566a775a10b589` |
+| `dpd.v` | `623ef6b4099fc0bd` | `6198633a49bce393` | `dc5ad44f4cdccd93` |
+| `dpd.lef` | `dbb9ebe58ec4fc7f` | `fb17c42cb8f62622` | `fff0f32b4c7adf6a` |
+| `dpd_slow_1p08V_125C.spef` | `700c8809c70d64f5` | `b5807f33c13f7164` | `a58002d0665479c8` |
+| `dpd_typ_1p20V_25C.spef` | `2a8f76048a23b51a` | `c3220bab60b7c91f` | `4236d2d1afc24e2e` |
+| `dpd_fast_1p32V_m40C.spef` | `9b68567e1fa9d69e` | `00bd9fb228e381f9` | `6f39e892e03a7550` |
+| `dpd_func_slow_1p08V_125C.sdc` | `e10629ab10478d69` | `a1df115751ecff18` | `f470bf23f744b9bb` |
+| `dpd_func_slow_1p08V_125C.lib` | `0a4a9d3a290a0052` | `924f1cfc3d389d29` | `44b4372c5422b410` |
+| `dpd_func_typ_1p20V_25C.sdc` | `4bb610c4cb148bf4` | `8aa42834e185ea9f` | `9126e2251e379d1c` |
+| `dpd_func_typ_1p20V_25C.lib` | `b0615fd2e39aadd1` | `0fd9bf129b3590f1` | `2d5b94363c029ab8` |
+| `dpd_func_fast_1p32V_m40C.sdc` | `e68167245b165e49` | `fdc8cbdcb28e86fc` | `f69f7fd4d39a148f` |
+| `dpd_func_fast_1p32V_m40C.lib` | `a20ec5727947b11b` | `6150518a844c4abc` | `26fe4b45a5ec92d1` |
+| `dpd_shift_slow_1p08V_125C.sdc` | `5e4d5d30103a88c4` | `9a6916e92ba02810` | `12afc3ac029b4221` |
+| `dpd_shift_slow_1p08V_125C.lib` | `b5d30fe6167aa1f5` | `703ecd016f43e806` | `860ca1170fe4945f` |
+| `dpd_shift_typ_1p20V_25C.sdc` | `86fd7e2b21e7aecb` | `8f74e963f38d7ed7` | `73c9aedb86b171f6` |
+| `dpd_shift_typ_1p20V_25C.lib` | `4841f509b5c46b03` | `922f51729bf3a9e1` | `e423cacd30aedd58` |
+| `dpd_shift_fast_1p32V_m40C.sdc` | `8d76a5443b4d126d` | `cac4230385efcd0b` | `efca64312c638057` |
+| `dpd_shift_fast_1p32V_m40C.lib` | `a1e1a61ca696289c` | `19cebb810d7f2bee` | `d96a0aadb79a0a5c` |
 
 `dpd5`'s views are in `build/views/dpd5`, named after its cell. First 16
 hex digits of each file's SHA-256 in Release 1.3, unchanged in Releases
@@ -403,8 +405,8 @@ each with its reason in the release record:
   run, 6.48 mW above sign-off's own 54.33 mW (`make macro-states-d`). C's
   configuration is left as released, so its 78.6 mW is sign-off's price;
   the count gives C 80.15 mW.
-* D and dpd_e miss their power goal of 62.9 mW once glitches are counted:
-  75.77 and 78.73 mW on the workload run, sign-off's 60.81 and 62.11 mW
+* D, dpd_e and D1 miss their power goal of 62.9 mW once glitches are
+  counted: D's and D1's 75.77 and dpd_e's 78.73 mW on the workload run, sign-off's 60.81 and 62.11 mW
   plus a glitch excess of 14.96 and 16.62 mW, 12.5 and 14.0 mW of it in
   the multipliers' ripple-carry products (`make glitch-check`, record
   *Timed gate-level simulation and glitch power*). Three routed trials of
@@ -414,12 +416,31 @@ each with its reason in the release record:
   of every level remains the one without glitches. The excess is a figure
   under the simulator's inertial delays; the upper bound with zero pulse
   limits is not measured, because the simulator does not honour them.
-* A word that the FIFO's read side takes while `fb_rst_n` clears the FIFO
-  is counted by the capture before the core domain sees the reset, so a
-  feedback buffer at its last sample can end DONE instead of ABORTED with
-  a last sample that may mix old and cleared bits. It was found by reading
-  the RTL after the timed runs, every level has it, and no run hit it
-  (`fb-reset-last-word` in `tb/pending`).
+* Every level before D1 (A0, B, C, the grade, dpd5, D and dpd_e) carries
+  the erratum `fb-reset-last-word`: a feedback buffer whose last samples
+  meet a feedback reset can end DONE with its last sample read as zero, or
+  ABORTED one or two samples short, because the FIFO's words are cleared
+  while the core domain still reads them. The run `fb_reset_edge` shows it
+  on each of these levels (18 of its 36 buffers off the rule, `make
+  fb-reset-errata`), and the integration notes give the firmware's
+  work-around. D1 fixes it.
+* D1: the entry gates' enables take `fb_rst_n` at its port, ahead of the
+  reset synchronizer, because from the synchronizer's select the first
+  stepping lost the race to the write side's registers by 0.88 ns. Sign-off
+  takes that path as a crossing on its reason (scheme `other`) and prints
+  it as not verified. The race check applies no derate (lead 0.575 ns slow,
+  0.256 ns fast), and the timed sweep across one `fb_clk` period at both
+  corners is the simulation that covers it.
+* D1: its sign-off list takes `fb_reset_edge` in place of `reset_sweep`,
+  which runs in `make dpd-d1-sim` and in the timed runs. The lockstep
+  against C does not reach a synchronizer that resolves one edge late, and
+  it sends a read of a buffer that only D1 finished out of range to both
+  designs; the timed sweep reads those samples. D1 has no timed scan or
+  directed synchronizer runs of its own.
+* The bench's `wait_core_ready` returns at once after a pulsed reset, so
+  the checks after such a reset start four `clk` edges after the release
+  whether or not `cfg_ready` has risen (`ready-wait` in `tb/pending`). It
+  was left, since a fix moves the cycle counts of existing runs.
 * D: `cfg_valid` now opens the clock gate of the configuration input
   register, ahead of any register, as `rsp_ready` already did (+2.68 ns of
   setup within its budget). The last capture word is written one edge
@@ -472,14 +493,6 @@ each with its reason in the release record:
   synchronizer first stages have their setup window more than 0.3 ns
   before the clock, so their directed events there were seen to keep the
   old value only.
-* The locked testbench waits on events of its own class, which Verilator
-  5.046 lets return on a trigger that went by with no waiter: ``cycles(n)``
-  counts one edge short in the datapath, fb_loss, resets, reset_sweep and
-  reset_held runs, and 6 of the 10 steps of the reset sweep miss their
-  phase; no run ends early (run record *Event waits of the bench in
-  Verilator*, `make event-wait`). The
-  four-state simulator rounds the bench's delays to 1 ns. Both are rows of
-  the pending list, to be fixed when the bench is unlocked.
 
 ## Test command
 
@@ -495,15 +508,21 @@ A0's release identity, C's early sign-off run on its stepping of the
 rebuilt B, which must match B's release identity, the 135 MHz grade's
 synthesis, placement and early sign-off run, and dpd5's synthesis,
 placement, placed floorplan check and early sign-off run, and the same
-four steps for D and for dpd_e. dpd_e's four steps read no file of another
-level and run as a second lane beside the rest. It ends with a line `N
+four steps for D and for dpd_e, then D1's early sign-off run on D's
+placement and the run `fb_reset_edge`, which must fail on D's RTL and pass
+on D1's. dpd_e's four steps and D1's run read no file of another level and
+run as a second lane beside the rest. It ends with a line `N
 passed, N failed` (27 steps, 27 passed, 12 minutes 19 seconds on a clean
 clone at commit 54bfb59 with an empty home folder and no other run on the
 machine; 13 minutes 28 seconds at e9e9646 beside the views run of Release
 1.5). At 0482c8d, with the SRAM pin-hold runs of dpd_e added to its lane,
 the same 27 passed in 16 minutes 43 seconds and the two new steps failed,
 because the lockstep reads C's tree, which that lane does not build; they
-were taken out of CI again and run only in `make signoff`.
+were taken out of CI again and run only in `make signoff`. At 8140b71, with
+D1's three steps added, a clean clone ran 29 of 30 steps in 12 minutes 34
+seconds beside D1's sign-off run; D1's early run failed for want of a feed
+point file that only D1's layout holds, and after 6b24ba3 it passed alone on
+the same clone.
 
 `make signoff` first builds, in one make, what more than one level reads:
 A0's synthesis, layout and GDS, B's tree and layout, and C's tree. It
@@ -519,20 +538,25 @@ equivalence, simulator suite, lockstep against C's RTL and its planted
 differences (`make signoff-d`); then, on A0's cores, the 135 MHz grade's
 whole sign-off and its own checks (`make signoff-135`), beside dpd_e's
 whole sign-off with the same checks as D's and its lockstep (`make
-signoff-e`). Last, on the whole machine, come the timed runs of every
+signoff-e`), and D1's stepping of D's layout, its whole sign-off, XOR below
+Metal1 against D, equivalence, layout checks, reset race, spare check with
+its bad case, scan shift, simulator suite, the run `fb_reset_edge` on every
+level and on D's and D1's netlists, and its lockstep against C (`make
+signoff-d1`). Last, on the whole machine, come the timed runs of every
 level (`make signoff-timed`): the delays and clock arrivals of each routed
 database, the seventy timed runs of the bench, the timed scan shift and
-the directed synchronizer runs, the glitch runs with the goal check of D
-and dpd_e, the SRAM pin-hold runs, and the bad-input run of each of these
-checks (record *Timed gate-level simulation and glitch power*). It ends
+the directed synchronizer runs, the feedback reset sweep of D1, the glitch
+runs with the goal check of D, dpd_e and D1, the SRAM pin-hold runs, and the
+bad-input run of each of these checks (record *Timed gate-level simulation and glitch power*). It ends
 with an error while the grade's clock check fails its insertion limit and
-the glitch check fails D's and dpd_e's goal, the listed misses under Open
+the glitch check fails D's, dpd_e's and D1's goal, the listed misses under Open
 items; every other step passes.
 `SIGNOFF_ARGS=--record` writes the
 figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` compares with
 them.
-`make views` builds the hand-off views of A0, B, C, the grade, dpd5, D and
-dpd_e and checks them. `make eco-c-sim` runs the bench with C's define and all of C's runs
+`make views` builds the hand-off views of A0, B, C, the grade, dpd5, D,
+dpd_e and D1 and checks them. `make bench-rerun` runs every level's
+sign-off list on its RTL and routed netlist in both simulators. `make eco-c-sim` runs the bench with C's define and all of C's runs
 in both simulators.
 `make sim-mutant` runs the bench against a known mutant of the feedback
 FIFO and fails if the bench misses it.
