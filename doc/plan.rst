@@ -1168,3 +1168,36 @@ A bound assertion in the project's simulations of D and ``dpd_e`` holds
 each SRAM's address, data and mask pins still in every cycle in which the
 macro is not enabled. It catches mutant 104 of ``dpd_e``'s control draw (the
 feedback buffer's address gate enable inverted), which no other test sees.
+
+Stepping D1: the feedback reset's last word
+-------------------------------------------
+
+D1 is a metal-only stepping of D, which the chip takes in D's place. It
+fixes the fault ``fb-reset-last-word`` of every earlier level: at a
+feedback reset the FIFO's words were cleared while the core domain could
+still read them for two ``clk`` edges, so a buffer could end DONE with a
+cleared last sample. The rule that D1 meets is stated at the read side in
+``clk`` edges (*DPD interface specification*, section Revision D1).
+
+* The FIFO's 8 x 33 storage flops take no reset. A word is data qualified
+  by the pointers, which keep their resets, as do the tag, the count and
+  the buffer state.
+* The write side's own reset must not write a word. Its registers clear
+  at times spread by the reset tree, so each entry gate's enable is forced
+  low by the feedback reset ahead of the tree, and a timing check of the
+  project's own shows that the enables fall before any register that forms
+  an enable or a word clears, at both corners.
+* The change is a script on D's released database. The storage resets take
+  a constant high from spare gates whose inputs stay tied, directly or
+  through D's reset buffers that feed only storage flops, within the
+  library's fanout and capacitance limits, and the enables take spare
+  inverters and NORs at each gate. It takes fewer than 30 spares, and every
+  layer below Metal1 stays D's.
+* The checks are D's, on D1's files, with the XOR against D, the spare
+  check's rule for tied spares, the race check, the run ``fb_reset_edge``
+  on every level, the lockstep against C with a changed buffer excused for
+  its life, and a timed sweep of the reset across one ``fb_clk`` period.
+
+A0, B, C, the grade, ``dpd5``, D and ``dpd_e`` keep the fault as their
+erratum, and D1's patch is written so that a later stepping of ``dpd5`` or
+``dpd_e`` can take it.
