@@ -190,13 +190,16 @@ echo "$(1) $(2)-$(3) rules $(timed_rules_dpd_d1): $$rows rows of rule e: $$verdi
 case $$verdict in "JUDGE FAIL"*" unexcused=$$rows rule e off") [ $$rows -gt 0 ] || failed=1;; *) failed=1;; esac;
 endef
 
+# Since the repaired bench places each fall of fb_rst_n 10 to 250 ps before
+# a clk edge, no run leaves a feedback-domain clock gate's row for rule f, so
+# both cases of rule f take core-domain gates of dpd_e.
 .PHONY: timed-judge-bad
 timed-judge-bad:
 	@failed=0; \
 	$(call timed_bad_case,dpd_d,fast_1p32V_m40C,resets,c+) \
 	$(call timed_bad_case,dpd_d,fast_1p32V_m40C,reset_sweep,e) \
 	$(call timed_bad_case,dpd_e,slow_1p08V_125C,workload,f) \
-	$(call timed_bad_case,dpd_135,fast_1p32V_m40C,reset_sweep,f) \
+	$(call timed_bad_case,dpd_e,slow_1p08V_125C,reset_sweep,f) \
 	$(call timed_bad_rule_e,dpd_d,fast_1p32V_m40C,reset_sweep) \
 	[ $$failed -eq 0 ] && echo "timed-judge-bad: each row excused in its window and failed outside it, as it must" \
 	    || { echo "timed-judge-bad: a rule excused a row outside its window or not inside it"; exit 1; }
