@@ -1179,3 +1179,13 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - 0
      - 0
      - 0.591
+   * - release-1.7
+     - clean checkout of commit 118edf2 beside the locks, ``make signoff SIGNOFF_ARGS=--release`` as one command and ``make views``: every earlier level unchanged from Release 1.6, and D1 (record *Release 1.7*)
+     - 31,843 (D1)
+     - whole sign-off of all eight levels at the release bars, passed; the grade's clock check, the glitch check of D, dpd_e and D1, and one bad case of the timed judge failed
+     - +0.862 (D1)
+     - 0.00
+     - +0.115 (D1)
+     - 0 (D1)
+     - 0
+     - 0.591 (D1)

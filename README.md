@@ -59,6 +59,33 @@ along the arm's north edge, A0's table block with its 200 um channel at
 the west end, and the multipliers, summer and feedback FIFO in the leg
 under the notch.
 
+## Release 1.7
+
+Release 1.7 is commit 118edf2. It hands over A0, B, C, the 135 MHz grade,
+`dpd5`, D and `dpd_e` of Release 1.6 unchanged, and adds revision D1, the
+metal-only stepping of D that the chip takes in D's place (record *Revision
+D1* in `runs/`). Every level's sign-off ran the repaired testbench. A clean
+checkout of it beside the locks, with empty build and home folders, ran
+`make signoff SIGNOFF_ARGS=--release` and then `make views` in one script
+on 15 cores (record *Release 1.7* in `runs/`).
+
+* `make signoff` ran as one command in 2 hours 5 minutes 23 seconds, with
+  at most 37.2 GB of memory in use. It ended with an error on the listed
+  misses (the grade's insertion and the glitch goal of D, dpd_e and D1) and
+  on one check that is not listed, a bad case of the timed judge that found
+  no row under the repaired bench. Commit 1de2e0b fixes that case, and the
+  fixed target passed on the release's own runs; the release was not run
+  again as a whole.
+* All eight levels gave **SIGNOFF PASS** at the release bars with the lock
+  check, each equal to its record. Every other project check passed,
+  among them D1's XOR, equivalence, race, spare, scan, lockstep and
+  `fb_reset_edge` runs.
+* The timed step: 80 of 80 timed bench runs, D1's reset sweep at both
+  corners, timed scan and directed runs, and the SRAM pin-hold runs passed;
+  the glitch figures of the seven earlier levels equal Release 1.6's.
+* `make views` took 35 minutes 25 seconds; all 126 digests of Release 1.6
+  were reproduced, and D1's 18 equal the views table.
+
 ## Release 1.6
 
 Release 1.6 is commit 33a06e7. It hands over A0, B, C, the 135 MHz grade,
@@ -253,8 +280,8 @@ same nets on the left.
 | clock spread, slow corner | 0.20 ns (plan) | 0.167 ns | as A0 | as A0 | 0.105 ns `clk`, 0.183 ns `fb_clk` | 0.170 ns `clk`, 0.063 ns `fb_clk` | 0.143 ns `clk`, 0.062 ns `fb_clk` | 0.151 ns `clk`, 0.082 ns `fb_clk` | D's tree | clock checks |
 | SRAM clock offset | grade: 0.40 ns planned |  |  |  | 0.358 to 0.388 ns ahead | none planned | none planned | none planned | none planned | `make g135-clocks` |
 | power, workload run | D and dpd_e: at most 62.9 mW | 78.6 mW | 78.6 mW | 78.6 mW | 91.4 mW | 92.9 mW | 60.81 mW with the SRAM state count (goal 62.9) | 62.11 mW with the SRAM state count (goal 62.9) | 60.81 mW with the SRAM state count (goal 62.9) | signoff power |
-| power with glitches, workload run | D and dpd_e: at most 62.9 mW | 92.79 mW (excess 14.19) | 92.84 mW (14.21) | 92.82 mW (14.19) | 107.28 mW (15.88) | 112.79 mW (19.93) | 75.77 mW (14.96): missed | 78.73 mW (16.62): missed | @D1_GLITCH@ | `make glitch-check` |
-| timed runs, slow and fast corners | bench passes, no check outside the rules, no control output unknown | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 at 7.407 ns | 10 of 10 | 10 of 10 | 10 of 10 | @D1_TIMED@ | `make timed-sim` |
+| power with glitches, workload run | D and dpd_e: at most 62.9 mW | 92.79 mW (excess 14.19) | 92.84 mW (14.21) | 92.82 mW (14.19) | 107.28 mW (15.88) | 112.79 mW (19.93) | 75.77 mW (14.96): missed | 78.73 mW (16.62): missed | 75.77 mW (14.96): missed | `make glitch-check` |
+| timed runs, slow and fast corners | bench passes, no check outside the rules, no control output unknown | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 at 7.407 ns | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10, judged without the FIFO read rule; reset sweep across one `fb_clk` period 160 of 160 steps at each corner | `make timed-sim`, `make timed-sweep-dpd_d1` |
 | timed scan shift, directed synchronizer runs | every chain at 25 MHz; each event within 0.3 ns of its clock | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | not run: D's chains and synchronizers | `make timed-scan`, `make timed-directed` |
 | reset to output, static timing at slow | at most 8.5 ns | 8.19 ns | 8.19 ns | 8.19 ns | 5.28 ns | 6.53 ns | 6.82 ns | 7.59 ns | 6.83 ns | `make timed-sdf` |
 | coverage | 90% lines and branches | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.5% | 100%, 98.5% | 100%, 98.5% | signoff coverage |
@@ -481,10 +508,11 @@ each with its reason in the release record:
 * dpd_e: outlines below 332 rows were judged at global route only. 290
   rows (2.69 mm2) routed globally; 270 rows did not, and broke the pin
   spacing on the notch's west edge.
-* Release 1.6's `make signoff` did not run as one command: a race of two
-  lanes on A0's identity digest stopped it, and the rest was run by hand in
-  the same folder (record *Release 1.6*). The fixes (82870cc, 0482c8d) have
-  not yet been through a whole release run.
+* Release 1.7's `make signoff` ran as one command, but it ended on one
+  check that is not a listed miss: a bad case of the timed judge found no
+  row to build from under the repaired bench. Commit 1de2e0b fixes the
+  case, and the fixed target passed on that release's runs; the release
+  was not run again as a whole (record *Release 1.7*).
 * The timed runs report every timing check and judge the reports, because
   the simulator can't excuse a check by instance; metastability is not
   modelled, and a violated register takes the old or the new value. Six
