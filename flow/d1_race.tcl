@@ -9,6 +9,7 @@ read_corner_parasitics $::env(PNR_DIR)/final
 # of the reset is a hold-side figure.
 unset_path_exceptions -hold -from [get_ports fb_rst_n]
 set margin [expr {[info exists ::env(RACE_MARGIN_NS)] ? $::env(RACE_MARGIN_NS) : 0.0}]
+if {[info exists ::env(RACE_DERATE)]} { set derate $::env(RACE_DERATE) }
 
 # ENDPOINTS
 # The write side's registers that form an entry's enable or its word.
@@ -35,8 +36,10 @@ proc arrival {path} {
     get_property $last arrival
 }
 
-set failed 0
-foreach scene {slow fast} {
+# Latest enable and earliest write-side reset at one corner, as a list of
+# latest, its pin, earliest, its pin and the reset pins counted.
+proc race_times {scene} {
+    global reset_gate gates resets
     set latest -inf
     set latest_pin ""
     foreach path [find_timing_paths -fall_from [get_ports fb_rst_n] -through $reset_gate -to $gates -path_delay max -corner $scene \
@@ -67,21 +70,51 @@ foreach scene {slow fast} {
             }
         }
     }
+    list $latest $latest_pin $earliest $earliest_pin $counted
+}
+
+# DERATES
+# Sign-off's derates on cells and nets, so the enables are timed late and
+# the resets early. The nominal lead is timed after them, for the record.
+set_timing_derate -cell_delay -early [expr {1.0 - $derate}]
+set_timing_derate -cell_delay -late [expr {1.0 + $derate}]
+set_timing_derate -net_delay -early [expr {1.0 - $derate}]
+set_timing_derate -net_delay -late [expr {1.0 + $derate}]
+puts [format "race: derates early %.2f, late %.2f, on cells and nets" [expr {1.0 - $derate}] [expr {1.0 + $derate}]]
+
+set failed 0
+foreach scene {slow fast} {
+    lassign [race_times $scene] latest latest_pin earliest earliest_pin counted
     if {$latest_pin eq "" || $counted != [llength $resets]} {
         puts "RACE FAIL $scene: paths to [expr {$latest_pin eq "" ? 0 : 8}] enables and $counted of [llength $resets] reset pins"
         incr failed
         continue
     }
-    set lead [expr {$earliest - $latest}]
-    puts [format "race: %s enable latest %.3f ns at %s, reset earliest %.3f ns at %s, lead %.3f ns" \
-        $scene $latest $latest_pin $earliest $earliest_pin $lead]
-    if {$lead < $margin} {
-        puts [format "RACE FAIL %s: the enables lead the reset by %.3f ns, under %.3f ns" $scene $lead $margin]
+    set lead($scene) [expr {$earliest - $latest}]
+    puts [format "race: %s derated, enable latest %.3f ns at %s, reset earliest %.3f ns at %s, lead %.3f ns" \
+        $scene $latest $latest_pin $earliest $earliest_pin $lead($scene)]
+    if {$lead($scene) < $margin} {
+        puts [format "RACE FAIL %s: the enables lead the reset by %.3f ns, under %.3f ns" $scene $lead($scene) $margin]
+        incr failed
+    }
+}
+
+# A nominal lead no larger than the derated one means that the derates did
+# not act, and the check then proves nothing.
+unset_timing_derate
+foreach scene {slow fast} {
+    if {![info exists lead($scene)]} continue
+    lassign [race_times $scene] latest latest_pin earliest earliest_pin counted
+    set nominal [expr {$earliest - $latest}]
+    puts [format "race: %s nominal, enable latest %.3f ns at %s, reset earliest %.3f ns at %s, lead %.3f ns" \
+        $scene $latest $latest_pin $earliest $earliest_pin $nominal]
+    if {$nominal <= $lead($scene)} {
+        puts [format "RACE FAIL %s: the derated lead %.3f ns is not below the nominal %.3f ns" $scene $lead($scene) $nominal]
         incr failed
     }
 }
 if {$failed} { exit 1 }
-puts "RACE PASS: the feedback reset forces every entry enable low before the write side's registers clear, at both corners"
+puts "RACE PASS: with sign-off's derates the feedback reset forces every entry enable low before the write side's registers clear, at both corners"
 
 # CONSTANT NETS
 # The storage resets' constant, against the library's limits at the slow

@@ -150,9 +150,13 @@ dpd-d1-race: $(DPD_D1_DIR)/final.def
 	$(DPD_D1_RACE) > $(DPD_D1_DIR)/race.log 2>&1 || { tail -20 $(DPD_D1_DIR)/race.log; exit 1; }
 	grep -E '^(race|RACE)' $(DPD_D1_DIR)/race.log
 
+# A 10 ns lead must fail, and so must derates of zero, which leave the
+# derated lead equal to the nominal one.
 dpd-d1-race-bad: $(DPD_D1_DIR)/final.def
 	! RACE_MARGIN_NS=10.0 $(DPD_D1_RACE) > $(DPD_D1_DIR)/race_bad.log 2>&1
-	grep -E '^RACE FAIL' $(DPD_D1_DIR)/race_bad.log
+	grep -E '^RACE FAIL .*under 10.000 ns' $(DPD_D1_DIR)/race_bad.log
+	! RACE_DERATE=0.0 $(DPD_D1_RACE) > $(DPD_D1_DIR)/race_bad_derate.log 2>&1
+	grep -E '^RACE FAIL .*not below the nominal' $(DPD_D1_DIR)/race_bad_derate.log
 
 # BENCH
 DPD_D1_SIM = $(CURDIR)/$(DPD_D1_DIR)/sim
