@@ -107,15 +107,45 @@ the 39 write-side registers that form an enable or a word
 registers), both from the fall of ``fb_rst_n``. The hold exception of the
 reset port is lifted for it, and the synchronizer's clear arc is timed.
 
+The check sets sign-off's derates on cells and nets (0.95 early, 1.05
+late), so the enables are timed late and the resets early, and passes on
+the derated lead. It then removes the derates and times the nominal lead
+for the record. A nominal lead that is not larger than the derated one
+fails the check, because the derates then did not act.
+
 .. code-block:: text
 
-   race: slow enable latest 0.787 ns at u_fb_fifo.g_entry[6].u_gate.u_cell/GATE, reset earliest 1.362 ns at u_fb_fifo.sample_i[12]$_DFF_PP0_/RESET_B, lead 0.575 ns
-   race: fast enable latest 0.270 ns at u_fb_fifo.g_entry[6].u_gate.u_cell/GATE, reset earliest 0.526 ns at u_fb_fifo.sample_i[12]$_DFF_PP0_/RESET_B, lead 0.256 ns
-   RACE PASS: the feedback reset forces every entry enable low before the write side's registers clear, at both corners
+   race: derates early 0.95, late 1.05, on cells and nets
+   race: slow derated, enable latest 0.787 ns at u_fb_fifo.g_entry[6].u_gate.u_cell/GATE, reset earliest 1.362 ns at u_fb_fifo.sample_i[12]$_DFF_PP0_/RESET_B, lead 0.575 ns
+   race: fast derated, enable latest 0.270 ns at u_fb_fifo.g_entry[6].u_gate.u_cell/GATE, reset earliest 0.526 ns at u_fb_fifo.sample_i[12]$_DFF_PP0_/RESET_B, lead 0.256 ns
+   race: slow nominal, enable latest 0.749 ns at u_fb_fifo.g_entry[6].u_gate.u_cell/GATE, reset earliest 1.434 ns at u_fb_fifo.sample_i[12]$_DFF_PP0_/RESET_B, lead 0.684 ns
+   race: fast nominal, enable latest 0.258 ns at u_fb_fifo.g_entry[6].u_gate.u_cell/GATE, reset earliest 0.554 ns at u_fb_fifo.sample_i[12]$_DFF_PP0_/RESET_B, lead 0.296 ns
+   RACE PASS: with sign-off's derates the feedback reset forces every entry enable low before the write side's registers clear, at both corners
 
-``make dpd-d1-race-bad`` asks for a lead of 10 ns and fails at both corners.
-The check uses no derates. The lead is 42% of the earliest reset at the slow
-corner and 49% at the fast one.
+.. list-table:: Lead of the entry enables over the write side's resets (``make dpd-d1-race`` on D1's routed database)
+   :header-rows: 1
+
+   * - corner
+     - nominal
+     - with sign-off's derates
+   * - slow
+     - 0.684 ns
+     - 0.575 ns
+   * - fast
+     - 0.296 ns
+     - 0.256 ns
+
+The first version of this record said that the check applied no derate.
+That was wrong: the check read the functional constraints, which set the
+same 5% derates, so its leads of 0.575 and 0.256 ns were already derated.
+The check now sets the derates itself and prints both figures. With the
+derates the lead is 42% of the earliest reset at the slow corner and 49% at
+the fast one.
+
+``make dpd-d1-race-bad`` asks for a lead of 10 ns, and fails at both
+corners, and then sets derates of zero, and fails at both corners because
+the derated lead equals the nominal one (``RACE FAIL slow: the derated lead
+0.684 ns is not below the nominal 0.684 ns``).
 
 Checks of D1
 ------------
@@ -278,6 +308,33 @@ it loaded a flop behind more clock buffers with the value that another flop
 took on the same edge. A new weakness stands in ``tb/pending``
 (``ready-wait``): ``wait_core_ready`` returns at once after a pulsed reset.
 
+Timed scan shift and synchronizer runs
+--------------------------------------
+
+D1 now has the timed scan shift and the directed synchronizer runs of every
+other level, on its own routed netlist with the delays of its sign-off
+parasitics, in the timed step of ``make signoff``. The scan shift reads D1's
+copy of D's chain list, since the stepping moves no scan cell.
+
+.. list-table:: D1's timed scan and directed runs (``make timed-scan-dpd_d1``, ``make timed-directed-dpd_d1`` on D1's record database)
+   :header-rows: 1
+
+   * - run
+     - slow corner
+     - fast corner
+   * - scan shift, every chain at 25 MHz
+     - pass, 0 violations
+     - pass, 0 violations
+   * - directed, 8 synchronizers
+     - 8 of 8 pass
+     - 8 of 8 pass
+
+The 16 directed runs reported 2 to 8 violations each, all on the exempt
+synchronizer stages, and no run had one that the crossing report does not
+excuse. Each event was placed within 0.3 ns of its clock. The 18 runs took
+84 s on one core. The event times differ from D's by a few picoseconds,
+because D1's reroutes change the wires around the reset gates.
+
 Lockstep against C
 ------------------
 
@@ -298,10 +355,6 @@ by the timed sweep, not by the lockstep.
 Not run or not checked
 ----------------------
 
-* The race check applies no derate. Its lead is 0.575 ns at the slow corner
-  and 0.256 ns at the fast one.
 * The lockstep does not reach a synchronizer that resolves one edge late.
-* D1 has no timed scan shift or directed synchronizer runs of its own; its
-  chains and synchronizers are D's cells and wires.
 * D1's glitch power misses the 62.9 mW goal as D's does, since D1 changes
   no datapath cell (``d-glitch-power``).
