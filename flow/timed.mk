@@ -87,3 +87,30 @@ reset-to-output-bad:
 	@if python3 scripts/reset_to_output.py --limit 7.0 --level dpd $(TIMED_DIR)/dpd/sdf/arrivals_func_*.txt; then \
 	    echo "reset-to-output-bad: a 7.0 ns limit passed"; exit 1; \
 	else echo "reset-to-output-bad: a 7.0 ns limit fails, as it must"; fi
+
+# JUDGE CASES
+# Rows cut from real runs, one inside and one outside each rule's window for
+# every domain it covers, each judged alone against its expected first line.
+TIMED_JUDGE_CASES ?= tests/cases/timed_judge
+TIMED_JUDGE_CASES_OUT ?= build/judge_cases
+
+.PHONY: timed-judge-cases timed-judge-cases-bad
+timed-judge-cases:
+	@python3 scripts/timed_judge_cases.py --cases $(TIMED_JUDGE_CASES) --judge scripts/timed_judge.py \
+	    --out $(TIMED_JUDGE_CASES_OUT)/judged
+
+# f_feedback's inside row is moved 200 ns later, past its window's close at
+# 536,743.538 ns. The target passes only if the cases then fail on that row
+# alone.
+timed-judge-cases-bad:
+	@bad=build/judge_cases/bad; rm -rf $$bad; mkdir -p $$bad; \
+	cp -r $(TIMED_JUDGE_CASES)/f_feedback $$bad/; \
+	awk -F'\t' '$$1 == "case" || $$1 == "f_feedback"' $(TIMED_JUDGE_CASES)/expected.tsv > $$bad/expected.tsv; \
+	awk -F'\t' -v OFS='\t' 'NR > 1 { $$1 += 200000; $$5 += 200000; $$6 += 200000 } { print }' \
+	    $(TIMED_JUDGE_CASES)/f_feedback/inside.tsv > $$bad/f_feedback/inside.tsv; \
+	if $(MAKE) --no-print-directory timed-judge-cases TIMED_JUDGE_CASES=$$bad TIMED_JUDGE_CASES_OUT=$$bad > $$bad/cases.txt 2>&1; then \
+	    echo "timed-judge-cases-bad: the cases passed with f_feedback's inside row outside its window"; exit 1; \
+	elif grep -q '^MISMATCH f_feedback inside rules abcdef: JUDGE FAIL' $$bad/cases.txt \
+	    && [ $$(grep -c '^MISMATCH' $$bad/cases.txt) -eq 1 ] && grep -q '^CASES FAIL 1 of 2 ' $$bad/cases.txt; then \
+	    echo "timed-judge-cases-bad: f_feedback's inside row, moved 200 ns past its window, failed the cases, as it must"; \
+	else echo "timed-judge-cases-bad: the cases failed, but not on the moved row alone (see $$bad/cases.txt)"; exit 1; fi

@@ -222,7 +222,7 @@ its log, its violation report, the reset trace, the judgement and the
 windows of every violation excused under c, e or f.
 
 Finding: the feedback capture's last word at a feedback reset
------------------------------------------------------------
+-------------------------------------------------------------
 
 Rule e leaves ``read_tag`` out, because the tag is control. It decides
 ``fb_write``, which steps the feedback count, turns the buffer from
@@ -240,6 +240,191 @@ from the read side's view of the reset instead of asynchronously, or the
 capture's count and state held once ``fb_rst_n`` is seen) needs a new
 stepping of every level and is not made here.
 
+
+Judge cases and the rules in use
+--------------------------------
+
+The judge is also checked without a timed run, on rows committed under
+``tests/cases/timed_judge``. Each case holds one row inside its rule's
+window and one outside it, with the smallest trace, register map and
+exemption list that decide them, and ``expected.tsv`` gives the judge's
+expected first line for each. The traces keep only ``rst_n``,
+``fb_rst_n``, their synchronized releases, ``fb_running`` and the case
+register's reset net, from 20 ns before the window opens to 20 ns after the
+outside row, with each signal's last earlier change. Every case was judged
+once more on its source run's full trace, map and list, and each row gave
+the same first line.
+
+Rules a and b have no time window, so their outside row is the same
+violation on a register that the list does not hold. Every other outside
+row is the inside row moved later, to start 1 ns after its window closes.
+Times are in ns of the source run.
+
+.. list-table:: Committed judge cases (``make timed-judge-cases``)
+   :header-rows: 1
+
+   * - case
+     - source run
+     - inside row
+     - outside row
+     - verdicts
+   * - ``a_core``
+     - Release 1.7, D, fast, reset sweep
+     - ``u_fb_reset_seen.stage[0]`` setup at 70,121.470
+     - on ``u_fb_reset_seen.stage[1]``
+     - PASS, FAIL
+   * - ``a_feedback``
+     - Release 1.7, D, fast, reset sweep
+     - ``u_fb_fifo.u_arm_sync.stage[0]`` setup at 90,459.412
+     - on ``u_fb_fifo.u_arm_sync.stage[1]``
+     - PASS, FAIL
+   * - ``b_core``
+     - working build before the bench repair, grade, slow, reset sweep
+     - ``u_core_reset.stages[0]`` recovery at 229,251.894
+     - on ``u_fb_reset_seen.stage[1]``
+     - FAIL, FAIL
+   * - ``b_feedback``
+     - Release 1.7, grade, fast, reset sweep
+     - ``u_fb_reset.stages[0]`` recovery at 173,912.580
+     - on ``u_core_reset_seen.stage[1]``
+     - PASS, FAIL
+   * - ``c_core``
+     - Release 1.7, D, fast, resets
+     - ``g_term[3].u_cmul.low_i[5]`` setup at 11,212.800
+     - 80.208 later, after its pin rises at 11,292.008
+     - PASS, FAIL
+   * - ``c_feedback``
+     - Release 1.7, ``dpd_e``, fast, reset sweep
+     - ``u_fb_fifo.u_read_pointer_sync.stage[6]`` setup at 1,987.689
+     - 79.958 later, after 2,066.647
+     - PASS, FAIL
+   * - ``c_widened_core``
+     - Release 1.7, D, fast, resets
+     - ``u_envelope.radicand_3[2]`` setup at 11,212.809
+     - 81.418 later, after 11,293.227
+     - PASS, FAIL
+   * - ``c_widened_feedback``
+     - Release 1.7, D, fast, reset sweep
+     - ``u_fb_fifo.g_entry[4].entry[2]`` setup at 1,987.741
+     - 80.526 later, after 2,067.267
+     - PASS, FAIL
+   * - ``d_core``
+     - Release 1.7, D, fast, resets
+     - ``g_term[0].u_table.u_macro`` setup at 11,213.209
+     - 79.429 later, after the release at 11,291.350
+     - PASS, FAIL
+   * - ``d_feedback``
+     - ``d_core``'s row, its memory mapped to ``fb_clk``
+     - moved 24,633.588 later, 1 ns after ``fb_rst_n`` falls at 35,845.509
+     - 24,717.647 later, after the release at 35,929.568
+     - FAIL, FAIL
+   * - ``e_core``
+     - Release 1.7, D, fast, reset sweep
+     - ``u_fb_fifo.read_data[15]`` setup at 158,966.980
+     - 27.390 later, after 158,993.370
+     - PASS, FAIL, and FAIL for the inside row with rules ``abcdf``
+   * - ``f_core``
+     - Release 1.7, ``dpd_e``, slow, workload
+     - ``u_packet.queue[2].u_place_gate.u_cell`` setup at 22.256
+     - 89.098 later, after 110.354
+     - PASS, FAIL
+   * - ``f_feedback``
+     - D's feedback reset sweep, fast (working build)
+     - ``u_fb_fifo.u_sample_gate.u_cell`` setup at 536,621.413
+     - 123.125 later, after 536,743.538
+     - PASS, FAIL
+
+``make timed-judge-cases`` runs the judge on each of the 27 rows and fails
+unless every first line equals the expected one. A missing or unparsed
+table, a case folder with no expected line, a missing case file and an
+unjudged row each fail it. It takes about 4 s. ``make
+timed-judge-cases-bad`` copies ``f_feedback``, moves its inside row 200 ns
+later and passes only if the cases then fail on that row alone:
+
+.. code-block:: text
+
+   MISMATCH f_feedback inside rules abcdef: JUDGE FAIL violations=1 excused a=0 b=0 c=0+0 d=0 e=0 f=0 unexcused=1, expected JUDGE PASS violations=1 excused a=0 b=0 c=0+0 d=0 e=0 f=1 unexcused=0
+   timed-judge-cases-bad: f_feedback's inside row, moved 200 ns past its window, failed the cases, as it must
+
+``make timed-judge-bad`` keeps its cases on the live runs beside these.
+
+Every run of Release 1.7's timed folder was judged again with the judge's
+``--parts`` list, which names the rule and the register's domain of each
+excused row. The 80 bench runs and D1's two sweep runs excuse:
+
+.. list-table:: Excused rows by rule and domain (Release 1.7, 82 runs, and D's two sweep runs)
+   :header-rows: 1
+
+   * - rule
+     - core rows (runs)
+     - feedback rows (runs)
+     - D's sweep, core / feedback
+   * - a
+     - 16,676 (26)
+     - 7,113 (35)
+     - 0 / 0
+   * - b
+     - 0
+     - 2 (1, the grade's fast reset sweep)
+     - 0 / 0
+   * - c, pin low
+     - 2,240 (46)
+     - 173 (16)
+     - 0 / 5
+   * - c, widened
+     - 46 (17)
+     - 10 (6)
+     - 0 / 2
+   * - d
+     - 17 (4)
+     - 0
+     - 0 / 0
+   * - e
+     - 2 (2)
+     - not covered
+     - 37 / not covered
+   * - f
+     - 10 (5, all ``dpd_e`` at the slow corner)
+     - 0
+     - 0 / 10
+
+The release did not run D's feedback reset sweep, so its two runs of
+``make timed-sweep-dpd_d-*`` in the working build, made on the day of the
+release before it, were judged as well. They hold the only
+feedback-domain clock gate rows (``u_fb_fifo.u_sample_gate``), so rule f
+keeps the feedback domain and ``f_feedback`` takes its rows from there.
+
+Two parts were used by no run and are removed from the judge:
+
+* Rule b for the core reset synchronizer. No release run leaves a recovery
+  or removal row on ``u_core_reset``'s stages. The last two came from the
+  working build's grade, slow reset sweep, made before the bench repair,
+  and ``b_core`` keeps the first of them, which now fails. The directed
+  synchronizer runs judge ``u_core_reset`` with their own check and are
+  not affected.
+* Rule d for the feedback domain. Every SRAM of every level is clocked by
+  ``clk``, so the rule now takes ``rst_n``'s windows alone and a memory
+  mapped to another domain is never excused (``d_feedback``). The judge of
+  Release 1.7 passes both former inside rows (``b=1`` and ``d=1``), and
+  the changed judge fails them.
+
+With the changed judge, every one of the 84 run folders in the release's
+timed folder (the 80 bench runs, D1's three sweep runs and D's resets run
+of ``make timed-shell-bad``) and D's two sweep runs give the same first
+line and the same windows file as before. Of the 71 runs in the working
+build's timed folder, one line moves: the grade's slow reset sweep made
+before the bench repair, from ``b=2`` to ``unexcused=2`` on the two core
+synchronizer rows. ``make timed-judge-bad`` on the release's runs passes
+with the changed judge.
+
+``scripts/judge_survey.py`` judges every run folder under the folders it
+is given again and sums the excused rows by rule and domain, and
+``scripts/cut_judge_cases.py`` cuts the cases from the runs named above
+and judges each cut again on its full source. The cases are committed
+because their source runs live in build folders. Run again on the same
+folders (Release 1.7's timed folder, the working build's timed folder and
+the one that holds D's sweep), the two scripts write the committed files
+byte for byte.
 
 Timed scan shift
 ----------------
@@ -535,3 +720,9 @@ Not checked
   assertion.
 * The glitch trials ran on the layouts' own extraction, without a tie of
   their own, and only the workload.
+* ``f_feedback`` and the feedback part of rule f rest on D's two sweep
+  runs of the working build, which no release has made again.
+* ``d_feedback`` is not a real row: no level has a feedback-domain
+  memory, so its memory is mapped to ``fb_clk`` by hand.
+* The outside rows of rules a and b try another instance only, not a check
+  outside the list's checks on a listed stage.

@@ -229,6 +229,7 @@ def judge(arguments):
     windows = {domain: reset_windows(changes, domain) for domain in RESETS}
 
     excused = Counter()
+    parts = []
     pins = {}
     faults = []
     windows_used = []
@@ -255,21 +256,29 @@ def judge(arguments):
             event = float(record["t_event"])
 
             # Crossings
+            # Rule b is kept for the feedback reset synchronizer only, because no run leaves a recovery or
+            # removal row on the core one's stages any more.
             if instance in exempt and check in exempt[instance][1] | ({"setuphold"} if exempt[instance][0] == "a"
                                                                        else {"recrem"}):
-                excused[exempt[instance][0]] += 1
-                continue
+                rule = exempt[instance][0]
+                domain = registers.get(instance, ("", 0, 0, "-"))[3]
+                if rule == "a" or domain == "fb_clk":
+                    excused[rule] += 1
+                    parts.append((rule, domain, row))
+                    continue
 
             # Register in its own reset, at the clock edge of the check
             if check in DATA_CHECKS and instance in registers:
                 pin = pin_changes(changes, registers[instance], pins)
                 if low_at(pin, clock_edge):
                     excused["c"] += 1
+                    parts.append(("c", registers[instance][3], row))
                     continue
                 window = own_reset_window(changes, pin, registers[instance], clock_edge, event)
                 if window:
                     excused["c+"] += 1
                     windows_used.append(("c+", window, row))
+                    parts.append(("c+", registers[instance][3], row))
                     continue
 
             # FIFO read register while the feedback reset clears the words
@@ -278,6 +287,7 @@ def judge(arguments):
                 if window:
                     excused["e"] += 1
                     windows_used.append(("e", window, row))
+                    parts.append(("e", registers[instance][3], row))
                     continue
 
             # Clock gate while its domain is in reset
@@ -286,12 +296,15 @@ def judge(arguments):
                 if window:
                     excused["f"] += 1
                     windows_used.append(("f", window, row))
+                    parts.append(("f", gates[instance], row))
                     continue
 
-            # Memory across a reset
-            if instance in memories:
-                if any(start <= time <= end for start, end in windows[memories[instance]]):
+            # Memory across a core reset
+            # Every SRAM is clocked by clk, so a memory of another domain is never excused.
+            if memories.get(instance) == "clk":
+                if any(start <= time <= end for start, end in windows["clk"]):
                     excused["d"] += 1
+                    parts.append(("d", "clk", row))
                     continue
 
             state = ""
@@ -309,7 +322,7 @@ def judge(arguments):
         lines.append(f"{time / 1000.0:.3f} ns {instance} ({record['cell']}) {check}{pin} "
                      f"ref {float(record['t_ref']) / 1000.0:.3f} ns event {float(record['t_event']) / 1000.0:.3f} ns "
                      f"limit {record['limit']} ps short by {record['short_by']} ps{state}")
-    return total, excused, lines, windows_used
+    return total, excused, lines, windows_used, parts
 
 
 def main():
@@ -323,6 +336,7 @@ def main():
     parser.add_argument("--scope", default="dpd_tb.dut.u_net.")
     parser.add_argument("--out", required=True)
     parser.add_argument("--windows", help="each violation excused under c (widened), e or f, with its window")
+    parser.add_argument("--parts", help="each excused violation with its rule and its cell's domain")
     parser.add_argument("--rules", default="".join(RULES), help="the reset rules that may excuse, of c to f")
     arguments = parser.parse_args()
     if not set(arguments.rules) <= set(RULES) or not {"c", "d", "f"} <= set(arguments.rules):
@@ -330,7 +344,7 @@ def main():
     os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
 
     try:
-        total, excused, faults, windows_used = judge(arguments)
+        total, excused, faults, windows_used, parts = judge(arguments)
     except (Unjudged, OSError, StopIteration) as error:
         with open(arguments.out, "w") as handle:
             handle.write(f"JUDGE FAIL unjudged: {error}\n")
@@ -342,6 +356,12 @@ def main():
             handle.write("\t".join(["rule", "window_start", "window_end"] + COLUMNS) + "\n")
             for rule, (start, end), row in windows_used:
                 handle.write("\t".join([rule, f"{start:.0f}", f"{end:.0f}"] + row) + "\n")
+
+    if arguments.parts:
+        with open(arguments.parts, "w") as handle:
+            handle.write("\t".join(["rule", "domain"] + COLUMNS) + "\n")
+            for rule, domain, row in parts:
+                handle.write("\t".join([rule, domain] + row) + "\n")
 
     # c in two parts: own RESET_B low, and from the port's fall to that pin's fall
     counts = " ".join(f"{rule}={excused[rule]}" + (f"+{excused['c+']}" if rule == "c" else "") for rule in RULES)
