@@ -191,8 +191,9 @@ case $$verdict in "JUDGE FAIL"*" unexcused=$$rows rule e off") [ $$rows -gt 0 ] 
 endef
 
 # Since the repaired bench places each fall of fb_rst_n 10 to 250 ps before
-# a clk edge, no run leaves a feedback-domain clock gate's row for rule f, so
-# both cases of rule f take core-domain gates of dpd_e.
+# a clk edge, no bench run leaves a feedback-domain clock gate's row for rule
+# f, so both cases of rule f take core-domain gates of dpd_e. The committed
+# case f_feedback holds one from D's feedback reset sweep.
 .PHONY: timed-judge-bad
 timed-judge-bad:
 	@failed=0; \
