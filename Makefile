@@ -205,6 +205,8 @@ timed-lane-runs:
 	$(MAKE) --no-print-directory timed-sim TIMED_SIM_CPUS=$(call cpu_range,0,11) TIMED_SIM_JOBS=11 || status=1; \
 	$(MAKE) --no-print-directory timed-shell-bad TIMED_SIM_CPUS=$(call cpu_range,0,11) || status=1; \
 	$(MAKE) --no-print-directory timed-judge-bad || status=1; \
+	$(MAKE) --no-print-directory timed-judge-cases || status=1; \
+	$(MAKE) --no-print-directory timed-judge-cases-bad || status=1; \
 	$(MAKE) --no-print-directory -j3 timed-sweep-dpd_d1-slow_1p08V_125C timed-sweep-dpd_d1-fast_1p32V_m40C timed-sweep-bad \
 	    TIMED_SIM_CPUS=$(call cpu_range,0,11) || status=1; \
 	exit $$status
@@ -273,7 +275,7 @@ early-b: build/eco_b/final.def build/eco_b/design.json
 # log follows the main lane's. D1's early run takes D's placement, and the
 # run that D fails takes D's tree, so both follow D's steps.
 CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b early-c g135-early dpd5-synth dpd5-place dpd5-floorplan-check-placed dpd5-early \
-	dpd-d-synth dpd-d-place dpd-d-floorplan-check-placed dpd-d-early dpd-d1-early fb-reset-dpd_d
+	dpd-d-synth dpd-d-place dpd-d-floorplan-check-placed dpd-d-early dpd-d1-early fb-reset-dpd_d timed-judge-cases timed-judge-cases-bad
 CI_SIDE_STEPS ?= dpd-e-synth dpd-e-place dpd-e-floorplan-check-placed dpd-e-early fb-reset-dpd_d1
 CI_SIDE_ARGS ?= DPD_E_CPUS=$(call cpu_range,11,4) DPD_E_TOOL_CPUS=$(call cpu_range,11,4) FB_RESET_CPUS=$(call cpu_range,11,4)
 
