@@ -108,7 +108,8 @@ one of the four resets, as it must.
 Every check of the cell and SRAM models reports, and a judge fails the run
 on any violation outside six rules: the exempt synchronizer stages of
 sign-off's crossing report (a, 12 first stages; b, the 4 reset
-synchronizer stages), a register between its reset port's fall and its own
+synchronizer stages, now only the 2 of the feedback
+domain), a register between its reset port's fall and its own
 pin's release (c), SRAM checks across a reset (d), the FIFO's read data
 register while ``fb_rst_n`` clears the words it reads (e), and a clock gate
 whose registers are all clearing (f). The first judgement allowed c only
