@@ -699,7 +699,8 @@ in that reading. The figures are those of the run record *Revision D1*.
        own shows that this path beats the reset to every register that
        forms an enable or a word. No timed rule is added that could hide a
        write into an entry already shown written.
-     - ``make dpd-d1-race`` (lead 0.575 ns slow, 0.256 ns fast) and
+     - ``make dpd-d1-race`` (lead with sign-off's derates 0.575 ns slow,
+       0.256 ns fast) and
        ``make dpd-d1-race-bad``, and the timed run that sweeps the fall
        across one ``fb_clk`` period
    * - F3
