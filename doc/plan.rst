@@ -315,6 +315,56 @@ TopMetal2 straps cross the block every 200 um, and the feed points are those
 crossings. The SRAM supply pins are joined by Metal5 straps across each
 macro.
 
+Layout pictures
+---------------
+
+The pictures are drawn from each level's routed DEF. Standard cells are
+coloured by unit and the wires are left out, so the samples can be followed
+from ``tx_in`` on the west edge through the envelope between the gain
+tables and the multipliers to ``tx_out`` at the notch. Revision D's
+picture stands on the front page. D keeps A0's outline, pins and SRAM
+places, with the capture unit's pair and word registers in the channel
+between the capture memories and the delay rings beside the envelope.
+
+.. figure:: images/dpd_a0_layout.png
+   :alt: Routed layout of revision A0
+
+   Routed A0 layout (2,491 x 1,542 um bounding box, notch at the
+   north-east), drawn by ``make picture`` (``flow/picture.py``).
+
+.. figure:: images/dpd_135_layout.png
+   :alt: Routed layout of the 135 MHz grade
+
+   Routed layout of the 135 MHz grade ``dpd_135``, drawn the same way
+   (``make g135-picture``). It has A0's outline, pins and SRAM places,
+   with the feedback FIFO moved to the ``fb_*`` pins on the south edge.
+
+.. figure:: images/dpd5_layout.png
+   :alt: Routed layout of dpd5
+
+   Routed layout of ``dpd5`` (3,318 x 1,319 um bounding box), drawn the
+   same way (``make dpd5-picture``). The five gain tables stand in two rows
+   on a 350 um channel, each term's first multiplier stage at its own
+   table, with the capture block at the arm's west end and the summer east
+   of the upper row.
+
+.. figure:: images/dpd_e_layout.png
+   :alt: Routed layout of dpd_e
+
+   Routed layout of ``dpd_e`` (2,400 x 1,278 um bounding box), drawn the
+   same way (``make dpd-e-picture``). The two 1024x64 capture SRAMs stand
+   side by side along the arm's north edge, A0's table block with its
+   200 um channel at the west end, and the multipliers, summer and feedback
+   FIFO in the leg under the notch.
+
+.. figure:: images/dpd_d1_stepping.png
+   :alt: Revision D1's stepping beside D
+
+   Revision D1 beside D in the FIFO region, drawn by ``make
+   dpd-d1-picture`` (``flow/picture_eco.py``) from both routed DEFs. It
+   shows the 29 spares that D1 connects (orange) and the wires of the nets
+   that it reroutes, with D's wires of the same nets on the left.
+
 Clock tree
 ----------
 
