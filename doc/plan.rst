@@ -1154,8 +1154,8 @@ run on any check outside these rules:
   reset pin rises, which allows for the reset tree's spread, since the
   registers that feed it are clearing at the same time and its own clear
   overrides whatever the edge took;
-* SRAM checks from a reset's assertion to its release, since no memory
-  content is trusted across a reset;
+* SRAM checks from ``rst_n``'s assertion to its release, since no memory
+  content is trusted across a reset (every SRAM is clocked by ``clk``);
 * setup and hold of the FIFO's read data register from ``fb_rst_n``'s fall
   until the core domain has seen it, since the word read while the FIFO
   clears goes only into the feedback buffer that the same reset aborts;
@@ -1164,8 +1164,11 @@ run on any check outside these rules:
 * setup and hold of the first stage of every ``dpd_sync`` instance (the
   FIFO's pointer synchronizers, the arm and overflow synchronizers and the
   two reset-seen synchronizers), which take asynchronous data by design;
-* recovery and removal of both stages of the two ``dpd_reset_sync``
-  instances, which take the reset port at ``RESET_B``.
+* recovery and removal of both stages of the feedback domain's
+  ``dpd_reset_sync`` instance, which takes ``fb_rst_n`` at ``RESET_B``.
+  The core domain's instance is not excused, because the testbench
+  releases ``rst_n`` clear of ``clk``'s edges and no run of Release 1.7
+  left such a row.
 
 The synchronizer list is built per level from sign-off's crossing report,
 by instance, with the reason. Recovery and removal stay checked on every
