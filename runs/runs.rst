@@ -1189,3 +1189,13 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - 0 (D1)
      - 0
      - 0.591 (D1)
+   * - d1-race-derates
+     - the race check sets sign-off's derates itself and also times the nominal lead on D1's record database: 0.575 ns slow and 0.256 ns fast with derates, as d1-stepping's, which the constraints had already derated; 0.684 and 0.296 ns nominal
+     - 31,843
+     - race check on the routed database
+     - +0.862
+     - 0.00
+     - +0.115
+     - 0
+     - 0
+     - 0.591
