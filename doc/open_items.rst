@@ -166,11 +166,10 @@ Revision D1
   designs, so the timed sweep reads those samples (*Revision D1*, sections
   Lockstep against C and Not run or not checked).
 * Release 1.7 ran no timed scan or directed synchronizer runs of D1's own,
-  since its chains and synchronizers are D's cells and wires. Both have
-  since passed on D1's routed netlist at both corners and joined the timed
-  step of ``make signoff``, but no release has run them yet, so the table
-  of targets still shows D's (*Revision D1*, section Timed scan shift and
-  synchronizer runs).
+  since its chains and synchronizers are D's cells and wires. Both now run
+  in the timed step of ``make signoff``, and Release 1.7.1 passed them
+  (*Revision D1*, section Timed scan shift and synchronizer runs, and
+  *Release 1.7.1*).
 
 Derivative dpd_e
 ----------------
@@ -228,6 +227,16 @@ Testbench and timed runs
   before the clock, so their directed events there were seen to keep the
   old value only (*Timed gate-level simulation and glitch power*, section
   Directed synchronizer runs).
+* The judge keeps rule f for feedback-domain clock gates only because D's
+  feedback reset sweep, which no release runs, leaves such rows. The
+  committed case ``f_feedback`` holds one. The judge no longer excuses
+  recovery and removal on the core reset synchronizer's stages or SRAM
+  checks in the feedback domain, since no run of Release 1.7 used them, so
+  a later run that releases ``rst_n`` near a ``clk`` edge fails on that
+  synchronizer even though its stages are built to take it. The outside
+  rows of rules a and b try another instance only, and ``d_feedback`` is a
+  core row moved by hand (*Timed gate-level simulation and glitch power*,
+  sections Judge cases and the rules in use, and Not checked).
 
 Release 1.7
 -----------
@@ -236,4 +245,5 @@ Release 1.7
   check that is not a listed miss, because a bad case of the timed judge
   found no row to build from under the repaired bench. Commit 1de2e0b fixes the
   case, and the fixed target passed on that release's runs. The release
-  was not run again as a whole (*Release 1.7*).
+  was not run again as a whole (*Release 1.7*). Release 1.7.1 ran it as
+  one command and ended on the listed misses only (*Release 1.7.1*).

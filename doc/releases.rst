@@ -9,6 +9,32 @@ RTL changes are the patches in ``eco/``, described in *Revision B* and
 *Revision C*. The releases are listed newest first, and each one has a
 record of the same title in ``runs/``.
 
+Release 1.7.1
+-------------
+
+Release 1.7.1 is commit 1c1ac70. It hands over the eight levels of Release
+1.7 unchanged and adds the timed judge's committed cases, D1's reset race
+with sign-off's derates and D1's timed scan and directed synchronizer runs.
+A clean checkout of it beside the locks, with empty build and home
+folders, ran ``make signoff SIGNOFF_ARGS=--release`` and then ``make
+views`` in one script on 15 cores (record *Release 1.7.1*).
+
+* ``make signoff`` ran as one command in 2 hours 14 minutes 35 seconds,
+  with at most 37,162 MiB of memory in use (76.9% of the machine's 48,327
+  MiB), in its first step. It ended on the listed misses only
+  (``g135-clocks``, ``d-glitch-power``, ``e-glitch-power`` and
+  ``d1-glitch-power``).
+* All eight levels gave **SIGNOFF PASS** at the release bars with the lock
+  check, each equal to its record. D1's race passed with derated leads of
+  0.575 ns slow and 0.256 ns fast (0.684 and 0.296 ns nominal).
+* The timed step ran 80 of 80 bench runs, 16 of 16 scan shift runs and 128
+  of 128 directed synchronizer runs, D1's among them, D1's reset sweep at
+  both corners and the SRAM pin-hold runs. The judge's 27 committed
+  verdicts held, and every bad case failed. The glitch figures equal
+  Release 1.7's.
+* ``make views`` took 40 minutes 30 seconds. All 144 digests of Release 1.7
+  were reproduced, and none of the 464 view checks failed.
+
 Release 1.7
 -----------
 

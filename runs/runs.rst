@@ -1199,3 +1199,13 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - 0
      - 0
      - 0.591
+   * - release-1.7.1
+     - clean checkout of commit 1c1ac70 beside the locks, ``make signoff SIGNOFF_ARGS=--release`` as one command and ``make views``: every level unchanged from Release 1.7, with the judge's committed cases, D1's derated race and D1's timed scan and directed runs (record *Release 1.7.1*)
+     - 31,843 (D1)
+     - whole sign-off of all eight levels at the release bars, passed; ended on the listed misses only (the grade's clock check, the glitch check of D, dpd_e and D1)
+     - +0.862 (D1)
+     - 0.00
+     - +0.115 (D1)
+     - 0 (D1)
+     - 0
+     - 0.591 (D1)

@@ -46,7 +46,7 @@ block plan*, section Layout pictures, holds the other levels'.
 | power, workload run (mW) | D and dpd_e at most 62.9, D's family with the SRAM state count | 78.6 | 78.6 | 78.6 | 91.4 | 92.9 | 60.81 | 62.11 | 60.81 | sign-off |
 | power with glitches (mW, excess) | D and dpd_e at most 62.9 | 92.79 (14.19) | 92.84 (14.21) | 92.82 (14.19) | 107.28 (15.88) | 112.79 (19.93) | 75.77 (14.96), missed | 78.73 (16.62), missed | 75.77 (14.96), missed | timed |
 | timed runs, slow and fast corners | bench passes, no check outside the rules, no control output unknown | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 without the FIFO read rule, `fb_clk` reset sweep 160 of 160 steps per corner | timed |
-| timed scan shift, directed synchronizer runs | every chain at 25 MHz, each event within 0.3 ns of its clock | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | not run: D's chains and synchronizers | timed |
+| timed scan shift, directed synchronizer runs | every chain at 25 MHz, each event within 0.3 ns of its clock | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | 2 of 2, 16 of 16 | timed |
 | reset to output, slow (ns) | at most 8.5 | 8.19 | 8.19 | 8.19 | 5.28 | 6.53 | 6.82 | 7.59 | 6.83 | timed |
 | coverage, lines and branches | 90% | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.5% | 100%, 98.5% | 100%, 98.5% | sign-off |
 | mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | 100%, 90% | 100%, 100% | sign-off |
@@ -55,21 +55,23 @@ block plan*, section Layout pictures, holds the other levels'.
 
 A **sign-off** figure is the level's record in `runs/signoff.csv`, written
 with `SIGNOFF_ARGS=--record` (A0's and B's at commit 484fe58, the others in
-the `*-record` runs of *Runs*) and reproduced by Release 1.7 at 118edf2.
+the `*-record` runs of *Runs*) and reproduced by Release 1.7.1 at 1c1ac70.
 **checks** figures come from the level's run record, **timed** ones from
-*Timed gate-level simulation and glitch power* (D1's from *Release 1.7*).
+*Timed gate-level simulation and glitch power* (D1's from *Release 1.7.1*).
 *Releases*, section Checks of the targets, gives each row's make target.
 
 ## Current release
 
-Release 1.7 is commit 118edf2, which adds D1 to the seven levels of
-Release 1.6. On a clean checkout `make signoff SIGNOFF_ARGS=--release` ran
-as one command in 2 h 05 min 23 s, with at most 37.2 GB in use, and every
-level gave **SIGNOFF PASS** with its record's figures. It did **not** end
-only on the listed misses, because a bad case of the timed judge found no
-row under the repaired bench. Commit 1de2e0b fixes that case, which then
-passed on the release's runs, but the release was not run again (record
-*Release 1.7*).
+Release 1.7.1 is commit 1c1ac70. It hands over the eight levels of Release
+1.7 unchanged, with the timed judge's committed cases, D1's derated race
+check and D1's timed scan and directed runs. On a clean checkout beside the
+locks, with empty build and home folders, `make signoff
+SIGNOFF_ARGS=--release` ran as one command in 2 h 14 min 35 s, with at most
+37,162 MiB in use (76.9% of the machine's memory). Every level gave
+**SIGNOFF PASS** with its record's figures, and the run ended only on the
+listed misses `g135-clocks`, `d-glitch-power`, `e-glitch-power` and
+`d1-glitch-power`. `make views` then reproduced all 144 view digests of
+Release 1.7 (record *Release 1.7.1*).
 
 ## Open items
 
@@ -94,9 +96,9 @@ These weaknesses stand:
 * C's read-back mux takes spares up to 190 um away (*Design review*, C3)
 * dpd5's wide table channel, no SRAM clock offset, exact SWAP check outside sign-off, 798 sampled compare points (*Derivative dpd5*)
 * D's power with the SRAM state count, lockstep of ports only, unit proofs outside make, `cfg_valid` at a clock gate (*Revision D*)
-* D1's enables timed from `fb_rst_n` ahead of the synchronizer, lockstep gaps, timed scan and directed runs in no release yet (*Revision D1*)
+* D1's enables timed from `fb_rst_n` ahead of the synchronizer, lockstep gaps (*Revision D1*)
 * dpd_e's 0.79 mW power margin, untried tap-hold lever, two surviving control mutants, 0.12 ns skew bound, far saturation spares, outlines judged at global route (*Derivative dpd_e*)
-* No upper bound of the glitch excess, no metastability in the timed runs (*Timed gate-level simulation and glitch power*)
+* No upper bound of the glitch excess, no metastability in the timed runs, the judge's feedback clock-gate rule kept for D's reset sweep alone, which no release runs (*Timed gate-level simulation and glitch power*)
 
 ## Test command
 
