@@ -282,6 +282,10 @@ failed``.
      - 29 of 30 steps in 12 minutes 34 seconds. D1's early run failed for
        want of a feed point file that only D1's layout holds, and after
        6b24ba3 it passed alone on the same clone
+   * - e167454
+     - clean clone, empty home folder, after Release 1.7.1's run, with the
+       judge's two new steps
+     - 32 passed, 0 failed, 14 minutes 14 seconds
 
 ``make signoff`` first builds, in one make, what more than one level reads:
 A0's synthesis, layout and GDS, B's tree and layout, and C's tree. It then
