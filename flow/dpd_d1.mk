@@ -65,7 +65,7 @@ d-check: $(addprefix $(DPD_D1_BASE)/,$(RELEASE_FILES))
 # LAYOUT
 # The chain lists, the floorplan record and the feed points are D's, since
 # the stepping moves no cell.
-DPD_D1_SCRIPTS = flow/eco_d1.tcl flow/stepping.tcl flow/common.tcl flow/settings.tcl $(DPD_D_SETTINGS) $(PNR_HOOKS) $(FUNC_SDC)
+DPD_D1_SCRIPTS = flow/eco_fifo.tcl flow/stepping.tcl flow/common.tcl flow/settings.tcl $(DPD_D_SETTINGS) $(PNR_HOOKS) $(FUNC_SDC)
 DPD_D1_BASE_FILES = $(addprefix $(DPD_D1_BASE)/,final.odb final_slow.spef final_fast.spef)
 DPD_D1_KEPT = spare_chains.txt scan_chains.txt floorplan.txt power_sources.toml
 
@@ -74,9 +74,9 @@ $(DPD_D1_DIR)/layout.sha256: $(DPD_D1_SCRIPTS) $(DPD_D1_BASE)/final.def FORCE | 
 
 $(DPD_D1_DIR)/final.def: $(DPD_D1_DIR)/layout.sha256
 	@mkdir -p $(@D)
-	PNR_DIR=$(DPD_D1_BASE) ECO_DIR=$(DPD_D1_DIR) ECO_THREADS=$(DPD_D1_THREADS) GRADE_SETTINGS=$(DPD_D_SETTINGS) \
+	PNR_DIR=$(DPD_D1_BASE) ECO_DIR=$(DPD_D1_DIR) ECO_PREFIX=eco_d1 ECO_THREADS=$(DPD_D1_THREADS) GRADE_SETTINGS=$(DPD_D_SETTINGS) \
 	    OUTLINE_DEF=$(ECO_B_BASE)/final.def FUNC_SDC=$(FUNC_SDC) PNR_HOOKS=$(PNR_HOOKS) \
-	    taskset -c $(DPD_D1_TOOL_CPUS) $(PNR) -no_init -no_splash -exit flow/eco_d1.tcl > $(DPD_D1_DIR)/eco.log 2>&1 \
+	    taskset -c $(DPD_D1_TOOL_CPUS) $(PNR) -no_init -no_splash -exit flow/eco_fifo.tcl > $(DPD_D1_DIR)/eco.log 2>&1 \
 	    || { tail -30 $(DPD_D1_DIR)/eco.log; exit 1; }
 	for file in $(DPD_D1_KEPT); do cp $(DPD_D1_BASE)/$$file $(DPD_D1_DIR)/$$file; done
 	@grep -E '^(eco|before|changed|constant|drc|antennas|setup|hold|limits|area):' $(DPD_D1_DIR)/eco.log
@@ -143,8 +143,8 @@ dpd-d1-feeds: $(DPD_D1_DIR)/final.def
 # fb_side_rst_n must reach every entry gate's enable before the feedback
 # reset reaches any register that forms the enable or the word, at both
 # corners. The bad case asks for a margin longer than the clock period.
-DPD_D1_RACE = PNR_DIR=$(CURDIR)/$(DPD_D1_DIR) GRADE_SETTINGS=$(DPD_D_SETTINGS) OUTLINE_DEF=$(ECO_B_BASE)/final.def FUNC_SDC=$(FUNC_SDC) \
-	taskset -c $(DPD_D1_TOOL_CPUS) $(PNR) -no_init -no_splash -exit flow/d1_race.tcl
+DPD_D1_RACE = ECO_PREFIX=eco_d1 PNR_DIR=$(CURDIR)/$(DPD_D1_DIR) GRADE_SETTINGS=$(DPD_D_SETTINGS) OUTLINE_DEF=$(ECO_B_BASE)/final.def FUNC_SDC=$(FUNC_SDC) \
+	taskset -c $(DPD_D1_TOOL_CPUS) $(PNR) -no_init -no_splash -exit flow/fifo_race.tcl
 
 dpd-d1-race: $(DPD_D1_DIR)/final.def
 	$(DPD_D1_RACE) > $(DPD_D1_DIR)/race.log 2>&1 || { tail -20 $(DPD_D1_DIR)/race.log; exit 1; }

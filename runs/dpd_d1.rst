@@ -4,7 +4,7 @@ Revision D1
 D1 fixes the feedback FIFO fault that every level carries
 (``fb-reset-last-word``): at a feedback reset the FIFO's words were cleared
 while the core domain could still read them for two ``clk`` edges. D1 is a
-script on D's released database (``flow/eco_d1.tcl``, ``make dpd-d1``), as B
+script on D's released database (``flow/eco_fifo.tcl``, ``make dpd-d1``), as B
 is on A0's, and its RTL is D's with one patch (``revision_d1/dpd_d1.patch``).
 The rule that it meets is stated in the *DPD interface specification*,
 section Revision D1, and the review rows are F1 to F5 of the *DPD design

@@ -3,6 +3,7 @@ source flow/common.tcl
 source flow/stepping.tcl
 
 set_thread_count $::env(ECO_THREADS)
+set prefix $::env(ECO_PREFIX)
 open_stage final
 read_corner_parasitics $::env(PNR_DIR)/final
 
@@ -16,8 +17,9 @@ set changed {}
 # Small groups farther than this from a gate's pins are not taken.
 set stepping_reach 250.0
 
-proc pick {masters anchors} {
-    global stepping_reach
+# Nearest free small-group spare of the masters to the anchors' centre, as a
+# list of the instance and its distance.
+proc nearest {masters anchors} {
     set xs 0
     set ys 0
     foreach inst $anchors {
@@ -41,12 +43,34 @@ proc pick {masters anchors} {
             set best $inst
         }
     }
+    list $best $gap
+}
+
+proc take_spare {inst gap} {
+    lappend ::used [$inst getName]
+    $inst setDoNotTouch 0
+    puts [format "eco: %s at %.0f um from its pins" [$inst getName] [um $gap]]
+    return $inst
+}
+
+proc pick {masters anchors} {
+    global stepping_reach
+    lassign [nearest $masters $anchors] best gap
     if {$best eq ""} { fail "no free small-group [join $masters /]" }
     if {[um $gap] > $stepping_reach} { fail "the nearest free [join $masters /] lies [um $gap] um from its pins" }
-    lappend ::used [$best getName]
-    $best setDoNotTouch 0
-    puts [format "eco: %s at %.0f um from its pins" [$best getName] [um $gap]]
-    return $best
+    take_spare $best $gap
+}
+
+# An inverter, or where none lies within reach a NAND or NOR with both
+# inputs on the signal. The inputs to connect are returned after the cell.
+proc pick_inverter {anchors} {
+    global stepping_reach
+    lassign [nearest {inv_1} $anchors] best gap
+    if {$best ne "" && [um $gap] <= $stepping_reach} { return [list [take_spare $best $gap] A] }
+    lassign [nearest {nand2_1 nor2_1} $anchors] best gap
+    if {$best eq ""} { fail "no free small-group inv_1/nand2_1/nor2_1" }
+    if {[um $gap] > $stepping_reach} { fail "the nearest free inv_1/nand2_1/nor2_1 lies [um $gap] um from its pins" }
+    list [take_spare $best $gap] {A B}
 }
 
 proc driver_of {net} {
@@ -175,7 +199,7 @@ set nors [lmap inst $entry_gates { pick {nor2_1} [list $inst] }]
 set by_place [lsort -command {apply {{a b} { expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]} }}} $nors]
 set gated_nets {}
 foreach half [list [lrange $by_place 0 3] [lrange $by_place 4 7]] index {0 1} {
-    set reset_low [new_net eco_d1_fb_reset_low_$index]
+    set reset_low [new_net ${prefix}_fb_reset_low_$index]
     set inverter [pick {inv_1} $half]
     attach $inverter A $pin_source
     attach $inverter Y $reset_low
@@ -184,11 +208,11 @@ foreach half [list [lrange $by_place 0 3] [lrange $by_place 4 7]] index {0 1} {
 }
 foreach inst $entry_gates enable $enables nor $nors {
     regexp {g_entry\\?\[(\d)\\?\]} [$inst getName] -> entry
-    set enable_low [new_net eco_d1_entry_${entry}_enable_low]
-    set inverter [pick {inv_1} [list $nor [driver_of $enable]]]
-    attach $inverter A $enable
+    set enable_low [new_net ${prefix}_entry_${entry}_enable_low]
+    lassign [pick_inverter [list $nor [driver_of $enable]]] inverter inputs
+    foreach pin $inputs { attach $inverter $pin $enable }
     attach $inverter Y $enable_low
-    set gated [new_net eco_d1_entry_${entry}_enable]
+    set gated [new_net ${prefix}_entry_${entry}_enable]
     attach $nor A $enable_low
     attach $nor Y $gated
     attach $inst GATE $gated
@@ -214,7 +238,7 @@ set index 0
 set constant_nets {}
 foreach chunk $chunks {
     set driver [pick {inv_1 nand2_1 nor2_1} [lmap iterm $chunk { $iterm getInst }]]
-    set net [new_net eco_d1_storage_set_$index]
+    set net [new_net ${prefix}_storage_set_$index]
     attach $driver Y $net
     foreach iterm $chunk { attach [$iterm getInst] [[$iterm getMTerm] getName] $net }
     lappend constant_nets $net

@@ -26,7 +26,7 @@ if {[llength $gates] != 8} { fail "[llength $gates] entry gate enables" }
 
 # The enables are taken through the complement of fb_side_rst_n, and only
 # paths through it count: the others pass the registers' own clear.
-set reset_gate [get_nets -quiet eco_d1_fb_reset_low_*]
+set reset_gate [get_nets -quiet $::env(ECO_PREFIX)_fb_reset_low_*]
 if {![llength $reset_gate]} { fail "no reset gate of the entry enables" }
 puts "race: 8 entry gate enables against [llength $resets] reset pins of the write side, margin $margin ns"
 
@@ -119,7 +119,7 @@ puts "RACE PASS: with sign-off's derates the feedback reset forces every entry e
 # CONSTANT NETS
 # The storage resets' constant, against the library's limits at the slow
 # corner: fanout, capacitance at the driver and slew at the loads.
-foreach net [get_nets eco_d1_storage_set_*] {
+foreach net [get_nets $::env(ECO_PREFIX)_storage_set_*] {
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     set slew 0.0
