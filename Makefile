@@ -43,6 +43,7 @@ include flow/dpd_d1.mk
 include flow/dpd_d1_lockstep.mk
 include flow/dpd_e.mk
 include flow/dpd_e_lockstep.mk
+include flow/fifo_stepping.mk
 include flow/fb_reset_errata.mk
 include flow/macro_states.mk
 include flow/event_wait.mk
@@ -170,7 +171,8 @@ signoff-shared: $(SHARED_DATABASES)
 	$(MAKE) --no-print-directory a0-check
 
 # The three revisions, dpd5 and D run side by side, then the 135 MHz grade
-# on A0's cores beside dpd_e and D1 on any core. dpd5 shares B's and C's
+# on A0's cores beside dpd_e and D1 on any core, then the FIFO steppings of
+# dpd5, dpd_e and the grade on five cores each. dpd5 shares B's and C's
 # cores, and D takes any core; their design-rule decks run one rule set a
 # core for most of the run. Six whole runs side by side took over 43 GB, and
 # the kernel stopped D's for want of memory, so dpd_e waits for the second
@@ -181,6 +183,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j5 -k signoff-a0 signoff-b signoff-c signoff-dpd5 signoff-d || status=1; \
 	$(MAKE) --no-print-directory -j3 -k signoff-135 signoff-e signoff-d1 || status=1; \
+	$(MAKE) --no-print-directory -j3 -k $(addprefix signoff-,$(FIFO_STEPPINGS)) || status=1; \
 	$(MAKE) --no-print-directory signoff-timed || status=1; \
 	exit $$status
 
@@ -273,11 +276,15 @@ early-b: build/eco_b/final.def build/eco_b/design.json
 # steps of dpd_e and the run of D1's RTL read no file of another level, so
 # they run as a second lane beside the others, on the last cores, and their
 # log follows the main lane's. D1's early run takes D's placement, and the
-# run that D fails takes D's tree, so both follow D's steps.
+# run that D fails takes D's tree, so both follow D's steps. Each FIFO
+# stepping's early run takes its base's placement and follows its base's
+# steps, and dpd_e1's run of fb_reset_edge must pass.
 CI_STEPS ?= signoff-ci sim sim-mutant synth check-mag0 place equiv-placed early check-mag0-placed check-floorplan check-spares scan-sim-placed early-b early-c g135-early dpd5-synth dpd5-place dpd5-floorplan-check-placed dpd5-early \
-	dpd-d-synth dpd-d-place dpd-d-floorplan-check-placed dpd-d-early dpd-d1-early fb-reset-dpd_d timed-judge-cases timed-judge-cases-bad
-CI_SIDE_STEPS ?= dpd-e-synth dpd-e-place dpd-e-floorplan-check-placed dpd-e-early fb-reset-dpd_d1
-CI_SIDE_ARGS ?= DPD_E_CPUS=$(call cpu_range,11,4) DPD_E_TOOL_CPUS=$(call cpu_range,11,4) FB_RESET_CPUS=$(call cpu_range,11,4)
+	dpd-d-synth dpd-d-place dpd-d-floorplan-check-placed dpd-d-early dpd-d1-early fb-reset-dpd_d timed-judge-cases timed-judge-cases-bad \
+	dpd5_1-early dpd_135_1-early
+CI_SIDE_STEPS ?= dpd-e-synth dpd-e-place dpd-e-floorplan-check-placed dpd-e-early fb-reset-dpd_d1 dpd_e1-early fb-reset-dpd_e1
+CI_SIDE_ARGS ?= DPD_E_CPUS=$(call cpu_range,11,4) DPD_E_TOOL_CPUS=$(call cpu_range,11,4) FB_RESET_CPUS=$(call cpu_range,11,4) \
+	stepping_cpus_dpd_e1=$(call cpu_range,11,4)
 
 # $(1) steps, $(2) make arguments, $(3) file that takes the count
 define ci_lane
