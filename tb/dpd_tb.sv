@@ -2791,8 +2791,10 @@ class dpd_bench;
   // `last`, at `fraction` of the way from that clk period's fb_clk edge to
   // the next clk edge.
   task fb_reset_case(int arms, int last, int edges, real fraction);
+    command_record arm_record;
     command_record record;
     status_t status;
+    int starts[$];
     int first_taken;
     int taken;
     real write_ns;
@@ -2813,10 +2815,10 @@ class dpd_bench;
 
     fb_reset_cases++;
     fb_driving = 0;
-    arm_after_fb_reset(record);
+    arm_after_fb_reset(arm_record);
     for (int a = 1; a < arms; a++) begin
       cycles(30);
-      arm(record);
+      arm(arm_record);
     end
     cycles(8);
 
@@ -2900,13 +2902,116 @@ class dpd_bench;
     end
     if (departs)
       fb_reset_departures++;
-    $display("INFO %s: %s with %0d samples, rule %s with %0d", where, buffer_state_name(status.feedback_state),
-             status.feedback_count, buffer_state_name(want_state), want_count);
+
+    // every sample of a finished output buffer
+    if (status.output_state == BUFFER_DONE) begin
+      read_capture(BUFFER_OUTPUT, 0, CAPTURE_SAMPLES, STATUS_DONE, record);
+      verify_output_capture(arm_record, 0, record.data, 1, status.start_count, starts);
+    end
+    $display("INFO %s: %s with %0d samples, rule %s with %0d, output buffer %s", where,
+             buffer_state_name(status.feedback_state), status.feedback_count, buffer_state_name(want_state),
+             want_count, buffer_state_name(status.output_state));
+  endtask
+
+  // A second ARM_CAPTURE re-arms a filling capture of tag 1, and the new
+  // capture counts tag 0. fb_rst_n falls `offset` clk periods after the edge
+  // H that transfers the header, late enough that the core still takes it and
+  // before the feedback side can take the new tag. The words left in the
+  // FIFO then belong to the old capture and must never count.
+  task fb_reset_rearm_case(real offset);
+    command_record first_arm;
+    command_record second_arm;
+    status_t status;
+    int samples;
+    int taken;
+    int header_edge;
+    int third;
+    int starts[$];
+    bit [31:0] no_data[$];
+    int new_words[$];
+    int want_state;
+    int want_count;
+    real fall_ns;
+    string side;
+    string where;
+    string fault;
+
+    fb_reset_cases++;
+    arm_after_fb_reset(first_arm);
+
+    // first capture filling
+    fb_driving = 1;
+    samples = pick(random_test, 200, 600);
+    taken = 0;
+    while (taken < samples) begin
+      fb_edges(1);
+      if (fb_taken_log[fb_edge & LOG_MASK])
+        taken++;
+    end
+    read_status(status);
+    if (status.feedback_state != BUFFER_FILLING || status.feedback_count == 0)
+      fail($sformatf("case %0d: feedback buffer %s with %0d samples before the second ARM_CAPTURE, expected FILLING",
+                     fb_reset_cases, buffer_state_name(status.feedback_state), status.feedback_count));
+
+    // With cfg_ready high and no gaps, a header issued after edge E is
+    // presented at E + 1 and transferred at E + 2, so a fall before H can be
+    // placed ahead of it.
+    cycles(1);
+    header_edge = cycle + 2;
+    issue_arm(second_arm);
+    fall_ns = clk_time_log[cycle & LOG_MASK] + (2.0 + offset) * clk_period_ns;
+    #(fall_ns - $realtime);
+    set_resets(pins.rst_n, 0);
+    fb_driving = 0;
+    #(min_reset_ns());
+    set_resets(pins.rst_n, 1);
+    if (offset < 0.0)
+      side = $sformatf("%0.2f clk cycles before", -offset);
+    else
+      side = $sformatf("%0.2f clk cycles after", offset);
+    where = $sformatf("case %0d (fb_rst_n %s the header edge of a second ARM_CAPTURE, fb_clk %0.3f ns after clk, tag 1 then 0)",
+                      fb_reset_cases, side, fb_edge_phase(fb_edge));
+    expect_status(second_arm, STATUS_DONE, $sformatf("%s: second ARM_CAPTURE", where));
+    cycles(30);
+    read_status(status);
+
+    // placement checks
+    if (second_arm.header_edge != header_edge) begin
+      fail($sformatf("%s: header transferred at edge %0d, not %0d, so fb_rst_n was not placed", where,
+                     second_arm.header_edge, header_edge));
+      return;
+    end
+    output_start_candidates(second_arm, 0, no_data, 1, status.start_count, starts);
+    if (starts.size() != 1 || starts[0] != header_edge + 1) begin
+      fail($sformatf("%s: start count %0d gives %0d capture starts, first %0d, expected only edge %0d", where,
+                     status.start_count, starts.size(), starts.size() > 0 ? starts[0] : -1, header_edge + 1));
+      return;
+    end
+    third = first_fb_edge_after(clk_time_log[starts[0] & LOG_MASK]) + 2;
+    if (fall_ns >= fb_time_log[third & LOG_MASK]) begin
+      fail($sformatf("%s: fb_rst_n fell %0.3f ns after the third fb_clk edge after S, where the new tag may be taken",
+                     where, fall_ns - fb_time_log[third & LOG_MASK]));
+      return;
+    end
+
+    // No word of the new capture reached the FIFO before the fall.
+    model.feedback_reset_outcome(new_words, want_state, want_count);
+    fault = model.revision_d1 ? "" : "; this is the fault fb-reset-last-word, which revision D1 fixes";
+    if (status.feedback_state != want_state || status.feedback_count != want_count) begin
+      fb_reset_departures++;
+      fail($sformatf("%s: feedback buffer %s with %0d samples, the rule gives %s with %0d%s", where,
+                     buffer_state_name(status.feedback_state), status.feedback_count,
+                     buffer_state_name(want_state), want_count, fault));
+    end
+    $display("INFO %s: %s with %0d samples, rule %s with %0d, output buffer %s", where,
+             buffer_state_name(status.feedback_state), status.feedback_count, buffer_state_name(want_state),
+             want_count, buffer_state_name(status.output_state));
   endtask
 
   task test_fb_reset_edge();
     real phases[FB_RESET_PHASES] = '{0.15, 0.5, 0.8};
     real fractions[3] = '{0.25, 0.5, 0.75};
+    real offsets[FB_RESET_PHASES] = '{-0.45, 0.6, 1.3};
     int middle_sample;
     int middle_edges;
     int middle_fraction;
@@ -2927,6 +3032,13 @@ class dpd_bench;
         middle_fraction = pick(random_test, 0, 2);
         fb_reset_case(arms, middle_sample, middle_edges, fractions[middle_fraction]);
       end
+    end
+
+    // re-armed captures
+    for (int p = 0; p < FB_RESET_PHASES; p++) begin
+      move_fb_phase(phases[p] * clk_period_ns);
+      fb_reset_rearm_case(0.2);
+      fb_reset_rearm_case(offsets[p]);
     end
     $display("INFO %0d of %0d feedback buffers depart from revision D1's rule for fb_rst_n", fb_reset_departures,
              fb_reset_cases);
@@ -2971,7 +3083,9 @@ class dpd_bench;
 
   task run();
     real watchdog_us;
-    watchdog_us = 1500.0;
+
+    // The feedback reset run reads back every finished buffer of 42 cases.
+    watchdog_us = (test_name == "fb_reset_edge") ? 3000.0 : 1500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     fork
       begin
