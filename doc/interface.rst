@@ -47,8 +47,18 @@ Revisions
      - metal-only stepping of D
      - C's, with the feedback buffer's rule at a feedback reset (section
        Revision D1)
+   * - ``dpd5_1``
+     - metal-only stepping of ``dpd5``
+     - ``dpd5``'s, with D1's rule
+   * - ``dpd_e1``
+     - metal-only stepping of ``dpd_e``
+     - C's, with D1's rule
+   * - ``dpd_135_1``
+     - metal-only stepping of ``dpd_135``
+     - B's, with D1's rule
 
-Every level before D1 carries the erratum of that rule, given with it.
+A0, B, C, ``dpd_135``, ``dpd5``, D and ``dpd_e`` carry the erratum of that
+rule, given with it.
 
 Ports
 -----
@@ -167,9 +177,10 @@ both are high.
      - scan chain outputs, driven low in the RTL until scan insertion
 
 Every input is registered before any logic, and every output comes from a
-register, with one exception: ``rsp_ready`` is the load enable of the
-``rsp_data`` and ``rsp_valid`` registers, so that a refused word is held and
-a new word can be sent in every cycle.
+register, with one exception: ``rsp_ready`` is used ahead of the ``rsp_data``
+and ``rsp_valid`` registers, which load while ``rsp_ready`` is high or
+``rsp_valid`` is low. A refused word is held, and a new word can be sent in
+every cycle.
 
 Sample path
 -----------
@@ -414,15 +425,23 @@ ARM_CAPTURE
 ~~~~~~~~~~~
 
 ARM_CAPTURE starts both captures at once and answers with status 0. A running
-capture is aborted and restarted. Its response is sent no earlier than 16
-cycles after the edge at which the captures start, so two ARM_CAPTURE
-commands always start captures at least 16 cycles apart.
+capture is aborted and restarted. Its response header appears on
+``rsp_data`` no earlier than 16 cycles after edge ``S`` at which the captures
+start, so two ARM_CAPTURE commands always start captures at least 16 cycles
+apart. ``fb_clk`` must run from the transfer of each ARM_CAPTURE header until
+the transfer of its response header, and no ARM_CAPTURE is sent while it is
+stopped.
 
-While the feedback domain is in reset (``fb_rst_n`` low, or its release not
-yet seen in the core domain), ARM_CAPTURE starts neither capture and answers
-with status 4. The release is seen within 8 ``clk`` cycles after ``fb_rst_n``
-rises, so an ARM_CAPTURE whose header is transferred later than that starts
-its captures.
+ARM_CAPTURE answers status 4 when the core domain sees the feedback domain in
+reset (``fb_rst_n`` low, or its release not yet seen) at the edge at which
+its captures would start. It then starts neither capture, and an ARM_CAPTURE
+answered with status 4 leaves both buffers as they are. The core domain sees
+a fall of ``fb_rst_n`` two or three edges after it, so an ARM_CAPTURE just
+after the fall starts its captures, and the feedback buffer then ends
+ABORTED. The release is seen within 8 ``clk`` cycles after ``fb_rst_n`` rises,
+or, if ``fb_clk`` is stopped then, within 8 ``clk`` cycles after its first
+rising edge, so an ARM_CAPTURE whose header is transferred later than that
+starts its captures.
 
 Captures
 ~~~~~~~~
@@ -479,11 +498,16 @@ the abort, and its contents can't be read. The output buffer is not affected by
 so a feedback capture whose clock has stopped stays FILLING while the output
 buffer becomes DONE and can be read.
 
-Up to revision D and in ``dpd_e``, a buffer whose 2,048th sample meets a
-feedback reset can end DONE with a wrong last sample, and an ABORTED
-buffer's count can depend on a cleared FIFO word. Revision D1 fixes this and
-states the outcome in ``clk`` edges (section Revision D1). The erratum and
-its work-around are in the integration notes.
+In A0, B, C, ``dpd_135``, ``dpd5``, D and ``dpd_e`` a feedback reset clears
+the FIFO's words while the core domain can still read them. A cleared word
+reads as a sample of zero with tag 0, and a capture whose toggle is 0 counts
+it. The toggle is 0 after a second ARM_CAPTURE that follows a feedback
+reset. A buffer whose 2,048th sample meets a feedback reset can therefore
+end DONE with a zero last sample, and an ABORTED buffer's count can be up to
+two below or up to two above the samples received. D1 and the steppings
+``dpd5_1``, ``dpd_e1`` and ``dpd_135_1`` fix this and state the outcome in
+``clk`` edges (section Revision D1). The erratum and its work-around are in
+the integration notes.
 
 READ_CAPTURE
 ~~~~~~~~~~~~
@@ -548,6 +572,9 @@ The response header (status 0, 3 in bits 11:0) is followed by three words.
    * - 1
      - 27:16
      - feedback buffer sample count (0 to 2,048)
+   * - 1
+     - other
+     - zero
    * - 2
      - 31:0
      - sample count at the last capture start
@@ -555,9 +582,11 @@ The response header (status 0, 3 in bits 11:0) is followed by three words.
 The sample count counts valid samples taken at ``tx_in_*`` since the core
 left reset, modulo 2^32. Word 2 holds its value at edge ``S`` of the last
 ARM_CAPTURE that started captures, the sample taken at ``S`` included, and 0
-before the first. The status words are taken at one edge, after the edge
-that transfers the command's header and before the edge that transfers the
-response's word 0.
+before the first. The status words are taken at one edge ``T``, after the
+edge that transfers the command's header and before the edge that transfers
+the response's word 0. While the output buffer fills, its count at ``T`` is
+``T - S - 1``. The feedback count counts a sample one ``clk`` edge after the
+FIFO's read side takes it.
 
 Saturation flag (revision B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -645,8 +674,10 @@ worst, A0's ``cfg_ready``).
 
 While a domain is in reset its inputs are ignored: ``tx_in_*`` and
 ``cfg_*`` while the core is in reset, ``fb_*`` while the feedback domain is.
-The first input sample after the core leaves reset is the one registered at
-the first ``clk`` edge after the synchronized release.
+The core leaves reset at the second rising edge of ``clk`` after ``rst_n``
+rises (the third when the synchronizer resolves late). The first input
+sample after that is the one registered at the first ``clk`` edge after the
+synchronized release.
 
 Each reset must be held low for at least 8 cycles of the slower of ``clk``
 and ``fb_clk``, with both clocks running. That covers the three edges that
@@ -716,7 +747,9 @@ mode may change only when bypass ends, as in revision C (*SWAP fields,
 revision C*).
 
 Let a SWAP with ``enter_bypass`` clear be taken in bypass at edge ``T``, the
-edge from which bit 1 of status word 0 reads 0. Then ``y[T-5]`` and every
+edge from which bit 1 of status word 0 reads 0. When every earlier response
+has been transferred, ``T`` is the edge after the one that transfers the
+SWAP header. Then ``y[T-5]`` and every
 earlier output are bypassed, and ``y[T-4]`` is the first output computed
 from the tables: all five of its terms read the bank made active by that
 SWAP, with all four of its indices ``i[T-4]`` to ``i[T-7]`` in the index
@@ -838,6 +871,11 @@ status word and timing figure is D's. Every output port carries the same
 value as C's in every cycle, from the same inputs and the same reset, except
 for a feedback buffer whose last samples meet a feedback reset, as below.
 
+The steppings ``dpd5_1``, ``dpd_e1`` and ``dpd_135_1`` make the same change
+on ``dpd5``, ``dpd_e`` and ``dpd_135``, and replace them. Each keeps its
+base's top module, cell, ports, function and clock period, and this section
+holds for each with ``clk`` and ``fb_clk`` at that period.
+
 Feedback buffer at a feedback reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -852,8 +890,9 @@ reset, and the capture counts each sample one edge after it is taken.
 * Otherwise it ends ABORTED at the edge where the core domain sees the reset.
   A sample counted at that edge still adds to the count and is stored, so an
   ABORTED buffer can show a count of 2,048.
-* Let ``n`` be the number of ``clk`` edges between a sample's FIFO write and
-  ``t0``. A sample with ``n`` of 3 or more is counted while the core domain
+* A sample is written into the FIFO at the ``fb_clk`` edge after the one at
+  which the feedback input register takes it. Let ``n`` be the number of
+  ``clk`` edges between a sample's FIFO write and ``t0``. A sample with ``n`` of 3 or more is counted while the core domain
   has not seen the reset. One with ``n`` of 2 is taken at e2 and counted at
   e3, the aborting edge. One with ``n`` of 1 or 0 never reaches the read
   side, because the write pointer is cleared before the core domain samples
@@ -874,8 +913,8 @@ FIFO storage and the write side's reset
    :widths: 30 35 35
 
    * - item
-     - revision D and earlier
-     - revision D1
+     - levels with the erratum
+     - D1 and the steppings
    * - storage words, 8 of 33 bits
      - cleared by the feedback reset
      - no reset, data qualified by the pointers
@@ -884,7 +923,7 @@ FIFO storage and the write side's reset
      - write decode, forced low by ``fb_rst_n`` at its pin
    * - pointers, tag, count and buffer state
      - reset
-     - reset, as in D
+     - reset, as in the base
 
 A word that the read side may still take is therefore never changed by a
 reset that the core domain has not yet seen. The enables take ``fb_rst_n``
@@ -893,5 +932,5 @@ before the reset clears any register that forms an enable or a word
 (``write_binary``, ``capturing``, ``sample_valid``, ``tag`` and the sample
 registers), at the slow and fast corners. While ``fb_rst_n`` is released and
 the synchronizer still holds the write side, ``write`` is low, so the
-enables stay low. Scan and test mode are D's: ``test_mode`` holds every
+enables stay low. Scan and test mode are the base's: ``test_mode`` holds every
 entry gate open, and the storage flops stay on their chains.

@@ -166,8 +166,10 @@ Clocks and resets
 The FIFO holds 8 entries of 32 data bits and a capture tag bit, with Gray
 pointers through two-flop synchronizers. It is written only during a
 feedback capture. ARM_CAPTURE crosses into the ``fb_clk`` domain as a
-toggle, and consecutive toggles are at least 16 core cycles apart, so the
-two-flop synchronizer always sees each one. Each entry carries the toggle
+toggle, and consecutive toggles are at least 16 core cycles apart, so with
+``fb_clk`` running at its rated frequency the two-flop synchronizer sees each
+one. Two toggles with no ``fb_clk`` edge between them cancel, so ``fb_clk``
+must run from each ARM_CAPTURE header to its response header. Each entry carries the toggle
 value that the write side held when it wrote it, and the read side drops
 entries of an earlier capture. The pointer crossings are bounded by
 ``set_max_delay`` of one period, and the data words are a qualified crossing.
@@ -364,6 +366,24 @@ between the capture memories and the delay rings beside the envelope.
    dpd-d1-picture`` (``flow/picture_eco.py``) from both routed DEFs. It
    shows the 29 spares that D1 connects (orange) and the wires of the nets
    that it reroutes, with D's wires of the same nets on the left.
+
+.. figure:: images/dpd5_1_stepping.png
+   :alt: The stepping dpd5_1 beside dpd5
+
+   ``dpd5_1`` beside ``dpd5`` in the FIFO region, drawn the same way by
+   ``make dpd5_1-picture``, with the 30 spares that it connects.
+
+.. figure:: images/dpd_e1_stepping.png
+   :alt: The stepping dpd_e1 beside dpd_e
+
+   ``dpd_e1`` beside ``dpd_e``, drawn by ``make dpd_e1-picture``, with the
+   25 spares that it connects.
+
+.. figure:: images/dpd_135_1_stepping.png
+   :alt: The stepping dpd_135_1 beside the grade
+
+   ``dpd_135_1`` beside ``dpd_135``, drawn by ``make dpd_135_1-picture``,
+   with the 28 spares that it connects.
 
 Clock tree
 ----------
@@ -1251,6 +1271,23 @@ cleared last sample. The rule that D1 meets is stated at the read side in
   on every level, the lockstep against C with a changed buffer excused for
   its life, and a timed sweep of the reset across one ``fb_clk`` period.
 
-A0, B, C, the grade, ``dpd5``, D and ``dpd_e`` keep the fault as their
-erratum, and D1's patch is written so that a later stepping of ``dpd5`` or
-``dpd_e`` can take it.
+A0, B, C and D keep the fault as their erratum, and the chip takes D1.
+
+Steppings of dpd5, dpd_e and the grade
+--------------------------------------
+
+``dpd5``, ``dpd_e`` and the 135 MHz grade are delivered for their own use,
+so each takes D1's change as a metal-only stepping of its released routed
+database: ``dpd5_1``, ``dpd_e1`` and ``dpd_135_1``, which replace their
+bases. The bases keep the fault as their erratum.
+
+* The script and the race check are D1's, with the nets named after each
+  stepping. An entry enable takes a spare NAND2 or NOR2 with both inputs on
+  the enable where no spare inverter lies within the script's reach.
+* The RTL of each stepping is its base's with D1's patch, and the bench
+  runs it with D1's rule and its base's define, period and SRAM.
+* Each is signed off at its base's locked limits, with a frozen table
+  against the base's database, and repeats D1's checks: the XOR below
+  Metal1, equivalence, spares, the race, scan shift, the bench suite, the
+  run ``fb_reset_edge`` on the RTL and on the routed netlist, and the timed
+  runs.
