@@ -30,16 +30,19 @@ Every level
   (*Release 1.0*, section Open items, and *DPD integration notes*).
 * The latest ``clk`` register of A0 arrives 65 ps inside the plan's 1.8 ns
   insertion limit at the slow corner (*Release 1.0*, section Open items).
-* ``fb-reset-last-word``. Every level before D1 (A0, B, C, the grade,
-  ``dpd5``, D and ``dpd_e``) carries this erratum. A feedback buffer whose
-  last samples meet a feedback reset can end DONE with its last sample read
-  as zero, or ABORTED one or two samples short, because the FIFO's words
-  are cleared while the core domain still reads them. The run
-  ``fb_reset_edge`` shows it on each of these levels (18 of its 36 buffers
+* ``fb-reset-last-word``. A0, B, C, the grade, ``dpd5``, D and ``dpd_e``
+  carry this erratum. A feedback buffer whose last samples meet a feedback
+  reset can end DONE with its last sample read as zero, or ABORTED with a
+  count up to two below or up to two above the samples received, because
+  the FIFO's words are cleared while the core domain still reads them and a
+  capture whose toggle is 0 counts a cleared word. The run
+  ``fb_reset_edge`` shows it on each of these levels (24 of its 42 buffers
   off the rule, ``make fb-reset-errata``), and the integration notes give
-  the firmware's work-around. D1 fixes it. It was found by reading the RTL
-  after the timed runs (*Timed gate-level simulation and glitch power*,
-  section Finding, and *Revision D1*).
+  the firmware's work-around. D1 fixes it for D, and ``dpd5_1``, ``dpd_e1``
+  and ``dpd_135_1`` for ``dpd5``, ``dpd_e`` and the grade. It was found by
+  reading the RTL after the timed runs (*Timed gate-level simulation and
+  glitch power*, section Finding, *Revision D1* and *FIFO steppings of
+  dpd5, dpd_e and the grade*).
 
 135 MHz grade
 -------------
