@@ -27,8 +27,9 @@ the plan and the specification, and the test or run that covers it.
      - A registered ``rsp_ready`` loses or repeats a word when it falls
        during READ_CAPTURE.
      - high
-     - ``rsp_ready`` is the response register's load enable; ``cfg_ready``
-       is registered with a two-entry skid buffer
+     - the response register loads while ``rsp_ready`` is high or
+       ``rsp_valid`` is low; ``cfg_ready`` is registered with a two-entry
+       skid buffer
      - bench run ``test=handshake``
    * - R3
      - A FIFO written all the time fills after about 1 ms with ``fb_clk``
