@@ -31,6 +31,22 @@ dpd5,setup_slack_ns,1.08436
 dpd5,synth_cells,36373
 dpd5,timed_endpoints,30337
 dpd5,wire_length_um,2.90053e+06
+dpd5_1,bench_latency_cycles,17
+dpd5_1,bench_msps,115.009
+dpd5_1,bench_reload_cycles,1284
+dpd5_1,cell_area_um2,635120
+dpd5_1,core_area_um2,4.27547e+06
+dpd5_1,die_area_um2,4.37686e+06
+dpd5_1,excepted_endpoints,204
+dpd5_1,exceptions,9
+dpd5_1,hold_slack_ns,0.103522
+dpd5_1,max_delays_ns,8.695
+dpd5_1,period_ns,8.695
+dpd5_1,power_mw,92.8659
+dpd5_1,setup_slack_ns,1.08436
+dpd5_1,synth_cells,36320
+dpd5_1,timed_endpoints,29809
+dpd5_1,wire_length_um,2.90631e+06
 dpd_135,bench_latency_cycles,17
 dpd_135,bench_msps,135.007
 dpd_135,bench_reload_cycles,1028
@@ -47,6 +63,22 @@ dpd_135,setup_slack_ns,0.222738
 dpd_135,synth_cells,30122
 dpd_135,timed_endpoints,27431
 dpd_135,wire_length_um,2.00022e+06
+dpd_135_1,bench_latency_cycles,17
+dpd_135_1,bench_msps,135.007
+dpd_135_1,bench_reload_cycles,1028
+dpd_135_1,cell_area_um2,545068
+dpd_135_1,core_area_um2,3.26855e+06
+dpd_135_1,die_area_um2,3.84129e+06
+dpd_135_1,excepted_endpoints,204
+dpd_135_1,exceptions,9
+dpd_135_1,hold_slack_ns,0.098509
+dpd_135_1,max_delays_ns,7.407
+dpd_135_1,period_ns,7.407
+dpd_135_1,power_mw,91.4092
+dpd_135_1,setup_slack_ns,0.222766
+dpd_135_1,synth_cells,30115
+dpd_135_1,timed_endpoints,26903
+dpd_135_1,wire_length_um,2.00366e+06
 dpd_b,bench_latency_cycles,17
 dpd_b,bench_msps,115.009
 dpd_b,bench_reload_cycles,1028
@@ -127,3 +159,19 @@ dpd_e,setup_slack_ns,0.35642
 dpd_e,synth_cells,31127
 dpd_e,timed_endpoints,27357
 dpd_e,wire_length_um,1.92839e+06
+dpd_e1,bench_latency_cycles,17
+dpd_e1,bench_msps,115.009
+dpd_e1,bench_reload_cycles,1028
+dpd_e1,cell_area_um2,552527
+dpd_e1,core_area_um2,2.16799e+06
+dpd_e1,die_area_um2,3.06634e+06
+dpd_e1,excepted_endpoints,204
+dpd_e1,exceptions,9
+dpd_e1,hold_slack_ns,0.110772
+dpd_e1,max_delays_ns,8.695
+dpd_e1,period_ns,8.695
+dpd_e1,power_mw,62.1154
+dpd_e1,setup_slack_ns,0.35642
+dpd_e1,synth_cells,31255
+dpd_e1,timed_endpoints,26829
+dpd_e1,wire_length_um,1.93205e+06
