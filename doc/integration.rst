@@ -246,16 +246,60 @@ enables directly, ahead of its synchronizer. Sign-off lists this path as a
 crossing taken on its reason: the fall forces the enables low, and at the
 rise the write side is still held in reset, so no enable moves.
 
+Steppings of dpd5, dpd_e and the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dpd5_1``, ``dpd_e1`` and ``dpd_135_1`` make D1's change on ``dpd5``,
+``dpd_e`` and the 135 MHz grade, and replace them. Each is a metal-only
+stepping of its base's routed database, so its cell, outline, pins,
+abstract, placement, clock trees and every layer below Metal1 are the
+base's, and it drops into the base's place. Its function is the base's with
+the feedback buffer's rule at a feedback reset (*DPD interface
+specification*, section Revision D1). Its views are in
+``build/views/dpd5_1``, ``build/views/dpd_e1`` and ``build/views/dpd_135_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``dpd5_1``
+     - ``dpd_e1``
+     - ``dpd_135_1``
+   * - base, cell
+     - ``dpd5``, ``dpd5``
+     - ``dpd_e``, ``dpd``
+     - ``dpd_135``, ``dpd``
+   * - spares connected
+     - 30
+     - 25
+     - 28
+   * - power of the workload run
+     - 92.87 mW (``dpd5``: 92.86 mW)
+     - 62.12 mW, with the SRAM state count (``dpd_e``: 62.11 mW)
+     - 91.41 mW at 7.407 ns (the grade: 91.41 mW)
+   * - scan chains and test patterns
+     - the base's chains; the storage flops' ``RESET_B`` pins are tied high
+     - as ``dpd5_1``
+     - as ``dpd5_1``
+
+As on D1, ``fb_rst_n`` also reaches the eight FIFO entry clock gates'
+enables directly, ahead of its synchronizer, and sign-off lists the path as
+a crossing taken on its reason.
+
 Erratum: feedback buffer at a feedback reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A0, B, C, the 135 MHz grade, ``dpd5``, D and ``dpd_e`` clear the feedback
 FIFO's words when ``fb_rst_n`` falls, while the core domain can still read
-them for two ``clk`` edges. A feedback buffer whose last samples meet the
-reset can therefore end DONE with its last sample read as zero, or ABORTED
-with a count one or two samples below the samples received. The bench's run
-``fb_reset_edge`` shows it on the RTL of every one of these levels (18 of its
-36 buffers off D1's rule), and on D's routed netlist.
+them for two or three ``clk`` edges. A cleared word reads as a sample of zero
+with tag 0, and a capture whose toggle is 0 counts it. The toggle is 0 after
+a second ARM_CAPTURE that follows a feedback reset. A feedback buffer whose
+last samples meet the reset can therefore end DONE with its last sample read
+as zero, or ABORTED with a count up to two below or up to two above the
+samples received. The bench's run ``fb_reset_edge`` shows it on the RTL of
+every one of these levels (24 of its 42 buffers off D1's rule), and on D's
+routed netlist. D1 and the steppings ``dpd5_1``, ``dpd_e1`` and
+``dpd_135_1``, which replace ``dpd5``, ``dpd_e`` and the grade, fix it.
 
 Firmware on these levels must take a feedback buffer as valid only if
 READ_STATUS showed it DONE before ``fb_rst_n`` was asserted. A buffer that

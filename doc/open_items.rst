@@ -174,6 +174,33 @@ Revision D1
   (*Revision D1*, section Timed scan shift and synchronizer runs, and
   *Release 1.7.1*).
 
+FIFO steppings
+--------------
+
+* ``dpd_135_1-clocks``. The grade's stepping keeps the grade's clock tree,
+  whose latest ``clk`` register arrives at 1.530 ns at the slow corner,
+  50 ps over the insertion limit of 1.48 ns. Every sign-off slack of the
+  stepping holds.
+* ``four-state-netlists``. The zero-delay four-state run of
+  ``fb_reset_edge`` fails on the routed netlists of ``dpd_e1`` and
+  ``dpd_135_1`` with unknown response words, which the bases' netlists and
+  A0's give too, in this run and in the older run ``feedback``. Sign-off's
+  gate-level runs pass ``fb_reset_edge`` on all three steppings' netlists,
+  and the cause of the unknowns was not found.
+* No lockstep against C runs on the steppings, as it does on D1. The
+  equivalence proof and the bench suite stand for it.
+* Entry 2 of ``dpd5_1`` takes its enable inverter from a spare NAND2 with
+  both inputs on the enable, because ``dpd5``'s inverters within the
+  script's reach of 250 um were taken.
+* The re-armed cases of ``fb_reset_edge`` read back no output buffer, place
+  no fall more than one cycle before the header edge, and keep ``fb_ppm``
+  at 0. On the levels with the erratum the run prints 24 errors, one under
+  the bench's limit of 25.
+* The bases ``dpd5``, ``dpd_e`` and ``dpd_135`` stay signed off as the
+  databases that the steppings start from, with the erratum.
+
+(*FIFO steppings of dpd5, dpd_e and the grade*)
+
 Derivative dpd_e
 ----------------
 

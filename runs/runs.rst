@@ -14,7 +14,7 @@ sign-off", "Placer seeds on the frozen netlist" and "Hold repair on the
 extracted corners" give the causes and the paths; "135 MHz grade" gives
 those of the ``g135-*`` runs, whose routed figures are the flow's own until
 sign-off ran (g135-4, g135-record), and "Revision C on B's routed database"
-those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "Revision D" those of the ``d-*`` runs, and "Derivative dpd_e" those of the ``e-*`` runs, whose setup and hold are the flow's own until sign-off ran, "Glitch trials of revision D" those of the ``d-glitch-*`` runs, which are the flow's own, and "Revision D1" those of the ``d1-*`` runs, whose setup and hold are the stepping script's until sign-off ran.
+those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "Revision D" those of the ``d-*`` runs, and "Derivative dpd_e" those of the ``e-*`` runs, whose setup and hold are the flow's own until sign-off ran, "Glitch trials of revision D" those of the ``d-glitch-*`` runs, which are the flow's own, "Revision D1" those of the ``d1-*`` runs, whose setup and hold are the stepping script's until sign-off ran, and "FIFO steppings of dpd5, dpd_e and the grade" those of the ``dpd5_1-*``, ``dpd_e1-*`` and ``dpd_135_1-*`` runs, likewise.
 
 .. list-table::
    :header-rows: 1
@@ -1209,3 +1209,73 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - 0 (D1)
      - 0
      - 0.591 (D1)
+   * - dpd5_1-stepping-1
+     - D1's script on dpd5's released database: seven entry inverters and the two inverters of ``fb_rst_n`` took every free inverter within 250 um, and the eighth lay 254 um away (script stopped)
+     - 36,373 (dpd5)
+     - stepping, stopped
+     - +1.084 (dpd5)
+     - 0.00
+     - +0.075 (dpd5)
+     - 0
+     - 
+     - 0.635
+   * - dpd5_1-stepping
+     - an entry enable takes a spare NAND2 with both inputs on it where no inverter lies within reach (entry 2, 49 um): 30 spares, 76 nets rerouted, lead 0.431 ns slow and 0.202 ns fast with derates, XOR below Metal1 empty, equivalent to its RTL
+     - 36,320
+     - routing
+     - +1.028
+     - 0.00
+     - +0.101
+     - 0
+     - 33 at the notch, as dpd5
+     - 0.635
+   * - dpd_e1-stepping
+     - D1's script on dpd_e's released database: 25 spares, 62 nets rerouted, lead 0.510 ns slow and 0.236 ns fast with derates, XOR empty, equivalent
+     - 31,255
+     - routing
+     - +0.357
+     - 0.00
+     - +0.102
+     - 0
+     - 33 at the notch, as dpd_e
+     - 0.553
+   * - dpd_135_1-stepping
+     - D1's script on the grade's released database: 28 spares, 74 nets rerouted, lead 0.544 ns slow and 0.251 ns fast with derates, XOR empty, equivalent
+     - 30,115
+     - routing
+     - +0.206 at 7.407 ns
+     - 0.00
+     - +0.104
+     - 0
+     - 33 at the notch, as the grade
+     - 0.545
+   * - dpd5_1-record
+     - whole sign-off of dpd5_1 at dpd5's limits with ``--record``
+     - 36,320
+     - sign-off, passed
+     - +1.084
+     - 0.00
+     - +0.104
+     - 0
+     - 0
+     - 0.635
+   * - dpd_e1-record
+     - whole sign-off of dpd_e1 at dpd_e's limits with ``--record``
+     - 31,255
+     - sign-off, passed
+     - +0.356
+     - 0.00
+     - +0.111
+     - 0
+     - 0
+     - 0.553
+   * - dpd_135_1-record
+     - whole sign-off of dpd_135_1 at the grade's limits with ``--record``
+     - 30,115
+     - sign-off, passed
+     - +0.223 at 7.407 ns
+     - 0.00
+     - +0.099
+     - 0
+     - 0
+     - 0.545
