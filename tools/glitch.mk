@@ -5,8 +5,8 @@
 # glitch excess. The variables of flow/timed.mk are read at run time, since
 # that file is included after this one.
 GLITCH_DIR ?= build/timed
-GLITCH_LEVELS = dpd_d dpd dpd_b dpd_c dpd_135 dpd5 dpd_e dpd_d1
-GLITCH_JUDGED = dpd_d dpd_e dpd_d1
+GLITCH_LEVELS = dpd_d dpd dpd_b dpd_c dpd_135 dpd5 dpd_e dpd_d1 dpd5_1 dpd_e1 dpd_135_1
+GLITCH_JUDGED = dpd_d dpd_e dpd_d1 dpd_e1
 GLITCH_GOAL_MW ?= 62.9
 GLITCH_TIE_PERCENT ?= 2
 GLITCH_CORNER = typ_1p20V_25C
@@ -149,11 +149,11 @@ glitch-pulse:
 	done
 
 # THE CHECK
-# Every level's figures go to one table, and D and dpd_e are judged against
-# the goal there. A level that fails before its figures are written leaves
-# none, and the table then fails on the missing file, so the levels' own
-# failures may be passed over here. glitch-check-low gives a goal below D's
-# figure and must fail.
+# Every level's figures go to one table, and the levels of GLITCH_JUDGED are
+# judged against the goal there. A level that fails before its figures are
+# written leaves none, and the table then fails on the missing file, so the
+# levels' own failures may be passed over here. glitch-check-low gives a goal
+# below D's figure and must fail.
 GLITCH_TABLE ?= $(GLITCH_DIR)/glitch_summary.tsv
 .PHONY: glitch-check glitch-table glitch-check-low
 glitch-check:

@@ -5,7 +5,7 @@
 # sign-off's crossing report does not excuse.
 TIMED_RUN_CPUS ?= $(call cpu_range,6,3)
 TIMED_RUN_THREADS ?= 1
-TIMED_RUN_LEVELS = dpd dpd_b dpd_c dpd_135 dpd5 dpd_d dpd_e dpd_d1
+TIMED_RUN_LEVELS = dpd dpd_b dpd_c dpd_135 dpd5 dpd_d dpd_e dpd_d1 dpd5_1 dpd_e1 dpd_135_1
 TIMED_RUN_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 TIMED_KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TIMED_KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -33,7 +33,7 @@ timed_poppy = taskset -c $(TIMED_RUN_CPUS) poppy sim +neg_tchk --threads $(TIMED
 
 # CHAIN LISTS
 # B and C keep A0's chains, as flow/eco_b.mk and flow/eco_c.mk shift them,
-# and D1 keeps D's.
+# and D1 and the FIFO steppings keep their base's, in a copy of their own.
 timed_chains_dpd = $(PNR_DIR)/spare_chains.txt
 timed_chains_dpd_b = $(ECO_B_BASE)/spare_chains.txt
 timed_chains_dpd_c = $(ECO_B_BASE)/spare_chains.txt
@@ -42,6 +42,9 @@ timed_chains_dpd5 = $(DPD5_PNR)/spare_chains.txt
 timed_chains_dpd_d = $(DPD_D_PNR)/spare_chains.txt
 timed_chains_dpd_e = $(DPD_E_PNR)/spare_chains.txt
 timed_chains_dpd_d1 = $(DPD_D1_DIR)/spare_chains.txt
+timed_chains_dpd5_1 = $(dpd5_1_DIR)/spare_chains.txt
+timed_chains_dpd_e1 = $(dpd_e1_DIR)/spare_chains.txt
+timed_chains_dpd_135_1 = $(dpd_135_1_DIR)/spare_chains.txt
 
 # SCAN SHIFT
 # The tester drives each clock's inputs at that clock's mean arrival in

@@ -4,7 +4,7 @@
 # the judge decides which violations the crossing list and the reset rules
 # excuse.
 TIMED_DIR ?= build/timed
-TIMED_SIM_LEVELS = dpd dpd_b dpd_c dpd_135 dpd5 dpd_d dpd_e dpd_d1
+TIMED_SIM_LEVELS = dpd dpd_b dpd_c dpd_135 dpd5 dpd_d dpd_e dpd_d1 dpd5_1 dpd_e1 dpd_135_1
 TIMED_SIM_CPUS ?= $(call cpu_range,0,6)
 TIMED_SIM_JOBS ?= 6
 TIMED_RESET_TO_OUTPUT_NS ?= 8.5
@@ -24,10 +24,16 @@ timed_design_dpd_d = $(DPD_D_DIR)/design.json
 timed_design_dpd_e = $(DPD_E_DIR)/design.json
 # The tree's list holds every run, and sign-off's first twelve leave out reset_sweep.
 timed_design_dpd_d1 = $(DPD_D1_TREE)/design.json
+timed_design_dpd5_1 = $(dpd5_1_TREE)/design.json
+timed_design_dpd_e1 = $(dpd_e1_TREE)/design.json
+timed_design_dpd_135_1 = $(dpd_135_1_TREE)/design.json
 
-# D1 keeps its FIFO words through the feedback reset, so no read of them is
-# excused and rule e is off.
+# D1 and the steppings that make its change keep their FIFO words through the
+# feedback reset, so no read of them is excused and rule e is off.
 timed_rules_dpd_d1 = abcdf
+timed_rules_dpd5_1 = $(timed_rules_dpd_d1)
+timed_rules_dpd_e1 = $(timed_rules_dpd_d1)
+timed_rules_dpd_135_1 = $(timed_rules_dpd_d1)
 timed_rules = $(or $(timed_rules_$(1)),abcdef)
 
 # SHELL AND EXEMPTIONS
@@ -212,7 +218,7 @@ timed-judge-bad:
 # the write times and every sample read back against the one sent at the
 # pins. The judge takes the level's rules, and a delay file that does not
 # annotate every cell fails the run.
-TIMED_SWEEP_LEVELS = dpd_d dpd_d1
+TIMED_SWEEP_LEVELS = dpd_d dpd_d1 dpd5_1 dpd_e1 dpd_135_1
 TIMED_SWEEP_ARGS ?= +phases=16 +base_first=0.0 +base_count=5 +tail=256
 TIMED_SWEEP_TOP = fb_reset_sweep_tb
 
@@ -252,13 +258,18 @@ timed-sweep-$(1)-$(2): timed-shell-$(1)
 endef
 $(foreach level,$(TIMED_SWEEP_LEVELS),$(foreach corner,$(TIMED_SIM_CORNERS),$(eval $(call timed_sweep_rules,$(level),$(corner)))))
 
-# Both corners of D1 side by side, then a third run at the fast corner with
-# one sample at the pins changed after the bench has taken note of it, which
-# must fail the sweep on that sample.
-.PHONY: timed-sweep-dpd_d1 timed-sweep-bad
-timed-sweep-dpd_d1: timed-shell-dpd_d1
-	@$(MAKE) --no-print-directory -j2 $(foreach corner,$(TIMED_SIM_CORNERS),timed-sweep-dpd_d1-$(corner)) -o timed-shell-dpd_d1
+# Both corners of D1, and of each stepping that makes its change, side by
+# side.
+define timed_sweep_level_rules
+.PHONY: timed-sweep-$(1)
+timed-sweep-$(1): timed-shell-$(1)
+	@$$(MAKE) --no-print-directory -j2 $(foreach corner,$(TIMED_SIM_CORNERS),timed-sweep-$(1)-$(corner)) -o timed-shell-$(1)
+endef
+$(foreach level,$(filter-out dpd_d,$(TIMED_SWEEP_LEVELS)),$(eval $(call timed_sweep_level_rules,$(level))))
 
+# A run of D1 at the fast corner with one sample at the pins changed after
+# the bench has taken note of it must fail the sweep on that sample.
+.PHONY: timed-sweep-bad
 timed-sweep-bad: timed-shell-dpd_d1
 	@$(call timed_sweep_run,dpd_d1,fast_1p32V_m40C,$(TIMED_DIR)/dpd_d1/sweep/bad_input,+corrupt) \
 	    && { echo "timed-sweep-bad: the sweep passed a sample that differs from the one sent"; exit 1; } || true
