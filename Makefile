@@ -211,6 +211,7 @@ timed-lane-runs:
 	$(MAKE) --no-print-directory timed-judge-cases || status=1; \
 	$(MAKE) --no-print-directory timed-judge-cases-bad || status=1; \
 	$(MAKE) --no-print-directory -j3 timed-sweep-dpd_d1-slow_1p08V_125C timed-sweep-dpd_d1-fast_1p32V_m40C timed-sweep-bad \
+	    $(foreach level,$(FIFO_STEPPINGS),timed-sweep-$(level)-slow_1p08V_125C timed-sweep-$(level)-fast_1p32V_m40C) \
 	    TIMED_SIM_CPUS=$(call cpu_range,0,11) || status=1; \
 	exit $$status
 

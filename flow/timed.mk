@@ -3,7 +3,7 @@
 # extracted, gives the delays and clock arrivals of every timed run. The rules
 # read the sign-off folders as they stand, so they run after sign-off.
 TIMED_DIR ?= build/timed
-TIMED_LEVELS = dpd dpd_b dpd_c dpd_135 dpd5 dpd_d dpd_e dpd_d1
+TIMED_LEVELS = dpd dpd_b dpd_c dpd_135 dpd5 dpd_d dpd_e dpd_d1 dpd5_1 dpd_e1 dpd_135_1
 TIMED_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 TIMED_CPUS ?= $(call cpu_range,0,15)
 RESET_TO_OUTPUT_NS ?= 8.5
@@ -11,7 +11,8 @@ SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
 # LEVELS
 # Sign-off folder, routed DEF, top module, bench define, clock period and
-# constraints of each level. B, C and D1 run on their stepped databases.
+# constraints of each level. B, C, D1 and the FIFO steppings run on their
+# stepped databases.
 timed_signoff_dpd = build/signoff/dpd
 timed_signoff_dpd_b = $(ECO_B_DIR)/signoff
 timed_signoff_dpd_c = $(ECO_C_DIR)/signoff
@@ -20,6 +21,9 @@ timed_signoff_dpd5 = $(DPD5_DIR)/signoff
 timed_signoff_dpd_d = $(DPD_D_DIR)/signoff
 timed_signoff_dpd_e = $(DPD_E_DIR)/signoff
 timed_signoff_dpd_d1 = $(DPD_D1_DIR)/signoff
+timed_signoff_dpd5_1 = $(dpd5_1_DIR)/signoff
+timed_signoff_dpd_e1 = $(dpd_e1_DIR)/signoff
+timed_signoff_dpd_135_1 = $(dpd_135_1_DIR)/signoff
 
 timed_def_dpd = $(PNR_DIR)/final.def
 timed_def_dpd_b = $(ECO_B_DIR)/final.def
@@ -28,10 +32,14 @@ timed_def_dpd_135 = $(G135_PNR)/final.def
 timed_def_dpd5 = $(DPD5_PNR)/final.def
 timed_def_dpd_d = $(DPD_D_PNR)/final.def
 timed_def_dpd_e = $(DPD_E_PNR)/final.def
-# D1 takes the layout that its sign-off exported, beside that sign-off's netlist and parasitics.
+# D1 and the FIFO steppings take the layout that their sign-off exported,
+# beside that sign-off's netlist and parasitics.
 timed_def_dpd_d1 = $(timed_signoff_dpd_d1)/layout/final.def
+timed_def_dpd5_1 = $(timed_signoff_dpd5_1)/layout/final.def
+timed_def_dpd_e1 = $(timed_signoff_dpd_e1)/layout/final.def
+timed_def_dpd_135_1 = $(timed_signoff_dpd_135_1)/layout/final.def
 
-timed_top = $(if $(filter dpd5,$(1)),dpd5,dpd)
+timed_top = $(if $(filter dpd5 dpd5_1,$(1)),dpd5,dpd)
 timed_define_dpd =
 timed_define_dpd_b = DPD_REVISION_B
 timed_define_dpd_c = DPD_REVISION_C
@@ -40,9 +48,12 @@ timed_define_dpd5 = DPD5
 timed_define_dpd_d = DPD_REVISION_C
 timed_define_dpd_e = DPD_REVISION_C
 timed_define_dpd_d1 = DPD_REVISION_C DPD_REVISION_D1
-timed_period = $(if $(filter dpd_135,$(1)),7.407,8.695)
-timed_constraints = $(if $(filter dpd_135,$(1)),constraints/dpd_135,constraints)
-timed_capture_master = $(if $(filter dpd_e,$(1)),RM_IHPSG13_1P_1024x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist)
+timed_define_dpd5_1 = DPD5 DPD_REVISION_D1
+timed_define_dpd_e1 = DPD_REVISION_C DPD_REVISION_D1
+timed_define_dpd_135_1 = DPD_REVISION_B DPD_REVISION_D1
+timed_period = $(if $(filter dpd_135 dpd_135_1,$(1)),7.407,8.695)
+timed_constraints = $(if $(filter dpd_135 dpd_135_1,$(1)),constraints/dpd_135,constraints)
+timed_capture_master = $(if $(filter dpd_e dpd_e1,$(1)),RM_IHPSG13_1P_1024x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist)
 timed_macro_lefs = $(SRAM_LEFS)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_LEFS)/$(call timed_capture_master,$(1)).lef
 
 # DELAYS AND CLOCK ARRIVALS

@@ -13,7 +13,7 @@ VIEW_CPUS ?= $(call cpu_range,8,4)
 VIEW_THREADS ?= 4
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-VIEW_REVISIONS = a0 b dpd_135 c dpd5 dpd_d dpd_e dpd_d1
+VIEW_REVISIONS = a0 b dpd_135 c dpd5 dpd_d dpd_e dpd_d1 dpd5_1 dpd_e1 dpd_135_1
 STA ?= sta
 OPENROAD ?= openroad
 
@@ -33,6 +33,12 @@ views_layout_dpd_e = $(DPD_E_PNR)
 views_spef_dpd_e = $(DPD_E_PNR)/final.spef
 views_layout_dpd_d1 = $(DPD_D1_DIR)
 views_spef_dpd_d1 = $(DPD_D1_DIR)/final.spef
+views_layout_dpd5_1 = $(dpd5_1_DIR)
+views_spef_dpd5_1 = $(dpd5_1_DIR)/final.spef
+views_layout_dpd_e1 = $(dpd_e1_DIR)
+views_spef_dpd_e1 = $(dpd_e1_DIR)/final.spef
+views_layout_dpd_135_1 = $(dpd_135_1_DIR)
+views_spef_dpd_135_1 = $(dpd_135_1_DIR)/final.spef
 
 # CELL NAMES
 # Every file of a revision, the macro of its abstract and the cell of its
@@ -45,9 +51,12 @@ views_cell_dpd5 = dpd5
 views_cell_dpd_d = dpd
 views_cell_dpd_e = dpd
 views_cell_dpd_d1 = dpd
+views_cell_dpd5_1 = dpd5
+views_cell_dpd_e1 = dpd
+views_cell_dpd_135_1 = dpd
 
-# A0, B, C, dpd5, D, dpd_e and D1 share the project's constraints; the 135 MHz grade has
-# its own, which only its own stamps read.
+# The 135 MHz grade and its stepping have constraints of their own, which
+# only their own stamps read. Every other revision shares the project's.
 views_constraints_a0 = constraints
 views_constraints_b = constraints
 views_constraints_c = constraints
@@ -55,12 +64,18 @@ views_constraints_dpd5 = constraints
 views_constraints_dpd_d = constraints
 views_constraints_dpd_e = constraints
 views_constraints_dpd_d1 = constraints
+views_constraints_dpd5_1 = constraints
+views_constraints_dpd_e1 = constraints
 views_constraints_dpd_135 = constraints/dpd_135
 views_constraint_files_dpd_135 = $(sort $(wildcard constraints/dpd_135/*.sdc))
+views_constraints_dpd_135_1 = constraints/dpd_135
+views_constraint_files_dpd_135_1 = $(views_constraint_files_dpd_135)
 
 # dpd_e's capture SRAM is named in its own settings, which every session of
-# its views reads, so the settings join the inputs of each session's stamp.
+# its views and of its stepping's reads, so the settings join the inputs of
+# each session's stamp.
 views_settings_dpd_e = $(DPD_E_SETTINGS)
+views_settings_dpd_e1 = $(DPD_E_SETTINGS)
 
 # The slow and fast corners take the nominal extraction with its capacitance
 # scaled, by the factors that the flow's settings give for sign-off.
@@ -228,7 +243,8 @@ $(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_checks,$(revision)))
 
 # The layouts are brought up to date first, which reruns no stage whose
 # inputs are unchanged, and B's stepping and the grade's floorplan check A0
-# against its release, as C's stepping checks B.
+# against its release, as C's stepping checks B and each FIFO stepping its
+# base.
 views:
 	$(MAKE) --no-print-directory $(PNR_DIR)/final.gds $(ECO_B_DIR)/final.gds
 	$(MAKE) --no-print-directory g135-gds
@@ -237,4 +253,5 @@ views:
 	$(MAKE) --no-print-directory dpd-d-gds
 	$(MAKE) --no-print-directory dpd-e-gds
 	$(MAKE) --no-print-directory dpd-d1-gds
+	$(MAKE) --no-print-directory dpd5_1-gds dpd_e1-gds dpd_135_1-gds
 	$(MAKE) --no-print-directory $(foreach revision,$(VIEW_REVISIONS),views-$(revision))

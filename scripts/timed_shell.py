@@ -204,8 +204,31 @@ class Connections:
         return found
 
 
+def forced_by_port(connections, net, port, depth=8):
+    """Whether the reset port reaches the net through combinational cells alone."""
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        net, level = pending.pop()
+        if net == port:
+            return True
+        if net in seen or level > depth or net not in connections.driver:
+            continue
+        seen.add(net)
+        name, _pin = connections.driver[net]
+        cell, pins = connections.cells[name]
+        if re.match(r"sg13g2_(.*df|.*dl|slgcp|tie)", cell) or cell.startswith("RM_"):
+            continue
+        pending += [(source, level + 1) for pin, source in pins.items() if pin not in OUTPUT_PINS]
+    return False
+
+
 def gate_domains(connections):
-    """Each clock gate's domain, where every register behind it is cleared by that domain's reset."""
+    """Each clock gate's domain, where every register behind it is cleared by that domain's reset.
+
+    A gate whose registers have no reset at all takes its clock's domain when
+    that domain's reset port forces its enable, as the FIFO entry gates of D1
+    and its kind do: the port decides the gate in reset, not the registers."""
     gates = []
     for name, (cell, pins) in sorted(connections.cells.items()):
         if not cell.startswith("sg13g2_slgcp"):
@@ -216,7 +239,9 @@ def gate_domains(connections):
                   if "RESET_B" in connections.cells[load][1] and pin == "CLK" else f"{load_cell}.{pin}"
                   for load, load_cell, pin in loads}
         registers = sum(1 for load, _cell, pin in loads if pin == "CLK" and "RESET_B" in connections.cells[load][1])
-        domain = clock if clock != "-" and resets == {clock} else "-"
+        forced = (clock != "-" and resets == {"none"}
+                  and forced_by_port(connections, pins["GATE"], RESET_PORTS[clock]))
+        domain = clock if clock != "-" and (resets == {clock} or forced) else "-"
         gates.append((name, clock, registers, ",".join(sorted(resets)) or "none", domain))
     return gates
 

@@ -34,7 +34,11 @@ module fb_reset_sweep_tb;
   wire [15:0] tx_out_i;
   wire [15:0] tx_out_q;
 
+`ifdef DPD5
+  dpd5 dut (
+`else
   dpd dut (
+`endif
     .clk          (clk),
     .fb_clk       (fb_clk),
     .rst_n        (rst_n),
