@@ -257,9 +257,11 @@ Testbench and timed runs
   before the clock, so their directed events there were seen to keep the
   old value only (*Timed gate-level simulation and glitch power*, section
   Directed synchronizer runs).
-* The judge keeps rule f for feedback-domain clock gates only because D's
-  feedback reset sweep, which no release runs, leaves such rows. The
-  committed case ``f_feedback`` holds one. The judge no longer excuses
+* Rule f for feedback-domain clock gates is used by D's feedback reset
+  sweep, which no release runs, and by ``dpd_e1``'s slow ``reset_sweep``
+  run, at an entry gate whose enable ``fb_rst_n`` forces. The committed
+  case ``f_feedback`` holds a row of D's sweep, and no committed case holds
+  an entry gate row. The judge no longer excuses
   recovery and removal on the core reset synchronizer's stages or SRAM
   checks in the feedback domain, since no run of Release 1.7 used them, so
   a later run that releases ``rst_n`` near a ``clk`` edge fails on that

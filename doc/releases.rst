@@ -254,9 +254,12 @@ placed floorplan check and early sign-off run. The same four steps follow
 for D and for ``dpd_e``, then D1's early sign-off run on D's placement and
 the run ``fb_reset_edge``, which must fail on D's RTL and pass on D1's.
 Since commit 1cf1b4c it also runs the timed judge's committed cases and
-their bad case (``make timed-judge-cases``, ``make timed-judge-cases-bad``).
-``dpd_e``'s four steps and D1's run read no file of another level and run
-as a second lane beside the rest. It ends with a line ``N passed, N
+their bad case (``make timed-judge-cases``, ``make timed-judge-cases-bad``),
+and since commit 60ac808 the early runs of ``dpd5_1``, ``dpd_e1`` and
+``dpd_135_1`` on their bases' placements and ``fb_reset_edge`` on
+``dpd_e1``'s RTL, which must pass. ``dpd_e``'s four steps, D1's run and
+``dpd_e1``'s two steps read no file of another level and run as a second
+lane beside the rest. It ends with a line ``N passed, N
 failed``.
 
 .. list-table::
@@ -286,6 +289,10 @@ failed``.
      - clean clone, empty home folder, after Release 1.7.1's run, with the
        judge's two new steps
      - 32 passed, 0 failed, 14 minutes 14 seconds
+   * - 4e3aa53
+     - clean clone, empty home folder, with the steppings' four steps, the
+       machine otherwise idle
+     - 36 passed, 0 failed, 8 minutes 7 seconds
 
 ``make signoff`` first builds, in one make, what more than one level reads:
 A0's synthesis, layout and GDS, B's tree and layout, and C's tree. It then
@@ -311,6 +318,13 @@ layout checks, reset race, spare check with its bad case, scan shift,
 simulator suite, the run ``fb_reset_edge`` on every level and on D's and
 D1's netlists, and its lockstep against C (``make signoff-d1``).
 
+Then the three FIFO steppings run side by side on five cores each (``make
+signoff-dpd5_1``, ``signoff-dpd_e1``, ``signoff-dpd_135_1``): the stepping
+of the base's released database, its whole sign-off and D1's checks, that
+is the XOR below Metal1 against the base, equivalence, layout checks, reset
+race and its bad cases, spare check and its bad case, scan shift, simulator
+suite, and ``fb_reset_edge`` on its RTL and routed netlist.
+
 Last, on the whole machine, the timed runs of every level follow (``make
 signoff-timed``). They cover the delays and clock arrivals of each routed
 database, the ten timed runs of the bench on each level, the judge's
@@ -321,13 +335,15 @@ these checks (record *Timed gate-level simulation
 and glitch power*). ``make signoff`` ends with an error while the grade's
 clock check fails its insertion limit and the glitch check fails D's,
 ``dpd_e``'s and D1's goal, the listed misses of *Open items and known
-weaknesses*. Every other step passes.
+weaknesses*, to which the steppings add ``dpd_135_1-clocks`` and
+``four-state-netlists``. No whole run of ``make signoff`` with the
+steppings has been made.
 
 ``SIGNOFF_ARGS=--record`` writes the figures to ``runs/signoff.csv``, and
 ``SIGNOFF_ARGS=--release`` compares with them. Other targets:
 
 * ``make views`` builds the hand-off views of A0, B, C, the grade,
-  ``dpd5``, D, ``dpd_e`` and D1 and checks them.
+  ``dpd5``, D, ``dpd_e``, D1 and the three steppings and checks them.
 * ``make bench-rerun`` runs every level's sign-off list on its RTL and
   routed netlist in both simulators.
 * ``make eco-c-sim`` runs the bench with C's define and all of C's runs in
@@ -348,7 +364,11 @@ eco-c-record, g135-record, dpd5-record, d-record, e-record and d1-record
 project's own checks of each level are in its run record (*Sign-off of
 revision A0*, *Revision B on A0's routed layout*, *Revision C on B's routed
 database*, *135 MHz grade*, *Derivative dpd5*, *Revision D*, *Derivative
-dpd_e*, *Revision D1*).
+dpd_e*, *Revision D1*). The steppings ``dpd5_1``, ``dpd_e1`` and
+``dpd_135_1`` were recorded later, in the runs dpd5_1-record, dpd_e1-record
+and dpd_135_1-record, and no release has reproduced them yet. Their checks
+are the targets of ``make <level>-checks`` (*FIFO steppings of dpd5, dpd_e
+and the grade*).
 
 .. list-table::
    :header-rows: 1
@@ -524,3 +544,32 @@ file                                dpd5
 ``dpd5_shift_fast_1p32V_m40C.sdc``  ``bce3ca0934b440e5``
 ``dpd5_shift_fast_1p32V_m40C.lib``  ``0c3fa8aca6b6be8f``
 ==================================  ====================
+
+The steppings' views are in ``build/views/dpd5_1``, ``build/views/dpd_e1``
+and ``build/views/dpd_135_1``, named after the base's cell (``dpd5_1``'s
+files are ``dpd5.*``, given here as ``dpd.*``). Their digests come from
+``make views-<level>`` on the steppings of commit 60ac808, and no release
+has reproduced them yet.
+
+=================================  ====================  ====================  ====================
+file                               ``dpd5_1``            ``dpd_e1``            ``dpd_135_1``
+=================================  ====================  ====================  ====================
+``dpd.gds``                        ``e710aebe92b5bb13``  ``d7fbcf0360731b8b``  ``7b9cfd55b682ae25``
+``dpd.v``                          ``f1ddde380a41faf5``  ``59741a6442028a06``  ``4a69078e88eb0c74``
+``dpd.lef``                        ``df760a05af786b39``  ``da922d6c27ff9c8d``  ``c51e56da6df0dfd9``
+``dpd_slow_1p08V_125C.spef``       ``7c7566e983dc1604``  ``d5d8a2b1afd2796d``  ``8f923b54f3ce06b0``
+``dpd_typ_1p20V_25C.spef``         ``b78e2eacf27b2695``  ``10b084537b6ef51a``  ``47dbd8c80489d362``
+``dpd_fast_1p32V_m40C.spef``       ``f7feb304c9fc5f35``  ``4988ee7eba0f5a33``  ``98e46d4b07e26a2d``
+``dpd_func_slow_1p08V_125C.sdc``   ``d89c5d947eb22b5f``  ``c4b9efcae2738730``  ``b9318ea889b4e669``
+``dpd_func_slow_1p08V_125C.lib``   ``6967c4eab058446b``  ``3957ea8fa057dcf2``  ``4916b20c67f59791``
+``dpd_func_typ_1p20V_25C.sdc``     ``3e25f79a03c8923b``  ``825b034b7899b61a``  ``91f620a37da4c0cc``
+``dpd_func_typ_1p20V_25C.lib``     ``2302e204d67a94af``  ``c606b8aa69e48f45``  ``e6c19d01d7c3722e``
+``dpd_func_fast_1p32V_m40C.sdc``   ``819cf11c126509f4``  ``5609d8f3a9ceb1d5``  ``44960e452ecdcc85``
+``dpd_func_fast_1p32V_m40C.lib``   ``7d8eddb1ad92b612``  ``60b9227adba0db5c``  ``e5c743c8d075f086``
+``dpd_shift_slow_1p08V_125C.sdc``  ``21bb2843744eed97``  ``01c3b0e56da2bc0a``  ``dc87186e1405e5f0``
+``dpd_shift_slow_1p08V_125C.lib``  ``a84f2ef49a1e75cd``  ``31fd393e74d64d2d``  ``5e27a79f424a5d6d``
+``dpd_shift_typ_1p20V_25C.sdc``    ``ea5739c5315e7d37``  ``1cd3998e89c88d3f``  ``4704bdac194d688c``
+``dpd_shift_typ_1p20V_25C.lib``    ``9e42126e263cf04c``  ``34e13332342896c2``  ``a0a350fe7c1e9700``
+``dpd_shift_fast_1p32V_m40C.sdc``  ``9d4abbb4ce9bc8f3``  ``5d4ef43cb8a75057``  ``f44f63e69d7f3a42``
+``dpd_shift_fast_1p32V_m40C.lib``  ``72df913afcaed536``  ``77c6ec7895c5e06b``  ``9002afc04c386999``
+=================================  ====================  ====================  ====================

@@ -291,6 +291,63 @@ with 1 or 2 samples:
 ``dpd_e`` (24 of 42 buffers off the rule) and PASS on D1 and the three
 steppings, as each must.
 
+Timed runs
+----------
+
+The timed step of *Timed gate-level simulation and glitch power* was run on
+the three steppings' sign-off folders, with D1's judge rules (rule e off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``dpd5_1``
+     - ``dpd_e1``
+     - ``dpd_135_1``
+   * - bench runs, slow and fast
+     - 10 of 10
+     - 10 of 10 (9 of 10 before the shell's change below)
+     - 10 of 10
+   * - worst reset to output (limit 8.5 ns)
+     - 6.525 ns
+     - 7.584 ns
+     - 5.276 ns
+   * - timed scan shift, directed synchronizer runs
+     - 2 of 2, 16 of 16
+     - 2 of 2, 16 of 16
+     - 2 of 2, 16 of 16
+   * - feedback reset sweep, 160 steps a corner
+     - pass at both corners (after the bench change below)
+     - pass at both corners
+     - pass at both corners
+   * - power with glitches (excess)
+     - 112.79 mW (19.93)
+     - 78.74 mW (16.63), over the goal of 62.9 mW
+     - 107.29 mW (15.88)
+
+* The sweep bench instantiated ``dpd`` only and did not compile for
+  ``dpd5_1``. It now takes ``dpd5`` under ``DPD5``, as the bench does.
+* ``dpd_e1``'s slow ``reset_sweep`` run failed its judge on one row:
+
+  .. code-block:: text
+
+     JUDGE FAIL violations=1572 ... unexcused=1 rule e off
+     UNEXCUSED 136603.508 ns u_fb_fifo.g_entry[3].u_gate.u_cell (sg13g2_slgcp_1) setup ... short by 25 ps
+
+  ``fb_rst_n`` fell at 136,602.728 ns and forced the gate's enable low
+  0.246 ns before its ``fb_clk`` edge. The shell gave the entry gates no
+  reset domain, because their registers have none, so rule f could not
+  apply. The shell now gives a gate whose registers have no reset its
+  clock's domain when that domain's reset port reaches its enable through
+  combinational cells alone. Exactly the eight entry gates of each stepping
+  changed, and a trial with ``rst_n`` in place of ``fb_rst_n`` left them
+  with no domain. Judged again, the run passes (``f=3``), and a write that
+  the check may spoil is never read, because the write pointer clears before
+  the core domain samples it.
+* The glitch figures equal the bases' to 0.01 mW, since the steppings
+  change no datapath cell. ``dpd_e1``'s miss is listed as
+  ``e1-glitch-power``.
+
 Unknowns in the four-state netlist runs
 ---------------------------------------
 

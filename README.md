@@ -10,14 +10,17 @@ and captures 2,048 output and 2,048 feedback samples over a 32-bit packet
 interface. The block holds about 30,000 standard cells and eight SRAMs on an
 L-shaped outline, with the DAC interface in the notch.
 
-Eight levels are signed off. B is a metal-only stepping of revision A0, and
-C one of B with an index mode and a bypass entry in SWAP. The grade
+Eleven levels are signed off. B is a metal-only stepping of revision A0,
+and C one of B with an index mode and a bypass entry in SWAP. The grade
 `dpd_135` is B laid out anew for 135 MHz. The derivative `dpd5` is C with
 five memory terms and nine SRAMs. Revision D is C at less power, and the
 derivative `dpd_e` is D in a fifth less area with 1024x64 capture SRAMs.
 Revision D1, a metal-only stepping of D, keeps the feedback FIFO's words
 through a feedback reset, so no feedback buffer ends DONE with a cleared
-last sample (the erratum of every earlier level). The chip takes D1.
+last sample or counts a word that never arrived. The chip takes D1. The
+metal-only steppings `dpd5_1`, `dpd_e1` and `dpd_135_1` make D1's change on
+`dpd5`, `dpd_e` and the grade, and replace them. A0, B, C, D and the three
+bases keep the fault as their erratum (`fb-reset-last-word`).
 
 ![Routed layout of revision D](doc/images/dpd_d_layout.png)
 
@@ -51,13 +54,38 @@ block plan*, section Layout pictures, holds the other levels'.
 | coverage, lines and branches | 90% | 100%, 98.2% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.3% | 100%, 98.5% | 100%, 98.5% | 100%, 98.5% | sign-off |
 | mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | 100%, 90% | 100%, 100% | sign-off |
 | metal-only stepping | no change below Metal1 | | 0 cells changed, 62 nets rerouted, XOR empty | 0 cells changed, 33 nets rerouted, XOR against A0 empty | | | | | 29 spares taken, 75 nets rerouted, XOR against D empty | checks |
-| feedback buffer at a feedback reset | D1's rule (*DPD interface specification*) | erratum | erratum | erratum | erratum | erratum | erratum | erratum | 36 of 36 buffers, RTL and netlist | checks |
+| feedback buffer at a feedback reset | D1's rule (*DPD interface specification*) | erratum | erratum | erratum | erratum, see dpd_135_1 | erratum, see dpd5_1 | erratum | erratum, see dpd_e1 | 42 of 42 buffers, RTL and netlist | checks |
+
+The steppings keep their bases' targets and limits (`make <level>-layout`,
+`-signoff`, `-checks`):
+
+| target | dpd5_1 | dpd_e1 | dpd_135_1 | record |
+|---|---|---|---|---|
+| setup, func and shift, slow (ns) | +1.084, +6.501 | +0.356, +6.283 | +0.223 at 7.407 ns, +5.104 | sign-off |
+| hold, worst (ns) | +0.104 | +0.111 | +0.099 | sign-off |
+| throughput (MS/s), latency, table reload (cycles) | 115.009, 17, 1,284 | 115.009, 17, 1,028 | 135.007, 17, 1,028 | sign-off |
+| die bounding box (um2), IR drop | dpd5's, 0.206% | dpd_e's, 0.133% | A0's, 0.137% | sign-off |
+| power, workload run (mW) | 92.87 | 62.12 (goal 62.9) | 91.41 | sign-off |
+| cells, synthesized and placed | 36,320, 43,675 | 31,255, 37,161 | 30,115, 36,572 | sign-off |
+| routing layers, DRC, LVS, antennas | met, 0, clean, 0 | met, 0, clean, 0 | met, 0, clean, 0 | sign-off |
+| coverage, mutants (all, control) | 100%, 98.3%; 96.7%, 100% | 100%, 98.5%; 100%, 90% | 100%, 98.2%; 96.7%, 100% | sign-off |
+| metal-only stepping | 30 spares taken, 76 nets rerouted, XOR against dpd5 empty | 25, 62, XOR against dpd_e empty | 28, 74, XOR against dpd_135 empty | checks |
+| reset race, derated lead slow and fast (ns) | 0.431, 0.202 | 0.510, 0.236 | 0.544, 0.251 | checks |
+| clock insertion | dpd5's tree, passes | dpd_e's tree, passes | the grade's tree, 1.530 ns against 1.48, missed | checks |
+| feedback buffer at a feedback reset | 42 of 42 buffers, RTL and netlist | 42 of 42 on the RTL; netlist run fails on unknowns that dpd_e's netlist shares | 42 of 42 on the RTL; netlist run fails on unknowns that the grade's netlist shares | checks |
+| bench suite | 99 of 99 | 99 of 99 | 54 of 54 | checks |
+| power with glitches (mW, excess) | 112.79 (19.93) | 78.74 (16.63), missed | 107.29 (15.88) | timed |
+| timed runs, scan shift and directed runs, feedback reset sweep | 10 of 10, 2 of 2, 16 of 16, both corners | 10 of 10, 2 of 2, 16 of 16, both corners | 10 of 10, 2 of 2, 16 of 16, both corners | timed |
+| reset to output, slow (ns) | 6.53 | 7.58 | 5.28 | timed |
 
 A **sign-off** figure is the level's record in `runs/signoff.csv`, written
 with `SIGNOFF_ARGS=--record` (A0's and B's at commit 484fe58, the others in
-the `*-record` runs of *Runs*) and reproduced by Release 1.7.1 at 1c1ac70.
+the `*-record` runs of *Runs*) and, for the eight levels of Release 1.7.1,
+reproduced by that release at 1c1ac70. The steppings' records come from
+commit 0372df9 (record *FIFO steppings of dpd5, dpd_e and the grade*).
 **checks** figures come from the level's run record, **timed** ones from
-*Timed gate-level simulation and glitch power* (D1's from *Release 1.7.1*).
+*Timed gate-level simulation and glitch power* (D1's from *Release 1.7.1*,
+the steppings' from their record).
 *Releases*, section Checks of the targets, gives each row's make target.
 
 ## Current release
@@ -73,6 +101,12 @@ listed misses `g135-clocks`, `d-glitch-power`, `e-glitch-power` and
 `d1-glitch-power`. `make views` then reproduced all 144 view digests of
 Release 1.7 (record *Release 1.7.1*).
 
+After that release, `dpd5_1`, `dpd_e1` and `dpd_135_1` were added and signed
+off by runs of their own (commit 0372df9), and `make signoff` now runs them
+in a step of their own after D1's. No release run of the whole has been made
+with them, and D1's sign-off passed again at the release bars with the
+extended `fb_reset_edge`.
+
 ## Open items
 
 Nothing is open at the sign-off command's bars. *Open items and known
@@ -84,8 +118,11 @@ these rows:
 * `e-glitch-power`, the same for dpd_e
 * `d1-glitch-power`, the same for D1, equal to D's
 * `sram-hold-table-address`, table read address left out of pin hold
-* `fb-reset-last-word`, the erratum of every level before D1
+* `fb-reset-last-word`, the erratum of A0, B, C, D and the steppings' bases
 * `ready-wait`, the bench's early return after a pulsed reset
+* `dpd_135_1-clocks`, the grade's insertion miss, kept by its stepping (50 ps)
+* `four-state-netlists`, unknowns in the zero-delay netlist run of `fb_reset_edge` on dpd_e1 and dpd_135_1, which their bases' netlists share
+* `e1-glitch-power`, dpd_e1's power with glitches over the goal, as dpd_e's
 
 These weaknesses stand:
 
@@ -97,8 +134,9 @@ These weaknesses stand:
 * dpd5's wide table channel, no SRAM clock offset, exact SWAP check outside sign-off, 798 sampled compare points (*Derivative dpd5*)
 * D's power with the SRAM state count, lockstep of ports only, unit proofs outside make, `cfg_valid` at a clock gate (*Revision D*)
 * D1's enables timed from `fb_rst_n` ahead of the synchronizer, lockstep gaps (*Revision D1*)
+* No lockstep against C on the steppings, a NAND2 as one enable inverter of dpd5_1, gaps of the re-armed cases in `fb_reset_edge` (*FIFO steppings of dpd5, dpd_e and the grade*)
 * dpd_e's 0.79 mW power margin, untried tap-hold lever, two surviving control mutants, 0.12 ns skew bound, far saturation spares, outlines judged at global route (*Derivative dpd_e*)
-* No upper bound of the glitch excess, no metastability in the timed runs, the judge's feedback clock-gate rule kept for D's reset sweep alone, which no release runs (*Timed gate-level simulation and glitch power*)
+* No upper bound of the glitch excess, no metastability in the timed runs, the judge's feedback clock-gate rule used only by D's reset sweep, which no release runs, and by one entry gate row of dpd_e1 (*Timed gate-level simulation and glitch power*)
 
 ## Test command
 
