@@ -289,7 +289,10 @@ with 1 or 2 samples:
 
 ``make fb-reset-errata`` gives FAIL on A0, B, C, the grade, ``dpd5``, D and
 ``dpd_e`` (24 of 42 buffers off the rule) and PASS on D1 and the three
-steppings, as each must.
+steppings, as each must. D1's sign-off list holds the run, so D1's whole sign-off ran
+again, at the release bars, and passed with its record's figures
+(``SIGNOFF PASS dpd_d1: 31 passed``). D1's routed netlist passes the run in
+the four-state simulator, and D's fails it.
 
 Timed runs
 ----------
