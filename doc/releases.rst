@@ -293,6 +293,10 @@ failed``.
      - clean clone, empty home folder, with the steppings' four steps, the
        machine otherwise idle
      - 36 passed, 0 failed, 8 minutes 7 seconds
+   * - 537130f
+     - clean clone, empty home folder, with the timed shell's change and
+       the steppings' records, the machine otherwise idle
+     - 36 passed, 0 failed, 9 minutes 57 seconds
 
 ``make signoff`` first builds, in one make, what more than one level reads:
 A0's synthesis, layout and GDS, B's tree and layout, and C's tree. It then
