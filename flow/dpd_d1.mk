@@ -178,7 +178,7 @@ dpd-d1-signoff: $(DPD_D1_DIR)/final.gds dpd-d1-synth $(DPD_D1_DIR)/design.json
 
 dpd-d1-checks:
 	@failed=0; for check in dpd-d1-xor dpd-d1-equiv dpd-d1-floorplan-check dpd-d1-spares dpd-d1-spares-bad dpd-d1-clocks \
-	    dpd-d1-feeds dpd-d1-race dpd-d1-race-bad dpd-d1-scan dpd-d1-sim fb-reset-errata fb-reset-netlists \
+	    dpd-d1-feeds dpd-d1-race dpd-d1-race-bad dpd-d1-scan dpd-d1-sim fb-reset-errata fb-reset-netlist-dpd_d fb-reset-netlist-dpd_d1 \
 	    dpd-d1-lockstep dpd-d1-lockstep-planted; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; exit $$failed
