@@ -9,6 +9,34 @@ RTL changes are the patches in ``eco/``, described in *Revision B* and
 *Revision C*. The releases are listed newest first, and each one has a
 record of the same title in ``runs/``.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 537130f. It hands over the eight levels of Release
+1.7.1 and adds the FIFO steppings ``dpd5_1``, ``dpd_e1`` and ``dpd_135_1``,
+which make D1's change on ``dpd5``, ``dpd_e`` and the grade and replace
+them, with ``fb_reset_edge`` extended to 42 buffers. A clean checkout of it
+beside the locks, with empty build and home folders, ran ``make signoff
+SIGNOFF_ARGS=--release`` and then ``make views`` in one script on 15 cores
+(record *Release 1.8*).
+
+* ``make signoff`` ran as one command in 2 hours 0 minutes 40 seconds,
+  with at most 37,261 MiB of memory in use (77.1% of 48,327 MiB), in its
+  first step. It ended on the listed misses only (``g135-clocks``,
+  ``dpd_135_1-clocks``, ``four-state-netlists``, and the glitch goal of D,
+  ``dpd_e``, D1 and ``dpd_e1``). D1's checks also reported
+  ``four-state-netlists`` for the steppings' netlists, which commit
+  990d9b3 takes out of D1's step.
+* All eleven levels gave **SIGNOFF PASS** at the release bars with the lock
+  check, each equal to its record. Every base matched its release digests
+  before its stepping ran.
+* The timed step ran 110 of 110 bench runs, 22 of 22 scan shift runs and
+  176 of 176 directed synchronizer runs, the feedback reset sweep of D1
+  and of the three steppings at both corners, and the SRAM pin-hold runs.
+  The judge's 27 committed verdicts held, and every bad case failed.
+* ``make views`` took 35 minutes 4 seconds. All 198 digests given below
+  were reproduced, and no view check failed.
+
 Release 1.7.1
 -------------
 
@@ -339,9 +367,9 @@ these checks (record *Timed gate-level simulation
 and glitch power*). ``make signoff`` ends with an error while the grade's
 clock check fails its insertion limit and the glitch check fails D's,
 ``dpd_e``'s and D1's goal, the listed misses of *Open items and known
-weaknesses*, to which the steppings add ``dpd_135_1-clocks`` and
-``four-state-netlists``. No whole run of ``make signoff`` with the
-steppings has been made.
+weaknesses*, to which the steppings add ``dpd_135_1-clocks``,
+``four-state-netlists`` and ``dpd_e1``'s glitch goal. Every other step
+passes (*Release 1.8*).
 
 ``SIGNOFF_ARGS=--record`` writes the figures to ``runs/signoff.csv``, and
 ``SIGNOFF_ARGS=--release`` compares with them. Other targets:
@@ -370,7 +398,7 @@ revision A0*, *Revision B on A0's routed layout*, *Revision C on B's routed
 database*, *135 MHz grade*, *Derivative dpd5*, *Revision D*, *Derivative
 dpd_e*, *Revision D1*). The steppings ``dpd5_1``, ``dpd_e1`` and
 ``dpd_135_1`` were recorded later, in the runs dpd5_1-record, dpd_e1-record
-and dpd_135_1-record, and no release has reproduced them yet. Their checks
+and dpd_135_1-record, and Release 1.8 reproduced them. Their checks
 are the targets of ``make <level>-checks`` (*FIFO steppings of dpd5, dpd_e
 and the grade*).
 

@@ -1279,3 +1279,13 @@ those of the ``eco-c-*`` runs, "Derivative dpd5" those of the ``dpd5-*`` runs, "
      - 0
      - 0
      - 0.545
+   * - release-1.8
+     - clean checkout of commit 537130f beside the locks, ``make signoff SIGNOFF_ARGS=--release`` as one command and ``make views``: the eight levels of Release 1.7.1 and the three FIFO steppings (record *Release 1.8*)
+     - 31,255 (dpd_e1)
+     - whole sign-off of all eleven levels at the release bars, passed; the grade's and its stepping's clock checks, the four-state netlist runs of dpd_e1 and dpd_135_1 and the glitch checks of D, dpd_e, D1 and dpd_e1 failed, as listed
+     - +0.356 (dpd_e1)
+     - 0.00
+     - +0.111 (dpd_e1)
+     - 0 (dpd_e1)
+     - 0
+     - 0.553 (dpd_e1)

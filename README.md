@@ -80,9 +80,8 @@ The steppings keep their bases' targets and limits (`make <level>-layout`,
 
 A **sign-off** figure is the level's record in `runs/signoff.csv`, written
 with `SIGNOFF_ARGS=--record` (A0's and B's at commit 484fe58, the others in
-the `*-record` runs of *Runs*) and, for the eight levels of Release 1.7.1,
-reproduced by that release at 1c1ac70. The steppings' records come from
-commit 0372df9 (record *FIFO steppings of dpd5, dpd_e and the grade*).
+the `*-record` runs of *Runs*, the steppings' at commit 0372df9) and
+reproduced by Release 1.8 at 537130f.
 **checks** figures come from the level's run record, **timed** ones from
 *Timed gate-level simulation and glitch power* (D1's from *Release 1.7.1*,
 the steppings' from their record).
@@ -90,22 +89,17 @@ the steppings' from their record).
 
 ## Current release
 
-Release 1.7.1 is commit 1c1ac70. It hands over the eight levels of Release
-1.7 unchanged, with the timed judge's committed cases, D1's derated race
-check and D1's timed scan and directed runs. On a clean checkout beside the
-locks, with empty build and home folders, `make signoff
-SIGNOFF_ARGS=--release` ran as one command in 2 h 14 min 35 s, with at most
-37,162 MiB in use (76.9% of the machine's memory). Every level gave
-**SIGNOFF PASS** with its record's figures, and the run ended only on the
-listed misses `g135-clocks`, `d-glitch-power`, `e-glitch-power` and
-`d1-glitch-power`. `make views` then reproduced all 144 view digests of
-Release 1.7 (record *Release 1.7.1*).
-
-After that release, `dpd5_1`, `dpd_e1` and `dpd_135_1` were added and signed
-off by runs of their own (commit 0372df9), and `make signoff` now runs them
-in a step of their own after D1's. No release run of the whole has been made
-with them, and D1's sign-off passed again at the release bars with the
-extended `fb_reset_edge`.
+Release 1.8 is commit 537130f. It hands over the eight levels of Release
+1.7.1 and the steppings `dpd5_1`, `dpd_e1` and `dpd_135_1`. On a clean
+checkout beside the locks, with empty build and home folders, `make signoff
+SIGNOFF_ARGS=--release` ran as one command in 2 h 0 min 40 s, with at most
+37,261 MiB in use (77.1% of the machine's memory). All eleven levels gave
+**SIGNOFF PASS** with their records' figures. The run ended only on the
+listed misses `g135-clocks`, `dpd_135_1-clocks`, `four-state-netlists` and
+the glitch goal of D, dpd_e, D1 and dpd_e1. `make views` then reproduced
+all 198 view digests in *Releases* (record *Release 1.8*). Commit 990d9b3,
+after the release, keeps D1's checks to D's and D1's netlists, so that D1's
+step no longer reports the steppings' miss.
 
 ## Open items
 
