@@ -325,6 +325,9 @@ failed``.
      - clean clone, empty home folder, with the timed shell's change and
        the steppings' records, the machine otherwise idle
      - 36 passed, 0 failed, 9 minutes 57 seconds
+   * - 4d8de83
+     - clean clone, empty home folder, after Release 1.8's run
+     - 36 passed, 0 failed, 10 minutes 34 seconds
 
 ``make signoff`` first builds, in one make, what more than one level reads:
 A0's synthesis, layout and GDS, B's tree and layout, and C's tree. It then
