@@ -438,10 +438,11 @@ its captures would start. It then starts neither capture, and an ARM_CAPTURE
 answered with status 4 leaves both buffers as they are. The core domain sees
 a fall of ``fb_rst_n`` two or three edges after it, so an ARM_CAPTURE just
 after the fall starts its captures, and the feedback buffer then ends
-ABORTED. The release is seen within 8 ``clk`` cycles after ``fb_rst_n`` rises,
-or, if ``fb_clk`` is stopped then, within 8 ``clk`` cycles after its first
-rising edge, so an ARM_CAPTURE whose header is transferred later than that
-starts its captures.
+ABORTED. The release is seen within 8 ``clk`` cycles after ``fb_rst_n`` rises.
+If ``fb_clk`` is stopped then, or stops within those 8 cycles, the release is
+seen within 8 ``clk`` cycles after ``fb_clk``'s first rising edge once it runs
+again. An ARM_CAPTURE whose header is transferred later than that starts its
+captures.
 
 Captures
 ~~~~~~~~
